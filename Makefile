@@ -1,0 +1,47 @@
+# ------------------------------------------------------------------
+# Makefile      Build, test and sign-off targets of the chip
+# ------------------------------------------------------------------
+
+SIGNOFF    ?= signoff
+CONFIG     := signoff/phenakite.toml
+JOBS       ?= 8
+PYTHON     ?= python3
+
+.PHONY: all test ci bench mutants coverage model model-test check-floorplan \
+        check-floorplan-fault early signoff clean
+
+all: test
+
+# ------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff_bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff_mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff_coverage
+
+model-test:
+	$(PYTHON) -m model.selftest
+
+model:
+	$(MAKE) -C murphi
+
+# ------------------------------------------------------------------
+# Physical flow
+# ------------------------------------------------------------------
+
+-include flow/flow.mk
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+test: ci
+
+ci: model-test bench place early check-floorplan check-floorplan-fault
+	@echo "ci: all steps passed"

@@ -1,0 +1,26 @@
+{
+  "top": "phenakite",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "test_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "phenakite_tb",
+    "files": ["tb/phenakite_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/phenakite_model.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,140 @@
+.. ------------------------------------------------------------------
+.. design_review.rst      Faults found in the plan and their fixes
+.. ------------------------------------------------------------------
+
+===========================
+Phenakite-CDR design review
+===========================
+
+1 Findings
+==========
+
+The plan was read against the requirements by readers who had no part in
+writing it, and each finding below is shown by a concrete failing case. Rows
+R1 to R14 come from the first reading and rows S1 to S4 from a second reading
+of the amended plan. Every fix is now part of the Phenakite-CDR specification
+and, where it is seen at the ports, of the Phenakite-CDR interface
+specification.
+
+The table gives each finding with the run that covers it. A name such as
+``test=skew`` is a run of the top-level testbench, and ``make model`` runs the
+Murphi models of the frame hand-off and the bank swap.
+
+===  ========  ============================================  ============================================  ==============================
+ID   Severity  Failing case                                  Fix                                           Covered by
+===  ========  ============================================  ============================================  ==============================
+R1   serious   A lane one cycle past the hand-off margin     Each lane holds four complete words,          Hand-off model
+               completes all four words of its frame after   counting any holding register at the          (``make model``),
+               next before the last port B read of their     deserializer. A bank is released at its last  ``test=skew``
+               bank, so a 3-word FIFO loses a word.          port B read, and the core is sized for four
+               Releasing a bank word by word does not help,  words.
+               because any slot can read any word of any
+               lane.
+
+R2   serious   The index register reloads at edge 5 for the  Each read carries its own 5-bit bit number    ``test=crossbar``
+               next slot while lanes 2 and 3 of the group    in registers at edges 2+k and 3+k.
+               select their bits at edges 6 and 7, so 12 of
+               the 24 outputs send the wrong bit.
+
+R3   minor     Lock flags, map state and the per-lane        Status in four pages, selected by the         ``test=status``
+               counters need about 218 bits, more than the   ``STATUS_PAGE`` register.
+               128 slots of one status frame.
+
+R4   minor     The throughput is exactly 800 Mb/s, so a      Workload senders at the nominal rate, and     ``test=workload``
+               slightly slow sender or a float quotient      figures from integer counts over whole
+               reads 799.99 and misses the goal.             output frames.
+
+R5   serious   After a write, a swap, a second write and a   After each swap the shadow bank is refilled   ``test=update``,
+               second swap, the first entry reverts,         from the active bank before further writes.   ``test=reset``, bank-swap
+               because the shadow still holds the map of     A map-valid bit cleared by reset sends every  model (``make model``)
+               two swaps back. A reset in mid-traffic        slot as 0 until the first swap (see also
+               activates a stale or uncommitted bank, and    S4).
+               after power-up the memories hold no map at
+               all.
+
+R6   serious   Entering or leaving ``bist`` with traffic     ``test_mode`` changes only in reset. The      Assertion in every run,
+               running changes ``BIST_EN`` while port B      BIST sequencer idles every ``MEN`` for a      ``test=bist`` on RTL and the
+               reads every cycle, against the macro rule of  cycle on each side of its ``BIST_EN`` edges,  final netlist
+               no access in the cycle before and after such  the scan modes hold ``BIST_EN`` and ``MEN``
+               a change. The kit's model does not check the  low, and each port's functional and BIST
+               rule, and in shift the scan flops could       clocks share one net.
+               toggle ``BIST_EN`` and ``MEN``.
+
+R7   serious   Static user data repeats a header look-alike  Lock only on a header sequence that static    ``test=lookalike``
+               at exactly frame spacing and gives a stable   data cannot imitate (S1). Configuration only
+               false lock in about 10% of acquisitions. On   from an aligned lane 0, with a CRC-16, and a
+               lane 0 a look-alike of the configuration      failing packet is discarded and counted.
+               type reconfigures the chip.
+
+R8   serious   At 200 ppm relative drift the picker's phase  Decisions 3, 4 or 5 cycles apart, so that     ``test=ppm``
+               wraps every 5,000 bits. With one decision     every sender bit gives exactly one decision.
+               every fixed four cycles each wrap drops or
+               repeats a bit inside a frame, about 160,000
+               lost frames per second over the 24 lanes.
+
+R9   serious   A die margin of 295 um per side cannot hold   About 350 um per side, giving a die of about  ``scripts/check_floorplan.py``
+               the seal ring, the pad-to-seal spacing, the   3,825 x 1,742 um.                             on the floorplan run
+               bond pad (70 um), the pad (180 um) and the
+               core ring, so the core loses about 100 um of
+               height.
+
+R10  serious   The core was sized for three FIFO words       Core sized for 0.69 mm2 of cells, about       First synthesis count,
+               (0.62 mm2 of cells), but four are needed      3,125 x 1,042 um.                             ``scripts/check_floorplan.py``
+               (0.69 mm2). Utilization rises to 54% and the                                                (utilization 52%)
+               tier stack is taller than the core.
+
+R11  serious   Lanes 8 to 15, under the centre column, sat   A 290 um receive band with the lanes spread   Placement density and
+               in a 230 um band at 71% starting density,     evenly over the full width (about 55%), and   global-route congestion in the
+               about 83% after clock tree and repair.        a thinner transmit band and central channel.  first full sign-off run
+
+R12  serious   Shift groups cut as fixed geometric thirds    Group boundaries set by flop count.           Chain balance check on the
+               leave the configuration, status, test and                                                   scan netlist (within 5%)
+               reset flops in the west third, whose chains
+               come out 7 to 14% longer than the east
+               third's.
+
+R13  serious   Macro data and mask inputs need about 1.0 ns  Shared nets for replicated macro inputs,      Hold-buffer share script on
+               of hold at the slow corner and 0.4 ns at the  hold repaired once ahead of the fan-out,      the routed design (under 8%)
+               fast one. The roughly 1,700 flop-driven       unused inputs tied, and a budget of about 2%
+               macro pins would take about 8.6% of cell      at macro inputs, 3% on scan paths and the
+               area in delay cells alone.                    rest on functional paths.
+
+R14  minor     The output pad's Liberty limit of 2.1 pF is   The outside pad pins are listed as macro      Electrical check in the first
+               below the 10 pF board load, so the            pins in the sign-off configuration.           full sign-off run
+               electrical check fails on every output.
+
+S1   serious   A user signal that toggles every frame, with  The sequence bit follows the sender's PRBS7.  ``test=lookalike``
+               static slots imitating the sync and type      A lane locks after 16 headers, the last nine
+               fields, passes the alternating-parity check   matching the predicted bit, and checks every
+               and holds a lane in false lock.               header after lock.
+
+S2   serious   Configuration packets are stored and routed   Configuration frames are not stored, and      ``test=status``,
+               as lane 0 user data, and status frames have   lane 0 repeats its previous data frame with   ``test=update``
+               no stated time, so neither can be verified.   no slip counted. A status frame is sent only
+                                                             in reply to a ``STATUS`` packet, in the
+                                                             output frame in which that packet's frame
+                                                             would appear.
+
+S3   serious   With lane 0 lost as the reference, the timer  The timer follows ``REF_LANE`` while it is    ``test=lanes``
+               free-runs up to 200 ppm away from the         aligned and otherwise the lowest aligned
+               senders, and every healthy lane slips about   lane, taking the present phase as the new
+               every 21 ms.                                  offset. It free-runs only while no lane is
+                                                             aligned.
+
+S4   serious   The first swap activates connection entries   Both banks are cleared to "send 0" after      ``test=reset``,
+               that were never written, so the outputs       reset, before any packet acts. Source lanes   ``test=update``, bank-swap
+               carry whatever the memories held at           24 to 31 send 0.                              model (``make model``)
+               power-up.
+===  ========  ============================================  ============================================  ==============================
+
+2 Checked and found sound
+=========================
+
+The following were recomputed in the same readings and need no change: the
+widths and addressing of the frame stores and connection memories, the macro
+area, the 7-cycle read path, the output path of about 8.7 ns against 12 ns,
+the input pad delay against 2.5 ns, the reset and scan pad budgets, the IR
+arithmetic (2% at 1.25 times the power is 1.6% at the power), the drain of 96
+waiting words on the write bus, the tracking range of the idle count, the pad
+count and pitch, and the clock insertion of about 3.0 to 3.3 ns against 3.5 ns,
+which leaves little room.

@@ -1,0 +1,555 @@
+.. ------------------------------------------------------------------
+.. specification.rst      Design, floorplan, clocking and budgets
+.. ------------------------------------------------------------------
+
+===========================
+Phenakite-CDR specification
+===========================
+
+1 Design
+========
+
+Phenakite-CDR is a 24-lane pin bridge for FPGA-prototyping and logic-analyzer
+boards, built in IHP SG13G2. Each input lane carries time-multiplexed emulator
+signals from a sender on another board, which runs on its own oscillator
+(±100 ppm) and forwards no clock. The chip oversamples each input pin four
+times per bit on a 133.33 MHz core clock (7.5 ns), finds the lane's frames,
+deserializes them and writes each frame into six identical frame stores. Six
+connection memories then pick, for each of the 24 output lanes and each of its
+128 slots, one bit out of the 3,072 stored, and the serializers send it.
+
+The chip is flat. Its one sign-off level, ``phenakite``, holds the pad ring,
+12 SRAM macros and about 32,000 standard cells. What is seen at the ports and
+registers is specified in the Phenakite-CDR interface specification, which
+governs wherever the two documents could be read differently.
+
+2 Units
+=======
+
+The units are listed below in data-flow order. A per-lane unit is built 24
+times and a per-group unit 6 times, where group *g* serves output lanes 4 *g*
+to 4 *g* + 3.
+
+=====================  ======  ==================================================
+Unit                   Count   Function
+=====================  ======  ==================================================
+Input synchronizer     24      Two flip-flops behind the synchronizer wrapper,
+                               placed at the input pad
+Phase picker           24      8-sample history, phase index 0 to 3, majority
+                               decision over a 4-sample window, early and late
+                               from the window halves, dead band. Decisions are
+                               3, 4 or 5 cycles apart, so a phase wrap neither
+                               drops nor repeats a bit. Decision and phase
+                               update close in one cycle
+Frame aligner          24      Header search, PRBS7 sequence check and frame
+                               lock, slot counter, 32-bit deserializer, idle
+                               bits, slip and header-error counters
+Elastic FIFO           24      ``FIFO_DEPTH`` words of 32 bits, each with the
+                               bank tag of its frame
+Write collector        3 + 1   Three round-robin collectors of 8 lanes, one
+                               merge stage, registered write bus to the six
+                               frame stores
+Frame store            6       Two-port 256x32 SRAM. Port A writes and port B
+                               reads one word per cycle
+Connection memory      6       Single-port 256x48 SRAM holding an active and a
+                               shadow bank of four 12-bit source indices per
+                               slot
+Slot reader            6       Index register, read-bank select, frame-store
+                               read, 32-to-1 bit select
+Serializer             24      Output register, header and idle insertion,
+                               output pad drive
+Output frame timer     1       Bit and slot counters, idle count, reference
+                               lane choice, bank swaps
+Configuration          1       Packet decoder on lane 0 with CRC-16, one-packet
+                               queue, lane registers, shadow writes, swap, copy
+                               of the new active bank, bank clearing after reset
+Status                 1       Status frame on output lane 0 in reply to a
+                               ``STATUS`` packet, in four pages
+Memory BIST            1 + 6   March sequencer on the core clock and one compare
+                               agent per group, driving the macros' BIST ports
+                               from a few shared pattern nets
+Test control           1       Mode decode, clock mux, three shift-group clock
+                               gates, one-hot shift sequencer on ``test_clk``
+Reset                  1       Reset register at the pad and a registered
+                               reset tree
+=====================  ======  ==================================================
+
+3 Frames and system timing
+==========================
+
+3.1 Frames
+----------
+
+A frame is an 8-bit header, 128 slot bits and 1 to 3 idle bits, sent at one bit
+per four core cycles (33.33 Mb/s). With the nominal two idle bits it lasts 138
+bits, or 552 cycles (4.14 us). The header holds a sync field, the frame type
+and one bit of the sender's PRBS7 sequence (Phenakite-CDR interface
+specification, Section 3).
+
+A lane is aligned after 16 consecutive headers at frame spacing, of which the
+last nine carry the predicted sequence bit. It then checks every header and
+searches again after three consecutive header errors. The header carries a
+PRBS7 bit rather than a parity bit that alternates from frame to frame. A user
+signal that toggles every frame, with static slots that imitate the sync and
+type fields, passes an alternating check and holds a lane in false lock, but
+it cannot follow the PRBS7 sequence (Phenakite-CDR design review, row S1).
+
+Configuration frames are accepted only from lane 0 while it is aligned, and
+their packets carry a CRC-16.
+
+3.2 System timing
+-----------------
+
+Every sender in a system sends one frame per system frame period. Its bit
+clock runs free, and it holds the frame period by sending 1, 2 or 3 idle bits.
+The chip does the same at its outputs. All input lanes therefore run at the
+output's average frame rate and differ from it only in phase, by any amount.
+
+The output frame timer follows a reference lane. The reference is the lane
+named by ``REF_LANE`` (0 after reset) while that lane is aligned, and
+otherwise the lowest-numbered aligned lane. Whenever the reference changes,
+including the first alignment after reset, the timer takes the present
+distance from the reference's frame start to its own as the offset to hold,
+so the output frames do not jump. It then picks the idle count of each output
+frame to hold that offset within half a bit. Only while no lane is aligned
+does it free-run with two idle bits.
+
+The reference is not tied to one lane. With lane 0 lost, a timer free-running
+200 ppm away from the senders would make each healthy lane slip once per frame
+period divided by 200 ppm, about every 21 ms (design review, row S3).
+
+4 Frame hand-off
+================
+
+Each lane writes its frames alternately into its own two banks of the frame
+store. The output frame reads, for each lane, the bank named by that lane's
+read-bank bit, which changes only at output frame starts. When a lane becomes
+aligned, its first complete data frame goes into the first output frame that
+starts at least 40 cycles after the frame's last word has been written. The
+margin covers the write path, one round of the write arbiter and one idle bit
+of wander. From then on each input frame goes into the output frame after the
+one that carried the frame before it.
+
+The crossbar can read any word of any lane in any slot, so a lane does not
+write into a bank before the current output frame's last port B read of it
+(lane 3 of slot 127), and a bank cannot be released word by word. The words of
+the next frame wait in the elastic FIFO until then. A lane that misses an
+output frame by one cycle beyond the margin completes all four words of its
+frame after next before that read. Each lane therefore holds four complete
+words, counting the FIFO entries and any holding register at the deserializer.
+
+A lane whose phase wanders by more than the margin, because its sender is off
+the system frame rate, repeats or drops one frame whole and counts a slip.
+Slots taken from a lane that is not aligned, or that has not delivered a frame
+since it aligned, are sent as 0.
+
+4.1 Configuration and status frames
+-----------------------------------
+
+A configuration frame on lane 0 takes its place in the frame order but is not
+stored. The output frame in which it would appear shows lane 0's previous data
+frame again, and no slip is counted. Configuration bits therefore never reach
+an output as user data.
+
+A status frame is sent only in reply to a ``STATUS`` packet. Output lane 0
+sends it in place of its routed slots, in the output frame in which the
+packet's own frame would have appeared, so its time follows from the hand-off
+rule. Both rules close a gap in which packets were routed as lane 0 user data
+and status had no stated time (design review, row S2).
+
+5 Memories
+==========
+
+The 12 macros are the kit's, with one wrapper per type. The frame stores hold
+the frames and the connection memories hold the map. Their sizes and
+orientations are listed below.
+
+===================================  =====  ================  ==========  ===============================
+Macro                                Count  Size (um)         Area (um2)  Orientation
+===================================  =====  ================  ==========  ===============================
+``RM_IHPSG13_2P_256x32_c2_bm_bist``  6      702.83 x 136.97   96,267      Lower row MX, upper row R0,
+                                                                          pins facing the central channel
+``RM_IHPSG13_1P_256x48_c2_bm_bist``  6      596.48 x 118.78   70,850      Lower row R0, upper row MX,
+                                                                          pins facing the nearer band
+===================================  =====  ================  ==========  ===============================
+
+The macros take 1,002,700 um2 in all. Their addresses and words are made up as
+follows.
+
+==========================  =======================================================
+Item                        Composition
+==========================  =======================================================
+Frame store address         {bank, lane[4:0], word[1:0]}, 192 of 256 words used
+Frame store word            Slots 32 *w* to 32 *w* + 31 of one lane's frame
+Source index                {lane[4:0], slot[6:0]}, selecting word slot[6:5] and
+                            bit slot[4:0]. Source lanes 24 to 31 send 0
+Connection memory address   {bank, slot[6:0]}
+Connection memory word      Four 12-bit fields, field *k* for output lane 4 *g* + *k*
+==========================  =======================================================
+
+Each of the six frame stores holds both banks of all 24 lanes. Each connection
+memory is read once per slot, every fourth cycle, and a shadow entry is
+written through the bit mask in one of the three free cycles. A swap takes
+effect at an output frame start. The new shadow bank is then refilled from
+the new active bank in the free cycles (128 reads and 128 writes, within one
+frame). Configuration writes wait for that copy, so an update changes only the
+entries it writes.
+
+After reset both banks are cleared to "send 0" (source lane 31) before any
+packet acts, and the map is invalid, so every slot bit is sent as 0 until the
+first swap. The map-valid bit alone would let
+the first swap activate all entries that the host did not write (design review,
+row S4).
+
+6 Pipelines
+===========
+
+6.1 Read path
+-------------
+
+The read path of one group is shown below, with edges counted from the
+connection-memory read of a slot. Lane *k* of the group (*k* = 0 to 3) is read
+*k* cycles after lane 0, so its output bit changes *k* cycles later.
+
+=====  ==========================================================  ==========================
+Edge   Stage                                                       Place
+=====  ==========================================================  ==========================
+0      Connection memory reads the active bank at the slot         Connection memory
+1      Index register (48 bits)                                    Connection memory pins
+2+k    Frame store port B reads {read bank of lane, lane, word}    Central channel
+3+k    Frame-store data register (32 bits)                         Central channel
+4+k    Bit select, header and idle insertion, output register      Transmit band, at the pad
+=====  ==========================================================  ==========================
+
+The longest path, for lane 3, reaches the output register at edge 7. The index
+register reloads at edge 5 for the next slot, before lanes 2 and 3 select their
+bits, so each read carries its own 5-bit bit number in registers at edges 2+k
+and 3+k.
+
+6.2 Write path
+--------------
+
+The write bus carries {address[7:0], data[31:0], valid}. A word at the head of
+a FIFO passes its collector, the merge register and one repeater register per
+column before port A registers it, about four cycles in all. The port takes one
+word per cycle. The peak demand comes at the last read of a bank, when each
+lane may have four words waiting (96 words), and drains in under 100 cycles. A
+lane's next word completes at least 41 bits (164 cycles) after its last
+waiting one. The frames due at the next output frame are in the other bank and
+were written before the burst began, so it delays none of them beyond the
+margin.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clock structure
+-------------------
+
+``core_clk`` and ``test_clk`` come from their own pads on the west edge and
+are asynchronous to each other. They meet in one clock mux near the west edge,
+selected by the mode. Its output feeds three group clock gates, one per shift
+group, and each drives the clock tree of its group's region (Section 8).
+Functional clock gates sit below them, with a test enable that the scan modes
+hold on.
+
+In ``shift`` the group gates' enables come from a one-hot sequencer on
+``test_clk``, so that group *g* pulses on test-clock edges 3 *n* + *g* and no
+two groups switch together. In the other modes the three enables are held
+on.
+
+7.2 Modes
+---------
+
+The modes are listed below. Their names are the sign-off mode names.
+
+===========  =============  ===========  ==============================  ================================
+Mode         ``test_mode``  ``scan_en``  Clock at the registers          Function
+===========  =============  ===========  ==============================  ================================
+``func``     00 or 11       0            ``core_clk``                    Normal operation
+``bist``     01             0            ``core_clk``                    March test of all 12 macros
+``capture``  10             0            ``test_clk``, all groups        One capture pulse
+``shift``    10             1            ``test_clk``, staggered groups  Each group shifts on every third
+                                                                         edge (16.67 MHz)
+===========  =============  ===========  ==============================  ================================
+
+``test_mode`` may change only while ``rst_n`` is low, and each mode holds it
+by case analysis.
+
+7.3 Resets
+----------
+
+``rst_n`` is a synchronous, active-low reset of the ``core_clk`` logic. One
+register at its pad samples it, and two further register stages fan it out as
+the reset tree. While the logic is in reset no input frame is accepted and
+every output is at the idle level 0. Reset clears every lane's lock, FIFO and
+counters, discards the packet queue, sets the registers and starts the
+clearing of both connection-memory banks once reset ends in ``func`` mode.
+
+The ``test_clk`` domain is the shift sequencer alone. It is held in reset
+whenever the mode is not ``shift``, and it has no effect in the other modes,
+so a reset of either domain leaves the other as it is.
+
+7.4 Memory test enable
+----------------------
+
+The macros must not be accessed in the cycle before or after their
+``BIST_EN`` changes. The kit's simulation model does not check this, so the
+design keeps the rule by construction. The BIST sequencer holds all ``MEN``
+and ``BIST_MEN`` low for one cycle on each side of its ``BIST_EN`` edges, and
+the functional logic is held in reset in ``bist`` mode, so the bank
+clearing never runs there. The scan modes hold
+``BIST_EN`` and all ``MEN`` inputs low. ``A_CLK`` and ``A_BIST_CLK``, and the B
+pair, share one clock net. An assertion in the memory wrappers checks the rule
+in every simulation run.
+``A_DLY`` and ``B_DLY`` are tied high.
+
+8 Test
+======
+
+Scan flops replace all flops except the synchronizers' first stages and the
+shift sequencer. There are six chains in three groups. Group *g* is the *g*-th
+of three contiguous regions from the west, and it holds chains 2 *g* and
+2 *g* + 1. The region boundaries are set by flop count, so that each holds a
+third of the flops. Fixed geometric thirds would leave the configuration,
+status, test and reset flops in the west third and make its chains 7 to 14%
+longer. No chain crosses a group, and chain lengths are within 5% of each
+other. At the estimated 7,100 flops a chain holds about 1,180.
+
+The chains use the data pads as listed below.
+
+=====  =====  ==================  ==================  ====================
+Chain  Group  Scan in             Scan out            Shifts on edges
+=====  =====  ==================  ==================  ====================
+0      0      ``rx_data[0]``      ``tx_data[0]``      3 *n*
+1      0      ``rx_data[4]``      ``tx_data[4]``      3 *n*
+2      1      ``rx_data[8]``      ``tx_data[8]``      3 *n* + 1
+3      1      ``rx_data[12]``     ``tx_data[12]``     3 *n* + 1
+4      2      ``rx_data[16]``     ``tx_data[16]``     3 *n* + 2
+5      2      ``rx_data[20]``     ``tx_data[20]``     3 *n* + 2
+=====  =====  ==================  ==================  ====================
+
+In ``shift`` the functional paths are cut by ``scan_en``. Sign-off times each
+remaining path at the full ``test_clk`` rate with hold at the same edge, which
+is pessimistic for setup and exact for hold. In ``capture`` all groups pulse
+together and functional paths cross the group boundaries, so the skew limit
+applies between the groups as well as within them. The measured chain lengths
+are listed in the pinout and chain map.
+
+9 Pads
+======
+
+The 74 pads are placed as below. Data pads are numbered from west to east on
+both long edges, in the previous part's order. Each long edge has three core
+supply pairs, between data pads 3 and 4, 11 and 12, and 19 and 20.
+
+=====  =====  ==========================================================
+Edge   Count  Pads
+=====  =====  ==========================================================
+South  30     ``rx_data[23:0]``, 3 VDD, 3 VSS
+North  30     ``tx_data[23:0]``, 3 VDD, 3 VSS
+West   7      ``core_clk``, ``test_clk``, ``rst_n``, 2 IOVDD, 2 IOVSS
+East   7      ``test_mode[1:0]``, ``scan_en``, 2 IOVDD, 2 IOVSS
+=====  =====  ==========================================================
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, which
+drives 10 pF in about 4.2 ns at the slow corner. The output pad's Liberty
+limit of 2.1 pF is below the board load, so its outside pins are listed as
+macro pins in the sign-off configuration. The supplies use
+``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and
+``sg13g2_IOPadIOVss``, and the gaps are filled with the kit's filler cells.
+
+10 Floorplan
+============
+
+10.1 Core and die
+-----------------
+
+Utilization is the area of the standard cells and macros over the core area,
+as the floorplan counts it. At four words per FIFO the scan-inserted cells take
+about 0.69 mm2. With the 1.00 mm2 of macros that is 1.69 mm2, and at the
+starting utilization of 52% the core needs 3.26 mm2. At the inherited 3:1
+shape that is about 3,125 x 1,042 um.
+
+Each side of the die adds about 350 um to the core. That margin holds the seal
+ring (about 37 um), the spacing from seal ring to bond pads, the bond pads
+(70 um), the IO pads (180 um) and a core ring of about 35 um. The die is
+therefore about 3,825 x 1,742 um. The pad rows run along the core ring, so each
+long edge gives its 30 pads about 3,195 um, a pitch of about 106 um for an
+80 um pad cell. The short edges give their 7 pads about 159 um each.
+
+The measured cell area, the utilization and the achieved core and die sizes
+will be entered in this section from the first floorplan run.
+
+10.2 Tiers
+----------
+
+The core is arranged in horizontal tiers from south to north, as listed below.
+The heights, in um, add up to the core height of 1,042 um.
+
+=========================  ======  ============================================================
+Tier                       Height  Contents
+=========================  ======  ============================================================
+Receive band               290     Lanes 0 to 23 in pad order, spread evenly over the whole
+                                   width (about 130 um each, about 55% dense at the start),
+                                   write collectors and lane registers. Index registers of
+                                   the lower connection memories along its top
+Lower connection memories  119     Groups 0, 2 and 4, pins facing the receive band
+Gap                        15      Pinless macro edges
+Lower frame stores         137     Groups 0, 2 and 4, pins facing the central channel
+Central channel            90      Write bus and merge stage, frame-store data registers, bit
+                                   selects, BIST agents
+Upper frame stores         137     Groups 1, 3 and 5, pins facing the central channel
+Gap                        15      Pinless macro edges
+Upper connection memories  119     Groups 1, 3 and 5, pins facing the transmit band
+Transmit band              120     Output registers at their pads, output frame timer,
+                                   status. Index registers of the upper connection memories
+                                   along its bottom
+=========================  ======  ============================================================
+
+10.3 Columns and long wires
+---------------------------
+
+The macros stand in three columns 703 um wide, with 77 um channels between
+them, centred in the core. That leaves about 430 um of logic at each end.
+Column *c* holds groups 2 *c* and 2 *c* + 1, which serve output lanes 8 *c* to
+8 *c* + 7, so each group sits below its own output pads.
+
+Every recovered word must reach all six frame stores. The write bus rises from
+the receive band through the two end regions and the two column channels into
+the central channel, and no register-to-register hop on it is longer than
+about 1 mm. The west end holds the clock mux, the reset root, test control and
+the configuration decoder, next to lane 0. The configuration bus runs from
+there along the receive band and, through the west end, along the transmit
+band. The clock runs from the mux along a spine in the central channel, so
+that the farthest register, about 3.1 mm away, stays within the insertion
+budget.
+
+11 Power
+========
+
+The core grid uses TopMetal1 and TopMetal2, with Metal1 rails under the rows
+and Metal5 straps across each macro's Metal4 supply pins. Signals route on
+Metal1 to Metal5. A core ring on the top metals joins the six VDD and six VSS
+pads, which are the only sources in the IR analysis.
+
+The static IR drop limit is 2% per rail (24 mV), in two cases. In the
+functional case every lane carries alternating bits with every slot routed,
+and the drop is judged at 1.25 times that workload's power. Static drop is
+linear in current, so this equals 1.6% at the workload's power, which is the
+limit that sign-off applies. In the shift case 50% of the flops toggle at the
+group rate, and the project's own script judges the drop at 2%. The chip is
+flat, so the whole limit belongs to its one level.
+
+The IR figures of both cases will be entered here from the first routed run.
+
+12 Timing budgets
+=================
+
+12.1 Clocks
+-----------
+
+Setup is met at the slow corner (1.08 V, 125 C) and hold at the slow and fast
+corners, with extracted parasitics and 5% on-chip variation. The clocks are
+listed below. Their SDC names are their port names.
+
+============  ======  =================  ================  ==================
+Clock         Period  Setup uncertainty  Hold uncertainty  Source
+============  ======  =================  ================  ==================
+``core_clk``  7.5 ns  225 ps             50 ps             Pad, west edge
+``test_clk``  20 ns   400 ps             50 ps             Pad, west edge
+============  ======  =================  ================  ==================
+
+No path is timed between the two clocks. Clock insertion is at most 3.5 ns
+from the pad and skew at most 0.6 ns within each clock and between the three
+groups. The estimated insertion of 3.0 to 3.3 ns leaves little room, which is
+why the spine starts at the west edge next to both clock pads.
+
+12.2 Ports
+----------
+
+The port budgets are listed below by mode. They count from the clock pad.
+
+========================  ======================  ====================================================
+Ports                     Modes                   Budget
+========================  ======================  ====================================================
+``rx_data``               ``func``, ``bist``      Asynchronous, pad to first synchronizer flop within
+                                                  2.5 ns
+``rx_data``, ``scan_en``  ``capture``, ``shift``  Input delay 8 ns on ``test_clk``
+``rst_n``                 all                     Input delay 3.5 ns on the mode's register clock
+``tx_data``               ``func``, ``bist``      Clock pad to data pad within 12 ns into 10 pF
+                                                  (output delay -4.5 ns)
+``tx_data``               ``capture``, ``shift``  Output delay 8 ns on ``test_clk``, 10 pF
+========================  ======================  ====================================================
+
+The output path is estimated at about 8.7 ns from clock pad to data pad,
+mostly the pad's 4.2 ns and the clock insertion.
+
+12.3 Macro timing
+-----------------
+
+The macros' clock-to-output is about 5.3 ns at the slow corner. After
+uncertainty and derate that leaves about 1.5 ns of the cycle, so each macro
+output is registered next to its pins with no logic in between.
+
+Macro data and mask inputs need about 1.0 ns of hold at the slow corner and
+0.4 ns at the fast one, against about 0.4 ns of flip-flop clock-to-output.
+Repaired pin by pin, the roughly 1,700 flop-driven macro inputs would take
+about 8.6% of cell area in delay cells alone. Replicated inputs are therefore
+driven from shared nets (the 12 index bits and 4 field masks of a connection
+memory write, one write bus per column, a few BIST pattern nets), hold is
+repaired once ahead of the fan-out, and unused mask and port inputs are tied.
+
+12.4 Hold buffers
+-----------------
+
+Hold buffers must stay under 8% of cell area. The budget is shared out as
+below, with areas taken at 0.69 mm2 of cells.
+
+==================  ============  ===========
+Paths               Share         Area (um2)
+==================  ============  ===========
+Macro inputs        about 2%      13,800
+Scan paths          3%            20,700
+Functional paths    about 3%      20,700
+Total               under 8%      55,200
+==================  ============  ===========
+
+13 Throughput
+=============
+
+Every lane takes and sends one bit per four core cycles, 33.33 Mb/s, so the
+24 lanes carry 800 Mb/s each way. These are line bits, headers and idle bits
+included. The workload run prints them as ``FIGURE rx_mbps`` and
+``FIGURE tx_mbps``, the line bits of all 24 lanes per microsecond over whole
+output frames, and sign-off requires each to reach 800. In that run the
+senders keep the nominal rate and the figures come from integer bit and cycle
+counts, because the figure is exactly 800 and a float quotient or a slow
+sender would read just below it. Rate offsets are tested in other runs.
+
+14 Sizing and verification
+==========================
+
+14.1 Sizing
+-----------
+
+At four words per FIFO the estimate is about 7,100 flip-flops and 26,000 to
+30,000 cells after synthesis, three fifths of them in the lanes. Each step of
+``FIFO_DEPTH`` moves about 2,400 cells. The depth is set after the first
+synthesis to the value from 2 to 4 that gives the four complete words of
+Section 4, with or without a holding register at the deserializer, and comes
+nearest 32,000 cells. If the count is still off, the planned size is corrected
+and no logic is added to reach it. Throughput does not depend on the depth.
+
+The cell and flip-flop counts of the first synthesis and the depth chosen from
+them will be entered in this section from the run records.
+
+14.2 Protocol models
+--------------------
+
+The frame hand-off between the 24 lane writers and the one output reader, and
+the connection-memory bank swap with its copy, are model-checked in Murphi
+before their RTL is written. The models run at two lanes and the smallest
+frame at which writes and reads collide, and ``make model`` runs them. Each
+counterexample becomes a testbench case. What the models find, what they
+leave out and what had to be decided in writing them will be entered in this
+section when they have run.
