@@ -28,7 +28,9 @@ coverage:
 model-test:
 	$(PYTHON) -m model.selftest
 
+# Murphi models; run outside CI
 model:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	$(MAKE) -C murphi
 
 # ------------------------------------------------------------------

@@ -9,18 +9,20 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "phenakite_tb",
-    "files": ["tb/phenakite_tb.sv"],
-    "inc": [],
+    "files": ["tb/phenakite_tb_pkg.sv", "tb/phenakite_tb.sv"],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=skew", "+test=crossbar", "+test=update", "+test=bist",
+                 "+test=lookalike", "+test=ppm", "+test=status", "+test=reset", "+test=lanes",
+                 "+test=config"]
   },
   "spec": "doc/interface.rst",
   "model": "model/phenakite_model.py",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

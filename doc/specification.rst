@@ -125,10 +125,22 @@ Each lane writes its frames alternately into its own two banks of the frame
 store. The output frame reads, for each lane, the bank named by that lane's
 read-bank bit, which changes only at output frame starts. When a lane becomes
 aligned, its first complete data frame goes into the first output frame that
-starts at least 40 cycles after the frame's last word has been written. The
-margin covers the write path, one round of the write arbiter and one idle bit
-of wander. From then on each input frame goes into the output frame after the
-one that carried the frame before it.
+starts at least 40 cycles after the frame's last word has been written. From
+then on each input frame goes into the output frame after the one that carried
+the frame before it.
+
+The margin is derived below. A lane can become aligned at one end of its
+wander and drift to the other, so the wander counts twice, as the hand-off model
+showed (Section 14.2).
+
+===============================  ======  =======================================
+Term                             Cycles  Source
+===============================  ======  =======================================
+Write path after the pop         5       Collector, merge and column registers
+One round of the write arbiter   24      Round robin over 24 lanes
+Wander, two idle bits            8       One idle bit either way
+Total                            37      Rounded up to 40
+===============================  ======  =======================================
 
 The crossbar can read any word of any lane in any slot, so a lane does not
 write into a bank before the current output frame's last port B read of it
@@ -549,7 +561,23 @@ them will be entered in this section from the run records.
 The frame hand-off between the 24 lane writers and the one output reader, and
 the connection-memory bank swap with its copy, are model-checked in Murphi
 before their RTL is written. The models run at two lanes and the smallest
-frame at which writes and reads collide, and ``make model`` runs them. Each
-counterexample becomes a testbench case. What the models find, what they
-leave out and what had to be decided in writing them will be entered in this
-section when they have run.
+frame at which writes and reads collide, and ``make model`` runs them. The
+model-checking record gives their sizes, what they leave out and the states
+explored. Each counterexample became a rule of this specification and a
+testbench case.
+
+The models settled the following points.
+
+* A lane must hold four complete words. Three FIFO entries alone, or two with
+  a holding register, lose a word at the worst phase, while three entries with
+  a holding register, or four entries, never do.
+* The hand-off margin must count two idle bits of wander, as derived in
+  Section 4.
+* The bank ownership rule applies from the lane's first output frame on.
+  Applied earlier, a first frame whose bank equals the reset value of the
+  read-bank bit is held until the FIFO overflows.
+* Without the copy after a swap, an update brings back the map from two swaps
+  before. Without the clearing after reset, the first swap activates entries
+  that were never written.
+* A packet holds one command, so a swap never delays a later command of the
+  same packet.
