@@ -1,0 +1,43 @@
+// ------------------------------------------------------------------
+// mbist_agent.sv      Per-group compare of memory test reads
+// ------------------------------------------------------------------
+
+module mbist_agent (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic [31:0] store_a_data,
+  input  logic [31:0] store_b_data,
+  input  logic [47:0] map_data,
+  input  logic        compare_a,
+  input  logic        compare_b,
+  input  logic        expected,
+  output logic        fail
+);
+
+  logic [31:0] store_a_q;
+  logic [31:0] store_b_q;
+  logic [47:0] map_q;
+  logic        mismatch_a;
+  logic        mismatch_b;
+
+  // Macro output registers
+  always_ff @(posedge clk) begin
+    store_a_q <= store_a_data;
+    store_b_q <= store_b_data;
+    map_q     <= map_data;
+  end
+
+  // Compare
+  assign mismatch_a = |(store_a_q ^ {32{expected}}) | |(map_q ^ {48{expected}});
+  assign mismatch_b = |(store_b_q ^ {32{expected}});
+
+  // Sticky fail
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fail <= 1'b0;
+    end else if ((compare_a && mismatch_a) || (compare_b && mismatch_b)) begin
+      fail <= 1'b1;
+    end
+  end
+
+endmodule
