@@ -139,12 +139,19 @@ searches again.
 Every input frame of an aligned lane leaves whole in exactly one output frame.
 When a lane becomes aligned, its first complete data frame goes into the first
 output frame that starts at least 40 cycles after the frame's last word has
-been written into the frame stores. Each later input frame of the lane goes
-into the output frame after the one that carried the frame before it.
+left the lane for the frame stores. The word is written three cycles later.
+Each later input frame of the lane goes into the output frame after the one
+that carried the frame before it.
 
-A lane that runs off the system frame rate by more than that margin repeats
-its previous frame in one output frame, or drops one frame, and counts a slip.
-Each slip is whole frames, never part of one.
+A lane that runs off the system frame rate by more than that margin slips by
+whole frames, never by part of one, and counts each slip. When the frame due
+at an output frame start has not wholly left the lane, the lane's previous
+frame is shown again. When a frame begins while two earlier frames of the
+lane still wait to be shown, or when one of its words finds the lane's FIFO
+full, that frame is dropped.
+
+When a lane loses alignment its waiting frames and words are discarded, its
+slots are sent as 0 from the next output frame on, and no slip is counted.
 
 A configuration frame on lane 0 takes its place in this order but is not
 stored. The output frame in which it would appear shows lane 0's previous data

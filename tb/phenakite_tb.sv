@@ -1,0 +1,279 @@
+// ------------------------------------------------------------------
+// phenakite_tb.sv      Self-checking top-level testbench of the chip
+// ------------------------------------------------------------------
+
+module phenakite_tb;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import phenakite_tb_pkg::*;
+
+  // ------------------------------------------------------------------
+  // Chip
+  // ------------------------------------------------------------------
+
+  logic        core_clk  = 1'b0;
+  logic        test_clk  = 1'b0;
+  logic        rst_n     = 1'b0;
+  logic [1:0]  test_mode = 2'b00;
+  logic        scan_en   = 1'b0;
+  logic [23:0] rx_data   = '0;
+  wire  [23:0] tx_data;
+
+  phenakite dut (
+    .core_clk  (core_clk),
+    .test_clk  (test_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .rx_data   (rx_data),
+    .tx_data   (tx_data)
+  );
+
+  // ------------------------------------------------------------------
+  // Run control
+  // ------------------------------------------------------------------
+
+  string       test_name;
+  real         period_ns;
+  longint      period_ps;
+  longint      period_as;
+  longint      frame_as;
+  longint      frame_ps;
+  longint      cycle;
+  longint      posedge_ps;
+  int          data_seed;
+  int          watchdog_cycles;
+  int          errors;
+  int          notes;
+  longint      checked_bits;
+  longint      open_bits;
+  int          frames_checked;
+  bit          finished;
+
+  // ------------------------------------------------------------------
+  // Senders
+  // ------------------------------------------------------------------
+
+  bit           s_start          [LANES];
+  bit           s_live           [LANES];
+  bit           s_dead           [LANES];
+  bit           s_kill           [LANES];
+  bit           s_revive         [LANES];
+  longint       s_revive_as      [LANES];
+  int           s_pattern        [LANES];
+  longint       s_bit_as         [LANES];
+  longint       s_origin_as      [LANES];
+  longint       s_shift_as       [LANES];
+  int           s_idle_mode      [LANES];
+  int           s_jitter_ps      [LANES];
+  int           s_sweep_cycles   [LANES];
+  int           s_sweep_frames   [LANES];
+  int           s_error_code     [LANES];
+  int           s_error_left     [LANES];
+  logic [127:0] s_static         [LANES];
+  logic [127:0] s_toggle         [LANES];
+  bit   [6:0]   s_prbs           [LANES];
+  int           s_frame          [LANES];
+  longint       s_bits_sent      [LANES];
+  longint       s_next_end_ps    [LANES];
+  int           lane0_queue      [$];
+  bit           lane0_busy;
+  bit           lane0_gap;
+
+  // ------------------------------------------------------------------
+  // Frame history of the senders
+  // ------------------------------------------------------------------
+
+  logic [127:0] h_slots          [LANES][HISTORY];
+  int           h_number         [LANES][HISTORY];
+  int           h_kind           [LANES][HISTORY];
+  longint       h_start_ps       [LANES][HISTORY];
+  longint       h_end_ps         [LANES][HISTORY];
+
+  // ------------------------------------------------------------------
+  // Lane alignment as the chip must see it
+  // ------------------------------------------------------------------
+
+  longint       a_sync_ps        [LANES];
+  longint       a_lost_ps        [LANES];
+  int           a_extra_frames   [LANES];
+
+  // ------------------------------------------------------------------
+  // Reset
+  // ------------------------------------------------------------------
+
+  bit           reset_asserted;
+  longint       reset_fall_cycle;
+  longint       reset_rise_cycle;
+  longint       reset_end_ps;
+
+  // ------------------------------------------------------------------
+  // Packets from the model
+  // ------------------------------------------------------------------
+
+  logic [127:0] packet_mem       [PACKETS];
+  logic [15:0]  meta_mem         [PACKETS];
+  logic [11:0]  map_mem          [MAP_WORDS];
+  logic [127:0] page_mem         [PAGES];
+  logic [31:0]  inject_mem       [PAGES];
+  int           packet_count;
+  int           packet_next;
+  int           phase_number;
+
+  // Received packets, in order
+  longint       log_ps           [PACKETS];
+  int           log_kind         [PACKETS];
+  int           log_value        [PACKETS];
+  int           log_count;
+
+  // Swaps not yet seen at the outputs
+  int           pend_map         [$];
+  longint       pend_after_ps    [$];
+  bit           pend_maybe       [$];
+  longint       last_commit_ps;
+
+  // Status frames not yet seen
+  int           stat_frame       [$];
+  longint       stat_end_ps      [$];
+  int           stat_model       [$];
+  bit           status_offset_known;
+  int           status_offset;
+
+  // Header errors and slips, for the lane counters
+  longint       event_ps         [$];
+  int           event_lane       [$];
+  bit           event_slip       [$];
+  bit           event_unsure     [$];
+
+  // ------------------------------------------------------------------
+  // Active map and scoreboard
+  // ------------------------------------------------------------------
+
+  logic [11:0]  map_active       [LANES][SLOTS];
+  logic [11:0]  map_next         [LANES][SLOTS];
+  bit           map_valid;
+  bit           bank_known;
+  bit           bank_value;
+  int           bank_maybe;
+  int           swaps_committed;
+
+  int           l_state          [LANES];
+  int           l_offset         [LANES];
+  longint       l_learn_after_ps [LANES];
+  bit           l_may_slip       [LANES];
+  int           l_slips          [LANES];
+  int           l_first_slack    [LANES];
+  bit           l_alternate_seen [LANES];
+
+  logic [127:0] cand_slots       [LANES][CANDIDATES];
+  int           cand_role        [LANES][CANDIDATES];
+  int           cand_frame       [LANES][CANDIDATES];
+  int           cand_count       [LANES];
+  int           eval_survivors   [2][LANES];
+  int           eval_positions   [2][LANES];
+  int           eval_zero_errors [2];
+
+  // ------------------------------------------------------------------
+  // Output receivers
+  // ------------------------------------------------------------------
+
+  bit           rx_enable;
+  bit           rx_phase_known;
+  longint       rx_phase_cycle;
+  int           p_state          [LANES];
+  int           p_count          [LANES];
+  logic         p_bit            [LANES];
+  longint       p_bit_ps         [LANES];
+  longint       p_bit_cycle      [LANES];
+  logic [7:0]   p_header         [LANES];
+  logic [127:0] p_slots          [LANES];
+  int           p_idle           [LANES];
+  int           p_frames         [LANES];
+  bit   [6:0]   p_sequence       [LANES];
+  int           p_sequence_count [LANES];
+  logic [127:0] o_slots          [LANES];
+  logic [1:0]   o_type           [LANES];
+  int           o_done;
+  int           out_frames;
+  longint       out_start_ps     [OUT_HISTORY];
+  longint       out_start_cycle  [OUT_HISTORY];
+  int           out_idle         [OUT_HISTORY];
+  longint       out_rx_bits      [OUT_HISTORY];
+  int           out_first_frame;
+
+  // Output timer against the reference lane
+  int           timer_ref;
+  int           timer_stable;
+  bit           timer_known;
+  longint       timer_offset_ps;
+  longint       timer_extra_ps;
+
+  // Memory self-test
+  bit           bist_watch;
+  bit           bist_done_seen;
+  longint       bist_done_cycle;
+
+  // Simulation time as a signed count of picoseconds
+  function automatic longint now_ps();
+    return longint'($time);
+  endfunction
+
+  `include "phenakite_tb_senders.svh"
+  `include "phenakite_tb_receivers.svh"
+  `include "phenakite_tb_checker.svh"
+  `include "phenakite_tb_runs.svh"
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+
+  always @(posedge core_clk) begin
+    cycle      = cycle + 1;
+    posedge_ps = $time;
+  end
+
+  always @(negedge core_clk) begin
+    if (!finished) receive_sample();
+  end
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.5;
+    period_ps = longint'(period_ns * 1000.0);
+    period_as = period_ps * 1_000_000;
+    frame_as  = FRAME_CYCLES * period_as;
+    frame_ps  = FRAME_CYCLES * period_ps;
+    forever begin
+      #(period_ps / 2) core_clk = 1'b1;
+      #(period_ps - period_ps / 2) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever #10000 test_clk = !test_clk;
+  end
+
+  // ------------------------------------------------------------------
+  // Start
+  // ------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", data_seed)) data_seed = 1;
+    #1;
+    initialize_bench();
+    load_cases();
+    for (int lane = 0; lane < LANES; lane++) begin
+      fork
+        automatic int sender_lane = lane;
+        sender_loop(sender_lane);
+      join_none
+    end
+    fork
+      watchdog();
+    join_none
+    run_test();
+    finish_run();
+  end
+
+endmodule
