@@ -13,6 +13,8 @@ module config_unit (
   input  logic        config_frame,
   input  logic        frame_end,
   input  logic        config_shown,
+  input  logic        config_dropped,
+  input  logic        lane_aligned,
 
   // Output frame timing
   input  logic        frame_start,
@@ -181,14 +183,33 @@ module config_unit (
   logic       status_pop;
   logic       status_push_bit;
 
+  // A frame that lane 0 drops at its first word never reaches an output
+  // frame, so the bit of that frame, which arrives at its end, is not
+  // queued. A loss of alignment discards every frame still waiting.
+  logic       status_skip;
+  logic       status_push;
+
   assign status_pop       = config_shown && status_count != 2'd0;
+  assign status_push      = packet_ready && !status_skip && status_remaining != 2'd3;
   assign status_push_bit  = accept && receive_command == CommandStatus;
   assign status_remaining = status_count - {1'b0, status_pop};
 
   always_comb begin
     status_shifted = status_pop ? {1'b0, status_queue[2:1]} : status_queue;
-    if (packet_ready && status_remaining != 2'd3)
+    if (status_push)
       status_shifted[status_remaining] = status_push_bit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !lane_aligned) begin
+      status_skip <= 1'b0;
+    end
+    else if (config_dropped) begin
+      status_skip <= 1'b1;
+    end
+    else if (packet_ready) begin
+      status_skip <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -197,9 +218,15 @@ module config_unit (
       status_count <= '0;
       status_send  <= 1'b0;
     end
+    else if (!lane_aligned) begin
+      status_queue <= '0;
+      status_count <= '0;
+      if (frame_start)
+        status_send <= 1'b0;
+    end
     else begin
       status_queue <= status_shifted;
-      if (packet_ready && status_remaining != 2'd3)
+      if (status_push)
         status_count <= status_remaining + 2'd1;
       else
         status_count <= status_remaining;
@@ -226,7 +253,7 @@ module config_unit (
 
   state_t      state;
   logic [7:0]  step;
-  logic        write_slot;
+  logic        issue_cycle;
   logic [3:0]  command;
   logic [1:0]  entry_last;
   logic [23:0] entry;
@@ -240,7 +267,7 @@ module config_unit (
 
   // Map writes reach the map ports one cycle after they are issued, and
   // never in the cycle that each port keeps for its slot read.
-  assign write_slot = start_phase != 2'd3;
+  assign issue_cycle = start_phase != 2'd3;
 
   assign command          = current_packet[103:100];
   assign entry_last       = current_packet[99:98];
@@ -265,8 +292,8 @@ module config_unit (
     packet_done = 1'b0;
     case (state)
       StateReady: packet_done = current_valid && (command == CommandRegister || command == CommandStatus);
-      StateEntry: packet_done = write_slot && step[1:0] == entry_last;
-      StateFill:  packet_done = write_slot && step == 8'd127;
+      StateEntry: packet_done = issue_cycle && step[1:0] == entry_last;
+      StateFill:  packet_done = issue_cycle && step == 8'd127;
       StateCopy:  packet_done = reads_done;
       default:    packet_done = 1'b0;
     endcase
@@ -295,7 +322,7 @@ module config_unit (
       case (state)
         // Both banks to "send 0" after reset
         StateClear: begin
-          if (write_slot) begin
+          if (issue_cycle) begin
             map_write   <= 1'b1;
             map_fill    <= 1'b1;
             map_zero    <= 1'b1;
@@ -331,7 +358,7 @@ module config_unit (
 
         // Entries with an output lane of 24 or more match no field
         StateEntry: begin
-          if (write_slot) begin
+          if (issue_cycle) begin
             map_write   <= 1'b1;
             map_fill    <= 1'b0;
             map_zero    <= 1'b0;
@@ -346,7 +373,7 @@ module config_unit (
         end
 
         StateFill: begin
-          if (write_slot) begin
+          if (issue_cycle) begin
             map_write   <= 1'b1;
             map_fill    <= 1'b1;
             map_zero    <= fill_zero;

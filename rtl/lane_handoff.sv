@@ -24,6 +24,7 @@ module lane_handoff (
   output logic       read_bank,
   output logic       show,
   output logic       config_shown,
+  output logic       config_dropped,
   output logic [7:0] slip_count
 );
 
@@ -43,6 +44,7 @@ module lane_handoff (
   logic       read_bank_q;
   logic       show_q;
   logic       config_shown_q;
+  logic       config_dropped_q;
   logic [7:0] slip_count_q;
 
   logic       word_zero;
@@ -214,6 +216,16 @@ module lane_handoff (
     end
   end
 
+  // Configuration frame dropped whole at its first word
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_dropped_q <= 1'b0;
+    end else begin
+      config_dropped_q <= drop && config_frame;
+    end
+  end
+
+  assign config_dropped = config_dropped_q;
   assign read_bank    = read_bank_q;
   assign show         = show_q;
   assign config_shown = config_shown_q;

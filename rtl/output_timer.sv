@@ -36,21 +36,19 @@ module output_timer (
   // Cycles are counted from frame_start, which is also the first cycle of
   // header bit 7 on output lane 0. A slot read issued at position 25 + 4s
   // reaches the frame store in cycles 29 + 4s to 32 + 4s.
-  localparam logic [9:0] ResetCount     = 10'd8;
-  localparam logic [9:0] ResetPosition  = 10'd544;
-  localparam logic [9:0] FirstSlotRead  = 10'd25;
-  localparam logic [9:0] LastSlotRead   = 10'd533;
-  localparam logic [9:0] LastStoreRead  = 10'd540;
-  localparam logic [9:0] FrameBase      = 10'd543;
+  localparam logic [9:0] ResetCount       = 10'd8;
+  localparam logic [9:0] ResetPosition    = 10'd544;
+  localparam logic [9:0] FirstSlotRead    = 10'd25;
+  localparam logic [9:0] LastSlotRead     = 10'd533;
+  localparam logic [9:0] LastStoreRead    = 10'd540;
+  localparam logic [9:0] DecisionPosition = 10'd504;
+  localparam logic [9:0] NominalCount     = 10'd551;
 
-  localparam logic signed [10:0] HalfBit       = 11'sd2;
-  localparam logic signed [10:0] NominalFrame  = 11'sd552;
-  localparam logic signed [10:0] HalfFrame     = 11'sd276;
+  localparam logic signed [10:0] HalfBit      = 11'sd2;
+  localparam logic signed [10:0] NominalFrame = 11'sd552;
+  localparam logic signed [10:0] HalfFrame    = 11'sd276;
 
   logic [9:0]  position;
-  logic [9:0]  length_minus_one;
-  logic [1:0]  idle_bits;
-  logic [1:0]  idle_next;
   logic [6:0]  sequence_history;
   logic [7:0]  bit_quad;
 
@@ -98,10 +96,11 @@ module output_timer (
   // Offset capture and measurement
   // ------------------------------------------------------------------
 
-  // The error of a measurement is the distance from the reference's header
-  // to the timer's next frame start, less the held offset, wrapped into half
-  // a nominal frame either side. It always predicts the lateness of the
-  // frame start that was next when the header arrived.
+  // A measurement is the distance from the reference's header to the
+  // timer's next frame start, less the held offset, wrapped into half a
+  // nominal frame either side. It predicts the lateness of that frame start
+  // under the frame length counted at the time, and of every later one
+  // while the nominal length is kept.
   logic                capture_pending;
   logic                tracking;
   logic [9:0]          offset;
@@ -113,9 +112,6 @@ module output_timer (
   logic signed [10:0]  wrapped;
   logic signed [10:0]  measured;
   logic signed [10:0]  lateness;
-  logic signed [10:0]  base;
-  logic signed [10:0]  adjust_current;
-  logic signed [10:0]  adjust_next;
 
   always_ff @(posedge clk) begin
     if (reset || !any_aligned) begin
@@ -148,12 +144,14 @@ module output_timer (
     end
   end
 
+  // A measurement taken in the decision cycle or the one before it counted
+  // the frame length before the decision, so the decision is added later.
   always_ff @(posedge clk) begin
     if (capture_pending)
       difference <= '0;
     else
       difference <= signed'({1'b0, cycles_to_start}) - signed'({1'b0, offset});
-    near_first  <= cycles_to_start <= 10'd1;
+    near_first  <= position == DecisionPosition - 10'd1 || position == DecisionPosition;
     measured    <= wrapped;
     near_second <= near_first;
   end
@@ -171,42 +169,59 @@ module output_timer (
   // Idle count
   // ------------------------------------------------------------------
 
-  // A fresh measurement in the decision cycle is used at once. One that
-  // arrives after its frame start was decided is moved on by that decision.
-  function automatic logic signed [10:0] idle_adjust(input logic [1:0] idle);
-    case (idle)
-      2'd1:    idle_adjust = -11'sd4;
-      2'd3:    idle_adjust = 11'sd4;
-      default: idle_adjust = 11'sd0;
-    endcase
-  endfunction
+  // Every frame is counted with two idle bits and may be moved by one idle
+  // bit at the decision position. cycles_to_start is 48 there and above 40
+  // afterwards, so no lane's comparison with its 40-cycle margin changes.
+  // A reference header that leads the frame start by about 50 cycles or
+  // more is measured before the decision, which then sets that start
+  // exactly. For a later header the decision works from the frame before,
+  // and the last correction gives the drift direction, so the edge of the
+  // band on that side is corrected before it is crossed. Until the first
+  // correction after a capture both edges are corrected.
+  logic signed [10:0] base;
+  logic signed [10:0] adjust;
+  logic signed [10:0] adjust_made;
+  logic               drift_late;
+  logic               drift_known;
+  logic               shorten;
+  logic               lengthen;
 
-  assign base           = measure_second ? measured : lateness;
-  assign adjust_current = idle_adjust(idle_bits);
-  assign adjust_next    = idle_adjust(idle_next);
+  assign base     = measure_second ? measured : lateness;
+  assign shorten  = tracking && (base > HalfBit || (base == HalfBit && (drift_late || !drift_known)));
+  assign lengthen = tracking && (base < -HalfBit || (base == -HalfBit && !(drift_late && drift_known)));
 
   always_comb begin
-    if (!tracking)
-      idle_next = 2'd2;
-    else if (base > HalfBit)
-      idle_next = 2'd1;
-    else if (base < -HalfBit)
-      idle_next = 2'd3;
+    if (shorten)
+      adjust = -11'sd4;
+    else if (lengthen)
+      adjust = 11'sd4;
     else
-      idle_next = 2'd2;
+      adjust = 11'sd0;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      lateness  <= '0;
-      idle_bits <= 2'd2;
+      lateness    <= '0;
+      adjust_made <= '0;
+      drift_late  <= 1'b0;
+      drift_known <= 1'b0;
     end
-    else if (cycles_to_start == 10'd0) begin
-      lateness  <= base + adjust_next;
-      idle_bits <= idle_next;
+    else if (capture_pending) begin
+      lateness    <= '0;
+      drift_known <= 1'b0;
+    end
+    else if (position == DecisionPosition) begin
+      lateness    <= base + adjust;
+      adjust_made <= adjust;
+      if (shorten || lengthen)
+        drift_known <= 1'b1;
+      if (shorten)
+        drift_late <= 1'b1;
+      else if (lengthen)
+        drift_late <= 1'b0;
     end
     else if (measure_second && near_second) begin
-      lateness <= measured + adjust_current;
+      lateness <= measured + adjust_made;
     end
     else if (measure_second) begin
       lateness <= measured;
@@ -217,8 +232,6 @@ module output_timer (
   // Frame counters
   // ------------------------------------------------------------------
 
-  assign length_minus_one = FrameBase + {6'b0, idle_next, 2'b0};
-
   always_ff @(posedge clk) begin
     if (reset) begin
       cycles_to_start <= ResetCount;
@@ -228,7 +241,11 @@ module output_timer (
     end
     else begin
       if (cycles_to_start == 10'd0)
-        cycles_to_start <= length_minus_one;
+        cycles_to_start <= NominalCount;
+      else if (position == DecisionPosition && shorten)
+        cycles_to_start <= cycles_to_start - 10'd5;
+      else if (position == DecisionPosition && lengthen)
+        cycles_to_start <= cycles_to_start + 10'd3;
       else
         cycles_to_start <= cycles_to_start - 10'd1;
 
@@ -258,10 +275,10 @@ module output_timer (
   // Slot reads and bit codes
   // ------------------------------------------------------------------
 
-  // Codes leave one cycle before lane 0's serializer registers them, and
-  // two before its output register loads the bit. Bit b of the frame is
-  // coded at position 4b - 3, so header bit 7 of the next frame is coded
-  // three cycles before its frame start.
+  // Bit b of the frame is coded at position 4b - 3 and, after this code
+  // register and the serializer's, shows on lane 0 from position 4b. Header
+  // bit 7 of the next frame is therefore coded three cycles before its
+  // frame start.
   assign bit_quad = position[9:2];
 
   always_ff @(posedge clk) begin

@@ -166,6 +166,7 @@ module phenakite_core #(
   logic [23:0]       config_frame;
   logic [23:0]       frame_end;
   logic [23:0]       config_shown;
+  logic [23:0]       config_dropped;
   logic [23:0][7:0]  slip_count;
   logic [23:0][7:0]  header_error_count;
   logic              count_clear;
@@ -193,6 +194,7 @@ module phenakite_core #(
       .config_frame       (config_frame[i]),
       .frame_end          (frame_end[i]),
       .config_shown       (config_shown[i]),
+      .config_dropped     (config_dropped[i]),
       .aligned            (aligned[i]),
       .header_start       (header_start[i]),
       .slip_count         (slip_count[i]),
@@ -278,6 +280,8 @@ module phenakite_core #(
     .config_frame      (config_frame[0]),
     .frame_end         (frame_end[0]),
     .config_shown      (config_shown[0]),
+    .config_dropped    (config_dropped[0]),
+    .lane_aligned      (aligned[0]),
     .frame_start       (frame_start),
     .reads_done        (reads_done),
     .start_phase       (start_phase),

@@ -24,6 +24,7 @@ module rx_lane #(
   output logic        config_frame,
   output logic        frame_end,
   output logic        config_shown,
+  output logic        config_dropped,
   output logic        aligned,
   output logic        header_start,
   output logic [7:0]  slip_count,
@@ -119,6 +120,7 @@ module rx_lane #(
     .read_bank       (read_bank),
     .show            (show),
     .config_shown    (config_shown),
+    .config_dropped  (config_dropped),
     .slip_count      (slip_count)
   );
 
