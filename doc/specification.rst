@@ -202,16 +202,17 @@ Connection memory word      Four 12-bit fields, field *k* for output lane 4 *g* 
 Each of the six frame stores holds both banks of all 24 lanes. Each connection
 memory is read once per slot, every fourth cycle, and a shadow entry is
 written through the bit mask in one of the three free cycles. A swap takes
-effect at an output frame start. The new shadow bank is then refilled from
-the new active bank in the free cycles (128 reads and 128 writes, within one
-frame). Configuration writes wait for that copy, so an update changes only the
-entries it writes.
+effect at an output frame start. In the output frame after a swap, each
+word that the slot reader takes from the new active bank is also written into
+the shadow bank in a free cycle, so the copy takes 128 writes and no extra
+reads, and ends within that frame. Configuration writes wait for the copy, so
+an update changes only the entries it writes.
 
 After reset both banks are cleared to "send 0" (source lane 31) before any
-packet acts, and the map is invalid, so every slot bit is sent as 0 until the
-first swap. The map-valid bit alone would let
-the first swap activate all entries that the host did not write (design review,
-row S4).
+packet acts. The 256 clearing writes take the free cycles, about 342 cycles
+in all. The map is invalid until the first swap, and every slot bit is then
+sent as 0. The map-valid bit alone would let the first swap activate all
+entries that the host did not write (design review, row S4).
 
 6 Pipelines
 ===========
