@@ -26,7 +26,7 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff_coverage
 
 model-test:
-	$(PYTHON) -m model.selftest
+	$(PYTHON) -m model.phenakite_model
 
 # Murphi models; run outside CI
 model:
@@ -38,6 +38,7 @@ model:
 # ------------------------------------------------------------------
 
 -include flow/flow.mk
+include mk/checks.mk
 
 # ------------------------------------------------------------------
 # Continuous integration

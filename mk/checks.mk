@@ -1,0 +1,142 @@
+# ------------------------------------------------------------------
+# checks.mk      Project checks beside sign-off, and their faults
+# ------------------------------------------------------------------
+
+CHECK_PYTHON   ?= $(or $(PYTHON),python3)
+CHECK_RESULTS  ?= build/flow/results/ihp-sg13g2/phenakite/$(or $(FLOW_VARIANT),base)
+CHECK_DATABASE ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_CHAINS   ?= $(CHECK_RESULTS)/scan_chains.json
+CHECK_WORK     ?= build/checks
+CHECK_FAULTS   := $(CHECK_WORK)/faults
+CHECK_SCRIPTS  := scripts
+
+.PHONY: checks check-scan-shift check-four-state check-hold-share check-chain-balance \
+        check-clock-skew check-utilization check-ir-shift check-faults check-fault-scan-shift \
+        check-fault-four-state check-fault-hold-share check-fault-chain-balance \
+        check-fault-clock-skew check-fault-utilization check-fault-ir-shift check-fault-missing
+
+checks: check-four-state check-utilization check-chain-balance check-scan-shift \
+        check-hold-share check-clock-skew check-ir-shift
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+check-scan-shift:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_shift_sim.py --database $(CHECK_DATABASE) --chains $(CHECK_CHAINS) \
+	  --work $(CHECK_WORK)/scan_shift
+
+check-four-state:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/four_state_sim.py --rtl rtl --work $(CHECK_WORK)/four_state
+
+check-hold-share:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_share.py --database $(CHECK_DATABASE) --work $(CHECK_WORK)/hold_share
+
+check-chain-balance:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/chain_balance.py --database $(CHECK_DATABASE) --chains $(CHECK_CHAINS) \
+	  --work $(CHECK_WORK)/chain_balance
+
+check-clock-skew:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_skew.py --database $(CHECK_DATABASE) --work $(CHECK_WORK)/clock_skew
+
+check-ir-shift:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_shift.py --database $(CHECK_DATABASE) --work $(CHECK_WORK)/ir_shift
+
+# Utilization at floorplan is measured by the floorplan check; only its
+# utilization lines are judged here.
+CHECK_FLOORPLAN ?= $(CHECK_RESULTS)/floorplan.json
+
+define utilization
+	@mkdir -p $(dir $(2))
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_floorplan.py --config flow/config.mk --floorplan $(1) \
+	  --placed $(CHECK_RESULTS)/place.json --chains $(CHECK_CHAINS) > $(2) 2>&1 || true
+	@grep -E '^FAIL inputs|^(PASS|FAIL) utilization' $(2) || echo "FAIL utilization: no figure in $(2)"
+	@! grep -q '^FAIL utilization' $(2) && grep -q '^PASS utilization:' $(2)
+endef
+
+check-utilization:
+	$(call utilization,$(CHECK_FLOORPLAN),$(CHECK_WORK)/utilization.txt)
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# Each check runs on a copy of its input damaged here, and must fail
+# with the failure named.
+check-faults: check-fault-missing check-fault-four-state check-fault-utilization \
+              check-fault-chain-balance check-fault-hold-share check-fault-clock-skew \
+              check-fault-scan-shift check-fault-ir-shift
+	@echo "check-faults: every check failed on its damaged input"
+
+# $(1) name, $(2) expected FAIL line (extended regular expression), $(3) command
+define expect_failure
+	@mkdir -p $(CHECK_FAULTS)
+	@if $(3) > $(CHECK_FAULTS)/$(1).txt 2>&1; then \
+	  cat $(CHECK_FAULTS)/$(1).txt; echo "$(1): the check passed a damaged input"; exit 1; fi
+	@grep -E '$(2)' $(CHECK_FAULTS)/$(1).txt || \
+	  { cat $(CHECK_FAULTS)/$(1).txt; echo "$(1): not the expected failure"; exit 1; }
+	@echo "$(1): failed as expected"
+endef
+
+DAMAGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/damage_copy.py
+
+check-fault-missing:
+	$(call expect_failure,missing_scan_shift,^FAIL scan_shift_sim: cannot run: missing input,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_shift_sim.py --database $(CHECK_FAULTS)/absent.odb --work $(CHECK_FAULTS)/absent)
+	$(call expect_failure,missing_four_state,^FAIL four_state_sim: cannot run: no RTL,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/four_state_sim.py --rtl $(CHECK_FAULTS)/absent --work $(CHECK_FAULTS)/absent)
+	$(call expect_failure,missing_hold_share,^FAIL hold_share: cannot run: missing input,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_share.py --database $(CHECK_FAULTS)/absent.odb --work $(CHECK_FAULTS)/absent)
+	$(call expect_failure,missing_chain_balance,^FAIL chain_balance: cannot run: missing input,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/chain_balance.py --chains $(CHECK_FAULTS)/absent.json --work $(CHECK_FAULTS)/absent)
+	$(call expect_failure,missing_clock_skew,^FAIL clock_skew: cannot run: missing input,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_skew.py --database $(CHECK_FAULTS)/absent.odb --work $(CHECK_FAULTS)/absent)
+	$(call expect_failure,missing_ir_shift,^FAIL ir_shift: cannot run: missing input,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_shift.py --database $(CHECK_FAULTS)/absent.odb --work $(CHECK_FAULTS)/absent)
+
+# Output registers without reset stay unknown after reset
+check-fault-four-state:
+	$(DAMAGE) drop-reset --rtl rtl --out $(CHECK_FAULTS)/rtl
+	$(call expect_failure,four_state,^FAIL four_state_sim: func has unknown tx_data,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/four_state_sim.py --rtl $(CHECK_FAULTS)/rtl --work $(CHECK_FAULTS)/four_state)
+
+check-fault-utilization:
+	$(DAMAGE) utilization --floorplan $(CHECK_FLOORPLAN) --value 60 --out $(CHECK_FAULTS)/floorplan.json
+	$(call expect_failure,utilization,^FAIL utilization: 60.00%,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-utilization CHECK_FLOORPLAN=$(CHECK_FAULTS)/floorplan.json \
+	    CHECK_WORK=$(CHECK_FAULTS)/utilization)
+
+# Chain 1 ends 100 flops early
+check-fault-chain-balance:
+	$(DAMAGE) cut-chain --database $(CHECK_DATABASE) --chains $(CHECK_CHAINS) --chain 1 --drop 100 \
+	  --out $(CHECK_FAULTS)/chain_balance/cut.v
+	$(call expect_failure,chain_balance,^FAIL chain_balance: chain 1 traced [0-9]+ flops.*over the shortest,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/chain_balance.py --netlist $(CHECK_FAULTS)/chain_balance/cut.v \
+	    --chains $(CHECK_CHAINS) --work $(CHECK_FAULTS)/chain_balance)
+
+# 2,000 delay cells ahead of each of macro, scan and functional inputs
+check-fault-hold-share:
+	$(DAMAGE) hold-cells --database $(CHECK_DATABASE) --out $(CHECK_FAULTS)/hold.odb
+	$(call expect_failure,hold_share,^FAIL hold_share: .* hold buffers .* limit under 8%,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_share.py --database $(CHECK_FAULTS)/hold.odb --work $(CHECK_FAULTS)/hold_share)
+
+# Six delay cells ahead of one group 1 register's clock pin
+check-fault-clock-skew:
+	$(DAMAGE) late-clock --database $(CHECK_DATABASE) --out $(CHECK_FAULTS)/late_clock.odb
+	$(call expect_failure,clock_skew,^FAIL clock_skew: .*core_clk slow skew [1-9][.0-9]* ns over 0.6 ns,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_skew.py --database $(CHECK_FAULTS)/late_clock.odb \
+	    --work $(CHECK_FAULTS)/clock_skew)
+
+# Chain 2 loses its last flop
+check-fault-scan-shift:
+	$(DAMAGE) cut-chain --database $(CHECK_DATABASE) --chains $(CHECK_CHAINS) --chain 2 --drop 1 \
+	  --out $(CHECK_FAULTS)/scan_shift/cut.v
+	$(call expect_failure,scan_shift,^FAIL scan_shift_sim: chain 2 measured [0-9]+ against [0-9]+,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_shift_sim.py --netlist $(CHECK_FAULTS)/scan_shift/cut.v \
+	    --chains $(CHECK_CHAINS) --work $(CHECK_FAULTS)/scan_shift)
+
+# Supply metals fifty times as resistive
+check-fault-ir-shift:
+	$(DAMAGE) weak-grid --database $(CHECK_DATABASE) --out $(CHECK_FAULTS)/weak_grid.odb
+	$(call expect_failure,ir_shift,^FAIL ir_shift: .*drops [0-9.]+% .*over 2%,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_shift.py --database $(CHECK_FAULTS)/weak_grid.odb --work $(CHECK_FAULTS)/ir_shift)

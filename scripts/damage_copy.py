@@ -1,0 +1,221 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# damage_copy.py      Damaged copies of check inputs for fault runs
+# ------------------------------------------------------------------
+
+import argparse
+import glob
+import json
+import os
+import re
+import shutil
+import sys
+
+from checklib import CheckError, netlist_from_database, openroad, require
+
+
+def changed(before, after, what):
+    if before == after:
+        raise CheckError(f"the damage to {what} found nothing to change")
+    return after
+
+
+# ------------------------------------------------------------------
+# Netlist and chain map
+# ------------------------------------------------------------------
+
+def instance_body(text, name):
+    # Connections of one instance
+    pattern = rf"(?<=\s)(?:\\{re.escape(name)} |{re.escape(name)})\s*\((.*?)\);"
+    match = re.search(pattern, text, re.S)
+    if not match:
+        raise CheckError(f"instance {name} is not in the netlist")
+    return match
+
+
+def cut_chain(args):
+    # Chain end moved to an earlier flop
+    if args.database:
+        args.netlist = netlist_from_database(args.database, os.path.dirname(os.path.abspath(args.out)))
+    require(args.netlist, args.chains)
+    with open(args.netlist) as handle:
+        text = handle.read()
+    with open(args.chains) as handle:
+        chain = [entry for entry in json.load(handle)["chains"] if entry["chain"] == args.chain][0]
+    flop = chain["flops"][-1 - args.drop]
+    new_end = re.search(r"\.Q\(\s*(\\\S+ |[^\s()]+)\s*\)", instance_body(text, flop).group(1)).group(1)
+    mux = instance_body(text, f"u_core.scan_out[{args.chain}].u_scan_out_mux.u_cell")
+    body = re.sub(r"\.A1\(\s*(\\\S+ |[^\s()]+)\s*\)", lambda _: f".A1({new_end})", mux.group(1))
+    damaged = text[:mux.start(1)] + changed(mux.group(1), body, "the mux") + text[mux.end(1):]
+    with open(args.out, "w") as handle:
+        handle.write(damaged)
+
+
+def drop_reset(args):
+    # Serializers without reset
+    sources = glob.glob(os.path.join(args.rtl, "*.sv"))
+    require(*sources, os.path.join(args.rtl, "serializer.sv"))
+    os.makedirs(args.out, exist_ok=True)
+    for source in sources:
+        shutil.copy(source, args.out)
+    path = os.path.join(args.out, "serializer.sv")
+    with open(path) as handle:
+        text = handle.read()
+    with open(path, "w") as handle:
+        handle.write(changed(text, text.replace("if (reset)", "if (1'b0)"), path))
+
+
+def raise_utilization(args):
+    require(args.floorplan)
+    with open(args.floorplan) as handle:
+        facts = json.load(handle)
+    facts["utilization_pct"] = args.value
+    with open(args.out, "w") as handle:
+        json.dump(facts, handle)
+
+
+# ------------------------------------------------------------------
+# Databases
+# ------------------------------------------------------------------
+
+DELAY_CELL = """
+proc delay_cell {name net location} {
+  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  set out [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $out
+  return $out
+}
+
+proc insert_before {iterm name count} {
+  set net [$iterm getNet]
+  set location [[$iterm getInst] getLocation]
+  $iterm disconnect
+  for {set k 0} {$k < $count} {incr k} {
+    set net [delay_cell $name$k $net $location]
+  }
+  $iterm connect $net
+}
+"""
+
+# Delay cells ahead of macro inputs, scan inputs and functional inputs
+HOLD_CELLS = DELAY_CELL + r"""
+read_db {%(database)s}
+set picked {macro {} scan {} functional {}}
+foreach inst [[ord::get_db_block] getInsts] {
+  set block_cell [[$inst getMaster] isBlock]
+  set flop [string match sg13g2_sdf* [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set kind [expr {$block_cell ? "macro" : ($flop && $pin eq "SCD") ? "scan" : ($flop && $pin eq "D") ? "functional" : ""}]
+    if {$kind ne "" && [llength [dict get $picked $kind]] < %(count)s} {
+      dict lappend picked $kind $iterm
+    }
+  }
+}
+set index 0
+dict for {kind iterms} $picked {
+  foreach iterm $iterms {
+    insert_before $iterm hold[expr {900000 + [incr index]}]_ 1
+  }
+  puts "INSERTED $kind [llength $iterms]"
+}
+write_db {%(out)s}
+"""
+
+# A chain of delay cells ahead of one group 1 register's clock pin
+LATE_CLOCK = DELAY_CELL + r"""
+read_db {%(database)s}
+proc first_register {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      return $iterm
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set found [first_register [$output getNet]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {group_gate\\?\[1\\?\]} [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set clock_pin [first_register [[$inst findITerm GCLK] getNet]]
+  }
+}
+insert_before $clock_pin late_clock_ %(count)s
+puts "DELAYED [[$clock_pin getInst] getName]"
+write_db {%(out)s}
+"""
+
+# Every metal of the supply grid fifty times as resistive
+WEAK_GRID = r"""
+read_db {%(database)s}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    $layer setResistance [expr {50 * [$layer getResistance]}]
+  }
+}
+write_db {%(out)s}
+"""
+
+
+def database_damage(script, result):
+    def damage(args):
+        require(args.database)
+        work = os.path.dirname(os.path.abspath(args.out))
+        text = openroad(script % {"database": os.path.abspath(args.database), "out": os.path.abspath(args.out),
+                                  "count": args.count}, work, os.path.basename(args.out) + ".damage", 900)
+        if not re.search(result, text, re.M):
+            raise CheckError(f"the damage left no {result} line")
+    return damage
+
+
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="Writes a damaged copy of a check's input.")
+    kinds = parser.add_subparsers(dest="kind", required=True)
+    kind = kinds.add_parser("cut-chain")
+    kind.add_argument("--netlist")
+    kind.add_argument("--database", help="database whose netlist is damaged, in place of --netlist")
+    kind.add_argument("--chains", required=True)
+    kind.add_argument("--chain", type=int, required=True)
+    kind.add_argument("--drop", type=int, required=True)
+    kind.set_defaults(run=cut_chain)
+    kind = kinds.add_parser("drop-reset")
+    kind.add_argument("--rtl", required=True)
+    kind.set_defaults(run=drop_reset)
+    kind = kinds.add_parser("utilization")
+    kind.add_argument("--floorplan", required=True)
+    kind.add_argument("--value", type=float, required=True)
+    kind.set_defaults(run=raise_utilization)
+    for name, script, result, count in (("hold-cells", HOLD_CELLS, "^INSERTED", 2000),
+                                        ("late-clock", LATE_CLOCK, "^DELAYED", 6),
+                                        ("weak-grid", WEAK_GRID, "", 0)):
+        kind = kinds.add_parser(name)
+        kind.add_argument("--database", required=True)
+        kind.add_argument("--count", type=int, default=count)
+        kind.set_defaults(run=database_damage(script, result))
+    for kind in kinds.choices.values():
+        kind.add_argument("--out", required=True)
+
+    args = parser.parse_args()
+    try:
+        os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+        args.run(args)
+    except (CheckError, OSError, KeyError, IndexError, AttributeError) as error:
+        print(f"damage_copy: {args.kind} failed: {error}")
+        sys.exit(1)
+    print(f"damage_copy: {args.kind} written to {args.out}")
