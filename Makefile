@@ -44,6 +44,9 @@ include mk/checks.mk
 # Continuous integration
 # ------------------------------------------------------------------
 
+early: place
+	$(SIGNOFF) run $(CONFIG) --early build/flow/placed.odb -j $(JOBS) --out build/signoff_early
+
 test: ci
 
 ci: model-test bench place early check-floorplan check-floorplan-fault

@@ -1,0 +1,113 @@
+# ------------------------------------------------------------------
+# config.mk      ORFS settings of the phenakite chip
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = phenakite
+export DESIGN_NICKNAME = phenakite
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR    := $(PROJECT_DIR)/flow
+
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FRAME_STORE = RM_IHPSG13_2P_256x32_c2_bm_bist
+CONN_MEMORY = RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAMS       = $(FRAME_STORE) $(CONN_MEMORY)
+
+export FRAME_STORE_MASTER = $(FRAME_STORE)
+export CONN_MEMORY_MASTER = $(CONN_MEMORY)
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# Both corners are repaired, synthesis maps against the slow one
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Pads are instantiated only, never inferred as buffers
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+export VERILOG_FILES         ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE              ?= $(PROJECT_DIR)/constraints/flow.sdc
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export REMOVE_ABC_BUFFERS     = 1
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# Core sized from the scan netlist's area, standard cells plus macros
+export FLOOR_UTILIZATION  = 52
+export FLOOR_ASPECT_RATIO = 3
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pads.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export DONT_BUFFER_PORTS   = 1
+
+# Scan flops replace all others except these
+export SCAN_EXCLUDE = *.u_sync.meta_q* *shift_phase_q*
+
+# Pad ring, from the die edge inwards
+export IO_SEALRING_OFFSET = 70
+export IO_BONDPAD_SIZE    = 70
+export IO_LENGTH          = 180
+
+# Tier heights in um, south to north; bands share what the macros leave
+export RECEIVE_BAND    = 290
+export MACRO_GAP       = 15
+export CENTRAL_CHANNEL = 90
+export TRANSMIT_BAND   = 120
+export COLUMN_CHANNEL  = 77
+
+# Orientations put every macro's pin edge towards its logic
+export LOWER_CONN_MEMORY_ORIENT = R0
+export LOWER_FRAME_STORE_ORIENT = MX
+export UPPER_FRAME_STORE_ORIENT = R0
+export UPPER_CONN_MEMORY_ORIENT = MX
+
+# Keep-out around each macro, in um
+export MACRO_KEEPOUT = 10
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+export PDN_TCL      = $(FLOW_DIR)/power.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pads.tcl
+
+export CORE_RING_WIDTH   = 10
+export CORE_RING_SPACING = 2
+export CORE_RING_OFFSET  = 4.5
+
+export TOP_SUPPLY_LAYER = TopMetal2
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+export PLACE_DENSITY         = 0.60
+
+# The placer's own congestion estimate flags about 12% of its tiles
+# whatever it does, while global routing of the same placement overflows
+# nowhere, so its routability loop only costs time.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl

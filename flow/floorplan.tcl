@@ -1,0 +1,72 @@
+# ------------------------------------------------------------------
+# floorplan.tcl      Scan swap and core size from measured area
+# ------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+
+# Groups 1 and 2 drive nothing until placement moves their registers,
+# so dead-logic removal must leave their gates alone.
+foreach gate [group_gates] {
+  $gate setDoNotTouch 1
+}
+
+# Scan swap
+# The flops are replaced ahead of the floorplan, before any power grid
+# exists, so that the core is sized from the scan netlist.
+scan_swap
+
+# Synthesis buffers go now, the floorplan step would remove them anyway
+if {$::env(REMOVE_ABC_BUFFERS)} {
+  remove_buffers
+}
+
+# Measured area
+set block [flow_block]
+set dbu_area [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu_area}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# The tie cells are split to one per load right after the floorplan
+foreach tie [insts_matching * sg13g2_tie*] {
+  set master [$tie getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu_area}]
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      set cell_area [expr {$cell_area + ($loads - 1) * $area}]
+    }
+  }
+}
+
+# Core and die
+set site [find_site $::env(PLACE_SITE)]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(FLOOR_UTILIZATION)}]
+set core_height [expr {round(sqrt($core_area / $::env(FLOOR_ASPECT_RATIO)) / $row_height) * $row_height}]
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# Seal ring space, bond pad, pad and core ring, with the ring's core
+# offset kept to the pads too, rounded up to the site grid
+set margin [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) \
+  + 2 * $::env(CORE_RING_OFFSET) + 2 * $::env(CORE_RING_WIDTH) + $::env(CORE_RING_SPACING)}]
+set margin_x [expr {ceil($margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($margin / $row_height) * $row_height}]
+
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
+  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" \
+  [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
+
+utl::info FLW 940 [format "Cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, die %s." \
+  $cell_area $macro_area $core_width $core_height $::env(DIE_AREA)]

@@ -1,0 +1,85 @@
+# ------------------------------------------------------------------
+# macros.tcl      Macro tiers, columns and keep-outs
+# ------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+
+set block [flow_block]
+set core [$block getCoreArea]
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [um [$site getWidth]]
+
+set frame_stores [frame_stores]
+set conn_memories [conn_memories]
+set fs_master [[lindex $frame_stores 0] getMaster]
+set cm_master [[lindex $conn_memories 0] getMaster]
+set fs_width [um [$fs_master getWidth]]
+set fs_height [um [$fs_master getHeight]]
+set cm_width [um [$cm_master getWidth]]
+set cm_height [um [$cm_master getHeight]]
+
+# Tiers, south to north
+# The three bands keep the ratio of their nominal heights and take
+# whatever height the macros and gaps leave.
+set stack [expr {2 * ($cm_height + $::env(MACRO_GAP) + $fs_height)}]
+set bands [expr {$::env(RECEIVE_BAND) + $::env(CENTRAL_CHANNEL) + $::env(TRANSMIT_BAND)}]
+set scale [expr {($core_height - $stack) / $bands}]
+if {$scale < 0.5} {
+  utl::error FLW 950 [format "Core height %.1f um leaves the bands only %.0f%% of their height." \
+    $core_height [expr {100 * $scale}]]
+}
+
+proc snap {value origin step} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+set lower_cm_y [expr {$core_y + $::env(RECEIVE_BAND) * $scale}]
+set lower_fs_y [expr {$lower_cm_y + $cm_height + $::env(MACRO_GAP)}]
+set upper_fs_y [expr {$lower_fs_y + $fs_height + $::env(CENTRAL_CHANNEL) * $scale}]
+set upper_cm_y [expr {$upper_fs_y + $fs_height + $::env(MACRO_GAP)}]
+
+# Columns, centred, group 2c below and 2c + 1 above
+set column_width [expr {max($fs_width, $cm_width)}]
+set columns [expr {3 * $column_width + 2 * $::env(COLUMN_CHANNEL)}]
+set first_column_x [expr {$core_x + ($core_width - $columns) / 2}]
+
+# Macros sit on the site grid across and on the manufacturing grid upright,
+# so that the tiers keep their heights exactly; rows under them are cut.
+proc place_sram {inst x y orient} {
+  upvar core_x core_x site_width site_width
+  set grid [um [[[ord::get_db] getTech] getManufacturingGrid]]
+  set x [snap $x $core_x $site_width]
+  set y [snap $y 0 $grid]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+for {set c 0} {$c < 3} {incr c} {
+  set column_x [expr {$first_column_x + $c * ($column_width + $::env(COLUMN_CHANNEL))}]
+  set fs_x [expr {$column_x + ($column_width - $fs_width) / 2}]
+  set cm_x [expr {$column_x + ($column_width - $cm_width) / 2}]
+  set lower [expr {2 * $c}]
+  set upper [expr {2 * $c + 1}]
+  place_sram [lindex $conn_memories $lower] $cm_x $lower_cm_y $::env(LOWER_CONN_MEMORY_ORIENT)
+  place_sram [lindex $frame_stores $lower] $fs_x $lower_fs_y $::env(LOWER_FRAME_STORE_ORIENT)
+  place_sram [lindex $frame_stores $upper] $fs_x $upper_fs_y $::env(UPPER_FRAME_STORE_ORIENT)
+  place_sram [lindex $conn_memories $upper] $cm_x $upper_cm_y $::env(UPPER_CONN_MEMORY_ORIENT)
+}
+
+# Keep-outs
+# Each macro gets a halo and a hard placement blockage over it, so that
+# the gaps between pinless edges stay empty.
+set keepout [dbu $::env(MACRO_KEEPOUT)]
+foreach inst [concat $frame_stores $conn_memories] {
+  odb::dbBox_create $inst $keepout $keepout $keepout $keepout
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $keepout, [$core xMin])}] \
+    [expr {max([$box yMin] - $keepout, [$core yMin])}] \
+    [expr {min([$box xMax] + $keepout, [$core xMax])}] \
+    [expr {min([$box yMax] + $keepout, [$core yMax])}]
+}

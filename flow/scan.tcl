@@ -1,0 +1,266 @@
+# ------------------------------------------------------------------
+# scan.tcl      Scan flop swap, group clocks and chain stitching
+# ------------------------------------------------------------------
+
+proc scan_excluded {inst} {
+  set name [plain_name [$inst getName]]
+  foreach pattern $::env(SCAN_EXCLUDE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ------------------------------------------------------------------
+# Swap
+# ------------------------------------------------------------------
+
+# Each sg13g2 flop has a scan twin with the same pins plus SCD and SCE,
+# named with an added "s". odb cannot swap masters whose pins differ, so
+# every flop is rebuilt under its own name and reconnected.
+proc scan_swap {} {
+  set db [ord::get_db]
+  set block [flow_block]
+  set enable [pad_core_net scan_en]
+  set swapped 0
+  set kept 0
+
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_dl[hl]} $master_name]} {
+      utl::error FLW 910 "Latch [plain_name [$inst getName]] has no scan replacement."
+    }
+    if {![regexp {^sg13g2_df} $master_name]} {
+      continue
+    }
+    if {[scan_excluded $inst]} {
+      incr kept
+      continue
+    }
+    set twin [$db findMaster [regsub {^sg13g2_d} $master_name sg13g2_sd]]
+    if {$twin eq "NULL"} {
+      utl::error FLW 911 "$master_name has no scan twin."
+    }
+
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+      [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SCE] connect $enable
+    incr swapped
+  }
+
+  if {$swapped == 0} {
+    utl::error FLW 912 "No flop was replaced by a scan flop."
+  }
+  utl::info FLW 913 "Scan swap: $swapped scan flops, $kept flops kept by SCAN_EXCLUDE."
+}
+
+# ------------------------------------------------------------------
+# Groups and clocks
+# ------------------------------------------------------------------
+
+# Placement may have buffered scan_en, so the scan flops are found by master
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[flow_block] getInsts] {
+    if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+      if {[[$inst findITerm SCE] getNet] eq "NULL"} {
+        utl::error FLW 914 "Scan flop [plain_name [$inst getName]] has no scan enable."
+      }
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc center_x {inst} {
+  return [lindex [inst_center $inst] 0]
+}
+
+proc center_y {inst} {
+  return [lindex [inst_center $inst] 1]
+}
+
+proc sort_by_x {insts} {
+  set keyed [lmap inst $insts {list [center_x $inst] $inst}]
+  return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+}
+
+# Group g holds the g-th third of the scan flops counted from the west;
+# the boundaries lie halfway between neighbouring flops.
+proc scan_groups {flops} {
+  set sorted [sort_by_x $flops]
+  set count [llength $sorted]
+  set groups {}
+  set bounds {}
+  for {set g 0} {$g < 3} {incr g} {
+    set first [expr {$g * $count / 3}]
+    set last [expr {($g + 1) * $count / 3 - 1}]
+    lappend groups [lrange $sorted $first $last]
+    if {$g < 2} {
+      set next [lindex $sorted [expr {$last + 1}]]
+      lappend bounds [expr {([center_x [lindex $sorted $last]] + [center_x $next]) / 2}]
+    }
+  }
+  return [list $groups $bounds]
+}
+
+proc group_of_x {x bounds} {
+  set g 0
+  foreach bound $bounds {
+    if {$x > $bound} {
+      incr g
+    }
+  }
+  return $g
+}
+
+# Every register and macro clock pin hangs on group 0's gate in the netlist
+proc move_group_clocks {bounds} {
+  set gates [group_gates]
+  set nets [lmap gate $gates {gate_net $gate}]
+  set moved {0 0 0}
+  foreach iterm [[lindex $nets 0] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![regexp {^sg13g2_s?df} [$master getName]] && ![$master isBlock]} {
+      utl::error FLW 920 "Clock of group 0 reaches [plain_name [$inst getName]] ([$master getName]), neither register nor macro."
+    }
+    set g [group_of_x [center_x $inst] $bounds]
+    lset moved $g [expr {[lindex $moved $g] + 1}]
+    if {$g != 0} {
+      $iterm disconnect
+      $iterm connect [lindex $nets $g]
+    }
+  }
+  utl::info FLW 921 "Clock pins per group gate: $moved."
+}
+
+# ------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------
+
+# Serpentine from south to north in bands of about twice the mean flop
+# spacing, starting at the end of the first band nearer the scan input.
+proc chain_order {flops start_x} {
+  set xs [lmap inst $flops {center_x $inst}]
+  set ys [lmap inst $flops {center_y $inst}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_max [tcl::mathfunc::max {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set y_max [tcl::mathfunc::max {*}$ys]
+  set area [expr {double($x_max - $x_min + 1) * ($y_max - $y_min + 1)}]
+  set band [expr {max(1.0, sqrt(3.0 * $area / [llength $flops]))}]
+  set west_first [expr {abs($start_x - $x_min) <= abs($start_x - $x_max)}]
+
+  set keyed {}
+  foreach inst $flops x $xs y $ys {
+    set row [expr {int(($y - $y_min) / $band)}]
+    set eastward [expr {($row % 2 == 0) == $west_first}]
+    lappend keyed [list $row [expr {$eastward ? $x : -$x}] $inst]
+  }
+  set ordered [lsort -integer -index 1 $keyed]
+  set ordered [lsort -integer -index 0 $ordered]
+  return [lmap entry $ordered {lindex $entry 2}]
+}
+
+proc q_net {flop} {
+  set iterm [$flop findITerm Q]
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create [flow_block] "[$flop getName]_scan_q"]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}
+
+# The chain end replaces the tie on the scan output mux
+proc connect_scan_out {mux net} {
+  set iterm [$mux findITerm A1]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+    set tie [[lindex [$old getITerms] 0] getInst]
+    if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
+    }
+  }
+}
+
+proc stitch_chain {flops scan_in mux} {
+  set net $scan_in
+  foreach flop $flops {
+    set scd [$flop findITerm SCD]
+    if {[$scd getNet] ne "NULL"} {
+      $scd disconnect
+    }
+    $scd connect $net
+    set net [q_net $flop]
+  }
+  connect_scan_out $mux $net
+}
+
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+
+proc scan_stitch {chain_file} {
+  set flops [scan_flops]
+  lassign [scan_groups $flops] groups bounds
+  move_group_clocks $bounds
+
+  set muxes [scan_out_muxes]
+  set gates [group_gates]
+  set records {}
+  for {set g 0} {$g < 3} {incr g} {
+    set members [sort_by_x [lindex $groups $g]]
+    set half [expr {[llength $members] / 2}]
+    set halves [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]]
+    for {set k 0} {$k < 2} {incr k} {
+      set c [expr {2 * $g + $k}]
+      set scan_in_port "rx_data\[[expr {4 * $c}]\]"
+      set scan_out_port "tx_data\[[expr {4 * $c}]\]"
+      set scan_in [pad_core_net $scan_in_port]
+      set in_pad [pad_of_port $scan_in_port]
+      set chain [chain_order [lindex $halves $k] [center_x $in_pad]]
+      stitch_chain $chain $scan_in [lindex $muxes $c]
+      lappend records [list $c $g $scan_in_port $scan_out_port \
+        [plain_name [[lindex $gates $g] getName]] $chain]
+      utl::info FLW 930 "Chain $c: group $g, [llength $chain] flops, $scan_in_port to $scan_out_port."
+    }
+  }
+
+  set out [open $chain_file w]
+  puts $out "\{"
+  puts $out "  \"group_bounds_um\": \[[join [lmap b $bounds {format %.2f [um $b]}] {, }]\],"
+  puts $out "  \"chains\": \["
+  set chain_texts {}
+  foreach record $records {
+    lassign $record c g scan_in_port scan_out_port gate chain
+    set names [lmap flop $chain {json_string [plain_name [$flop getName]]}]
+    lappend chain_texts [join [list \
+      "    \{\"chain\": $c, \"group\": $g, \"length\": [llength $chain]," \
+      "     \"scan_in\": [json_string $scan_in_port], \"scan_out\": [json_string $scan_out_port]," \
+      "     \"clock_gate\": [json_string $gate]," \
+      "     \"first\": [lindex $names 0], \"last\": [lindex $names end]," \
+      "     \"flops\": \[[join $names {, }]\]\}"] "\n"]
+  }
+  puts $out [join $chain_texts ",\n"]
+  puts $out "  \]"
+  puts $out "\}"
+  close $out
+}
