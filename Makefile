@@ -8,7 +8,7 @@ JOBS       ?= 8
 PYTHON     ?= python3
 
 .PHONY: all test ci bench mutants coverage model model-test check-floorplan \
-        check-floorplan-fault early signoff clean
+        check-floorplan-fault early pinout signoff clean
 
 all: test
 
@@ -43,6 +43,11 @@ include mk/checks.mk
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
+
+# Pinout and chain map, generated from the placed design
+pinout: place
+	$(PYTHON) scripts/gen_pinout.py --floorplan build/flow/results/ihp-sg13g2/phenakite/base/floorplan.json \
+	  --chains build/flow/scan_chains.json --output doc/pinout.rst
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/placed.odb -j $(JOBS) --out build/signoff_early
