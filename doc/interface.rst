@@ -121,11 +121,18 @@ drops nor repeats a bit when its phase wraps.
 --------------
 
 A lane that is not aligned searches for a 0 followed by the sync field and a
-valid type. It then expects each further header 1 to 3 idle bits after the
-end of the frame before it. The lane is aligned after 16 consecutive headers
-at frame spacing, of which the last 9 carry the sequence bit predicted from
-the 7 before, from a nonzero predictor state. A candidate that fails any of
-these is dropped, and the search goes on from the next received bit.
+valid type. It follows up to two candidates at once, each with its own frame
+timing, header count and sequence predictor. A header found in the search
+starts a new candidate unless two candidates are already followed or it is
+the expected header of one of them. A candidate expects each further header 1
+to 3 idle bits after the end of the frame before it. The lane is aligned when
+a candidate completes 16 consecutive headers at frame spacing, of which the
+last 9 carry the sequence bit predicted from the 7 before, from a nonzero
+predictor state. A candidate that fails any of these is dropped, and its place
+is free for the next header found. With at most one header look-alike in the
+slots of each frame, the lane is therefore aligned at the 16th real header
+after the first real header that it receives while it follows fewer than two
+candidates.
 
 An aligned lane checks every header. A header error is a wrong sync or type
 field, a sequence bit other than the predicted one, or an idle run of 0 or more

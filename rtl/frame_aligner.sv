@@ -30,6 +30,8 @@ module frame_aligner #(
     IDLE   = 2'd3
   } state_t;
 
+  localparam logic [7:0] FREE = 8'hff;
+
   // In HEADER count_q holds the header bits received, in SLOTS the slot
   // number and in IDLE the idle zeros seen.
   state_t      state_q;
@@ -52,6 +54,11 @@ module frame_aligner #(
   logic [6:0]  recent_q;
   logic [23:0] older_q;
   logic [6:0]  predictor_q;
+  logic [7:0]  second_position_q;
+  logic [7:0]  second_position_d;
+  logic [3:0]  second_headers_q;
+  logic [3:0]  second_headers_d;
+  logic [6:0]  second_predictor_q;
 
   logic [7:0]  recent;
   logic        sync_found;
@@ -64,6 +71,14 @@ module frame_aligner #(
   logic        predictor_live;
   logic        header_begin;
   logic        header_error;
+  logic        main_checks;
+  logic        second_checks;
+  logic        second_predicted;
+  logic        second_sequence_ok;
+  logic        second_live;
+  logic        second_wins;
+  logic        second_free;
+  logic        second_idle;
 
   // Last eight bits, oldest first, taken from the deserializer
   assign recent = {recent_q[0], recent_q[1], recent_q[2], recent_q[3],
@@ -81,7 +96,19 @@ module frame_aligner #(
   assign sequence_ok    = (bit_value == predicted);
   assign predictor_live = (predictor_q != 7'd0);
 
-  // Frame state machine
+  // A candidate whose header either tracker checks in the same bit is
+  // already followed and is not taken a second time.
+  assign main_checks   = (state_q == HEADER) && (count_q == 7'd6);
+  assign second_checks = (second_position_q == 8'd6);
+
+  // Second tracker decode and predictor
+  assign second_free        = (second_position_q[7:6] == 2'b11);
+  assign second_idle        = (second_position_q[7:6] == 2'b10) && second_position_q[3];
+  assign second_predicted   = second_predictor_q[6] ^ second_predictor_q[5];
+  assign second_sequence_ok = (bit_value == second_predicted);
+  assign second_live        = (second_predictor_q != 7'd0);
+
+  // Frame state machine and main candidate tracker
   always_comb begin
     state_d      = state_q;
     count_d      = count_q;
@@ -96,7 +123,7 @@ module frame_aligner #(
     if (bit_valid) begin
       case (state_q)
         SEARCH: begin
-          if (candidate) begin
+          if (candidate && !second_checks) begin
             state_d     = HEADER;
             count_d     = 7'd7;
             candidate_d = 4'd0;
@@ -171,6 +198,55 @@ module frame_aligner #(
           end
         end
       endcase
+
+      // Lock by the second candidate. Its header passed the sync and type
+      // check one bit earlier, so the type bits alone give config_frame.
+      if (second_wins) begin
+        state_d     = SLOTS;
+        count_d     = 7'd0;
+        aligned_d   = 1'b1;
+        error_run_d = 2'd0;
+        config_d    = (LANE == 0) && (recent[2:1] == 2'b01);
+      end
+    end
+  end
+
+  // Second candidate tracker. Its position counts the bits of the frame
+  // followed, header bit 7 at 0 and the idle run from 136 on, and values
+  // from 192 up mark the tracker free.
+  always_comb begin
+    second_position_d = second_position_q;
+    second_headers_d  = second_headers_q;
+    second_wins       = 1'b0;
+
+    if (bit_valid) begin
+      second_position_d = second_position_q + 8'd1;
+
+      if (aligned_q) begin
+        second_position_d = FREE;
+      end else if (second_free) begin
+        second_position_d = second_position_q;
+        if (candidate && (state_q != SEARCH) && !main_checks) begin
+          second_position_d = 8'd7;
+          second_headers_d  = 4'd0;
+        end
+      end else if (second_checks && !header_ok) begin
+        second_position_d = FREE;
+      end else if (second_position_q == 8'd7) begin
+        second_headers_d = second_headers_q + 4'd1;
+        if ((second_headers_q >= 4'd7) && (!second_live || !second_sequence_ok)) begin
+          second_position_d = FREE;
+        end else if (second_headers_q == 4'd15) begin
+          second_position_d = FREE;
+          second_wins       = 1'b1;
+        end
+      end else if (second_idle) begin
+        if (bit_value) begin
+          second_position_d = (second_position_q == 8'd136) ? FREE : 8'd1;
+        end else if (second_position_q == 8'd139) begin
+          second_position_d = FREE;
+        end
+      end
     end
   end
 
@@ -196,6 +272,16 @@ module frame_aligner #(
       config_q       <= config_d;
       header_start_q <= header_begin;
       frame_end_q    <= slot_bit_valid && (count_q == 7'd127);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_position_q <= FREE;
+      second_headers_q  <= 4'd0;
+    end else begin
+      second_position_q <= second_position_d;
+      second_headers_q  <= second_headers_d;
     end
   end
 
@@ -226,8 +312,16 @@ module frame_aligner #(
 
   // Sequence history
   always_ff @(posedge clk) begin
-    if (bit_valid && (state_q == HEADER) && (count_q == 7'd7)) begin
+    if (second_wins) begin
+      predictor_q <= {second_predictor_q[5:0], bit_value};
+    end else if (bit_valid && (state_q == HEADER) && (count_q == 7'd7)) begin
       predictor_q <= {predictor_q[5:0], aligned_q ? predicted : bit_value};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bit_valid && (second_position_q == 8'd7)) begin
+      second_predictor_q <= {second_predictor_q[5:0], bit_value};
     end
   end
 
