@@ -144,9 +144,13 @@ searches again.
 ---------------------------------
 
 Every input frame of an aligned lane leaves whole in exactly one output frame.
-When a lane becomes aligned, its first complete data frame goes into the first
-output frame that starts at least 40 cycles after the frame's last word has
-left the lane for the frame stores. The word is written three cycles later.
+When a lane becomes aligned, its first complete frame goes into the first
+output frame that starts at least 40 cycles after the frame has left the lane.
+A data frame has left when its last word leaves for the frame stores, which
+write it three cycles later. A configuration frame has left when its last slot
+has been received. Because the words of a data frame can wait up to one round
+of the write arbiter, a lane whose first frame is a configuration frame runs
+with up to 24 cycles less margin for its data frames.
 Each later input frame of the lane goes into the output frame after the one
 that carried the frame before it.
 
