@@ -7,7 +7,7 @@ CONFIG     := signoff/phenakite.toml
 JOBS       ?= 8
 PYTHON     ?= python3
 
-.PHONY: all test ci bench mutants coverage model model-test check-floorplan \
+.PHONY: all test ci ci-function ci-flow bench mutants coverage model model-test check-floorplan \
         check-floorplan-fault early pinout signoff clean
 
 all: test
@@ -54,5 +54,17 @@ early: place
 
 test: ci
 
-ci: model-test bench place early check-floorplan check-floorplan-fault
-	@echo "ci: all steps passed"
+# The function checks and the flow run side by side: mutants on 6 cores,
+# the flow on NUM_CORES (8 in CI).
+CI_FUNCTION := model-test bench mutants
+CI_FLOW     := place early check-floorplan check-floorplan-fault
+
+ci-function:
+	$(MAKE) $(CI_FUNCTION) JOBS=6
+
+ci-flow:
+	$(MAKE) $(CI_FLOW)
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+	@echo "ci: $(words $(CI_FUNCTION) $(CI_FLOW)) passed, 0 failed"
