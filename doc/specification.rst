@@ -553,8 +553,10 @@ Section 4, with or without a holding register at the deserializer, and comes
 nearest 32,000 cells. If the count is still off, the planned size is corrected
 and no logic is added to reach it. Throughput does not depend on the depth.
 
-The cell and flip-flop counts of the first synthesis and the depth chosen from
-them will be entered in this section from the run records.
+The first synthesis of the full RTL gave 28,573, 30,318 and 32,211 cells at
+depths 2, 3 and 4, with 7,849, 8,713 and 9,577 flip-flops (run record
+sizing). Only depth 3 gives exactly four words, so ``FIFO_DEPTH`` is 3 and the
+planned size is corrected to about 30,300 cells.
 
 14.2 Protocol models
 --------------------
