@@ -390,8 +390,11 @@ therefore about 3,825 x 1,742 um. The pad rows run along the core ring, so each
 long edge gives its 30 pads about 3,195 um, a pitch of about 106 um for an
 80 um pad cell. The short edges give their 7 pads about 159 um each.
 
-The measured cell area, the utilization and the achieved core and die sizes
-will be entered in this section from the first floorplan run.
+The flow sizes the core from the measured area of the scan netlist. That
+area came to 0.88 mm2, larger than planned, so the core measures 3,294.72 x
+1,099.98 um at 52.0% and the die 3,997.44 x 1,803.06 um (run place-02). The
+pads then stand at a pitch of 110 um, and the receive band, central channel
+and transmit band are each about 10% taller than listed below.
 
 10.2 Tiers
 ----------
