@@ -265,9 +265,9 @@ module config_unit (
   logic [7:0]  register_address;
   logic [4:0]  register_data;
 
-  // Map writes reach the map ports one cycle after they are issued, and
-  // never in the cycle that each port keeps for its slot read.
-  assign issue_cycle = start_phase != 2'd3;
+  // Map writes reach the map ports' copies two cycles after they are
+  // issued, and never in the cycle that each port keeps for its slot read.
+  assign issue_cycle = start_phase != 2'd0;
 
   assign command          = current_packet[103:100];
   assign entry_last       = current_packet[99:98];

@@ -56,9 +56,8 @@ module lane_handoff (
   logic       kept;
   logic       drop;
   logic       insert;
-  logic       block_read;
   logic [1:0] unshown;
-  logic       block_pending;
+  logic [1:0] bank_blocked;
   logic       pop;
   logic       last_pop;
   logic [1:0] mark;
@@ -102,11 +101,18 @@ module lane_handoff (
   assign insert     = word_last && kept && !drop;
 
   // Bank ownership of the word at the FIFO head
-  assign block_read    = (head_bank == read_bank_q) && !reads_done_q;
-  assign unshown       = entry_valid_q & ~entry_config_q & entry_written_q;
-  assign block_pending = (unshown[0] && (entry_bank_q[0] == head_bank)) || (unshown[1] && (entry_bank_q[1] == head_bank));
-  assign word_valid    = head_valid && !block_read && !block_pending;
-  assign pop           = word_valid && word_ready;
+  // Both banks are judged from the lane's own registers, so the head word's
+  // bank only selects the result on its way to the collector.
+  assign unshown = entry_valid_q & ~entry_config_q & entry_written_q;
+
+  for (genvar b = 0; b < 2; b++) begin : bank
+    assign bank_blocked[b] = (read_bank_q == 1'(b) && !reads_done_q) ||
+                             (unshown[0] && entry_bank_q[0] == 1'(b)) ||
+                             (unshown[1] && entry_bank_q[1] == 1'(b));
+  end
+
+  assign word_valid = head_valid && !bank_blocked[head_bank];
+  assign pop        = word_valid && word_ready;
   assign last_pop      = pop && (head_number == 2'd3);
 
   // The last word of a frame marks the oldest data entry as written

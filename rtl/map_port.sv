@@ -8,7 +8,7 @@ module map_port #(
   input  logic        clk,
   input  logic        reset,
 
-  // Slot read schedule
+  // Slot read schedule, one cycle ahead of the port
   input  logic        slot_read,
   input  logic [6:0]  slot_number,
   output logic        index_load,
@@ -37,6 +37,51 @@ module map_port #(
 );
 
   // ------------------------------------------------------------------
+  // Local copies of the broadcasts
+  // ------------------------------------------------------------------
+
+  // The read schedule and the map commands cross the whole core, so each
+  // port registers its own copy one cycle after they are issued. The keep
+  // attribute stops synthesis from merging the six identical copies.
+  logic        port_read;
+  logic [6:0]  port_slot;
+  logic        port_bank;
+  logic        port_copy;
+  logic        port_write;
+  logic        port_fill;
+  logic [7:0]  port_address;
+  logic [4:0]  port_first;
+  logic [4:0]  port_last;
+  logic [11:0] port_index;
+  logic        port_zero;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_read  <= 1'b0;
+      port_copy  <= 1'b0;
+      port_write <= 1'b0;
+    end
+    else begin
+      port_read  <= slot_read;
+      port_copy  <= copy_enable;
+      port_write <= map_write;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    port_slot    <= slot_number;
+    port_bank    <= active_bank;
+    port_fill    <= map_fill;
+    port_address <= map_address;
+    port_first   <= map_first;
+    port_last    <= map_last;
+    port_index   <= map_index;
+    port_zero    <= map_zero;
+  end
+
+  // ------------------------------------------------------------------
   // Schedule
   // ------------------------------------------------------------------
 
@@ -52,17 +97,17 @@ module map_port #(
       index_load  <= 1'b0;
     end
     else begin
-      read_issued <= slot_read;
+      read_issued <= port_read;
       index_load  <= read_issued;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_read)
-      read_slot <= slot_number;
+    if (port_read)
+      read_slot <= port_slot;
   end
 
-  assign copy_now = copy_enable && index_load;
+  assign copy_now = port_copy && index_load;
 
   // ------------------------------------------------------------------
   // Field decode
@@ -81,8 +126,8 @@ module map_port #(
     logic [4:0] lane_wrapped;
     logic [5:0] last_bound;
 
-    assign lane_sum    = {1'b0, OutputLane} + {1'b0, map_index[11:7]};
-    assign last_bound  = {1'b0, map_last} + 6'd1;
+    assign lane_sum    = {1'b0, OutputLane} + {1'b0, port_index[11:7]};
+    assign last_bound  = {1'b0, port_last} + 6'd1;
 
     always_comb begin
       if (lane_sum >= 6'd48)
@@ -94,13 +139,13 @@ module map_port #(
     end
 
     always_comb begin
-      if (!map_fill) begin
-        field_enable[k] = map_first == OutputLane;
-        field_lane[k]   = map_index[11:7];
+      if (!port_fill) begin
+        field_enable[k] = port_first == OutputLane;
+        field_lane[k]   = port_index[11:7];
       end
       else begin
-        field_enable[k] = map_first <= OutputLane && {1'b0, OutputLane} < last_bound;
-        field_lane[k]   = map_zero ? 5'd31 : lane_wrapped;
+        field_enable[k] = port_first <= OutputLane && {1'b0, OutputLane} < last_bound;
+        field_lane[k]   = port_zero ? 5'd31 : lane_wrapped;
       end
     end
   end
@@ -126,26 +171,26 @@ module map_port #(
       copy_write    <= 1'b0;
     end
     else begin
-      memory_enable <= slot_read || copy_now || (map_write && any_field);
-      memory_write  <= !slot_read && (copy_now || (map_write && any_field));
-      memory_read   <= slot_read;
-      copy_write    <= !slot_read && copy_now;
+      memory_enable <= port_read || copy_now || (port_write && any_field);
+      memory_write  <= !port_read && (copy_now || (port_write && any_field));
+      memory_read   <= port_read;
+      copy_write    <= !port_read && copy_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_read) begin
-      memory_address <= {active_bank, slot_number};
+    if (port_read) begin
+      memory_address <= {port_bank, port_slot};
     end
     else if (copy_now) begin
-      memory_address <= {!active_bank, read_slot};
+      memory_address <= {!port_bank, read_slot};
       write_fields   <= 4'b1111;
     end
-    else if (map_write) begin
-      memory_address <= map_address;
+    else if (port_write) begin
+      memory_address <= port_address;
       write_fields   <= field_enable;
       write_lane     <= field_lane;
-      write_slot     <= map_index[6:0];
+      write_slot     <= port_index[6:0];
     end
   end
 

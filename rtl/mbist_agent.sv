@@ -17,6 +17,10 @@ module mbist_agent (
   logic [31:0] store_a_q;
   logic [31:0] store_b_q;
   logic [47:0] map_q;
+  logic        a_has_zero;
+  logic        a_has_one;
+  logic        b_has_zero;
+  logic        b_has_one;
   logic        mismatch_a;
   logic        mismatch_b;
 
@@ -28,8 +32,14 @@ module mbist_agent (
   end
 
   // Compare
-  assign mismatch_a = |(store_a_q ^ {32{expected}}) | |(map_q ^ {48{expected}});
-  assign mismatch_b = |(store_b_q ^ {32{expected}});
+  // The words are reduced to their zeros and ones ahead of the expected
+  // value, which crosses the whole core and so only selects the result.
+  assign a_has_zero = !(&store_a_q && &map_q);
+  assign a_has_one  = |store_a_q || |map_q;
+  assign b_has_zero = !(&store_b_q);
+  assign b_has_one  = |store_b_q;
+  assign mismatch_a = expected ? a_has_zero : a_has_one;
+  assign mismatch_b = expected ? b_has_zero : b_has_one;
 
   // Sticky fail
   always_ff @(posedge clk) begin

@@ -13,6 +13,7 @@ module output_timer (
 
   // Frame timing, to the lanes and the control units
   output logic        frame_start,
+  output logic [2:0]  lane_frame_start,
   output logic        reads_done,
   output logic [9:0]  cycles_to_start,
   output logic [4:0]  reference_lane,
@@ -34,14 +35,15 @@ module output_timer (
   // ------------------------------------------------------------------
 
   // Cycles are counted from frame_start, which is also the first cycle of
-  // header bit 7 on output lane 0. A slot read issued at position 25 + 4s
-  // reaches the frame store in cycles 29 + 4s to 32 + 4s.
+  // header bit 7 on output lane 0. A slot read issued at position 24 + 4s
+  // passes this register and the map port's copy, and reaches the frame
+  // store in cycles 29 + 4s to 32 + 4s.
   localparam logic [9:0] ResetCount       = 10'd8;
   localparam logic [9:0] ResetPosition    = 10'd544;
-  localparam logic [9:0] FirstSlotRead    = 10'd25;
-  localparam logic [9:0] LastSlotRead     = 10'd533;
+  localparam logic [9:0] FirstSlotRead    = 10'd24;
+  localparam logic [9:0] LastSlotRead     = 10'd532;
   localparam logic [9:0] LastStoreRead    = 10'd540;
-  localparam logic [9:0] DecisionPosition = 10'd504;
+  localparam logic [9:0] DecisionPosition = 10'd505;
   localparam logic [9:0] NominalCount     = 10'd551;
 
   localparam logic signed [10:0] HalfBit      = 11'sd2;
@@ -53,44 +55,94 @@ module output_timer (
   logic [7:0]  bit_quad;
 
   // ------------------------------------------------------------------
-  // Reference lane
+  // Lane state registers
   // ------------------------------------------------------------------
 
-  logic [31:0] aligned_wide;
-  logic [31:0] header_start_wide;
-  logic [4:0]  lowest_aligned;
-  logic [4:0]  reference_next;
-  logic        any_aligned;
-  logic        reference_changed;
-  logic        reference_pulse;
-
-  assign aligned_wide      = {8'b0, aligned};
-  assign header_start_wide = {8'b0, header_start};
-  assign any_aligned       = |aligned;
-
-  always_comb begin
-    lowest_aligned = '0;
-    for (int lane = 23; lane >= 0; lane--) begin
-      if (aligned[lane])
-        lowest_aligned = 5'(lane);
-    end
-  end
-
-  assign reference_next    = aligned_wide[ref_lane] ? ref_lane : lowest_aligned;
-  assign reference_changed = any_aligned && (!reference_present || reference_next != reference_lane);
+  // The lane flags come from the whole width of the core, so they are
+  // registered here and everything that follows them runs one cycle behind
+  // the lanes. The decision position is one cycle later to match, which
+  // leaves every frame start and idle decision where it was.
+  logic [23:0] lane_aligned;
+  logic [23:0] lane_header_start;
+  logic [4:0]  preferred_lane;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      reference_lane    <= '0;
-      reference_present <= 1'b0;
-      reference_pulse   <= 1'b0;
+      lane_aligned      <= '0;
+      lane_header_start <= '0;
+      preferred_lane    <= '0;
     end
     else begin
-      reference_lane    <= reference_next;
-      reference_present <= any_aligned;
-      reference_pulse   <= reference_present && header_start_wide[reference_lane] && !reference_changed;
+      lane_aligned      <= aligned;
+      lane_header_start <= header_start;
+      preferred_lane    <= ref_lane;
     end
   end
+
+  // ------------------------------------------------------------------
+  // Reference lane
+  // ------------------------------------------------------------------
+
+  logic [31:0]     aligned_wide;
+  logic [31:0]     header_start_wide;
+  logic [5:0]      quad_any;
+  logic [5:0][1:0] quad_lowest;
+  logic [4:0]      lowest_aligned;
+  logic [4:0]      reference_next;
+  logic [4:0]      tracked_lane;
+  logic            tracked_present;
+  logic            any_aligned;
+  logic            reference_changed;
+  logic            reference_pulse;
+
+  assign aligned_wide      = {8'b0, lane_aligned};
+  assign header_start_wide = {8'b0, lane_header_start};
+  assign any_aligned       = |lane_aligned;
+
+  // Lowest aligned lane, by groups of four lanes
+  for (genvar q = 0; q < 6; q++) begin : quad
+    assign quad_any[q] = |lane_aligned[4*q +: 4];
+
+    always_comb begin
+      if (lane_aligned[4*q])
+        quad_lowest[q] = 2'd0;
+      else if (lane_aligned[4*q + 1])
+        quad_lowest[q] = 2'd1;
+      else if (lane_aligned[4*q + 2])
+        quad_lowest[q] = 2'd2;
+      else
+        quad_lowest[q] = 2'd3;
+    end
+  end
+
+  always_comb begin
+    lowest_aligned = '0;
+    for (int q = 5; q >= 0; q--) begin
+      if (quad_any[q])
+        lowest_aligned = {3'(q), quad_lowest[q]};
+    end
+  end
+
+  assign reference_next    = aligned_wide[preferred_lane] ? preferred_lane : lowest_aligned;
+  assign reference_changed = any_aligned && (!tracked_present || reference_next != tracked_lane);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tracked_lane    <= '0;
+      tracked_present <= 1'b0;
+      reference_pulse <= 1'b0;
+    end
+    else begin
+      tracked_lane    <= reference_next;
+      tracked_present <= any_aligned;
+      reference_pulse <= tracked_present && header_start_wide[tracked_lane] && !reference_changed;
+    end
+  end
+
+  // The status page takes the reference as the lanes show it now, which is
+  // the value that the tracking registers take at the next edge.
+  assign reference_lane    = reference_next;
+  assign reference_present = any_aligned;
 
   // ------------------------------------------------------------------
   // Offset capture and measurement
@@ -170,7 +222,7 @@ module output_timer (
   // ------------------------------------------------------------------
 
   // Every frame is counted with two idle bits and may be moved by one idle
-  // bit at the decision position. cycles_to_start is 48 there and above 40
+  // bit at the decision position. cycles_to_start is 47 there and above 40
   // afterwards, so no lane's comparison with its 40-cycle margin changes.
   // A reference header that leads the frame start by about 50 cycles or
   // more is measured before the decision, which then sets that start
@@ -236,7 +288,6 @@ module output_timer (
     if (reset) begin
       cycles_to_start <= ResetCount;
       position        <= ResetPosition;
-      frame_start     <= 1'b0;
       reads_done      <= 1'b1;
     end
     else begin
@@ -254,12 +305,31 @@ module output_timer (
       else
         position <= position + 10'd1;
 
-      frame_start <= cycles_to_start == 10'd1;
-
       if (cycles_to_start == 10'd1)
         reads_done <= 1'b0;
       else if (position == LastStoreRead)
         reads_done <= 1'b1;
+    end
+  end
+
+  // Frame start, with one copy for the eight lanes of each collector,
+  // which use it in the same cycle. The keep attribute stops synthesis
+  // from merging the four registers.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      frame_start <= 1'b0;
+    else
+      frame_start <= cycles_to_start == 10'd1;
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : lane_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset)
+        lane_frame_start[c] <= 1'b0;
+      else
+        lane_frame_start[c] <= cycles_to_start == 10'd1;
     end
   end
 
@@ -287,7 +357,7 @@ module output_timer (
       tx_load   <= 1'b0;
     end
     else begin
-      slot_read <= position[1:0] == 2'd1 && position >= FirstSlotRead && position <= LastSlotRead;
+      slot_read <= position[1:0] == 2'd0 && position >= FirstSlotRead && position <= LastSlotRead;
       tx_load   <= position[1:0] == 2'd1;
     end
   end

@@ -116,6 +116,7 @@ module phenakite_core #(
   // ------------------------------------------------------------------
 
   logic        frame_start;
+  logic [2:0]  lane_frame_start;
   logic        reads_done;
   logic [9:0]  cycles_to_start;
   logic [4:0]  reference_lane;
@@ -138,6 +139,7 @@ module phenakite_core #(
     .header_start      (header_start),
     .ref_lane          (ref_lane),
     .frame_start       (frame_start),
+    .lane_frame_start  (lane_frame_start),
     .reads_done        (reads_done),
     .cycles_to_start   (cycles_to_start),
     .reference_lane    (reference_lane),
@@ -179,7 +181,7 @@ module phenakite_core #(
       .clk                (clk),
       .reset              (lane_reset[i]),
       .rx_pin             (rx_data[i]),
-      .frame_start        (frame_start),
+      .frame_start        (lane_frame_start[i/8]),
       .reads_done         (reads_done),
       .cycles_to_start    (cycles_to_start),
       .word_valid         (word_valid[i]),
