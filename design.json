@@ -70,7 +70,8 @@
       "+test=status",
       "+test=reset",
       "+test=lanes",
-      "+test=config"
+      "+test=config",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

@@ -98,6 +98,15 @@ class Stream:
 ERROR_SYNC = 1
 ERROR_RESERVED = 2
 ERROR_STATUS_TYPE = 3
+ERROR_CONFIG_TYPE = 4
+ERROR_SEQUENCE = 5
+ERROR_IDLE_NONE = 6
+ERROR_IDLE_LONG = 7
+
+# Pairs of each kind in turn, then sequence flips counting three errors
+ERROR_KINDS = (ERROR_SYNC, ERROR_RESERVED, ERROR_STATUS_TYPE, ERROR_CONFIG_TYPE,
+               ERROR_IDLE_NONE, ERROR_IDLE_LONG)
+ERROR_PAIRS = 8
 
 
 # ------------------------------------------------------------------
@@ -200,11 +209,14 @@ def status():
     stream = Stream("status", pages=True)
     stream.send(m.map_fill_packet(0, 23, 1, 0))
     stream.send(m.swap_packet())
-    stream.inject(0, 1, ERROR_SYNC)
-    stream.inject(2, 1, ERROR_SYNC)
-    stream.inject(9, 2, ERROR_SYNC)
-    stream.inject(16, 1, ERROR_RESERVED)
-    stream.inject(23, 2, ERROR_STATUS_TYPE)
+    for lane in range(m.LANES):
+        for pair in range(ERROR_PAIRS):
+            code = ERROR_KINDS[(lane + pair) % len(ERROR_KINDS)]
+            # A configuration type is no error on lane 0
+            if lane == 0 and code == ERROR_CONFIG_TYPE:
+                code = ERROR_STATUS_TYPE
+            stream.inject(lane, 2, code)
+        stream.inject(lane, 3, ERROR_SEQUENCE)
     stream.phase()
     stream.send(m.corrupt_crc(m.reg_write_packet(m.REG_STATUS_PAGE, 2)))
     stream.send(m.raw_packet(0x0))
@@ -289,8 +301,12 @@ def config():
     return stream
 
 
+def capture():
+    return Stream("capture")
+
+
 RUNS = (workload, skew, crossbar, update, bist, lookalike, ppm, status,
-        reset, lanes, config)
+        reset, lanes, config, capture)
 
 
 def main(argv=None):

@@ -36,6 +36,9 @@ module phenakite_tb;
 
   string       test_name;
   real         period_ns;
+  longint      core_period_ps;
+  bit          capture_clock;
+  event        chip_fall;
   longint      period_ps;
   longint      period_as;
   longint      frame_as;
@@ -69,10 +72,15 @@ module phenakite_tb;
   int           s_jitter_ps      [LANES];
   int           s_sweep_cycles   [LANES];
   int           s_sweep_frames   [LANES];
-  int           s_error_code     [LANES];
-  int           s_error_left     [LANES];
-  logic [127:0] s_static         [LANES];
-  logic [127:0] s_toggle         [LANES];
+  int           s_sweep_slot     [LANES];
+  int           s_plan           [LANES][PLAN_STEPS];
+  int           s_plan_head      [LANES];
+  int           s_plan_tail      [LANES];
+  int           s_lead_slot      [LANES];
+  int           s_look_count     [LANES];
+  int           s_look_slot      [LANES][2];
+  int           s_look_flags     [LANES][2];
+  bit           s_last_bit       [LANES];
   bit   [6:0]   s_prbs           [LANES];
   int           s_frame          [LANES];
   longint       s_bits_sent      [LANES];
@@ -90,6 +98,18 @@ module phenakite_tb;
   int           h_kind           [LANES][HISTORY];
   longint       h_start_ps       [LANES][HISTORY];
   longint       h_end_ps         [LANES][HISTORY];
+  longint       h_index          [LANES][HISTORY];
+
+  // ------------------------------------------------------------------
+  // Bits sent since each receiver last started to search
+  // ------------------------------------------------------------------
+
+  bit           lg_bits          [LANES][LOG_BITS];
+  bit           lg_on            [LANES];
+  bit           lg_fuzzy         [LANES];
+  longint       lg_base          [LANES];
+  int           lg_count         [LANES];
+  longint       lg_pending_ps    [LANES];
 
   // ------------------------------------------------------------------
   // Lane alignment as the chip must see it
@@ -153,6 +173,7 @@ module phenakite_tb;
   logic [11:0]  map_active       [LANES][SLOTS];
   logic [11:0]  map_next         [LANES][SLOTS];
   bit           map_valid;
+  longint       map_valid_ps;
   bit           bank_known;
   bit           bank_value;
   int           bank_maybe;
@@ -164,7 +185,8 @@ module phenakite_tb;
   bit           l_may_slip       [LANES];
   int           l_slips          [LANES];
   int           l_first_slack    [LANES];
-  bit           l_alternate_seen [LANES];
+  int           l_expect_frame   [LANES];
+  int           l_exact_count;
 
   logic [127:0] cand_slots       [LANES][CANDIDATES];
   int           cand_role        [LANES][CANDIDATES];
@@ -228,29 +250,40 @@ module phenakite_tb;
   // Clocks
   // ------------------------------------------------------------------
 
-  always @(posedge core_clk) begin
+  // The chip runs on core_clk, or on test_clk in the capture run, and the
+  // bench counts cycles and samples the outputs on that clock alone.
+  always @(posedge core_clk) if (!capture_clock) chip_rise();
+  always @(posedge test_clk) if (capture_clock) chip_rise();
+  always @(negedge core_clk) if (!capture_clock) chip_fall_edge();
+  always @(negedge test_clk) if (capture_clock) chip_fall_edge();
+
+  task automatic chip_rise();
     cycle      = cycle + 1;
     posedge_ps = $time;
-  end
+  endtask
 
-  always @(negedge core_clk) begin
+  task automatic chip_fall_edge();
+    -> chip_fall;
     if (!finished) receive_sample();
-  end
+  endtask
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.5;
-    period_ps = longint'(period_ns * 1000.0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    core_period_ps = longint'(period_ns * 1000.0);
+    capture_clock  = test_name == "capture";
+    period_ps = capture_clock ? TEST_PERIOD_PS : core_period_ps;
     period_as = period_ps * 1_000_000;
     frame_as  = FRAME_CYCLES * period_as;
     frame_ps  = FRAME_CYCLES * period_ps;
     forever begin
-      #(period_ps / 2) core_clk = 1'b1;
-      #(period_ps - period_ps / 2) core_clk = 1'b0;
+      #(core_period_ps / 2) core_clk = 1'b1;
+      #(core_period_ps - core_period_ps / 2) core_clk = 1'b0;
     end
   end
 
   initial begin
-    forever #10000 test_clk = !test_clk;
+    forever #(TEST_PERIOD_PS / 2) test_clk = !test_clk;
   end
 
   // ------------------------------------------------------------------
@@ -258,7 +291,6 @@ module phenakite_tb;
   // ------------------------------------------------------------------
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", data_seed)) data_seed = 1;
     #1;
     initialize_bench();

@@ -37,7 +37,7 @@
   endfunction
 
   function automatic bit periodic_pattern(int lane);
-    return s_pattern[lane] == PATTERN_ALTERNATE || s_pattern[lane] == PATTERN_STATIC || s_pattern[lane] == PATTERN_TOGGLE;
+    return s_pattern[lane] == PATTERN_ALTERNATE;
   endfunction
 
   function automatic longint frame_end_ps(int lane, int number);
@@ -189,6 +189,144 @@
   endtask
 
   // ------------------------------------------------------------------
+  // Frame lock rule applied to the bits sent
+  // ------------------------------------------------------------------
+  // The search follows up to two candidates over the lane's bit log. A
+  // candidate that fails on the very bit where another header is found
+  // leaves the outcome open, as the rule does not order the two.
+
+  function automatic bit log_bit_at(int lane, int start, int position);
+    if (position < start) return 1'b0;
+    return lg_bits[lane][position];
+  endfunction
+
+  function automatic bit header_fields_ok(int lane, int start, int header);
+    logic [6:0] fields;
+    for (int i = 0; i < 7; i++) fields[6 - i] = log_bit_at(lane, start, header + i);
+    if (fields[6:2] != SYNC) return 1'b0;
+    return fields[1:0] == TYPE_DATA || (lane == 0 && fields[1:0] == TYPE_CONFIG);
+  endfunction
+
+  function automatic int rule_lock(int lane, int start);
+    bit       active    [2];
+    int       header    [2];
+    int       frame_end [2];
+    int       headers   [2];
+    bit [6:0] history   [2];
+    bit       value;
+    bit       failed;
+    bit       expected;
+    int       found;
+    int       offset;
+
+    for (int c = 0; c < 2; c++) active[c] = 1'b0;
+    for (int position = start; position < lg_count[lane]; position++) begin
+      value  = lg_bits[lane][position];
+      failed = 1'b0;
+
+      // Candidates
+      for (int c = 0; c < 2; c++) begin
+        if (!active[c]) continue;
+        if (header[c] >= 0) begin
+          offset = position - header[c];
+          if (offset == 6 && !header_fields_ok(lane, start, header[c])) begin
+            active[c] = 1'b0;
+            failed = 1'b1;
+          end else if (offset == 7) begin
+            if (headers[c] >= 7 && (history[c] == '0 || value != prbs_bit(history[c]))) begin
+              active[c] = 1'b0;
+              failed = 1'b1;
+              continue;
+            end
+            history[c] = prbs_step(history[c], value);
+            headers[c] = headers[c] + 1;
+            if (headers[c] == 16) return header[c];
+            frame_end[c] = header[c] + HEADER_BITS + SLOTS;
+            header[c] = -1;
+          end
+        end else if (position >= frame_end[c]) begin
+          offset = position - frame_end[c];
+          if (value) begin
+            if (offset == 0) begin
+              active[c] = 1'b0;
+              failed = 1'b1;
+            end else begin
+              header[c] = position;
+            end
+          end else if (offset == 3) begin
+            active[c] = 1'b0;
+            failed = 1'b1;
+          end
+        end
+      end
+
+      // Search
+      found = position - 6;
+      if (found < start || log_bit_at(lane, start, found - 1) || !header_fields_ok(lane, start, found)) continue;
+      expected = 1'b0;
+      for (int c = 0; c < 2; c++) if (active[c] && header[c] == found) expected = 1'b1;
+      if (expected) continue;
+      if (failed) return LOCK_UNCLEAR;
+      for (int c = 0; c < 2; c++) begin
+        if (active[c]) continue;
+        active[c]  = 1'b1;
+        header[c]  = found;
+        headers[c] = 0;
+        history[c] = '0;
+        break;
+      end
+    end
+    return LOCK_LATER;
+  endfunction
+
+  // First data frame that the lane must deliver after it aligns, once the
+  // log shows the lock; EXPECT_NONE when the rule cannot tell it
+  function automatic int lock_frame(int lane);
+    int     starts;
+    int     result   [2];
+    int     number;
+    int     entry;
+    longint index;
+
+    if (!lg_on[lane]) return EXPECT_NONE;
+    starts = lg_fuzzy[lane] ? 2 : 1;
+    for (int variant = 0; variant < starts; variant++) begin
+      result[variant] = rule_lock(lane, variant);
+      if (result[variant] == LOCK_UNCLEAR) return EXPECT_NONE;
+      if (result[variant] == LOCK_LATER) return lg_count[lane] >= LOG_BITS ? EXPECT_NONE : EXPECT_OPEN;
+    end
+    if (starts == 2 && result[0] != result[1]) return EXPECT_NONE;
+
+    // Header of a real frame, then the first data frame from it on
+    index = lg_base[lane] + result[0];
+    for (number = s_frame[lane]; number >= 0 && number > s_frame[lane] - HISTORY; number--) begin
+      entry = number % HISTORY;
+      if (h_number[lane][entry] == number && h_index[lane][entry] == index) break;
+    end
+    if (number < 0 || number <= s_frame[lane] - HISTORY) begin
+      notes = notes + 1;
+      $display("NOTE %s t=%0d ns: input lane %0d would align on a look-alike at log bit %0d", test_name, now_ps() / 1000, lane, result[0]);
+      return EXPECT_NONE;
+    end
+    while (frame_kind(lane, number) == FRAME_CONFIG) number++;
+    if (frame_kind(lane, number) == FRAME_NONE) return EXPECT_OPEN;
+    return number;
+  endfunction
+
+  function automatic int expected_first(int lane);
+    if (l_expect_frame[lane] == EXPECT_OPEN) l_expect_frame[lane] = lock_frame(lane);
+    return l_expect_frame[lane];
+  endfunction
+
+  // The slots of the lane's first frame reach the outputs only when the
+  // map routes them by the time the frame is stored
+  function automatic bit first_visible(int lane, int number);
+    int entry;
+    entry = number % HISTORY;
+    return map_valid && map_valid_ps >= 0 && map_valid_ps <= h_start_ps[lane][entry];
+  endfunction
+
+  // ------------------------------------------------------------------
   // Candidates for the frame that each input lane contributes
   // ------------------------------------------------------------------
 
@@ -213,10 +351,6 @@
         LANE_LOCKED: begin
           number = frame + l_offset[lane];
           add_candidate(lane, count, ROLE_PRIMARY, number, stored_slots(lane, number));
-          if (frame_kind(lane, number) == FRAME_ERROR) begin
-            add_candidate(lane, count, ROLE_ALTERNATE, number - 1, stored_slots(lane, number - 1));
-            add_candidate(lane, count, ROLE_ALTERNATE, -1, '0);
-          end
           add_candidate(lane, count, ROLE_REPEAT, number - 1, stored_slots(lane, number - 1));
           add_candidate(lane, count, ROLE_DROP, number + 1, stored_slots(lane, number + 1));
         end
@@ -227,7 +361,7 @@
             if (h_number[lane][entry] != number) continue;
             if (h_start_ps[lane][entry] < l_learn_after_ps[lane]) break;
             if (h_end_ps[lane][entry] + 30 * period_ps > start_ps) continue;
-            if (h_kind[lane][entry] == FRAME_DEAD) continue;
+            if (h_kind[lane][entry] == FRAME_DEAD || h_kind[lane][entry] == FRAME_LEAD) continue;
             add_candidate(lane, count, ROLE_LEARN, number, h_slots[lane][entry]);
           end
         end
@@ -305,6 +439,7 @@
 
   task automatic commit_swap(int frame, longint start_ps, bit maybe);
     map_active = map_next;
+    if (!map_valid) map_valid_ps = start_ps;
     map_valid  = 1'b1;
     last_commit_ps = start_ps;
     if (maybe) begin
@@ -417,8 +552,6 @@
           for (int c = 0; c < cand_count[lane]; c++)
             if (survivors[c] && best < 0 && cand_role[lane][c] == ROLE_PRIMARY) best = c;
           for (int c = 0; c < cand_count[lane]; c++)
-            if (survivors[c] && best < 0 && cand_role[lane][c] == ROLE_ALTERNATE) best = c;
-          for (int c = 0; c < cand_count[lane]; c++)
             if (survivors[c] && best < 0) best = c;
           if (best < 0) begin
             fail($sformatf("input lane %0d frame %0d is not what output frame %0d carries", lane, frame + l_offset[lane], frame));
@@ -426,12 +559,6 @@
           end else begin
             checked_bits = checked_bits + positions;
             case (cand_role[lane][best])
-              ROLE_ALTERNATE: begin
-                if (!l_alternate_seen[lane])
-                  inform($sformatf("input lane %0d frame %0d with a header error leaves as %s", lane, cand_frame[lane][0],
-                                   cand_frame[lane][best] < 0 ? "zeros" : "the frame before it"));
-                l_alternate_seen[lane] = 1'b1;
-              end
               ROLE_REPEAT, ROLE_DROP: begin
                 if (!l_may_slip[lane])
                   fail($sformatf("input lane %0d %s a frame in output frame %0d: a slip on a lane that holds the system frame period",
@@ -453,8 +580,10 @@
 
         default: begin
           if ((survivors >> 1) == 0) begin
-            if (survivors[0]) open_bits = open_bits + positions;
-            else begin
+            if (survivors[0]) begin
+              open_bits = open_bits + positions;
+              check_first_due(lane, frame, start_ps);
+            end else begin
               fail($sformatf("slots from input lane %0d in output frame %0d match neither 0 nor any recent frame", lane, frame));
               report_lane(which, frame, lane);
             end
@@ -482,6 +611,7 @@
               if (matching == 1) begin
                 inform($sformatf("input lane %0d frame %0d first seen in output frame %0d, %0d cycles after its last bit",
                                  lane, cand_frame[lane][best], frame, slack));
+                check_first_frame(lane, cand_frame[lane][best], frame);
                 if (slack < MARGIN - READ_CYCLES)
                   fail($sformatf("input lane %0d frame %0d leaves in output frame %0d only %0d cycles after its last bit",
                                  lane, cand_frame[lane][best], frame, slack));
@@ -501,6 +631,33 @@
       for (int out_slot = 0; out_slot < SLOTS; out_slot++)
         if (map_entry(which, out_lane, out_slot) >= 12'(LANES << 7) && !(out_lane == 0 && o_type[0] == TYPE_STATUS))
           checked_bits = checked_bits + 1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // First frame of a lane after it aligns
+  // ------------------------------------------------------------------
+
+  task automatic check_first_frame(int lane, int number, int frame);
+    int expected;
+    expected = expected_first(lane);
+    if (expected < 0) return;
+    l_expect_frame[lane] = EXPECT_NONE;
+    if (!first_visible(lane, expected)) return;
+    l_exact_count = l_exact_count + 1;
+    if (number != expected)
+      fail($sformatf("input lane %0d first delivers its frame %0d in output frame %0d; aligned at the 16th header from its first followed one, it delivers frame %0d first",
+                     lane, number, frame, expected));
+  endtask
+
+  // Zeros from a lane whose first frame is overdue
+  task automatic check_first_due(int lane, int frame, longint start_ps);
+    int expected;
+    expected = expected_first(lane);
+    if (expected < 0 || !first_visible(lane, expected)) return;
+    if (start_ps <= frame_end_ps(lane, expected) + longint'(MARGIN + FRAME_CYCLES + 184) * period_ps) return;
+    l_expect_frame[lane] = EXPECT_NONE;
+    fail($sformatf("input lane %0d still sends zeros in output frame %0d; aligned at the 16th header from its first followed one, its frame %0d was due before",
+                   lane, frame, expected));
   endtask
 
   // ------------------------------------------------------------------

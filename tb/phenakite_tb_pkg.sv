@@ -12,6 +12,7 @@ package phenakite_tb_pkg;
   localparam int MARGIN        = 40;
   localparam int READ_CYCLES   = 7;
   localparam bit [4:0] SYNC    = 5'b10111;
+  localparam longint TEST_PERIOD_PS = 20000;
 
   // Frame types
   localparam bit [1:0] TYPE_DATA     = 2'b00;
@@ -26,6 +27,8 @@ package phenakite_tb_pkg;
   localparam int MAP_WORDS     = 16 * LANES * SLOTS;
   localparam int PAGES         = 256;
   localparam int CANDIDATES    = 12;
+  localparam int LOG_BITS      = 8192;
+  localparam int PLAN_STEPS    = 512;
 
   // Packet classes written by the model
   localparam int KIND_MAP          = 0;
@@ -44,18 +47,29 @@ package phenakite_tb_pkg;
   localparam int KIND_END          = 15;
   localparam int NO_PAGE           = 12'hFFF;
 
-  // Header errors put on a lane
+  // Header errors put on a lane, and the plan steps of sequence errors
   localparam int ERROR_SYNC        = 1;
   localparam int ERROR_RESERVED    = 2;
   localparam int ERROR_STATUS_TYPE = 3;
+  localparam int ERROR_CONFIG_TYPE = 4;
+  localparam int ERROR_SEQUENCE    = 5;
+  localparam int ERROR_IDLE_NONE   = 6;
+  localparam int ERROR_IDLE_LONG   = 7;
+  localparam int PLAN_FLIP         = 8;
+  localparam int PLAN_COUNT        = 9;
 
   // Sender slot patterns
   localparam int PATTERN_RANDOM    = 0;
   localparam int PATTERN_ALTERNATE = 1;
-  localparam int PATTERN_STATIC    = 2;
-  localparam int PATTERN_TOGGLE    = 3;
-  localparam int PATTERN_FLAT      = 4;
-  localparam int PATTERN_RUNS      = 5;
+  localparam int PATTERN_FLAT      = 2;
+  localparam int PATTERN_RUNS      = 3;
+  localparam int PATTERN_LOOKALIKE = 4;
+
+  // Bits of the look-alike flags
+  localparam int LOOK_SHORT_IDLE   = 0;
+  localparam int LOOK_AFTER_ONE    = 1;
+  localparam int LOOK_TOGGLE       = 2;
+  localparam int LOOK_SEQUENCE     = 8;
 
   // Frame kinds in the history
   localparam int FRAME_NONE        = 0;
@@ -63,6 +77,13 @@ package phenakite_tb_pkg;
   localparam int FRAME_CONFIG      = 2;
   localparam int FRAME_DEAD        = 3;
   localparam int FRAME_ERROR       = 4;
+  localparam int FRAME_LEAD        = 5;
+
+  // First frame expected of a lane, and results of the lock rule
+  localparam int EXPECT_NONE       = -1;
+  localparam int EXPECT_OPEN       = -2;
+  localparam int LOCK_LATER        = -1;
+  localparam int LOCK_UNCLEAR      = -2;
 
   // Lane states of the scoreboard
   localparam int LANE_UNKNOWN      = 0;
@@ -72,10 +93,9 @@ package phenakite_tb_pkg;
   // Candidate roles
   localparam int ROLE_ZERO         = 0;
   localparam int ROLE_PRIMARY      = 1;
-  localparam int ROLE_ALTERNATE    = 2;
-  localparam int ROLE_REPEAT       = 3;
-  localparam int ROLE_DROP         = 4;
-  localparam int ROLE_LEARN        = 5;
+  localparam int ROLE_REPEAT       = 2;
+  localparam int ROLE_DROP         = 3;
+  localparam int ROLE_LEARN        = 4;
 
   // Three-valued expectations
   localparam int NO                = 0;

@@ -8,7 +8,7 @@
   localparam int PARSE_IDLE   = 3;
 
   // ------------------------------------------------------------------
-  // Sample of every output at each falling core_clk edge
+  // Sample of every output at each falling edge of the chip clock
   // ------------------------------------------------------------------
   // The sample taken after rising edge n shows what that edge launched.
 

@@ -22,6 +22,8 @@
     log_count        = 0;
     last_commit_ps   = 0;
     map_valid        = 1'b0;
+    map_valid_ps     = -1;
+    l_exact_count    = 0;
     bank_known       = 1'b0;
     bank_maybe       = 0;
     swaps_committed  = 0;
@@ -43,11 +45,19 @@
       s_revive[lane]         = 1'b0;
       s_shift_as[lane]       = 0;
       s_sweep_frames[lane]   = 0;
-      s_error_left[lane]     = 0;
+      s_sweep_slot[lane]     = -1;
+      s_plan_head[lane]      = 0;
+      s_plan_tail[lane]      = 0;
+      s_lead_slot[lane]      = -1;
+      s_look_count[lane]     = 0;
+      s_last_bit[lane]       = 1'b0;
+      lg_on[lane]            = 1'b0;
+      lg_fuzzy[lane]         = 1'b0;
+      lg_count[lane]         = 0;
+      lg_pending_ps[lane]    = -1;
+      l_expect_frame[lane]   = EXPECT_NONE;
       s_frame[lane]          = 0;
       s_bits_sent[lane]      = 0;
-      s_static[lane]         = random_slots(data_seed + 7, lane, 0);
-      s_toggle[lane]         = '0;
       a_sync_ps[lane]        = -1;
       a_lost_ps[lane]        = -1;
       a_extra_frames[lane]   = 0;
@@ -55,7 +65,6 @@
       l_learn_after_ps[lane] = 0;
       l_may_slip[lane]       = 1'b0;
       l_slips[lane]          = 0;
-      l_alternate_seen[lane] = 1'b0;
       for (int entry = 0; entry < HISTORY; entry++) h_number[lane][entry] = -1;
     end
     restart_receivers();
@@ -92,8 +101,8 @@
     if (frames_checked == 0 && test_name != "bist") fail("no output frame was checked");
     if (checked_bits == 0) fail("no output bit was checked");
     if (stat_frame.size() > 0) fail($sformatf("%0d status frames never seen", stat_frame.size()));
-    $display("SUMMARY %s: %0d output frames, %0d bits checked, %0d bits open, %0d notes, %0d errors",
-             test_name, frames_checked, checked_bits, open_bits, notes, errors);
+    $display("SUMMARY %s: %0d output frames, %0d bits checked, %0d bits open, %0d first frames checked against the lock rule, %0d notes, %0d errors",
+             test_name, frames_checked, checked_bits, open_bits, l_exact_count, notes, errors);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
@@ -113,6 +122,7 @@
       "reset":     run_reset();
       "lanes":     run_lanes();
       "config":    run_config();
+      "capture":   run_capture();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -127,11 +137,11 @@
     scan_en          = 1'b0;
     reset_asserted   = 1'b1;
     reset_fall_cycle = cycle;
-    repeat (12) @(negedge core_clk);
+    repeat (12) @(chip_fall);
   endtask
 
   task automatic release_reset();
-    @(negedge core_clk);
+    @(chip_fall);
     rst_n            = 1'b1;
     reset_asserted   = 1'b0;
     reset_rise_cycle = cycle;
@@ -141,8 +151,8 @@
 
   // Release so that the reset ends on the last rising edge before a time
   task automatic release_reset_before(longint at_ps);
-    @(negedge core_clk);
-    while (posedge_ps + 4 * period_ps < at_ps) @(negedge core_clk);
+    @(chip_fall);
+    while (posedge_ps + 4 * period_ps < at_ps) @(chip_fall);
     rst_n            = 1'b1;
     reset_asserted   = 1'b0;
     reset_rise_cycle = cycle;
@@ -151,7 +161,7 @@
   endtask
 
   task automatic assert_reset();
-    @(negedge core_clk);
+    @(chip_fall);
     rst_n            = 1'b0;
     reset_asserted   = 1'b1;
     reset_fall_cycle = cycle;
@@ -167,9 +177,11 @@
     stat_model.delete();
     status_offset_known = 1'b0;
     map_valid  = 1'b0;
+    map_valid_ps = -1;
     bank_known = 1'b0;
     timer_ref  = -3;
     for (int lane = 0; lane < LANES; lane++) begin
+      close_log(lane);
       l_state[lane]          = s_live[lane] ? LANE_UNKNOWN : LANE_ZERO;
       l_learn_after_ps[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
       a_sync_ps[lane]        = -1;
@@ -183,6 +195,7 @@
     for (int lane = 0; lane < LANES; lane++) begin
       l_learn_after_ps[lane] = reset_end_ps;
       if (!s_live[lane] || s_dead[lane]) continue;
+      lg_pending_ps[lane] = reset_end_ps;
       origin_ps = as_to_ps(s_origin_as[lane] + s_shift_as[lane]);
       a_sync_ps[lane] = origin_ps > reset_end_ps ? origin_ps : reset_end_ps;
     end
@@ -205,15 +218,64 @@
 
   task automatic send_phase();
     push_phase();
-    while (lane0_queue.size() > 0 || lane0_busy) @(negedge core_clk);
+    while (lane0_queue.size() > 0 || lane0_busy) @(chip_fall);
     inform($sformatf("packets of phase %0d sent", phase_number - 1));
   endtask
 
+  // Header errors come in pairs with a good header after each pair, so a
+  // lane keeps its lock. Sequence errors come as flips of frames n, n+6 and
+  // n+7, which give three errors whether the receiver predicts from its own
+  // predictions (n, n+6, n+7) or from the bits received (n, n+12, n+14).
   task automatic inject_errors(int phase);
+    int lane;
+    int count;
+    int code;
     for (int i = 0; i < PAGES; i++) begin
       if (int'(inject_mem[i][31:24]) != phase) continue;
-      s_error_code[inject_mem[i][23:16]] = int'(inject_mem[i][7:0]);
-      s_error_left[inject_mem[i][23:16]] = int'(inject_mem[i][15:8]);
+      lane  = int'(inject_mem[i][23:16]);
+      count = int'(inject_mem[i][15:8]);
+      code  = int'(inject_mem[i][7:0]);
+      if (code == ERROR_SEQUENCE) begin
+        for (int triple = 0; triple < count / 3; triple++) begin
+          plan_step(lane, PLAN_FLIP);
+          repeat (5) plan_step(lane, 0);
+          plan_step(lane, PLAN_FLIP);
+          plan_step(lane, PLAN_FLIP);
+          repeat (6) plan_step(lane, 0);
+          plan_step(lane, PLAN_COUNT);
+          plan_step(lane, 0);
+        end
+      end else begin
+        for (int error = 0; error < count; error++) begin
+          plan_step(lane, code);
+          if (error % 2 == 1 || error == count - 1) plan_step(lane, 0);
+        end
+      end
+    end
+  endtask
+
+  task automatic plan_step(int lane, int code);
+    if (s_plan_tail[lane] >= PLAN_STEPS) begin
+      fail($sformatf("header error plan of lane %0d longer than %0d frames", lane, PLAN_STEPS));
+      return;
+    end
+    s_plan[lane][s_plan_tail[lane]] = code;
+    s_plan_tail[lane] = s_plan_tail[lane] + 1;
+  endtask
+
+  task automatic wait_plans(int timeout_frames);
+    longint limit;
+    bit     busy;
+    limit = now_ps() + longint'(timeout_frames) * frame_ps;
+    forever begin
+      busy = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) if (plan_left(lane) > 0) busy = 1'b1;
+      if (!busy) break;
+      if (now_ps() > limit) begin
+        fail($sformatf("header error plans not sent within %0d frames", timeout_frames));
+        break;
+      end
+      repeat (16) @(chip_fall);
     end
   endtask
 
@@ -224,7 +286,7 @@
   task automatic wait_frames(int count);
     int target;
     target = out_frames + count;
-    while (out_frames < target) @(negedge core_clk);
+    while (out_frames < target) @(chip_fall);
   endtask
 
   task automatic wait_aligned(logic [23:0] lanes, int timeout_frames);
@@ -240,7 +302,7 @@
         fail($sformatf("lanes %06h are not all aligned within %0d frames", lanes, timeout_frames));
         break;
       end
-      repeat (16) @(negedge core_clk);
+      repeat (16) @(chip_fall);
     end
   endtask
 
@@ -259,21 +321,21 @@
             fail($sformatf("input lane %0d delivers no frame that the outputs show within %0d frames", lane, timeout_frames));
         break;
       end
-      repeat (16) @(negedge core_clk);
+      repeat (16) @(chip_fall);
     end
   endtask
 
   task automatic wait_swaps(int timeout_frames);
     longint limit;
     limit = now_ps() + longint'(timeout_frames) * frame_ps;
-    while (pend_map.size() > 0 && now_ps() <= limit) @(negedge core_clk);
+    while (pend_map.size() > 0 && now_ps() <= limit) @(chip_fall);
     if (pend_map.size() > 0) fail($sformatf("%0d swaps not seen within %0d frames", pend_map.size(), timeout_frames));
   endtask
 
   task automatic wait_statuses(int timeout_frames);
     longint limit;
     limit = now_ps() + longint'(timeout_frames) * frame_ps;
-    while (stat_frame.size() > 0 && now_ps() <= limit) @(negedge core_clk);
+    while (stat_frame.size() > 0 && now_ps() <= limit) @(chip_fall);
   endtask
 
   // Distinct phases spread over a frame, with distinct sub-cycle offsets
@@ -339,21 +401,48 @@
   // ------------------------------------------------------------------
   // Skew: lanes at every phase across the hand-off margin
   // ------------------------------------------------------------------
+  // A lane's last word may wait a few cycles for the write path, so a lane
+  // placed TURN_CYCLES or more past the boundary found must deliver its
+  // first frame on the side of that boundary where it was placed.
+
+  localparam int TURN_CYCLES = 3;
+
+  // Lanes 1 to 23 placed again, each its given number of cycles ahead of
+  // the output frames, and the side of the boundary that each one takes
+  task automatic place_again(int placement, longint base_ps, int target [LANES], bit on_time [LANES]);
+    int slack;
+    for (int lane = 1; lane < LANES; lane++) kill_lane(lane);
+    wait_frames(7);
+    for (int lane = 1; lane < LANES; lane++) revive_lane(lane, revive_shift_as(lane, base_ps, target[lane]));
+    wait_frames(2);
+    wait_locked(24'hFFFFFE, 24);
+    wait_frames(2);
+    for (int lane = 1; lane < LANES; lane++) begin
+      slack = lane_slack(lane);
+      if (slack < MARGIN - READ_CYCLES)
+        fail($sformatf("input lane %0d frames leave %0d cycles after their last bit", lane, slack));
+      if ((slack < FRAME_CYCLES) != on_time[lane])
+        fail($sformatf("placement %0d: input lane %0d placed %0d cycles ahead of the output frames leaves its first frame %s",
+                       placement, lane, target[lane], on_time[lane] ? "an output frame late" : "in the next output frame, inside the margin"));
+      inform($sformatf("placement %0d: lane %0d placed %0d cycles ahead, first frame after %0d cycles, now %0d",
+                       placement, lane, target[lane], l_first_slack[lane], slack));
+    end
+  endtask
 
   task automatic run_skew();
     longint base_ps;
     int     slack;
     int     target    [LANES];
-    int     boundary;
-    int     lowest_near;
-    int     highest_far;
-    int     near_count;
-    int     far_count;
+    bit     on_time   [LANES];
+    int     late_high;
+    int     time_low;
+    int     step;
+    int     group;
 
-    watchdog_cycles = 100000;
+    watchdog_cycles = 150000;
     power_on(2'b00);
     release_reset();
-    while (out_frames < 1) @(negedge core_clk);
+    while (out_frames < 1) @(chip_fall);
     base_ps = out_start_ps[out_first_frame % OUT_HISTORY];
     inform($sformatf("first output frame %0d at %0d ps", out_first_frame, base_ps));
 
@@ -369,47 +458,39 @@
     wait_locked(24'hFFFFFF, 8);
     wait_frames(2);
 
-    lowest_near = 1000;
-    highest_far = -1;
+    late_high = -1000;
+    time_low  = 1000;
     for (int lane = 1; lane < 23; lane++) begin
       slack = lane_slack(lane);
       if (slack < FRAME_CYCLES) begin
-        if (target[lane] < lowest_near) lowest_near = target[lane];
+        if (target[lane] < time_low) time_low = target[lane];
         if (slack < MARGIN - READ_CYCLES)
           fail($sformatf("input lane %0d frames leave %0d cycles after their last bit", lane, slack));
-      end else if (target[lane] > highest_far) highest_far = target[lane];
+      end else if (target[lane] > late_high) late_high = target[lane];
       inform($sformatf("placement 1: lane %0d placed %0d cycles ahead, frames leave after %0d cycles", lane, target[lane], slack));
     end
-    boundary = lowest_near < 1000 ? lowest_near : highest_far + 3;
-    inform($sformatf("hand-off boundary near %0d cycles (highest late %0d, lowest on time %0d)", boundary, highest_far, lowest_near));
-
-    // Second placement, one cycle apart around the boundary
-    for (int lane = 1; lane < LANES; lane++) kill_lane(lane);
-    wait_frames(7);
-    for (int lane = 1; lane < LANES; lane++) begin
-      target[lane] = lane < 23 ? boundary - 11 + (lane - 1) : boundary;
-      revive_lane(lane, revive_shift_as(lane, base_ps, target[lane]));
+    inform($sformatf("hand-off boundary between %0d cycles (highest late) and %0d (lowest on time)", late_high, time_low));
+    if (late_high < 0 || time_low >= 1000) begin
+      fail("placement 1 did not put lanes on both sides of the hand-off boundary");
+      return;
     end
-    wait_frames(2);
-    wait_locked(24'hFFFFFE, 24);
-    wait_frames(2);
+    if (late_high >= time_low + TURN_CYCLES)
+      fail($sformatf("placement 1: a lane placed %0d cycles ahead leaves late, one placed %0d cycles ahead on time", late_high, time_low));
 
-    near_count = 0;
-    far_count  = 0;
-    for (int lane = 1; lane < LANES; lane++) begin
-      slack = lane_slack(lane);
-      if (slack < FRAME_CYCLES) near_count++;
-      else far_count++;
-      if (slack < MARGIN - READ_CYCLES)
-        fail($sformatf("input lane %0d frames leave %0d cycles after their last bit", lane, slack));
-      inform($sformatf("placement 2: lane %0d placed %0d cycles ahead, first frame after %0d cycles, now %0d",
-                       lane, target[lane], l_first_slack[lane], slack));
+    // Second and third placements: half of each write collector's lanes
+    // just inside the margin, the other half clear of it, and then swapped
+    for (int placement = 2; placement <= 3; placement++) begin
+      for (int lane = 1; lane < LANES; lane++) begin
+        step  = lane % 4;
+        group = lane / 8;
+        on_time[lane] = ((lane % 8) >= 4) == (placement == 2);
+        if (on_time[lane]) target[lane] = time_low + TURN_CYCLES + 5 * step + group;
+        else target[lane] = late_high - TURN_CYCLES - 2 - 9 * step + group;
+      end
+      place_again(placement, base_ps, target, on_time);
     end
-    inform($sformatf("%0d lanes leave in the next output frame, %0d one frame later", near_count, far_count));
-    if (near_count == 0 || far_count == 0)
-      note("the second placement did not put lanes on both sides of the hand-off boundary");
 
-    // One lane swept in one-cycle steps through the boundary and back
+    // One lane swept in one-cycle steps and back, inside its margin
     inform($sformatf("lane 23 swept from %0d cycles", lane_slack(23)));
     sweep_lane(23, 1, 8);
     wait_frames(3);
@@ -480,19 +561,19 @@
       bist_done_seen = 1'b0;
       release_reset();
       started = reset_rise_cycle + 3;
-      while (!bist_done_seen && cycle < started + 20000) @(negedge core_clk);
+      while (!bist_done_seen && cycle < started + 20000) @(chip_fall);
       if (!bist_done_seen) fail("memory self-test not done within 20,000 cycles");
       else inform($sformatf("memory self-test done %0d cycles after reset", bist_done_cycle - started));
-      repeat (200) @(negedge core_clk);
+      repeat (200) @(chip_fall);
       assert_reset();
-      repeat (10) @(negedge core_clk);
+      repeat (10) @(chip_fall);
     end
 
     // Back to functional mode under reset
     test_mode  = 2'b00;
     bist_watch = 1'b0;
     rx_enable  = 1'b1;
-    repeat (4) @(negedge core_clk);
+    repeat (4) @(chip_fall);
     release_reset();
     wait_frames(4);
   endtask
@@ -501,34 +582,76 @@
   // Look-alike headers in the slots
   // ------------------------------------------------------------------
 
+  // Kinds of look-alike ahead of a lane's first real header
+  localparam int LOOK_NONE     = 0;
+  localparam int LOOK_LASTING  = 1;
+  localparam int LOOK_BROKEN   = 2;
+  localparam int LOOK_SHORT    = 3;
+  localparam int LOOK_TWO      = 4;
+  localparam int LOOK_AFTER    = 5;
+  localparam int LOOK_MIXED    = 6;
+  localparam int LOOK_ZERO_SEQ = 7;
+  localparam int LOOK_PAIR     = 8;
+
+  // Look-alikes of one kind at slots that differ from lane to lane, sent
+  // from a lead-in that ends the frame before the lane's first real header
+  task automatic set_lookalikes(int lane, int kind);
+    int first;
+    int second;
+    first  = 12 + (lane * 29) % 61;
+    second = first + 22 + (lane * 7) % 27;
+    s_look_count[lane]    = kind == LOOK_NONE ? 0 : kind >= LOOK_TWO && kind != LOOK_ZERO_SEQ ? 2 : 1;
+    s_look_slot[lane][0]  = first;
+    s_look_slot[lane][1]  = second;
+    s_look_flags[lane][0] = 1 << LOOK_SEQUENCE;
+    s_look_flags[lane][1] = 0;
+    case (kind)
+      LOOK_BROKEN:   s_look_flags[lane][0] = (1 << LOOK_SEQUENCE) | (1 << LOOK_TOGGLE);
+      LOOK_SHORT:    s_look_flags[lane][0] = (1 << LOOK_SEQUENCE) | (1 << LOOK_SHORT_IDLE);
+      LOOK_AFTER: begin
+        s_look_flags[lane][0] = (1 << LOOK_SEQUENCE) | (1 << LOOK_AFTER_ONE);
+        s_look_flags[lane][1] = 1 << LOOK_AFTER_ONE;
+      end
+      LOOK_MIXED:    s_look_flags[lane][1] = 1 << LOOK_AFTER_ONE;
+      LOOK_ZERO_SEQ: s_look_flags[lane][0] = 0;
+      LOOK_PAIR:     s_look_flags[lane][1] = 1 << LOOK_TOGGLE;
+      default: ;
+    endcase
+    s_lead_slot[lane] = first - 8;
+  endtask
+
   task automatic run_lookalike();
-    longint release_ps;
-    longint bit_ps;
-    int     slot;
+    int kinds [LANES] = '{LOOK_LASTING, LOOK_LASTING, LOOK_BROKEN, LOOK_SHORT, LOOK_TWO, LOOK_AFTER, LOOK_MIXED,
+                          LOOK_ZERO_SEQ, LOOK_PAIR, LOOK_AFTER, LOOK_NONE, LOOK_LASTING, LOOK_BROKEN, LOOK_TWO,
+                          LOOK_SHORT, LOOK_MIXED, LOOK_PAIR, LOOK_LASTING, LOOK_ZERO_SEQ, LOOK_BROKEN, LOOK_TWO,
+                          LOOK_LASTING, LOOK_AFTER, LOOK_SHORT};
 
     power_on(2'b00);
-    release_ps = posedge_ps + 2 * frame_ps;
-    bit_ps = 4 * period_ps;
+    release_reset();
 
-    // Each look-alike comes a few slots after the reset ends, ahead of any real header
-    for (int lane = 0; lane < 9; lane++) begin
-      slot = lane == 0 ? 60 : lane < 5 ? 10 + 30 * (lane - 1) : 20 + 30 * (lane - 5);
-      s_static[lane] = with_lookalike(random_slots(data_seed + 3, lane, 0), slot,
-                                      lane == 0 ? TYPE_CONFIG : TYPE_DATA, lane[0], lane % 4 == 1 || lane % 4 == 2);
-      if (lane >= 5) s_toggle[lane][127 - (slot + 7)] = 1'b1;
-      a_extra_frames[lane] = 12;
-      start_lane(lane, lane < 5 ? PATTERN_STATIC : PATTERN_TOGGLE, 0,
-                 release_ps - longint'(HEADER_BITS + slot - 12) * bit_ps - 2 * frame_ps + lane * 97, 0, 0);
-    end
-    for (int lane = 9; lane < LANES; lane++)
-      start_lane(lane, PATTERN_RANDOM, 0, spread_origin(lane, release_ps), 0, 0);
-    release_reset_before(release_ps);
-
+    // Lane 0 first, as the map comes in on it
+    set_lookalikes(0, kinds[0]);
+    a_extra_frames[0] = 12;
+    start_lane(0, PATTERN_LOOKALIKE, 0, spread_origin(0, now_ps()), 0, 0);
     wait_aligned(24'h000001, 40);
     send_phase();
     wait_swaps(6);
-    wait_locked(24'hFFFFFF, 12);
+
+    // Every other lane finds its look-alikes before its first real header.
+    // Its phase moves a cycle in the middle of each frame, so the phase
+    // picker steps once a frame while the lane follows its candidates.
+    for (int lane = 1; lane < LANES; lane++) begin
+      set_lookalikes(lane, kinds[lane]);
+      a_extra_frames[lane] = 12;
+      start_lane(lane, PATTERN_LOOKALIKE, 0, spread_origin(lane, now_ps()), 0, 0);
+      s_sweep_cycles[lane] = lane % 2 ? -1 : 1;
+      s_sweep_frames[lane] = 30;
+      s_sweep_slot[lane]   = 40 + (lane * 17) % 80;
+    end
+    wait_locked(24'hFFFFFE, 40);
     wait_frames(2);
+    if (l_exact_count < LANES - 1)
+      fail($sformatf("only %0d of %0d lanes had their first frame checked against the lock rule", l_exact_count, LANES - 1));
     send_phase();
     wait_statuses(4);
     wait_frames(2);
@@ -538,15 +661,33 @@
   // Rate offsets
   // ------------------------------------------------------------------
 
-  task automatic run_ppm();
-    int     ppm;
+  // A lane off the system frame rate on a fixed idle run, placed so that
+  // the frame it delivers first ends a given number of cycles before an
+  // output frame
+  task automatic start_off_rate(int lane, int ppm, int idle, int slack_cycles);
     longint bit_ps;
-    longint latest_ps;
     longint origin;
+    bit_ps = as_to_ps(bit_period_as(ppm));
+    origin = out_start_ps[(out_frames - 1) % OUT_HISTORY] - longint'(slack_cycles) * period_ps
+             - 15 * (HEADER_BITS + SLOTS + idle) * bit_ps - (HEADER_BITS + SLOTS) * bit_ps;
+    while (origin < now_ps() + 4 * bit_ps) origin = origin + frame_ps;
+    l_may_slip[lane] = 1'b1;
+    start_lane(lane, PATTERN_RANDOM, ppm, origin, lane % 2 ? 200 : 0, idle);
+  endtask
+
+  task automatic wait_slip(int lane, int timeout_frames);
+    longint limit;
+    limit = now_ps() + longint'(timeout_frames) * frame_ps;
+    while (l_slips[lane] == 0 && now_ps() <= limit) wait_frames(1);
+  endtask
+
+  task automatic run_ppm();
+    int ppm;
 
     power_on(2'b00);
     release_reset();
-    for (int lane = 0; lane < 23; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == 16 || lane == 19 || lane == 20 || lane == 21 || lane == 23) continue;
       if (lane == 0) ppm = 100;
       else if (lane == 22) ppm = 2000;
       else if (lane % 4 == 1) ppm = 100;
@@ -559,20 +700,21 @@
     send_phase();
     wait_swaps(6);
 
-    // A lane off the system frame rate, placed to run late within a few frames of lock
-    bit_ps = as_to_ps(bit_period_as(-2000));
-    latest_ps = out_start_ps[(out_frames - 1) % OUT_HISTORY];
-    origin = latest_ps - 100 * period_ps - 16 * 139 * bit_ps - 136 * bit_ps;
-    while (origin < now_ps() + 4 * bit_ps) origin = origin + frame_ps;
-    l_may_slip[23] = 1'b1;
-    start_lane(23, PATTERN_RANDOM, -2000, origin, 200, 3);
+    // Lanes 19 and 21 fall behind by 5 cycles a frame, and start just clear
+    // of the margin, so they soon repeat frames. Lanes 16, 20 and 23 gain 4
+    // cycles a frame and start a frame late, so they soon drop frames.
+    start_off_rate(19, -2000, 3, 100);
+    start_off_rate(21, -2000, 3, 75);
+    start_off_rate(16, 0, 1, 10);
+    start_off_rate(20, 0, 1, 20);
+    start_off_rate(23, 0, 1, 30);
     wait_locked(24'hFFFFFF, 26);
-    while (l_slips[23] == 0 && out_frames < 4000) begin
-      wait_frames(1);
-      if (now_ps() > origin + 60 * frame_ps) break;
-    end
-    if (l_slips[23] == 0) fail("input lane 23, 5 cycles a frame late, never slipped");
-    wait_frames(3);
+    for (int lane = 16; lane < LANES; lane++) if (l_may_slip[lane]) wait_slip(lane, 50);
+    for (int lane = 16; lane < LANES; lane++)
+      if (l_may_slip[lane] && l_slips[lane] == 0)
+        fail($sformatf("input lane %0d, %0d cycles a frame off the system frame period, never slipped",
+                       lane, s_idle_mode[lane] == 1 ? 4 : 5));
+    wait_frames(2);
     send_phase();
     wait_statuses(6);
     for (int lane = 0; lane < LANES; lane++)
@@ -591,8 +733,12 @@
     send_phase();
     wait_swaps(6);
     wait_locked(24'hFFFFFF, 6);
+    // Idle runs of 0 and 4 bits move reference lane 0 by up to four bits
+    timer_extra_ps = 16 * period_ps;
     inject_errors(1);
-    wait_frames(5);
+    wait_plans(60);
+    wait_frames(4);
+    timer_extra_ps = 0;
     send_phase();
     wait_statuses(4);
     send_phase();
@@ -608,7 +754,7 @@
 
   task automatic scan_enable_toggle();
     while (!finished) begin
-      repeat ($urandom_range(17, 3)) @(negedge core_clk);
+      repeat ($urandom_range(17, 3)) @(chip_fall);
       scan_en = !scan_en;
     end
   endtask
@@ -632,16 +778,16 @@
 
     // A swap that the reset must discard
     push_phase();
-    while (lane0_queue.size() > 0 || lane0_busy) @(negedge core_clk);
-    repeat (6) @(negedge core_clk);
+    while (lane0_queue.size() > 0 || lane0_busy) @(chip_fall);
+    repeat (6) @(chip_fall);
     assert_reset();
-    repeat (20) @(negedge core_clk);
+    repeat (20) @(chip_fall);
 
     // Lane 0 idle bit in the first cycle after the reset, a packet right behind it
     bit_ps = as_to_ps(s_bit_as[0]);
     idle_ps = s_next_end_ps[0];
     while (idle_ps < now_ps() + 8 * period_ps) idle_ps = idle_ps + frame_ps;
-    while (s_next_end_ps[0] != idle_ps) @(negedge core_clk);
+    while (s_next_end_ps[0] != idle_ps) @(chip_fall);
     push_phase();
     release_reset_before(idle_ps);
     inform($sformatf("reset ends at %0d ps, lane 0 idle bit at %0d ps, its packet header at %0d ps",
@@ -705,6 +851,39 @@
     send_phase();
     wait_statuses(8);
     wait_frames(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Capture mode: every register on test_clk
+  // ------------------------------------------------------------------
+  // The bench clock is test_clk here and the senders send a bit per four of
+  // its cycles. No packet is sent, as the bank clearing that packets wait
+  // for starts in func mode only, so the map stays invalid and every slot
+  // must be 0. Lane 0 sends three idle bits a frame, so the output frames
+  // must follow it once it aligns, as the reference lane.
+
+  task automatic run_capture();
+    watchdog_cycles = 60000;
+    power_on(2'b10);
+    release_reset();
+    start_lane(0, PATTERN_RANDOM, 0, spread_origin(0, now_ps()), 0, 3);
+    for (int lane = 1; lane < LANES; lane++)
+      start_lane(lane, PATTERN_RANDOM, 0, spread_origin(lane, now_ps()), lane % 2 ? 400 : 0, 0);
+    wait_aligned(24'hFFFFFF, 24);
+    wait_frames(8);
+    if (!timer_known) fail("the output frames never held a distance to reference lane 0");
+
+    // With every lane lost, reference lane 0 last, the timer runs free again
+    // on two idle bits. When lane 0 comes back at another phase, the timer
+    // takes its distance anew.
+    for (int lane = 1; lane < LANES; lane++) kill_lane(lane);
+    wait_frames(6);
+    kill_lane(0);
+    wait_frames(9);
+    revive_lane(0, 200 * period_as);
+    wait_frames(2);
+    wait_aligned(24'h000001, 24);
+    wait_frames(8);
   endtask
 
   // ------------------------------------------------------------------

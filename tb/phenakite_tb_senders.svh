@@ -34,9 +34,47 @@
       jitter = int'($urandom_range(2 * s_jitter_ps[lane])) - s_jitter_ps[lane];
       due = due + jitter;
     end
+    if (lg_pending_ps[lane] >= 0 && due >= lg_pending_ps[lane]) begin
+      lg_pending_ps[lane] = -1;
+      open_log(lane, index - 1, 1'b1);
+      log_bit(lane, index - 1, s_last_bit[lane]);
+    end
     if (due > now_ps()) #(due - now_ps());
     rx_data[lane] = value;
+    s_last_bit[lane] = value;
     s_bits_sent[lane] = s_bits_sent[lane] + 1;
+    log_bit(lane, index, value);
+  endtask
+
+  function automatic int plan_left(int lane);
+    return s_plan_tail[lane] - s_plan_head[lane];
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Bit log of a lane since its receiver last started to search
+  // ------------------------------------------------------------------
+
+  task automatic open_log(int lane, longint first_index, bit fuzzy);
+    lg_on[lane]          = 1'b1;
+    lg_base[lane]        = first_index;
+    lg_count[lane]       = 0;
+    lg_fuzzy[lane]       = fuzzy;
+    l_expect_frame[lane] = EXPECT_OPEN;
+  endtask
+
+  task automatic close_log(int lane);
+    lg_on[lane]          = 1'b0;
+    lg_pending_ps[lane]  = -1;
+    l_expect_frame[lane] = EXPECT_NONE;
+  endtask
+
+  task automatic log_bit(int lane, longint index, bit value);
+    longint position;
+    if (!lg_on[lane]) return;
+    position = index - lg_base[lane];
+    if (position < 0 || position >= LOG_BITS) return;
+    lg_bits[lane][position] = value;
+    if (position >= lg_count[lane]) lg_count[lane] = int'(position) + 1;
   endtask
 
   // ------------------------------------------------------------------
@@ -47,36 +85,67 @@
     logic [127:0] slots;
     case (s_pattern[lane])
       PATTERN_ALTERNATE: slots = {64{2'b10}};
-      PATTERN_STATIC:    slots = s_static[lane];
-      PATTERN_TOGGLE:    slots = number[0] ? s_static[lane] ^ s_toggle[lane] : s_static[lane];
       PATTERN_FLAT: begin
         slots = random_slots(data_seed, lane, number);
         slots = {128{slots[0]}};
       end
       PATTERN_RUNS:      slots = run_slots(data_seed, lane, number);
+      PATTERN_LOOKALIKE: slots = lookalike_slots(lane, number);
       default:           slots = random_slots(data_seed, lane, number);
     endcase
     return slots;
   endfunction
 
-  // A 0, the sync field, a type and a sequence bit placed in the slots.
-  // The slot two ahead of it ends the look-alike's idle run at the next
-  // frame: a 1 there fails it at its second header, a 0 at its sequence.
-  function automatic logic [127:0] with_lookalike(logic [127:0] slots, int slot, bit [1:0] kind, bit sequence_bit, bit short_idle);
+  // A look-alike is a preceding bit, the sync field, a type and a sequence
+  // bit in the slots. The slot two ahead of it ends its idle run at the
+  // next frame: a 0 there passes it at frame spacing, a 1 fails it at its
+  // second header. A toggling one has its sync field broken in odd frames.
+  function automatic logic [127:0] put_lookalike(logic [127:0] slots, int slot, int flags, bit sequence_bit, int number);
     logic [9:0] pattern;
-    logic [5:0] window;
-    pattern = {short_idle, 1'b0, SYNC, kind, sequence_bit};
+    pattern = {flags[LOOK_SHORT_IDLE] ? 1'b1 : 1'b0, flags[LOOK_AFTER_ONE] ? 1'b1 : 1'b0, SYNC, TYPE_DATA, sequence_bit};
+    if (flags[LOOK_TOGGLE] && number[0]) pattern[6] = 1'b1;
     for (int i = 0; i < 10; i++) slots[127 - (slot - 2 + i)] = pattern[9 - i];
+    return slots;
+  endfunction
 
-    // Other sync patterns in the random slots are broken up
-    for (int start = 1; start + 4 < SLOTS; start++) begin
-      if (start == slot) continue;
-      window = slots[127 - (start - 1) -: 6];
-      if (window != {1'b0, SYNC}) continue;
-      if (start + 4 < slot - 2 || start + 4 > slot + 7) slots[127 - (start + 4)] = 1'b0;
-      else slots[127 - (start - 1)] = 1'b1;
+  function automatic bit protected_slot(int lane, int slot);
+    for (int i = 0; i < s_look_count[lane]; i++)
+      if (slot >= s_look_slot[lane][i] - 2 && slot <= s_look_slot[lane][i] + 7) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit lookalike_at(int lane, int slot);
+    for (int i = 0; i < s_look_count[lane]; i++)
+      if (slot == s_look_slot[lane][i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Other sync fields after a 0 are broken up, so that the slots hold only
+  // the look-alikes placed
+  function automatic logic [127:0] break_sync(int lane, logic [127:0] slots);
+    bit changed;
+    bit preceding;
+    for (int pass = 0; pass < 4; pass++) begin
+      changed = 1'b0;
+      for (int start = 0; start + 4 < SLOTS; start++) begin
+        preceding = start == 0 ? 1'b0 : slots[127 - (start - 1)];
+        if (preceding || slots[127 - start -: 5] != SYNC) continue;
+        if (lookalike_at(lane, start)) continue;
+        if (!protected_slot(lane, start + 4)) slots[127 - (start + 4)] = 1'b0;
+        else slots[127 - (start - 1)] = 1'b1;
+        changed = 1'b1;
+      end
+      if (!changed) break;
     end
     return slots;
+  endfunction
+
+  function automatic logic [127:0] lookalike_slots(int lane, int number);
+    logic [127:0] slots;
+    slots = random_slots(data_seed + 3, lane, number);
+    for (int i = 0; i < s_look_count[lane]; i++)
+      slots = put_lookalike(slots, s_look_slot[lane][i], s_look_flags[lane][i], s_look_flags[lane][i] >> LOOK_SEQUENCE, number);
+    return break_sync(lane, slots);
   endfunction
 
   function automatic logic [127:0] stored_slots(int lane, int number);
@@ -97,6 +166,9 @@
     int           idle;
     int           packet;
     int           kind;
+    int           code;
+    int           idle_code;
+    bit           next_dead;
     bit   [1:0]   frame_type;
     bit           sequence_bit;
     logic [7:0]   header;
@@ -104,9 +176,14 @@
     longint       best;
     longint       error;
     longint       target;
+    longint       start_ps;
 
-    while (!s_start[lane]) @(negedge core_clk);
+    while (!s_start[lane]) @(chip_fall);
     index = -2;
+    if (!reset_asserted) begin
+      if (as_to_ps(bit_time_as(lane, index)) < reset_end_ps) lg_pending_ps[lane] = reset_end_ps;
+      else open_log(lane, index, 1'b0);
+    end
     drive_bit(lane, index, 1'b0);
     index++;
     drive_bit(lane, index, 1'b0);
@@ -119,7 +196,11 @@
       kind = FRAME_DATA;
       frame_type = TYPE_DATA;
       packet = -1;
-      if (s_dead[lane]) begin
+      code = 0;
+      if (s_lead_slot[lane] >= 0) begin
+        kind  = FRAME_LEAD;
+        slots = pattern_slots(lane, number);
+      end else if (s_dead[lane]) begin
         kind  = FRAME_DEAD;
         slots = '0;
       end else if (lane == 0 && lane0_gap) begin
@@ -135,45 +216,64 @@
       end else begin
         slots = pattern_slots(lane, number);
       end
+      if (kind == FRAME_DATA && plan_left(lane) > 0) begin
+        code = s_plan[lane][s_plan_head[lane]];
+        s_plan_head[lane] = s_plan_head[lane] + 1;
+      end
 
+      // Header, with the error that the plan puts on it
       sequence_bit = prbs_bit(s_prbs[lane]);
       s_prbs[lane] = prbs_step(s_prbs[lane], sequence_bit);
       header = {SYNC, frame_type, sequence_bit};
-      if (kind == FRAME_DATA && s_error_left[lane] > 0) begin
-        case (s_error_code[lane])
-          ERROR_SYNC:        header[6] = 1'b1;
-          ERROR_RESERVED:    header[2:1] = TYPE_RESERVED;
-          default:           header[2:1] = TYPE_STATUS;
-        endcase
-        kind = FRAME_ERROR;
-        s_error_left[lane] = s_error_left[lane] - 1;
-        note_header_error(lane, as_to_ps(bit_time_as(lane, index)));
-      end
+      case (code)
+        ERROR_SYNC:        header[6] = 1'b1;
+        ERROR_RESERVED:    header[2:1] = TYPE_RESERVED;
+        ERROR_STATUS_TYPE: header[2:1] = TYPE_STATUS;
+        ERROR_CONFIG_TYPE: header[2:1] = TYPE_CONFIG;
+        PLAN_FLIP:         header[0] = !sequence_bit;
+        default: ;
+      endcase
+      start_ps = as_to_ps(bit_time_as(lane, index));
+      if (code != 0 && code != PLAN_COUNT) kind = FRAME_ERROR;
+      if (code != 0 && code < PLAN_FLIP) note_header_error(lane, start_ps);
+      if (code == PLAN_COUNT) for (int i = 0; i < 3; i++) note_header_error(lane, start_ps);
 
       // History, with the contents the chip must store
       entry = number % HISTORY;
       h_number[lane][entry]   = number;
       h_kind[lane][entry]     = kind;
-      h_start_ps[lane][entry] = as_to_ps(bit_time_as(lane, index));
+      h_index[lane][entry]    = index;
+      h_start_ps[lane][entry] = start_ps;
       h_end_ps[lane][entry]   = as_to_ps(bit_time_as(lane, index + HEADER_BITS + SLOTS));
       if (kind == FRAME_CONFIG) h_slots[lane][entry] = stored_slots(lane, number - 1);
       else h_slots[lane][entry] = slots;
       s_next_end_ps[lane] = h_end_ps[lane][entry];
 
-      // Header and slots
+      // Header and slots; a lead-in frame sends only its last slots
       for (int i = 7; i >= 0; i--) begin
-        drive_bit(lane, index, s_dead[lane] ? 1'b0 : header[i]);
+        drive_bit(lane, index, s_dead[lane] || kind == FRAME_LEAD ? 1'b0 : header[i]);
         index++;
       end
       for (int slot = 0; slot < SLOTS; slot++) begin
-        drive_bit(lane, index, s_dead[lane] ? 1'b0 : slots[127 - slot]);
+        drive_bit(lane, index, s_dead[lane] || slot < s_lead_slot[lane] ? 1'b0 : slots[127 - slot]);
         index++;
+        if (slot == s_sweep_slot[lane] && s_sweep_frames[lane] > 0) sweep_step(lane);
       end
       s_frame[lane] = number + 1;
+      s_lead_slot[lane] = -1;
+
+      // An idle run of 0 or 4 bits when the plan puts it before the next data frame
+      next_dead = s_dead[lane] ? !s_revive[lane] : s_kill[lane];
+      idle_code = 0;
+      if (!next_dead && plan_left(lane) > 0 && !(lane == 0 && !lane0_gap && lane0_queue.size() > 0))
+        if (s_plan[lane][s_plan_head[lane]] == ERROR_IDLE_NONE || s_plan[lane][s_plan_head[lane]] == ERROR_IDLE_LONG)
+          idle_code = s_plan[lane][s_plan_head[lane]];
 
       // First idle bit, at the end of the last slot
-      drive_bit(lane, index, 1'b0);
-      index++;
+      if (idle_code != ERROR_IDLE_NONE) begin
+        drive_bit(lane, index, 1'b0);
+        index++;
+      end
       if (packet >= 0) begin
         packet_received(packet, number, now_ps());
         lane0_busy = 1'b0;
@@ -185,18 +285,21 @@
         s_dead[lane]     = 1'b0;
         s_shift_as[lane] = s_shift_as[lane] + s_revive_as[lane];
         lane_revived(lane);
+        open_log(lane, index, 1'b0);
       end else if (!s_dead[lane] && s_kill[lane]) begin
         s_kill[lane] = 1'b0;
         s_dead[lane] = 1'b1;
         lane_killed(lane);
+        close_log(lane);
       end
-      if (s_sweep_frames[lane] > 0) begin
-        s_shift_as[lane] = s_shift_as[lane] + longint'(s_sweep_cycles[lane]) * period_as;
-        s_sweep_frames[lane] = s_sweep_frames[lane] - 1;
-      end
+      if (s_sweep_slot[lane] < 0 && s_sweep_frames[lane] > 0) sweep_step(lane);
 
       // Rest of the idle run: held to the system frame period, or fixed
-      if (s_idle_mode[lane] != 0) begin
+      if (idle_code == ERROR_IDLE_NONE) begin
+        idle = 0;
+      end else if (idle_code == ERROR_IDLE_LONG) begin
+        idle = 4;
+      end else if (s_idle_mode[lane] != 0) begin
         idle = s_idle_mode[lane];
       end else begin
         target = frame_target_as(lane, number + 1);
@@ -269,10 +372,17 @@
     s_revive[lane]    = 1'b1;
   endtask
 
+  // A frame's phase moves in its idle run, or by one cycle within the slots
+  // where the phase picker must step between two slot bits
+  task automatic sweep_step(int lane);
+    s_shift_as[lane] = s_shift_as[lane] + longint'(s_sweep_cycles[lane]) * period_as;
+    s_sweep_frames[lane] = s_sweep_frames[lane] - 1;
+  endtask
+
   task automatic sweep_lane(int lane, int cycles_per_frame, int frames);
     s_sweep_cycles[lane] = cycles_per_frame;
     s_sweep_frames[lane] = frames;
-    while (s_sweep_frames[lane] != 0) @(negedge core_clk);
+    while (s_sweep_frames[lane] != 0) @(chip_fall);
   endtask
 
   // A lost lane that was aligned counts three header errors before it
