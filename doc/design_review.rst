@@ -125,6 +125,11 @@ S4   serious   The first swap activates connection entries   Both banks are clea
                that were never written, so the outputs       reset, before any packet acts. Source lanes   ``test=update``, bank-swap
                carry whatever the memories held at           24 to 31 send 0.                              model (``make model``)
                power-up.
+
+S5   serious   A look-alike in the slots that fails its      The aligner follows up to two candidates at   ``test=lookalike``
+               idle check is found again in every frame,     once, so the real header is followed while
+               just after the real header has passed, and    the look-alike is checked. Found by the
+               the lane never aligns.                        top-level testbench on the first RTL.
 ===  ========  ============================================  ============================================  ==============================
 
 2 Checked and found sound
