@@ -111,3 +111,63 @@ export PLACE_DENSITY         = 0.60
 # nowhere, so its routability loop only costs time.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# ------------------------------------------------------------------
+# Placement repair
+# ------------------------------------------------------------------
+
+export POST_RESIZE_TCL     = $(FLOW_DIR)/place_repair.tcl
+export SKIP_REPORT_METRICS = 1
+
+export PLACE_SETUP_MARGIN = 0.05
+
+# The flow SDC under a name of its own, since ORFS unsets SDC_FILE
+# after synthesis
+export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+export PRE_CTS_TCL  = $(FLOW_DIR)/clock.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+
+# The kit's fanout limit of 8 binds the tree as well
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE     = 300
+export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# Port budgets follow the built tree, so timing is repaired only after
+# the SDC has been read again with propagated clocks
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS          = 1
+
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN  = 0.08
+export TNS_END_PERCENT    = 100
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/connect.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/connect.tcl
+
+# Each round of antenna repair after detailed routing reruns the router's
+# first passes, so most diodes go in at global routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Plain fill cells only; the kit's decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------
+
+# IR drop is judged from the core supply pads, by sign-off
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+

@@ -36,8 +36,8 @@ flow_section = awk -v want='^($(1))$$' \
 flow_key = { $(call flow_section,$(1)); \
   for file in $(2); do echo "$$file"; cat "$$file" || echo missing; done; } | sha256sum | cut -c1-16
 
-# $(1) stage, $(2) config sections, $(3) input files, $(4) ORFS steps, $(5) result
-define flow_stage
+# $(1) stage, $(2) config sections, $(3) input files, $(4) command, $(5) result
+define flow_command
 	@mkdir -p $(FLOW_STAMPS) $(FLOW_LOGS)
 	@key=$$($(call flow_key,$(2),$(3))); \
 	if [ -f $(5) ] && [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$key" ]; then \
@@ -45,18 +45,21 @@ define flow_stage
 	else \
 	  rm -f $(FLOW_STAMPS)/$(1); \
 	  start=$$(date +%s); \
-	  $(ORFS) $(4) || exit 1; \
+	  $(4) || exit 1; \
 	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/stage_times.txt; \
 	  echo "$$key" > $(FLOW_STAMPS)/$(1); \
 	fi
 endef
+
+# $(1) stage, $(2) config sections, $(3) input files, $(4) ORFS steps, $(5) result
+flow_stage = $(call flow_command,$(1),$(2),$(3),$(ORFS) $(4),$(5))
 
 # ------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-fault \
-        layout-picture clean-flow
+        layout-picture routed-picture clean-flow
 
 FLOW_CHECKS = $(FLOW_SDC) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/checks.tcl
 
@@ -87,6 +90,95 @@ place: floorplan
 	  $(FLOW_RESULTS)/place.json)
 	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_BUILD)/placed.odb
 	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_BUILD)/scan_chains.json
+	$(call flow_stage,place-repair,Design|Placement|Placement repair,\
+	  $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/place_repair.tcl,\
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_RESULTS)/3_place.odb)
+	$(call flow_timing,3_place,placement,0)
+
+# ------------------------------------------------------------------
+# Timing reports
+# ------------------------------------------------------------------
+
+# Worst 20 paths of each sign-off mode, setup at the slow corner and
+# hold at the fast one, one session a mode.
+FLOW_MODES = func:core_clk bist:core_clk capture:test_clk shift:test_clk
+FLOW_MODE_SDC = $(foreach mode,$(FLOW_MODES),$(addprefix $(FLOW_ROOT)/constraints/,\
+  common.sdc $(word 2,$(subst :, ,$(mode))).sdc $(word 1,$(subst :, ,$(mode))).sdc))
+
+flow_timing_runs = pids=""; \
+  for entry in $(FLOW_MODES); do \
+    mode=$${entry%%:*}; clock=$${entry\#*:}; \
+    rm -f $(FLOW_REPORTS)/$(1)_timing_$$mode.rpt; \
+    $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/timing_report.tcl RUN_LOG_NAME_STEM=$(1)_timing_$$mode \
+      TIMING_STAGE=$(1) TIMING_MODE=$$mode TIMING_SDC="common.sdc $$clock.sdc $$mode.sdc" \
+      TIMING_PARASITICS=$(2) TIMING_PROPAGATED=$(3) > /dev/null 2>&1 & pids="$$pids $$!"; \
+  done; \
+  for pid in $$pids; do wait $$pid; done; \
+  for entry in $(FLOW_MODES); do \
+    grep -q "^tns" $(FLOW_REPORTS)/$(1)_timing_$${entry%%:*}.rpt || \
+      { echo "No timing report of $${entry%%:*}, see $(FLOW_LOGS)/$(1)_timing_$${entry%%:*}.log"; exit 1; }; \
+    grep -E "^(stage|slow|fast|tns)" $(FLOW_REPORTS)/$(1)_timing_$${entry%%:*}.rpt; \
+  done
+
+# $(1) database stem, $(2) parasitics, $(3) 1 once the tree is built
+define flow_timing
+	$(call flow_command,$(1)-timing,Design,$(FLOW_RESULTS)/$(1).odb $(FLOW_MODE_SDC) $(FLOW_DIR)/timing_report.tcl,\
+	  $(call flow_timing_runs,$(1),$(2),$(3)),$(FLOW_REPORTS)/$(1)_timing_func.rpt)
+endef
+
+# ------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ------------------------------------------------------------------
+
+.PHONY: cts grt route gds signoff-run
+
+cts: place
+	$(call flow_stage,cts,Design|Clock tree,\
+	  $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) \
+	  $(addprefix $(FLOW_DIR)/,setup.tcl clock.tcl clock_repair.tcl connect.tcl),\
+	  do-4_1_cts do-4_cts,$(FLOW_RESULTS)/4_cts.odb)
+	$(call flow_timing,4_cts,placement,1)
+
+# Global routing ends in repair against its own parasitics and fails on
+# any overflow; detailed routing starts from its database.
+grt: cts
+	$(call flow_stage,grt,Design|Routing,\
+	  $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
+	  $(addprefix $(FLOW_DIR)/,setup.tcl route.tcl connect.tcl),\
+	  do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb)
+	$(call flow_timing,5_1_grt,global_routing,1)
+
+route: grt
+	$(call flow_stage,route,Design|Routing,\
+	  $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_DIR)/connect.tcl,\
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb)
+
+# Final database, extraction and the merged GDS, then the seal ring and
+# fill in the top cell
+gds: route
+	$(call flow_stage,finish,Design|Finishing,\
+	  $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc,\
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(FLOW_RESULTS)/6_final.odb)
+	$(call flow_timing,6_final,extracted,1)
+	$(call flow_command,gds,Design|Finishing,\
+	  $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/seal_fill.py,\
+	  $(ORFS) do-gds && \
+	  PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r $(FLOW_DIR)/seal_fill.py \
+	    -rd input=$(FLOW_RESULTS)/6_1_merged.gds -rd output=$(FLOW_RESULTS)/6_final.gds \
+	    -rd sealring=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	    -rd def_file=$(FLOW_RESULTS)/6_final.def \
+	    > $(FLOW_LOGS)/6_3_seal_fill.log 2>&1,\
+	  $(FLOW_RESULTS)/6_final.gds)
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# The whole sign-off of the final database and GDS; it takes one to two
+# hours.
+signoff-run: gds
+	cd $(FLOW_ROOT) && signoff run signoff/phenakite.toml -j 8 --out build/signoff_full
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets
@@ -112,6 +204,12 @@ layout-picture: place
 	  --odb $(FLOW_RESULTS)/3_3_place_gp.odb --facts $(FLOW_RESULTS)/place.json \
 	  $$(for lef in $$lefs; do echo --lef $$lef; done) \
 	  --picture $(FLOW_BUILD)/$(FLOW_VARIANT)_placed.png --density $(FLOW_BUILD)/$(FLOW_VARIANT)_density.png
+
+# Picture of the routed layout, committed as runs/phenakite_routed.png
+routed-picture: gds
+	klayout -zz -r $(FLOW_DIR)/routed_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd picture=$(FLOW_ROOT)/runs/phenakite_routed.png -rd width=1000
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results/ihp-sg13g2/phenakite/$(FLOW_VARIANT) \

@@ -27,7 +27,10 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
   -widths $::env(CORE_RING_WIDTH) -spacings $::env(CORE_RING_SPACING) \
   -core_offsets $::env(CORE_RING_OFFSET)
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+# TopMetal1 is the only layer that joins the Metal1 rails, so its pitch
+# stays below the 57 um of free rows in each column channel; at 75.6 um
+# a channel can fall between two straps and its rails float.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -10,9 +10,12 @@ Flow runs
 ======
 
 Each run of the physical flow is listed below with the stage it reached.
-Slacks are the flow's own, at the slow corner with ideal clocks and
-placement parasitics, before any timing repair, so they are estimates until
-the clock tree and routing exist. Overflow is the global router's, where it
+Slacks are the flow's own for the func mode, setup at the slow corner and
+hold at the fast one. Up to place-02 they were taken before any timing
+repair with ideal clocks. From place-03 on they follow the repair of the
+stage reached, with ideal clocks before the tree and propagated clocks
+after it, and with the parasitics of that stage, so they are estimates
+until the layout is extracted. Overflow is the global router's, where it
 ran. Area is the standard-cell area, macros excluded.
 
 ========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
@@ -20,7 +23,16 @@ Run       Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Ar
 ========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 place-01  Global placement    --        --        --         0         --     805,189     place-01.rst
 place-02  Global placement    -1.66     -10.10    -0.59      --        --     859,309     place-01.rst
+place-03  Detailed placement  -1.50     -143.42   -0.23      --        --     --          place-03.rst
+place-04  Detailed placement  -0.53     -0.76     -0.21      --        --     --          place-03.rst
+cts-01    Clock tree          -0.88     --        --         --        --     --          cts-01.rst
+cts-02    Clock tree          0.07      0.00      0.07       --        --     1,002,460   cts-01.rst
+cts-03    Clock tree          0.20      0.00      0.08       --        --     1,029,579   cts-03.rst
+cts-04    Clock tree          --        --        --         --        --     --          cts-03.rst
+cts-05    Clock tree          0.17      0.00      0.08       --        --     1,035,676   cts-05.rst
+route-01  GDS                 -3.86     -46.75    -0.06      0         0      1,043,873   route-01.rst
 ========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
-global route of its placement outside the flow.
+global route of its placement outside the flow. The slacks of route-01 are
+taken on the extracted layout, and its DRC count is the router's.

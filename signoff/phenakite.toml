@@ -131,11 +131,26 @@ reason = "The flow swaps in scan flops and stitches six chains from these data i
 # Power
 # ------------------------------------------------------------------
 
-# The feed points are the six VDD and six VSS core pads, each written as
-# ["LAYER", x, y] in um on the strap that joins the pad to the core ring,
-# as in sources.VDD = [["TopMetal2", x, y], ...]. They are read from the
-# placed database once the pad ring exists. Until then the grid and IR drop
-# checks find no source, and stand in signoff/pending.
+# The feed points are the six VDD and six VSS core pads, each given as
+# [LAYER, x, y] in um where the strap that joins the pad to the core ring
+# meets the pad. They are the supply_feeds of the floorplan report and
+# move with the die whenever the core is resized.
 [power]
-mode     = "func"
-workload = "test=workload"
+mode        = "func"
+workload    = "test=workload"
+sources.VDD = [
+  ["TopMetal2", 835.00, 1521.00],
+  ["TopMetal2", 1945.00, 1521.00],
+  ["TopMetal2", 3055.00, 1521.00],
+  ["TopMetal2", 835.00, 289.00],
+  ["TopMetal2", 1945.00, 289.00],
+  ["TopMetal2", 3055.00, 289.00],
+]
+sources.VSS = [
+  ["TopMetal1", 966.83, 1501.00],
+  ["TopMetal1", 2076.23, 1501.00],
+  ["TopMetal1", 3185.63, 1501.00],
+  ["TopMetal1", 966.83, 309.00],
+  ["TopMetal1", 2076.23, 309.00],
+  ["TopMetal1", 3185.63, 309.00],
+]

@@ -1,0 +1,175 @@
+# ------------------------------------------------------------------
+# clock_repair.tcl      Macro clock balance and repair after the tree
+# ------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+
+# Constraints again
+# The SDC turns on propagated clocks once the tree exists, and the port
+# budgets then count from the clock arrivals that the tree gives.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Macro clock balance
+# ------------------------------------------------------------------
+
+proc tree_cell {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Register and macro clock pins below a net, with each pin's arrival
+proc leaf_arrivals {net} {
+  set flops {}
+  set macros {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[tree_cell $inst]} {
+      # Dummy loads of the tree builder drive nothing
+      if {[output_net $inst] eq "NULL"} {
+        continue
+      }
+      lassign [leaf_arrivals [output_net $inst]] below_flops below_macros
+      lappend flops {*}$below_flops
+      lappend macros {*}$below_macros
+    } else {
+      set key "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {![dict exists $::clock_arrivals $key]} {
+        continue
+      }
+      set arrival [dict get $::clock_arrivals $key]
+      if {[[$inst getMaster] isBlock]} {
+        lappend macros $arrival
+      } else {
+        lappend flops $arrival
+      }
+    }
+  }
+  return [list $flops $macros]
+}
+
+# Latest arrival at every register and macro clock pin
+proc update_arrivals {} {
+  set ::clock_arrivals [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      dict set ::clock_arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [get_property $pin arrival_max_rise]
+    }
+  }
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ 0 {*}$values]] / max(1, [llength $values])}]
+}
+
+# One delay cell between a clock pin and its net, sized to the gap
+set ::delay_count 0
+proc delay_ahead {iterm gap} {
+  set name [expr {$gap >= 0.45 ? "sg13g2_dlygate4sd3_1" : ($gap >= 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+  set block [flow_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $name] "clock_delay_$::delay_count"]
+  set net [odb::dbNet_create $block "clock_delay_${::delay_count}_net"]
+  $net setSigType CLOCK
+  set driver_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$cell findITerm A] connect $driver_net
+  [$cell findITerm X] connect $net
+  $cell setLocation {*}[[$iterm getInst] getOrigin]
+  $cell setPlacementStatus PLACED
+  incr ::delay_count
+  estimate_parasitics -placement
+  update_arrivals
+}
+
+report_worst_slack -max
+update_arrivals
+
+# Group balance
+# The spine reaches the west group's gate long before the east group's.
+# Delay cells go ahead of the earlier gates until every group's
+# registers arrive with the latest group's mean.
+set gates [group_gates]
+for {set round 0} {$round < 12} {incr round} {
+  set means [lmap gate $gates {mean [lindex [leaf_arrivals [gate_net $gate]] 0]}]
+  set latest [tcl::mathfunc::max {*}$means]
+  utl::info FLW 992 "Register mean arrival per group: [lmap m $means {format %.3f $m}] ns."
+  set moved 0
+  foreach gate $gates m $means {
+    if {$latest - $m >= 0.08} {
+      delay_ahead [$gate findITerm CLK] [expr {$latest - $m}]
+      set moved 1
+    }
+  }
+  if {!$moved} {
+    break
+  }
+}
+
+# Macro balance
+# The tree builder gives each group gate a macro tree and a register
+# tree, and leaves the macros about 0.8 ns early. Delay cells go ahead of
+# each macro tree until its pins arrive with the registers' mean, so
+# that setup at the macro inputs does not pay for the gap.
+foreach gate $gates {
+  set gate_net [gate_net $gate]
+  set macro_root ""
+  foreach iterm [$gate_net getITerms] {
+    if {![$iterm isOutputSignal] && [tree_cell [$iterm getInst]] && [output_net [$iterm getInst]] ne "NULL"} {
+      lassign [leaf_arrivals [output_net [$iterm getInst]]] flops macros
+      if {[llength $macros] > 0 && [llength $flops] == 0} {
+        set macro_root $iterm
+      }
+    }
+  }
+  if {$macro_root eq ""} {
+    utl::error FLW 990 "No macro tree below [plain_name [$gate getName]]."
+  }
+  set group [name_index [$gate getName] group_gate]
+  for {set added 0} {$added < 8} {incr added} {
+    lassign [leaf_arrivals $gate_net] flops macros
+    set gap [expr {[mean $flops] - [mean $macros]}]
+    utl::info FLW 991 [format "Group %d: registers %.3f ns, macros %.3f ns, %d delay cells." \
+      $group [mean $flops] [mean $macros] $added]
+    if {$gap < 0.08} {
+      break
+    }
+    delay_ahead $macro_root $gap
+  }
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns

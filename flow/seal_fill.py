@@ -1,0 +1,143 @@
+# ------------------------------------------------------------------
+# seal_fill.py      Seal ring and density fill of the final GDS
+# ------------------------------------------------------------------
+
+import pya
+
+import re
+
+# klayout -rd arguments: input, output, sealring, def
+with open(def_file) as text:  # noqa: F821
+    header = text.read(20000)
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", header).group(1))
+corners = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", header).groups()]
+die_box = pya.DBox(*corners)
+layout = pya.Layout()
+layout.read(input)  # noqa: F821
+top = layout.top_cell()
+dbu = layout.dbu
+
+# ------------------------------------------------------------------
+# Seal ring
+# ------------------------------------------------------------------
+
+# The kit's script reads its width along y and its height along x, so
+# the die's sides are passed crossed.
+seal_file = output + ".seal.gds"  # noqa: F821
+exec(open(sealring).read(), {"width": die_box.height(), "height": die_box.width(),  # noqa: F821
+                             "output": seal_file, "offset_x": die_box.left, "offset_y": die_box.bottom,
+                             "__name__": "sealring"})
+names_before = {cell.name for cell in layout.each_cell()}
+layout.read(seal_file)
+seal_top = layout.cell("sealring_top")
+for instance in seal_top.each_inst():
+    top.insert(instance.cell_inst)
+layout.delete_cell(seal_top.cell_index())
+
+edge_seal = pya.Region(top.begin_shapes_rec(layout.layer(39, 0)))
+if edge_seal.is_empty() or not 0.0 < die_box.width() - edge_seal.bbox().width() * dbu < 80.0:
+    raise RuntimeError(f"seal ring {edge_seal.bbox()} does not span the die {die_box}")
+inner = pya.Region(pya.Box(die_box.to_itype(dbu))) - edge_seal.merged().sized(int(10.0 / dbu))
+inner = inner.merged()
+inner_box = max(inner.each(), key=lambda polygon: polygon.area()).bbox()
+inside = pya.Region(inner_box)
+print(f"seal ring inner edge {inner_box.to_dtype(dbu)}")
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+
+def um(value):
+    return int(round(value / dbu))
+
+
+cells = pya.Region()
+macros = pya.Region()
+for instance in top.each_inst():
+    if instance.cell.name not in names_before:
+        continue
+    box = instance.bbox()
+    cells.insert(box)
+    if instance.cell.name.startswith("RM_IHPSG13"):
+        macros.insert(box)
+cells.merge()
+macros.merge()
+
+
+macro_cells = [instance.cell_index for instance in top.each_inst() if instance.cell.name.startswith("RM_IHPSG13")]
+
+
+# Shapes of a layer; inside the macros only where asked, since their
+# arrays hold millions of shapes on the lower layers
+def shapes(layer, datatypes=(0, 2), in_macros=True):
+    region = pya.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            shape_iterator = top.begin_shapes_rec(index)
+            if not in_macros:
+                shape_iterator.unselect_cells(macro_cells)
+            region += pya.Region(shape_iterator)
+    return region.merged()
+
+
+def grid(box, size_x, size_y, pitch_x, pitch_y, offset_x=0.0, offset_y=0.0):
+    boxes = pya.Region()
+    x = box.left + um(offset_x)
+    while x + um(size_x) <= box.right:
+        y = box.bottom + um(offset_y)
+        while y + um(size_y) <= box.top:
+            boxes.insert(pya.Box(x, y, x + um(size_x), y + um(size_y)))
+            y += um(pitch_y)
+        x += um(pitch_x)
+    return boxes
+
+
+def fill(layer, allowed, size_x, size_y, pitch_x, pitch_y, offset_x=0.0, offset_y=0.0):
+    candidates = grid(allowed.bbox(), size_x, size_y, pitch_x, pitch_y, offset_x, offset_y)
+    placed = candidates.inside(allowed)
+    top.shapes(layout.layer(layer, 22)).insert(placed)
+    return placed
+
+
+chip_area = inside.area()
+
+
+def density(layer, name, in_macros=True):
+    drawn = (shapes(layer, (0, 2, 22), in_macros) & inside).area()
+    where = "" if in_macros else ", macros' own shapes left out"
+    print(f"density {name} {100.0 * drawn / chip_area:.1f} %{where}")
+
+
+# Front end, outside every cell
+# Each 5 um tile holds an Activ block and, in the gap above it, a GatPoly
+# strip that overlaps no Activ, since a strip that crossed a block would
+# have to end 0.18 um beyond it like a gate.
+free = inside - cells.sized(um(1.5))
+tiles = grid(free.bbox(), 5.0, 5.0, 5.0, 5.0).inside(free)
+activ = top.shapes(layout.layer(1, 22))
+poly = top.shapes(layout.layer(5, 22))
+for tile in tiles.each():
+    corner = tile.bbox().p1
+    activ.insert(pya.Box(corner.x, corner.y, corner.x + um(4.0), corner.y + um(3.6)))
+    poly.insert(pya.Box(corner.x, corner.y + um(4.0), corner.x + um(4.0), corner.y + um(4.7)))
+density(1, "Activ")
+density(5, "GatPoly")
+
+# Metals
+for layer, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
+    keep = shapes(layer, in_macros=(layer == 67)).sized(um(0.6))
+    if layer != 67:
+        keep += macros.sized(um(1.0))
+    fill(layer, inside - keep, 3.0, 3.0, 4.2, 4.2)
+    density(layer, name, layer == 67)
+
+for layer, name in ((126, "TopMetal1"), (134, "TopMetal2")):
+    keep = shapes(layer).sized(um(3.5))
+    fill(layer, inside - keep, 6.0, 6.0, 10.0, 10.0)
+    density(layer, name)
+
+options = pya.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(output, options)  # noqa: F821
+print(f"written {output}")  # noqa: F821
