@@ -31,6 +31,7 @@ cts-03    Clock tree          0.20      0.00      0.08       --        --     1,
 cts-04    Clock tree          --        --        --         --        --     --          cts-03.rst
 cts-05    Clock tree          0.17      0.00      0.08       --        --     1,035,676   cts-05.rst
 route-01  GDS                 -3.86     -46.75    -0.06      0         0      1,043,873   route-01.rst
+place-05  Placement repair    +0.34     0.00      --         --        --     911,027     place-05.rst
 ========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
