@@ -60,10 +60,10 @@ CI_FUNCTION := model-test bench mutants
 CI_FLOW     := place early check-floorplan check-floorplan-fault
 
 ci-function:
-	$(MAKE) $(CI_FUNCTION) JOBS=6
+	$(MAKE) -j1 $(CI_FUNCTION) JOBS=6
 
 ci-flow:
-	$(MAKE) $(CI_FLOW)
+	$(MAKE) -j1 $(CI_FLOW)
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow

@@ -18,7 +18,7 @@ FLOW_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/phenakite/$(FLOW_VARIANT)
 FLOW_LOGS    := $(FLOW_BUILD)/logs/ihp-sg13g2/phenakite/$(FLOW_VARIANT)
 FLOW_STAMPS  := $(FLOW_BUILD)/stamps/$(FLOW_VARIANT)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
        VERILOG_FILES="$(FLOW_RTL)" SDC_FILE=$(FLOW_SDC)
