@@ -18,21 +18,22 @@ after it, and with the parasitics of that stage, so they are estimates
 until the layout is extracted. Overflow is the global router's, where it
 ran. Area is the standard-cell area, macros excluded.
 
-========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
-Run       Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
-========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
-place-01  Global placement    --        --        --         0         --     805,189     place-01.rst
-place-02  Global placement    -1.66     -10.10    -0.59      --        --     859,309     place-01.rst
-place-03  Detailed placement  -1.50     -143.42   -0.23      --        --     --          place-03.rst
-place-04  Detailed placement  -0.53     -0.76     -0.21      --        --     --          place-03.rst
-cts-01    Clock tree          -0.88     --        --         --        --     --          cts-01.rst
-cts-02    Clock tree          0.07      0.00      0.07       --        --     1,002,460   cts-01.rst
-cts-03    Clock tree          0.20      0.00      0.08       --        --     1,029,579   cts-03.rst
-cts-04    Clock tree          --        --        --         --        --     --          cts-03.rst
-cts-05    Clock tree          0.17      0.00      0.08       --        --     1,035,676   cts-05.rst
-route-01  GDS                 -3.86     -46.75    -0.06      0         0      1,043,873   route-01.rst
-place-05  Placement repair    +0.34     0.00      --         --        --     911,027     place-05.rst
-========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
+==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
+Run         Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
+==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
+place-01    Global placement    --        --        --         0         --     805,189     place-01.rst
+place-02    Global placement    -1.66     -10.10    -0.59      --        --     859,309     place-01.rst
+place-03    Detailed placement  -1.50     -143.42   -0.23      --        --     --          place-03.rst
+place-04    Detailed placement  -0.53     -0.76     -0.21      --        --     --          place-03.rst
+cts-01      Clock tree          -0.88     --        --         --        --     --          cts-01.rst
+cts-02      Clock tree          0.07      0.00      0.07       --        --     1,002,460   cts-01.rst
+cts-03      Clock tree          0.20      0.00      0.08       --        --     1,029,579   cts-03.rst
+cts-04      Clock tree          --        --        --         --        --     --          cts-03.rst
+cts-05      Clock tree          0.17      0.00      0.08       --        --     1,035,676   cts-05.rst
+route-01    GDS                 -3.86     -46.75    -0.06      0         0      1,043,873   route-01.rst
+place-05    Placement repair    +0.34     0.00      --         --        --     911,027     place-05.rst
+signoff-01  Timing sign-off     -4.98     -102.9    -0.21      --        --     --          signoff-01.rst
+==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
 global route of its placement outside the flow. The slacks of route-01 are
