@@ -54,9 +54,17 @@ early: place
 
 test: ci
 
-# The function checks and the flow run side by side: mutants on 6 cores,
-# the flow on NUM_CORES (8 in CI).
-CI_FUNCTION := model-test bench mutants
+# The whole sign-off of the routed chip and the project's own checks,
+# from a clean checkout; the layout alone takes about three hours.
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff_full || status=1; \
+	$(MAKE) checks check-faults || status=1; \
+	exit $$status
+
+# The function checks and the flow run side by side: mutants and coverage
+# on 6 cores, the flow on NUM_CORES (8 in CI).
+CI_FUNCTION := model-test bench mutants coverage
 CI_FLOW     := place early check-floorplan check-floorplan-fault
 
 ci-function:

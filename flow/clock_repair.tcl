@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
 
 # Constraints again
 # The SDC turns on propagated clocks once the tree exists, and the port
@@ -77,10 +78,13 @@ proc mean {values} {
   return [expr {[tcl::mathfunc::double [::tcl::mathop::+ 0 {*}$values]] / max(1, [llength $values])}]
 }
 
-# One delay cell between a clock pin and its net, sized to the gap
+# One delay cell between a clock pin and its net, sized to the gap, or
+# the cell named
 set ::delay_count 0
-proc delay_ahead {iterm gap} {
-  set name [expr {$gap >= 0.45 ? "sg13g2_dlygate4sd3_1" : ($gap >= 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+proc delay_ahead {iterm gap {name ""} {refresh 1}} {
+  if {$name eq ""} {
+    set name [expr {$gap >= 0.45 ? "sg13g2_dlygate4sd3_1" : ($gap >= 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+  }
   set block [flow_block]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $name] "clock_delay_$::delay_count"]
   set net [odb::dbNet_create $block "clock_delay_${::delay_count}_net"]
@@ -93,17 +97,21 @@ proc delay_ahead {iterm gap} {
   $cell setLocation {*}[[$iterm getInst] getOrigin]
   $cell setPlacementStatus PLACED
   incr ::delay_count
-  estimate_parasitics -placement
-  update_arrivals
+  if {$refresh} {
+    estimate_parasitics -placement
+    update_arrivals
+  }
 }
 
 report_worst_slack -max
 update_arrivals
 
 # Group balance
-# The spine reaches the west group's gate long before the east group's.
-# Delay cells go ahead of the earlier gates until every group's
-# registers arrive with the latest group's mean.
+# The spine reaches the west group's gate before the east group's.
+# Buffers go ahead of the earlier gates until every group's registers
+# arrive with the latest group's mean. Delay cells lose more of their
+# delay at the fast corner than the east spine's buffers and wire, so
+# they are not used here.
 set gates [group_gates]
 for {set round 0} {$round < 12} {incr round} {
   set means [lmap gate $gates {mean [lindex [leaf_arrivals [gate_net $gate]] 0]}]
@@ -112,7 +120,7 @@ for {set round 0} {$round < 12} {incr round} {
   set moved 0
   foreach gate $gates m $means {
     if {$latest - $m >= 0.08} {
-      delay_ahead [$gate findITerm CLK] [expr {$latest - $m}]
+      delay_ahead [$gate findITerm CLK] [expr {$latest - $m}] sg13g2_buf_2
       set moved 1
     }
   }
@@ -152,6 +160,54 @@ foreach gate $gates {
     delay_ahead $macro_root $gap
   }
 }
+# Leaf balance
+# Registers near a group gate arrive earlier than those at the far ends
+# of the bands. Each round puts a buffer ahead of every leaf buffer whose
+# registers arrive more than LEAF_BALANCE_WINDOW before the group's
+# latest leaf, which narrows the spread without raising the insertion.
+proc leaf_buffers {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![tree_cell [$iterm getInst]]} {
+      continue
+    }
+    set output [output_net [$iterm getInst]]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lassign [leaf_arrivals $output] flops macros
+    set below [leaf_buffers $output]
+    if {[llength $below] == 0 && [llength $flops] > 0} {
+      lappend leaves [list $iterm [mean $flops]]
+    } else {
+      lappend leaves {*}$below
+    }
+  }
+  return $leaves
+}
+
+set window $::env(LEAF_BALANCE_WINDOW)
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  foreach gate $gates {
+    set leaves [leaf_buffers [gate_net $gate]]
+    set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+    foreach leaf $leaves {
+      lassign $leaf iterm arrival
+      if {$latest - $arrival > $window} {
+        delay_ahead $iterm [expr {$latest - $arrival}] sg13g2_buf_2 0
+        incr added
+      }
+    }
+  }
+  estimate_parasitics -placement
+  update_arrivals
+  utl::info FLW 993 "Leaf balance round $round: $added buffers."
+  if {$added == 0} {
+    break
+  }
+}
+
 detailed_placement
 global_connect
 estimate_parasitics -placement
@@ -165,6 +221,11 @@ report_tns
 # Repair
 # ------------------------------------------------------------------
 
+# The group gates moved to the central channel after placement repair,
+# which left their test-enable net 2 mm long on one small inverter.
+# Design rules are repaired again, at the placement's 1.2 ns slew bound.
+set_max_transition 1.2 [current_design]
+repair_design -slew_margin 20 -cap_margin 40 -match_cell_footprint -verbose
 repair_timing_helper
 detailed_placement
 global_connect
@@ -173,3 +234,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+clock_report $::env(REPORTS_DIR)/4_cts_clock.rpt

@@ -132,6 +132,10 @@ export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export PRE_CTS_TCL  = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 
+# Clock nets are routed on Metal4 and Metal5, whose resistance is a
+# quarter of Metal2's, and the tree is built against that estimate
+export CLOCK_LAYERS = Metal4 Metal5
+
 # The kit's fanout limit of 8 binds the tree as well
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 100
@@ -143,6 +147,10 @@ export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS          = 1
 
+# Leaf buffers earlier than their group's latest by more than this get
+# a buffer ahead, in ns
+export LEAF_BALANCE_WINDOW = 0.2
+
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN  = 0.08
 export TNS_END_PERCENT    = 100
@@ -152,7 +160,7 @@ export TNS_END_PERCENT    = 100
 # ------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/connect.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_done.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/connect.tcl
 
 # Each round of antenna repair after detailed routing reruns the router's
@@ -160,8 +168,23 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/connect.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
+# Repair after global routing keeps the placement's design rules
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 40
+
+# Decap cells in the row gaps before detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_CELL           = sg13g2_decap_8
+export DECAP_CLEARANCE      = 4
+
 # Plain fill cells only; the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ------------------------------------------------------------------
+# Routed repair
+# ------------------------------------------------------------------
+
+export ECO_HOLD_MARGIN = 0.03
 
 # ------------------------------------------------------------------
 # Finishing

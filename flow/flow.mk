@@ -130,12 +130,12 @@ endef
 # Clock tree, routing and GDS
 # ------------------------------------------------------------------
 
-.PHONY: cts grt route gds signoff-run
+.PHONY: cts grt route gds
 
 cts: place
 	$(call flow_stage,cts,Design|Clock tree,\
 	  $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) \
-	  $(addprefix $(FLOW_DIR)/,setup.tcl clock.tcl clock_repair.tcl connect.tcl),\
+	  $(addprefix $(FLOW_DIR)/,setup.tcl clock.tcl clock_repair.tcl clock_report.tcl connect.tcl),\
 	  do-4_1_cts do-4_cts,$(FLOW_RESULTS)/4_cts.odb)
 	$(call flow_timing,4_cts,placement,1)
 
@@ -144,14 +144,24 @@ cts: place
 grt: cts
 	$(call flow_stage,grt,Design|Routing,\
 	  $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
-	  $(addprefix $(FLOW_DIR)/,setup.tcl route.tcl connect.tcl),\
+	  $(addprefix $(FLOW_DIR)/,setup.tcl route.tcl global_route_done.tcl clock_report.tcl),\
 	  do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb)
 	$(call flow_timing,5_1_grt,global_routing,1)
 
+# Detailed routing, then repair on the extracted layout with the touched
+# nets routed again, then fill cells
 route: grt
-	$(call flow_stage,route,Design|Routing,\
-	  $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_DIR)/connect.tcl,\
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb)
+	$(call flow_command,route,Design|Routing,\
+	  $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
+	  $(addprefix $(FLOW_DIR)/,setup.tcl decap.tcl connect.tcl),\
+	  $(ORFS) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_detail.odb,\
+	  $(FLOW_RESULTS)/5_2_detail.odb)
+	$(call flow_stage,eco,Design|Routed repair,\
+	  $(FLOW_RESULTS)/5_2_detail.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl eco.tcl),\
+	  run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco,$(FLOW_RESULTS)/5_2_eco.spef)
+	$(call flow_stage,fill,Design|Routing,\
+	  $(FLOW_RESULTS)/5_2_eco.spef $(FLOW_RESULTS)/5_1_grt.sdc,\
+	  do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb)
 
 # Final database, extraction and the merged GDS, then the seal ring and
 # fill in the top cell
@@ -170,15 +180,6 @@ gds: route
 	    -rd def_file=$(FLOW_RESULTS)/6_final.def \
 	    > $(FLOW_LOGS)/6_3_seal_fill.log 2>&1,\
 	  $(FLOW_RESULTS)/6_final.gds)
-
-# ------------------------------------------------------------------
-# Sign-off
-# ------------------------------------------------------------------
-
-# The whole sign-off of the final database and GDS; it takes one to two
-# hours.
-signoff-run: gds
-	cd $(FLOW_ROOT) && signoff run signoff/phenakite.toml -j 8 --out build/signoff_full
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets

@@ -1,6 +1,14 @@
 # ------------------------------------------------------------------
-# place_repair.tcl      Setup repair of the placed netlist
+# place_repair.tcl      Design rules and setup repair after placement
 # ------------------------------------------------------------------
+
+# Design rules
+# The library lets a weak gate drive a long net at up to 2.5 ns of slew,
+# and such nets lost several ns each once routed and extracted. Slew is
+# held to 1.2 ns here, and capacitance keeps a margin for the router's
+# detours over the placement estimate.
+set_max_transition 1.2 [current_design]
+repair_design -slew_margin 20 -cap_margin 40 -match_cell_footprint -verbose
 
 # Setup only, with ideal clocks; hold waits for the tree. The repaired
 # slack is the figure that decides changes to the RTL.

@@ -22,7 +22,8 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # Routing supply
 # Metal2 and Metal3 are held back more than the upper layers, so that
 # pin access in the dense rows keeps room.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock [join $::env(CLOCK_LAYERS) -]
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15

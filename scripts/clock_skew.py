@@ -35,6 +35,9 @@ foreach net [$block getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file {%(platform)s/rcx_patterns.rules}
+  # The timer sees extracted parasitics only once they are read back.
+  write_spef {%(spef)s}
+  read_spef {%(spef)s}
   puts "PARASITICS extracted"
 } else {
   estimate_parasitics -placement
@@ -86,7 +89,8 @@ foreach {clock mode} {core_clk 00 test_clk 10} {
 
 def measure(args, corner):
     text = openroad(SCRIPT % {"libs": tcl_list(liberty(corner)), "database": os.path.abspath(args.database),
-                              "platform": PLATFORM}, args.work, f"clock_skew_{corner}", args.timeout)
+                              "platform": PLATFORM,
+                              "spef": os.path.abspath(os.path.join(args.work, f"clock_skew_{corner}.spef"))}, args.work, f"clock_skew_{corner}", args.timeout)
     arrivals = {}
     for line in text.splitlines():
         if line.startswith("ARRIVAL "):
