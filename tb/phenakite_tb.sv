@@ -70,6 +70,7 @@ module phenakite_tb;
   longint       s_shift_as       [LANES];
   int           s_idle_mode      [LANES];
   int           s_jitter_ps      [LANES];
+  int           s_spikes         [LANES];
   int           s_sweep_cycles   [LANES];
   int           s_sweep_frames   [LANES];
   int           s_sweep_slot     [LANES];
@@ -124,6 +125,7 @@ module phenakite_tb;
   // ------------------------------------------------------------------
 
   bit           reset_asserted;
+  bit           scan_shifting;
   longint       reset_fall_cycle;
   longint       reset_rise_cycle;
   longint       reset_end_ps;

@@ -17,6 +17,9 @@
     longint      position;
     sample = tx_data;
 
+    // Scan data while shifting, on netlists
+    if (scan_shifting) return;
+
     // Reset windows
     if (reset_fall_cycle < 0) return;
     if (reset_asserted) begin

@@ -16,6 +16,7 @@
     finished         = 1'b0;
     watchdog_cycles  = 120000;
     reset_asserted   = 1'b1;
+    scan_shifting    = 1'b0;
     reset_fall_cycle = -1;
     reset_rise_cycle = -1;
     reset_end_ps     = 0;
@@ -46,6 +47,7 @@
       s_shift_as[lane]       = 0;
       s_sweep_frames[lane]   = 0;
       s_sweep_slot[lane]     = -1;
+      s_spikes[lane]         = 0;
       s_plan_head[lane]      = 0;
       s_plan_tail[lane]      = 0;
       s_lead_slot[lane]      = -1;
@@ -557,6 +559,15 @@
     bist_watch = 1'b1;
     power_on(2'b01);
     start_all_random(now_ps());
+
+    // A reset in mid-test, with the memories busy
+    bist_done_seen = 1'b0;
+    release_reset();
+    repeat (2000) @(chip_fall);
+    assert_reset();
+    repeat (10) @(chip_fall);
+
+    // Two whole tests
     for (int round = 0; round < 2; round++) begin
       bist_done_seen = 1'b0;
       release_reset();
@@ -808,6 +819,12 @@
   // Lane loss, reference lane and transition-free frames
   // ------------------------------------------------------------------
 
+  // The returning reference lane ends its frames this many cycles before
+  // the output frame starts, so its headers reach the output timer about
+  // 47 cycles ahead of a frame start. Every measurement of the offset then
+  // falls next to the timer's idle decision.
+  localparam int REFERENCE_SLACK = 65;
+
   task automatic run_lanes();
     power_on(2'b00);
     release_reset();
@@ -836,12 +853,17 @@
     kill_lane(7);
     kill_lane(5);
     wait_frames(7);
+
+    // Noise on the open input of lane 5
+    s_spikes[5] = 8;
+    while (s_spikes[5] > 0) @(chip_fall);
     send_phase();
     wait_statuses(4);
 
-    // Both back at new phases
+    // Both back at new phases. Lane 7 takes the reference again with its
+    // headers reaching the timer in the cycles of the idle decision.
     revive_lane(5, 100 * period_as);
-    revive_lane(7, 200 * period_as);
+    revive_lane(7, revive_shift_as(7, out_start_ps[(out_frames - 1) % OUT_HISTORY], REFERENCE_SLACK));
     wait_frames(2);
     wait_locked(24'h0000A0, 24);
     wait_aligned(24'h0000A0, 8);
@@ -865,6 +887,16 @@
   task automatic run_capture();
     watchdog_cycles = 60000;
     power_on(2'b10);
+
+    // A scan shift under reset first. The reset registers shift too, so the
+    // outputs are judged again only from the end of the shift.
+    scan_shifting = 1'b1;
+    scan_en       = 1'b1;
+    repeat (60) @(chip_fall);
+    scan_en       = 1'b0;
+    scan_shifting = 1'b0;
+    reset_fall_cycle = cycle;
+    repeat (12) @(chip_fall);
     release_reset();
     start_lane(0, PATTERN_RANDOM, 0, spread_origin(0, now_ps()), 0, 3);
     for (int lane = 1; lane < LANES; lane++)

@@ -258,6 +258,7 @@
         drive_bit(lane, index, s_dead[lane] || slot < s_lead_slot[lane] ? 1'b0 : slots[127 - slot]);
         index++;
         if (slot == s_sweep_slot[lane] && s_sweep_frames[lane] > 0) sweep_step(lane);
+        if (kind == FRAME_DEAD && s_spikes[lane] > 0 && slot % 16 == 8) spike(lane);
       end
       s_frame[lane] = number + 1;
       s_lead_slot[lane] = -1;
@@ -362,6 +363,16 @@
     if (delta < 0) delta = delta + frame_ps;
     return delta * 1_000_000;
   endfunction
+
+  // A pulse of two chip cycles, alternately one and three cycles into the
+  // bit, so that a picker window of any phase sees both edges of some pulse
+  task automatic spike(int lane);
+    repeat (s_spikes[lane] % 2 ? 3 : 1) @(chip_fall);
+    rx_data[lane] = 1'b1;
+    repeat (2) @(chip_fall);
+    rx_data[lane] = 1'b0;
+    s_spikes[lane] = s_spikes[lane] - 1;
+  endtask
 
   task automatic kill_lane(int lane);
     s_kill[lane] = 1'b1;
