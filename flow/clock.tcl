@@ -86,8 +86,8 @@ foreach gate $gates {
 
 # Each gate gets the same number of sg13g2_buf_16 stages from the mux, evenly
 # spaced along the central channel, so that the three spines differ only
-# in wire length; the first stage of each sits beside the mux. On Metal4
-# and Metal5 one stage drives about a millimetre.
+# in wire length; the first stage of each sits beside the mux. On
+# Metal3 to Metal5 one stage drives about a millimetre.
 set stages 3
 set buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set spine {}

@@ -132,9 +132,11 @@ export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export PRE_CTS_TCL  = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 
-# Clock nets are routed on Metal4 and Metal5, whose resistance is a
-# quarter of Metal2's, and the tree is built against that estimate
-export CLOCK_LAYERS = Metal4 Metal5
+# Clock nets are routed on Metal3 to Metal5, whose resistance is a
+# quarter to a half of Metal2's, and the tree is built against that
+# estimate. Without Metal3 the tree's horizontal runs overflowed Metal5
+# in the central channel.
+export CLOCK_LAYERS = Metal3 Metal4 Metal5
 
 # The kit's fanout limit of 8 binds the tree as well
 export CTS_CLUSTER_SIZE     = 8
@@ -171,11 +173,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # Repair after global routing keeps the placement's design rules
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 40
-
-# Decap cells in the row gaps before detailed routing
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
-export DECAP_CELL           = sg13g2_decap_8
-export DECAP_CLEARANCE      = 4
 
 # Plain fill cells only; the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -153,7 +153,7 @@ grt: cts
 route: grt
 	$(call flow_command,route,Design|Routing,\
 	  $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
-	  $(addprefix $(FLOW_DIR)/,setup.tcl decap.tcl connect.tcl),\
+	  $(addprefix $(FLOW_DIR)/,setup.tcl connect.tcl),\
 	  $(ORFS) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_detail.odb,\
 	  $(FLOW_RESULTS)/5_2_detail.odb)
 	$(call flow_stage,eco,Design|Routed repair,\

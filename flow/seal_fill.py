@@ -110,17 +110,20 @@ def density(layer, name, in_macros=True):
 
 
 # Front end, outside every cell
-# Each 5 um tile holds an Activ block and, in the gap above it, a GatPoly
-# strip that overlaps no Activ, since a strip that crossed a block would
-# have to end 0.18 um beyond it like a gate.
+# Pairs of 5 um tiles: the first holds a 4.5 um Activ block, the second a
+# 3.6 um Activ block under a GatPoly block that encloses it by 0.18 um, as
+# the filler end-cap rule asks. Fill cells and the pad ring leave GatPoly
+# near 11% of the die, so the poly blocks stand on Activ, where they cost
+# no Activ area.
 free = inside - cells.sized(um(1.5))
-tiles = grid(free.bbox(), 5.0, 5.0, 5.0, 5.0).inside(free)
+tiles = grid(free.bbox(), 10.0, 5.0, 10.0, 5.0).inside(free)
 activ = top.shapes(layout.layer(1, 22))
 poly = top.shapes(layout.layer(5, 22))
 for tile in tiles.each():
     corner = tile.bbox().p1
-    activ.insert(pya.Box(corner.x, corner.y, corner.x + um(4.0), corner.y + um(3.6)))
-    poly.insert(pya.Box(corner.x, corner.y + um(4.0), corner.x + um(4.0), corner.y + um(4.7)))
+    activ.insert(pya.Box(corner.x, corner.y, corner.x + um(4.5), corner.y + um(4.5)))
+    activ.insert(pya.Box(corner.x + um(5.7), corner.y + um(0.45), corner.x + um(9.3), corner.y + um(4.05)))
+    poly.insert(pya.Box(corner.x + um(5.52), corner.y + um(0.27), corner.x + um(9.48), corner.y + um(4.23)))
 density(1, "Activ")
 density(5, "GatPoly")
 
