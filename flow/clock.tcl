@@ -127,7 +127,9 @@ foreach gate $gates {
   [gate_net $gate] rename $name
   lappend tree_nets $name
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets \
+# Trees without the wide root rule: global routing had to drop it net by
+# net to fit the central channel.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets -apply_ndr none \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -buf_list $::env(CTS_BUF_LIST)]
 utl::info FLW 980 [format "Clock mux at x %.1f um, group gates at x %s um on y %.1f um, %d spine buffers." \
