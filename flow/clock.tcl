@@ -4,8 +4,6 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-set_wire_rc -clock -layers $::env(CLOCK_LAYERS)
-
 set block [flow_block]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -86,9 +84,8 @@ foreach gate $gates {
 
 # Each gate gets the same number of sg13g2_buf_16 stages from the mux, evenly
 # spaced along the central channel, so that the three spines differ only
-# in wire length; the first stage of each sits beside the mux. On
-# Metal3 to Metal5 one stage drives about a millimetre.
-set stages 3
+# in wire length; the first stage of each sits beside the mux.
+set stages 5
 set buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set spine {}
 foreach gate $gates gate_x $gate_xs {

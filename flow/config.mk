@@ -132,12 +132,6 @@ export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export PRE_CTS_TCL  = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 
-# Clock nets are routed on Metal3 to Metal5, whose resistance is a
-# quarter to a half of Metal2's, and the tree is built against that
-# estimate. Without Metal3 the tree's horizontal runs overflowed Metal5
-# in the central channel.
-export CLOCK_LAYERS = Metal3 Metal4 Metal5
-
 # The kit's fanout limit of 8 binds the tree as well
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 100

@@ -24,8 +24,7 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # pin access in the dense rows keeps room. At 0.5 on Metal3 the central
 # channel, which carries the spine, the trees' trunks and the buses
 # between the groups, overflowed by a few tracks.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock [lindex $::env(CLOCK_LAYERS) 0]-[lindex $::env(CLOCK_LAYERS) end]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15

@@ -9,7 +9,6 @@ set stage $::env(TIMING_STAGE)
 set mode $::env(TIMING_MODE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layers $::env(CLOCK_LAYERS)
 
 # Mode constraints, as sign-off reads them
 set ::clock_tree_built $::env(TIMING_PROPAGATED)
