@@ -40,7 +40,7 @@ proc net_pins {} {
     set list {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [$inst getOrigin] [$inst getOrient]"
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]"
     }
     dict set pins [$net getName] [lsort $list]
   }
@@ -75,11 +75,22 @@ foreach inst $locked {
 }
 global_connect
 
-# Nets whose pins changed or moved lose their wires and are routed again
+# Nets whose pins changed, moved or were resized lose their wires and are
+# routed again. So do the nets at macro pins, whose off-track pin
+# connections the router cannot read back (DRT-1010).
+proc macro_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
 set pins_after [net_pins]
 set touched 0
 dict for {name list} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list ||
+      [macro_net [$block findNet $name]]} {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

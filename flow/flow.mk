@@ -9,6 +9,7 @@ FLOW_VARIANT ?= base
 FLOW_RTL     ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_SDC     ?= $(FLOW_ROOT)/constraints/flow.sdc
 FLOW_CONFIG  := $(FLOW_ROOT)/flow/config.mk
+ROUTED_REPAIR ?= $(shell sed -n 's/^export ROUTED_REPAIR *= *//p' $(FLOW_CONFIG))
 FLOW_PYTHON  ?= python3
 FLOW_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 NUM_CORES    ?= 8
@@ -156,11 +157,14 @@ route: grt
 	  $(addprefix $(FLOW_DIR)/,setup.tcl connect.tcl),\
 	  $(ORFS) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_detail.odb,\
 	  $(FLOW_RESULTS)/5_2_detail.odb)
-	$(call flow_stage,eco,Design|Routed repair,\
+	$(call flow_command,eco,Design|Routed repair,\
 	  $(FLOW_RESULTS)/5_2_detail.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl eco.tcl),\
-	  run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco,$(FLOW_RESULTS)/5_2_eco.spef)
+	  $(if $(filter 1,$(ROUTED_REPAIR)),\
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco,\
+	    cp $(FLOW_RESULTS)/5_2_detail.odb $(FLOW_RESULTS)/5_2_route.odb),\
+	  $(FLOW_RESULTS)/5_2_route.odb)
 	$(call flow_stage,fill,Design|Routing,\
-	  $(FLOW_RESULTS)/5_2_eco.spef $(FLOW_RESULTS)/5_1_grt.sdc,\
+	  $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc,\
 	  do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb)
 
 # Final database, extraction and the merged GDS, then the seal ring and
