@@ -81,8 +81,11 @@ def shapes(layer, datatypes=(0, 2), in_macros=True):
     return region.merged()
 
 
+# Tiles that abut would merge into one polygon, which no free region
+# holds, so the grid is kept raw.
 def grid(box, size_x, size_y, pitch_x, pitch_y, offset_x=0.0, offset_y=0.0):
     boxes = pya.Region()
+    boxes.merged_semantics = False
     x = box.left + um(offset_x)
     while x + um(size_x) <= box.right:
         y = box.bottom + um(offset_y)
