@@ -96,9 +96,12 @@ def grid(box, size_x, size_y, pitch_x, pitch_y, offset_x=0.0, offset_y=0.0):
     return boxes
 
 
-def fill(layer, allowed, size_x, size_y, pitch_x, pitch_y, offset_x=0.0, offset_y=0.0):
-    candidates = grid(allowed.bbox(), size_x, size_y, pitch_x, pitch_y, offset_x, offset_y)
-    placed = candidates.inside(allowed)
+# Tiles clear of the keep-out shapes; testing them against the free area
+# instead, one polygon with a hole for every wire, took over half an hour
+# a layer.
+def fill(layer, keep, size_x, size_y, pitch_x, pitch_y, offset_x=0.0, offset_y=0.0):
+    candidates = grid(inside.bbox(), size_x, size_y, pitch_x, pitch_y, offset_x, offset_y)
+    placed = candidates.inside(inside).not_interacting(keep)
     top.shapes(layout.layer(layer, 22)).insert(placed)
     return placed
 
@@ -135,12 +138,12 @@ for layer, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"
     keep = shapes(layer, in_macros=(layer == 67)).sized(um(0.6))
     if layer != 67:
         keep += macros.sized(um(1.0))
-    fill(layer, inside - keep, 3.0, 3.0, 4.2, 4.2)
+    fill(layer, keep, 3.0, 3.0, 4.2, 4.2)
     density(layer, name, layer == 67)
 
 for layer, name in ((126, "TopMetal1"), (134, "TopMetal2")):
     keep = shapes(layer).sized(um(3.5))
-    fill(layer, inside - keep, 6.0, 6.0, 10.0, 10.0)
+    fill(layer, keep, 6.0, 6.0, 10.0, 10.0)
     density(layer, name)
 
 options = pya.SaveLayoutOptions()

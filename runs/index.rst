@@ -33,8 +33,18 @@ cts-05      Clock tree          0.17      0.00      0.08       --        --     
 route-01    GDS                 -3.86     -46.75    -0.06      0         0      1,043,873   route-01.rst
 place-05    Placement repair    +0.34     0.00      --         --        --     911,027     place-05.rst
 signoff-01  Timing sign-off     -4.98     -102.9    -0.21      --        --     --          signoff-01.rst
+place-06    Placement repair    +0.93     0.00      --         --        --     --          cts-06.rst
+cts-06      Global route        --        --        --         35        --     --          cts-06.rst
+cts-07      Global route        --        --        --         11        --     --          cts-06.rst
+cts-08      Global route        -0.78     --        -0.67      0         --     --          cts-06.rst
+cts-09      Clock tree          +0.64     0.00      +0.08      --        --     --          cts-06.rst
+grt-02      Global route        -0.89     -9.28     -0.50      0         --     --          route-02.rst
+route-02    GDS                 -2.28     -33.89    -0.37      0         0      1,097,955   route-02.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
-global route of its placement outside the flow. The slacks of route-01 are
-taken on the extracted layout, and its DRC count is the router's.
+global route of its placement outside the flow. The slacks of route-01 and
+route-02 are taken on the extracted layout, and their DRC count is the
+router's. The area of route-02 is the cell area that the hold-buffer check
+reads, fill cells excluded. The slacks of cts-08 and grt-02 are those of
+the global route's parasitics after its repair.

@@ -15,37 +15,39 @@ taken to tapeout with staggered-shift scan in six chains.
 
 ![Routed layout](runs/phenakite_routed.png)
 
-The picture is the first routed layout, run route-01 (`runs/route-01.rst`),
-before seal ring and fill. The receive band lies along the south pads, the
-transmit band along the north pads, and the twelve macros stand in three
-columns between them.
+The picture is the routed layout of run route-02 (`runs/route-02.rst`),
+drawn from its GDS without the fill. The receive band lies along the south
+pads, the transmit band along the north pads, and the twelve macros stand
+in three columns between them.
 
 ## Targets and results
 
 The design is not signed off. The targets are the specification's. The
-function figures come from a CI run of commit 6c0e159 on a clean checkout,
-placed timing from run place-05 (RTL of commit c82a08f), and routed figures
-from route-01 and its timing sign-off signoff-01, which were made from an
-uncommitted RTL of 07:41 between commits b4ab360 and c82a08f, before the
-BIST and output-timer pipelining.
+RTL is frozen at commit c82a08f (section RTL freeze). Function figures
+come from a CI run of commit 87b45e1 on a clean checkout and from the
+sign-off run signoff-02; layout figures from route-02, made at commit
+7815313 with the fill grid of commit c26c89e, and from signoff-02 on that
+layout.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput, each way | 800 Mb/s | 800 Mb/s in and out | testbench `test=workload` |
-| Testbench, mutants | 26 of 30, 14 of 20 | 12 runs pass; 27 of 30 and 19 of 20 caught | `make bench`, `make mutants` |
-| Core clock, func and bist | 7.5 ns | +0.34 ns after placement; -4.98 ns routed and extracted | place-05, signoff-01 |
-| Test clock, capture and shift | 20 ns | +1.00 ns setup, +0.01 ns hold, routed and extracted | signoff-01 |
-| Hold, func and bist | 0 ns | -0.21 ns at connection-memory data inputs | signoff-01 |
+| Testbench, mutants | 26 of 30, 14 of 20 | 12 runs pass on the RTL; 27 of 30 and 19 of 20 caught | signoff-02 |
+| Gate-level runs | all runs on both netlists | 12 of 12 on the synthesised netlist, 11 of 12 on the final one (`test=reset` fails) | signoff-02 |
+| BIST on the final netlist | passes | passes from every start | signoff-02 |
+| Coverage, lines and branches | 90% | 99.2% of lines, 99.0% of branches | signoff-02 |
+| Core clock, func and bist | 7.5 ns | -2.82 ns setup at slow, 143 endpoints, from clock skew | signoff-02 |
+| Test clock, capture and shift | 20 ns | +0.37 ns setup at slow | signoff-02 |
+| Hold, all modes | 0 ns | -0.37 ns func (connection-memory address), -0.27 ns capture and shift (scan data) | signoff-02 |
 | Setup / hold uncertainty | 225 (core), 400 (test) / 50 ps | in the constraints | `constraints/` |
-| Data input to first flop | 2.5 ns | 1.07 ns, slack +1.19 ns after uncertainty and derate | signoff-01 |
-| Clock pad to data pad, 10 pF | 12 ns | constrained; not reported apart from the worst paths | signoff-01 |
-| Skew within a domain and across shift groups | 0.6 ns | 0.72 ns slow, 0.78 ns fast | cts-05 |
-| Clock insertion from pad | 3.5 ns | 3.83 ns slow | cts-05 |
-| Hold buffers | under 8% of cell area | 2.4% | route-01 |
-| Starting utilization | 52% | 52.0% | place-02 |
-| Scan chains | 6, lengths within 5% | 6 chains of 1,447 and 1,448 flops in 3 groups | place-02, `make check-floorplan` |
-| Static IR drop, functional and shift | 2% per rail | not analysed on the routed layout | |
-| DRC, LVS, density | no marker | router and antenna checks clean; kit decks not run; Activ 34.7% and GatPoly 13.2% fill under the kit minimums | route-01 |
+| Skew within a domain and across shift groups | 0.6 ns | 1.44 ns slow, 0.97 ns fast | route-02, `make check-clock-skew` |
+| Clock insertion from pad | 3.5 ns | 4.34 ns slow | route-02, `make check-clock-skew` |
+| Hold buffers | under 8% of cell area | 4.16% | route-02, `make check-hold-share` |
+| Starting utilization | 52% | 52.0% | place-06, `make check-utilization` |
+| Scan chains | 6, lengths within 5% | 6 chains of 1,505 and 1,506 flops in 3 groups, shift simulation passes | route-02, `make check-chain-balance check-scan-shift` |
+| Static IR drop, shift | 2% per rail | VDD 0.29%, VSS 0.15% | route-02, `make check-ir-shift` |
+| Static IR drop, functional | 1.6% at the workload's power | 0.64% VSS, 0.63% VDD at 146.9 mW | signoff-02 |
+| DRC, LVS, density | no marker | SIGNOFF_DECKS | signoff-02 |
 
 ## Building and testing
 
@@ -83,15 +85,27 @@ sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 - `doc/model_checking.rst`: the Murphi models and their results
 - `runs/`: the table of flow runs and a record of each run that decided something
 
+## RTL freeze
+
+The RTL is frozen at commit c82a08f, which placed and routed runs since
+place-05 have used. route-02 and signoff-02 called for no change to it:
+their misses come from the clock tree and the routed repair. A later change
+to `rtl/` needs a reason from a report, a review finding or a failing
+test, named in its commit.
+
 ## Status
 
 Closed: specification, interface and review table; Murphi models of the
-frame hand-off and bank swap; RTL of every unit at full size; self-checking
-testbench with a reference model, passing with the mutant bars; constraints
-by mode; physical flow to a routed GDS with scan; the project's own checks.
+frame hand-off and bank swap; RTL of every unit at full size, frozen;
+self-checking testbench with a reference model, passing with the mutant
+bars and 99% coverage, all in CI; constraints by mode; physical flow from
+RTL to a routed GDS with scan, seal ring and fill, with no router or
+antenna violation; the project's own checks, each with a failure
+demonstration (`make checks check-faults`); a whole sign-off run of the
+routed layout.
 
-Open: timing closure after routing on the present RTL, clock insertion and
-skew, hold at the macro inputs, slew on a few long nets, front-end density
-fill, IR drop, DRC and LVS with the kit's decks, and a whole sign-off run.
-Open sign-off items stand in `signoff/pending`; the runs and their records
-are in `runs/index.rst`.
+Open: clock skew (1.44 ns) and insertion (4.34 ns), which need a tap for
+each band of each group; setup and hold in func and bist, which the skew
+causes; the routed repair, whose incremental route does not converge; and
+the sign-off items in `signoff/pending`. The runs and their records are in
+`runs/index.rst`.
