@@ -85,4 +85,5 @@ with its figure.
 5 Whole run
 ===========
 
-WHOLE_RUN
+The whole run, with DRC and LVS on the finished GDS, had not ended when
+this record was written.
