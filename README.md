@@ -16,9 +16,9 @@ taken to tapeout with staggered-shift scan in six chains.
 ![Routed layout](runs/phenakite_routed.png)
 
 The picture is the routed layout of run route-02 (`runs/route-02.rst`),
-drawn from its GDS before the seal ring and fill. The receive band lies along the south
-pads, the transmit band along the north pads, and the twelve macros stand
-in three columns between them.
+drawn from its GDS before the seal ring and fill. The receive band lies
+along the south pads, the transmit band along the north pads, and the
+twelve macros stand in three columns between them.
 
 ## Targets and results
 
