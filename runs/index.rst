@@ -40,6 +40,7 @@ cts-08      Global route        -0.78     --        -0.67      0         --     
 cts-09      Clock tree          +0.64     0.00      +0.08      --        --     --          cts-06.rst
 grt-02      Global route        -0.89     -9.28     -0.50      0         --     --          route-02.rst
 route-02    GDS                 -2.28     -33.89    -0.37      0         0      1,097,955   route-02.rst
+signoff-02  Whole sign-off      -2.82     -63.56    -0.37      --        --     1,097,955   signoff-02.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial

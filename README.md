@@ -52,10 +52,11 @@ layout.
 ## Building and testing
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the
-reference model's self-test, the sign-off command's lock, design and bench
-checks, the physical flow through global placement with its checks, the
-sign-off command's early checks on the placed database, and the project's
-floorplan and scan check with its failure demonstration.
+reference model's self-test, the sign-off command's lock, design, bench,
+mutant and coverage checks, the physical flow through placement with its
+checks, the sign-off command's early checks on the placed database, and
+the project's floorplan and scan check with its failure demonstration. On
+a clean checkout of commit 87b45e1 with an empty HOME it took 17 minutes.
 
 Other targets:
 
@@ -65,6 +66,8 @@ Other targets:
 | `make mutants`, `make coverage` | Mutant and coverage checks of the sign-off command |
 | `make model` | Murphi models of the frame hand-off and bank swap (outside CI; installs `rumur`) |
 | `make synth`, `make floorplan`, `make place` | Physical flow stages, each rerun only when its inputs change |
+| `make cts`, `make grt`, `make route`, `make gds` | Clock tree, global and detailed routing, and the final GDS with seal ring and fill |
+| `make signoff` | Builds the GDS, then runs the whole sign-off and the project's checks; about three hours at eight cores from a clean checkout, by the stage times of route-02 and signoff-02 |
 | `make early` | Early sign-off of the constraints on the placed database |
 | `make checks`, `make check-faults` | The project's own checks and their failure demonstrations |
 | `make pinout` | Regenerates `doc/pinout.rst` from the placed design |
