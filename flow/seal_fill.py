@@ -106,28 +106,29 @@ def fill(layer, keep, size_x, size_y, pitch_x, pitch_y, offset_x=0.0, offset_y=0
     return placed
 
 
-chip_area = inside.area()
+# The kit's global density rules divide by the whole die
+chip_area = pya.Region(pya.Box(die_box.to_itype(dbu))).area()
 
 
 def density(layer, name, in_macros=True):
-    drawn = (shapes(layer, (0, 2, 22), in_macros) & inside).area()
+    drawn = shapes(layer, (0, 2, 22), in_macros).area()
     where = "" if in_macros else ", macros' own shapes left out"
     print(f"density {name} {100.0 * drawn / chip_area:.1f} %{where}")
 
 
 # Front end, outside every cell
-# Pairs of 5 um tiles: the first holds a 4.5 um Activ block, the second a
-# 3.6 um Activ block under a GatPoly block that encloses it by 0.18 um, as
-# the filler end-cap rule asks. Fill cells and the pad ring leave GatPoly
-# near 11% of the die, so the poly blocks stand on Activ, where they cost
-# no Activ area.
+# Pairs of 5 um tiles, each an Activ block under a GatPoly block that
+# encloses it by 0.18 um, as the filler end-cap rule asks. Fill cells and
+# the pad ring leave GatPoly under 15% of the die, so the poly blocks stand
+# on Activ, where they cost no Activ area.
 free = inside - cells.sized(um(1.5))
 tiles = grid(free.bbox(), 10.0, 5.0, 10.0, 5.0).inside(free)
 activ = top.shapes(layout.layer(1, 22))
 poly = top.shapes(layout.layer(5, 22))
 for tile in tiles.each():
     corner = tile.bbox().p1
-    activ.insert(pya.Box(corner.x, corner.y, corner.x + um(4.5), corner.y + um(4.5)))
+    activ.insert(pya.Box(corner.x + um(0.6), corner.y + um(0.6), corner.x + um(4.4), corner.y + um(4.4)))
+    poly.insert(pya.Box(corner.x + um(0.42), corner.y + um(0.42), corner.x + um(4.58), corner.y + um(4.58)))
     activ.insert(pya.Box(corner.x + um(5.7), corner.y + um(0.45), corner.x + um(9.3), corner.y + um(4.05)))
     poly.insert(pya.Box(corner.x + um(5.52), corner.y + um(0.27), corner.x + um(9.48), corner.y + um(4.23)))
 density(1, "Activ")
