@@ -107,8 +107,15 @@ Chain balance                      1,505 to 1,506 flops, 0.07%
 Scan shift simulation              six chains in their group pulses, pass
 Four-state simulation (RTL)        no unknown output after reset, pass
 Static IR in shift                 VDD 0.29%, VSS 0.15%
-Activ, GatPoly density             41.1%, 16.1% (fill script's own count)
+Activ, GatPoly density             38.78%, 14.90% (kit deck, signoff-02)
 =================================  ==========================================
+
+The kit's density deck, in the sign-off run signoff-02, read Activ at
+38.78% and GatPoly at 14.90% against its 15% minimum, since it divides by
+the whole die and the fill script's own count had divided by the area
+inside the seal ring. The fill pattern was changed after this run (GatPoly
+over both blocks of each tile pair); on this layout's GDS it counts Activ
+37.7% and GatPoly 18.0% over the whole die, and the deck has not read it.
 
 Before this run the front-end fill added nothing. Its tiles abutted, so
 the region of tiles merged into one polygon that no free area contained,
