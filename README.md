@@ -47,7 +47,7 @@ layout.
 | Scan chains | 6, lengths within 5% | 6 chains of 1,505 and 1,506 flops in 3 groups, shift simulation passes | route-02, `make check-chain-balance check-scan-shift` |
 | Static IR drop, shift | 2% per rail | VDD 0.29%, VSS 0.15% | route-02, `make check-ir-shift` |
 | Static IR drop, functional | 1.6% at the workload's power | 0.64% VSS, 0.63% VDD at 146.9 mW | signoff-02 |
-| DRC, LVS, density | no marker | router and antenna checks clean; the kit decks had not run at this commit; Activ 41.1% and GatPoly 16.1% by the fill script's count | route-02 |
+| DRC, LVS, density | no marker | LVS passes (25 of 25 items); kit density deck: Activ 38.78%, GatPoly 14.90% against 15% (fill changed since, counting 18.0%); the other DRC rules were still running at this commit | signoff-02 |
 
 ## Building and testing
 
