@@ -12,7 +12,8 @@ signoff-02: sign-off of route-02
 The sign-off command judged the final database, netlist and GDS of
 route-02 (RTL of commit c82a08f). Every check but the two decks ran first
 (``--only``, 19 minutes at ``-j 10``), while the GDS fill was finished. The
-whole run with the decks followed (section 5).
+whole run with the decks followed (section 5). The tables below come from
+the first run, whose pending rows were those of signoff-01.
 
 2 Results
 =========
@@ -85,5 +86,24 @@ with its figure.
 5 Whole run
 ===========
 
-The whole run, with DRC and LVS on the finished GDS, had not ended when
-this record was written.
+The whole run (``signoff run signoff/phenakite.toml -j 14 --record``) on
+the finished GDS repeated every result above, with the pending rows then
+in force: grid and IR passed, and slack, electrical, gatesim, equiv and the
+routing top layer stood open under their rows. LVS passed, 25 of 25 items.
+The kit's DRC decks gave the following markers, the bond pads' Pad.fR
+markers aside, which the command notes and does not count:
+
+=============  ======  ====================================================
+Rule           Count   Where
+=============  ======  ====================================================
+GFil.g         1       GatPoly 14.90% of the die against 15% (Activ 38.78%)
+M2Fil.h        6       Metal2 under 25% in six 800 um windows
+Slt.c.TM1      6       supply-pad straps wider than 30 um without slits
+Slt.c.TM2      6       supply-pad straps wider than 30 um without slits
+TV2.a, TV2.b   114     TopVia2 width and spacing
+=============  ======  ====================================================
+
+The other decks (front end, wells, back end and four of the five
+extra-rule decks) found nothing. The fifth extra-rule deck had not ended
+after 100 minutes, and the run was stopped there, so it gave no verdict and
+``runs/signoff.csv`` was not recorded.

@@ -47,7 +47,7 @@ layout.
 | Scan chains | 6, lengths within 5% | 6 chains of 1,505 and 1,506 flops in 3 groups, shift simulation passes | route-02, `make check-chain-balance check-scan-shift` |
 | Static IR drop, shift | 2% per rail | VDD 0.29%, VSS 0.15% | route-02, `make check-ir-shift` |
 | Static IR drop, functional | 1.6% at the workload's power | 0.64% VSS, 0.63% VDD at 146.9 mW | signoff-02 |
-| DRC, LVS, density | no marker | LVS passes (25 of 25 items); kit density deck: Activ 38.78%, GatPoly 14.90% against 15% (fill changed since, counting 18.0%); the other DRC rules were still running at this commit | signoff-02 |
+| DRC, LVS, density | no marker | LVS passes (25 of 25 items). Kit decks: GatPoly 14.90% against 15% (Activ 38.78%; fill changed since, counting 18.0%), Metal2 under 25% in 6 windows, 12 supply straps wider than 30 um without slits, 114 TopVia2 markers; one extra-rule deck unfinished | signoff-02 |
 
 ## Building and testing
 
@@ -109,6 +109,10 @@ routed layout.
 
 Open: clock skew (1.44 ns) and insertion (4.34 ns), which need a tap for
 each band of each group; setup and hold in func and bist, which the skew
-causes; the routed repair, whose incremental route does not converge; and
-the sign-off items in `signoff/pending`. The runs and their records are in
+causes; the routed repair, whose incremental route does not converge; the
+clock structure of the RTL, which the flow changes (equiv and one gate-level
+run); the DRC markers of the supply straps, TopVia2 and density; and the
+sign-off items in `signoff/pending`. The whole sign-off run of route-02 was
+stopped in its last DRC deck, so it has no verdict and `runs/signoff.csv`
+was not recorded. The runs and their records are in
 `runs/index.rst`.
