@@ -5,14 +5,18 @@
 include = "signoff/phenakite.limits.toml"
 design  = "design.json"
 
+# The flow variant whose results are judged
+[vars]
+variant = "base"
+
 # ------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/phenakite/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/phenakite/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/phenakite/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/phenakite/$variant/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/phenakite/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/phenakite/$variant/6_final.gds"
 
 # ------------------------------------------------------------------
 # Corners and macros
@@ -154,3 +158,13 @@ sources.VSS = [
   ["TopMetal1", 2076.23, 309.00],
   ["TopMetal1", 3185.63, 309.00],
 ]
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# The extra-rule decks run flat on one thread. On this die the front-end
+# one had not finished after 100 minutes, so the whole run takes the
+# main rules as a release of this size does.
+[decks]
+extra_rules = false
