@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scan.tcl
 
-# Groups 1 and 2 drive nothing until placement moves their registers,
+# Groups 1 and 2 drive only macros until placement moves their registers,
 # so dead-logic removal must leave their gates alone.
 foreach gate [group_gates] {
   $gate setDoNotTouch 1

@@ -19,10 +19,18 @@ proc scan_excluded {inst} {
 # Each sg13g2 flop has a scan twin with the same pins plus SCD and SCE,
 # named with an added "s". odb cannot swap masters whose pins differ, so
 # every flop is rebuilt under its own name and reconnected.
+# SCE takes scan_shift from the scan output mux selects rather than the
+# scan_en pad, because scan_en must have no effect outside scan mode.
 proc scan_swap {} {
   set db [ord::get_db]
   set block [flow_block]
-  set enable [pad_core_net scan_en]
+  set muxes [scan_out_muxes]
+  set enable [[[lindex $muxes 0] findITerm S] getNet]
+  foreach mux $muxes {
+    if {[[$mux findITerm S] getNet] ne $enable} {
+      utl::error FLW 915 "Scan output mux [plain_name [$mux getName]] has its own select net."
+    }
+  }
   set swapped 0
   set kept 0
 
@@ -69,7 +77,7 @@ proc scan_swap {} {
 # Groups and clocks
 # ------------------------------------------------------------------
 
-# Placement may have buffered scan_en, so the scan flops are found by master
+# Placement may have buffered scan_shift, so the scan flops are found by master
 proc scan_flops {} {
   set flops {}
   foreach inst [[flow_block] getInsts] {
@@ -147,6 +155,17 @@ proc move_group_clocks {bounds} {
     }
   }
   utl::info FLW 921 "Clock pins per group gate: $moved."
+
+  # Macros come clocked by their column's group from the RTL and must lie
+  # in that group's region
+  foreach net [lrange $nets 1 end] g {1 2} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [[$inst getMaster] isBlock] && [group_of_x [center_x $inst] $bounds] != $g} {
+        utl::error FLW 922 "[plain_name [$inst getName]] is clocked by group $g outside its region."
+      }
+    }
+  }
 }
 
 # ------------------------------------------------------------------

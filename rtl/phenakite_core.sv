@@ -378,8 +378,10 @@ module phenakite_core #(
       .memory_write_mask (map_write_mask)
     );
 
+    // Each macro takes the gated clock of the shift group whose region
+    // holds its column, the one that the layout gives it
     conn_memory u_conn_memory (
-      .clk                (clk),
+      .clk                (clk_group[g/2]),
       .enable             (map_enable & memory_allowed),
       .write_enable       (map_memory_write),
       .read_enable        (map_memory_read),
@@ -412,7 +414,7 @@ module phenakite_core #(
 
     // Groups 2c and 2c+1 share column c of the write bus
     frame_store u_frame_store (
-      .clk           (clk),
+      .clk           (clk_group[g/2]),
       .write_enable  (column_write_valid[g/2] & memory_allowed),
       .write_address (column_write_address[g/2]),
       .write_data    (column_write_data[g/2]),
