@@ -8,9 +8,14 @@ set block [flow_block]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Hooks are sourced inside a procedure, so the procedures below share
+# these as globals
+set ::block $block
+set ::core $core
+set ::row_height $row_height
+
 proc on_row {y} {
-  upvar core core row_height row_height
-  return [expr {[$core yMin] + int(round(double($y - [$core yMin]) / $row_height)) * $row_height}]
+  return [expr {[$::core yMin] + int(round(double($y - [$::core yMin]) / $::row_height)) * $::row_height}]
 }
 
 proc place_at {inst x y} {
@@ -109,25 +114,233 @@ foreach gate $gates gate_x $gate_xs {
   $clk connect $net
 }
 
+# ------------------------------------------------------------------
+# Taps per band
+# ------------------------------------------------------------------
+
+# A tree built straight below a group gate puts branch points inside the
+# macros, and its last nets then reach the bands around them over 1.6 mm
+# of wire. Each group instead gets one tap for every band, end region
+# and column channel that holds its sinks, and a tree is built below
+# each tap within that area alone. The taps are fed from a buffer beside
+# the gate through the central channel and the corridors between the
+# macro columns.
+set macros [concat [frame_stores] [conn_memories]]
+set tier_bottom [$core yMax]
+set tier_top 0
+set column_spans {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set tier_bottom [expr {min($tier_bottom, [$box yMin])}]
+  set tier_top [expr {max($tier_top, [$box yMax])}]
+  set merged 0
+  set spans {}
+  foreach span $column_spans {
+    lassign $span x0 x1
+    if {[$box xMin] <= $x1 && [$box xMax] >= $x0} {
+      set span [list [expr {min($x0, [$box xMin])}] [expr {max($x1, [$box xMax])}]]
+      set merged 1
+    }
+    lappend spans $span
+  }
+  if {!$merged} {
+    lappend spans [list [$box xMin] [$box xMax]]
+  }
+  set column_spans [lsort -integer -index 0 $spans]
+}
+set west_edge [lindex $column_spans 0 0]
+set east_edge [lindex $column_spans end 1]
+set edge_margin [dbu 0.5]
+foreach name {tier_bottom tier_top west_edge east_edge lower_top upper_bottom edge_margin} {
+  set ::$name [set $name]
+}
+
+# Vertical corridors: the end regions and the channels between columns
+set corridors [list [expr {$west_edge - [dbu 30.0]}] [expr {$east_edge + [dbu 30.0]}]]
+set channel_names {}
+for {set k 1} {$k < [llength $column_spans]} {incr k} {
+  set x0 [lindex $column_spans [expr {$k - 1}] 1]
+  set x1 [lindex $column_spans $k 0]
+  lappend corridors [expr {($x0 + $x1) / 2}]
+  lappend channel_names [list $x0 $x1 "column_$k"]
+}
+set ::channel_names $channel_names
+
+proc sink_area {x y} {
+  foreach name {tier_bottom tier_top west_edge east_edge lower_top upper_bottom channel_names} {
+    set $name [set ::$name]
+  }
+  set margin $::edge_margin
+  if {$y <= $tier_bottom + $margin} {
+    return south
+  }
+  if {$y >= $tier_top - $margin} {
+    return north
+  }
+  if {$x <= $west_edge + $margin} {
+    return west
+  }
+  if {$x >= $east_edge - $margin} {
+    return east
+  }
+  if {$y >= $lower_top - $margin && $y <= $upper_bottom + $margin} {
+    return channel
+  }
+  foreach entry $channel_names {
+    lassign $entry x0 x1 name
+    if {$x >= $x0 - $margin && $x <= $x1 + $margin} {
+      return $name
+    }
+  }
+  return other
+}
+
+proc iterm_center {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [inst_center [$iterm getInst]]
+}
+
+proc new_buffer {name master net x y} {
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  [$cell findITerm A] connect $net
+  set out [odb::dbNet_create $::block "${name}_net"]
+  $out setSigType CLOCK
+  [$cell findITerm X] connect $out
+  place_at $cell $x [on_row $y]
+  return $cell
+}
+
+# Feed buffers evenly spaced along a path of corner points, at most one
+# step apart, the last one at the path's end as the tap
+set ::feed_step [dbu 450.0]
+proc feed_chain {prefix net points} {
+  set lengths {}
+  set total 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend lengths $length
+    incr total $length
+  }
+  set count [expr {max(1, int(ceil(double($total) / $::feed_step)))}]
+  set cells {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr {double($total) * $k / $count}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] length $lengths {
+      if {$along <= $length || $to eq [lindex $points end]} {
+        set part [expr {$length > 0 ? min(1.0, $along / $length) : 1.0}]
+        set x [expr {int([lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $part)}]
+        set y [expr {int([lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $part)}]
+        break
+      }
+      set along [expr {$along - $length}]
+    }
+    set cell [new_buffer "${prefix}_[expr {$k - 1}]" sg13g2_buf_16 $net $x $y]
+    set net [[$cell findITerm X] getNet]
+    lappend cells $cell
+  }
+  return [list $cells $net]
+}
+
+set tree_nets {}
+set feeds {}
+foreach gate $gates gate_x $gate_xs {
+  set group [name_index [$gate getName] group_gate]
+
+  # Sinks by area
+  set areas [dict create]
+  foreach iterm [[gate_net $gate] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [iterm_center $iterm] x y
+    dict lappend areas [sink_area $x $y] [list $iterm $x $y]
+  }
+  set centers [dict create]
+  dict for {area sinks} $areas {
+    if {$area ne "other"} {
+      set xs [lmap sink $sinks {lindex $sink 1}]
+      set ys [lmap sink $sinks {lindex $sink 2}]
+      dict set centers $area [list [expr {int([::tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {int([::tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+    }
+  }
+  if {[dict exists $areas other]} {
+    foreach sink [dict get $areas other] {
+      lassign $sink iterm x y
+      set best ""
+      set best_distance 0
+      dict for {area center} $centers {
+        set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $area
+          set best_distance $distance
+        }
+      }
+      dict lappend areas $best $sink
+    }
+    dict unset areas other
+  }
+
+  # Root buffer beside the gate
+  set root [new_buffer "clock_root_$group" sg13g2_buf_16 [gate_net $gate] \
+    [expr {$gate_x + [dbu 10.0]}] $channel_y]
+  set root_net [[$root findITerm X] getNet]
+  lappend feeds $root
+
+  dict for {area center} $centers {
+    lassign $center tx ty
+    set ty [expr {min(max($ty, [$core yMin]), [$core yMax] - $row_height)}]
+
+    # Path from the gate along the central channel, then through the
+    # nearest corridor for the bands above and below the macros
+    if {$area eq "south" || $area eq "north"} {
+      set middle [expr {($gate_x + $tx) / 2}]
+      set corridor [lindex [lsort -integer -command [list apply {{m a b} {
+        expr {abs($a - $m) - abs($b - $m)}}} $middle] $corridors] 0]
+      set points [list [list $gate_x $channel_y] [list $corridor $channel_y] \
+        [list $corridor $ty] [list $tx $ty]]
+    } else {
+      set points [list [list $gate_x $channel_y] [list $tx $channel_y] [list $tx $ty]]
+    }
+    set clean {}
+    foreach point $points {
+      if {[llength $clean] == 0 || $point ne [lindex $clean end]} {
+        lappend clean $point
+      }
+    }
+    if {[llength $clean] == 1} {
+      lappend clean [list [expr {$tx + [dbu 20.0]}] $ty]
+    }
+    lassign [feed_chain "clock_feed_${group}_$area" $root_net $clean] cells tap_net
+    lappend feeds {*}$cells
+
+    set name "clock_tap_${group}_$area"
+    $tap_net rename $name
+    foreach sink [dict get $areas $area] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend tree_nets $name
+    utl::info FLW 981 [format "Group %d %s: %d sinks, tap at (%.0f, %.0f) um after %d feed buffers." \
+      $group $area [llength [dict get $areas $area]] [um $tx] [um $ty] [llength $cells]]
+  }
+  [gate_net $gate] rename "clock_group_$group"
+}
+
 detailed_placement
-foreach inst [concat [list $mux] $gates $spine] {
+foreach inst [concat [list $mux] $gates $spine $feeds] {
   $inst setPlacementStatus FIRM
 }
 global_connect
 
-# The tree is built below the group gates only; the spine is kept as it
-# is. The gates' nets are renamed, since the tree builder finds no net
-# whose name holds escaped brackets.
-set tree_nets {}
-foreach gate $gates {
-  set name "clock_group_[name_index [$gate getName] group_gate]"
-  [gate_net $gate] rename $name
-  lappend tree_nets $name
-}
 # Trees without the wide root rule: global routing had to drop it net by
 # net to fit the central channel.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets -apply_ndr none \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -buf_list $::env(CTS_BUF_LIST)]
-utl::info FLW 980 [format "Clock mux at x %.1f um, group gates at x %s um on y %.1f um, %d spine buffers." \
-  [um $mux_x] [lmap x $gate_xs {format %.0f [um $x]}] [um $channel_y] [llength $spine]]
+utl::info FLW 980 [format "Clock mux at x %.1f um, group gates at x %s um on y %.1f um, %d spine and %d feed buffers." \
+  [um $mux_x] [lmap x $gate_xs {format %.0f [um $x]}] [um $channel_y] [llength $spine] [llength $feeds]]

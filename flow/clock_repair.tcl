@@ -106,13 +106,68 @@ proc delay_ahead {iterm gap {name ""} {refresh 1}} {
 report_worst_slack -max
 update_arrivals
 
+# Tap balance
+# Each group's taps sit behind feeds of different length and trees of
+# different depth. Buffers go ahead of the earlier taps until each
+# tap's registers arrive with the group's latest tap.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# The tree builder names its own nets after the tap, so a tap net is
+# told by its driver, the last feed buffer
+proc tap_nets {group} {
+  set nets {}
+  foreach net [[flow_block] getNets] {
+    if {[string match "clock_tap_${group}_*" [$net getName]]
+        && [string match "clock_feed_*" [[net_driver $net] getName]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set gates [group_gates]
+foreach gate $gates {
+  set group [name_index [$gate getName] group_gate]
+  for {set round 0} {$round < 12} {incr round} {
+    set taps {}
+    set means {}
+    foreach net [tap_nets $group] {
+      set flops [lindex [leaf_arrivals $net] 0]
+      if {[llength $flops] > 0} {
+        lappend taps $net
+        lappend means [mean $flops]
+      }
+    }
+    set latest [tcl::mathfunc::max {*}$means]
+    utl::info FLW 994 "Group $group tap means: [lmap net $taps m $means {format {%s %.3f} [$net getName] $m}]."
+    set moved 0
+    foreach net $taps m $means {
+      if {$latest - $m >= 0.08} {
+        delay_ahead [[net_driver $net] findITerm A] [expr {$latest - $m}] sg13g2_buf_2 0
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+    estimate_parasitics -placement
+    update_arrivals
+  }
+}
+
 # Group balance
 # The spine reaches the west group's gate before the east group's.
 # Buffers go ahead of the earlier gates until every group's registers
 # arrive with the latest group's mean. Delay cells lose more of their
 # delay at the fast corner than the east spine's buffers and wire, so
 # they are not used here.
-set gates [group_gates]
 for {set round 0} {$round < 12} {incr round} {
   set means [lmap gate $gates {mean [lindex [leaf_arrivals [gate_net $gate]] 0]}]
   set latest [tcl::mathfunc::max {*}$means]
@@ -130,34 +185,40 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # Macro balance
-# The tree builder gives each group gate a macro tree and a register
-# tree, and leaves the macros about 0.8 ns early. Delay cells go ahead of
-# each macro tree until its pins arrive with the registers' mean, so
-# that setup at the macro inputs does not pay for the gap.
+# The tree builder gives each tap with macros a macro tree beside its
+# register tree, and leaves the macros about 0.8 ns early. Delay cells
+# go ahead of each macro tree until its pins arrive with the registers'
+# mean, so that setup at the macro inputs does not pay for the gap.
 foreach gate $gates {
-  set gate_net [gate_net $gate]
-  set macro_root ""
-  foreach iterm [$gate_net getITerms] {
-    if {![$iterm isOutputSignal] && [tree_cell [$iterm getInst]] && [output_net [$iterm getInst]] ne "NULL"} {
-      lassign [leaf_arrivals [output_net [$iterm getInst]]] flops macros
-      if {[llength $macros] > 0 && [llength $flops] == 0} {
-        set macro_root $iterm
+  set group [name_index [$gate getName] group_gate]
+  foreach tap_net [tap_nets $group] {
+    set macro_root ""
+    foreach iterm [$tap_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[tree_cell $inst] && [output_net $inst] ne "NULL"} {
+        lassign [leaf_arrivals [output_net $inst]] flops macros
+        if {[llength $macros] > 0 && [llength $flops] == 0} {
+          set macro_root $iterm
+        }
       }
     }
-  }
-  if {$macro_root eq ""} {
-    utl::error FLW 990 "No macro tree below [plain_name [$gate getName]]."
-  }
-  set group [name_index [$gate getName] group_gate]
-  for {set added 0} {$added < 8} {incr added} {
-    lassign [leaf_arrivals $gate_net] flops macros
-    set gap [expr {[mean $flops] - [mean $macros]}]
-    utl::info FLW 991 [format "Group %d: registers %.3f ns, macros %.3f ns, %d delay cells." \
-      $group [mean $flops] [mean $macros] $added]
-    if {$gap < 0.08} {
-      break
+    if {$macro_root eq ""} {
+      continue
     }
-    delay_ahead $macro_root $gap
+    for {set added 0} {$added < 8} {incr added} {
+      set flops [lindex [leaf_arrivals $tap_net] 0]
+      set macros [lindex [leaf_arrivals $tap_net] 1]
+      set gap [expr {[mean $flops] - [mean $macros]}]
+      utl::info FLW 991 [format "%s: registers %.3f ns, macros %.3f ns, %d delay cells." \
+        [$tap_net getName] [mean $flops] [mean $macros] $added]
+      if {$gap < 0.08} {
+        break
+      }
+      delay_ahead $macro_root $gap
+    }
   }
 }
 # Leaf balance
