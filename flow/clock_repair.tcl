@@ -83,7 +83,7 @@ proc mean {values} {
 set ::delay_count 0
 proc delay_ahead {iterm gap {name ""} {refresh 1}} {
   if {$name eq ""} {
-    set name [expr {$gap >= 0.45 ? "sg13g2_dlygate4sd3_1" : ($gap >= 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+    set name [expr {$gap >= 0.75 ? "sg13g2_dlygate4sd3_1" : ($gap >= 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
   }
   set block [flow_block]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $name] "clock_delay_$::delay_count"]
@@ -187,8 +187,10 @@ for {set round 0} {$round < 12} {incr round} {
 # Macro balance
 # The tree builder gives each tap with macros a macro tree beside its
 # register tree, and leaves the macros about 0.8 ns early. Delay cells
-# go ahead of each macro tree until its pins arrive with the registers'
-# mean, so that setup at the macro inputs does not pay for the gap.
+# go ahead of each macro tree until its pins arrive just before the
+# registers' mean. A dlygate4sd3 adds about 0.72 ns and a dlygate4sd1
+# about 0.32 ns here, so neither is used where it would overshoot: a
+# late macro clock raises the insertion and delays the read paths.
 foreach gate $gates {
   set group [name_index [$gate getName] group_gate]
   foreach tap_net [tap_nets $group] {
@@ -214,7 +216,7 @@ foreach gate $gates {
       set gap [expr {[mean $flops] - [mean $macros]}]
       utl::info FLW 991 [format "%s: registers %.3f ns, macros %.3f ns, %d delay cells." \
         [$tap_net getName] [mean $flops] [mean $macros] $added]
-      if {$gap < 0.08} {
+      if {$gap < 0.12} {
         break
       }
       delay_ahead $macro_root $gap

@@ -135,11 +135,20 @@ density(1, "Activ")
 density(5, "GatPoly")
 
 # Metals
+# Metal2 carries most of the routing between the macros, where the 3 um
+# tiles find little room and 800 um windows fell under 25%. Its gaps then
+# take upright strips and squares of the filler's minimum width of 1 um,
+# 0.5 um clear of the wires and of the tiles already placed.
 for layer, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
     keep = shapes(layer, in_macros=(layer == 67)).sized(um(0.6))
     if layer != 67:
         keep += macros.sized(um(1.0))
-    fill(layer, keep, 3.0, 3.0, 4.2, 4.2)
+    placed = fill(layer, keep, 3.0, 3.0, 4.2, 4.2)
+    if layer == 10:
+        wires = shapes(layer, in_macros=False).sized(um(0.5)) + macros.sized(um(1.0))
+        for size_x, size_y, pitch_x, pitch_y in ((1.0, 4.0, 1.5, 4.5), (1.0, 1.0, 1.5, 1.5)):
+            keep = wires + placed.sized(um(0.5))
+            placed += fill(layer, keep, size_x, size_y, pitch_x, pitch_y)
     density(layer, name, layer == 67)
 
 for layer, name in ((126, "TopMetal1"), (134, "TopMetal2")):

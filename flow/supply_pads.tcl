@@ -7,6 +7,10 @@
 # obstructions. Each core supply pad therefore gets a strap from its bar
 # to its net's ring segment, on a top metal that crosses no other net,
 # with vias where that metal is not the ring's.
+#
+# Metal wider than 30 um needs slits, so a strap is drawn as fingers of at
+# most 28 um at the layer's spacing between full-width joints over the pad
+# bar and over the ring. The gaps end on the joints, which leaves no notch.
 
 source $::env(FLOW_DIR)/setup.tcl
 
@@ -14,6 +18,8 @@ set block [flow_block]
 set core [$block getCoreArea]
 set tech [[ord::get_db] getTech]
 set clearance [dbu 2.0]
+set finger_limit [dbu 28.0]
+set grid [expr {max(1, [$tech getManufacturingGrid])}]
 
 proc overlap {a0 a1 b0 b1} {
   return [expr {$a0 < $b1 && $b0 < $a1}]
@@ -79,8 +85,40 @@ proc cut_via {tech lower upper} {
   utl::error FLW 970 "No via from [$lower getName] to [$upper getName]."
 }
 
+proc cut_boxes {via layer x y} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $layer} {
+      lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $boxes
+}
+
+# Cuts of a layer that a net already holds as {x0 y0 x1 y1}
+proc net_cuts {net layer} {
+  set cuts {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$wire getTechVia]
+      }
+      lassign [$wire getViaXY] x y
+      lappend cuts {*}[cut_boxes $via $layer $x $y]
+    }
+  }
+  return $cuts
+}
+
 # Array of single-cut vias over a rectangle
-proc via_array {swire via x0 y0 x1 y1} {
+# pdngen has already placed vias where the net's stripes cross the ring,
+# so a cut closer than the layer's spacing to one of those is left out.
+proc via_array {swire via x0 y0 x1 y1 cuts} {
   set cut_layer [$via getTopLayer]
   foreach box [$via getBoxes] {
     if {[[$box getTechLayer] getType] eq "CUT"} {
@@ -91,12 +129,34 @@ proc via_array {swire via x0 y0 x1 y1} {
   foreach box [$via getBoxes] {
     set half [expr {max($half, [$box xMax], [$box yMax])}]
   }
-  set pitch [expr {[$cut_layer getWidth] + [$cut_layer getSpacing]}]
+  set spacing [$cut_layer getSpacing]
+  set pitch [expr {[$cut_layer getWidth] + $spacing}]
+  set taken {}
+  foreach cut $cuts {
+    lassign $cut cx0 cy0 cx1 cy1
+    if {[overlap [expr {$x0 - $spacing}] [expr {$x1 + $spacing}] $cx0 $cx1] &&
+        [overlap [expr {$y0 - $spacing}] [expr {$y1 + $spacing}] $cy0 $cy1]} {
+      lappend taken $cut
+    }
+  }
   set count 0
   for {set x [expr {$x0 + $half}]} {$x + $half <= $x1} {incr x $pitch} {
     for {set y [expr {$y0 + $half}]} {$y + $half <= $y1} {incr y $pitch} {
-      odb::dbSBox_create $swire $via $x $y STRIPE
-      incr count
+      set clear 1
+      foreach cut [cut_boxes $via $cut_layer $x $y] {
+        lassign $cut cx0 cy0 cx1 cy1
+        foreach other $taken {
+          lassign $other ox0 oy0 ox1 oy1
+          if {[overlap [expr {$ox0 - $spacing}] [expr {$ox1 + $spacing}] $cx0 $cx1] &&
+              [overlap [expr {$oy0 - $spacing}] [expr {$oy1 + $spacing}] $cy0 $cy1]} {
+            set clear 0
+          }
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+        incr count
+      }
     }
   }
   return $count
@@ -170,7 +230,7 @@ foreach pad [concat [insts_matching * sg13g2_IOPadVdd] [insts_matching * sg13g2_
       set y1 [expr {$south ? [$ring yMax] : [$box yMax]}]
       set span [free_span [$box xMin] [$box xMax] $y0 $y1 $blockers $clearance]
       if {$span ne "" && [lindex $span 1] - [lindex $span 0] >= [dbu 10.0]} {
-        set strap [list $layer [lindex $span 0] $y0 [lindex $span 1] $y1]
+        set strap [list $layer [lindex $span 0] $y0 [lindex $span 1] $y1 [$box yMin] [$box yMax]]
         break
       }
     }
@@ -182,15 +242,31 @@ foreach pad [concat [insts_matching * sg13g2_IOPadVdd] [insts_matching * sg13g2_
     utl::error FLW 973 "No free top metal from pad [plain_name [$pad getName]] to its ring."
   }
 
-  lassign $strap layer x0 y0 x1 y1
+  # Joints over the pad bar and the ring, fingers between
+  # Only the bar's joint overlaps the pin, so the feed point that the
+  # floorplan checks take from it stays in the middle of the strap.
+  lassign $strap layer x0 y0 x1 y1 bar_y0 bar_y1
+  set finger_y0 [expr {$south ? $bar_y1 : [$ring yMax]}]
+  set finger_y1 [expr {$south ? [$ring yMin] : $bar_y0}]
+  set gap [$layer getSpacing]
+  set count [expr {int(ceil(double($x1 - $x0 + $gap) / ($finger_limit + $gap)))}]
+  set finger [expr {($x1 - $x0 - ($count - 1) * $gap) / $count / $grid * $grid}]
   set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+  odb::dbSBox_create $swire $layer $x0 $bar_y0 $x1 $bar_y1 STRIPE
+  odb::dbSBox_create $swire $layer $x0 [$ring yMin] $x1 [$ring yMax] STRIPE
+  for {set index 0} {$index < $count} {incr index} {
+    set left [expr {$x0 + $index * ($finger + $gap)}]
+    set right [expr {$index == $count - 1 ? $x1 : $left + $finger}]
+    odb::dbSBox_create $swire $layer $left $finger_y0 $right $finger_y1 STRIPE
+  }
+
   set vias 0
   if {$layer ne $ring_layer} {
     set lower [expr {[$layer getRoutingLevel] < [$ring_layer getRoutingLevel] ? $layer : $ring_layer}]
     set upper [expr {$lower eq $layer ? $ring_layer : $layer}]
-    set vias [via_array $swire [cut_via $tech $lower $upper] $x0 [$ring yMin] $x1 [$ring yMax]]
+    set vias [via_array $swire [cut_via $tech $lower $upper] $x0 [$ring yMin] $x1 [$ring yMax] \
+      [net_cuts $net [$lower getUpperLayer]]]
   }
-  utl::info FLW 974 [format "Pad %s joins the %s ring on %s, %.1f um wide, %d vias." \
-    [plain_name [$pad getName]] [$net getName] [$layer getName] [um [expr {$x1 - $x0}]] $vias]
+  utl::info FLW 974 [format "Pad %s joins the %s ring on %s, %d fingers %.1f um wide, %d vias." \
+    [plain_name [$pad getName]] [$net getName] [$layer getName] $count [um $finger] $vias]
 }
