@@ -192,6 +192,16 @@ proc sink_area {x y} {
       return $name
     }
   }
+
+  # Pockets beside the narrower macros open towards the band of their
+  # half of the tier, not towards the channel that is nearer as the
+  # crow flies
+  if {$y < ($tier_bottom + $lower_top) / 2} {
+    return south
+  }
+  if {$y > ($upper_bottom + $tier_top) / 2} {
+    return north
+  }
   return other
 }
 

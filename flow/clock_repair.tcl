@@ -12,96 +12,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# ------------------------------------------------------------------
-# Macro clock balance
-# ------------------------------------------------------------------
-
-proc tree_cell {inst} {
-  return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-# Register and macro clock pins below a net, with each pin's arrival
-proc leaf_arrivals {net} {
-  set flops {}
-  set macros {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[tree_cell $inst]} {
-      # Dummy loads of the tree builder drive nothing
-      if {[output_net $inst] eq "NULL"} {
-        continue
-      }
-      lassign [leaf_arrivals [output_net $inst]] below_flops below_macros
-      lappend flops {*}$below_flops
-      lappend macros {*}$below_macros
-    } else {
-      set key "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {![dict exists $::clock_arrivals $key]} {
-        continue
-      }
-      set arrival [dict get $::clock_arrivals $key]
-      if {[[$inst getMaster] isBlock]} {
-        lappend macros $arrival
-      } else {
-        lappend flops $arrival
-      }
-    }
-  }
-  return [list $flops $macros]
-}
-
-# Latest arrival at every register and macro clock pin
-proc update_arrivals {} {
-  set ::clock_arrivals [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL"} {
-      dict set ::clock_arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
-        [get_property $pin arrival_max_rise]
-    }
-  }
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ 0 {*}$values]] / max(1, [llength $values])}]
-}
-
-# One delay cell between a clock pin and its net, sized to the gap, or
-# the cell named
-set ::delay_count 0
-proc delay_ahead {iterm gap {name ""} {refresh 1}} {
-  if {$name eq ""} {
-    set name [expr {$gap >= 0.75 ? "sg13g2_dlygate4sd3_1" : ($gap >= 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
-  }
-  set block [flow_block]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $name] "clock_delay_$::delay_count"]
-  set net [odb::dbNet_create $block "clock_delay_${::delay_count}_net"]
-  $net setSigType CLOCK
-  set driver_net [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  [$cell findITerm A] connect $driver_net
-  [$cell findITerm X] connect $net
-  $cell setLocation {*}[[$iterm getInst] getOrigin]
-  $cell setPlacementStatus PLACED
-  incr ::delay_count
-  if {$refresh} {
-    estimate_parasitics -placement
-    update_arrivals
-  }
-}
+source $::env(FLOW_DIR)/clock_balance.tcl
+set ::clock_parasitics placement
+set ::delay_prefix clock_delay
 
 report_worst_slack -max
 update_arrivals
@@ -110,28 +23,6 @@ update_arrivals
 # Each group's taps sit behind feeds of different length and trees of
 # different depth. Buffers go ahead of the earlier taps until each
 # tap's registers arrive with the group's latest tap.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
-# The tree builder names its own nets after the tap, so a tap net is
-# told by its driver, the last feed buffer
-proc tap_nets {group} {
-  set nets {}
-  foreach net [[flow_block] getNets] {
-    if {[string match "clock_tap_${group}_*" [$net getName]]
-        && [string match "clock_feed_*" [[net_driver $net] getName]]} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
 set gates [group_gates]
 foreach gate $gates {
   set group [name_index [$gate getName] group_gate]
@@ -299,3 +190,44 @@ report_worst_slack -min
 report_tns
 
 clock_report $::env(REPORTS_DIR)/4_cts_clock.rpt
+
+# ------------------------------------------------------------------
+# Balance on global-route parasitics
+# ------------------------------------------------------------------
+
+# The tree was balanced with the placement's wire model, under which the
+# spine's long wires to the east group look slower than once the router
+# has put them on their layers, so route-03 left the west group 0.45 ns
+# late at global routing. A trial route gives each wire its layer. The
+# balance buffers ahead of the later taps and gates are then taken out,
+# or added ahead of the earlier ones. The route itself is not kept: the
+# next stage routes the database afresh.
+set ::clock_parasitics global_routing
+set ::delay_prefix clock_delay_grt
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+update_arrivals
+
+foreach gate $gates {
+  set group [name_index [$gate getName] group_gate]
+  set points {}
+  foreach net [tap_nets $group] {
+    if {[llength [lindex [leaf_arrivals $net] 0]] > 0} {
+      lappend points [list [$net getName] [[net_driver $net] findITerm A] $net]
+    }
+  }
+  balance_points "Group $group taps" $points 0.1
+}
+balance_points "Groups" [lmap gate $gates {list [plain_name [$gate getName]] [$gate findITerm CLK] [gate_net $gate]}] 0.1
+clock_report $::env(REPORTS_DIR)/4_cts_clock_grt.rpt
+
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+

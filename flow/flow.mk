@@ -136,7 +136,7 @@ endef
 cts: place
 	$(call flow_stage,cts,Design|Clock tree,\
 	  $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) \
-	  $(addprefix $(FLOW_DIR)/,setup.tcl clock.tcl clock_repair.tcl clock_report.tcl connect.tcl),\
+	  $(addprefix $(FLOW_DIR)/,setup.tcl clock.tcl clock_balance.tcl clock_repair.tcl clock_report.tcl connect.tcl),\
 	  do-4_1_cts do-4_cts,$(FLOW_RESULTS)/4_cts.odb)
 	$(call flow_timing,4_cts,placement,1)
 
