@@ -16,6 +16,61 @@ source $::env(FLOW_DIR)/clock_balance.tcl
 set ::clock_parasitics placement
 set ::delay_prefix clock_delay
 
+# Fanout split
+# On the smaller taps the tree builder drives up to 32 leaf buffers from
+# its first buffer, past the kit's fanout limit of 8. Such loads are
+# split by position into groups of at most eight, each behind a new
+# buffer at its centre, before any balance is measured.
+set wide {}
+foreach inst [[flow_block] getInsts] {
+  if {[tree_cell $inst] && [output_net $inst] ne "NULL"} {
+    set loads {}
+    foreach iterm [[output_net $inst] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] > 8} {
+      lappend wide [list $inst $loads]
+    }
+  }
+}
+set split 0
+foreach entry $wide {
+  lassign $entry inst loads
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  if {$groups > 8} {
+    utl::warn FLW 996 "[$inst getName] drives [llength $loads] loads, too many for one split."
+    continue
+  }
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  set keyed [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [inst_center [$iterm getInst]] 0]}]]
+  for {set g 0} {$g < $groups} {incr g} {
+    set chunk [lrange $keyed [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+    set cell [odb::dbInst_create [flow_block] [[ord::get_db] findMaster sg13g2_buf_16] "clock_split_$split"]
+    set net [odb::dbNet_create [flow_block] "clock_split_${split}_net"]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect [output_net $inst]
+    [$cell findITerm X] connect $net
+    set xs {}
+    set ys {}
+    foreach entry $chunk {
+      set iterm [lindex $entry 0]
+      lassign [inst_center [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $cell setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+    $cell setPlacementStatus PLACED
+    incr split
+  }
+}
+utl::info FLW 997 "[llength $wide] clock buffers over a fanout of 8, split behind $split buffers."
+detailed_placement
+estimate_parasitics -placement
+
 report_worst_slack -max
 update_arrivals
 
