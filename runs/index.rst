@@ -41,6 +41,14 @@ cts-09      Clock tree          +0.64     0.00      +0.08      --        --     
 grt-02      Global route        -0.89     -9.28     -0.50      0         --     --          route-02.rst
 route-02    GDS                 -2.28     -33.89    -0.37      0         0      1,097,955   route-02.rst
 signoff-02  Whole sign-off      -2.82     -63.56    -0.37      --        --     1,097,955   signoff-02.rst
+cts-10      Clock tree          +0.69     0.00      +0.08      --        --     --          cts-10.rst
+cts-11      Clock tree          +0.63     0.00      +0.08      --        --     --          cts-10.rst
+signoff-03  Whole sign-off      -2.82     -63.56    -0.37      --        --     1,097,955   signoff-03.rst
+place-07    Placement repair    +0.78     0.00      --         --        --     --          route-03.rst
+cts-12      Clock tree          +0.63     0.00      +0.08      --        --     --          route-03.rst
+grt-03      Global route        +0.07     0.00      +0.08      0         --     --          route-03.rst
+route-03    GDS                 -0.34     -2.46     +0.02      0         0      1,052,416   route-03.rst
+signoff-04  Whole sign-off      -0.77     -10.53    +0.02      --        --     1,052,416   route-03.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
