@@ -49,6 +49,10 @@ cts-12      Clock tree          +0.63     0.00      +0.08      --        --     
 grt-03      Global route        +0.07     0.00      +0.08      0         --     --          route-03.rst
 route-03    GDS                 -0.34     -2.46     +0.02      0         0      1,052,416   route-03.rst
 signoff-04  Whole sign-off      -0.77     -10.53    +0.02      --        --     1,052,416   route-03.rst
+cts-13      Clock tree          +0.63     0.00      -0.03      --        --     --          route-04.rst
+grt-04      Global route        +0.31     0.00      -0.06      0         --     --          route-04.rst
+route-04    GDS                 +0.36     0.00      -0.05      0         0      1,053,903   route-04.rst
+signoff-05  Whole sign-off      -0.09     -0.50     -0.02      --        --     1,053,903   route-04.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -56,4 +60,6 @@ global route of its placement outside the flow. The slacks of route-01 and
 route-02 are taken on the extracted layout, and their DRC count is the
 router's. The area of route-02 is the cell area that the hold-buffer check
 reads, fill cells excluded. The slacks of cts-08 and grt-02 are those of
-the global route's parasitics after its repair.
+the global route's parasitics after its repair. The hold of cts-13 is
+taken after its balance on a trial global route, which follows the
+tree's hold repair.

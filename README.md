@@ -15,7 +15,7 @@ taken to tapeout with staggered-shift scan in six chains.
 
 ![Routed layout](runs/phenakite_routed.png)
 
-The picture is the routed layout of run route-03 (`runs/route-03.rst`),
+The picture is the routed layout of run route-04 (`runs/route-04.rst`),
 drawn from its final GDS with seal ring and fill. The receive band lies
 along the south pads, the transmit band along the north pads, and the
 twelve macros stand in three columns between them.
@@ -23,30 +23,31 @@ twelve macros stand in three columns between them.
 ## Targets and results
 
 The design is not signed off. The targets are the specification's.
-Function and layout figures come from route-03, made from commit a72ab40
-(RTL of commit 167a286), from the whole sign-off run signoff-04 on it,
-whose figures `runs/signoff.csv` records, and from `make checks` on its
-database.
+Function and layout figures come from route-04, made with the flow of
+commit ca8a2ca from the placement of route-03 (commit a72ab40, RTL of
+commit 167a286), from the whole sign-off run signoff-05 on it, whose
+figures `runs/signoff.csv` records, and from `make checks` on its
+database. Its verdict was SIGNOFF OPEN with 26 checks passing.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, each way | 800 Mb/s | 800 Mb/s in and out | testbench `test=workload`, signoff-04 |
-| Testbench, mutants | 26 of 30, 14 of 20 | 12 runs pass on the RTL; 27 of 30 and 19 of 20 caught | signoff-04 |
-| Gate-level runs | all runs on both netlists | all pass on both netlists, BIST among them | signoff-04 |
-| Coverage, lines and branches | 90% | 99.2% of lines, 99.0% of branches | signoff-04 |
-| Core clock, func and bist | 7.5 ns | -0.77 ns setup at slow, 23 endpoints | signoff-04 |
-| Test clock, capture and shift | 20 ns | +1.00 ns setup at slow | signoff-04 |
-| Hold, all modes | 0 ns | +0.015 ns func, +0.07 ns capture and shift | signoff-04 |
+| Throughput, each way | 800 Mb/s | 800 Mb/s in and out | testbench `test=workload`, signoff-05 |
+| Testbench, mutants | 26 of 30, 14 of 20 | 12 runs pass on the RTL; 27 of 30 and 19 of 20 caught | signoff-05 |
+| Gate-level runs | all runs on both netlists | all pass on both netlists, BIST among them | signoff-05 |
+| Coverage, lines and branches | 90% | 99.2% of lines, 99.0% of branches | signoff-05 |
+| Core clock, func and bist | 7.5 ns | -0.094 ns setup at slow, 6 endpoints | signoff-05 |
+| Test clock, capture and shift | 20 ns | +1.09 ns setup at slow | signoff-05 |
+| Hold, all modes | 0 ns | -0.015 ns at fast, 4 endpoints | signoff-05 |
 | Setup / hold uncertainty | 225 (core), 400 (test) / 50 ps | in the constraints | `constraints/` |
-| Skew within a domain and across shift groups | 0.6 ns | 0.79 ns slow | route-03, `make check-clock-skew` |
-| Clock insertion from pad | 3.5 ns | 3.68 ns (core), 3.72 ns (test) slow | route-03, `make check-clock-skew` |
-| Hold buffers | under 8% of cell area | 1.56% | route-03, `make check-hold-share` |
-| Starting utilization | 52% | 52.0% | route-03, `make check-utilization` |
-| Scan chains | 6, lengths within 5% | 6 chains of 1,505 and 1,506 flops in 3 groups, shift simulation passes | route-03, `make check-chain-balance check-scan-shift` |
-| Static IR drop, shift | 2% per rail | VDD 0.21%, VSS 0.18% | route-03, `make check-ir-shift` |
-| Static IR drop, functional | 1.6% at the workload's power | 0.52% at 139.2 mW | signoff-04 |
-| DRC, LVS, density | no marker | none from the kit's main and density decks; LVS 25 of 25 items | signoff-04 |
-| Antenna | ratio 200 | one net at 253 on Metal2 | signoff-04 |
+| Skew within a domain and across shift groups | 0.6 ns | 0.58 ns slow, 0.41 ns fast | route-04, `make check-clock-skew` |
+| Clock insertion from pad | 3.5 ns | 3.25 ns (core), 3.29 ns (test) slow | route-04, `make check-clock-skew` |
+| Hold buffers | under 8% of cell area | 1.75% | route-04, `make check-hold-share` |
+| Starting utilization | 52% | 52.0% | route-04, `make check-utilization` |
+| Scan chains | 6, lengths within 5% | 6 chains of 1,505 and 1,506 flops in 3 groups, shift simulation passes | route-04, `make check-chain-balance check-scan-shift` |
+| Static IR drop, shift | 2% per rail | VDD 0.21%, VSS 0.16% | route-04, `make check-ir-shift` |
+| Static IR drop, functional | 1.6% at the workload's power | 0.51% at 138.7 mW | signoff-05 |
+| DRC, LVS, density, antenna | no marker | none from the kit's main and density decks; LVS 25 of 25 items; no antenna net | signoff-05 |
+| Electrical | the kit's limits | fanout 32 at three clock buffers, slew at 6 macro BIST inputs, capacitance at 2 buffers | signoff-05 |
 
 ## Building and testing
 
@@ -66,7 +67,7 @@ Other targets:
 | `make model` | Murphi models of the frame hand-off and bank swap (outside CI; installs `rumur`) |
 | `make synth`, `make floorplan`, `make place` | Physical flow stages, each rerun only when its inputs change |
 | `make cts`, `make grt`, `make route`, `make gds` | Clock tree, global and detailed routing, and the final GDS with seal ring and fill |
-| `make signoff` | Builds the GDS, then runs the whole sign-off and the project's checks; about three hours at eight cores from a clean checkout, by the stage times of route-03 and signoff-04 |
+| `make signoff` | Builds the GDS, then runs the whole sign-off and the project's checks; about three hours at eight cores from a clean checkout, by the stage times of route-03 and signoff-05 |
 | `make early` | Early sign-off of the constraints on the placed database |
 | `make checks`, `make check-faults` | The project's own checks and their failure demonstrations |
 | `make pinout` | Regenerates `doc/pinout.rst` from the placed design |
@@ -110,23 +111,24 @@ frame hand-off and bank swap; RTL of every unit at full size; a
 self-checking testbench with a reference model, passing with the mutant
 bars and 99% coverage, all in CI; constraints by mode; the physical flow
 from RTL to a routed GDS with scan, clock taps, seal ring and fill, with
-no router violation; every gate-level run on both netlists; DRC, density
-and LVS of the route-03 GDS; hold in every mode; the project's checks
-other than clock skew; a whole sign-off run, recorded.
+no router or antenna violation; clock skew and insertion; every
+gate-level run on both netlists; equivalence; DRC, density and LVS of the
+route-04 GDS; the project's checks, each with a failure demonstration
+(`make checks check-faults`, both run on the route-04 database); a whole
+sign-off run, recorded.
 
-Open, from signoff-04 and `make checks` on route-03:
-- Func and bist setup, -0.77 ns on 23 long paths from the output timer to
-  the lane hand-off registers.
-- Clock skew (0.79 ns) and insertion (3.68 ns). Commit ca8a2ca balances
-  the tree again on a trial global route, which brought the group means
-  to within 0.1 ns at that stage.
-- The fanout of two small tap trees (32 and 16 against 8), which commit
-  bdf08fd splits after the tree; it has been run to the tree stage only.
-- Clock slew at two registers beside a connection memory, and slew at four
-  macro pins.
-- One antenna net (ratio 253 against 200).
+Open, from signoff-05 on route-04 (`signoff/pending`):
+- Func and bist setup, -0.094 ns on 6 paths from the output timer to the
+  lane hand-off registers 2 mm away.
+- Hold, -0.015 ns at 4 endpoints in every mode, left by the clock balance
+  on the trial global route, which follows the tree's hold repair.
+- Fanout 32 at the first buffer of three small tap trees, against 8.
+  Commit bdf08fd splits such loads after the tree; it was run to the tree
+  stage only, where the widest clock fanout fell to 8.
+- Slew at six macro BIST inputs and capacitance at two placement buffers.
 - The ports on the bond pads' TopMetal2 against the Metal5 routing bound,
-  which the specification sets for core routing (`signoff/pending`).
-- `make check-faults` was not run again on the route-03 database.
+  which the specification sets for core routing.
+- The routed repair (`flow/eco.tcl`) is off, because its incremental
+  detailed route did not converge on route-02; it was not tried since.
 
 The runs and their records are in `runs/index.rst`.
