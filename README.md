@@ -56,7 +56,8 @@ reference model's self-test, the sign-off command's lock, design, bench,
 mutant and coverage checks, the physical flow through placement with its
 checks, the sign-off command's early checks on the placed database, and
 the project's floorplan and scan check with its failure demonstration. On
-a clean checkout of commit 87b45e1 with an empty HOME it took 17 minutes.
+a clean checkout of commit 6087076 with an empty HOME and the flow at four
+cores it took 16 minutes and ended `ci: 8 passed, 0 failed`.
 
 Other targets:
 
