@@ -51,9 +51,9 @@ export REMOVE_ABC_BUFFERS     = 1
 # Floorplan
 # ------------------------------------------------------------------
 
-# Core sized from the scan netlist's area, standard cells plus macros
-export FLOOR_UTILIZATION  = 52
-export FLOOR_ASPECT_RATIO = 3
+# Outline frozen with the RTL, from 52% utilization of the scan netlist
+export DIE_WIDTH  = 4025.28
+export DIE_HEIGHT = 1810.62
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pads.tcl

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# floorplan.tcl      Scan swap and core size from measured area
+# floorplan.tcl      Scan swap and the frozen outline
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -13,7 +13,7 @@ foreach gate [group_gates] {
 
 # Scan swap
 # The flops are replaced ahead of the floorplan, before any power grid
-# exists, so that the core is sized from the scan netlist.
+# exists, so that the utilization is taken on the scan netlist.
 scan_swap
 
 # Synthesis buffers go now, the floorplan step would remove them anyway
@@ -49,24 +49,23 @@ foreach tie [insts_matching * sg13g2_tie*] {
 }
 
 # Core and die
+# The die is the outline frozen with the RTL. The core lies inside the
+# seal ring space, bond pad, pad and core ring, with the ring's core
+# offset kept to the pads too, rounded up to the site grid.
 set site [find_site $::env(PLACE_SITE)]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(FLOOR_UTILIZATION)}]
-set core_height [expr {round(sqrt($core_area / $::env(FLOOR_ASPECT_RATIO)) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
-# Seal ring space, bond pad, pad and core ring, with the ring's core
-# offset kept to the pads too, rounded up to the site grid
 set margin [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) \
   + 2 * $::env(CORE_RING_OFFSET) + 2 * $::env(CORE_RING_WIDTH) + $::env(CORE_RING_SPACING)}]
 set margin_x [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($margin / $row_height) * $row_height}]
+set core_width [expr {$::env(DIE_WIDTH) - 2 * $margin_x}]
+set core_height [expr {$::env(DIE_HEIGHT) - 2 * $margin_y}]
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" \
-  [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-utl::info FLW 940 [format "Cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, die %s." \
-  $cell_area $macro_area $core_width $core_height $::env(DIE_AREA)]
+utl::info FLW 940 [format "Cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, die %s, utilization %.2f%%." \
+  $cell_area $macro_area $core_width $core_height $::env(DIE_AREA) $utilization]

@@ -116,7 +116,7 @@ module phenakite_core #(
   // ------------------------------------------------------------------
 
   logic        frame_start;
-  logic [2:0]  lane_frame_start;
+  logic [23:0] lane_frame_start;
   logic        reads_done;
   logic [9:0]  cycles_to_start;
   logic [4:0]  reference_lane;
@@ -181,7 +181,7 @@ module phenakite_core #(
       .clk                (clk),
       .reset              (lane_reset[i]),
       .rx_pin             (rx_data[i]),
-      .frame_start        (lane_frame_start[i/8]),
+      .frame_start        (lane_frame_start[i]),
       .reads_done         (reads_done),
       .cycles_to_start    (cycles_to_start),
       .word_valid         (word_valid[i]),

@@ -19,6 +19,7 @@ UTILIZATION_TOLERANCE = 2.0
 ASPECT_RATIO = 3.0
 ASPECT_TOLERANCE = 0.15
 DIE_MARGIN_UM = 350.0
+DIE_UM = (4025.28, 1810.62)
 DIE_MARGIN_TOLERANCE = 15.0
 SUPPLY_AFTER = (3, 11, 19)
 MACRO_GAP_UM = 15.0
@@ -126,13 +127,16 @@ def check_size(checker, settings, floorplan):
     utilization = floorplan["utilization_pct"]
     checker.check("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
                   f"{utilization:.2f}% of the core at floorplan, target {UTILIZATION_PCT:g} +-{UTILIZATION_TOLERANCE:g}")
-    checker.check("utilization setting", float(setting(settings, "FLOOR_UTILIZATION")) == UTILIZATION_PCT,
-                  f"FLOOR_UTILIZATION = {setting(settings, 'FLOOR_UTILIZATION')}")
+    outline = (float(setting(settings, "DIE_WIDTH")), float(setting(settings, "DIE_HEIGHT")))
+    checker.check("outline setting", outline == DIE_UM,
+                  f"DIE_WIDTH x DIE_HEIGHT = {outline[0]:g} x {outline[1]:g} um, frozen {DIE_UM[0]:g} x {DIE_UM[1]:g}")
     x0, y0, x1, y1 = floorplan["core"]
     aspect = (x1 - x0) / (y1 - y0)
     checker.check("core aspect", abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE,
                   f"{x1 - x0:.1f} x {y1 - y0:.1f} um, {aspect:.3f}:1")
     dx0, dy0, dx1, dy1 = floorplan["die"]
+    checker.check("outline", abs(dx1 - dx0 - DIE_UM[0]) < 0.01 and abs(dy1 - dy0 - DIE_UM[1]) < 0.01,
+                  f"die {dx1 - dx0:.2f} x {dy1 - dy0:.2f} um")
     margins = [x0 - dx0, y0 - dy0, dx1 - x1, dy1 - y1]
     checker.check("die margin", all(abs(m - DIE_MARGIN_UM) <= DIE_MARGIN_TOLERANCE for m in margins),
                   f"core to die edge {', '.join(f'{m:.1f}' for m in margins)} um")

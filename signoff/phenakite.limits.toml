@@ -92,3 +92,9 @@ min    = 800
 [[goal]]
 figure = "bench_tx_mbps"
 min    = 800
+
+# Outline at the 52% starting utilization, frozen with the RTL:
+# die 4,025.28 x 1,810.62 um
+[[goal]]
+figure = "die_area_um2"
+max    = 7290000
