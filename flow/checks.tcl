@@ -34,7 +34,7 @@ proc box_um {box} {
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$database
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 set block [flow_block]
 set core [$block getCoreArea]

@@ -227,26 +227,6 @@ report_worst_slack -min
 report_tns
 
 # ------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------
-
-# The group gates moved to the central channel after placement repair,
-# which left their test-enable net 2 mm long on one small inverter.
-# Design rules are repaired again, at the placement's 1.2 ns slew bound.
-set_max_transition 1.2 [current_design]
-repair_design -slew_margin 20 -cap_margin 40 -match_cell_footprint -verbose
-repair_timing_helper
-detailed_placement
-global_connect
-estimate_parasitics -placement
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-clock_report $::env(REPORTS_DIR)/4_cts_clock.rpt
-
-# ------------------------------------------------------------------
 # Balance on global-route parasitics
 # ------------------------------------------------------------------
 
@@ -285,4 +265,24 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
 
+# Setup only. Hold is first repaired at global routing, after the last
+# change to the tree and on the wire model that balanced it, and last on
+# the extracted routed layout. The group gates moved to the central channel after placement repair,
+# which left their test-enable net 2 mm long on one small inverter.
+# Design rules are repaired again, at the placement's 1.2 ns slew bound.
+set_max_transition 1.2 [current_design]
+repair_design -slew_margin 20 -cap_margin 40 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+clock_report $::env(REPORTS_DIR)/4_cts_clock.rpt

@@ -32,6 +32,9 @@ export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 export CORNERS   = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Per-corner wire estimates and LEF via resistances, as sign-off extracts
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
 # Pads are instantiated only, never inferred as buffers
 export DONT_USE_CELLS = sg13g2_IOPad*
 
@@ -147,8 +150,10 @@ export CTS_SNAPSHOTS          = 1
 # a buffer ahead, in ns
 export LEAF_BALANCE_WINDOW = 0.2
 
-export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN  = 0.08
+# Margins over the gap between the global-route estimate and sign-off's
+# extracted timing, which route-04 left at about 0.1 ns in hold
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN  = 0.15
 export TNS_END_PERCENT    = 100
 
 # ------------------------------------------------------------------

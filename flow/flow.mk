@@ -62,7 +62,7 @@ flow_stage = $(call flow_command,$(1),$(2),$(3),$(ORFS) $(4),$(5))
 .PHONY: synth floorplan place check-floorplan check-floorplan-fault \
         layout-picture routed-picture clean-flow
 
-FLOW_CHECKS = $(FLOW_SDC) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/checks.tcl
+FLOW_CHECKS = $(FLOW_SDC) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/parasitics.tcl
 
 synth:
 	$(call flow_stage,synth,Design|Synthesis,$(FLOW_RTL) $(FLOW_SDC),\
@@ -92,7 +92,7 @@ place: floorplan
 	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_BUILD)/placed.odb
 	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_BUILD)/scan_chains.json
 	$(call flow_stage,place-repair,Design|Placement|Placement repair,\
-	  $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/place_repair.tcl,\
+	  $(FLOW_RESULTS)/3_3_place_gp.odb $(addprefix $(FLOW_DIR)/,setup.tcl place_repair.tcl macro_nets.tcl parasitics.tcl),\
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_RESULTS)/3_place.odb)
 	$(call flow_timing,3_place,placement,0)
 
@@ -100,31 +100,38 @@ place: floorplan
 # Timing reports
 # ------------------------------------------------------------------
 
-# Worst 20 paths of each sign-off mode, setup at the slow corner and
-# hold at the fast one, one session a mode.
+# Worst 20 paths of each sign-off mode at each corner, setup and hold,
+# one session a mode and corner as sign-off runs them
 FLOW_MODES = func:core_clk bist:core_clk capture:test_clk shift:test_clk
+FLOW_CORNERS = slow fast
 FLOW_MODE_SDC = $(foreach mode,$(FLOW_MODES),$(addprefix $(FLOW_ROOT)/constraints/,\
   common.sdc $(word 2,$(subst :, ,$(mode))).sdc $(word 1,$(subst :, ,$(mode))).sdc))
 
-flow_timing_runs = pids=""; \
-  for entry in $(FLOW_MODES); do \
-    mode=$${entry%%:*}; clock=$${entry\#*:}; \
-    rm -f $(FLOW_REPORTS)/$(1)_timing_$$mode.rpt; \
-    $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/timing_report.tcl RUN_LOG_NAME_STEM=$(1)_timing_$$mode \
-      TIMING_STAGE=$(1) TIMING_MODE=$$mode TIMING_SDC="common.sdc $$clock.sdc $$mode.sdc" \
-      TIMING_PARASITICS=$(2) TIMING_PROPAGATED=$(3) > /dev/null 2>&1 & pids="$$pids $$!"; \
+flow_timing_runs = for corner in $(FLOW_CORNERS); do \
+    pids=""; \
+    for entry in $(FLOW_MODES); do \
+      mode=$${entry%%:*}; clock=$${entry\#*:}; \
+      rm -f $(FLOW_REPORTS)/$(1)_timing_$${mode}_$$corner.rpt; \
+      $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/timing_report.tcl RUN_LOG_NAME_STEM=$(1)_timing_$${mode}_$$corner \
+        TIMING_STAGE=$(1) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC="common.sdc $$clock.sdc $$mode.sdc" \
+        TIMING_PARASITICS=$(2) TIMING_PROPAGATED=$(3) > /dev/null 2>&1 & pids="$$pids $$!"; \
+    done; \
+    for pid in $$pids; do wait $$pid; done; \
   done; \
-  for pid in $$pids; do wait $$pid; done; \
   for entry in $(FLOW_MODES); do \
-    grep -q "^tns" $(FLOW_REPORTS)/$(1)_timing_$${entry%%:*}.rpt || \
-      { echo "No timing report of $${entry%%:*}, see $(FLOW_LOGS)/$(1)_timing_$${entry%%:*}.log"; exit 1; }; \
-    grep -E "^(stage|slow|fast|tns)" $(FLOW_REPORTS)/$(1)_timing_$${entry%%:*}.rpt; \
+    for corner in $(FLOW_CORNERS); do \
+      report=$(FLOW_REPORTS)/$(1)_timing_$${entry%%:*}_$$corner.rpt; \
+      grep -q "^$$corner tns" $$report 2>/dev/null || \
+        { echo "No timing report of $${entry%%:*} at $$corner, see $(FLOW_LOGS)/$(1)_timing_$${entry%%:*}_$$corner.log"; exit 1; }; \
+      grep -E "^(stage|$$corner)" $$report; \
+    done; \
   done
 
 # $(1) database stem, $(2) parasitics, $(3) 1 once the tree is built
 define flow_timing
-	$(call flow_command,$(1)-timing,Design,$(FLOW_RESULTS)/$(1).odb $(FLOW_MODE_SDC) $(FLOW_DIR)/timing_report.tcl,\
-	  $(call flow_timing_runs,$(1),$(2),$(3)),$(FLOW_REPORTS)/$(1)_timing_func.rpt)
+	$(call flow_command,$(1)-timing,Design,$(FLOW_RESULTS)/$(1).odb $(FLOW_MODE_SDC) \
+	  $(addprefix $(FLOW_DIR)/,timing_report.tcl parasitics.tcl),\
+	  $(call flow_timing_runs,$(1),$(2),$(3)),$(FLOW_REPORTS)/$(1)_timing_func_slow.rpt)
 endef
 
 # ------------------------------------------------------------------
@@ -136,7 +143,7 @@ endef
 cts: place
 	$(call flow_stage,cts,Design|Clock tree,\
 	  $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) \
-	  $(addprefix $(FLOW_DIR)/,setup.tcl clock.tcl clock_balance.tcl clock_repair.tcl clock_report.tcl connect.tcl),\
+	  $(addprefix $(FLOW_DIR)/,setup.tcl clock.tcl clock_balance.tcl clock_repair.tcl clock_report.tcl connect.tcl parasitics.tcl),\
 	  do-4_1_cts do-4_cts,$(FLOW_RESULTS)/4_cts.odb)
 	$(call flow_timing,4_cts,placement,1)
 
@@ -145,7 +152,7 @@ cts: place
 grt: cts
 	$(call flow_stage,grt,Design|Routing,\
 	  $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
-	  $(addprefix $(FLOW_DIR)/,setup.tcl route.tcl global_route_done.tcl clock_report.tcl),\
+	  $(addprefix $(FLOW_DIR)/,setup.tcl route.tcl global_route_done.tcl clock_report.tcl parasitics.tcl),\
 	  do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb)
 	$(call flow_timing,5_1_grt,global_routing,1)
 
@@ -171,7 +178,7 @@ route: grt
 # fill in the top cell
 gds: route
 	$(call flow_stage,finish,Design|Finishing,\
-	  $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc,\
+	  $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_DIR)/parasitics.tcl,\
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(FLOW_RESULTS)/6_final.odb)
 	$(call flow_timing,6_final,extracted,1)
 	$(call flow_command,gds,Design|Finishing,\

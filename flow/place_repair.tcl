@@ -2,6 +2,9 @@
 # place_repair.tcl      Design rules and setup repair after placement
 # ------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/macro_nets.tcl
+
 # Design rules
 # The library lets a weak gate drive a long net at up to 2.5 ns of slew,
 # and such nets lost several ns each once routed and extracted. Slew is
