@@ -137,8 +137,11 @@ candidates.
 An aligned lane checks every header. A header error is a wrong sync or type
 field, a sequence bit other than the predicted one, or an idle run of 0 or more
 than 3 bits. The lane keeps its frame timing across single errors and counts
-each one. A frame whose header has an error is taken as a data frame. After 3 consecutive header errors it is no longer aligned and
-searches again.
+each one. A frame whose sync or type field is wrong is taken as a data frame.
+On lane 0 a header with the right sync field and the configuration type makes
+a configuration frame even when its sequence bit or idle run is in error, and
+the packet's CRC then decides whether it acts. After 3 consecutive header
+errors the lane is no longer aligned and searches again.
 
 4.3 Hand-off to the output frames
 ---------------------------------
@@ -240,13 +243,15 @@ Code     Command         Fields (slot numbers)
 0x5      ``STATUS``      None
 =======  ==============  ==================================================================
 
-``MAP_ENTRY`` writes 1 to 4 shadow entries. An entry whose output lane is 24 or
-more is ignored.
+``MAP_ENTRY`` writes 1 to 4 shadow entries in order, so where two entries of
+one packet name the same output lane and slot, the later one stands. An entry
+whose output lane is 24 or more is ignored.
 
 ``MAP_FILL`` writes every slot *s* of every output lane *o* from the first to
-the last (up to 23) with the source lane (*o* + lane step) mod 24 and the
-source slot (*s* + slot step) mod 128, or with source lane 31 when the zero
-flag is set.
+the last with the source lane (*o* + lane step) mod 24 and the source slot
+(*s* + slot step) mod 128, or with source lane 31 when the zero flag is set.
+A last lane above 23 acts as 23, and a first lane above the last writes
+nothing.
 
 ``SWAP`` makes the shadow bank active at the first output frame start after
 every earlier packet has finished.
@@ -260,26 +265,27 @@ Any other code is discarded and counted as rejected.
 7.2 Ordering
 ------------
 
-Packets act in the order received. The configuration unit holds one packet
-while the one before it finishes, including a swap and the copy that follows
-it. A packet that arrives while that queue is full is discarded and counted.
-A host that sends one packet per frame never fills the queue unless it sends
-two ``SWAP`` packets less than three frames apart.
+Packets act in the order received. The configuration unit executes one packet
+and holds one more. A packet with a good CRC and a known command is accepted
+two cycles after lane 0 receives its last slot if a place is free. A packet
+that finds both places taken, counting the cycle in which the executing packet
+finishes, is discarded and counted as rejected. Each command keeps the unit
+busy for the time listed below, from the cycle in which it starts to execute.
 
-Where requests meet on one resource the outcome is as follows.
+===============  ===========================================================
+Command          Busy for
+===============  ===========================================================
+``REG_WRITE``    1 cycle
+``STATUS``       1 cycle
+``MAP_ENTRY``    1 cycle, then up to 6 cycles for its 1 to 4 writes
+``MAP_FILL``     1 cycle, then 128 write cycles (about 171 cycles)
+``SWAP``         Until the next output frame start, then to the end of the
+                 copy in cycle 541 of that output frame (Section 13.1)
+===============  ===========================================================
 
-====================================  ====================================================
-Requests                              Outcome
-====================================  ====================================================
-Shadow write and post-swap copy       The write waits until the copy has finished, so a
-                                      write after a swap is never overwritten
-Swap and earlier writes               The swap waits until the writes have finished
-Swap and the reading of a frame       The swap takes effect only at an output frame start
-Frame-store write and read of a word  Cannot meet: a lane never writes the bank that the
-                                      current output frame reads before its last read
-Reset and traffic                     Reset discards every frame, packet and FIFO word
-                                      (Section 11)
-====================================  ====================================================
+A host that sends one packet per frame therefore never fills the queue unless
+it sends two ``SWAP`` packets less than three frames apart. Where a packet
+meets other requests, the outcome is given in Section 13.
 
 8 Registers
 ===========
@@ -290,7 +296,8 @@ another address has no effect.
 =======  ================  =====  =======  =================================================
 Address  Name              Bits   Reset    Function
 =======  ================  =====  =======  =================================================
-0x00     ``REF_LANE``      4:0    0        Preferred reference lane for the output timer
+0x00     ``REF_LANE``      4:0    0        Preferred reference lane for the output timer.
+                                           Values 24 to 31 name no lane
 0x01     ``STATUS_PAGE``   1:0    0        Page sent by the ``STATUS`` command
 0x02     ``COUNT_CLEAR``   1:0    --       Bit 0 clears the lane counters, bit 1 the
                                            packet counters; not stored
@@ -335,31 +342,55 @@ Slots             Content
 ===================
 
 In ``bist`` mode the chip tests all 12 memories through their test ports once
-``rst_n`` is released, with a March C- algorithm (writes and reads of all-0 and
-all-1 words, up and down the address space). The frame stores are written on
-port A and read on port B and port A. ``tx_data[0]`` rises when the test is
-done and ``tx_data[1]`` is then high if any read differed. Both hold until the
-next reset. Every other output stays at 0. The test takes under 20,000 cycles.
+the reset ends, with a March C- algorithm (writes and reads of all-0 and all-1
+words, up and down the address space). The frame stores are written on port A
+and read on port B and port A. ``tx_data[0]`` rises at the 3,850th edge after
+the reset ends, and at the same edge ``tx_data[1]`` goes high if any read
+differed. Both hold until the next reset, and a reset during the test restarts
+it. Every other output stays at 0, and ``rx_data`` is ignored.
 
 11 Reset
 ========
 
-``rst_n`` is sampled on every ``core_clk`` edge by one register at its pad and
-passed through two further register stages. The logic is in reset from the
-third edge after ``rst_n`` falls until the third edge after it rises.
+``rst_n`` is sampled on every rising edge of the registers' clock, which is
+``core_clk`` in ``func`` and ``bist`` and ``test_clk`` in ``capture``, by one
+register at its pad, and passed through two further register stages. The
+logic is in reset from the third edge after ``rst_n`` is first sampled low
+until the third edge after it is first sampled high, so it stays in reset for
+as many edges as ``rst_n`` was sampled low. Every unit enters and leaves reset
+at the same edge. In ``shift`` the reset registers shift with their chains and
+``rst_n`` has no effect.
 
-While in reset every output is at the idle level 0 and no input frame is
-accepted. Reset clears every lane's lock, FIFO and counters, discards any
-configuration packet and the queue, sets the registers to their reset values,
-makes the map invalid and starts the clearing of both banks once reset ends
-in ``func`` mode. In ``bist`` mode the functional logic stays in reset, so
-no clearing runs and only the self-test reaches the memories. Output frames
-start again after reset with the free-running timing, and every lane searches
-for lock afresh. An input bit that arrives in the first cycle after reset ends
-is received normally.
+While the logic is in reset no port accepts a transfer. No input bit is
+decided, so no frame and no configuration packet is received, and every output
+is at the idle level 0. Reset clears every lane's lock, FIFO, hand-off queue
+and counters, discards the executing and the waiting configuration packet and
+any status frame not yet sent, sets the registers to their reset values, makes
+the map invalid and sets the active bank to 0. A macro access that was
+registered before the first edge of the reset completes at that edge, and
+none starts after it.
 
-The ``test_clk`` logic is the shift sequencer alone. It is held in reset
-whenever the mode is not ``shift``, and has no effect in other modes.
+After a reset in ``func`` mode the following holds, counting edges from the
+one at which the reset ends:
+
+* The clearing of both connection-memory banks starts at once and takes about
+  342 cycles (Section 5.2).
+* The first output frame starts at the eighth edge, with the free-running
+  timing, so header bit 7 reaches ``tx_data[0]`` at the eleventh edge after
+  ``rst_n`` is first sampled high.
+* Every lane searches for lock afresh, and an input bit that arrives in the
+  first cycle is received normally. Lane 0 needs 16 headers to align again, so
+  no packet can act before the clearing has ended.
+
+In ``bist`` mode the functional logic stays in reset for as long as the mode
+lasts, so no clearing runs and only the self-test reaches the memories, and
+the self-test logic is held in reset in every other mode.
+
+The ``test_clk`` logic outside the scan modes is the shift sequencer alone.
+``rst_n`` does not reset it. It is set to its first state at every
+``test_clk`` edge at which ``scan_en`` is low or ``test_mode`` is not 10, and
+has no effect in the other modes. A reset of either clock domain therefore
+leaves the other as it is.
 
 12 Scan
 =======
@@ -370,5 +401,145 @@ shift sequencer is on a scan chain. The six scan chains shift in on
 ``rx_data[4c]`` and out on ``tx_data[4c]`` for chain *c*. The chains are
 grouped in three shift groups, and group *g* (chains 2 *g* and 2 *g* + 1)
 shifts on test-clock edges 3 *n* + *g*, so one bit enters each chain every
-three ``test_clk`` cycles. The pinout and chain map lists each chain's length
-and group.
+three ``test_clk`` cycles. Edge 0 is the first rising edge at which
+``scan_en`` is high, and the sequencer takes its first state only at an edge
+at which it is low. The Pinout and chain map lists each chain's length and
+group, and the Phenakite-CDR integration notes give the tester's timing.
+
+13 Requests that meet
+=====================
+
+This section gives the outcome wherever two requests can meet on one address
+or resource, or states that their order is free. Two cycle counts are used.
+Cycle *n* of an output frame is the *n*-th ``core_clk`` cycle after its start,
+and cycle 0 is the first cycle of header bit 7 on ``tx_data[0]``. An output
+frame lasts 548, 552 or 556 cycles. Cycle *E* of a packet is the cycle in
+which lane 0 takes slot 127 of the packet's frame, about four cycles after
+that bit ends at ``rx_data[0]``. The packet is accepted in cycle *E* + 2 and
+counted from cycle *E* + 3, and with the queue empty it starts to execute in
+cycle *E* + 3.
+
+13.1 Connection map
+-------------------
+
+Each connection memory has one port, which serves the slot reads, the shadow
+writes of ``MAP_ENTRY`` and ``MAP_FILL``, the clearing after reset and the
+copy after a swap. Each of these has its own cycles, so no access is ever
+lost. The cycles are listed below for slot *s* (0 to 127).
+
+====================  ====================================  ==========================
+Access                Cycle of the output frame             Bank
+====================  ====================================  ==========================
+Slot read             27 + 4 *s*                            Active
+Copy write            29 + 4 *s*, first frame after a swap  Shadow
+Shadow write, clear   Cycles other than 4 *m* + 3, never    Shadow, or both when
+                      while a copy runs                     clearing
+====================  ====================================  ==========================
+
+Where these requests meet, the outcome is as follows.
+
+* Shadow writes and a later ``SWAP``. The swap waits until every earlier
+  packet has finished, and each write of those packets reaches the memory
+  within 3 cycles of its packet finishing, before the first read of the new
+  active bank in cycle 27. The new active bank therefore holds every entry
+  written before the ``SWAP`` and none written after it.
+* ``SWAP`` and the output frames. The active bank changes at the end of the
+  start cycle of an output frame, so all 128 slots of every output frame come
+  from one bank. A ``SWAP`` that starts to execute in cycle *X* takes effect
+  at the first output frame start in cycle *X* + 1 or later, which with an
+  empty queue is the first at or after cycle *E* + 4.
+* The copy and later shadow writes. In the first output frame after a swap,
+  each slot's word is written back into the new shadow bank two cycles after
+  its read, the last in cycle 537. The ``SWAP`` finishes in cycle 541, so a
+  write of a later packet is never overwritten by the copy and changes only
+  the entries it names.
+* The clearing and packets. A packet accepted during the clearing would wait
+  until it ends, and in practice none can arrive, because lane 0 needs 16
+  headers to align after a reset. The slot reads go on during the clearing,
+  and every slot bit is sent as 0 while the map is invalid.
+* Two ``SWAP`` packets take effect at two different output frame starts, the
+  second at the earliest at the start after the first one's copy.
+
+13.2 Frame stores
+-----------------
+
+Port A of every frame store takes the write bus and port B the slot reads. The
+24 lanes share the write bus through three collectors of eight lanes, which
+take turns every cycle in a fixed rotation and serve their lanes round robin,
+one word in each turn. A word at the head of a lane's FIFO therefore waits at
+most 24 cycles, and port A writes it three cycles after it leaves the lane.
+
+Port A and port B never meet on a word. A lane writes into a bank only while
+that bank holds no frame still waiting to be shown and is not read by the
+current output frame, whose last port B read is in cycle 540. Words that come
+earlier wait in the lane's FIFO, and the first of them reaches port A in
+cycle 545 at the earliest.
+
+13.3 Status frames
+------------------
+
+A status frame holds the page as it stands in the start cycle of its output
+frame, the value of ``STATUS_PAGE`` included. The outcomes below follow.
+
+* ``STATUS`` and a ``SWAP``. A swap that takes effect at the start of the
+  status frame's output frame is not yet shown, and one that took effect at
+  an earlier start is. A ``STATUS`` in the lane 0 frame that follows a
+  ``SWAP`` therefore shows the swap, provided that the ``SWAP`` started to
+  execute at once, with no earlier packet still executing or waiting.
+* ``STATUS`` and a later packet. A ``REG_WRITE`` takes effect in cycle
+  *E* + 4 of its packet and a ``COUNT_CLEAR`` clears the counters from cycle
+  *E* + 5. A packet in the lane 0 frame directly after the ``STATUS`` packet
+  may or may not be counted, and its register write may or may not be seen,
+  in that status frame, depending on lane 0's phase to the output frames. The
+  order is free there. A packet two or more frames later is never seen.
+* ``STATUS`` and an earlier ``REG_WRITE``. A ``STATUS`` in any later frame
+  sees the value written, since the write takes effect long before the status
+  frame of a later packet starts.
+* ``STATUS`` and the queue. A ``STATUS`` needs no wait for the packets before
+  it. Its status frame is sent in the output frame where its own frame would
+  appear (Section 4.3). A ``STATUS`` that is rejected or fails the CRC sends
+  no status frame, and lane 0 then shows its previous data frame again, as for
+  any configuration frame.
+* Two ``STATUS`` packets give two status frames, each in its own output frame
+  and with the page as it stands at that frame's start.
+* ``STATUS`` and a dropped frame. When lane 0 drops a configuration frame
+  (Section 4.3), its packet still acts, but a ``STATUS`` in it sends no status
+  frame.
+* ``STATUS`` and a loss of alignment. When lane 0 loses alignment, every
+  status frame not yet started is discarded, and one under way is sent to its
+  end.
+
+13.4 Counters
+-------------
+
+``COUNT_CLEAR`` and a counted event can fall in the same cycle. A packet
+counter then reads 1 afterwards, since the clear acts first. A lane's slip or
+header-error counter then reads 0, and the event is lost.
+
+13.5 Reset and traffic
+----------------------
+
+A reset discards every packet in flight, whether partly received, waiting or
+executing, a pending ``SWAP`` and a copy under way included. The map then
+becomes invalid and both banks are cleared, so nothing that such a packet
+wrote reaches an output. A reset also discards every frame and FIFO word, and
+cuts off a status frame under way. The rest of the outcome is given in
+Section 11.
+
+13.6 Self-test and functional traffic
+-------------------------------------
+
+The self-test and the functional logic never meet. The reset tree samples
+the mode while it holds the logic in reset and releases only the side that
+the mode uses. In ``func`` the self-test logic stays in reset with
+``BIST_EN`` low. In ``bist`` the functional logic stays in reset, so
+``rx_data`` is ignored and no frame, packet or status frame is taken or sent.
+``BIST_EN`` rises at the first edge after the reset ends, and the macros see
+the first test access five edges later. At a reset every test enable falls at
+the first edge of the reset, and ``BIST_EN`` falls at the same edge if they
+were already low, or else at the next one. The macros therefore see no access
+in the cycle before or after a change of ``BIST_EN``.
+
+In ``capture`` and ``shift`` every macro enable and ``BIST_EN`` are held low.
+``scan_en`` has no effect outside ``test_mode`` 10. A change of ``test_mode``
+outside reset is not allowed, and its outcome is not defined.

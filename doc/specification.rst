@@ -261,14 +261,14 @@ margin.
 ``core_clk`` and ``test_clk`` come from their own pads on the west edge and
 are asynchronous to each other. They meet in one clock mux near the west edge,
 selected by the mode. Its output feeds three group clock gates, one per shift
-group, and each drives the clock tree of its group's region (Section 8).
-Functional clock gates sit below them, with a test enable that the scan modes
-hold on.
+group, and each drives the clock tree of its group's region (Section 8). Each
+macro takes the gate of the group whose region holds its column. There are no
+other clock gates.
 
 In ``shift`` the group gates' enables come from a one-hot sequencer on
 ``test_clk``, so that group *g* pulses on test-clock edges 3 *n* + *g* and no
-two groups switch together. In the other modes the three enables are held
-on.
+two groups switch together. Edge 0 is the first edge at which ``scan_en`` is
+high. In the other modes the gates' test enables hold all three open.
 
 7.2 Modes
 ---------
@@ -285,22 +285,59 @@ Mode         ``test_mode``  ``scan_en``  Clock at the registers          Functio
                                                                          edge (16.67 MHz)
 ===========  =============  ===========  ==============================  ================================
 
-``test_mode`` may change only while ``rst_n`` is low, and each mode holds it
-by case analysis.
+``test_mode`` may change only while ``rst_n`` holds the logic in reset, and
+each mode holds it by case analysis. The tester's sequence for a change is
+given in the Phenakite-CDR integration notes, Section 4.2.
 
 7.3 Resets
 ----------
 
-``rst_n`` is a synchronous, active-low reset of the ``core_clk`` logic. One
-register at its pad samples it, and two further register stages fan it out as
-the reset tree. While the logic is in reset no input frame is accepted and
-every output is at the idle level 0. Reset clears every lane's lock, FIFO and
-counters, discards the packet queue, sets the registers and starts the
-clearing of both connection-memory banks once reset ends in ``func`` mode.
+``rst_n`` is a synchronous, active-low reset. One register at its pad samples
+it on every edge of the registers' clock, and two further register stages fan
+it out as the reset tree, with one output register for each lane, each output
+group, the control units and the memory self-test. The logic is in reset from
+the third edge after ``rst_n`` is first sampled low until the third edge after
+it is first sampled high, and every unit enters and leaves reset at the same
+edge. The reset tree samples the mode only while it holds reset, and it
+releases only the side that the mode uses.
 
-The ``test_clk`` domain is the shift sequencer alone. It is held in reset
-whenever the mode is not ``shift``, and it has no effect in the other modes,
-so a reset of either domain leaves the other as it is.
+A reset of each clock domain does what is listed below.
+
+==========================  ====================================================================
+Domain                      Reset
+==========================  ====================================================================
+``core_clk`` (``func``)     ``rst_n`` clears every lane's lock, FIFO, hand-off queue and
+                            counters, empties the write path, restarts the output frame timer
+                            free-running, discards the executing and the waiting packet and any
+                            status frame not yet sent, sets the registers, makes the map invalid
+                            and sets the active bank to 0. Once the reset ends, both
+                            connection-memory banks are cleared before any packet acts. The
+                            self-test logic stays in reset
+``core_clk`` (``bist``)     ``rst_n`` restarts the self-test, which runs once the reset ends.
+                            The functional logic stays in reset for as long as the mode lasts
+``test_clk`` (``capture``)  Every register runs on ``test_clk``, and ``rst_n`` acts through the
+                            same tree on its edges
+``test_clk`` (``shift``)    ``rst_n`` has no effect, since the reset registers shift with their
+                            chains
+Shift sequencer             Not reset by ``rst_n``. It is set to its first state at every
+                            ``test_clk`` edge at which ``scan_en`` is low or the mode is not a
+                            scan mode
+==========================  ====================================================================
+
+A reset of either domain leaves the other as it is. ``rst_n`` does not touch
+the shift sequencer, and the sequencer's first state changes no other
+register, since outside ``shift`` the gates' test enables keep all three
+gates open whatever its state.
+
+No port accepts a transfer while the logic behind it is in reset. While the
+core logic is in reset no input bit is decided, so no frame and no
+configuration packet on lane 0 is received, no status frame is sent and every
+output is at the idle level 0. Lane 0 and the configuration unit leave reset
+at the same edge, and lane 0 then needs 16 headers to align, so the first
+packet after a reset always finds the clearing done. A macro access already
+registered at the first edge of the reset completes at that edge, and none
+starts after it. The cycle-level outcome is given in the Phenakite-CDR
+interface specification, Sections 11 and 13.
 
 7.4 Memory test enable
 ----------------------

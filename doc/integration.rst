@@ -1,0 +1,418 @@
+.. ------------------------------------------------------------------
+.. integration.rst      Pads, clocks, test modes and hand-off views
+.. ------------------------------------------------------------------
+
+===============================
+Phenakite-CDR integration notes
+===============================
+
+1 Design
+========
+
+Phenakite-CDR is a flat chip in IHP SG13G2 that takes 24 serial lanes in and
+sends 24 out, each at 33.33 Mb/s on a 133.33 MHz core clock, with a time-slot
+crossbar between them. It holds a pad ring of 74 pads and 12 SRAM macros. Its
+line format, packets, registers and status pages are given in the
+Phenakite-CDR interface specification, and its architecture, clocking and
+budgets in the Phenakite-CDR specification.
+
+The chip is not signed off. The layout described here is that of run route-04,
+and every power, IR-drop and timing figure below names the run that made it,
+which is the whole sign-off run signoff-05 on route-04 unless stated
+otherwise. route-04 was built from the RTL of commit 167a286. The present RTL
+also gives each lane its own copy of the frame start register (commit
+8d71e40), and no layout has been built from it yet.
+
+2 Pad ring
+==========
+
+2.1 Die
+-------
+
+The die of route-04 measures 4,025.28 x 1,810.62 um, and its core 3,322.56 x
+1,107.54 um. The kit's seal ring runs along the die edge, and the layout is
+filled to the kit's density rules. The 74 pad cells stand in one row along each
+edge between the kit's corner cells, and each carries a 70 um bond pad on
+TopMetal2. Pad centres are 111 um apart on the long edges and 156 um apart on
+the short edges.
+
+2.2 Pad order
+-------------
+
+The pads are listed below by edge, the long edges from west to east and the
+short edges from south to north. The position and instance of every pad are
+given in the Pinout and chain map, Section 1, which is generated from the
+placed design.
+
+=====  =====  =====================================================================
+Edge   Count  Pads in order
+=====  =====  =====================================================================
+South  30     ``rx_data[0]`` to ``rx_data[3]``, VDD, VSS, ``rx_data[4]`` to
+              ``rx_data[11]``, VDD, VSS, ``rx_data[12]`` to ``rx_data[19]``, VDD,
+              VSS, ``rx_data[20]`` to ``rx_data[23]``
+North  30     ``tx_data[0]`` to ``tx_data[3]``, VDD, VSS, ``tx_data[4]`` to
+              ``tx_data[11]``, VDD, VSS, ``tx_data[12]`` to ``tx_data[19]``, VDD,
+              VSS, ``tx_data[20]`` to ``tx_data[23]``
+West   7      IOVDD, IOVSS, ``rst_n``, ``core_clk``, ``test_clk``, IOVSS, IOVDD
+East   7      IOVDD, IOVSS, ``test_mode[0]``, ``test_mode[1]``, ``scan_en``, IOVSS,
+              IOVDD
+=====  =====  =====================================================================
+
+2.3 Supplies
+------------
+
+The chip has a core supply of 1.2 V and a pad supply of 3.3 V. They are listed
+below with the voltages of the three sign-off corners (slow at 125 C, typical
+at 25 C, fast at -40 C).
+The six VDD and six VSS pads are the only feeds of the core ring, which joins
+the core grid on TopMetal1 and TopMetal2. The pad supply serves the drivers
+and receivers of the pad ring, and the signal pins swing between IOVSS and
+IOVDD.
+
+=====  ====  ===================  ================================
+Net    Pads  Slow, typ, fast      Feeds
+=====  ====  ===================  ================================
+VDD    6     1.08, 1.20, 1.32 V   Core ring, core grid and macros
+VSS    6     0 V                  Core ring, core grid and macros
+IOVDD  4     3.0, 3.3, 3.6 V      Pad ring
+IOVSS  4     0 V                  Pad ring
+=====  ====  ===================  ================================
+
+2.4 Signal pins
+---------------
+
+Every signal pin has its own pad. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``, and the board load that sign-off assumes is given in
+the Phenakite-CDR specification, Section 9. The use of each pin in each mode
+is listed below.
+
+=======================  ====================  ====================  ====================================
+Pin                      ``func``              ``bist``              ``capture`` and ``shift``
+=======================  ====================  ====================  ====================================
+``core_clk``             Core clock            Core clock            Not used
+``test_clk``             Not used              Not used              Test clock
+``rst_n``                Reset                 Reset                 Reset in ``capture``, no effect in
+                                                                     ``shift``
+``test_mode[1:0]``       00 (11 alike)         01                    10
+``scan_en``              Not used              Not used              0 in ``capture``, 1 in ``shift``
+``rx_data[4c]``, c 0-5   Input lane 4c         Not used              Scan in of chain c
+Other ``rx_data``        Input lanes           Not used              Sampled by their synchronizers
+``tx_data[0]``           Output lane 0         Self-test done        Scan out of chain 0 in ``shift``
+``tx_data[1]``           Output lane 1         Self-test fail        Register value
+``tx_data[4c]``, c 1-5   Output lane 4c        0                     Scan out of chain c in ``shift``
+Other ``tx_data``        Output lanes          0                     Register values
+=======================  ====================  ====================  ====================================
+
+Output lane 0 also carries the status frames. In ``capture`` the scan outputs
+show the functional register that drives them, like every other output.
+
+3 Clocks and reset
+==================
+
+3.1 Clocks
+----------
+
+The two clocks enter on west-edge pads and are listed below. They are
+asynchronous to each other and meet only in the clock mux, which the mode
+selects (Phenakite-CDR specification, Section 7.1). Each is timed at a 50%
+duty cycle. The clock that the mode does not select reaches no register other
+than the shift sequencer, whose outputs the group gates then ignore, so it may
+run or stop. Sign-off times it held still.
+
+============  ==========  ===========  ==================  ====================================
+Clock         Frequency   Period       Source              Insertion from the pad, slow
+============  ==========  ===========  ==================  ====================================
+``core_clk``  133.33 MHz  7.5 ns       Board oscillator    3.26 ns (signoff-05)
+``test_clk``  50 MHz      20 ns        Tester              3.30 ns (signoff-05)
+============  ==========  ===========  ==================  ====================================
+
+The data inputs carry no clock. Each ``rx_data`` pin passes a two-flop
+synchronizer on ``core_clk`` and is oversampled four times per bit. The
+senders' format and rate tolerance are given in the Phenakite-CDR interface
+specification, Sections 3 and 4.
+
+3.2 Reset
+---------
+
+``rst_n`` is a synchronous, active-low reset. One register at its pad samples
+it on every rising edge of the clock that the mode selects, and two more
+register stages fan it out. The logic is in reset from the third edge after
+``rst_n`` is first sampled low until the third edge after it is first sampled
+high, so the clock must run while ``rst_n`` is low, and ``rst_n`` must be
+sampled low at two edges at least, at power-up as well. Its budget is an
+input delay of 3.5 ns from the clock pad. An asynchronous ``rst_n`` is also
+taken safely, because its first two stages act as a synchronizer, but its
+release is then known only to within one cycle.
+
+What the reset does in each clock domain is listed below. The cycle-level
+detail is given in the Phenakite-CDR interface specification, Section 11.
+
+======================  ================================================================
+Domain and mode         Effect of the reset
+======================  ================================================================
+``core_clk``, ``func``  Every lane loses lock and empties its FIFO, the write path and
+                        output timer restart, the configuration queue and any executing
+                        packet are discarded, the registers and counters take their reset
+                        values and the map becomes invalid. Every output is at 0 during
+                        reset. The first output frame starts at the eighth edge after
+                        the reset ends, and both connection-memory banks are cleared in
+                        about the first 342 cycles. The self-test logic is held in reset
+                        with ``BIST_EN`` low.
+``core_clk``, ``bist``  The self-test restarts when the reset ends. The functional logic
+                        is held in reset for as long as the mode lasts.
+``test_clk``, capture   Every register runs on ``test_clk``, and ``rst_n`` acts as in
+                        ``func`` on its edges.
+``test_clk``, shift     ``rst_n`` has no effect, since the reset registers shift with
+                        their chains.
+Shift sequencer         Not reset by ``rst_n``. It is set to its first state at every
+                        ``test_clk`` edge at which ``scan_en`` is low or ``test_mode`` is
+                        not 10.
+======================  ================================================================
+
+The reset leaves the SRAM contents, the synchronizers and registers that hold
+only data as they are. None of them reaches an output before it is written
+again.
+
+4 Test modes
+============
+
+4.1 Mode selection
+------------------
+
+The mode is set by ``test_mode`` and ``scan_en`` as listed below. The mode
+names are those of sign-off.
+
+===========  =============  ===========  ============  ======================================
+Mode         ``test_mode``  ``scan_en``  Clock         Pads carry
+===========  =============  ===========  ============  ======================================
+``func``     00 or 11       any          ``core_clk``  Lanes and status
+``bist``     01             any          ``core_clk``  Self-test result on ``tx_data[1:0]``
+``capture``  10             0            ``test_clk``  Captured register values
+``shift``    10             1            ``test_clk``  Scan data on the pins of Section 5.2
+===========  =============  ===========  ============  ======================================
+
+``scan_en`` has no effect outside ``test_mode`` 10, and sign-off times the
+other modes with it low. On a board ``test_mode`` and ``scan_en`` are tied low.
+
+4.2 Entering a mode
+-------------------
+
+``test_mode`` is static. It may change only while ``rst_n`` holds the chip in
+reset, because the clock mux is a plain mux and the macros allow no access in
+the cycle before or after a change of ``BIST_EN`` (Phenakite-CDR
+specification, Section 7.4). A tester therefore changes mode in four steps:
+
+1. Drive ``rst_n`` low and give at least five rising edges of the present
+   mode's clock. By the fifth, every macro enable and ``BIST_EN`` are low.
+2. Change ``test_mode``, and ``scan_en`` as the new mode needs.
+3. Give at least three rising edges of the new mode's clock with ``rst_n``
+   still low, so that the reset tree samples the new mode and settles on the
+   new clock.
+4. Release ``rst_n``. In ``bist`` the self-test starts (Section 6). In the scan
+   modes the chains are loaded as in Section 5.
+
+5 Scan
+======
+
+5.1 Capture
+-----------
+
+With ``test_mode`` at 10 and ``scan_en`` low, all three group clock gates are
+open and every register takes its functional input on each rising edge of
+``test_clk``. A pattern applies one capture edge between a load and an unload.
+In both scan modes every macro enable and ``BIST_EN`` are held low, so the
+macro outputs keep whatever they last read and must be taken as unknown by the
+pattern generator. The first stages of the input synchronizers are not on the
+chains and sample their pins at every capture edge. ``rst_n`` is timed against
+``test_clk`` in ``capture`` and is held high unless a pattern uses it.
+
+5.2 Shift protocol
+------------------
+
+With ``scan_en`` high, a one-hot sequencer on ``test_clk`` lets exactly one
+group's clock gate pass each rising edge, so no two groups switch together.
+The edges are counted from edge 0, the first rising edge of ``test_clk`` at
+which ``scan_en`` is high, and group *g* shifts on edges 3 *n* + *g*, at
+16.67 MHz. The sequencer takes its first state only at a ``test_clk`` edge with
+``scan_en`` low, so at least one such edge must precede the first shift edge
+of a test. The groups use the pins listed below.
+
+=================  =====  ======  ================================  ================================
+Shift edges        Group  Chains  Scan in                           Scan out
+=================  =====  ======  ================================  ================================
+3 *n*              0      0, 1    ``rx_data[0]``, ``rx_data[4]``    ``tx_data[0]``, ``tx_data[4]``
+3 *n* + 1          1      2, 3    ``rx_data[8]``, ``rx_data[12]``   ``tx_data[8]``, ``tx_data[12]``
+3 *n* + 2          2      4, 5    ``rx_data[16]``, ``rx_data[20]``  ``tx_data[16]``, ``tx_data[20]``
+=================  =====  ======  ================================  ================================
+
+The tester keeps to the following timing, in which each pad budget counts from
+the rising edge of ``test_clk`` at its pad:
+
+* Scan inputs and ``scan_en`` change 8 ns after a rising edge, which the pad
+  budgets take as both the earliest and the latest change. A scan input of
+  group *g* must carry its bit from 8 ns after edge 3 *n* + *g* - 1 until 8 ns
+  after edge 3 *n* + *g*, and only the value at its group's edge is shifted
+  in. Changing each group's inputs once every three cycles, 8 ns after the
+  edge before its own, meets this.
+* A scan output of group *g* changes only after edge 3 *n* + *g*. It is valid
+  from 12 ns after that edge until edge 3 *n* + *g* + 3, and is strobed once in
+  that window, for example just before the group's next edge. Before the first
+  shift each scan output already shows the last flop of its chain.
+* No output is strobed in a ``test_clk`` cycle in which ``scan_en`` changes,
+  because that pad-to-pad path is not timed.
+* A shift runs for a multiple of three edges, so that every group shifts the
+  same number of bits. ``scan_en`` then falls, and the next edge captures in
+  all groups at once.
+
+A full load or unload takes 3 x 1,506 = 4,518 edges (90.4 us at 50 MHz),
+since the longest chains hold 1,506 flops. In a chain of 1,505 flops the first
+bit shifted in is a pad bit.
+
+5.3 Chain map
+-------------
+
+There are six chains in three groups. The groups are three regions of the core
+from west to east, split by flop count, and group *g* holds chains 2 *g* and
+2 *g* + 1, so no chain crosses a group. Together the chains hold every flop
+except the synchronizers' first stages and the shift sequencer. In route-04
+they hold 1,505 or 1,506 flops and the group bounds lie at x = 1,558.1 um and
+x = 2,477.9 um. The length, group, test-clock edge and scan pins of each chain
+are given in the Pinout and chain map, Section 2, which is generated from the
+flow's chain report.
+
+The project's scan shift simulation ran 1,602 random bits through every chain
+of the route-04 netlist with the staggered groups, and each chain returned
+them at its mapped length with no change off its group's edges (route-04,
+``make check-scan-shift``).
+
+6 Memory self-test
+==================
+
+The self-test runs in ``bist`` mode on ``core_clk`` at its full rate. After the
+mode is entered as in Section 4.2, it starts when the reset ends and runs a
+March C- algorithm over all 12 macros through their BIST ports. The frame
+stores are written on port A and read on both ports, and the connection
+memories on their one port. ``rx_data`` is ignored and every output other than
+``tx_data[1:0]`` stays at 0.
+
+The result is read as follows. ``tx_data[0]`` (done) rises at the 3,850th edge
+after the reset ends (28.9 us), and ``tx_data[1]`` (fail) takes its value at
+the same edge: high if any read differed from the word written. Both hold
+until the next reset, so the tester strobes ``tx_data[1]`` at any time after
+``tx_data[0]`` is high. A reset during the test restarts it. The testbench
+measured the 3,850 cycles on the RTL and on both netlists of route-04
+(signoff-05).
+
+7 Power and IR drop
+===================
+
+Power was computed in signoff-05 on the route-04 netlist with its extracted
+parasitics at the typical corner (1.20 V, 25 C), with the activity of the
+testbench's workload run. In that run every lane carries alternating bits and
+every slot is routed, for 140.96 us. The power is shared out as below.
+
+================  ==========  ==========
+Part              Power (mW)  Run
+================  ==========  ==========
+Clock network     48.0        signoff-05
+Registers         50.2        signoff-05
+Macros            20.4        signoff-05
+Pads              16.4        signoff-05
+Logic             3.7         signoff-05
+Total             138.7       signoff-05
+================  ==========  ==========
+
+Leakage is 0.016 mW of the total. The static IR drop was judged in two cases,
+with the six VDD and six VSS pads as the only sources, and the results are
+below. The functional limit is 2% at 1.25 times the workload's power, which is
+1.6% at the workload's power (Phenakite-CDR specification, Section 11). The
+shift case has half of the flops toggling at the group rate and is judged by
+the project's own script.
+
+===========  ========  ===============  ===============  =====  =====================================
+Case         Power     VDD drop         VSS drop         Limit  Run
+===========  ========  ===============  ===============  =====  =====================================
+Functional   138.7 mW  5.6 mV (0.47%)   6.2 mV (0.51%)   1.6%   signoff-05
+Shift        32.7 mW   2.6 mV (0.21%)   1.9 mV (0.16%)   2%     route-04, ``make check-ir-shift``
+===========  ========  ===============  ===============  =====  =====================================
+
+8 Timing
+========
+
+signoff-05 timed route-04 in all four modes at the slow, typical and fast
+corners, with extracted parasitics and 5% on-chip variation. The port budgets
+are those of the Phenakite-CDR specification, Section 12.2, and the worst
+slacks are listed below.
+
+===========  ==============  =============  ==========
+Mode         Setup, slow     Hold, fast     Run
+===========  ==============  =============  ==========
+``func``     -0.094 ns       -0.015 ns      signoff-05
+``bist``     -0.094 ns       -0.015 ns      signoff-05
+``capture``  +1.089 ns       -0.015 ns      signoff-05
+``shift``    +1.089 ns       -0.015 ns      signoff-05
+===========  ==============  =============  ==========
+
+Setup misses at 6 endpoints and hold at 4, by 0.50 ns and 0.05 ns in all.
+Clock skew was 0.58 ns at slow and 0.41 ns at fast, within each domain and
+across the shift groups (route-04, ``make check-clock-skew``).
+
+9 Hand-off views
+================
+
+``make views`` builds the hand-off views of the last routed run into
+``build/views/``, from its final database and from the extraction of the
+sign-off run on it, and then reads each view back with a tool that uses it.
+The files are listed below, where ``<corner>`` is ``slow_1p08V_125C``,
+``typ_1p20V_25C`` or ``fast_1p32V_m40C`` and ``<mode>`` is ``func``, ``bist``,
+``capture`` or ``shift``.
+
+============================  ==================================================  ==============================================
+File                          Contents                                            Made by
+============================  ==================================================  ==============================================
+``phenakite.gds``             The whole chip with pad ring, macros, seal ring     The flow's final GDS, to which KLayout has
+                              and fill                                            added the kit's seal ring and the fill
+``phenakite.lef``             Abstract with the outline, the pins on the bond     OpenROAD's abstract writer, from the final
+                              pads and every layer blocked elsewhere              database
+``phenakite.v``               Netlist without supply pins, and without the        OpenROAD, from the final database
+                              cells that have no signal pin (fill, pad fillers,
+                              bond pads)
+``phenakite.pg.v``            Netlist with supply pins and every cell             OpenROAD, from the final database
+``phenakite_<corner>.lib``    Timing model of the chip in ``func``                OpenSTA, from the final database with the
+                                                                                  corner's Liberty, the ``func`` constraints
+                                                                                  and the corner's SPEF
+``phenakite_<corner>.spef``   Parasitics of the routed chip                       The sign-off run's extraction
+``phenakite_<mode>.sdc``      The mode's constraints as the timer holds them on   OpenSTA, which reads the mode's files in the
+                              the routed netlist                                  order that sign-off reads them
+============================  ==================================================  ==============================================
+
+The views carry the open items of the run that they come from (Section 10).
+
+10 Open items
+=============
+
+The open items of signoff-05 on route-04 are listed below, and each stands
+in the sign-off pending list.
+
+* Setup in ``func`` and ``bist``, -0.094 ns on 6 paths from the output frame
+  timer to lane hand-off registers up to 2 mm away. The present RTL gives each
+  lane its own frame start register for these paths, which no layout has used
+  yet.
+* Hold, -0.015 ns at 4 endpoints in every mode, left by the clock balance on
+  the trial global route, which follows the tree's hold repair.
+* Fanout 32 at the first buffer of three small clock tap trees, against 8. The
+  split of such loads after the tree (commit bdf08fd) has been run to the tree
+  stage only.
+* Slew up to 0.72 ns against 0.60 ns at six macro BIST inputs at slow, and
+  capacitance at two placement buffers (317 fF and 616 fF against 300 fF and
+  600 fF).
+* The 54 signal ports sit on the bond pads' TopMetal2, above the Metal5
+  routing bound that the specification sets for core routing. No core signal
+  is routed above Metal5.
+
+Two further points are open outside the sign-off. The routed repair of the
+flow is off, because its incremental detailed route did not converge on
+route-02, and it has not been tried since. The kit's extra-rule decks are left
+out of the whole sign-off, as for a release of this size. Their latch-up deck
+has run on clips of the pad ring but not on a whole GDS since the supply
+straps were redrawn.

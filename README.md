@@ -93,6 +93,7 @@ sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 - `doc/specification.rst`: the specification, with floorplan, clocking and budgets
 - `doc/interface.rst`: ports, line format, packets, registers and status pages
 - `doc/pinout.rst`: pad ring and scan chain map (generated)
+- `doc/integration.rst`: integration notes on the pads, clocks, reset, test modes, power and hand-off views
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/model_checking.rst`: the Murphi models and their results
 - `runs/`: the table of flow runs and a record of each run that decided something
