@@ -180,7 +180,18 @@ def update():
 
 
 def bist():
-    return Stream("bist")
+    stream = Stream("bist")
+    stream.send(m.map_fill_packet(0, 23, 0, 0))
+    stream.send(m.swap_packet())
+    stream.phase()
+    stream.discard(m.map_fill_packet(0, 23, 3, 0))
+    stream.reset()
+    stream.send(m.map_fill_packet(16, 19, 5, 0))
+    stream.send(m.map_entry_packet([(5, 9, index(2, 40)), (14, 77, index(11, 3)),
+                                    (0, 127, index(23, 100)), (22, 0, index(0, 31))]))
+    stream.send(m.swap_packet())
+    stream.send(m.status_packet())
+    return stream
 
 
 def lookalike():
@@ -248,6 +259,14 @@ def reset():
     stream.discard(m.map_fill_packet(0, 23, 9, 9))
     stream.phase()
     stream.send(m.map_fill_packet(0, 11, 1, 0))
+    stream.send(m.swap_packet())
+    stream.send(m.status_packet())
+    stream.phase()
+    stream.discard(m.map_fill_packet(12, 23, 2, 0))
+    stream.reset()
+    stream.send(m.map_fill_packet(12, 15, 3, 11))
+    stream.send(m.map_entry_packet([(12, 5, index(3, 7)), (20, 100, index(9, 64)),
+                                    (1, 0, index(0, 127)), (23, 127, index(17, 0))]))
     stream.send(m.swap_packet())
     stream.send(m.status_packet())
     return stream

@@ -126,6 +126,9 @@ module phenakite_tb;
 
   bit           reset_asserted;
   bit           scan_shifting;
+  bit           scan_in_driven;
+  int           shift_phase      [LANES];
+  bit           shift_toggled    [LANES];
   longint       reset_fall_cycle;
   longint       reset_rise_cycle;
   longint       reset_end_ps;

@@ -22,13 +22,15 @@
 
     // Reset windows
     if (reset_fall_cycle < 0) return;
+    // A reset pulse shorter than the reset tree leaves the outputs running
+    // until its fall reaches them, three edges on.
     if (reset_asserted) begin
       if (cycle >= reset_fall_cycle + 4 && sample !== '0)
         fail($sformatf("outputs %h at cycle %0d, %0d cycles after rst_n fell", sample, cycle, cycle - reset_fall_cycle));
       return;
     end
     if (cycle <= reset_rise_cycle + 3) begin
-      if (sample !== '0)
+      if (cycle >= reset_fall_cycle + 4 && sample !== '0)
         fail($sformatf("outputs %h at cycle %0d, %0d cycles after rst_n rose, while still in reset", sample, cycle, cycle - reset_rise_cycle));
       return;
     end

@@ -17,6 +17,7 @@
     watchdog_cycles  = 120000;
     reset_asserted   = 1'b1;
     scan_shifting    = 1'b0;
+    scan_in_driven   = 1'b0;
     reset_fall_cycle = -1;
     reset_rise_cycle = -1;
     reset_end_ps     = 0;
@@ -53,6 +54,8 @@
       s_lead_slot[lane]      = -1;
       s_look_count[lane]     = 0;
       s_last_bit[lane]       = 1'b0;
+      shift_phase[lane]      = -1;
+      shift_toggled[lane]    = 1'b0;
       lg_on[lane]            = 1'b0;
       lg_fuzzy[lane]         = 1'b0;
       lg_count[lane]         = 0;
@@ -194,6 +197,7 @@
 
   task automatic on_reset_release();
     longint origin_ps;
+    bist_done_seen = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       l_learn_after_ps[lane] = reset_end_ps;
       if (!s_live[lane] || s_dead[lane]) continue;
@@ -201,6 +205,37 @@
       origin_ps = as_to_ps(s_origin_as[lane] + s_shift_as[lane]);
       a_sync_ps[lane] = origin_ps > reset_end_ps ? origin_ps : reset_end_ps;
     end
+  endtask
+
+  // rst_n low for a given number of cycles
+  task automatic pulse_reset(int cycles);
+    assert_reset();
+    repeat (cycles - 1) @(chip_fall);
+    release_reset();
+  endtask
+
+  // Release so that the next idle bit of lane 0 falls in the first cycle
+  // after the reset ends, with the packets of the next phase right behind
+  // it when asked for
+  task automatic release_at_lane0_idle(bit with_packets);
+    longint bit_ps;
+    longint idle_ps;
+    bit_ps  = as_to_ps(s_bit_as[0]);
+    idle_ps = s_next_end_ps[0];
+    while (idle_ps < now_ps() + 8 * period_ps) idle_ps = idle_ps + frame_ps;
+    while (s_next_end_ps[0] != idle_ps) @(chip_fall);
+    if (with_packets) push_phase();
+    release_reset_before(idle_ps);
+    inform($sformatf("reset ends at %0d ps, lane 0 idle bit at %0d ps, its next header at %0d ps",
+                     reset_end_ps, idle_ps, idle_ps + 2 * bit_ps));
+    if (idle_ps <= reset_end_ps || idle_ps >= reset_end_ps + period_ps)
+      fail("the lane 0 idle bit is not in the first cycle after the reset");
+  endtask
+
+  // Wait until lane 0 is part-way through the slots of a packet
+  task automatic wait_packet_slots(int slots);
+    while (!lane0_busy) @(chip_fall);
+    repeat (4 * (HEADER_BITS + slots)) @(chip_fall);
   endtask
 
   // ------------------------------------------------------------------
@@ -552,41 +587,91 @@
   // Memory self-test
   // ------------------------------------------------------------------
 
-  task automatic run_bist();
+  // March C- makes ten accesses to every word, and a connection memory has
+  // one port
+  localparam int BIST_MIN_CYCLES = 10 * 256;
+  localparam int BIST_MAX_CYCLES = 20000;
+
+  task automatic wait_bist_done(string label);
     longint started;
-    watchdog_cycles = 60000;
+    started = reset_rise_cycle + 3;
+    while (!bist_done_seen && cycle < started + BIST_MAX_CYCLES) @(chip_fall);
+    if (!bist_done_seen) begin
+      fail($sformatf("%s: memory self-test not done within %0d cycles", label, BIST_MAX_CYCLES));
+      return;
+    end
+    inform($sformatf("%s: memory self-test done %0d cycles after reset", label, bist_done_cycle - started));
+    if (bist_done_cycle - started < BIST_MIN_CYCLES)
+      fail($sformatf("%s: memory self-test done after %0d cycles, fewer than the %0d accesses of a single port",
+                     label, bist_done_cycle - started, BIST_MIN_CYCLES));
+  endtask
+
+  task automatic run_bist();
+    longint done_after;
+    int     starts [3] = '{2, 700, 2001};
+    int     widths [3] = '{1, 2, 3};
+
+    watchdog_cycles = 150000;
+
+    // Functional traffic with a map, then a reset with frames and a packet in flight
+    power_on(2'b00);
+    release_reset();
+    start_all_random(now_ps());
+    wait_aligned(24'h000001, 24);
+    send_phase();
+    wait_swaps(6);
+    wait_locked(24'hFFFFFF, 6);
+    push_phase();
+    wait_packet_slots(40);
+    assert_reset();
+    repeat (4) @(chip_fall);
+    test_mode  = 2'b01;
     rx_enable  = 1'b0;
     bist_watch = 1'b1;
-    power_on(2'b01);
-    start_all_random(now_ps());
+    repeat (6) @(chip_fall);
 
-    // A reset in mid-test, with the memories busy
-    bist_done_seen = 1'b0;
+    // The test starts in the first cycle after the reset ends. Short resets
+    // in its first cycles and in mid-test restart it.
     release_reset();
-    repeat (2000) @(chip_fall);
+    for (int i = 0; i < 3; i++) begin
+      while (cycle < reset_rise_cycle + 3 + starts[i]) @(chip_fall);
+      pulse_reset(widths[i]);
+    end
+    wait_bist_done("after short resets");
+
+    // A reset in the drain cycles of the next test
+    done_after = bist_done_cycle - (reset_rise_cycle + 3);
+    repeat (200) @(chip_fall);
+    pulse_reset(4);
+    while (cycle < reset_rise_cycle + 3 + done_after - 3) @(chip_fall);
+    pulse_reset(1);
+    wait_bist_done("after a reset at the end");
+
+    // A whole test from a long reset
+    repeat (200) @(chip_fall);
     assert_reset();
     repeat (10) @(chip_fall);
+    release_reset();
+    wait_bist_done("whole test");
+    repeat (200) @(chip_fall);
 
-    // Two whole tests
-    for (int round = 0; round < 2; round++) begin
-      bist_done_seen = 1'b0;
-      release_reset();
-      started = reset_rise_cycle + 3;
-      while (!bist_done_seen && cycle < started + 20000) @(chip_fall);
-      if (!bist_done_seen) fail("memory self-test not done within 20,000 cycles");
-      else inform($sformatf("memory self-test done %0d cycles after reset", bist_done_cycle - started));
-      repeat (200) @(chip_fall);
-      assert_reset();
-      repeat (10) @(chip_fall);
-    end
-
-    // Back to functional mode under reset
+    // Back to functional mode under reset. The memories hold the test's
+    // last pattern, so only the clearing after reset keeps the entries that
+    // no packet writes at "send 0".
+    assert_reset();
+    repeat (4) @(chip_fall);
     test_mode  = 2'b00;
     bist_watch = 1'b0;
     rx_enable  = 1'b1;
     repeat (4) @(chip_fall);
-    release_reset();
-    wait_frames(4);
+    release_at_lane0_idle(1'b0);
+    wait_aligned(24'hFFFFFF, 24);
+    wait_frames(2);
+    send_phase();
+    wait_swaps(6);
+    wait_statuses(4);
+    wait_locked(24'hE00001, 6);
+    wait_frames(3);
   endtask
 
   // ------------------------------------------------------------------
@@ -771,9 +856,6 @@
   endtask
 
   task automatic run_reset();
-    longint bit_ps;
-    longint idle_ps;
-
     power_on(2'b00);
     release_reset();
     fork
@@ -795,16 +877,7 @@
     repeat (20) @(chip_fall);
 
     // Lane 0 idle bit in the first cycle after the reset, a packet right behind it
-    bit_ps = as_to_ps(s_bit_as[0]);
-    idle_ps = s_next_end_ps[0];
-    while (idle_ps < now_ps() + 8 * period_ps) idle_ps = idle_ps + frame_ps;
-    while (s_next_end_ps[0] != idle_ps) @(chip_fall);
-    push_phase();
-    release_reset_before(idle_ps);
-    inform($sformatf("reset ends at %0d ps, lane 0 idle bit at %0d ps, its packet header at %0d ps",
-                     reset_end_ps, idle_ps, idle_ps + 2 * bit_ps));
-    if (idle_ps <= reset_end_ps || idle_ps >= reset_end_ps + period_ps)
-      fail("the lane 0 idle bit is not in the first cycle after the reset");
+    release_at_lane0_idle(1'b1);
 
     wait_aligned(24'hFFFFFF, 24);
     wait_frames(3);
@@ -812,6 +885,23 @@
     wait_swaps(6);
     wait_statuses(4);
     wait_locked(24'h001FFE, 6);
+    wait_frames(3);
+
+    // A one-cycle reset halfway through a packet, and a two-cycle one while
+    // the banks are being cleared
+    push_phase();
+    wait_packet_slots(60);
+    pulse_reset(1);
+    repeat (150) @(chip_fall);
+    pulse_reset(2);
+
+    // Only the entries written after the resets may route a slot
+    wait_aligned(24'hFFFFFF, 24);
+    wait_frames(2);
+    send_phase();
+    wait_swaps(6);
+    wait_statuses(4);
+    wait_locked(24'h078000, 6);
     wait_frames(3);
   endtask
 
@@ -885,7 +975,7 @@
   // must follow it once it aligns, as the reference lane.
 
   task automatic run_capture();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 80000;
     power_on(2'b10);
 
     // A scan shift under reset first. The reset registers shift too, so the
@@ -916,6 +1006,64 @@
     wait_frames(2);
     wait_aligned(24'h000001, 24);
     wait_frames(8);
+
+    // Two shift windows that begin on different test-clock phases
+    scan_shifting = 1'b1;
+    scan_in_driven = 1'b1;
+    shift_window(0);
+    repeat (7) @(chip_fall);
+    shift_window(1);
+    scan_in_driven = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane % 4 != 0 && !shift_toggled[lane])
+        fail($sformatf("output lane %0d never changed in %0d shift edges", lane, 2 * SHIFT_EDGES));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Staggered shift
+  // ------------------------------------------------------------------
+  // Group g is clocked on test-clock edges 3n + g, counted from the first
+  // edge after scan_en rises. A scan output changes only on the edges of
+  // its chain's group, and every other output, driven by one register,
+  // only on the edges of that register's group. Each window is longer than
+  // a chain, so that the toggling pattern on the scan inputs reaches every
+  // register of a netlist.
+
+  localparam int SHIFT_EDGES = 3 * 1600;
+
+  task automatic shift_window(int window);
+    logic [23:0] last;
+    logic [23:0] sample;
+    logic [23:0] changed;
+    int          phase;
+
+    scan_en = 1'b1;
+    for (int chain = 0; chain < 6; chain++) rx_data[4 * chain] = 1'b0;
+    #(period_ps / 4);
+    last = tx_data;
+    for (int edge_number = 0; edge_number < SHIFT_EDGES; edge_number++) begin
+      @(chip_fall);
+      sample  = tx_data;
+      changed = sample ^ last;
+      last    = sample;
+      phase   = edge_number % 3;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!changed[lane]) continue;
+        shift_toggled[lane] = 1'b1;
+        if (lane % 4 == 0) begin
+          if (phase != lane / 8)
+            fail($sformatf("window %0d: scan output tx_data[%0d] of group %0d changed on shift edge %0d", window, lane, lane / 8, edge_number));
+        end else if (shift_phase[lane] < 0) begin
+          shift_phase[lane] = phase;
+        end else if (shift_phase[lane] != phase) begin
+          fail($sformatf("window %0d: output lane %0d changed on shift edge %0d, and before on edges 3n + %0d",
+                         window, lane, edge_number, shift_phase[lane]));
+          shift_phase[lane] = phase;
+        end
+      end
+      for (int chain = 0; chain < 6; chain++) rx_data[4 * chain] = 1'((edge_number / 3) % 2);
+    end
+    scan_en = 1'b0;
   endtask
 
   // ------------------------------------------------------------------

@@ -40,7 +40,7 @@
       log_bit(lane, index - 1, s_last_bit[lane]);
     end
     if (due > now_ps()) #(due - now_ps());
-    rx_data[lane] = value;
+    if (!(scan_in_driven && lane % 4 == 0)) rx_data[lane] = value;
     s_last_bit[lane] = value;
     s_bits_sent[lane] = s_bits_sent[lane] + 1;
     log_bit(lane, index, value);

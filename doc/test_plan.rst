@@ -1,0 +1,266 @@
+.. ------------------------------------------------------------------
+.. test_plan.rst      Runs, checks and mutant record of the testbench
+.. ------------------------------------------------------------------
+
+=========================
+Phenakite-CDR test plan
+=========================
+
+1 Testbench
+===========
+
+The chip is verified at its ports by one self-checking testbench
+(``tb/phenakite_tb.sv``), written from the Phenakite-CDR interface
+specification and not from the RTL. It instantiates ``phenakite`` once as
+``dut``, drives the 24 input lanes from sender models and receives the 24
+output lanes. Packets, connection maps and status pages come from the
+frame-level reference model (``model/phenakite_model.py``), whose generator
+``model/gen_cases.py`` writes them to ``tests/cases``. The bench predicts
+every other outcome itself: which input frame each output frame carries, the
+lock of each lane, the output frame timing and the status counters.
+
+Each run is selected by a plusarg and named after it, as the sign-off command
+names it (``test=workload``). All twelve runs together take about 12 s of
+Verilator time on the RTL.
+
+Section numbers below refer to the Phenakite-CDR interface specification (I)
+and the Phenakite-CDR specification (S). Rows of the Phenakite-CDR design
+review are given by their identifiers (R1, S4).
+
+2 Checks in every run
+=====================
+
+The outputs are sampled in every cycle of the chip clock, and the checks
+below apply to every run, in every mode that the run uses.
+
+=====================================  ==============================================  ===========
+Check                                  Rule                                            Items
+=====================================  ==============================================  ===========
+Reset window                           Every output is 0 from the fourth edge after    I11, S7.3
+                                       ``rst_n`` falls to the third after it rises
+Line format                            Sync field, type, PRBS7 sequence bit, 1 to 3    I3.1, I3.2
+                                       idle bits, no change inside a bit
+Lane offset                            Output lane *j* starts each frame *j* mod 4     I3.3
+                                       cycles after lane 4 (*j* div 4)
+Slot bits                              Every slot bit equals the bit that the active   I4.3, I5.1
+                                       map selects from the frame that the hand-off
+                                       rule allows, or 0 where the map sends 0
+First frame                            A lane's first frame follows the lock rule and  I4.2, I4.3
+                                       leaves at least the margin after its last bit
+Status frames                          Sent exactly when a ``STATUS`` packet is due,   I9, S4.1
+                                       with the page that the log of packets gives
+Output timer                           Output frames hold their distance to the        I6, S3.2
+                                       reference lane within six cycles, and send 2
+                                       idle bits while no lane can be aligned
+Memory enable rule                     No macro access next to a ``BIST_EN`` edge      S7.4, R6
+                                       (assertion in the memory wrappers)
+Watchdog                               The run ends within its cycle budget            --
+=====================================  ==============================================  ===========
+
+3 Runs
+======
+
+The runs are listed below in the order of ``design.json``.
+
+===================  ===============================================  ===============================================  =================
+Run                  Drives                                           Checks                                           Items
+===================  ===============================================  ===============================================  =================
+``test=workload``    Alternating bits on all lanes at the nominal     Line bits in and out over 10 whole output        S13, I5.1, R4
+                     rate, every slot routed                          frames, each at least 800 Mb/s
+``test=skew``        Lanes placed three cycles apart across the       Side of the boundary taken by each lane's        I4.3, S4, R1
+                     hand-off margin, in three placements, and one    first frame, slack never below the margin
+                     lane swept across it
+``test=crossbar``    Fills and entries that give every lane of each   Every slot bit, including lanes 2 and 3 of a     I5.1, S6.1, R2
+                     group its own source lane, word and bit          group, which select after the index reloads
+``test=update``      Partial maps, successive swaps, writes right     Entries not written keep their value after each  I5.1, I7.2, R5
+                     after a swap                                     swap, and a write after a swap is never lost
+``test=bist``        Traffic and a map, a reset with a packet in      See Section 4                                    I10, I11, S7.4,
+                     flight, the self-test with short resets, a                                                        R6, S4
+                     return to functional mode
+``test=lookalike``   Header look-alikes of eight kinds ahead of each  Lock at the 16th real header on 23 lanes, a      I4.2, R7, S1, S5
+                     lane's first real header, phase steps while      configuration frame with a bad CRC discarded
+                     candidates are followed
+``test=ppm``         Senders at -200 to +2000 ppm with jitter, and    Bits neither dropped nor repeated, whole-frame   I4.1, I4.3, R8
+                     five lanes 4 or 5 cycles a frame off the         slips only on the off-rate lanes, slip counters
+                     system frame period                              on status page 3
+``test=status``      Header errors of every kind on every lane, CRC   All four status pages and the counters, with     I4.2, I7.1, I8,
+                     errors, unknown commands and addresses           both ``COUNT_CLEAR`` bits                         I9, R3
+``test=reset``       See Section 4                                    See Section 4                                    I7.2, I11, S5,
+                                                                                                                       R5, S4
+``test=lanes``       Frames without transitions, ``REF_LANE`` = 7     Reference choice, offset taken anew at each      I6, I4.3, S3
+                     and its drift, loss of the reference and of      change, lost lanes sent as 0 from the next
+                     another lane, noise on a dead input, revival     output frame
+``test=config``      Fills past lane 23, zero fills, entries for      Every field and ignore rule, rejected counts,    I7.1, I7.2, I8
+                     lanes 24 to 31, unknown codes and registers,     the queue dropping a ``SWAP`` when full
+                     back-to-back ``SWAP`` packets
+``test=capture``     Capture mode on ``test_clk``: a shift under      Lock and reference tracking on ``test_clk``,     I12, S7.1, S8
+                     reset, lanes at a bit per four test-clock        every slot 0 while the map is invalid, then the
+                     cycles, loss and revival of lane 0, then two     shift phases of Section 5
+                     shift windows
+===================  ===============================================  ===============================================  =================
+
+4 Reset tests
+=============
+
+The reset tests assert ``rst_n`` while frames and packets are in flight and
+start traffic in the first cycle after the reset ends, in ``func`` and in
+``bist`` mode. The expected outcome is taken from Sections 5.2, 7.2 and 11
+of the interface specification. The reference model resets its packet
+state at each reset, so counters, registers and both banks start again from
+their reset values, and every packet cut by a reset is marked as discarded.
+
+``test=reset`` runs in ``func`` mode with ``scan_en`` toggling at random,
+which must have no effect there. Its steps are listed below.
+
+====  ================================================================  ===========================================
+Step  Stimulus                                                          Expected outcome
+====  ================================================================  ===========================================
+1     Map active, a ``SWAP`` received 6 cycles before ``rst_n`` falls   The swap never takes effect
+2     Reset ends so that the idle bit before a lane 0 header falls in   The bit is received, every lane aligns
+      the first cycle after it, with a packet in that frame             afresh, the packet is discarded because
+                                                                        lane 0 is not aligned
+3     Fill of lanes 0 to 11, ``SWAP``, ``STATUS``                       Lanes 12 to 23 send 0 (banks cleared),
+                                                                        counters count from the reset
+4     ``rst_n`` low for one cycle halfway through a packet              The packet is lost, outputs are 0 for the
+                                                                        one reset cycle, the map is invalid
+5     ``rst_n`` low for two cycles 150 cycles later, while the banks    The clearing starts again and completes
+      are being cleared
+6     Fill of lanes 12 to 15, four entries, ``SWAP``, ``STATUS``        Only the written entries route a slot,
+                                                                        page 0 counts four packets
+====  ================================================================  ===========================================
+
+``test=bist`` moves from ``func`` to ``bist`` mode and back, always under
+reset. Its steps are listed below. The self-test must report done between
+2,560 cycles after the reset ends, since March C- makes ten accesses to every
+one of the 256 words of a single-port connection memory, and 20,000 cycles.
+It must never report a fault, and every other output must stay at 0.
+
+====  ================================================================  ===========================================
+Step  Stimulus                                                          Expected outcome
+====  ================================================================  ===========================================
+1     Traffic and a full map in ``func`` mode, ``rst_n`` falls with a   Outputs 0 from the fourth edge, no macro
+      packet in flight and the slot reads running                       access next to the ``BIST_EN`` edge
+2     ``bist`` mode under reset, the test starting in the first cycle   The test restarts after each reset and
+      after it ends, then resets of 1, 2 and 3 cycles, each 2, 700      passes within the bounds
+      and 2,001 cycles after the one before ends
+3     A reset after done, then a one-cycle reset in the test's last     done falls with the reset and the next
+      cycles, then a whole test from a long reset                       test passes within the bounds
+4     ``func`` mode under reset, lane 0's idle bit in the first cycle   Every lane aligns afresh. The memories
+      after it ends, then a fill of lanes 16 to 19, four entries,       hold the test's last pattern (source index
+      ``SWAP`` and ``STATUS``                                           0), so only the clearing after reset keeps
+                                                                        the other entries at "send 0"
+====  ================================================================  ===========================================
+
+5 Scan shift
+============
+
+In ``shift`` mode group *g* is clocked on test-clock edges 3 *n* + *g*,
+counted from the first edge after ``scan_en`` rises (I12, S8). At the end of
+``test=capture`` the bench raises ``scan_en`` for two windows of 4,800
+test-clock edges, which begin on different phases of the test clock, and
+drives a pattern on the six scan inputs that toggles every three edges. Each
+window is longer than a chain, so the pattern reaches every register of a
+netlist.
+
+The checks hold for the RTL, where every register is on group 0's gate, and
+for a scan netlist alike.
+
+* A scan output ``tx_data[4c]`` changes only on the edges of group *c* div 2.
+* Every other output changes on one phase alone, the same in both windows.
+* Every output that is not a scan output changes at least once.
+
+6 Mutants
+=========
+
+6.1 Results
+-----------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic, and requires 26 and 14 of them to be caught. The draw is the same on
+the RTL with one frame-start register per lane as before it. The results
+before and after the tests of Sections 4 and 5 are listed below, each from
+``signoff run signoff/phenakite.toml --only mutants`` on the present RTL.
+
+=================  =========================  =========================
+Draw               Existing testbench         This testbench
+=================  =========================  =========================
+All modules        27 of 30                   28 of 30
+Control logic      19 of 20                   19 of 20
+=================  =========================  =========================
+
+The survivors and proved equivalents are listed below.
+
+======  ============================================================  ============  ===============
+Mutant  Change                                                        Before        After
+======  ============================================================  ============  ===============
+14      ``mbist_sequencer``: held ``bist_enable`` stuck at 1 in the   equivalent    equivalent
+        reset branch
+18      Group 3 connection memory: ``A_REN`` stuck at 1               survived      survived
+23      Group 0 clock gate: ``GATE`` stuck at 0                       survived      caught,
+                                                                                    ``test=capture``
+27      Lane 3 aligner: bit 3 of ``FREE`` inverted for the second     equivalent    equivalent
+        tracker
+29      Lane 23 hand-off: ``queue_full`` without ``!consume``         survived      survived
+95      ``config_unit``: ``issue_cycle`` stuck at 1 for               survived      survived,
+        ``map_first`` in the clearing state                                         equivalent
+104     Lane 18 hand-off: ``!config_frame`` stuck at 1 in ``push``    equivalent    equivalent
+======  ============================================================  ============  ===============
+
+6.2 Equivalent mutants
+----------------------
+
+No input sequence at the ports can show the mutants below.
+
+* 14. The held value of ``bist_enable`` is used only in reset while a
+  memory enable is still set. The enables are set only in the march state,
+  which is entered after ``bist_enable`` has risen, and ``bist_enable``
+  falls only once all enables are low. So whenever the held value is used it
+  is already 1.
+* 27. Bit 3 of the second tracker's position is read only by the idle decode,
+  which also needs bits 7:6 at 10. The values 0xFF and 0xF7 both decode as a
+  free tracker, which keeps its position until a new candidate loads 7.
+* 95. ``map_first`` is read by the map ports only in the cycle in which
+  ``map_write`` is set. In the clearing state ``map_write`` is set exactly in
+  the issue cycles, in which both versions load 0, so the mutant changes
+  ``map_first`` only in cycles that nothing reads. The proof did not finish
+  within its time, so the check counts it as a survivor.
+* 104. Configuration frames are accepted on lane 0 alone, so the aligners of
+  lanes 1 to 23 never raise ``config_frame`` and the term is constant there.
+
+6.3 Surviving mutants
+---------------------
+
+* 18. With ``A_REN`` high, a write also updates the macro's output latch.
+  The index register loads only in the cycle after a read, the self-test
+  uses ``A_BIST_REN``, and the scan modes hold every ``MEN`` low, so the
+  latch is never read after a write in ``func`` or ``bist`` mode. The one
+  path to the ports is ``capture`` mode after a swap, where the read path
+  shows the held output of a disabled macro. The specifications leave that
+  output undefined, so no self-checking test can predict it, and the mutant
+  stays listed.
+* 29. The mutant no longer drops a frame that begins while two earlier
+  frames wait, and the FIFO drops one a frame or two later instead. For a
+  data lane the two differ only when the earlier frame's words are written
+  within about six cycles before the output frame start, and the drift of
+  ``test=ppm`` crosses that window. The interface specification says that
+  such a frame is dropped when it begins, while the RTL decides at its first
+  word, 160 cycles later. The bench accepts either frame as the one dropped,
+  so the mutant survives. A test that drifts lane 0 through the window
+  while it sends only configuration frames, which hold no FIFO words, would
+  separate the two by a whole slip. It is not written yet.
+
+7 Listed misses and weaknesses
+==============================
+
+No run fails on the present RTL, so no miss is listed. The weaknesses below
+are known.
+
+* After a reset the map is invalid until the first swap, which needs lane 0
+  aligned, so the first frame of a lane that aligns after a reset is never
+  seen at an output. The bit in the first cycle after the reset is therefore
+  checked only through the alignment window of about five frames, and a lost
+  bit that delays lock by one frame would pass.
+* The interface specification does not say whether a frame "begins" at its
+  header or at its first word for the drop rule of Section 4.3, a spread of
+  160 cycles. The bench accepts a drop anywhere in that spread.
+* Mutants 18 and 29 survive, as given in Section 6.3.
