@@ -11,12 +11,12 @@ CHECK_FAULTS   := $(CHECK_WORK)/faults
 CHECK_SCRIPTS  := scripts
 
 .PHONY: checks check-scan-shift check-four-state check-hold-share check-chain-balance \
-        check-clock-skew check-utilization check-ir-shift check-faults check-fault-scan-shift \
+        check-clock-skew check-utilization check-ir-shift check-top-layer check-faults check-fault-scan-shift \
         check-fault-four-state check-fault-hold-share check-fault-chain-balance \
-        check-fault-clock-skew check-fault-utilization check-fault-ir-shift check-fault-missing
+        check-fault-clock-skew check-fault-utilization check-fault-ir-shift check-fault-top-layer check-fault-missing
 
 checks: check-four-state check-utilization check-chain-balance check-scan-shift \
-        check-hold-share check-clock-skew check-ir-shift
+        check-hold-share check-clock-skew check-ir-shift check-top-layer
 
 # ------------------------------------------------------------------
 # Checks
@@ -42,6 +42,11 @@ check-clock-skew:
 check-ir-shift:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_shift.py --database $(CHECK_DATABASE) --work $(CHECK_WORK)/ir_shift
 
+# Stands in for sign-off's routing:top_layer, which counts the ports on
+# the bond pads' TopMetal2
+check-top-layer:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_top_layer.py --database $(CHECK_DATABASE) --work $(CHECK_WORK)/top_layer
+
 # Utilization at floorplan is measured by the floorplan check; only its
 # utilization lines are judged here.
 CHECK_FLOORPLAN ?= $(CHECK_RESULTS)/floorplan.json
@@ -65,7 +70,7 @@ check-utilization:
 # with the failure named.
 check-faults: check-fault-missing check-fault-four-state check-fault-utilization \
               check-fault-chain-balance check-fault-hold-share check-fault-clock-skew \
-              check-fault-scan-shift check-fault-ir-shift
+              check-fault-scan-shift check-fault-ir-shift check-fault-top-layer
 	@echo "check-faults: every check failed on its damaged input"
 
 # $(1) name, $(2) expected FAIL line (extended regular expression), $(3) command
@@ -120,12 +125,16 @@ check-fault-hold-share:
 	$(call expect_failure,hold_share,^FAIL hold_share: .* hold buffers .* limit under 8%,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_share.py --database $(CHECK_FAULTS)/hold.odb --work $(CHECK_FAULTS)/hold_share)
 
-# Six delay cells ahead of one group 1 register's clock pin
+# Six delay cells ahead of one group 1 register's clock pin. The skew
+# must reach 1 ns, above the undamaged layout's, and end at that register.
 check-fault-clock-skew:
 	$(DAMAGE) late-clock --database $(CHECK_DATABASE) --out $(CHECK_FAULTS)/late_clock.odb
 	$(call expect_failure,clock_skew,^FAIL clock_skew: .*core_clk slow skew [1-9][.0-9]* ns over 0.6 ns,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_skew.py --database $(CHECK_FAULTS)/late_clock.odb \
 	    --work $(CHECK_FAULTS)/clock_skew)
+	@grep -qF "to latest $$(sed -n 's/^DELAYED //p' $(CHECK_FAULTS)/late_clock.odb.damage.log | tr -d '\\')/CLK" \
+	  $(CHECK_FAULTS)/clock_skew.txt || { echo "clock_skew: the latest register is not the delayed one"; exit 1; }
+	@echo "clock_skew: the delayed register ends the skew"
 
 # Chain 2 loses its last flop
 check-fault-scan-shift:
@@ -140,3 +149,14 @@ check-fault-ir-shift:
 	$(DAMAGE) weak-grid --database $(CHECK_DATABASE) --out $(CHECK_FAULTS)/weak_grid.odb
 	$(call expect_failure,ir_shift,^FAIL ir_shift: .*drops [0-9.]+% .*over 2%,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_shift.py --database $(CHECK_FAULTS)/weak_grid.odb --work $(CHECK_FAULTS)/ir_shift)
+
+# A TopMetal1 path with its TopVia1 on one core net and a TopMetal2
+# special wire on another, then a database that cannot be read
+check-fault-top-layer:
+	$(DAMAGE) top-wire --database $(CHECK_DATABASE) --out $(CHECK_FAULTS)/top_wire.odb
+	$(call expect_failure,top_layer,^FAIL top_layer: .* routed above Metal5; 2 wire segments and 1 vias above Metal5,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_top_layer.py --database $(CHECK_FAULTS)/top_wire.odb --work $(CHECK_FAULTS)/top_layer)
+	@echo "not a database" > $(CHECK_FAULTS)/unreadable.odb
+	$(call expect_failure,unreadable_top_layer,^FAIL top_layer: cannot run: openroad ended,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_top_layer.py --database $(CHECK_FAULTS)/unreadable.odb \
+	    --work $(CHECK_FAULTS)/unreadable_top_layer)

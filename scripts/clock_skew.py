@@ -6,43 +6,120 @@
 import argparse
 import os
 import re
-import statistics
+import tomllib
 
-from checklib import FINAL_DATABASE, CheckError, liberty, main, openroad, require, tcl_list
+from checklib import FINAL_DATABASE, KIT, ROOT, CheckError, main, openroad, require, tcl_list
 
 INSERTION_NS = 3.5
 SKEW_NS = 0.6
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
+RULES = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules")
+CONFIG = os.path.join(ROOT, "signoff/phenakite.toml")
 
-# Arrivals are read at each register clock pin. report_clock_skew reads
-# the worst pair of a timed path, which can lie far outside the spread
-# of the registers' own arrivals.
-SCRIPT = r"""
-foreach lib {%(libs)s} {
-  read_liberty $lib
+# ------------------------------------------------------------------
+# Timing set-up of sign-off
+# ------------------------------------------------------------------
+
+# The flow's databases carry the platform's via resistances, a tenth of
+# the LEF's. Sign-off sets the LEF's values before extraction, and so
+# does this check.
+CUT_OHMS = {"Cont": 22.0, "Via1": 20.0, "Via2": 20.0, "Via3": 20.0, "Via4": 20.0, "TopVia1": 4.0, "TopVia2": 2.2}
+
+# Sign-off extracts once and scales the capacitance for max RC at slow
+# and min RC at fast.
+CORNERS = {
+    "slow": {"cells": "slow_1p08V_125C", "pads": "slow_1p08V_3p0V_125C", "macros": "slow_1p08V_125C", "capacitance": 1.12},
+    "fast": {"cells": "fast_1p32V_m40C", "pads": "fast_1p32V_3p6V_m40C", "macros": "fast_1p32V_m55C", "capacitance": 0.88},
 }
-read_db {%(database)s}
-source {%(platform)s/setRC.tcl}
+MODES = {"core_clk": "func", "test_clk": "shift"}
 
-set block [ord::get_db_block]
+
+def liberty(corner):
+    # Standard cells of the flow's platform, pads and macros of the kit, as sign-off reads them
+    views = CORNERS[corner]
+    files = [f"{PLATFORM}/lib/sg13g2_stdcell_{views['cells']}.lib",
+             f"{KIT}/sg13g2_io/lib/sg13g2_io_{views['pads']}.lib"]
+    files += [f"{KIT}/sg13g2_sram/lib/{macro}_{views['macros']}.lib"
+              for macro in ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist")]
+    require(*files)
+    return files
+
+
+def mode_constraints(mode):
+    require(CONFIG)
+    with open(CONFIG, "rb") as handle:
+        modes = {entry["name"]: entry["sdc"] for entry in tomllib.load(handle).get("mode", [])}
+    if mode not in modes:
+        raise CheckError(f"mode {mode} is not in {CONFIG}")
+    files = [os.path.join(ROOT, path) for path in modes[mode]]
+    require(*files)
+    return files
+
+
+# ------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------
+
+EXTRACT = r"""
+read_db {%(database)s}
 set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     set routed 1
     break
   }
 }
 if {$routed} {
+  foreach {layer ohms} {%(cuts)s} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file {%(platform)s/rcx_patterns.rules}
-  # The timer sees extracted parasitics only once they are read back.
+  extract_parasitics -ext_model_file {%(rules)s}
   write_spef {%(spef)s}
-  read_spef {%(spef)s}
   puts "PARASITICS extracted"
 } else {
-  estimate_parasitics -placement
-  puts "PARASITICS placement"
+  puts "PARASITICS none"
 }
+"""
+
+
+def extract(args):
+    require(RULES)
+    raw = os.path.join(args.work, "extracted.spef")
+    text = openroad(EXTRACT % {"database": os.path.abspath(args.database), "rules": RULES, "spef": raw,
+                               "cuts": " ".join(f"{layer} {ohms}" for layer, ohms in CUT_OHMS.items())},
+                    args.work, "clock_skew_extract", args.timeout)
+    if "PARASITICS none" in text:
+        return {}
+    if "PARASITICS extracted" not in text:
+        raise CheckError(f"no parasitics, see {args.work}/clock_skew_extract.log")
+    require(raw)
+    with open(raw) as handle:
+        spef = handle.read()
+    match = re.search(r"^\*C_UNIT ([\d.]+) (\w+)$", spef, re.M)
+    if not match:
+        raise CheckError(f"no C_UNIT line in {raw}")
+    files = {}
+    for corner, views in CORNERS.items():
+        scaled = f"*C_UNIT {float(match.group(1)) * views['capacitance']:g} {match.group(2)}"
+        files[corner] = os.path.join(args.work, f"clock_skew_{corner}.spef")
+        with open(files[corner], "w") as handle:
+            handle.write(spef[:match.start()] + scaled + spef[match.end():])
+    os.remove(raw)
+    return files
+
+
+# ------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------
+
+SCRIPT = r"""
+suppress_message STA 1212
+foreach lib {%(libs)s} {
+  read_liberty $lib
+}
+read_db {%(database)s}
+set block [ord::get_db_block]
 
 # Group of every register and macro behind each group gate's tree
 proc leaves {net group} {
@@ -69,67 +146,130 @@ foreach inst [$block getInsts] {
   }
 }
 
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
-create_clock -name test_clk -period 20 [get_ports test_clk]
-set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
-foreach {clock mode} {core_clk 00 test_clk 10} {
-  set_case_analysis [string index $mode 0] [get_ports {test_mode[1]}]
-  set_case_analysis [string index $mode 1] [get_ports {test_mode[0]}]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    set name [$inst getName]
-    set group [expr {[info exists ::leaf_group($name)] ? $::leaf_group($name) : "none"}]
-    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "flop"}]
-    puts "ARRIVAL $clock $group $kind [get_property $pin arrival_max_rise] [get_full_name $pin]"
+# Constraints of the mode, read from the root as sign-off reads them
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE %(mode)s
+set ::SIGNOFF_ROLE %(role)s
+set ::SIGNOFF_CORNER %(corner)s
+set ::env(SIGNOFF_MODE) %(mode)s
+set ::env(SIGNOFF_ROLE) %(role)s
+set ::env(SIGNOFF_CORNER) %(corner)s
+cd {%(root)s}
+foreach sdc {%(sdc)s} {
+  source $sdc
+}
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
   }
 }
+set_operating_conditions -analysis_type on_chip_variation
+
+if {{%(spef)s} ne ""} {
+  read_spef {%(spef)s}
+  puts "PARASITICS extracted"
+} else {
+  source {%(platform)s/setRC.tcl}
+  estimate_parasitics -placement
+  puts "PARASITICS placement"
+}
+
+# Late and early arrival of the rising clock edge at each register
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {"%(clock)s" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set name [$inst getName]
+  set group [expr {[info exists ::leaf_group($name)] ? $::leaf_group($name) : "none"}]
+  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "flop"}]
+  puts "ARRIVAL $group $kind [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_full_name $pin]"
+}
+
+# Insertion counts from the clock pad's input, after the board's driver
+puts "SOURCE [get_property [get_pins u_pad_%(clock)s/pad] arrival_max_rise]"
 """
 
+LINE = re.compile(r"ARRIVAL (\d|none) (flop|macro) ([-\d.eE+]+) ([-\d.eE+]+) (\S+)")
 
-def measure(args, corner):
+
+def measure(args, clock, corner, spef):
+    stem = f"clock_skew_{clock}_{corner}"
     text = openroad(SCRIPT % {"libs": tcl_list(liberty(corner)), "database": os.path.abspath(args.database),
-                              "platform": PLATFORM,
-                              "spef": os.path.abspath(os.path.join(args.work, f"clock_skew_{corner}.spef"))}, args.work, f"clock_skew_{corner}", args.timeout)
+                              "platform": PLATFORM, "root": ROOT, "mode": MODES[clock], "role": corner,
+                              "corner": CORNERS[corner]["cells"],
+                              "clock": clock, "sdc": tcl_list(mode_constraints(MODES[clock])), "spef": spef},
+                    args.work, stem, args.timeout)
     arrivals = {}
+    source = None
     for line in text.splitlines():
+        if line.startswith("SOURCE "):
+            try:
+                source = float(line.split()[1])
+            except (IndexError, ValueError):
+                raise CheckError(f"unreadable pad arrival line {line!r} in {stem}.log")
         if line.startswith("ARRIVAL "):
-            match = re.fullmatch(r"ARRIVAL (\w+) (\d|none) (flop|macro) ([-\d.eE+]+) (\S+)", line)
+            match = LINE.fullmatch(line)
             if not match:
-                raise CheckError(f"unreadable arrival line {line!r} at the {corner} corner")
-            clock, group, kind, time = match.group(1), match.group(2), match.group(3), float(match.group(4))
-            arrivals.setdefault((clock, group, kind), []).append(time)
-    if "PARASITICS" not in text or not arrivals:
-        raise CheckError(f"no arrivals at the {corner} corner, see {args.work}/clock_skew_{corner}.log")
-    return arrivals
+                raise CheckError(f"unreadable arrival line {line!r} in {stem}.log")
+            group, kind, late, early, pin = match.groups()
+            arrivals.setdefault((group, kind), []).append((float(late), float(early), pin))
+    if "PARASITICS" not in text or not arrivals or source is None:
+        raise CheckError(f"no arrivals of {clock} at the {corner} corner, see {args.work}/{stem}.log")
+    return arrivals, source
 
+
+def span(registers):
+    late = [register[0] for register in registers]
+    early = [register[1] for register in registers]
+    return (f"late {min(late):.3f} to {max(late):.3f} ns, spread {max(late) - min(late):.3f} ns, "
+            f"early {min(early):.3f} to {max(early):.3f} ns")
+
+
+# ------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------
 
 def check(args):
     require(args.database)
     os.makedirs(args.work, exist_ok=True)
+    spefs = extract(args)
+    if not spefs:
+        print("no routed signal net, parasitics estimated from placement")
     failures = []
     figures = []
-    for corner in ("slow", "fast"):
-        arrivals = measure(args, corner)
-        for clock in ("core_clk", "test_clk"):
-            groups = [arrivals.get((clock, str(g), "flop"), []) for g in range(3)]
+    for corner in CORNERS:
+        for clock in MODES:
+            arrivals, source = measure(args, clock, corner, spefs.get(corner, ""))
+            groups = [arrivals.get((str(g), "flop"), []) for g in range(3)]
             if not all(groups):
                 raise CheckError(f"a group has no {clock} register at the {corner} corner")
-            for g, times in enumerate(groups):
-                print(f"{corner} {clock} group {g}: {len(times)} flops, mean {statistics.mean(times):.3f} ns, "
-                      f"spread {max(times) - min(times):.3f} ns")
-            macros = sum((arrivals.get((clock, str(g), "macro"), []) for g in range(3)), [])
+            for g, registers in enumerate(groups):
+                print(f"{corner} {clock} group {g}: {len(registers)} flops, {span(registers)}")
+            macros = sum((arrivals.get((str(g), "macro"), []) for g in range(3)), [])
             if macros:
-                print(f"{corner} {clock} macros: {len(macros)} clock pins from {min(macros):.3f} to {max(macros):.3f} ns")
+                print(f"{corner} {clock} macros: {len(macros)} clock pins, {span(macros)}")
+            # The shift sequencer's own flops are clocked straight from the
+            # pad, ahead of the gates that they enable, so they are listed
+            # but kept out of the skew.
+            others = arrivals.get(("none", "flop"), []) + arrivals.get(("none", "macro"), [])
+            if others:
+                print(f"{corner} {clock} outside the groups: {len(others)} registers, {span(others)}")
             flops = sum(groups, [])
-            insertion = max(flops + macros)
-            skew = max(flops) - min(flops)
+            latest = max(flops + macros)
+            earliest = min(flops)
+            last = max(flops)
+            insertion = latest[0] - source
+            skew = last[0] - earliest[0]
+            print(f"{corner} {clock} pad input {source:.3f} ns, latest {latest[2]} {latest[0]:.3f} ns, "
+                  f"group flops from {earliest[2]} "
+                  f"{earliest[0]:.3f} ns to {last[2]} {last[0]:.3f} ns")
             figures.append(f"{clock} {corner} insertion {insertion:.2f} skew {skew:.2f}")
             if insertion > INSERTION_NS:
                 failures.append(f"{clock} {corner} insertion {insertion:.2f} ns over {INSERTION_NS} ns")
             if skew > SKEW_NS:
-                failures.append(f"{clock} {corner} skew {skew:.2f} ns over {SKEW_NS} ns")
-    figure = "; ".join(figures) + f" (ns, limits {INSERTION_NS} and {SKEW_NS})"
+                failures.append(f"{clock} {corner} skew {skew:.2f} ns over {SKEW_NS} ns, from {earliest[2]} to latest {last[2]}")
+    figure = "; ".join(figures) + f" (ns, late arrivals, insertion from the pad input, limits {INSERTION_NS} and {SKEW_NS})"
     return not failures, figure if not failures else "; ".join(failures)
 
 

@@ -173,6 +173,49 @@ write_db {%(out)s}
 """
 
 
+# A TopMetal1 path with its via on one routed core net, and a TopMetal2
+# special wire on the next
+TOP_WIRE = r"""
+read_db {%(database)s}
+set tech [ord::get_db_tech]
+foreach via [$tech getVias] {
+  if {[[$via getBottomLayer] getName] eq "Metal5" && [[$via getTopLayer] getName] eq "TopMetal1"} {
+    set up $via
+    break
+  }
+}
+set wired 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_END_DECODE]} {}
+  if {$op != $odb::dbWireDecoder_POINT} {
+    continue
+  }
+  lassign [$decoder getPoint] x y
+  if {[incr wired] == 1} {
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath [$tech findLayer Metal5] ROUTED
+    $encoder addPoint $x $y
+    $encoder addTechVia $up
+    $encoder addPoint [expr {$x + 20000}] $y
+    $encoder end
+    puts "WIRED [$net getName] [$up getName] $x $y"
+  } else {
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x $y [expr {$x + 20000}] [expr {$y + 5000}] STRIPE
+    puts "WIRED [$net getName] TopMetal2 $x $y"
+    break
+  }
+}
+write_db {%(out)s}
+"""
+
+
 def database_damage(script, result):
     def damage(args):
         require(args.database)
@@ -203,7 +246,8 @@ if __name__ == "__main__":
     kind.set_defaults(run=raise_utilization)
     for name, script, result, count in (("hold-cells", HOLD_CELLS, "^INSERTED", 2000),
                                         ("late-clock", LATE_CLOCK, "^DELAYED", 6),
-                                        ("weak-grid", WEAK_GRID, "", 0)):
+                                        ("weak-grid", WEAK_GRID, "", 0),
+                                        ("top-wire", TOP_WIRE, "^WIRED", 0)):
         kind = kinds.add_parser(name)
         kind.add_argument("--database", required=True)
         kind.add_argument("--count", type=int, default=count)
