@@ -39,6 +39,7 @@ model:
 
 -include flow/flow.mk
 include mk/checks.mk
+include mk/views.mk
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -60,6 +61,7 @@ signoff: gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff_full || status=1; \
 	$(MAKE) checks check-faults || status=1; \
+	$(MAKE) views VIEWS_SIGNOFF=build/signoff_full || status=1; \
 	exit $$status
 
 # The function checks and the flow run side by side: mutants and coverage
