@@ -180,11 +180,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Routed repair
 # ------------------------------------------------------------------
 
-# The repair's incremental detailed route left over 400,000 violations
-# after two passes on a design of this size, so the stage is off and
-# passes the routed database on unchanged.
-export ROUTED_REPAIR   = 0
-export ECO_HOLD_MARGIN = 0.03
+# Repair on sign-off's corner parasitics of the routed layout, then a
+# detailed route of every signal net from the updated global route
+export ROUTED_REPAIR   = 1
+export ECO_HOLD_MARGIN = 0.05
 
 # ------------------------------------------------------------------
 # Finishing

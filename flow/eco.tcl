@@ -13,12 +13,25 @@ set_max_transition 1.2 [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Extraction
-# One extraction serves both corners, as in the final report.
+# One extraction, with capacitance scaled by 1.12 at the slow corner and
+# 0.88 at the fast one, as sign-off gives its corners.
 proc extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
+  set source [open $::env(RESULTS_DIR)/$name.spef]
+  set text [read $source]
+  close $source
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    set scale [dict get $::flow_cap_scale $corner]
+    set scaled $text
+    if {![regsub {\n\*C_UNIT 1 PF\n} $scaled "\n*C_UNIT $scale PF\n" scaled]} {
+      utl::error FLW 963 "No capacitance unit of 1 PF in $name.spef."
+    }
+    set target [open $::env(OBJECTS_DIR)/${name}_$corner.spef w]
+    puts -nonewline $target $scaled
+    close $target
+    read_spef -corner $corner $::env(OBJECTS_DIR)/${name}_$corner.spef
+    file delete $::env(OBJECTS_DIR)/${name}_$corner.spef
   }
 }
 extract 5_2_detail
@@ -53,9 +66,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# Margins cover the change that routing every net again brings.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
 summary "After repair, before routing"
 
@@ -75,34 +89,31 @@ foreach inst $locked {
 }
 global_connect
 
-# Nets whose pins changed, moved or were resized lose their wires and are
-# routed again. So do the nets at macro pins, whose off-track pin
-# connections the router cannot read back (DRT-1010).
-proc macro_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
+# Routing again
+# The router cannot read back the off-grid jogs that its own pin access
+# left at the macro pins (DRT-1010 on 65 nets of route-04). route-02 got
+# past that by rerouting every net at a macro pin, over 3,900 nets, and
+# its router then found 423,765 violations in the first pass against
+# the wires it kept. So every signal wire is removed here and routed
+# again from the global route, whose guides change only for the nets
+# that the repair touched.
 set pins_after [net_pins]
 set touched 0
 dict for {name list} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list ||
-      [macro_net [$block findNet $name]]} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
     incr touched
   }
 }
-utl::info FLW 961 "$touched nets routed again."
+utl::info FLW 961 "$touched nets touched by the repair."
 global_route -end_incremental
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # Detailed routing with the flow's own settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
@@ -115,6 +126,11 @@ global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 962 "Nets left unrouted after the repair."
+}
+set violations [detailed_route_num_drvs]
+utl::info FLW 964 "$violations router violations after the repair's routing."
+if {$violations > 0} {
+  utl::error FLW 965 "The repair's routing left $violations violations."
 }
 
 extract 5_2_eco
