@@ -59,9 +59,10 @@ test: ci
 # from a clean checkout; the layout alone takes about three hours.
 signoff: gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff_full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record --out build/signoff_full || status=1; \
 	$(MAKE) checks check-faults || status=1; \
 	$(MAKE) views VIEWS_SIGNOFF=build/signoff_full || status=1; \
+	$(MAKE) mode-reports VIEWS_SIGNOFF=build/signoff_full || status=1; \
 	exit $$status
 
 # The function checks and the flow run side by side: mutants and coverage
