@@ -20,8 +20,9 @@ every other outcome itself: which input frame each output frame carries, the
 lock of each lane, the output frame timing and the status counters.
 
 Each run is selected by a plusarg and named after it, as the sign-off command
-names it (``test=workload``). All twelve runs together take about 12 s of
-Verilator time on the RTL.
+names it (``test=workload``). In ``signoff run signoff/phenakite.toml
+--only bench`` the twelve runs together take about 17 s of Verilator time on
+the RTL, 7 s of it in ``test=crossbar``.
 
 Section numbers below refer to the Phenakite-CDR interface specification (I)
 and the Phenakite-CDR specification (S). Rows of the Phenakite-CDR design
@@ -52,6 +53,9 @@ Status frames                          Sent exactly when a ``STATUS`` packet is 
 Output timer                           Output frames hold their distance to the        I6, S3.2
                                        reference lane within six cycles, and send 2
                                        idle bits while no lane can be aligned
+Queue drop                             On a lane that may slip, no output frame shows  I4.3
+                                       a frame that began while two earlier frames
+                                       waited (Section 6)
 Memory enable rule                     No macro access next to a ``BIST_EN`` edge      S7.4, R6
                                        (assertion in the memory wrappers)
 Watchdog                               The run ends within its cycle budget            --
@@ -70,8 +74,10 @@ Run                  Drives                                           Checks    
 ``test=skew``        Lanes placed three cycles apart across the       Side of the boundary taken by each lane's        I4.3, S4, R1
                      hand-off margin, in three placements, and one    first frame, slack never below the margin
                      lane swept across it
-``test=crossbar``    Fills and entries that give every lane of each   Every slot bit, including lanes 2 and 3 of a     I5.1, S6.1, R2
-                     group its own source lane, word and bit          group, which select after the index reloads
+``test=crossbar``    Fills and entries that give every lane of each   Every slot bit, including lanes 2 and 3 of a     I5.1, S6.1, R2,
+                     group its own source lane, word and bit, then    group, which select after the index reloads,     I4.3, I6
+                     reference lanes on frames of 556 cycles          then the frames that each lane drops
+                     (Section 6)
 ``test=update``      Partial maps, successive swaps, writes right     Entries not written keep their value after each  I5.1, I7.2, R5
                      after a swap                                     swap, and a write after a swap is never lost
 ``test=bist``        Traffic and a map, a reset with a packet in      See Section 4                                    I10, I11, S7.4,
@@ -169,44 +175,90 @@ for a scan netlist alike.
 * Every other output changes on one phase alone, the same in both windows.
 * Every output that is not a scan output changes at least once.
 
-6 Mutants
+6 Frame drops
+=============
+
+A frame that begins while two earlier frames of its lane still wait to be
+shown is dropped (I4.3). The interface specification does not say whether a
+frame begins at its header or once its first word (slots 0 to 31) has been
+taken, which it puts about four cycles after the slot ends at the input. The
+bench takes the later reading and allows exactly four cycles
+(``BEGIN_CYCLES``). A frame shown by an output frame waits until the first
+cycle of that output frame. On every lane that may slip, the bench fails a
+run when an output frame shows frame *n* of a lane and all of the following
+hold.
+
+* The two output frames before it showed frames *n* - 2 and *n* - 1.
+* The output frame that showed frame *n* - 2 started more than a quarter
+  cycle after the end of slot 31 of frame *n* plus ``BEGIN_CYCLES``. The
+  quarter cycle covers the sampling of the output start.
+* An idle run of at least two bits precedes frame *n*, so frame *n* - 1 has
+  been taken before the header of frame *n* arrives.
+
+The stimulus closes ``test=crossbar``. Lane 0 sends frames of 556 cycles
+(three idle bits), and the output frames follow it as the reference lane, so
+every other lane gains 4 cycles a frame and drops one frame in 139. Before
+each drop the bench moves every lane by whole cycles, so that slot 31 of the
+frame to be dropped ends 5.3 cycles (within half a cycle) before the output
+frame that shows frame *n* - 2. The words of frame *n* - 1 wait in the FIFO
+for the bank release after the last read in cycle 540. When slot 31 of frame
+*n* is taken the first of them has normally left, so the FIFO has room and
+only the queue rule drops the frame. A write collector that serves other
+lanes of its group first keeps the FIFO full, and the frame is then dropped
+by the FIFO rule, under which a hand-off without the queue rule would drop it
+too. Each lane therefore drops three times,
+and between the drops the lanes are moved by one bit a frame for a few
+frames, so that the lanes of one collector drop in different frames and in a
+different order each time. Lane 1 then takes over the reference through
+``REF_LANE``, and lane 0 drops one frame.
+
+The stimulus was checked with a build in which ``queue_full`` of one lane,
+chosen at run time, is held at 0 (mutant 29 placed on any lane). That build
+is not part of the repository. ``test=crossbar`` fails for each of the 24
+lanes, with 1 to 12 frames shown against the rule, and passes with no lane
+changed. Lanes 14, 15, 16, 22 and 23 show a single such frame.
+
+7 Mutants
 =========
 
-6.1 Results
+7.1 Results
 -----------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
 logic, and requires 26 and 14 of them to be caught. The draw is the same on
 the RTL with one frame-start register per lane as before it. The results
-before and after the tests of Sections 4 and 5 are listed below, each from
-``signoff run signoff/phenakite.toml --only mutants`` on the present RTL.
+are listed below for three stages of the testbench, each from ``signoff run
+signoff/phenakite.toml --only mutants`` on the present RTL.
 
-=================  =========================  =========================
-Draw               Existing testbench         This testbench
-=================  =========================  =========================
-All modules        27 of 30                   28 of 30
-Control logic      19 of 20                   19 of 20
-=================  =========================  =========================
+=================  ====================  ====================  ====================
+Draw               Before Sections 4, 5  Before Section 6      This testbench
+=================  ====================  ====================  ====================
+All modules        27 of 30              28 of 30              29 of 30
+Control logic      19 of 20              19 of 20              19 of 20
+=================  ====================  ====================  ====================
 
-The survivors and proved equivalents are listed below.
+The survivors and proved equivalents of the draw are listed below, before
+and after the frame-drop test of Section 6. Mutant 23 (group 0 clock gate,
+``GATE`` stuck at 0) survived before Sections 4 and 5 and is caught by
+``test=capture``.
 
-======  ============================================================  ============  ===============
+======  ============================================================  ============  ===================
 Mutant  Change                                                        Before        After
-======  ============================================================  ============  ===============
+======  ============================================================  ============  ===================
 14      ``mbist_sequencer``: held ``bist_enable`` stuck at 1 in the   equivalent    equivalent
         reset branch
-18      Group 3 connection memory: ``A_REN`` stuck at 1               survived      survived
-23      Group 0 clock gate: ``GATE`` stuck at 0                       survived      caught,
-                                                                                    ``test=capture``
+18      Group 3 connection memory: ``A_REN`` stuck at 1               survived      survived, outside
+                                                                                    defined behaviour
 27      Lane 3 aligner: bit 3 of ``FREE`` inverted for the second     equivalent    equivalent
         tracker
-29      Lane 23 hand-off: ``queue_full`` without ``!consume``         survived      survived
-95      ``config_unit``: ``issue_cycle`` stuck at 1 for               survived      survived,
-        ``map_first`` in the clearing state                                         equivalent
+29      Lane 23 hand-off: ``!consume`` stuck at 0, so ``queue_full``  survived      caught,
+        is always 0                                                                 ``test=crossbar``
+95      ``config_unit``: ``issue_cycle`` stuck at 1 for               survived,     survived,
+        ``map_first`` in the clearing state                           equivalent    equivalent
 104     Lane 18 hand-off: ``!config_frame`` stuck at 1 in ``push``    equivalent    equivalent
-======  ============================================================  ============  ===============
+======  ============================================================  ============  ===================
 
-6.2 Equivalent mutants
+7.2 Equivalent mutants
 ----------------------
 
 No input sequence at the ports can show the mutants below.
@@ -227,29 +279,42 @@ No input sequence at the ports can show the mutants below.
 * 104. Configuration frames are accepted on lane 0 alone, so the aligners of
   lanes 1 to 23 never raise ``config_frame`` and the term is constant there.
 
-6.3 Surviving mutants
+7.3 Surviving mutants
 ---------------------
 
-* 18. With ``A_REN`` high, a write also updates the macro's output latch.
-  The index register loads only in the cycle after a read, the self-test
-  uses ``A_BIST_REN``, and the scan modes hold every ``MEN`` low, so the
-  latch is never read after a write in ``func`` or ``bist`` mode. The one
-  path to the ports is ``capture`` mode after a swap, where the read path
-  shows the held output of a disabled macro. The specifications leave that
-  output undefined, so no self-checking test can predict it, and the mutant
-  stays listed.
-* 29. The mutant no longer drops a frame that begins while two earlier
-  frames wait, and the FIFO drops one a frame or two later instead. For a
-  data lane the two differ only when the earlier frame's words are written
-  within about six cycles before the output frame start, and the drift of
-  ``test=ppm`` crosses that window. The interface specification says that
-  such a frame is dropped when it begins, while the RTL decides at its first
-  word, 160 cycles later. The bench accepts either frame as the one dropped,
-  so the mutant survives. A test that drifts lane 0 through the window
-  while it sends only configuration frames, which hold no FIFO words, would
-  separate the two by a whole slip. It is not written yet.
+Mutant 18 changes the ports only through an output that the specifications
+leave undefined, so no port sequence within defined behaviour can show it.
+The argument follows.
 
-7 Listed misses and weaknesses
+* With ``A_REN`` held at 1 the macro also reads in every write cycle. The
+  kit's model then writes through, so its output register takes the written
+  word instead of keeping the last word read. Reads alone are unchanged,
+  since the map port already sets ``A_REN`` with every slot read.
+* In ``func`` mode the slot reader loads the output register into its index
+  register only in the cycle after a slot read, and the map port clears the
+  write enable in every cycle in which it issues a read. The access just
+  before each load is therefore the read itself, and the index register
+  takes the same word as in the design. The copy after a swap writes the
+  index register back and never the macro output. A write that comes after
+  a read changes the output register only until the next read, which is
+  loaded the cycle after it.
+* In ``bist`` mode ``BIST_EN`` selects ``A_BIST_REN``, so the pin is not
+  used, and the functional port is held in reset for the whole mode. Every
+  compare of the self-test follows a self-test read.
+* In ``capture`` and ``shift`` every ``MEN`` is held low, and the output
+  register keeps the last access of the ``func`` mode before the reset. With
+  the mutant that is the written word whenever a write came last. After a
+  swap in ``capture`` mode the index register loads this word and the slot
+  bits are taken from the held output of a frame store, which differs from
+  the design's. The interface specification says only that the macro
+  enables are held low in the scan modes and defines no slot bit there, so
+  no self-checking test can predict these bits.
+
+The sign-off check does not set mutant 18 aside as an idle-pin change,
+because the held output does reach ``tx_data`` in ``capture`` mode. It stays
+listed as a survivor.
+
+8 Listed misses and weaknesses
 ==============================
 
 No run fails on the present RTL, so no miss is listed. The weaknesses below
@@ -262,5 +327,13 @@ are known.
   bit that delays lock by one frame would pass.
 * The interface specification does not say whether a frame "begins" at its
   header or at its first word for the drop rule of Section 4.3, a spread of
-  160 cycles. The bench accepts a drop anywhere in that spread.
-* Mutants 18 and 29 survive, as given in Section 6.3.
+  160 cycles, and gives the time at which a slot is taken only as about four
+  cycles. The frame-drop check of Section 6 reads both in the way that drops
+  the fewest frames, so it checks only the frames that every reading drops.
+  Elsewhere the bench accepts a drop anywhere in that spread.
+* The frame-drop stimulus reaches the cycles in which only the queue rule
+  drops a frame through the placement of each lane and the order in which
+  the write collectors serve the lanes. Lanes 14, 15, 16, 22 and 23 show a
+  single frame against the rule when it is changed, so other traffic in
+  ``test=crossbar`` could move them out of reach without any run failing.
+* Mutant 18 survives, as given in Section 7.3.

@@ -157,6 +157,8 @@ def crossbar():
     stream.send(m.map_entry_packet([(0, 0, index(0, 127)), (1, 1, index(23, 0)),
                                     (22, 126, index(0, 0)), (23, 127, index(12, 64))]))
     stream.send(m.swap_packet())
+    stream.phase()
+    stream.send(m.reg_write_packet(m.REG_REF_LANE, 1))
     return stream
 
 

@@ -99,6 +99,7 @@ module phenakite_tb;
   int           h_kind           [LANES][HISTORY];
   longint       h_start_ps       [LANES][HISTORY];
   longint       h_end_ps         [LANES][HISTORY];
+  longint       h_word_ps        [LANES][HISTORY];
   longint       h_index          [LANES][HISTORY];
 
   // ------------------------------------------------------------------
@@ -191,6 +192,7 @@ module phenakite_tb;
   int           l_slips          [LANES];
   int           l_first_slack    [LANES];
   int           l_expect_frame   [LANES];
+  int           l_shown          [LANES][OUT_HISTORY];
   int           l_exact_count;
 
   logic [127:0] cand_slots       [LANES][CANDIDATES];

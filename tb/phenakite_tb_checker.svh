@@ -455,6 +455,41 @@
   endtask
 
   // ------------------------------------------------------------------
+  // Drop of a frame that begins while two earlier frames wait
+  // ------------------------------------------------------------------
+  // A frame has begun at the latest when slot 31 is taken, which the bench
+  // puts at most BEGIN_CYCLES after that slot ends at the input. The frame
+  // shown by an output frame waits until that frame's first cycle. An idle
+  // run of two bits or more before the frame puts the end of the frame
+  // before it ahead of its header, so both earlier frames wait however the
+  // beginning is read.
+  task automatic check_queue_drop(int lane, int frame);
+    int     number;
+    int     entry;
+    int     previous;
+    longint idle_ps;
+    longint begun_ps;
+    longint oldest_start_ps;
+
+    if (!l_may_slip[lane] || frame < 2) return;
+    number = l_shown[lane][frame % OUT_HISTORY];
+    if (number < 2) return;
+    if (l_shown[lane][(frame - 1) % OUT_HISTORY] != number - 1) return;
+    if (l_shown[lane][(frame - 2) % OUT_HISTORY] != number - 2) return;
+    entry    = number % HISTORY;
+    previous = (number - 1) % HISTORY;
+    if (h_number[lane][entry] != number || h_number[lane][previous] != number - 1) return;
+
+    idle_ps = h_start_ps[lane][entry] - h_end_ps[lane][previous];
+    if (idle_ps < 8 * period_ps - period_ps / 2) return;
+    begun_ps        = h_word_ps[lane][entry] + BEGIN_CYCLES * period_ps;
+    oldest_start_ps = out_start_ps[(frame - 2) % OUT_HISTORY];
+    if (begun_ps + period_ps / 4 < oldest_start_ps)
+      fail($sformatf("input lane %0d frame %0d began before output frame %0d showed frame %0d, with frame %0d waiting too, so it must be dropped, but output frame %0d shows it (slot 31 ended %0d ps before that start)",
+                     lane, number, frame - 2, number - 2, number - 1, frame, oldest_start_ps - h_word_ps[lane][entry]));
+  endtask
+
+  // ------------------------------------------------------------------
   // Check of one output frame
   // ------------------------------------------------------------------
 
@@ -484,6 +519,7 @@
       break;
     end
 
+    for (int lane = 0; lane < LANES; lane++) l_shown[lane][frame % OUT_HISTORY] = -1;
     build_candidates(frame, start_ps);
     evaluate(0, status_frame);
     consistent_now = failing_lanes(0) == 0;
@@ -575,6 +611,8 @@
               end
               default: ;
             endcase
+            l_shown[lane][frame % OUT_HISTORY] = cand_frame[lane][best];
+            check_queue_drop(lane, frame);
           end
         end
 

@@ -11,6 +11,9 @@ package phenakite_tb_pkg;
   localparam int FRAME_CYCLES  = 552;
   localparam int MARGIN        = 40;
   localparam int READ_CYCLES   = 7;
+  localparam int BEGIN_CYCLES  = 4;
+  localparam int LONG_FRAMES   = 150;
+  localparam int DROP_LEAD_TENTHS = 53;
   localparam bit [4:0] SYNC    = 5'b10111;
   localparam longint TEST_PERIOD_PS = 20000;
 

@@ -545,6 +545,7 @@
   // ------------------------------------------------------------------
 
   task automatic run_crossbar();
+    watchdog_cycles = 460000;
     power_on(2'b00);
     release_reset();
     start_all_random(now_ps());
@@ -557,6 +558,71 @@
     wait_swaps(6);
     wait_locked(24'hFFFFFF, 6);
     wait_frames(3);
+
+    // Reference lane on frames of 556 cycles
+    // Every other lane then gains 4 cycles a frame on the output frames and
+    // drops one frame in 139, three times, with the lanes in another order
+    // each time. Lane 1 takes over the reference afterwards, so that lane 0
+    // drops frames too.
+    for (int lane = 0; lane < LANES; lane++) l_may_slip[lane] = 1'b1;
+    s_idle_mode[0] = 3;
+    wait_frames(2);
+    for (int lane = 1; lane < LANES; lane++) place_for_drop(lane, 2 * (lane / 6));
+    wait_frames(LONG_FRAMES);
+    for (int lane = 1; lane < LANES; lane++) place_for_drop(lane, 4 * (lane % 2) - lane / 6);
+    wait_frames(LONG_FRAMES);
+    for (int lane = 1; lane < LANES; lane++) place_for_drop(lane, lane % 4);
+    wait_frames(LONG_FRAMES);
+    s_idle_mode[1] = 3;
+    wait_frames(2);
+    send_phase();
+    wait_frames(2);
+    s_idle_mode[0] = 2;
+    wait_frames(2);
+    place_for_drop(0, 0);
+    wait_frames(LONG_FRAMES);
+  endtask
+
+  // Steps a lane by whole cycles so that, at the first frame that the
+  // queue rule drops, slot 31 ends DROP_LEAD_TENTHS / 10 cycles (within half
+  // a cycle) before the output frame that shows the frame two ahead of it.
+  // That is more than BEGIN_CYCLES, and close enough to the start that the
+  // lane's FIFO has room again after the bank release, unless the write
+  // collector serves other lanes first. A lane is also moved by a bit a
+  // frame for the given number of frames, which sets the frame in which it
+  // drops, so that lanes of one collector drop in different frames.
+  task automatic place_for_drop(int lane, int bit_frames);
+    longint bit_ps;
+    longint residue;
+    longint error;
+    longint best_error;
+    int     number;
+    int     best_step;
+
+    bit_ps  = 4 * period_ps;
+    number  = s_frame[lane] - 1;
+    residue = (out_start_ps[(out_frames - 1) % OUT_HISTORY] - h_word_ps[lane][number % HISTORY]) % bit_ps;
+    if (residue < 0) residue = residue + bit_ps;
+    best_step  = 0;
+    best_error = -1;
+    for (int step = 0; step < 4; step++) begin
+      error = (residue - step * period_ps - DROP_LEAD_TENTHS * period_ps / 10) % bit_ps;
+      if (error < 0) error = error + bit_ps;
+      if (error > bit_ps / 2) error = bit_ps - error;
+      if (best_error < 0 || error < best_error) begin
+        best_error = error;
+        best_step  = step;
+      end
+    end
+    fork
+      automatic int moved_lane   = lane;
+      automatic int moved_step   = best_step;
+      automatic int moved_frames = bit_frames;
+      begin
+        sweep_lane(moved_lane, moved_frames < 0 ? -4 : 4, moved_frames < 0 ? -moved_frames : moved_frames);
+        sweep_lane(moved_lane, moved_step, 1);
+      end
+    join_none
   endtask
 
   // ------------------------------------------------------------------

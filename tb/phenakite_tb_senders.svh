@@ -245,6 +245,7 @@
       h_index[lane][entry]    = index;
       h_start_ps[lane][entry] = start_ps;
       h_end_ps[lane][entry]   = as_to_ps(bit_time_as(lane, index + HEADER_BITS + SLOTS));
+      h_word_ps[lane][entry]  = as_to_ps(bit_time_as(lane, index + HEADER_BITS + 32));
       if (kind == FRAME_CONFIG) h_slots[lane][entry] = stored_slots(lane, number - 1);
       else h_slots[lane][entry] = slots;
       s_next_end_ps[lane] = h_end_ps[lane][entry];
