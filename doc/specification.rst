@@ -427,11 +427,13 @@ therefore about 3,825 x 1,742 um. The pad rows run along the core ring, so each
 long edge gives its 30 pads about 3,195 um, a pitch of about 106 um for an
 80 um pad cell. The short edges give their 7 pads about 159 um each.
 
-The flow sizes the core from the measured area of the scan netlist. That
-area came to 0.88 mm2, larger than planned, so the core measures 3,294.72 x
-1,099.98 um at 52.0% and the die 3,997.44 x 1,803.06 um (run place-02). The
-pads then stand at a pitch of 110 um, and the receive band, central channel
-and transmit band are each about 10% taller than listed below.
+The outline was frozen with the RTL at 4,025.28 x 1,810.62 um (7.29 mm2),
+sized at the time from the measured area of the scan netlist at 52%, and the
+floorplan takes it as given. Inside the margin of 351.36 um the core measures
+3,322.56 x 1,107.54 um. The scan netlist of the final RTL fills 52.1% of it at
+floorplan (run route-05). The pads stand at a pitch of 111 um on the long edges,
+and the receive band, central channel and transmit band are each about 6%
+taller than listed below.
 
 10.2 Tiers
 ----------
