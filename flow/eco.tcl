@@ -43,6 +43,25 @@ proc summary {label} {
 }
 summary "Before repair"
 
+# Group balance on the extracted layout
+# The tree balanced the three groups on a trial global route, but once
+# routed and extracted the middle group's registers arrive 0.14 ns after
+# the east group's on average at slow, and its latest ones set the
+# insertion and skew (route-05). The balance
+# buffer ahead of the latest group's gate comes out if that group is
+# later than the earliest by 0.1 ns or more, two thirds of one such
+# buffer.
+source $::env(FLOW_DIR)/clock_balance.tcl
+update_arrivals
+set gates [group_gates]
+set means [lmap gate $gates {mean [lindex [leaf_arrivals [gate_net $gate]] 0]}]
+utl::info FLW 968 "Register mean arrival per group: [lmap m $means {format %.3f $m}] ns."
+set latest [lsearch -exact $means [tcl::mathfunc::max {*}$means]]
+if {[lindex $means $latest] - [tcl::mathfunc::min {*}$means] >= 0.1 &&
+    [remove_ahead [[lindex $gates $latest] findITerm CLK]]} {
+  utl::info FLW 969 "Balance buffer ahead of [[lindex $gates $latest] getName] removed."
+}
+
 # Pins and places of every signal net, to find the nets that repair touches
 proc net_pins {} {
   set pins [dict create]
@@ -70,6 +89,78 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -match_cell_footprint -verbose
+
+# Local buffers
+# repair_design left seven macro inputs over their slew limit of 0.6 ns
+# at the end of long shared nets, and two nets at a fanout of 12
+# (route-05). Each such macro pin gets a buffer beside it, and each such
+# driver's loads are split in two by position, each half behind a buffer.
+proc odb_pin {name} {
+  set split [string last / $name]
+  set inst [[flow_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    foreach candidate [[flow_block] getInsts] {
+      if {[string map {\\ {}} [$candidate getName]] eq [string range $name 0 [expr {$split - 1}]]} {
+        set inst $candidate
+        break
+      }
+    }
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 966 "No instance for pin $name."
+  }
+  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+}
+
+proc buffer_loads {net loads name} {
+  set buffer [odb::dbInst_create [flow_block] [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set output [odb::dbNet_create [flow_block] ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [inst_center [$iterm getInst]] x y
+    }
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+  $buffer setPlacementStatus PLACED
+}
+
+set text [sta::redirect_string_begin; report_check_types -max_slew -max_fanout -violators; sta::redirect_string_end]
+set added 0
+set section ""
+foreach line [split $text "\n"] {
+  if {[regexp {^max (slew|fanout)} $line -> kind]} {
+    set section $kind
+  }
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+    continue
+  }
+  if {$section eq "slew" && [string match *u_sram/* $pin]} {
+    set iterm [odb_pin $pin]
+    buffer_loads [$iterm getNet] [list $iterm] eco_pin_buffer_$added
+    incr added
+  } elseif {$section eq "fanout" && [string first / $pin] > 0} {
+    set net [[odb_pin $pin] getNet]
+    set loads [lsort -integer -index 1 [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      list $iterm [lindex [inst_center [$iterm getInst]] 0]
+    }]]
+    set half [expr {[llength $loads] / 2}]
+    buffer_loads $net [lmap entry [lrange $loads 0 [expr {$half - 1}]] {lindex $entry 0}] eco_split_buffer_$added
+    incr added
+    buffer_loads $net [lmap entry [lrange $loads $half end] {lindex $entry 0}] eco_split_buffer_$added
+    incr added
+  }
+}
+utl::info FLW 967 "$added local buffers at macro pins and wide drivers."
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
 summary "After repair, before routing"
 
@@ -133,6 +224,9 @@ if {$violations > 0} {
   utl::error FLW 965 "The repair's routing left $violations violations."
 }
 
+# The database is written ahead of the extraction, which drops the
+# router's patches: route-05 lost its minimum-area patches that way and
+# sign-off found 9,062 Min_Area markers on Metal2.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 extract 5_2_eco
 summary "After repair and routing"
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
