@@ -495,7 +495,10 @@ limit that sign-off applies. In the shift case 50% of the flops toggle at the
 group rate, and the project's own script judges the drop at 2%. The chip is
 flat, so the whole limit belongs to its one level.
 
-The IR figures of both cases will be entered here from the first routed run.
+In route-06 the functional case drops 6.16 mV (0.51%) on VDD and 6.77 mV
+(0.56%) on VSS at the workload's power, against the 1.6% that sign-off
+applies (signoff-07), and the shift case 1.99 mV (0.17%) on VDD and 2.12 mV
+(0.18%) on VSS (``make check-ir-shift``).
 
 12 Timing budgets
 =================
@@ -516,8 +519,12 @@ Clock         Period  Setup uncertainty  Hold uncertainty  Source
 
 No path is timed between the two clocks. Clock insertion is at most 3.5 ns
 from the pad and skew at most 0.6 ns within each clock and between the three
-groups. The estimated insertion of 3.0 to 3.3 ns leaves little room, which is
-why the spine starts at the west edge next to both clock pads.
+groups. Both are taken from the late arrivals at the slow corner, with the
+extracted parasitics, board driver and derates of sign-off, and insertion
+counts from the clock pad's input. The estimated insertion of 3.0 to 3.3 ns
+leaves little room, which is why the spine starts at the west edge next to
+both clock pads. Run route-06 gave 3.35 ns (core clock) and 3.39 ns (test
+clock) of insertion and 0.45 ns of skew.
 
 12.2 Ports
 ----------
