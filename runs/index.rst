@@ -53,6 +53,13 @@ cts-13      Clock tree          +0.63     0.00      -0.03      --        --     
 grt-04      Global route        +0.31     0.00      -0.06      0         --     --          route-04.rst
 route-04    GDS                 +0.36     0.00      -0.05      0         0      1,053,903   route-04.rst
 signoff-05  Whole sign-off      -0.09     -0.50     -0.02      --        --     1,053,903   route-04.rst
+place-08    Placement repair    +0.72     0.00      --         --        --     --          route-05.rst
+cts-14      Clock tree          +0.52     0.00      --         --        --     --          route-05.rst
+grt-05      Global route        +0.39     0.00      +0.07      0         --     --          route-05.rst
+route-05    GDS                 +0.62     0.00      +0.03      0         0      --          route-05.rst
+signoff-06  Whole sign-off      --        --        --         --        9,919  --          route-05.rst
+route-06    GDS                 +0.53     0.00      +0.02      0         0      1,067,444   route-05.rst
+signoff-07  Whole sign-off      +0.53     0.00      +0.02      --        1      1,067,444   route-05.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -63,3 +70,9 @@ reads, fill cells excluded. The slacks of cts-08 and grt-02 are those of
 the global route's parasitics after its repair. The hold of cts-13 is
 taken after its balance on a trial global route, which follows the
 tree's hold repair.
+
+The slacks of route-05 and route-06 are the flow's reports, which time
+each mode at each corner in a session of its own on the extracted layout
+with sign-off's capacitance scale. cts-14 repairs no hold, which waits for
+global routing. The DRC count of signoff-06 is the routing rules' markers
+of its run, which was stopped before the kit's decks.

@@ -15,39 +15,44 @@ taken to tapeout with staggered-shift scan in six chains.
 
 ![Routed layout](runs/phenakite_routed.png)
 
-The picture is the routed layout of run route-04 (`runs/route-04.rst`),
+The picture is the routed layout of run route-06 (`runs/route-05.rst`),
 drawn from its final GDS with seal ring and fill. The receive band lies
 along the south pads, the transmit band along the north pads, and the
 twelve macros stand in three columns between them.
 
 ## Targets and results
 
-The design is not signed off. The targets are the specification's.
-Function and layout figures come from route-04, made with the flow of
-commit ca8a2ca from the placement of route-03 (commit a72ab40, RTL of
-commit 167a286), from the whole sign-off run signoff-05 on it, whose
-figures `runs/signoff.csv` records, and from `make checks` on its
-database. Its verdict was SIGNOFF OPEN with 26 checks passing.
+The design is not signed off: signoff-07 ended SIGNOFF FAIL on one
+density window of Metal3, and the port count of the top-layer rule stays
+open as a fault of the command. The targets are the
+specification's. Every figure below comes from one build, route-06: the
+base flow run with `make signoff` from a clean checkout (commit 90f1268
+for the layout, e0faf9e for the sign-off run), from its whole sign-off run
+signoff-07, whose figures `runs/signoff.csv` records, and from the
+project's checks on its database. The record is `runs/release-1.0.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, each way | 800 Mb/s | 800 Mb/s in and out | testbench `test=workload`, signoff-05 |
-| Testbench, mutants | 26 of 30, 14 of 20 | 12 runs pass on the RTL; 27 of 30 and 19 of 20 caught | signoff-05 |
-| Gate-level runs | all runs on both netlists | all pass on both netlists, BIST among them | signoff-05 |
-| Coverage, lines and branches | 90% | 99.2% of lines, 99.0% of branches | signoff-05 |
-| Core clock, func and bist | 7.5 ns | -0.094 ns setup at slow, 6 endpoints | signoff-05 |
-| Test clock, capture and shift | 20 ns | +1.09 ns setup at slow | signoff-05 |
-| Hold, all modes | 0 ns | -0.015 ns at fast, 4 endpoints | signoff-05 |
+| Throughput, each way | 800 Mb/s | 800 Mb/s in, 800 Mb/s out | testbench `test=workload`, signoff-07 |
+| Testbench, mutants | 26 of 30, 14 of 20 | 12 runs pass on the RTL; 29 of 30 and 19 of 20 caught | signoff-07 |
+| Gate-level runs | all runs on both netlists | 24 of 24 pass, BIST and the staggered shift among them | signoff-07 |
+| Coverage, lines and branches | 90% | 99.2% of lines, 99.0% of branches | signoff-07 |
+| Core clock, func and bist | 7.5 ns | +0.531 ns setup at slow (func), +0.531 ns (bist) | signoff-07 |
+| Test clock, capture and shift | 20 ns | +1.481 ns (capture), +1.720 ns (shift) setup at slow | signoff-07 |
+| Hold, all modes and corners | 0 ns | +0.021 ns at worst (fast corner); [func](runs/hold-func.rst), [shift](runs/hold-shift.rst) | signoff-07, `make mode-reports` |
 | Setup / hold uncertainty | 225 (core), 400 (test) / 50 ps | in the constraints | `constraints/` |
-| Skew within a domain and across shift groups | 0.6 ns | 0.58 ns slow, 0.41 ns fast | route-04, `make check-clock-skew` |
-| Clock insertion from pad | 3.5 ns | 3.25 ns (core), 3.29 ns (test) slow | route-04, `make check-clock-skew` |
-| Hold buffers | under 8% of cell area | 1.75% | route-04, `make check-hold-share` |
-| Starting utilization | 52% | 52.0% | route-04, `make check-utilization` |
-| Scan chains | 6, lengths within 5% | 6 chains of 1,505 and 1,506 flops in 3 groups, shift simulation passes | route-04, `make check-chain-balance check-scan-shift` |
-| Static IR drop, shift | 2% per rail | VDD 0.21%, VSS 0.16% | route-04, `make check-ir-shift` |
-| Static IR drop, functional | 1.6% at the workload's power | 0.51% at 138.7 mW | signoff-05 |
-| DRC, LVS, density, antenna | no marker | none from the kit's main and density decks; LVS 25 of 25 items; no antenna net | signoff-05 |
-| Electrical | the kit's limits | fanout 32 at three clock buffers, slew at 6 macro BIST inputs, capacitance at 2 buffers | signoff-05 |
+| Skew within a domain and across shift groups | 0.6 ns | 0.45 ns slow, 0.26 ns fast | route-06, `make check-clock-skew` |
+| Clock insertion from pad | 3.5 ns | 3.35 ns (core), 3.39 ns (test) slow | route-06, `make check-clock-skew` |
+| Hold buffers | under 8% of cell area | 2.28% (1,489 cells) | route-06, `make check-hold-share` |
+| Die area | at most 7,290,000 um2 | 7,288,252 um2 (4,025.28 x 1,810.62 um) | signoff-07 |
+| Starting utilization | 52% | 52.10% at floorplan | route-06, `make check-utilization` |
+| Cells | 64,000 | 51,362 after synthesis, 58,757 placed | signoff-07 |
+| Scan chains | 6, lengths within 5% | 6 chains of 1,509 and 1,510 flops in 3 groups, shift simulation passes | route-06, `make check-chain-balance check-scan-shift` |
+| Static IR drop, shift | 2% per rail | VDD 0.17%, VSS 0.18%; [report](runs/ir-shift.rst) | route-06, `make check-ir-shift` |
+| Static IR drop, functional | 1.6% at the workload's power | 0.56% (6.77 mV) at 140.4 mW; [report](runs/ir-func.rst) | signoff-07 |
+| DRC, LVS, density, antenna | no marker | one marker: Metal3 with its fill under 25% in the 800 um window at (3,200, 800) um (M3Fil.h); no other from the kit's main and density decks; LVS 25 of 25 items; no antenna net; no router violation | signoff-07 |
+| Electrical | the kit's limits | every slew, capacitance and fanout within its limit | signoff-07 |
+| Signal routing layers | Metal5 at most | no core wire or via above Metal5 (`make check-top-layer`); the command's count of the 54 ports on the bond pads stays open | route-06, signoff-07 |
 
 ## Building and testing
 
@@ -56,8 +61,8 @@ reference model's self-test, the sign-off command's lock, design, bench,
 mutant and coverage checks, the physical flow through placement with its
 checks, the sign-off command's early checks on the placed database, and
 the project's floorplan and scan check with its failure demonstration. On
-a clean checkout of commit 6087076 with an empty HOME and the flow at four
-cores it took 16 minutes and ended `ci: 8 passed, 0 failed`.
+a clean checkout of commit acac12e with an empty HOME it took 22 minutes,
+beside a flow run on the same machine, and ended `ci: 8 passed, 0 failed`.
 
 Other targets:
 
@@ -68,10 +73,12 @@ Other targets:
 | `make model` | Murphi models of the frame hand-off and bank swap (outside CI; installs `rumur`) |
 | `make synth`, `make floorplan`, `make place` | Physical flow stages, each rerun only when its inputs change |
 | `make cts`, `make grt`, `make route`, `make gds` | Clock tree, global and detailed routing, and the final GDS with seal ring and fill |
-| `make signoff` | Builds the GDS, then runs the whole sign-off and the project's checks; about three hours at eight cores from a clean checkout, by the stage times of route-03 and signoff-05 |
+| `make signoff` | Builds the GDS, then runs the whole sign-off (recorded in `runs/signoff.csv`), the project's checks and their failure demonstrations, the hand-off views and the mode reports; about four hours at eight cores from a clean checkout, by the stage times of route-06 |
+| `make views` | Hand-off views of the final database in `build/views`, each read back by a tool (`make views-fault` shows the check failing) |
+| `make mode-reports` | Hold and IR reports of func and shift and the worst paths of each mode, written into `runs/` from a sign-off run |
 | `make early` | Early sign-off of the constraints on the placed database |
 | `make checks`, `make check-faults` | The project's own checks and their failure demonstrations |
-| `make pinout` | Regenerates `doc/pinout.rst` from the placed design |
+| `make pinout` | Regenerates `doc/pinout.rst` from the floorplan and the scan chains of the build |
 
 Build results go to `build/`, which may be a link to a cache folder.
 The sign-off configuration judges the flow variant `base` unless another
@@ -100,37 +107,61 @@ sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 
 ## RTL freeze
 
-The RTL was frozen at commit c82a08f. Commit 167a286 changed it once
-since, for the equiv miss of signoff-02: each macro now takes the gated
-clock of its column's shift group, as the layout gives it, in place of
-group 0's. A later change to `rtl/` needs a reason from a report, a
-review finding or a failing test, named in its commit.
+The RTL was frozen at commit c82a08f. It has changed twice since, each
+time for a named report. Commit 167a286, for the equiv miss of
+signoff-02, clocks each macro from its column's shift group, as the layout
+gives it. Commit 8d71e40, for the six worst setup paths of signoff-05,
+gives each lane its own copy of the frame start register, in place of one
+copy for eight lanes. A later change to `rtl/` needs a reason from a
+report, a review finding or a failing test, named in its commit.
 
 ## Status
 
-Closed: specification, interface and review table; Murphi models of the
-frame hand-off and bank swap; RTL of every unit at full size; a
-self-checking testbench with a reference model, passing with the mutant
-bars and 99% coverage, all in CI; constraints by mode; the physical flow
-from RTL to a routed GDS with scan, clock taps, seal ring and fill, with
-no router or antenna violation; clock skew and insertion; every
-gate-level run on both netlists; equivalence; DRC, density and LVS of the
-route-04 GDS; the project's checks, each with a failure demonstration
-(`make checks check-faults`, both run on the route-04 database); a whole
-sign-off run, recorded.
+signoff-07 on route-06 ended `SIGNOFF FAIL phenakite (not signed off): 27
+passed; failed: drc; open: routing`. Release 1.0 is therefore not signed
+off. The one DRC marker is a density window: Metal3 with its fill covers
+less than 25% of the 800 x 800 um window at (3,200, 800) um (M3Fil.h), in
+the east end region, where route-04 had passed. The fill step
+(`flow/seal_fill.py`) adds no Metal3 fill beyond its strips, and the next
+step is to fill Metal3 to the window's bar there.
 
-Open, from signoff-05 on route-04 (`signoff/pending`):
-- Func and bist setup, -0.094 ns on 6 paths from the output timer to the
-  lane hand-off registers 2 mm away.
-- Hold, -0.015 ns at 4 endpoints in every mode, left by the clock balance
-  on the trial global route, which follows the tree's hold repair.
-- Fanout 32 at the first buffer of three small tap trees, against 8.
-  Commit bdf08fd splits such loads after the tree; it was run to the tree
-  stage only, where the widest clock fanout fell to 8.
-- Slew at six macro BIST inputs and capacitance at two placement buffers.
-- The ports on the bond pads' TopMetal2 against the Metal5 routing bound,
-  which the specification sets for core routing.
-- The routed repair (`flow/eco.tcl`) is off, because its incremental
-  detailed route did not converge on route-02; it was not tried since.
+Closed, in route-06 and signoff-07: setup and hold in every mode at every
+corner, with the flow's own timing within 1 ps of sign-off's; the
+electrical limits, with clock fanout at 8 or less; router, antenna and LVS
+checks, and every DRC and density rule but the one window above; equivalence, crossings, the power grid and IR drop
+in both cases; clock skew of 0.45 ns and insertion of 3.39 ns at most, by
+the project's clock check on sign-off's timing setup; every gate-level
+run on both netlists; the mutant bars (29 of 30, 19 of 20) and coverage;
+the project's checks with their failure demonstrations; the hand-off
+views, each read back; the reports of func and shift.
+
+Open:
+- The Metal3 density window above (signoff-07, `drc`).
+- `routing:top_layer` (`signoff/pending`) stays open with a reason that starts with `tool:`.
+  The sign-off command counts the 54 signal ports, which sit on the bond
+  pads' TopMetal2 as every padded chip of this kit has them, against the
+  Metal5 bound. The project's `make check-top-layer`
+  (`scripts/check_top_layer.py`) stands in: it fails on any signal or
+  clock wire or via above Metal5 outside the pad cells, found none on
+  route-06, and is seen to fail on a damaged copy in `make check-faults`.
+
+Known weaknesses, written down and not fixed here:
+- Mutant 18 (a connection memory's read enable held high) survives. It
+  shows at the ports only in capture mode, through an output that the
+  specification leaves undefined (`doc/test_plan.rst`).
+- Mutant 95 is argued equivalent in the test plan, but the sign-off
+  command's proof of it timed out.
+- Reading the RTL for the interface specification raised two points that
+  no test settles. A counter clear in the same cycle as a counted event
+  keeps the event in the packet counters and loses it in the lane
+  counters, as the interface specification now states (section 13.4).
+  A STATUS reply can go out one configuration frame late, or not at all,
+  if lane 0 drifts past its hand-off margin while another lane is the
+  reference, because the status queue is then popped before the push;
+  the specification assumes lane 0 within its margin.
+- The routed repair routes every signal net again, because the router
+  cannot read back its own pin-access jogs at the macro pins (DRT-1010);
+  it takes about 48 minutes at eight cores.
+- The kit's extra-rule decks are left out of sign-off (above).
 
 The runs and their records are in `runs/index.rst`.
