@@ -138,15 +138,18 @@ density(5, "GatPoly")
 # Metal2 carries most of the routing between the macros, where the 3 um
 # tiles find little room and 800 um windows fell under 25%. Its gaps then
 # take upright strips and squares of the filler's minimum width of 1 um,
-# 0.5 um clear of the wires and of the tiles already placed.
+# 0.5 um clear of the wires and of the tiles already placed. Metal3 gets
+# the same in its own direction, since one window of route-06 in the east
+# end region fell to under 25% (M3Fil.h).
 for layer, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
     keep = shapes(layer, in_macros=(layer == 67)).sized(um(0.6))
     if layer != 67:
         keep += macros.sized(um(1.0))
     placed = fill(layer, keep, 3.0, 3.0, 4.2, 4.2)
-    if layer == 10:
+    strips = {10: (1.0, 4.0, 1.5, 4.5), 30: (4.0, 1.0, 4.5, 1.5)}
+    if layer in strips:
         wires = shapes(layer, in_macros=False).sized(um(0.5)) + macros.sized(um(1.0))
-        for size_x, size_y, pitch_x, pitch_y in ((1.0, 4.0, 1.5, 4.5), (1.0, 1.0, 1.5, 1.5)):
+        for size_x, size_y, pitch_x, pitch_y in (strips[layer], (1.0, 1.0, 1.5, 1.5)):
             keep = wires + placed.sized(um(0.5))
             placed += fill(layer, keep, size_x, size_y, pitch_x, pitch_y)
     density(layer, name, layer == 67)
