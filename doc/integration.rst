@@ -16,12 +16,14 @@ line format, packets, registers and status pages are given in the
 Phenakite-CDR interface specification, and its architecture, clocking and
 budgets in the Phenakite-CDR specification.
 
-The chip is not signed off. The layout described here is that of run route-04,
+The chip is not signed off. The layout described here is that of run route-06,
 and every power, IR-drop and timing figure below names the run that made it,
-which is the whole sign-off run signoff-05 on route-04 unless stated
-otherwise. route-04 was built from the RTL of commit 167a286. The present RTL
-also gives each lane its own copy of the frame start register (commit
-8d71e40), and no layout has been built from it yet.
+which is the whole sign-off run signoff-07 on route-06 unless stated
+otherwise. route-06 was built from the present RTL, which gives each lane its
+own copy of the frame start register (commit 8d71e40). signoff-07 ended
+``SIGNOFF FAIL`` with 27 checks passed, the DRC check failed on one Metal3
+density window and the routing check left open. Both items are described in
+Section 10.
 
 2 Pad ring
 ==========
@@ -29,12 +31,13 @@ also gives each lane its own copy of the frame start register (commit
 2.1 Die
 -------
 
-The die of route-04 measures 4,025.28 x 1,810.62 um, and its core 3,322.56 x
-1,107.54 um. The kit's seal ring runs along the die edge, and the layout is
-filled to the kit's density rules. The 74 pad cells stand in one row along each
-edge between the kit's corner cells, and each carries a 70 um bond pad on
-TopMetal2. Pad centres are 111 um apart on the long edges and 156 um apart on
-the short edges.
+The die of route-06 measures 4,025.28 x 1,810.62 um, and its core 3,322.56 x
+1,107.54 um (signoff-07). The kit's seal ring runs along the die edge, and the
+layout is filled to the kit's density rules except in one Metal3 window
+(Section 10). The 74 pad cells stand in one row along each edge between the
+kit's corner cells, and each carries a 70 um bond pad on TopMetal2. Pad
+centres are 111 um apart on the long edges and 156 um apart on the short
+edges.
 
 2.2 Pad order
 -------------
@@ -122,8 +125,8 @@ run or stop. Sign-off times it held still.
 ============  ==========  ===========  ==================  ====================================
 Clock         Frequency   Period       Source              Insertion from the pad, slow
 ============  ==========  ===========  ==================  ====================================
-``core_clk``  133.33 MHz  7.5 ns       Board oscillator    3.26 ns (signoff-05)
-``test_clk``  50 MHz      20 ns        Tester              3.30 ns (signoff-05)
+``core_clk``  133.33 MHz  7.5 ns       Board oscillator    3.35 ns (route-06)
+``test_clk``  50 MHz      20 ns        Tester              3.39 ns (route-06)
 ============  ==========  ===========  ==================  ====================================
 
 The data inputs carry no clock. Each ``rx_data`` pin passes a two-flop
@@ -264,9 +267,9 @@ the rising edge of ``test_clk`` at its pad:
   same number of bits. ``scan_en`` then falls, and the next edge captures in
   all groups at once.
 
-A full load or unload takes 3 x 1,506 = 4,518 edges (90.4 us at 50 MHz),
-since the longest chains hold 1,506 flops. In a chain of 1,505 flops the first
-bit shifted in is a pad bit.
+In route-06 a full load or unload takes 3 x 1,510 = 4,530 edges (90.6 us at
+50 MHz), since the longest chains hold 1,510 flops. In a chain of 1,509 flops
+the first bit shifted in is a pad bit.
 
 5.3 Chain map
 -------------
@@ -274,15 +277,15 @@ bit shifted in is a pad bit.
 There are six chains in three groups. The groups are three regions of the core
 from west to east, split by flop count, and group *g* holds chains 2 *g* and
 2 *g* + 1, so no chain crosses a group. Together the chains hold every flop
-except the synchronizers' first stages and the shift sequencer. In route-04
-they hold 1,505 or 1,506 flops and the group bounds lie at x = 1,558.1 um and
-x = 2,477.9 um. The length, group, test-clock edge and scan pins of each chain
+except the synchronizers' first stages and the shift sequencer. In route-06
+they hold 1,509 or 1,510 flops and the group bounds lie at x = 1,552.6 um and
+x = 2,515.3 um. The length, group, test-clock edge and scan pins of each chain
 are given in the Pinout and chain map, Section 2, which is generated from the
 flow's chain report.
 
-The project's scan shift simulation ran 1,602 random bits through every chain
-of the route-04 netlist with the staggered groups, and each chain returned
-them at its mapped length with no change off its group's edges (route-04,
+The project's scan shift simulation ran 1,606 random bits through every chain
+of the route-06 netlist with the staggered groups, and each chain returned
+them at its mapped length with no change off its group's edges (route-06,
 ``make check-scan-shift``).
 
 6 Memory self-test
@@ -300,13 +303,13 @@ after the reset ends (28.9 us), and ``tx_data[1]`` (fail) takes its value at
 the same edge: high if any read differed from the word written. Both hold
 until the next reset, so the tester strobes ``tx_data[1]`` at any time after
 ``tx_data[0]`` is high. A reset during the test restarts it. The testbench
-measured the 3,850 cycles on the RTL and on both netlists of route-04
-(signoff-05).
+measured the 3,850 cycles on the RTL and on both netlists of route-06
+(signoff-07).
 
 7 Power and IR drop
 ===================
 
-Power was computed in signoff-05 on the route-04 netlist with its extracted
+Power was computed in signoff-07 on the route-06 netlist with its extracted
 parasitics at the typical corner (1.20 V, 25 C), with the activity of the
 testbench's workload run. In that run every lane carries alternating bits and
 every slot is routed, for 140.96 us. The power is shared out as below.
@@ -314,32 +317,33 @@ every slot is routed, for 140.96 us. The power is shared out as below.
 ================  ==========  ==========
 Part              Power (mW)  Run
 ================  ==========  ==========
-Clock network     48.0        signoff-05
-Registers         50.2        signoff-05
-Macros            20.4        signoff-05
-Pads              16.4        signoff-05
-Logic             3.7         signoff-05
-Total             138.7       signoff-05
+Clock network     49.5        signoff-07
+Registers         50.3        signoff-07
+Macros            20.4        signoff-07
+Pads              16.4        signoff-07
+Logic             3.8         signoff-07
+Total             140.4       signoff-07
 ================  ==========  ==========
 
-Leakage is 0.016 mW of the total. The static IR drop was judged in two cases,
-with the six VDD and six VSS pads as the only sources, and the results are
-below. The functional limit is 2% at 1.25 times the workload's power, which is
-1.6% at the workload's power (Phenakite-CDR specification, Section 11). The
+Leakage is 0.016 mW of the total (signoff-07). The static IR drop was judged
+in two cases, with the six VDD and six VSS pads as the only sources, and the
+results are below. The pads' own current is left out of the functional case.
+The functional limit is 2% at 1.25 times the workload's power, which is 1.6%
+at the workload's power (Phenakite-CDR specification, Section 11). The
 shift case has half of the flops toggling at the group rate and is judged by
 the project's own script.
 
 ===========  ========  ===============  ===============  =====  =====================================
 Case         Power     VDD drop         VSS drop         Limit  Run
 ===========  ========  ===============  ===============  =====  =====================================
-Functional   138.7 mW  5.6 mV (0.47%)   6.2 mV (0.51%)   1.6%   signoff-05
-Shift        32.7 mW   2.6 mV (0.21%)   1.9 mV (0.16%)   2%     route-04, ``make check-ir-shift``
+Functional   140.4 mW  6.16 mV (0.51%)  6.77 mV (0.56%)  1.6%   signoff-07
+Shift        32.9 mW   1.99 mV (0.17%)  2.12 mV (0.18%)  2%     route-06, ``make check-ir-shift``
 ===========  ========  ===============  ===============  =====  =====================================
 
 8 Timing
 ========
 
-signoff-05 timed route-04 in all four modes at the slow, typical and fast
+signoff-07 timed route-06 in all four modes at the slow, typical and fast
 corners, with extracted parasitics and 5% on-chip variation. The port budgets
 are those of the Phenakite-CDR specification, Section 12.2, and the worst
 slacks are listed below.
@@ -347,15 +351,16 @@ slacks are listed below.
 ===========  ==============  =============  ==========
 Mode         Setup, slow     Hold, fast     Run
 ===========  ==============  =============  ==========
-``func``     -0.094 ns       -0.015 ns      signoff-05
-``bist``     -0.094 ns       -0.015 ns      signoff-05
-``capture``  +1.089 ns       -0.015 ns      signoff-05
-``shift``    +1.089 ns       -0.015 ns      signoff-05
+``func``     +0.531 ns       +0.021 ns      signoff-07
+``bist``     +0.531 ns       +0.021 ns      signoff-07
+``capture``  +1.481 ns       +0.112 ns      signoff-07
+``shift``    +1.720 ns       +0.112 ns      signoff-07
 ===========  ==============  =============  ==========
 
-Setup misses at 6 endpoints and hold at 4, by 0.50 ns and 0.05 ns in all.
-Clock skew was 0.58 ns at slow and 0.41 ns at fast, within each domain and
-across the shift groups (route-04, ``make check-clock-skew``).
+Setup and hold are met in every mode at every corner. Clock skew was 0.45 ns
+at slow and 0.26 ns at fast, within each domain and across the shift groups,
+and the insertion from the pad was 1.53 ns (``core_clk``) and 1.55 ns
+(``test_clk``) at fast (route-06, ``make check-clock-skew``).
 
 9 Hand-off views
 ================
@@ -386,33 +391,29 @@ File                          Contents                                          
                               the routed netlist                                  order that sign-off reads them
 ============================  ==================================================  ==============================================
 
-The views carry the open items of the run that they come from (Section 10).
+All 14 views of route-06 were read back. The views carry the open items of the
+run that they come from (Section 10).
 
 10 Open items
 =============
 
-The open items of signoff-05 on route-04 are listed below, and each stands
-in the sign-off pending list.
+signoff-07 on route-06 leaves the two items below.
 
-* Setup in ``func`` and ``bist``, -0.094 ns on 6 paths from the output frame
-  timer to lane hand-off registers up to 2 mm away. The present RTL gives each
-  lane its own frame start register for these paths, which no layout has used
-  yet.
-* Hold, -0.015 ns at 4 endpoints in every mode, left by the clock balance on
-  the trial global route, which follows the tree's hold repair.
-* Fanout 32 at the first buffer of three small clock tap trees, against 8. The
-  split of such loads after the tree (commit bdf08fd) has been run to the tree
-  stage only.
-* Slew up to 0.72 ns against 0.60 ns at six macro BIST inputs at slow, and
-  capacitance at two placement buffers (317 fF and 616 fF against 300 fF and
-  600 fF).
-* The 54 signal ports sit on the bond pads' TopMetal2, above the Metal5
-  routing bound that the specification sets for core routing. No core signal
-  is routed above Metal5.
+* DRC, one density window. Metal3 with its fill covers less than the 25% that
+  rule M3Fil.h asks of the 800 x 800 um window at (3,200, 800) um, in the east
+  end region. The fill step adds no Metal3 fill beyond its strips there. No
+  other marker was found by the kit's main and density decks.
+* Routing, ``routing:top_layer``, which stands in the sign-off pending list.
+  The sign-off command counts the 54 signal ports, which sit on the bond pads'
+  TopMetal2 as on every padded chip of this kit, against the Metal5 bound that
+  the specification sets for core routing. The project's top-layer check
+  stands in for it and passed on route-06 (``make check-top-layer``), with no
+  core signal or clock wire or via above Metal5.
 
 Two further points are open outside the sign-off. The routed repair of the
-flow is off, because its incremental detailed route did not converge on
-route-02, and it has not been tried since. The kit's extra-rule decks are left
-out of the whole sign-off, as for a release of this size. Their latch-up deck
-has run on clips of the pad ring but not on a whole GDS since the supply
-straps were redrawn.
+flow removes every signal wire and routes again from the global route,
+because the router cannot read back its own pin-access jogs at the macro pins
+(DRT-1010). In route-06 this took 48 minutes at eight cores. The kit's
+extra-rule decks are left out of the whole sign-off, as for a release of this
+size. Their latch-up deck has run on clips of the pad ring but not on a whole
+GDS since the supply straps were redrawn.
