@@ -54,7 +54,7 @@ first run's script was not recorded, and the Yosys commands below were
 reconstructed from the description in section 1. The rerun gives exactly
 the 8,713 flip-flops and the 669,000 um2 of section 1, and 30,257
 standard cells, which is 61 fewer. Its netlist and those of section 3.3
-are kept in ``/var/cache/phenakite/h5``.
+are not kept; the commands below make them again.
 
 .. code-block:: text
 
