@@ -21,9 +21,10 @@ and every power, IR-drop and timing figure below names the run that made it,
 which is the whole sign-off run signoff-07 on route-06 unless stated
 otherwise. route-06 was built from the present RTL, which gives each lane its
 own copy of the frame start register (commit 8d71e40). signoff-07 ended
-``SIGNOFF FAIL`` with 27 checks passed, the DRC check failed on one Metal3
-density window and the routing check left open. Both items are described in
-Section 10.
+``SIGNOFF FAIL`` on one Metal3 density window. With Metal3 fill added in the
+GDS, the whole run signoff-08 on the same database ended ``SIGNOFF OPEN``
+with 28 checks passed and only the routing check's top-layer item open
+(Section 10).
 
 2 Pad ring
 ==========
@@ -33,8 +34,7 @@ Section 10.
 
 The die of route-06 measures 4,025.28 x 1,810.62 um, and its core 3,322.56 x
 1,107.54 um (signoff-07). The kit's seal ring runs along the die edge, and the
-layout is filled to the kit's density rules except in one Metal3 window
-(Section 10). The 74 pad cells stand in one row along each edge between the
+layout is filled to the kit's density rules (signoff-08). The 74 pad cells stand in one row along each edge between the
 kit's corner cells, and each carries a 70 um bond pad on TopMetal2. Pad
 centres are 111 um apart on the long edges and 156 um apart on the short
 edges.
@@ -397,12 +397,10 @@ run that they come from (Section 10).
 10 Open items
 =============
 
-signoff-07 on route-06 leaves the two items below.
+signoff-08 on route-06 leaves the item below. signoff-07 had also failed
+on one Metal3 density window (M3Fil.h), which the Metal3 fill of commit
+870b01f closed.
 
-* DRC, one density window. Metal3 with its fill covers less than the 25% that
-  rule M3Fil.h asks of the 800 x 800 um window at (3,200, 800) um, in the east
-  end region. The fill step adds no Metal3 fill beyond its strips there. No
-  other marker was found by the kit's main and density decks.
 * Routing, ``routing:top_layer``, which stands in the sign-off pending list.
   The sign-off command counts the 54 signal ports, which sit on the bond pads'
   TopMetal2 as on every padded chip of this kit, against the Metal5 bound that

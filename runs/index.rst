@@ -60,6 +60,7 @@ route-05    GDS                 +0.62     0.00      +0.03      0         0      
 signoff-06  Whole sign-off      --        --        --         --        9,919  --          route-05.rst
 route-06    GDS                 +0.53     0.00      +0.02      0         0      1,067,444   route-05.rst
 signoff-07  Whole sign-off      +0.53     0.00      +0.02      --        1      1,067,444   route-05.rst
+signoff-08  Whole sign-off      +0.53     0.00      +0.02      --        0      1,067,444   route-05.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -75,4 +76,5 @@ The slacks of route-05 and route-06 are the flow's reports, which time
 each mode at each corner in a session of its own on the extracted layout
 with sign-off's capacitance scale. cts-14 repairs no hold, which waits for
 global routing. The DRC count of signoff-06 is the routing rules' markers
-of its run, which was stopped before the kit's decks.
+of its run, which was stopped before the kit's decks. signoff-08 ran on
+the database of route-06 with Metal3 fill added in the GDS.

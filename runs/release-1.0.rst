@@ -14,7 +14,8 @@ on it (``runs/route-05.rst``). They were made from a clean checkout with an
 empty build folder, at eight cores: ``make gds`` from commit 3c02a31 up to
 detailed routing, then ``make signoff`` at commit 90f1268 from the routed
 repair on, and the sign-off run, checks, views and reports of ``make
-signoff`` at commit e0faf9e. Commits pulled into the checkout between
+signoff`` at commit e0faf9e, and the GDS stage and signoff-08 at commit
+870b01f. Commits pulled into the checkout between
 these steps changed no input of a stage that had already run. The stage
 times are those of section 1 of the run record, about 3 hours 10 minutes
 of layout in all, with one routed repair.
@@ -22,19 +23,22 @@ of layout in all, with one routed repair.
 2 Verdict
 =========
 
-The whole sign-off run signoff-07 ended as below, so release 1.0 is not
-signed off.
+The whole sign-off run signoff-07 ended SIGNOFF FAIL on one Metal3 density
+window (M3Fil.h) in the east end region. The fill step was extended to
+Metal3 (commit 870b01f), the GDS stage ran again, and the whole run
+signoff-08 on the same database ended as below.
 
 .. code-block:: text
 
-   SIGNOFF FAIL phenakite (not signed off): 27 passed; failed: drc;
-     open: routing; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN phenakite (not signed off): 28 passed; open: routing;
+     not applicable: frozen, rebuilt, levels, faults, record
 
-The DRC failure is one Metal3 density window (M3Fil.h) in the east end
-region. The open item is the command's count of the ports on the bond
-pads' TopMetal2, listed in ``signoff/pending`` with a reason that starts
-with ``tool:``, for which the project's ``make check-top-layer`` stands in
-and passed.
+The open item is the command's count of the ports on the bond pads'
+TopMetal2, listed in ``signoff/pending`` with a reason that starts with
+``tool:``, for which the project's ``make check-top-layer`` stands in and
+passed. Release 1.0 is therefore not signed off by the command, and no
+other item stays open. Every figure below is unchanged between the two
+runs except the DRC count.
 
 3 Figures
 =========
@@ -118,7 +122,7 @@ Every figure of the README's table is listed below with its source.
      - signoff-07
    * - DRC, LVS, density, antenna
      - no marker
-     - one Metal3 density window (M3Fil.h); LVS 25 of 25; no antenna net
+     - none from the kit's main and density decks (signoff-08); LVS 25 of 25; no antenna net
      - signoff-07
    * - Electrical
      - the kit's limits

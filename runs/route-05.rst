@@ -239,3 +239,23 @@ commands): four-state, utilization 52.10%, chain balance (1,509 to 1,510
 flops), scan shift, hold buffers 2.28% of 1,067,444 um2, clock skew,
 IR in shift (0.17% and 0.18%) and the top-layer check, and every check
 failed on its damaged input. ``make views`` read back all 14 views.
+
+8 Metal3 fill and signoff-08
+============================
+
+The fill step now puts Metal3 strips of 4 x 1 um and squares of 1 um in
+the gaps between its 3 um tiles, as it did on Metal2 (commit 870b01f). The
+GDS stage of route-06 ran again with it, in 1,828 s, and Metal3 came to
+43.7% of the die, from 40.5%. The whole sign-off ran again on that GDS and
+the unchanged database (signoff-08, ``-j 13``, ``--record``, 38 minutes):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2276 s
+   SIGNOFF OPEN phenakite (not signed off): 28 passed; open: routing;
+     not applicable: frozen, rebuilt, levels, faults, record
+
+The one open item is ``routing:top_layer``, listed in ``signoff/pending``
+as a fault of the command. The project's checks, views and reports were
+not run again, since the database is the one they read; only the fill in
+the GDS changed, and ``make views`` copies that GDS.

@@ -22,14 +22,18 @@ twelve macros stand in three columns between them.
 
 ## Targets and results
 
-The design is not signed off: signoff-07 ended SIGNOFF FAIL on one
-density window of Metal3, and the port count of the top-layer rule stays
-open as a fault of the command. The targets are the
+The design is not signed off in the sign-off command's sense: its last
+whole run, signoff-08, ended SIGNOFF OPEN, and its one open item is the
+command's count of the ports on the bond pads, a fault of the command
+(below). The targets are the
 specification's. Every figure below comes from one build, route-06: the
 base flow run with `make signoff` from a clean checkout (commit 90f1268
 for the layout, e0faf9e for the sign-off run), from its whole sign-off run
 signoff-07, whose figures `runs/signoff.csv` records, and from the
-project's checks on its database. The record is `runs/release-1.0.rst`.
+project's checks on its database. signoff-07 failed on one Metal3 density
+window; signoff-08 ran whole again on the same database with Metal3 fill
+added in the GDS (commit 870b01f) and passed every DRC and density rule.
+The record is `runs/release-1.0.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -50,7 +54,7 @@ project's checks on its database. The record is `runs/release-1.0.rst`.
 | Scan chains | 6, lengths within 5% | 6 chains of 1,509 and 1,510 flops in 3 groups, shift simulation passes | route-06, `make check-chain-balance check-scan-shift` |
 | Static IR drop, shift | 2% per rail | VDD 0.17%, VSS 0.18%; [report](runs/ir-shift.rst) | route-06, `make check-ir-shift` |
 | Static IR drop, functional | 1.6% at the workload's power | 0.56% (6.77 mV) at 140.4 mW; [report](runs/ir-func.rst) | signoff-07 |
-| DRC, LVS, density, antenna | no marker | one marker: Metal3 with its fill under 25% in the 800 um window at (3,200, 800) um (M3Fil.h); no other from the kit's main and density decks; LVS 25 of 25 items; no antenna net; no router violation | signoff-07 |
+| DRC, LVS, density, antenna | no marker | none from the kit's main and density decks; LVS 25 of 25 items; no antenna net; no router violation | signoff-08 |
 | Electrical | the kit's limits | every slew, capacitance and fanout within its limit | signoff-07 |
 | Signal routing layers | Metal5 at most | no core wire or via above Metal5 (`make check-top-layer`); the command's count of the 54 ports on the bond pads stays open | route-06, signoff-07 |
 
@@ -117,18 +121,18 @@ report, a review finding or a failing test, named in its commit.
 
 ## Status
 
-signoff-07 on route-06 ended `SIGNOFF FAIL phenakite (not signed off): 27
-passed; failed: drc; open: routing`. Release 1.0 is therefore not signed
-off. The one DRC marker is a density window: Metal3 with its fill covers
-less than 25% of the 800 x 800 um window at (3,200, 800) um (M3Fil.h), in
-the east end region, where route-04 had passed. The fill step
-(`flow/seal_fill.py`) adds no Metal3 fill beyond its strips, and the next
-step is to fill Metal3 to the window's bar there.
+signoff-08 on route-06 ended `SIGNOFF OPEN phenakite (not signed off): 28 passed; open: routing`. Every check passed
+except the routing check's top-layer item, which `signoff/pending` lists
+as a fault of the command. Release 1.0 is therefore not signed off by the
+command, and nothing else stays open. signoff-07 had failed on one density
+window, Metal3 with its fill under 25% of the 800 x 800 um window at
+(3,200, 800) um (M3Fil.h); the fill step now adds Metal3 strips and
+squares as on Metal2, which raised Metal3 to 43.7% of the die.
 
-Closed, in route-06 and signoff-07: setup and hold in every mode at every
+Closed, in route-06 and signoff-07 and -08: setup and hold in every mode at every
 corner, with the flow's own timing within 1 ps of sign-off's; the
 electrical limits, with clock fanout at 8 or less; router, antenna and LVS
-checks, and every DRC and density rule but the one window above; equivalence, crossings, the power grid and IR drop
+checks, and every DRC and density rule; equivalence, crossings, the power grid and IR drop
 in both cases; clock skew of 0.45 ns and insertion of 3.39 ns at most, by
 the project's clock check on sign-off's timing setup; every gate-level
 run on both netlists; the mutant bars (29 of 30, 19 of 20) and coverage;
@@ -136,7 +140,6 @@ the project's checks with their failure demonstrations; the hand-off
 views, each read back; the reports of func and shift.
 
 Open:
-- The Metal3 density window above (signoff-07, `drc`).
 - `routing:top_layer` (`signoff/pending`) stays open with a reason that starts with `tool:`.
   The sign-off command counts the 54 signal ports, which sit on the bond
   pads' TopMetal2 as every padded chip of this kit has them, against the
