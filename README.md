@@ -32,8 +32,10 @@ for the layout, e0faf9e for the sign-off run), from its whole sign-off run
 signoff-07, whose figures `runs/signoff.csv` records, and from the
 project's checks on its database. signoff-07 failed on one Metal3 density
 window; signoff-08 ran whole again on the same database with Metal3 fill
-added in the GDS (commit 870b01f) and passed every DRC and density rule.
-The record is `runs/release-1.0.rst`.
+added in the GDS (commit 870b01f), as `make gds` and the sign-off command
+of `make signoff` run them, and passed every DRC and density rule.
+The record is `runs/release-1.0.rst`. Release 1.0 is the design and flow
+of commit 870b01f, with the records and documents of the commits after it.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
