@@ -67,8 +67,8 @@ reference model's self-test, the sign-off command's lock, design, bench,
 mutant and coverage checks, the physical flow through placement with its
 checks, the sign-off command's early checks on the placed database, and
 the project's floorplan and scan check with its failure demonstration. On
-a clean checkout of commit acac12e with an empty HOME it took 22 minutes,
-beside a flow run on the same machine, and ended `ci: 8 passed, 0 failed`.
+a clean checkout of commit 55db535 with an empty HOME it took 14 minutes
+and ended `ci: 8 passed, 0 failed`.
 
 Other targets:
 
