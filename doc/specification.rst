@@ -482,6 +482,9 @@ budget.
 11 Power
 ========
 
+11.1 Grid and IR drop
+---------------------
+
 The core grid uses TopMetal1 and TopMetal2, with Metal1 rails under the rows
 and Metal5 straps across each macro's Metal4 supply pins. Signals route on
 Metal1 to Metal5. A core ring on the top metals joins the six VDD and six VSS
@@ -499,6 +502,54 @@ In route-06 the functional case drops 6.16 mV (0.51%) on VDD and 6.77 mV
 (0.56%) on VSS at the workload's power, against the 1.6% that sign-off
 applies (signoff-07), and the shift case 1.99 mV (0.17%) on VDD and 2.12 mV
 (0.18%) on VSS (``make check-ir-shift``).
+
+11.2 Consumption and its reduction
+----------------------------------
+
+At the workload the release-1.0 layout takes 140.38 mW, of which 16.41 mW is
+in the pads and 123.97 mW on the core grid (signoff-07). The power check's
+groups are listed below.
+
+=================  ========  ===================================================
+Group              mW        Main source
+=================  ========  ===================================================
+Clock network      49.49     Tree buffers, all ``sg13g2_buf_16``, and clock wires
+Sequential         50.31     Clock pins of 9,083 flops, toggling on every edge
+Macros             20.36     Frame stores and connection memories
+Combinational       3.82     Logic, enable multiplexers and repair buffers
+Pads               16.41     Not on the core grid
+=================  ========  ===================================================
+
+Four fifths of the core power is in the clock and the registers, and most
+registers hold for many cycles. Release 1.1 cuts the sources below, largest
+first. The savings are estimated from the flop counts, the Liberty pin
+capacitances and about 5.5 uW per flop clock pin at the workload. The
+measured figures are given in the power record of the release.
+
+===================================  ===========================================  =========
+Source                               Cut                                          Estimate
+===================================  ===========================================  =========
+Tree buffers                         Leaves and lower levels at the smallest      -20 mW
+                                     size that holds slew and skew
+Elastic FIFO stage registers         Clock gate per stage, enabled by its load    -17 mW
+(3,168 flops)
+Deserializers (768 flops)            Clock gate enabled by the decided bit        -3 mW
+Memory self-test (530 flops)         Clock stopped in ``func`` once reset         -3 mW
+Configuration registers              Clock gate per written register              -2 mW
+Leaf nets behind closed gates        No toggling of the gated flops' clock pins   -4 mW
+Clock gates                          About 700 gates, each clocked every cycle    +4 mW
+===================================  ===========================================  =========
+
+Together this is about 45 mW, which would bring the core to about 79 mW
+against the aim of at most 87 mW (30% below release 1.0). Each register clock
+gate is the kit's ``sg13g2_slgcp_1`` and drives at most eight flops, the
+Liberty fanout limit, so that it takes the place of a leaf buffer of the tree
+and adds no stage. Its test enable is the scan mode, so in ``capture`` and
+``shift`` every register gate passes the clock and the chains and their
+staggered shift are unchanged. The 10,544 tie cells, one per load, are shared
+by neighbouring pins within a short distance. They draw only leakage, so this
+saves area and not power. The hold buffers on paths between groups are
+counted in the combinational group and are reviewed after the tree changes.
 
 12 Timing budgets
 =================
