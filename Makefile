@@ -40,6 +40,7 @@ model:
 -include flow/flow.mk
 include mk/checks.mk
 include mk/views.mk
+include mk/power.mk
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,31 @@
+# ------------------------------------------------------------------
+# power.mk      Power records from sign-off and trial stages
+# ------------------------------------------------------------------
+
+POWER_SIGNOFF ?= build/signoff_full
+POWER_RUN     ?= signoff-09
+POWER_RECORD  ?= build/power.rst
+POWER_TITLE   ?= Power at the workload
+
+.PHONY: power-record power-record-fault trial-power
+
+# Groups from the power check's figures, units from its instance table
+power-record:
+	$(PYTHON) scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) \
+	  --netlist $(POWER_SIGNOFF)/layout/final.pg.v --run "$(POWER_RUN)" \
+	  --title "$(POWER_TITLE)" --output $(POWER_RECORD)
+
+# A table with a field that is not a number must stop the record
+power-record-fault:
+	mkdir -p build/fault_power
+	head -50 build/trial/$(TRIAL_NAME)/instances.tsv > build/fault_power/instances.tsv
+	printf 'u_cut\tsg13g2_buf_1\tnot_a_number\t0\t0\t0\n' >> build/fault_power/instances.tsv
+	! $(PYTHON) scripts/power_breakdown.py --trial build/fault_power/instances.tsv \
+	  --netlist build/trial/$(TRIAL_NAME)/signoff/layout/final.pg.v --run fault --output build/fault_power/power.rst
+
+# Estimate of an unrouted stage, e.g. TRIAL_STAGE=4_cts TRIAL_NAME=cts
+TRIAL_STAGE ?= 4_cts
+TRIAL_NAME  ?= $(TRIAL_STAGE)
+trial-power:
+	JOBS=$(JOBS) scripts/trial_power.sh $(FLOW_RESULTS)/$(TRIAL_STAGE).odb $(FLOW_RESULTS)/1_2_yosys.v \
+	  build/trial/$(TRIAL_NAME) "$(TRIAL_NAME)"
