@@ -115,6 +115,10 @@ export PLACE_DENSITY         = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
+# Loads share a tie cell after global placement while their bounding
+# box has a half-perimeter of at most this, in um
+export TIE_SHARE_SPAN = 40
+
 # ------------------------------------------------------------------
 # Placement repair
 # ------------------------------------------------------------------

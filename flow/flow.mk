@@ -78,13 +78,13 @@ floorplan: synth
 	  run RUN_SCRIPT=$(FLOW_DIR)/checks.tcl RUN_LOG_NAME_STEM=2_9_checks FLOW_CHECK_STAGE=floorplan,\
 	  $(FLOW_RESULTS)/floorplan.json)
 
-# Global placement ends with the scan stitching; the checks fail on an
-# unconstrained endpoint, an unmatched SDC name, an illegal macro or
-# placement, and an unconnected supply.
+# Global placement ends with the scan stitching and the sharing of tie
+# cells; the checks fail on an unconstrained endpoint, an unmatched SDC
+# name, an illegal macro or placement, and an unconnected supply.
 place: floorplan
 	$(call flow_stage,place,Design|Placement,\
 	  $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
-	  $(addprefix $(FLOW_DIR)/,setup.tcl scan.tcl place.tcl),\
+	  $(addprefix $(FLOW_DIR)/,setup.tcl scan.tcl place.tcl ties.tcl),\
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_RESULTS)/3_3_place_gp.odb)
 	$(call flow_stage,place-checks,Design,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CHECKS),\
 	  run RUN_SCRIPT=$(FLOW_DIR)/checks.tcl RUN_LOG_NAME_STEM=3_9_checks FLOW_CHECK_STAGE=place,\

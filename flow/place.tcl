@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# place.tcl      Group clocks and scan chains after global placement
+# place.tcl      Clocks, scan chains and ties after global placement
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -9,6 +9,11 @@ source $::env(FLOW_DIR)/scan.tcl
 # Groups and chains follow the placed flops, so the clock pins and the
 # scan path are connected only now.
 scan_stitch $::env(RESULTS_DIR)/scan_chains.json
+
+# Tie sharing
+# The floorplan leaves one tie cell per load. They are shared only after
+# the stitching, which removes the ties on the scan output muxes.
+source $::env(FLOW_DIR)/ties.tcl
 
 # Buffers from timing-driven placement have no supply connection yet
 global_connect

@@ -29,3 +29,20 @@ TRIAL_NAME  ?= $(TRIAL_STAGE)
 trial-power:
 	JOBS=$(JOBS) scripts/trial_power.sh $(FLOW_RESULTS)/$(TRIAL_STAGE).odb $(FLOW_RESULTS)/1_2_yosys.v \
 	  build/trial/$(TRIAL_NAME) "$(TRIAL_NAME)"
+
+# ------------------------------------------------------------------
+# Extra-rule decks
+# ------------------------------------------------------------------
+
+# The kit's extra rules run flat on one thread and take hours on this
+# die, so they run apart from the whole sign-off, with more patience.
+EXTRA_PATIENCE ?= 12
+
+.PHONY: extra-rules
+extra-rules:
+	mkdir -p build/extra_rules
+	sed -e 's/^extra_rules = false/extra_rules = true/' \
+	    -e 's/^design  = "design.json"/design  = "design.json"\npatience = $(EXTRA_PATIENCE)/' \
+	    signoff/phenakite.toml > build/extra_rules/phenakite.toml
+	grep -q '^extra_rules = true' build/extra_rules/phenakite.toml
+	$(SIGNOFF) run build/extra_rules/phenakite.toml --only drc -j 1 --out build/signoff_extra
