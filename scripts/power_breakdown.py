@@ -12,6 +12,7 @@ import argparse
 import json
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 GROUPS = [
@@ -29,6 +30,7 @@ CONN_MEMORY = "RM_IHPSG13_1P_256x48"
 # Units in the order of the data path; the first rule that matches wins
 UNITS = [
     ("Pads", lambda name, cell: cell.startswith("sg13g2_IOPad")),
+    ("Fill, taps and pad ring", lambda name, cell: re.match(r"(sg13g2_(fill|decap|tap|Filler|Corner)|bondpad)", cell) is not None),
     ("Tie cells", lambda name, cell: cell.startswith("sg13g2_tie")),
     ("Clock tree", lambda name, cell: is_clock_tree(name)),
     ("Phase pickers and synchronizers", lambda name, cell: has(name, "u_picker", "u_sync")),
@@ -111,7 +113,7 @@ def trace_units(rows, netlist):
                 found = {}
                 for net in nets_of.get(name, []):
                     for other in neighbours.get(net, []):
-                        if units.get(other) not in (None, "Tie cells", "Clock tree", "Pads"):
+                        if units.get(other) not in (None, "Tie cells", "Clock tree", "Pads", "Fill, taps and pad ring"):
                             found[units[other]] = found.get(units[other], 0) + 1
                 if found:
                     units[name] = max(sorted(found), key=found.get)
@@ -220,6 +222,10 @@ def table(header, rows, widths):
     return out
 
 
+def paragraph(text):
+    return textwrap.fill(text, 76, break_long_words=False, break_on_hyphens=False)
+
+
 def mw(value):
     return f"{value:.2f}"
 
@@ -242,8 +248,8 @@ def write_record(args, figures, rows, unit_names, traced):
         lines += [Path(args.preamble).read_text().rstrip(), ""]
 
     lines += ["1 Groups", "========", "",
-              f"The power of {args.run} is {figures['power_mw']:.2f} mW at the workload, of which",
-              f"{core:.2f} mW is on the core grid and the rest in the pads. Its groups are listed below.", ""]
+              paragraph(f"The power of {args.run} is {figures['power_mw']:.2f} mW at the workload, of which "
+                        f"{core:.2f} mW is on the core grid and the rest in the pads. Its groups are listed below."), ""]
     group_rows = [(label, mw(figures[f"{key}_power_mw"]), f"{100 * figures[f'{key}_power_mw'] / figures['power_mw']:.1f}")
                   for key, label in GROUPS]
     group_rows.append(("Total", mw(figures["power_mw"]), "100.0"))
@@ -256,12 +262,11 @@ def write_record(args, figures, rows, unit_names, traced):
     units = units_of(rows, unit_names, traced)
     ranked = sorted(units.items(), key=lambda item: -item[1]["total"])
     lines += ["", "2 Units", "=======", "",
-              "Each instance of the table is given to a unit by its name and cell. Logic",
-              "and buffers whose names carry no unit go to the unit of the cells that they",
-              "drive, or else of those that drive them, in the layout's netlist (column",
-              "Traced). Register clock gates count in their unit, and the clock tree holds",
-              "the clock mux, the group gates and every tree buffer. The units are ranked",
-              "below by total power.", ""]
+              paragraph("Each instance of the table is given to a unit by its name and cell. Logic and buffers "
+                        "whose names carry no unit go to the unit of the cells that they drive, or else of those "
+                        "that drive them, in the layout's netlist (column Traced). Register clock gates count in "
+                        "their unit, and the clock tree holds the clock mux, the group gates and every tree "
+                        "buffer. The units are ranked below by total power."), ""]
     unit_rows = []
     for rank, (unit, entry) in enumerate(ranked, 1):
         unit_rows.append((rank, unit, entry["count"], entry["traced"], entry["flops"], entry["gates"], mw(entry["internal"]),
