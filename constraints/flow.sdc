@@ -44,10 +44,18 @@ set_timing_derate -late  1.05 -net_delay
 # ------------------------------------------------------------------
 
 # test_mode changes only while rst_n holds the chip in reset, and every
-# sign-off mode holds it by case analysis, so no path from it is timed. Its
-# zero delay only gives it a launching clock.
+# sign-off mode holds it by case analysis. Its zero delay only gives it a
+# launching clock. Its paths get four cycles for setup and no hold check.
+# A false path would leave the test enables of the register clock gates
+# unconstrained, since they take scan_mode, which test_mode alone decodes.
 set_input_delay 0.0 -clock core_clk [get_ports test_mode*]
-set_false_path -from [get_ports test_mode*]
+set_multicycle_path -setup 4 -from [get_ports test_mode*]
+set_false_path -hold -from [get_ports test_mode*]
+
+# The clock mux's select carries no clock. Its arc is cut so that the
+# arrival from test_mode does not enter the clock network, where the tree
+# balance reads the register clock arrivals.
+set_disable_timing -from S -to X [get_cells -hierarchical *u_clock_mux.u_cell]
 
 set_input_delay 8.0 -clock test_clk [get_ports scan_en]
 

@@ -12,7 +12,9 @@ Phenakite-CDR design review
 The plan was read against the requirements by readers who had no part in
 writing it, and each finding below is shown by a concrete failing case. Rows
 R1 to R14 come from the first reading and rows S1 to S4 from a second reading
-of the amended plan. Every fix is now part of the Phenakite-CDR specification
+of the amended plan. Rows G1 to G4 come from a third reading, of the register
+clock gates of release 1.1 (Phenakite-CDR specification, Sections 7.1 and
+11.2), made against the RTL of the change before its first layout. Every fix is now part of the Phenakite-CDR specification
 and, where it is seen at the ports, of the Phenakite-CDR interface
 specification.
 
@@ -130,6 +132,29 @@ S5   serious   A look-alike in the slots that fails its      The aligner follows
                idle check is found again in every frame,     once, so the real header is followed while
                just after the real header has passed, and    the look-alike is checked. Found by the
                the lane never aligns.                        top-level testbench on the first RTL.
+
+G1   serious   Every register gate hangs on group 0's        A gate and its flops form one unit with one   Placement checks,
+               clock in the netlist. The placement step      group, the group boundaries fall between      ``make check-scan-shift``,
+               stops on the first gate, and gated flops      units, and the gate's clock moves to its      ``make check-chain-balance``
+               stitched into another group's chain would     group's gate.
+               shift on the wrong edges (a 6-flop chain
+               unloads after 5 pulses).
+
+G2   serious   A gate in place of a leaf buffer adds 0.19    The gate takes the place of a trunk buffer    ``make check-clock-skew``
+               to 0.41 ns to the gated flops' clock, which   and drives its flops through a leaf buffer
+               takes insertion from 3.39 to about 3.6 ns     of its own, so the gated flops keep the
+               and skew from 0.45 to about 0.65 ns.          number of stages.
+
+G3   serious   The clock check and the tree balance walk     Both walk through register gates, so every    ``make check-clock-skew``,
+               only through buffers, so the flops behind     flop but the three of the shift sequencer     which lists the flops of
+               a gate are left out and the check passes on   is in a group.                                each group
+               about 2,500 of 9,085 flops.
+
+G4   minor     With the test enable at the scan mode, every  None. The test modes require every gate to    The testbench's workload
+               gate is open in ``capture``, so a gate        pass the clock in ``capture``. The enables    and lane runs
+               enable stuck low is not seen by any scan      are covered by the functional runs only.
+               pattern (about 2,000 faults of enable
+               logic).
 ===  ========  ============================================  ============================================  ==============================
 
 2 Checked and found sound

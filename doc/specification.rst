@@ -271,8 +271,11 @@ high. In the other modes the gates' test enables hold all three open.
 
 Below the group gates, the register banks that hold in most cycles have clock
 gates of their own. Each is the kit's latch-based gate behind the clock gate
-wrapper and takes the place of a leaf buffer of the clock tree, so it drives
-at most 8 flops, the kit's fanout limit. A wider register is cut into equal
+wrapper and drives at most 8 flops, the kit's fanout limit, through a leaf
+buffer of its own, since the gate alone cannot drive eight flops within the
+clock slew limit. In the tree the gate takes the place of the trunk buffer
+above that leaf, so a gated flop has as many stages from its tap as an
+ungated one. A wider register is cut into equal
 slices behind gates that share one enable. Every gated register keeps its own
 load condition, so a gate that opens in a cycle without a load changes
 nothing. The test enable of every register gate is the scan mode
@@ -579,8 +582,8 @@ Clock gates                          About 700 gates, each clocked every cycle  
 Together this is about 45 mW, which would bring the core to about 79 mW
 against the aim of at most 87 mW (30% below release 1.0). Each register clock
 gate is the kit's ``sg13g2_slgcp_1`` and drives at most eight flops, the
-Liberty fanout limit, so that it takes the place of a leaf buffer of the tree
-and adds no stage. Its test enable is the scan mode, so in ``capture`` and
+Liberty fanout limit, through a leaf buffer of its own. It takes the place of
+a trunk buffer of the tree and adds no stage (Section 7.1). Its test enable is the scan mode, so in ``capture`` and
 ``shift`` every register gate passes the clock and the chains and their
 staggered shift are unchanged. The 10,544 tie cells, one per load, are shared
 by neighbouring pins within a short distance. They draw only leakage, so this

@@ -275,6 +275,37 @@ proc output_port {net} {
   return ""
 }
 
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return "NULL"
+}
+
+# Flops behind a register clock gate count at their mean x, as the
+# groups are cut
+proc unit_x {flop} {
+  set gate [flop_gate $flop]
+  if {$gate eq ""} {
+    return [center_x $flop]
+  }
+  if {![info exists ::unit_xs([$gate getName])]} {
+    set gated {}
+    foreach iterm [[gate_net $gate] getITerms] {
+      if {![$iterm isOutputSignal] && [regexp {^sg13g2_sdf} [[[$iterm getInst] getMaster] getName]]} {
+        lappend gated [$iterm getInst]
+      }
+    }
+    set ::unit_xs([$gate getName]) [mean_x $gated]
+  }
+  return $::unit_xs([$gate getName])
+}
+
 if {$stage eq "place"} {
   set gate_names [lmap gate [group_gates] {plain_name [$gate getName]}]
   set chains {}
@@ -284,16 +315,13 @@ if {$stage eq "place"} {
     set scan_out [output_port [[$mux findITerm X] getNet]]
     set gates {}
     foreach flop $members {
-      set driver_gate ""
-      foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver_gate [plain_name [[$iterm getInst] getName]]
-        }
-      }
+      set gate [flop_gate $flop]
+      set driver [clock_driver [expr {$gate eq "" ? $flop : $gate}]]
+      set driver_gate [expr {$driver eq "NULL" ? "" : [plain_name [$driver getName]]}]
       dict incr gates [lsearch -exact $gate_names $driver_gate]
     }
     set names [lmap flop $members {plain_name [$flop getName]}]
-    set xs [lmap flop $members {um [center_x $flop]}]
+    set xs [lmap flop $members {um [unit_x $flop]}]
     set x_range [json_list [list [format %.2f [tcl::mathfunc::min {*}$xs]] [format %.2f [tcl::mathfunc::max {*}$xs]]]]
     lappend chains [json_object [list chain $c scan_in [json_string $scan_in] x_range $x_range \
       scan_out [json_string $scan_out] length [llength $members] \

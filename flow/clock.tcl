@@ -341,6 +341,31 @@ foreach gate $gates gate_x $gate_xs {
   [gate_net $gate] rename "clock_group_$group"
 }
 
+# ------------------------------------------------------------------
+# Register clock gates
+# ------------------------------------------------------------------
+
+# A register clock gate takes the place of a trunk buffer in the tree.
+# The tree builder sees the gated flops on the tap instead of the gate,
+# so that it clusters them with the others, and clock_repair.tcl hangs
+# each gate back above the leaf buffers that took its flops.
+set ::gated_flops [dict create]
+foreach gate [register_gates] {
+  set clock [$gate findITerm CLK]
+  set tap_net [$clock getNet]
+  set flops {}
+  foreach iterm [[gate_net $gate] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $tap_net
+      lappend flops [[$iterm getInst] getName]
+    }
+  }
+  $clock disconnect
+  dict set ::gated_flops [$gate getName] $flops
+}
+utl::info FLW 982 "[dict size $::gated_flops] register clock gates taken off the taps for the tree."
+
 detailed_placement
 foreach inst [concat [list $mux] $gates $spine $feeds] {
   $inst setPlacementStatus FIRM
@@ -351,6 +376,7 @@ global_connect
 # net to fit the central channel.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets -apply_ndr none \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -buf_list $::env(CTS_BUF_LIST)]
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)]
 utl::info FLW 980 [format "Clock mux at x %.1f um, group gates at x %s um on y %.1f um, %d spine and %d feed buffers." \
   [um $mux_x] [lmap x $gate_xs {format %.0f [um $x]}] [um $channel_y] [llength $spine] [llength $feeds]]

@@ -27,7 +27,7 @@ proc leaf_arrivals {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[tree_cell $inst]} {
+    if {[tree_cell $inst] || [register_gate $inst]} {
       # Dummy loads of the tree builder drive nothing
       if {[output_net $inst] eq "NULL"} {
         continue

@@ -16,58 +16,257 @@ source $::env(FLOW_DIR)/clock_balance.tcl
 set ::clock_parasitics placement
 set ::delay_prefix clock_delay
 
-# Fanout split
-# On the smaller taps the tree builder drives up to 32 leaf buffers from
-# its first buffer, past the kit's fanout limit of 8. Such loads are
-# split by position into groups of at most eight, each behind a new
-# buffer at its centre, before any balance is measured.
-set wide {}
-foreach inst [[flow_block] getInsts] {
-  if {[tree_cell $inst] && [output_net $inst] ne "NULL"} {
-    set loads {}
-    foreach iterm [[output_net $inst] getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads $iterm
+# Register clock gates
+# A register clock gate stands in for a trunk buffer of the tree: it goes
+# on the input net of the buffer above a leaf buffer that had its flops,
+# and drives them through a leaf buffer of its own. The gate alone cannot
+# drive eight flops within the clock slew limit, and in a leaf buffer's
+# place it would clock them a gate delay later than the rest. Its leaf
+# buffer is the tree builder's own where that clocked none but the gate's
+# flops, and a new one at their centre otherwise, with the gate beside
+# it. The trunk net is the one with most of the gate's flops below it
+# that has room under the fanout limit, or failing that the net one
+# level up, which leaves the gate early rather than late: the leaf
+# balance then delays that gate alone.
+if {![info exists ::gated_flops]} {
+  if {[llength [register_gates]] > 0} {
+    utl::error FLW 985 "Register clock gates found, but clock.tcl did not take them off the taps in this session."
+  }
+  set ::gated_flops {}
+}
+
+proc live_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isOutputSignal] && !([tree_cell $load] && [output_net $load] eq "NULL")} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+# A buffer of the tree below a tap, as against the spine, feeds and
+# balance cells
+proc built_buffer {inst} {
+  return [expr {$inst ne "NULL" && [tree_cell $inst] && ![regexp {^clock_(spine|root|feed|split|delay)} [$inst getName]]}]
+}
+
+# Input net of a built buffer, or "" at the top of its tree
+proc net_above {inst} {
+  if {![built_buffer $inst]} {
+    return ""
+  }
+  return [[$inst findITerm A] getNet]
+}
+
+set block [flow_block]
+set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+set reused 0
+set added 0
+set higher 0
+set removed 0
+foreach {gate_name flop_names} $::gated_flops {
+  set gate [$block findInst $gate_name]
+  set clocks [lmap name $flop_names {[$block findInst $name] findITerm CLK}]
+  set drivers [dict create]
+  foreach clock $clocks {
+    dict incr drivers [net_driver [$clock getNet]]
+  }
+  set ranked [lmap {driver count} [lsort -stride 2 -index 1 -integer -decreasing $drivers] {set driver}]
+  set leaf [lindex $ranked 0]
+  set points [lmap clock $clocks {inst_center [$clock getInst]}]
+  set center [list [expr {int([mean [lmap point $points {lindex $point 0}]])}] \
+    [expr {int([mean [lmap point $points {lindex $point 1}]])}]]
+
+  # Trunk net
+  set trunk ""
+  foreach driver $ranked {
+    set above [net_above $driver]
+    if {$above ne "" && [net_above [net_driver $above]] ne ""} {
+      set net [net_above [net_driver $above]]
+      if {[llength [live_loads $net]] < 8} {
+        set trunk $net
+        break
       }
     }
-    if {[llength $loads] > 8} {
-      lappend wide [list $inst $loads]
+  }
+  if {$trunk eq ""} {
+    set above [net_above $leaf]
+    set net [expr {$above eq "" ? "" : [net_above [net_driver $above]]}]
+    set top [expr {$net eq "" ? "" : [net_above [net_driver $net]]}]
+    if {$top ne "" && [llength [live_loads $top]] < 8} {
+      set trunk $top
+      incr higher
+    } elseif {$net ne ""} {
+      set trunk $net
+    } elseif {$above ne ""} {
+      set trunk $above
+    } else {
+      set trunk [output_net $leaf]
     }
   }
-}
-set split 0
-foreach entry $wide {
-  lassign $entry inst loads
-  set groups [expr {int(ceil([llength $loads] / 8.0))}]
-  if {$groups > 8} {
-    utl::warn FLW 996 "[$inst getName] drives [llength $loads] loads, too many for one split."
-    continue
-  }
-  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
-  set keyed [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [inst_center [$iterm getInst]] 0]}]]
-  for {set g 0} {$g < $groups} {incr g} {
-    set chunk [lrange $keyed [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
-    set cell [odb::dbInst_create [flow_block] [[ord::get_db] findMaster sg13g2_buf_16] "clock_split_$split"]
-    set net [odb::dbNet_create [flow_block] "clock_split_${split}_net"]
-    $net setSigType CLOCK
-    [$cell findITerm A] connect [output_net $inst]
-    [$cell findITerm X] connect $net
-    set xs {}
-    set ys {}
-    foreach entry $chunk {
-      set iterm [lindex $entry 0]
-      lassign [inst_center [$iterm getInst]] x y
-      lappend xs $x
-      lappend ys $y
-      $iterm disconnect
-      $iterm connect $net
+
+  # Leaf buffer of the gate
+  if {[built_buffer $leaf] && [llength [live_loads [output_net $leaf]]] == [dict get $drivers $leaf]} {
+    set leaf_net [output_net $leaf]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect [gate_net $gate]
+    set center [inst_center $leaf]
+    incr reused
+
+    # Its dummy loads would push it past eight loads once the gate's
+    # other flops join
+    foreach iterm [$leaf_net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isOutputSignal] && [tree_cell $load] && [output_net $load] eq "NULL"} {
+        odb::dbInst_destroy $load
+      }
     }
-    $cell setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+  } else {
+    set cell [odb::dbInst_create $block $leaf_master "clock_gate_leaf_$added"]
+    set leaf_net [odb::dbNet_create $block "clock_gate_leaf_${added}_net"]
+    $leaf_net setSigType CLOCK
+    [$cell findITerm A] connect [gate_net $gate]
+    [$cell findITerm X] connect $leaf_net
+    $cell setLocation {*}$center
     $cell setPlacementStatus PLACED
-    incr split
+    incr added
+  }
+  foreach clock $clocks {
+    if {[$clock getNet] ne $leaf_net} {
+      $clock disconnect
+      $clock connect $leaf_net
+    }
+  }
+  [$gate findITerm CLK] connect $trunk
+  $gate setLocation {*}$center
+}
+
+# Buffers left with dummy loads only, leaf buffers whose flops all went
+# to gates and then trunk buffers whose leaf buffers did
+for {set round 0} {$round < 8} {incr round} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    set net [output_net $inst]
+    if {[built_buffer $inst] && $net ne "NULL" && [llength [live_loads $net]] == 0} {
+      lappend idle $inst
+    }
+  }
+  if {[llength $idle] == 0} {
+    break
+  }
+  foreach inst $idle {
+    set net [output_net $inst]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
   }
 }
-utl::info FLW 997 "[llength $wide] clock buffers over a fanout of 8, split behind $split buffers."
+utl::info FLW 983 "[dict size $::gated_flops] register clock gates in the tree, $higher of them a level higher: $reused on leaf buffers of the tree builder, $added on new ones, $removed idle buffers removed."
+
+# Fanout repair
+# On the smaller taps the tree builder drives up to 32 leaf buffers from
+# its first buffer, and register clock gates raise the loads of the
+# trunk buffers above them, past the kit's fanout limit of 8. The loads
+# are shared by position into groups of at most eight. Inside a tree,
+# each further group gets a copy of the driver beside it, which keeps the
+# tree's depth, and a net that the copies overfill is shared out in the
+# next round. The first buffer of a tree instead drives every group
+# through a new buffer at its centre, which delays the whole tap alike.
+# This comes before any balance is measured.
+proc chunk_center {chunk} {
+  set points [lmap entry $chunk {inst_center [[lindex $entry 0] getInst]}]
+  return [list [expr {int([mean [lmap point $points {lindex $point 0}]])}] \
+    [expr {int([mean [lmap point $points {lindex $point 1}]])}]]
+}
+
+proc move_loads {chunk net} {
+  set center [chunk_center $chunk]
+  foreach entry $chunk {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $center
+}
+
+set split 0
+set cloned 0
+set wide_count 0
+for {set round 0} {$round < 8} {incr round} {
+  set wide {}
+  foreach inst [$block getInsts] {
+    if {[tree_cell $inst] && [output_net $inst] ne "NULL"} {
+      set loads {}
+      foreach iterm [[output_net $inst] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] > 8} {
+        lappend wide [list $inst $loads]
+      }
+    }
+  }
+  if {[llength $wide] == 0} {
+    break
+  }
+  incr wide_count [llength $wide]
+
+  foreach entry $wide {
+    lassign $entry inst loads
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    if {$groups > 8} {
+      utl::warn FLW 996 "[$inst getName] drives [llength $loads] loads, too many for one split."
+      continue
+    }
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    set keyed [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [inst_center [$iterm getInst]] 0]}]]
+    set chunks {}
+    for {set g 0} {$g < $groups} {incr g} {
+      lappend chunks [lrange $keyed [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+    }
+    set input [[$inst findITerm A] getNet]
+
+    if {[built_buffer $inst] && [built_buffer [net_driver $input]]} {
+      # The group nearest the driver stays with it
+      lassign [inst_center $inst] x0 y0
+      set distances [lmap chunk $chunks {
+        lassign [chunk_center $chunk] x y
+        expr {abs($x - $x0) + abs($y - $y0)}
+      }]
+      set keep [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+      foreach chunk [lreplace $chunks $keep $keep] {
+        set cell [odb::dbInst_create $block [$inst getMaster] "clock_clone_$cloned"]
+        set net [odb::dbNet_create $block "clock_clone_${cloned}_net"]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect $input
+        [$cell findITerm X] connect $net
+        $cell setLocation {*}[move_loads $chunk $net]
+        $cell setPlacementStatus PLACED
+        incr cloned
+      }
+    } else {
+      foreach chunk $chunks {
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "clock_split_$split"]
+        set net [odb::dbNet_create $block "clock_split_${split}_net"]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect [output_net $inst]
+        [$cell findITerm X] connect $net
+        $cell setLocation {*}[move_loads $chunk $net]
+        $cell setPlacementStatus PLACED
+        incr split
+      }
+    }
+  }
+}
+utl::info FLW 997 "$wide_count clock buffers over a fanout of 8: $cloned copies beside them, $split buffers below them."
 detailed_placement
 estimate_parasitics -placement
 
@@ -171,13 +370,24 @@ foreach gate $gates {
 }
 # Leaf balance
 # Registers near a group gate arrive earlier than those at the far ends
-# of the bands. Each round puts a buffer ahead of every leaf buffer whose
-# registers arrive more than LEAF_BALANCE_WINDOW before the group's
-# latest leaf, which narrows the spread without raising the insertion.
+# of the bands. Each round puts a buffer ahead of every leaf buffer or
+# register clock gate whose registers arrive more than
+# LEAF_BALANCE_WINDOW before the group's latest leaf, which narrows the
+# spread without raising the insertion.
 proc leaf_buffers {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || ![tree_cell [$iterm getInst]]} {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[register_gate [$iterm getInst]]} {
+      set flops [lindex [leaf_arrivals [output_net [$iterm getInst]]] 0]
+      if {[llength $flops] > 0} {
+        lappend leaves [list $iterm [mean $flops]]
+      }
+      continue
+    }
+    if {![tree_cell [$iterm getInst]]} {
       continue
     }
     set output [output_net [$iterm getInst]]

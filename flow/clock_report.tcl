@@ -2,7 +2,8 @@
 # clock_report.tcl      Register clock arrivals by group
 # ------------------------------------------------------------------
 
-# Latest arrival at each register clock pin behind each group gate, with
+# Latest arrival at each register clock pin behind each group gate, and
+# behind the register clock gates below it, with
 # the parasitics of the session, written to a report of the stage. The
 # project's clock skew check gives the sign-off figures; these follow the
 # tree through the flow.
@@ -15,7 +16,7 @@ proc clock_leaves {net group} {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^sg13g2_s?df} [$master getName]]} {
       set ::clock_group([$inst getName]) $group
-    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] || [register_gate $inst]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           clock_leaves [$output getNet] $group

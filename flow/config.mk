@@ -145,6 +145,11 @@ export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE     = 300
 export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
+# The tree builder's own leaf was its trunk buffer, which drew most of
+# the clock power for eight registers within 100 um. sg13g2_buf_2 broke
+# the clock slew limit of 150 ps at typical.
+export CTS_LEAF_BUFFER = sg13g2_buf_4
+
 # Port budgets follow the built tree, so timing is repaired only after
 # the SDC has been read again with propagated clocks
 export SKIP_CTS_REPAIR_TIMING = 1

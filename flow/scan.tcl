@@ -104,23 +104,83 @@ proc sort_by_x {insts} {
   return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
 }
 
-# Group g holds the g-th third of the scan flops counted from the west;
-# the boundaries lie halfway between neighbouring flops.
-proc scan_groups {flops} {
-  set sorted [sort_by_x $flops]
-  set count [llength $sorted]
-  set groups {}
-  set bounds {}
-  for {set g 0} {$g < 3} {incr g} {
-    set first [expr {$g * $count / 3}]
-    set last [expr {($g + 1) * $count / 3 - 1}]
-    lappend groups [lrange $sorted $first $last]
-    if {$g < 2} {
-      set next [lindex $sorted [expr {$last + 1}]]
-      lappend bounds [expr {([center_x [lindex $sorted $last]] + [center_x $next]) / 2}]
+# Register clock gate in front of a flop, or ""
+proc flop_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [register_gate [$iterm getInst]]} {
+        return [$iterm getInst]
+      }
     }
   }
-  return [list $groups $bounds]
+  return ""
+}
+
+proc mean_x {insts} {
+  set sum 0
+  foreach inst $insts {
+    incr sum [center_x $inst]
+  }
+  return [expr {$sum / [llength $insts]}]
+}
+
+# Group g holds about the g-th third of the scan flops counted from the
+# west. The flops behind one register clock gate take their clock from
+# the gate's group, so they count as one unit at their mean x and are
+# never split. A boundary lies halfway between neighbouring units, so a
+# gate's flops may lie past it.
+proc scan_groups {flops} {
+  set members [dict create]
+  set units {}
+  foreach flop $flops {
+    set gate [flop_gate $flop]
+    if {$gate eq ""} {
+      lappend units [list [center_x $flop] $flop]
+    } else {
+      dict lappend members [$gate getName] $flop
+    }
+  }
+  set gate_xs [dict create]
+  dict for {gate gated} $members {
+    dict set gate_xs $gate [mean_x $gated]
+    lappend units [list [dict get $gate_xs $gate] {*}$gated]
+  }
+  set units [lsort -integer -index 0 $units]
+  set count [llength $flops]
+
+  # Cuts between units of different x, with the flops west of each
+  set cuts {}
+  set west 0
+  foreach unit [lrange $units 0 end-1] next [lrange $units 1 end] {
+    incr west [expr {[llength $unit] - 1}]
+    if {[lindex $unit 0] < [lindex $next 0]} {
+      lappend cuts [list $west [expr {([lindex $unit 0] + [lindex $next 0]) / 2}]]
+    }
+  }
+  set bounds {}
+  for {set g 1} {$g < 3} {incr g} {
+    set target [expr {$g * $count / 3}]
+    set best {}
+    foreach cut $cuts {
+      if {$best eq "" || abs([lindex $cut 0] - $target) < abs([lindex $best 0] - $target)} {
+        set best $cut
+      }
+    }
+    lappend bounds [lindex $best 1]
+  }
+
+  set west_group {}
+  set middle_group {}
+  set east_group {}
+  foreach unit $units {
+    set name [lindex {west_group middle_group east_group} [group_of_x [lindex $unit 0] $bounds]]
+    lappend $name {*}[lrange $unit 1 end]
+  }
+  set gate_groups [dict map {gate x} $gate_xs {group_of_x $x $bounds}]
+  utl::info FLW 917 "Scan flops per group: [llength $west_group] [llength $middle_group] [llength $east_group],\
+    [dict size $members] register clock gates in front of [::tcl::mathop::+ 0 {*}[lmap gated [dict values $members] {llength $gated}]]."
+  return [list [list $west_group $middle_group $east_group] $bounds $gate_groups]
 }
 
 proc group_of_x {x bounds} {
@@ -133,8 +193,11 @@ proc group_of_x {x bounds} {
   return $g
 }
 
-# Every register and macro clock pin hangs on group 0's gate in the netlist
-proc move_group_clocks {bounds} {
+# Every register, register clock gate and macro clock pin hangs on group
+# 0's gate in the netlist. A register clock gate joins the group that
+# scan_groups gave its flops, or the group of its place when none are
+# scan flops.
+proc move_group_clocks {bounds gate_groups} {
   set gates [group_gates]
   set nets [lmap gate $gates {gate_net $gate}]
   set moved {0 0 0}
@@ -144,10 +207,22 @@ proc move_group_clocks {bounds} {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {![regexp {^sg13g2_s?df} [$master getName]] && ![$master isBlock]} {
-      utl::error FLW 920 "Clock of group 0 reaches [plain_name [$inst getName]] ([$master getName]), neither register nor macro."
+    if {[register_gate $inst]} {
+      foreach load [[gate_net $inst] getITerms] {
+        if {![$load isOutputSignal] && ![regexp {^sg13g2_s?df} [[[$load getInst] getMaster] getName]]} {
+          utl::error FLW 923 "Register clock gate [plain_name [$inst getName]] drives [plain_name [[$load getInst] getName]], which is no flop."
+        }
+      }
+      if {[dict exists $gate_groups [$inst getName]]} {
+        set g [dict get $gate_groups [$inst getName]]
+      } else {
+        set g [group_of_x [center_x $inst] $bounds]
+      }
+    } elseif {[regexp {^sg13g2_s?df} [$master getName]] || [$master isBlock]} {
+      set g [group_of_x [center_x $inst] $bounds]
+    } else {
+      utl::error FLW 920 "Clock of group 0 reaches [plain_name [$inst getName]] ([$master getName]), neither register, register clock gate nor macro."
     }
-    set g [group_of_x [center_x $inst] $bounds]
     lset moved $g [expr {[lindex $moved $g] + 1}]
     if {$g != 0} {
       $iterm disconnect
@@ -239,8 +314,8 @@ proc json_string {text} {
 
 proc scan_stitch {chain_file} {
   set flops [scan_flops]
-  lassign [scan_groups $flops] groups bounds
-  move_group_clocks $bounds
+  lassign [scan_groups $flops] groups bounds gate_groups
+  move_group_clocks $bounds $gate_groups
 
   set muxes [scan_out_muxes]
   set gates [group_gates]

@@ -107,6 +107,23 @@ proc gate_net {gate} {
   return [[$gate findITerm GCLK] getNet]
 }
 
+# Register clock gates of the RTL, each in front of at most eight flops,
+# as against the three group gates
+proc register_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"
+    && ![string match *group_gate* [plain_name [$inst getName]]]}]
+}
+
+proc register_gates {} {
+  set gates {}
+  foreach inst [[flow_block] getInsts] {
+    if {[register_gate $inst]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 # ------------------------------------------------------------------
 # Geometry
 # ------------------------------------------------------------------

@@ -13,7 +13,7 @@ module gated_register #(
   output logic [WIDTH-1:0] value
 );
 
-  // Each gate stands in for a leaf buffer of the clock tree, and the kit's
+  // Each gate stands in for a buffer of the clock tree, and the kit's
   // fanout limit of 8 binds clock nets, so the register is cut into equal
   // slices of at most eight flops. The enable must cover every load.
   localparam int GATES = (WIDTH + 7) / 8;

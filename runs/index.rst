@@ -61,6 +61,8 @@ signoff-06  Whole sign-off      --        --        --         --        9,919  
 route-06    GDS                 +0.53     0.00      +0.02      0         0      1,067,444   route-05.rst
 signoff-07  Whole sign-off      +0.53     0.00      +0.02      --        1      1,067,444   route-05.rst
 signoff-08  Whole sign-off      +0.53     0.00      +0.02      --        0      1,067,444   route-05.rst
+route-07    GDS                 +0.53     0.00      +0.02      0         0      1,067,444   release-1.1.rst
+signoff-09  Whole sign-off      +0.53     0.00      +0.02      --        0      1,067,444   release-1.1.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -78,3 +80,6 @@ with sign-off's capacitance scale. cts-14 repairs no hold, which waits for
 global routing. The DRC count of signoff-06 is the routing rules' markers
 of its run, which was stopped before the kit's decks. signoff-08 ran on
 the database of route-06 with Metal3 fill added in the GDS.
+route-07 is release 1.0 built again from a clean checkout of commit
+81d0160, and signoff-09 its whole sign-off, whose DRC and LVS ran again
+once the GDS was complete (release-1.1.rst).

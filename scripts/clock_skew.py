@@ -121,7 +121,8 @@ foreach lib {%(libs)s} {
 read_db {%(database)s}
 set block [ord::get_db_block]
 
-# Group of every register and macro behind each group gate's tree
+# Group of every register and macro behind each group gate's tree, and
+# behind the register clock gates in it
 proc leaves {net group} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -131,7 +132,8 @@ proc leaves {net group} {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^sg13g2_s?df} [$master getName]]} {
       set ::leaf_group([$inst getName]) $group
-    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]
+              || ([$master getName] eq "sg13g2_slgcp_1" && ![string match *group_gate* [$inst getName]])} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           leaves [$output getNet] $group

@@ -53,7 +53,12 @@ set gates [get_pins -of_objects [get_cells *group_gate*u_cell] -filter "directio
 if {[llength $gates] != 3} {
   error "found [llength $gates] group gates"
 }
-set clock_pins [concat $gates [all_registers -edge_triggered -clock_pins]]
+
+# Register clock gates are held open in scan mode, so their outputs run
+# at their group's rate
+set register_gates [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] \
+  -filter "direction == output"]
+set clock_pins [concat $register_gates [all_registers -edge_triggered -clock_pins]]
 set_power_activity -pins $clock_pins -density [expr {2.0 / %(period)s}] -duty 0.5
 
 set outputs {}
