@@ -167,6 +167,9 @@ proc scan_groups {flops} {
         set best $cut
       }
     }
+    if {$best eq ""} {
+      utl::error FLW 916 "The scan flops stand at one x and cannot be cut into groups."
+    }
     lappend bounds [lindex $best 1]
   }
 

@@ -61,8 +61,18 @@ signoff-06  Whole sign-off      --        --        --         --        9,919  
 route-06    GDS                 +0.53     0.00      +0.02      0         0      1,067,444   route-05.rst
 signoff-07  Whole sign-off      +0.53     0.00      +0.02      --        1      1,067,444   route-05.rst
 signoff-08  Whole sign-off      +0.53     0.00      +0.02      --        0      1,067,444   route-05.rst
-route-07    GDS                 +0.53     0.00      +0.02      0         0      1,067,444   release-1.1.rst
-signoff-09  Whole sign-off      +0.53     0.00      +0.02      --        0      1,067,444   release-1.1.rst
+route-07    GDS                 +0.53     0.00      +0.02      0         0      1,067,444   route-08.rst
+signoff-09  Whole sign-off      +0.53     0.00      +0.02      --        0      1,067,444   route-08.rst
+cts-15      Clock tree          +0.49     0.00      --         --        --     --          cts-15.rst
+cts-16      Clock tree          +0.36     0.00      --         --        --     --          cts-15.rst
+cts-17      Clock tree          +0.45     0.00      --         --        --     --          cts-15.rst
+cts-18      Clock tree          +0.37     0.00      --         --        --     --          cts-15.rst
+cts-19      Clock tree          +0.49     0.00      --         --        --     --          cts-15.rst
+cts-20      Clock tree          +0.50     0.00      --         --        --     --          cts-15.rst
+cts-21      Clock tree          +0.72     0.00      -0.46      --        --     --          route-08.rst
+place-09    Placement repair    +1.05     0.00      --         --        --     --          route-08.rst
+cts-22      Clock tree          +0.82     0.00      -0.50      --        --     --          route-08.rst
+grt-06      Global route        -0.18     -0.22     -0.28      0         --     --          route-08.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -80,6 +90,13 @@ with sign-off's capacitance scale. cts-14 repairs no hold, which waits for
 global routing. The DRC count of signoff-06 is the routing rules' markers
 of its run, which was stopped before the kit's decks. signoff-08 ran on
 the database of route-06 with Metal3 fill added in the GDS.
+
 route-07 is release 1.0 built again from a clean checkout of commit
 81d0160, and signoff-09 its whole sign-off, whose DRC and LVS ran again
-once the GDS was complete (release-1.1.rst).
+once the GDS was complete. cts-15 to cts-19 start from the placed
+database of release 1.0 and cts-20 from RTL with register clock gates, and
+none of them repairs hold. cts-21 is a trial of the gates' tree from an
+earlier state of the scripts, and place-09, cts-22 and grt-06 are the
+stages of route-08, which was stopped after global routing. The hold of
+cts-21 and cts-22 is taken before the hold repair of global routing, and
+that of grt-06 is the slow corner's, where it failed.
