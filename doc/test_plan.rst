@@ -314,11 +314,32 @@ The sign-off check does not set mutant 18 aside as an idle-pin change,
 because the held output does reach ``tx_data`` in ``capture`` mode. It stays
 listed as a survivor.
 
+7.4 Register clock gates
+------------------------
+
+The register clock gates of release 1.1 change the RTL and so the draw. On
+the gated RTL (commit f88ff22) the check catches 29 of 30 and 19 of 20, as
+before, with the testbench unchanged. Two mutants survive.
+
+* 11 (all modules). In the self-test sequencer, bit 1 of the state is held
+  at 1 in the idle decode, so the count of the entry wait starts from 7 in
+  place of 2. The self-test then starts 5 cycles later and ends 5 cycles
+  later. The testbench accepts the end of the self-test anywhere between
+  2,560 and 20,000 cycles, so no run can see it. A run that checks the exact
+  start of the self-test would catch it. The testbench is locked for the
+  release, so this is listed as a miss in Section 8.
+* 94 (control logic). This is mutant 95 of the earlier draw, ``issue_cycle``
+  stuck at 1 for ``map_first`` in the clearing state, equivalent as argued
+  in Section 7.2. Its proof again did not finish within its time.
+
 8 Listed misses and weaknesses
 ==============================
 
-No run fails on the present RTL, so no miss is listed. The weaknesses below
-are known.
+No run fails on the present RTL. One miss is listed, and the weaknesses
+below are known.
+
+* Mutant 11 of the gated RTL survives (Section 7.4). It needs a check of the
+  self-test's exact start, which the locked testbench does not make.
 
 * After a reset the map is invalid until the first swap, which needs lane 0
   aligned, so the first frame of a lane that aligns after a reset is never
