@@ -114,6 +114,10 @@ the miss comes from the gates' own delay. A gate must stand for more than one
 buffer stage, or the stages above the gated branches must be shortened by
 about 0.2 ns, before the layout goes on to routing.
 
+The units of the trial are in ``runs/power-02.rst``, which
+``scripts/power_breakdown.py`` writes from the trial's instance table with
+``runs/power-02.intro`` as its opening.
+
 4 Not run
 =========
 
