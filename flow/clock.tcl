@@ -51,33 +51,6 @@ foreach inst [insts_matching *u_test_control.shift_phase_q*] {
 }
 
 # ------------------------------------------------------------------
-# Register clock gates
-# ------------------------------------------------------------------
-
-# A register clock gate takes the place of a trunk buffer in the tree.
-# Its flops stand on the group gate's net in its stead until the tree is
-# built, so that the gate's place, which follows its enable logic, sets
-# neither the group gate's place nor the tap of the flops, and the tree
-# builder clusters them with the others. clock_repair.tcl then hangs each
-# gate back above the leaf buffers that took its flops.
-set ::gated_flops [dict create]
-foreach gate [register_gates] {
-  set clock [$gate findITerm CLK]
-  set group_net [$clock getNet]
-  set flops {}
-  foreach iterm [[gate_net $gate] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $group_net
-      lappend flops [[$iterm getInst] getName]
-    }
-  }
-  $clock disconnect
-  dict set ::gated_flops [$gate getName] $flops
-}
-utl::info FLW 982 "[dict size $::gated_flops] register clock gates taken off the group nets for the tree."
-
-# ------------------------------------------------------------------
 # Group gates on the central channel
 # ------------------------------------------------------------------
 
@@ -367,6 +340,31 @@ foreach gate $gates gate_x $gate_xs {
   }
   [gate_net $gate] rename "clock_group_$group"
 }
+
+# ------------------------------------------------------------------
+# Register clock gates
+# ------------------------------------------------------------------
+
+# A register clock gate takes the place of a trunk buffer in the tree.
+# The tree builder sees the gated flops on the tap instead of the gate,
+# so that it clusters them with the others, and clock_repair.tcl hangs
+# each gate back above the leaf buffers that took its flops.
+set ::gated_flops [dict create]
+foreach gate [register_gates] {
+  set clock [$gate findITerm CLK]
+  set tap_net [$clock getNet]
+  set flops {}
+  foreach iterm [[gate_net $gate] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $tap_net
+      lappend flops [[$iterm getInst] getName]
+    }
+  }
+  $clock disconnect
+  dict set ::gated_flops [$gate getName] $flops
+}
+utl::info FLW 982 "[dict size $::gated_flops] register clock gates taken off the taps for the tree."
 
 detailed_placement
 foreach inst [concat [list $mux] $gates $spine $feeds] {

@@ -17,15 +17,20 @@ set ::clock_parasitics placement
 set ::delay_prefix clock_delay
 
 # Register clock gates
-# Each gate takes the place of the trunk buffer above a leaf buffer that
-# had its flops, and drives them through a leaf buffer of its own. A gate
-# alone breaks the clock slew limit on eight flops, and in a leaf
-# buffer's place it clocks them a gate delay late. Where that trunk net
-# already has eight loads, the gate goes one level higher, where it is
-# early and the leaf balance delays it alone.
+# A register clock gate stands in for a trunk buffer of the tree: it goes
+# on the input net of the buffer above a leaf buffer that had its flops,
+# and drives them through a leaf buffer of its own. The gate alone cannot
+# drive eight flops within the clock slew limit, and in a leaf buffer's
+# place it would clock them a gate delay later than the rest. Its leaf
+# buffer is the tree builder's own where that clocked none but the gate's
+# flops, and a new one at their centre otherwise, with the gate beside
+# it. The trunk net is the one with most of the gate's flops below it
+# that has room under the fanout limit, or failing that the net one
+# level up, which leaves the gate early rather than late: the leaf
+# balance then delays that gate alone.
 if {![info exists ::gated_flops]} {
   if {[llength [register_gates]] > 0} {
-    utl::error FLW 985 "Register clock gates found, but clock.tcl did not take them off the group nets in this session."
+    utl::error FLW 985 "Register clock gates found, but clock.tcl did not take them off the taps in this session."
   }
   set ::gated_flops {}
 }

@@ -118,7 +118,20 @@ The units of the trial are in ``runs/power-02.rst``, which
 ``scripts/power_breakdown.py`` writes from the trial's instance table with
 ``runs/power-02.intro`` as its opening.
 
-4 Not run
+4 Trials after route-08
+=======================
+
+Three trials of the tree stage ran on the placement of route-08 after it
+was stopped. The scripts of cts-20, in which the gated flops stand on the
+group nets while the tree is built, and two variants that hang each gate
+one level higher, so that it stands for two buffer stages (one of them also
+with four spine stages and feeds 600 um apart), all stopped with a
+segmentation fault in ``repair_design`` after the gate steps of
+``flow/clock_repair.tcl``. They gave no figures. The flow therefore keeps
+the scripts of route-08 (commit caba5b7), which ran through global
+routing.
+
+5 Not run
 =========
 
 Detailed routing, the routed repair, the GDS and the sign-off of route-08

@@ -35,7 +35,17 @@ window; signoff-08 ran whole again on the same database with Metal3 fill
 added in the GDS (commit 870b01f), as `make gds` and the sign-off command
 of `make signoff` run them, and passed every DRC and density rule.
 The record is `runs/release-1.0.rst`. Release 1.0 is the design and flow
-of commit 870b01f, with the records and documents of the commits after it.
+of commit 870b01f, with the records and documents of the commits up to
+81d0160. It is built from a checkout of commit 81d0160 with `make signoff`.
+That build was made again from a clean checkout (route-07, `make gds` in
+1 hour 47 minutes at eight cores), and its whole sign-off signoff-09 gave
+the same figures to the last digit, with DRC and LVS run again once the
+GDS was complete (`runs/route-08.rst`).
+
+The commits after 81d0160 hold the work towards release 1.1, which cuts the
+power at the workload (below). They are not a release: their layout
+misses the clock's skew and insertion limits, so the table below is
+release 1.0's.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -56,9 +66,40 @@ of commit 870b01f, with the records and documents of the commits after it.
 | Scan chains | 6, lengths within 5% | 6 chains of 1,509 and 1,510 flops in 3 groups, shift simulation passes | route-06, `make check-chain-balance check-scan-shift` |
 | Static IR drop, shift | 2% per rail | VDD 0.17%, VSS 0.18%; [report](runs/ir-shift.rst) | route-06, `make check-ir-shift` |
 | Static IR drop, functional | 1.6% at the workload's power | 0.56% (6.77 mV) at 140.4 mW; [report](runs/ir-func.rst) | signoff-07 |
+| Power at the workload | none in release 1.0 | 140.38 mW, 123.97 mW of it on the core grid; [record](runs/power-01.rst) | signoff-09 |
 | DRC, LVS, density, antenna | no marker | none from the kit's main and density decks; LVS 25 of 25 items; no antenna net; no router violation | signoff-08 |
 | Electrical | the kit's limits | every slew, capacitance and fanout within its limit | signoff-07 |
 | Signal routing layers | Metal5 at most | no core wire or via above Metal5 (`make check-top-layer`); the command's count of the 54 ports on the bond pads stays open | route-06, signoff-07 |
+
+## Release 1.1: power
+
+Release 1.0 spends four fifths of its core power in the clock tree, whose
+buffers are all `sg13g2_buf_16`, and in the clock pins of flops that hold
+for most cycles (`runs/power-01.rst`). The cuts and their estimates are
+in the specification, Section 11.2, and are in the main branch:
+
+- 903 register clock gates (`sg13g2_slgcp_1`, at most 8 flops each, test
+  enable at the scan mode) in front of 6,599 of the 9,085 flops (commit
+  f88ff22). The locked testbench passes on the RTL and on the synthesized
+  netlist, the mutant bars hold (29 of 30, 19 of 20) and coverage is 99.2%
+  of lines and 98.96% of branches.
+- Tree leaves of `sg13g2_buf_4`, and each register gate in place of a
+  trunk buffer above a leaf of its own.
+- Tie cells shared within a 40 um half-perimeter, 10,559 down to 2,265.
+
+A trial estimate at global routing of route-08 (a clean checkout of
+caba5b7), with the power check's own workload activity and the flow's wire
+estimates, gives 70.20 mW on the core grid, 43% below release 1.0. The
+same estimate on release 1.0's tree gave 123.91 mW, against 123.97 mW
+from its sign-off. The smaller leaves alone give 104.38 mW (cts-19).
+
+The layout does not yet hold the clock limits. At global routing of
+route-08 the project's clock check reads 3.59 ns of insertion and 1.02 ns
+of skew at the slow corner, against 3.5 and 0.6 ns, and setup and hold miss
+in func (-0.18 and -0.28 ns at slow), so the run was stopped there. A gate
+takes 0.36 ns where the buffer it replaces takes about 0.15 ns, and the
+leaf balance then delays every other leaf to match (`runs/route-08.rst`).
+Release 1.1 has had no whole build or sign-off run.
 
 ## Building and testing
 
@@ -67,7 +108,7 @@ reference model's self-test, the sign-off command's lock, design, bench,
 mutant and coverage checks, the physical flow through placement with its
 checks, the sign-off command's early checks on the placed database, and
 the project's floorplan and scan check with its failure demonstration. On
-a clean checkout of commit 55db535 with an empty HOME it took 14 minutes
+a clean checkout of commit 4072c48 with an empty HOME it took 16 minutes
 and ended `ci: 8 passed, 0 failed`.
 
 Other targets:
@@ -79,7 +120,7 @@ Other targets:
 | `make model` | Murphi models of the frame hand-off and bank swap (outside CI; installs `rumur`) |
 | `make synth`, `make floorplan`, `make place` | Physical flow stages, each rerun only when its inputs change |
 | `make cts`, `make grt`, `make route`, `make gds` | Clock tree, global and detailed routing, and the final GDS with seal ring and fill |
-| `make signoff` | Builds the GDS, then runs the whole sign-off (recorded in `runs/signoff.csv`), the project's checks and their failure demonstrations, the hand-off views and the mode reports; about four hours at eight cores from a clean checkout, by the stage times of route-06 |
+| `make signoff` | Builds the GDS, then runs the whole sign-off (recorded in `runs/signoff.csv`), the project's checks and their failure demonstrations, the hand-off views and the mode reports; about two and a half hours at eight cores from a clean checkout, by the stage times of route-07 and signoff-09 |
 | `make views` | Hand-off views of the final database in `build/views`, each read back by a tool (`make views-fault` shows the check failing) |
 | `make mode-reports` | Hold and IR reports of func and shift and the worst paths of each mode, written into `runs/` from a sign-off run |
 | `make early` | Early sign-off of the constraints on the placed database |
@@ -113,35 +154,43 @@ sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 
 ## RTL freeze
 
-The RTL was frozen at commit c82a08f. It has changed twice since, each
-time for a named report. Commit 167a286, for the equiv miss of
+The RTL was frozen at commit c82a08f. It has changed three times since,
+each time for a named report. Commit 167a286, for the equiv miss of
 signoff-02, clocks each macro from its column's shift group, as the layout
 gives it. Commit 8d71e40, for the six worst setup paths of signoff-05,
 gives each lane its own copy of the frame start register, in place of one
-copy for eight lanes. A later change to `rtl/` needs a reason from a
+copy for eight lanes. Commit f88ff22, for the power record of release 1.0
+(`runs/power-01.rst`), adds the register clock gates. A later change to `rtl/` needs a reason from a
 report, a review finding or a failing test, named in its commit.
 
 ## Status
 
-signoff-08 on route-06 ended `SIGNOFF OPEN phenakite (not signed off): 28 passed; open: routing`. Every check passed
-except the routing check's top-layer item, which `signoff/pending` lists
-as a fault of the command. Release 1.0 is therefore not signed off by the
-command, and nothing else stays open. signoff-07 had failed on one density
-window, Metal3 with its fill under 25% of the 800 x 800 um window at
-(3,200, 800) um (M3Fil.h); the fill step now adds Metal3 strips and
-squares as on Metal2, which raised Metal3 to 43.7% of the die.
+Release 1.0 stands as it was released: signoff-08 on route-06
+ended `SIGNOFF OPEN phenakite (not signed off): 28 passed; open: routing`,
+and signoff-09 on the clean rebuild route-07 gave the same figures. Every
+check passed except the routing check's top-layer item, which
+`signoff/pending` lists as a fault of the command. It is therefore not
+signed off by the command, and nothing else stays open in it.
 
-Closed, in route-06 and signoff-07 and -08: setup and hold in every mode at every
-corner, with the flow's own timing within 1 ps of sign-off's; the
-electrical limits, with clock fanout at 8 or less; router, antenna and LVS
-checks, and every DRC and density rule; equivalence, crossings, the power grid and IR drop
-in both cases; clock skew of 0.45 ns and insertion of 3.39 ns at most, by
-the project's clock check on sign-off's timing setup; every gate-level
-run on both netlists; the mutant bars (29 of 30, 19 of 20) and coverage;
-the project's checks with their failure demonstrations; the hand-off
-views, each read back; the reports of func and shift.
+Closed in release 1.0, in route-06 and signoff-07 and -08: setup and hold
+in every mode at every corner, with the flow's own timing within 1 ps of
+sign-off's; the electrical limits, with clock fanout at 8 or less; router,
+antenna and LVS checks, and every DRC and density rule; equivalence,
+crossings, the power grid and IR drop in both cases; clock skew of 0.45 ns
+and insertion of 3.39 ns at most, by the project's clock check on
+sign-off's timing setup; every gate-level run on both netlists; the mutant
+bars (29 of 30, 19 of 20) and coverage; the project's checks with their
+failure demonstrations; the hand-off views, each read back; the reports of
+func and shift.
 
 Open:
+- Release 1.1 (power). The main branch holds the register clock gates,
+  the smaller tree buffers and the shared tie cells, with a trial core
+  power of 70.20 mW against 123.97 mW. Its layout misses the clock skew
+  and insertion limits and the func timing at global routing (route-08),
+  so it has no sign-off run, and `make signoff` on the main branch is
+  expected to fail there. The next step is a gate that stands for two
+  buffer stages, or shorter stages above the gated branches.
 - `routing:top_layer` (`signoff/pending`) stays open with a reason that starts with `tool:`.
   The sign-off command counts the 54 signal ports, which sit on the bond
   pads' TopMetal2 as every padded chip of this kit has them, against the
@@ -149,11 +198,21 @@ Open:
   (`scripts/check_top_layer.py`) stands in: it fails on any signal or
   clock wire or via above Metal5 outside the pad cells, found none on
   route-06, and is seen to fail on a damaged copy in `make check-faults`.
+  It was tried again with sign-off 1.6d in signoff-09 and still counts
+  the bond pads.
 
 Known weaknesses, written down and not fixed here:
-- Mutant 18 (a connection memory's read enable held high) survives. It
+- In release 1.0, mutant 18 (a connection memory's read enable held high) survives. It
   shows at the ports only in capture mode, through an output that the
   specification leaves undefined (`doc/test_plan.rst`).
+- On the gated RTL, mutant 11 (the self-test starting 5 cycles late)
+  survives, because the locked testbench accepts any self-test end between
+  2,560 and 20,000 cycles. It is listed as a miss in the test plan. The
+  register gates also slow the RTL simulation of the testbench from 13 s to
+  about 110 s, and the mutant check from 6 to 17 minutes at four jobs.
+- In `capture` every register gate is open, as the test modes require, so
+  a stuck enable of a gate is seen only by the functional runs
+  (`doc/design_review.rst`, G4).
 - Mutant 95 is argued equivalent in the test plan, but the sign-off
   command's proof of it timed out.
 - Reading the RTL for the interface specification raised two points that
