@@ -127,9 +127,10 @@ group nets while the tree is built, and two variants that hang each gate
 one level higher, so that it stands for two buffer stages (one of them also
 with four spine stages and feeds 600 um apart), all stopped with a
 segmentation fault in ``repair_design`` after the gate steps of
-``flow/clock_repair.tcl``. They gave no figures. The flow therefore keeps
-the scripts of route-08 (commit caba5b7), which ran through global
-routing.
+``flow/clock_repair.tcl``. All three stood the gated flops on the group
+nets as cts-20 does, so the fault is not put down to the higher gates.
+They gave no figures. The flow therefore keeps the scripts of route-08
+(commit caba5b7), which ran through global routing.
 
 5 Not run
 =========
