@@ -132,6 +132,25 @@ nets as cts-20 does, so the fault is not put down to the higher gates.
 They gave no figures. The flow therefore keeps the scripts of route-08
 (commit caba5b7), which ran through global routing.
 
+With those scripts, a fourth trial (cts-23) hung 885 of the 903 gates one
+level higher, with four spine stages and feeds 600 um apart. It ran
+through, and was worse: insertion 4.35 ns and skew 1.20 ns at slow by the
+clock check on the tree's database. Its latest flop is again lane 18's
+header error counter, and the path shows why the whole chip follows one
+late tap. The tap balance matches every tap to the latest one, tap 1 south
+at 4.22 ns by the flow's own reading, so the east tap of group 1 gets a
+chain of seven delay buffers ahead of its tree:
+
+.. code-block:: text
+
+   2.202 ^ clock_feed_1_east_1/X (sg13g2_buf_16)
+   2.342 ^ clock_delay_18/X (sg13g2_buf_2)
+   ...
+   2.942 ^ clock_delay_grt_2338/X (sg13g2_buf_2)
+
+The next trial should therefore shorten the latest tap's tree, where the
+gates add their stage, rather than delay the others to it.
+
 5 Not run
 =========
 
