@@ -99,7 +99,10 @@ of skew at the slow corner, against 3.5 and 0.6 ns, and setup and hold miss
 in func (-0.18 and -0.28 ns at slow), so the run was stopped there. A gate
 takes 0.36 ns where the buffer it replaces takes about 0.15 ns, and the
 leaf balance then delays every other leaf to match (`runs/route-08.rst`).
-Release 1.1 has had no whole build or sign-off run.
+A trial that hung the gates one level higher, in place of two buffer
+stages, read worse (cts-23: 4.35 ns and 1.20 ns), since the tap balance
+pads every tap to the latest one. Release 1.1 has had no whole build or
+sign-off run.
 
 ## Building and testing
 
@@ -135,7 +138,11 @@ does: their flat front-end deck had not finished after 100 minutes on this
 die in signoff-02. Of the others, the four latch-up decks found nothing,
 and the fifth found the unslotted supply straps (Slt.c), which commit
 a72ab40 draws as fingers. That deck then found none on clips of the pads
-of a floorplan, but it has not run on a whole GDS since.
+of a floorplan. `make extra-rules` runs the extra rules alone, on one
+thread and with twelve times the patience, into `build/signoff_extra`. On
+the final GDS of release 1.0 (route-07) with sign-off 1.6d, the extra-rule
+deck (`sg13g2_maximal.drc`, after the density and well decks) had not
+finished after 3 hours 15 minutes, and it gave no verdict. It stays open.
 
 The project needs the installed tools: the `signoff` command (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
@@ -189,8 +196,9 @@ Open:
   power of 70.20 mW against 123.97 mW. Its layout misses the clock skew
   and insertion limits and the func timing at global routing (route-08),
   so it has no sign-off run, and `make signoff` on the main branch is
-  expected to fail there. The next step is a gate that stands for two
-  buffer stages, or shorter stages above the gated branches.
+  expected to fail there. The next step is to shorten the tree of the
+  latest tap, where the gates add their stage, rather than pad the other
+  taps to it.
 - `routing:top_layer` (`signoff/pending`) stays open with a reason that starts with `tool:`.
   The sign-off command counts the 54 signal ports, which sit on the bond
   pads' TopMetal2 as every padded chip of this kit has them, against the
@@ -226,6 +234,8 @@ Known weaknesses, written down and not fixed here:
 - The routed repair routes every signal net again, because the router
   cannot read back its own pin-access jogs at the macro pins (DRT-1010);
   it takes about 48 minutes at eight cores.
-- The kit's extra-rule decks are left out of sign-off (above).
+- The kit's extra-rule decks are left out of sign-off, and their run on
+  the whole GDS of release 1.0 had not finished after 3 hours 15 minutes
+  (above).
 
 The runs and their records are in `runs/index.rst`.
