@@ -111,7 +111,7 @@ reference model's self-test, the sign-off command's lock, design, bench,
 mutant and coverage checks, the physical flow through placement with its
 checks, the sign-off command's early checks on the placed database, and
 the project's floorplan and scan check with its failure demonstration. On
-a clean checkout of commit 4072c48 with an empty HOME it took 16 minutes
+a clean checkout of commit 23cc5ca with an empty HOME it took 15 minutes
 and ended `ci: 8 passed, 0 failed`.
 
 Other targets:
