@@ -141,8 +141,11 @@ a72ab40 draws as fingers. That deck then found none on clips of the pads
 of a floorplan. `make extra-rules` runs the extra rules alone, on one
 thread and with twelve times the patience, into `build/signoff_extra`. On
 the final GDS of release 1.0 (route-07) with sign-off 1.6d, the extra-rule
-deck (`sg13g2_maximal.drc`, after the density and well decks) had not
-finished after 3 hours 15 minutes, and it gave no verdict. It stays open.
+deck (`sg13g2_maximal.drc`) finished in 3 hours and its log reads
+`Number of DRC errors for maximum rule set: 0`, Slt.c on every top metal
+included. The sign-off command's drc item of that run was still running
+the main decks at the time of this commit, so it has no verdict and stays
+open.
 
 The project needs the installed tools: the `signoff` command (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
@@ -234,8 +237,8 @@ Known weaknesses, written down and not fixed here:
 - The routed repair routes every signal net again, because the router
   cannot read back its own pin-access jogs at the macro pins (DRT-1010);
   it takes about 48 minutes at eight cores.
-- The kit's extra-rule decks are left out of sign-off, and their run on
-  the whole GDS of release 1.0 had not finished after 3 hours 15 minutes
-  (above).
+- The kit's extra-rule decks are left out of sign-off. Their deck found no
+  marker on the whole GDS of release 1.0 in 3 hours, but the command's
+  verdict of that run was not reached (above).
 
 The runs and their records are in `runs/index.rst`.
