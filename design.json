@@ -8,7 +8,6 @@
     "rtl/elastic_fifo.sv",
     "rtl/frame_aligner.sv",
     "rtl/frame_store.sv",
-    "rtl/gated_register.sv",
     "rtl/lane_handoff.sv",
     "rtl/map_port.sv",
     "rtl/mbist_agent.sv",

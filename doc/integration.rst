@@ -220,15 +220,14 @@ specification, Section 7.4). A tester therefore changes mode in four steps:
 5.1 Capture
 -----------
 
-With ``test_mode`` at 10 and ``scan_en`` low, all three group clock gates and
-every register clock gate are open, and every register takes its functional
-input on each rising edge of ``test_clk``. A pattern applies one capture edge
-between a load and an unload. In both scan modes every macro enable and
-``BIST_EN`` are held low, so the macro outputs keep whatever they last read and
-must be taken as unknown by the pattern generator. The first stages of the
-input synchronizers are not on the chains and sample their pins at every
-capture edge. ``rst_n`` is timed against ``test_clk`` in ``capture`` and is held
-high unless a pattern uses it.
+With ``test_mode`` at 10 and ``scan_en`` low, all three group clock gates are
+open and every register takes its functional input on each rising edge of
+``test_clk``. A pattern applies one capture edge between a load and an unload.
+In both scan modes every macro enable and ``BIST_EN`` are held low, so the
+macro outputs keep whatever they last read and must be taken as unknown by the
+pattern generator. The first stages of the input synchronizers are not on the
+chains and sample their pins at every capture edge. ``rst_n`` is timed against
+``test_clk`` in ``capture`` and is held high unless a pattern uses it.
 
 5.2 Shift protocol
 ------------------

@@ -262,50 +262,13 @@ margin.
 are asynchronous to each other. They meet in one clock mux near the west edge,
 selected by the mode. Its output feeds three group clock gates, one per shift
 group, and each drives the clock tree of its group's region (Section 8). Each
-macro takes the gate of the group whose region holds its column.
+macro takes the gate of the group whose region holds its column. There are no
+other clock gates.
 
 In ``shift`` the group gates' enables come from a one-hot sequencer on
 ``test_clk``, so that group *g* pulses on test-clock edges 3 *n* + *g* and no
 two groups switch together. Edge 0 is the first edge at which ``scan_en`` is
 high. In the other modes the gates' test enables hold all three open.
-
-Below the group gates, the register banks that hold in most cycles have clock
-gates of their own. Each is the kit's latch-based gate behind the clock gate
-wrapper and drives at most 8 flops, the kit's fanout limit, through a leaf
-buffer of its own, since the gate alone cannot drive eight flops within the
-clock slew limit. In the tree the gate takes the place of the trunk buffer
-above that leaf, so a gated flop has as many stages from its tap as an
-ungated one. A wider register is cut into equal
-slices behind gates that share one enable. Every gated register keeps its own
-load condition, so a gate that opens in a cycle without a load changes
-nothing. The test enable of every register gate is the scan mode
-(``test_mode`` 10), so in ``capture`` and ``shift`` all of them pass the
-clock, and the chains and shift groups are those of Section 8.
-
-The register gates are listed below, with the flops of the synthesized
-netlist. Together they hold 6,599 of its 9,085 flops behind 903 gates.
-
-=========================  ==========================================  ========================================  =====  ============
-Unit                       Registers                                   Enable                                    Gates  Flops
-=========================  ==========================================  ========================================  =====  ============
-Elastic FIFO, each lane    Data of the 4 stages, 35 bits each          Load of the stage                         20     140
-Frame aligner, each lane   Deserializer, frame state, second tracker,  Decided bit, lane reset or counter clear  11     82, lane 0 83
-                           sequence predictors, header error counter
-Slot reader, each group    Index register                              Index load                                6      48
-Status                     Frame register                              Output frame start or slot shift          16     128
-Configuration              Receive packet and its CRC                  Slot bit of a configuration frame         15     120
-Configuration              Executing packet                            Packet received or packet done            13     104
-Configuration              Waiting packet                              Packet received                           13     104
-BIST sequencer             All registers                               Functional reset, and two edges after it  6      46
-BIST agent, each group     Connection-memory and port A data           As the BIST sequencer                     10     80
-=========================  ==========================================  ========================================  =====  ============
-
-The BIST gates are open while the functional logic is in reset, which covers
-all of ``bist``, and for two edges after. In ``func`` the self-test logic
-therefore stops in its reset state after every reset, since even the shortest
-reset gives it four edges in reset, and the agents' data registers keep the
-values they last took. The agents' port B data register stays on the group
-clock, because synthesis shares it with the slot reader's data register.
 
 7.2 Modes
 ---------
@@ -385,9 +348,7 @@ design keeps the rule by construction. The BIST sequencer holds all ``MEN``
 and ``BIST_MEN`` low for one cycle on each side of its ``BIST_EN`` edges, and
 the functional logic is held in reset in ``bist`` mode, so the bank
 clearing never runs there. The scan modes hold
-``BIST_EN`` and all ``MEN`` inputs low. In ``func`` the self-test clock stops
-only after ``BIST_EN`` and every ``BIST_MEN`` have been low for two edges
-(Section 7.1). ``A_CLK`` and ``A_BIST_CLK``, and the B
+``BIST_EN`` and all ``MEN`` inputs low. ``A_CLK`` and ``A_BIST_CLK``, and the B
 pair, share one clock net. An assertion in the memory wrappers checks the rule
 in every simulation run.
 ``A_DLY`` and ``B_DLY`` are tied high.

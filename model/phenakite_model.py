@@ -68,25 +68,6 @@ ACCEPTED_KINDS = (KIND_MAP, KIND_SWAP, KIND_REF_LANE, KIND_STATUS_PAGE,
 
 
 # ------------------------------------------------------------------
-# Register clock gates
-# ------------------------------------------------------------------
-# The chip clocks the registers below only in the cycles listed, which
-# changes no value that this model computes.
-#
-#   Registers                              Clocked
-#   elastic FIFO stage data                at the load of the stage
-#   frame aligner deserializer, frame      at a decided bit, a lane reset or
-#   state and header error counter         a counter clear
-#   slot reader index registers            at the index load
-#   status frame register                  at an output frame start or shift
-#   configuration receive packet and CRC   at lane 0's configuration slot bits
-#   configuration executing packet         at a received or finished packet
-#   configuration waiting packet           at a received packet
-#   memory self-test sequencer, agents'    while the functional logic is in
-#   connection-memory and port A data      reset and for two edges after
-
-
-# ------------------------------------------------------------------
 # Slot vectors
 # ------------------------------------------------------------------
 # A frame's 128 slots are held as one integer with slot 0 as bit 127,

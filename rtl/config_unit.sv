@@ -5,7 +5,6 @@
 module config_unit (
   input  logic        clk,
   input  logic        reset,
-  input  logic        scan_mode,
 
   // Lane 0 slot stream
   input  logic        slot_bit_valid,
@@ -75,35 +74,16 @@ module config_unit (
   logic [15:0]           crc_next;
   logic                  frame_is_config;
   logic                  packet_ready;
-  logic                  config_bit;
 
   assign crc_seed = (slot_index == 7'd0) ? 16'hFFFF : crc;
   assign crc_next = {crc_seed[14:0], 1'b0} ^ ((crc_seed[15] ^ slot_bit) ? 16'h1021 : 16'h0000);
 
-  // Clock gated (power record of release 1.0)
-  assign config_bit = slot_bit_valid && config_frame;
-
-  gated_register #(
-    .WIDTH (16)
-  ) u_crc (
-    .clk       (clk),
-    .enable    (config_bit),
-    .scan_mode (scan_mode),
-    .load      (config_bit),
-    .data      (crc_next),
-    .value     (crc)
-  );
-
-  gated_register #(
-    .WIDTH (PacketBits)
-  ) u_receive_packet (
-    .clk       (clk),
-    .enable    (config_bit),
-    .scan_mode (scan_mode),
-    .load      (config_bit && slot_index < 7'(PacketBits)),
-    .data      ({receive_packet[PacketBits-2:0], slot_bit}),
-    .value     (receive_packet)
-  );
+  always_ff @(posedge clk) begin
+    if (slot_bit_valid && config_frame)
+      crc <= crc_next;
+    if (slot_bit_valid && config_frame && slot_index < 7'(PacketBits))
+      receive_packet <= {receive_packet[PacketBits-2:0], slot_bit};
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -135,9 +115,6 @@ module config_unit (
   logic [PacketBits-1:0] queued_packet;
   logic                  queued_valid;
   logic                  packet_done;
-  logic                  take_packet;
-  logic                  queue_packet;
-  logic                  advance_packet;
 
   assign receive_command = receive_packet[PacketBits-1 -: 4];
   assign crc_good        = crc == 16'h0000;
@@ -170,51 +147,27 @@ module config_unit (
   end
 
   // Packet queue, the head executes
-  assign take_packet    = accept && (!current_valid || packet_done);
-  assign queue_packet   = accept && !take_packet;
-  assign advance_packet = packet_done && queued_valid && !accept;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       current_valid <= 1'b0;
       queued_valid  <= 1'b0;
     end
-    else if (take_packet) begin
-      current_valid <= 1'b1;
+    else if (accept && (!current_valid || packet_done)) begin
+      current_packet <= receive_packet;
+      current_valid  <= 1'b1;
     end
-    else if (queue_packet) begin
-      queued_valid <= 1'b1;
+    else if (accept) begin
+      queued_packet <= receive_packet;
+      queued_valid  <= 1'b1;
     end
-    else if (advance_packet) begin
-      queued_valid <= 1'b0;
+    else if (packet_done && queued_valid) begin
+      current_packet <= queued_packet;
+      queued_valid   <= 1'b0;
     end
     else if (packet_done) begin
       current_valid <= 1'b0;
     end
   end
-
-  // Packet registers, clock gated (power record of release 1.0)
-  gated_register #(
-    .WIDTH (PacketBits)
-  ) u_current_packet (
-    .clk       (clk),
-    .enable    (packet_ready || packet_done),
-    .scan_mode (scan_mode),
-    .load      (!reset && (take_packet || advance_packet)),
-    .data      (take_packet ? receive_packet : queued_packet),
-    .value     (current_packet)
-  );
-
-  gated_register #(
-    .WIDTH (PacketBits)
-  ) u_queued_packet (
-    .clk       (clk),
-    .enable    (packet_ready),
-    .scan_mode (scan_mode),
-    .load      (!reset && queue_packet),
-    .data      (receive_packet),
-    .value     (queued_packet)
-  );
 
   // ------------------------------------------------------------------
   // Status frame order

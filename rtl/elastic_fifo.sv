@@ -8,7 +8,6 @@ module elastic_fifo #(
 ) (
   input  logic             clk,
   input  logic             reset,
-  input  logic             scan_mode,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             full,
@@ -22,18 +21,15 @@ module elastic_fifo #(
   // so no stage depends on the pop of the same cycle. Words arrive at
   // least 100 cycles apart, which leaves ample time to close the gaps.
   logic [WIDTH-1:0] stage_q [DEPTH+1];
-  logic [WIDTH-1:0] stage_in [DEPTH+1];
   logic [DEPTH:0]   stage_valid_q;
   logic [DEPTH:0]   load;
   logic [DEPTH:0]   leave;
 
-  assign load[0]     = push;
-  assign stage_in[0] = push_data;
+  assign load[0] = push;
 
   for (genvar k = 1; k <= DEPTH; k++) begin : g_load
-    assign load[k]     = stage_valid_q[k-1] && !stage_valid_q[k];
-    assign leave[k-1]  = load[k];
-    assign stage_in[k] = stage_q[k-1];
+    assign load[k]    = stage_valid_q[k-1] && !stage_valid_q[k];
+    assign leave[k-1] = load[k];
   end
 
   assign leave[DEPTH] = pop;
@@ -47,18 +43,16 @@ module elastic_fifo #(
     end
   end
 
-  // Stage data, clock gated (power record of release 1.0)
-  for (genvar k = 0; k <= DEPTH; k++) begin : stage
-    gated_register #(
-      .WIDTH (WIDTH)
-    ) u_data (
-      .clk       (clk),
-      .enable    (load[k]),
-      .scan_mode (scan_mode),
-      .load      (load[k]),
-      .data      (stage_in[k]),
-      .value     (stage_q[k])
-    );
+  // Stage data
+  always_ff @(posedge clk) begin
+    if (load[0]) begin
+      stage_q[0] <= push_data;
+    end
+    for (int k = 1; k <= DEPTH; k++) begin
+      if (load[k]) begin
+        stage_q[k] <= stage_q[k-1];
+      end
+    end
   end
 
   no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && full));

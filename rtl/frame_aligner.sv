@@ -7,7 +7,6 @@ module frame_aligner #(
 ) (
   input  logic        clk,
   input  logic        reset,
-  input  logic        scan_mode,
   input  logic        bit_valid,
   input  logic        bit_value,
   input  logic        count_clear,
@@ -80,8 +79,6 @@ module frame_aligner #(
   logic        second_wins;
   logic        second_free;
   logic        second_idle;
-  logic        decided;
-  logic [7:0]  decided_clk;
 
   // Last eight bits, oldest first, taken from the deserializer
   assign recent = {recent_q[0], recent_q[1], recent_q[2], recent_q[3],
@@ -253,76 +250,43 @@ module frame_aligner #(
     end
   end
 
-  // Decision clock gates (power record of release 1.0)
-  // The registers on these gates change only on a decided bit, a reset or a
-  // counter clear, and each gate drives at most eight flops.
-  assign decided = bit_valid || reset || count_clear;
-
-  for (genvar g = 0; g < 8; g++) begin : decided_gate
-    clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (decided),
-      .test_enable (scan_mode),
-      .gated_clk   (decided_clk[g])
-    );
-  end
-
-  // Frame pulses
+  // Control registers
   always_ff @(posedge clk) begin
     if (reset) begin
+      state_q        <= SEARCH;
+      count_q        <= 7'd0;
+      candidate_q    <= 4'd0;
+      aligned_q      <= 1'b0;
+      error_run_q    <= 2'd0;
+      fault_q        <= 1'b0;
+      config_q       <= 1'b0;
       header_start_q <= 1'b0;
       frame_end_q    <= 1'b0;
     end else begin
+      state_q        <= state_d;
+      count_q        <= count_d;
+      candidate_q    <= candidate_d;
+      aligned_q      <= aligned_d;
+      error_run_q    <= error_run_d;
+      fault_q        <= fault_d;
+      config_q       <= config_d;
       header_start_q <= header_begin;
       frame_end_q    <= slot_bit_valid && (count_q == 7'd127);
     end
   end
 
-  // Control registers
-  always_ff @(posedge decided_clk[0]) begin
-    if (reset) begin
-      state_q     <= SEARCH;
-      candidate_q <= 4'd0;
-      error_run_q <= 2'd0;
-    end else begin
-      state_q     <= state_d;
-      candidate_q <= candidate_d;
-      error_run_q <= error_run_d;
-    end
-  end
-
-  always_ff @(posedge decided_clk[1]) begin
-    if (reset) begin
-      count_q   <= 7'd0;
-      aligned_q <= 1'b0;
-    end else begin
-      count_q   <= count_d;
-      aligned_q <= aligned_d;
-    end
-  end
-
-  always_ff @(posedge decided_clk[2]) begin
-    if (reset) begin
-      fault_q          <= 1'b0;
-      config_q         <= 1'b0;
-      second_headers_q <= 4'd0;
-    end else begin
-      fault_q          <= fault_d;
-      config_q         <= config_d;
-      second_headers_q <= second_headers_d;
-    end
-  end
-
-  always_ff @(posedge decided_clk[3]) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       second_position_q <= FREE;
+      second_headers_q  <= 4'd0;
     end else begin
       second_position_q <= second_position_d;
+      second_headers_q  <= second_headers_d;
     end
   end
 
   // Header error counter
-  always_ff @(posedge decided_clk[4]) begin
+  always_ff @(posedge clk) begin
     if (reset || count_clear) begin
       error_count_q <= 8'd0;
     end else if (header_error && (error_count_q != 8'hff)) begin
@@ -332,7 +296,7 @@ module frame_aligner #(
 
   // Deserializer. Its newest seven bits feed the header search and are
   // reset, so the search never starts from unknown bits.
-  always_ff @(posedge decided_clk[5]) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       recent_q <= 7'd0;
     end else if (bit_valid) begin
@@ -340,19 +304,14 @@ module frame_aligner #(
     end
   end
 
-  gated_register #(
-    .WIDTH (24)
-  ) u_older (
-    .clk       (clk),
-    .enable    (decided),
-    .scan_mode (scan_mode),
-    .load      (bit_valid),
-    .data      ({recent_q[0], older_q[23:1]}),
-    .value     (older_q)
-  );
+  always_ff @(posedge clk) begin
+    if (bit_valid) begin
+      older_q <= {recent_q[0], older_q[23:1]};
+    end
+  end
 
   // Sequence history
-  always_ff @(posedge decided_clk[6]) begin
+  always_ff @(posedge clk) begin
     if (second_wins) begin
       predictor_q <= {second_predictor_q[5:0], bit_value};
     end else if (bit_valid && (state_q == HEADER) && (count_q == 7'd7)) begin
@@ -360,7 +319,7 @@ module frame_aligner #(
     end
   end
 
-  always_ff @(posedge decided_clk[7]) begin
+  always_ff @(posedge clk) begin
     if (bit_valid && (second_position_q == 8'd7)) begin
       second_predictor_q <= {second_predictor_q[5:0], bit_value};
     end

@@ -5,8 +5,6 @@
 module mbist_agent (
   input  logic        clk,
   input  logic        reset,
-  input  logic        clock_enable,
-  input  logic        scan_mode,
   input  logic [31:0] store_a_data,
   input  logic [31:0] store_b_data,
   input  logic [47:0] map_data,
@@ -26,23 +24,11 @@ module mbist_agent (
   logic        mismatch_a;
   logic        mismatch_b;
 
-  // Macro output registers, clock gated (power record of release 1.0)
-  // In func they stop after the reset and keep whatever they last read.
-  // Port B data stays on the free clock, where synthesis shares it with
-  // the slot reader's data register.
-  gated_register #(
-    .WIDTH (80)
-  ) u_macro_data (
-    .clk       (clk),
-    .enable    (clock_enable),
-    .scan_mode (scan_mode),
-    .load      (1'b1),
-    .data      ({map_data, store_a_data}),
-    .value     ({map_q, store_a_q})
-  );
-
+  // Macro output registers
   always_ff @(posedge clk) begin
+    store_a_q <= store_a_data;
     store_b_q <= store_b_data;
+    map_q     <= map_data;
   end
 
   // Compare

@@ -5,9 +5,6 @@
 module mbist_sequencer (
   input  logic       clk,
   input  logic       reset,
-  input  logic       functional_reset,
-  input  logic       scan_mode,
-  output logic       clock_enable,
   input  logic [5:0] group_fail,
   output logic       bist_enable,
   output logic       a_enable,
@@ -43,17 +40,10 @@ module mbist_sequencer (
   localparam logic [2:0] DRAIN_CYCLES = 3'd5;
 
   state_t     state_q;
-  state_t     state_d;
   logic [2:0] wait_q;
-  logic [2:0] wait_d;
   logic [2:0] element_q;
-  logic [2:0] element_d;
   logic [7:0] count_q;
-  logic [7:0] count_d;
   logic [1:0] step_q;
-  logic [1:0] step_d;
-  logic [1:0] flush_q;
-  logic [5:0] bist_clk;
 
   logic       element_down;
   logic       element_has_read;
@@ -98,112 +88,60 @@ module mbist_sequencer (
 
   assign any_enable = a_enable | b_enable;
 
-  // Clock gates (power record of release 1.0)
-  // Open while the functional logic is in reset, which covers all of bist,
-  // and for two edges more, so that registers four stages behind the reset
-  // settle even after the shortest reset. The state register counts as
-  // five of a gate's eight flops, since synthesis recodes it one-hot.
-  always_ff @(posedge bist_clk[5]) begin
-    flush_q <= {flush_q[0], functional_reset};
-  end
-
-  assign clock_enable = functional_reset || flush_q[0] || flush_q[1];
-
-  for (genvar g = 0; g < 6; g++) begin : bist_gate
-    clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (clock_enable),
-      .test_enable (scan_mode),
-      .gated_clk   (bist_clk[g])
-    );
-  end
-
   // March control
-  always_comb begin
-    state_d   = state_q;
-    wait_d    = wait_q;
-    element_d = element_q;
-    count_d   = count_q;
-    step_d    = step_q;
-
-    case (state_q)
-      IDLE: begin
-        state_d = ENTER;
-        wait_d  = ENTER_CYCLES;
-      end
-
-      ENTER: begin
-        wait_d = wait_q - 3'd1;
-        if (wait_q == 3'd1) begin
-          state_d = MARCH;
-        end
-      end
-
-      MARCH: begin
-        if (step_q != last_step) begin
-          step_d = step_q + 2'd1;
-        end else if (!address_last) begin
-          step_d  = first_step;
-          count_d = count_q + 8'd1;
-        end else if (!element_last) begin
-          element_d = element_q + 3'd1;
-          count_d   = '0;
-          step_d    = STEP_READ_B;
-        end else begin
-          state_d = DRAIN;
-          wait_d  = DRAIN_CYCLES;
-        end
-      end
-
-      DRAIN: begin
-        wait_d = wait_q - 3'd1;
-        if (wait_q == 3'd1) begin
-          state_d = FINISH;
-        end
-      end
-
-      default: begin
-        state_d = FINISH;
-      end
-    endcase
-  end
-
-  always_ff @(posedge bist_clk[0]) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
-      state_q <= IDLE;
-      wait_q  <= '0;
-    end else begin
-      state_q <= state_d;
-      wait_q  <= wait_d;
-    end
-  end
-
-  always_ff @(posedge bist_clk[5]) begin
-    if (reset) begin
-      step_q <= STEP_WRITE;
-    end else begin
-      step_q <= step_d;
-    end
-  end
-
-  always_ff @(posedge bist_clk[1]) begin
-    if (reset) begin
+      state_q   <= IDLE;
+      wait_q    <= '0;
       element_q <= '0;
+      count_q   <= '0;
+      step_q    <= STEP_WRITE;
     end else begin
-      element_q <= element_d;
-    end
-  end
+      case (state_q)
+        IDLE: begin
+          state_q <= ENTER;
+          wait_q  <= ENTER_CYCLES;
+        end
 
-  always_ff @(posedge bist_clk[2]) begin
-    if (reset) begin
-      count_q <= '0;
-    end else begin
-      count_q <= count_d;
+        ENTER: begin
+          wait_q <= wait_q - 3'd1;
+          if (wait_q == 3'd1) begin
+            state_q <= MARCH;
+          end
+        end
+
+        MARCH: begin
+          if (step_q != last_step) begin
+            step_q <= step_q + 2'd1;
+          end else if (!address_last) begin
+            step_q  <= first_step;
+            count_q <= count_q + 8'd1;
+          end else if (!element_last) begin
+            element_q <= element_q + 3'd1;
+            count_q   <= '0;
+            step_q    <= STEP_READ_B;
+          end else begin
+            state_q <= DRAIN;
+            wait_q  <= DRAIN_CYCLES;
+          end
+        end
+
+        DRAIN: begin
+          wait_q <= wait_q - 3'd1;
+          if (wait_q == 3'd1) begin
+            state_q <= FINISH;
+          end
+        end
+
+        default: begin
+          state_q <= FINISH;
+        end
+      endcase
     end
   end
 
   // Pattern nets
-  always_ff @(posedge bist_clk[1]) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       a_enable <= 1'b0;
       a_write  <= 1'b0;
@@ -219,11 +157,8 @@ module mbist_sequencer (
     end
   end
 
-  always_ff @(posedge bist_clk[3]) begin
-    address <= element_down ? ~count_q : count_q;
-  end
-
-  always_ff @(posedge bist_clk[4]) begin
+  always_ff @(posedge clk) begin
+    address      <= element_down ? ~count_q : count_q;
     data         <= write_value;
     read_value_q <= read_value;
   end
@@ -232,7 +167,7 @@ module mbist_sequencer (
   // BIST_EN rises one quiet cycle after reset ends and falls only after the
   // enables have been low for a cycle, so a reset in mid-test keeps the
   // memories' rule of no access next to a BIST_EN edge.
-  always_ff @(posedge bist_clk[5]) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       if (!any_enable) begin
         bist_enable <= 1'b0;
@@ -244,7 +179,7 @@ module mbist_sequencer (
 
   // Compare pipeline
   // Two stages match the macro access and the agents' output registers.
-  always_ff @(posedge bist_clk[4]) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       compare_a_q <= 1'b0;
       compare_b_q <= 1'b0;
@@ -258,13 +193,13 @@ module mbist_sequencer (
     end
   end
 
-  always_ff @(posedge bist_clk[4]) begin
+  always_ff @(posedge clk) begin
     expected_q <= read_value_q;
     expected   <= expected_q;
   end
 
   // Result
-  always_ff @(posedge bist_clk[5]) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       done <= 1'b0;
       fail <= 1'b0;

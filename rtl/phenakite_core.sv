@@ -78,28 +78,24 @@ module phenakite_core #(
   logic       bist_done;
   logic       bist_fail;
   logic [5:0] group_fail;
-  logic       bist_clock_enable;
 
   mbist_sequencer u_mbist_sequencer (
-    .clk              (clk),
-    .reset            (bist_reset),
-    .functional_reset (control_reset),
-    .scan_mode        (scan_mode),
-    .clock_enable     (bist_clock_enable),
-    .group_fail       (group_fail),
-    .bist_enable      (bist_enable),
-    .a_enable         (bist_a_enable),
-    .a_write          (bist_a_write),
-    .a_read           (bist_a_read),
-    .b_enable         (bist_b_enable),
-    .b_read           (bist_b_read),
-    .address          (bist_address),
-    .data             (bist_data),
-    .compare_a        (bist_compare_a),
-    .compare_b        (bist_compare_b),
-    .expected         (bist_expected),
-    .done             (bist_done),
-    .fail             (bist_fail)
+    .clk         (clk),
+    .reset       (bist_reset),
+    .group_fail  (group_fail),
+    .bist_enable (bist_enable),
+    .a_enable    (bist_a_enable),
+    .a_write     (bist_a_write),
+    .a_read      (bist_a_read),
+    .b_enable    (bist_b_enable),
+    .b_read      (bist_b_read),
+    .address     (bist_address),
+    .data        (bist_data),
+    .compare_a   (bist_compare_a),
+    .compare_b   (bist_compare_b),
+    .expected    (bist_expected),
+    .done        (bist_done),
+    .fail        (bist_fail)
   );
 
   // Scan gating of the shared pattern nets
@@ -184,7 +180,6 @@ module phenakite_core #(
     ) u_rx_lane (
       .clk                (clk),
       .reset              (lane_reset[i]),
-      .scan_mode          (scan_mode),
       .rx_pin             (rx_data[i]),
       .frame_start        (lane_frame_start[i]),
       .reads_done         (reads_done),
@@ -281,7 +276,6 @@ module phenakite_core #(
   config_unit u_config_unit (
     .clk               (clk),
     .reset             (control_reset),
-    .scan_mode         (scan_mode),
     .slot_bit_valid    (slot_bit_valid[0]),
     .slot_bit          (slot_bit[0]),
     .slot_index        (slot_index[0]),
@@ -315,7 +309,6 @@ module phenakite_core #(
   status_unit u_status_unit (
     .clk                (clk),
     .reset              (control_reset),
-    .scan_mode          (scan_mode),
     .frame_start        (frame_start),
     .tx_load            (tx_load),
     .tx_slot            (tx_slot),
@@ -407,7 +400,6 @@ module phenakite_core #(
     slot_reader u_slot_reader (
       .clk                (clk),
       .reset              (group_reset[g]),
-      .scan_mode          (scan_mode),
       .index_load         (index_load),
       .memory_read_data   (map_read_data),
       .index              (index),
@@ -443,8 +435,6 @@ module phenakite_core #(
     mbist_agent u_mbist_agent (
       .clk          (clk),
       .reset        (bist_reset),
-      .clock_enable (bist_clock_enable),
-      .scan_mode    (scan_mode),
       .store_a_data (store_a_data),
       .store_b_data (store_read_data),
       .map_data     (map_read_data),

@@ -8,7 +8,6 @@ module rx_lane #(
 ) (
   input  logic        clk,
   input  logic        reset,
-  input  logic        scan_mode,
   input  logic        rx_pin,
   input  logic        frame_start,
   input  logic        reads_done,
@@ -66,7 +65,6 @@ module rx_lane #(
   ) u_aligner (
     .clk                (clk),
     .reset              (reset),
-    .scan_mode          (scan_mode),
     .bit_valid          (bit_valid),
     .bit_value          (bit_value),
     .count_clear        (count_clear),
@@ -92,7 +90,6 @@ module rx_lane #(
   ) u_fifo (
     .clk       (clk),
     .reset     (fifo_reset),
-    .scan_mode (scan_mode),
     .push      (push),
     .push_data ({word_index, push_bank, deserialized}),
     .full      (fifo_full),

@@ -5,7 +5,6 @@
 module slot_reader (
   input  logic        clk,
   input  logic        reset,
-  input  logic        scan_mode,
 
   // Connection memory side
   input  logic        index_load,
@@ -35,17 +34,10 @@ module slot_reader (
   // its own bit number and valid flag down the pipeline.
   logic [3:0] lane_select;
 
-  // Clock gated (power record of release 1.0)
-  gated_register #(
-    .WIDTH (48)
-  ) u_index (
-    .clk       (clk),
-    .enable    (index_load),
-    .scan_mode (scan_mode),
-    .load      (index_load),
-    .data      (memory_read_data),
-    .value     (index)
-  );
+  always_ff @(posedge clk) begin
+    if (index_load)
+      index <= memory_read_data;
+  end
 
   always_ff @(posedge clk) begin
     if (reset)

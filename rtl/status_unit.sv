@@ -5,7 +5,6 @@
 module status_unit (
   input  logic            clk,
   input  logic            reset,
-  input  logic            scan_mode,
 
   // Timing
   input  logic            frame_start,
@@ -77,7 +76,6 @@ module status_unit (
   // lane 0's serializer, which registers the same code one cycle later.
   logic [127:0] frame_bits;
   logic         shift;
-  logic         frame_step;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -86,19 +84,12 @@ module status_unit (
       shift <= tx_load && tx_slot;
   end
 
-  // Clock gated (power record of release 1.0)
-  assign frame_step = frame_start || shift;
-
-  gated_register #(
-    .WIDTH (128)
-  ) u_frame_bits (
-    .clk       (clk),
-    .enable    (frame_step),
-    .scan_mode (scan_mode),
-    .load      (frame_step),
-    .data      (frame_start ? selected_page : {frame_bits[126:0], 1'b0}),
-    .value     (frame_bits)
-  );
+  always_ff @(posedge clk) begin
+    if (frame_start)
+      frame_bits <= selected_page;
+    else if (shift)
+      frame_bits <= {frame_bits[126:0], 1'b0};
+  end
 
   assign status_bit = frame_bits[127];
 
