@@ -14,7 +14,10 @@ writing it, and each finding below is shown by a concrete failing case. Rows
 R1 to R14 come from the first reading and rows S1 to S4 from a second reading
 of the amended plan. Rows G1 to G4 come from a third reading, of the register
 clock gates of release 1.1 (Phenakite-CDR specification, Sections 7.1 and
-11.2), made against the RTL of the change before its first layout. Every fix is now part of the Phenakite-CDR specification
+11.2), made against the RTL of the change before its first layout. The register
+clock gates were taken out of the RTL again before release 1.1 (Phenakite-CDR
+specification, Section 11.2), so rows G1 to G4 no longer apply to the
+release; the flow keeps the fixes of G1 and G3 for gates. Every other fix is now part of the Phenakite-CDR specification
 and, where it is seen at the ports, of the Phenakite-CDR interface
 specification.
 

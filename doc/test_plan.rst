@@ -317,9 +317,12 @@ listed as a survivor.
 7.4 Register clock gates
 ------------------------
 
-The register clock gates of release 1.1 change the RTL and so the draw. On
-the gated RTL (commit f88ff22) the check catches 29 of 30 and 19 of 20, as
-before, with the testbench unchanged. Two mutants survive.
+Register clock gates were in the RTL from commit f88ff22 until commit
+840bab4 took them out again, because their layout missed the clock limits
+(Phenakite-CDR specification, Section 11.2). Release 1.1 therefore has the RTL
+and the draw of release 1.0, and the figures of Sections 7.1 to 7.3 hold for
+it. On the gated RTL the check caught 29 of 30 and 19 of 20, with the
+testbench unchanged, and two mutants survived.
 
 * 11 (all modules). In the self-test sequencer, bit 1 of the state is held
   at 1 in the idle decode, so the count of the entry wait starts from 7 in
@@ -327,7 +330,7 @@ before, with the testbench unchanged. Two mutants survive.
   later. The testbench accepts the end of the self-test anywhere between
   2,560 and 20,000 cycles, so no run can see it. A run that checks the exact
   start of the self-test would catch it. The testbench is locked for the
-  release, so this is listed as a miss in Section 8.
+  release, so this is listed as a weakness in Section 8.
 * 94 (control logic). This is mutant 95 of the earlier draw, ``issue_cycle``
   stuck at 1 for ``map_first`` in the clearing state, equivalent as argued
   in Section 7.2. Its proof again did not finish within its time.
@@ -335,11 +338,12 @@ before, with the testbench unchanged. Two mutants survive.
 8 Listed misses and weaknesses
 ==============================
 
-No run fails on the present RTL. One miss is listed, and the weaknesses
-below are known.
+No run fails on the present RTL, and the weaknesses below are known.
 
-* Mutant 11 of the gated RTL survives (Section 7.4). It needs a check of the
-  self-test's exact start, which the locked testbench does not make.
+* The testbench does not check the self-test's exact start, so a self-test
+  that starts a few cycles late passes. Mutant 11 of the gated RTL showed it
+  (Section 7.4); that RTL is not in release 1.1, but the gap in the locked
+  testbench remains.
 
 * After a reset the map is invalid until the first swap, which needs lane 0
   aligned, so the first frame of a lane that aligns after a reset is never
