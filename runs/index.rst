@@ -74,6 +74,7 @@ place-09    Placement repair    +1.05     0.00      --         --        --     
 cts-22      Clock tree          +0.82     0.00      -0.50      --        --     --          route-08.rst
 grt-06      Global route        -0.18     -0.22     -0.28      0         --     --          route-08.rst
 cts-23      Clock tree          +0.64     0.00      -0.66      --        --     --          route-08.rst
+cts-24      Clock tree          +0.56     0.00      -1.06      --        --     --          route-08.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -101,4 +102,5 @@ earlier state of the scripts, and place-09, cts-22 and grt-06 are the
 stages of route-08, which was stopped after global routing. The hold of
 cts-21 and cts-22 is taken before the hold repair of global routing, and
 that of grt-06 is the slow corner's, where it failed. cts-23 is a
-trial on the placement of route-08 after it was stopped.
+trial on the placement of route-08 after it was stopped, and so is cts-24,
+whose hold is taken before any hold repair.

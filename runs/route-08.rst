@@ -151,6 +151,33 @@ chain of seven delay buffers ahead of its tree:
 The next trial should therefore shorten the latest tap's tree, where the
 gates add their stage, rather than delay the others to it.
 
+A fifth trial (cts-24) kept the scripts of route-08 and changed one
+thing: where a gate reuses a leaf of the tree builder that is wider than
+``sg13g2_buf_4``, the leaf is resized to it, since route-08's latest flops
+sat behind a gate driving a ``sg13g2_buf_16`` (10 leaves were resized). It
+read insertion 3.66 ns and skew 1.10 ns at slow by the clock check on the
+tree's database, with the same latest flop, lane 18's header error counter.
+
+The arrivals of route-08's global-route database were then read by tap, at
+the slow corner, once with the placement's wire estimate (as the clock
+check reads an unrouted database) and once with the global route's
+parasitics (as the flow's last balance reads it). The two readings
+disagree by up to 0.5 ns on single taps. With the placement's estimate,
+group 0's channel tap arrives 0.4 ns before the rest of its group and group
+2 about 0.4 ns after group 0. With the global route's, the tap means of
+groups 0 and 2 lie between 3.15 and 3.51 ns, but flops of the taps in the
+corridors between the macro columns reach 4.5 ns behind nets of 0.3 to
+0.5 ns of wire delay, detoured by the router. In cts-24 the tap balance on the placement's estimate put 0.5 ns
+of buffers ahead of group 0's channel tap, and the balance on the global
+route took them out again. Release 1.0's tree, with no gates, spreads by
+at most 0.12 ns within a tap with the placement's estimate, and has one
+such corridor outlier (3.95 ns) with the global route's. The gates, their leaf nets and the fanout
+splits add clock nets to the channels where the spine and feeds run, and
+no setting of the balance steps reconciles the two readings. Three
+attempts (route-08, cts-23, cts-24) missed the clock limits, so the
+register clock gates were taken out of the RTL for release 1.1 (commit
+840bab4), which keeps the smaller tree buffers and the shared ties.
+
 5 Not run
 =========
 
