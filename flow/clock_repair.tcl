@@ -400,6 +400,20 @@ proc leaf_buffers {net} {
       lappend leaves [list $iterm [mean $flops]]
     } else {
       lappend leaves {*}$below
+
+      # Registers that the tree builder hung on a buffer beside leaf
+      # buffers are leaves of their own; left out, one of them was the
+      # earliest register of the chip (release 1.1, first tree)
+      foreach load [$output getITerms] {
+        set inst [$load getInst]
+        if {[$load isOutputSignal] || [tree_cell $inst] || [register_gate $inst] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set key "[$inst getName]/[[$load getMTerm] getName]"
+        if {[dict exists $::clock_arrivals $key]} {
+          lappend leaves [list $load [dict get $::clock_arrivals $key]]
+        }
+      }
     }
   }
   return $leaves

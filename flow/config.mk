@@ -156,11 +156,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS          = 1
 
 # Leaf buffers earlier than their group's latest by more than this get
-# a buffer ahead, in ns. At 0.2 the tree of release 1.1 (buf_4 leaves)
-# left group 0's registers spread over 0.27 ns at the tree stage, and the
-# skew at 0.54 ns against 0.6 ns, with release 1.0's 0.1 ns growth from
-# the tree stage to the routed layout still to come.
-export LEAF_BALANCE_WINDOW = 0.1
+# a buffer ahead, in ns. 0.1 added 490 buffers to the tree of release 1.1
+# and left its skew at 0.54 ns, as 0.2 did: the earliest register hung on
+# a buffer beside leaf buffers, where the balance did not see it.
+export LEAF_BALANCE_WINDOW = 0.2
 
 # Margins over the gap between the global-route estimate and sign-off's
 # extracted timing, which route-04 left at about 0.1 ns in hold
