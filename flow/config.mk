@@ -165,6 +165,11 @@ export LEAF_BALANCE_WINDOW = 0.2
 # extracted timing, which route-04 left at about 0.1 ns in hold
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN  = 0.15
+
+# The routed repair puts a buffer beside every macro input whose slew
+# passes this, in ns, at 84% of the macros' limit of 0.595 ns at slow:
+# routing again took one from under it to 0.631 ns (route-09)
+export ECO_MACRO_SLEW = 0.5
 export TNS_END_PERCENT    = 100
 
 # ------------------------------------------------------------------

@@ -133,96 +133,134 @@ proc buffer_loads {net loads name} {
   $buffer setPlacementStatus PLACED
 }
 
-set text [sta::redirect_string_begin; report_check_types -max_slew -max_fanout -violators; sta::redirect_string_end]
-set added 0
-set section ""
-foreach line [split $text "\n"] {
-  if {[regexp {^max (slew|fanout)} $line -> kind]} {
-    set section $kind
+# One round of local buffers on the violators that STA reports now;
+# returns how many buffers went in
+set ::local_count 0
+proc local_buffers {} {
+  set text [sta::redirect_string_begin; report_check_types -max_slew -max_fanout -violators; sta::redirect_string_end]
+  set added 0
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|fanout)} $line -> kind]} {
+      set section $kind
+    }
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    if {$section eq "slew" && [string match *u_sram/* $pin]} {
+      set iterm [odb_pin $pin]
+      buffer_loads [$iterm getNet] [list $iterm] eco_pin_buffer_$::local_count
+      incr ::local_count
+      incr added
+    } elseif {$section eq "fanout" && [string first / $pin] > 0} {
+      set net [[odb_pin $pin] getNet]
+      set loads [lsort -integer -index 1 [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        list $iterm [lindex [inst_center [$iterm getInst]] 0]
+      }]]
+      set half [expr {[llength $loads] / 2}]
+      buffer_loads $net [lmap entry [lrange $loads 0 [expr {$half - 1}]] {lindex $entry 0}] eco_split_buffer_$::local_count
+      incr ::local_count
+      buffer_loads $net [lmap entry [lrange $loads $half end] {lindex $entry 0}] eco_split_buffer_$::local_count
+      incr ::local_count
+      incr added 2
+    }
   }
-  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
-    continue
+
+  # Macro inputs near their limit, which routing every net again can
+  # push over it (route-09)
+  foreach pin [get_pins -quiet *u_sram/*] {
+    if {[get_property $pin direction] ne "input" || [string match *CLK* [get_full_name $pin]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(ECO_MACRO_SLEW)} {
+      continue
+    }
+    set iterm [odb_pin [get_full_name $pin]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match eco_pin_buffer_* [$driver getName]]} {
+      continue
+    }
+    buffer_loads $net [list $iterm] eco_pin_buffer_$::local_count
+    incr ::local_count
+    incr added
   }
-  if {$section eq "slew" && [string match *u_sram/* $pin]} {
-    set iterm [odb_pin $pin]
-    buffer_loads [$iterm getNet] [list $iterm] eco_pin_buffer_$added
-    incr added
-  } elseif {$section eq "fanout" && [string first / $pin] > 0} {
-    set net [[odb_pin $pin] getNet]
-    set loads [lsort -integer -index 1 [lmap iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      list $iterm [lindex [inst_center [$iterm getInst]] 0]
-    }]]
-    set half [expr {[llength $loads] / 2}]
-    buffer_loads $net [lmap entry [lrange $loads 0 [expr {$half - 1}]] {lindex $entry 0}] eco_split_buffer_$added
-    incr added
-    buffer_loads $net [lmap entry [lrange $loads $half end] {lindex $entry 0}] eco_split_buffer_$added
-    incr added
-  }
+  return $added
 }
+set added [local_buffers]
 utl::info FLW 967 "$added local buffers at macro pins and wide drivers."
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
 summary "After repair, before routing"
 
-# Only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
-      [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only new and resized cells move in legalization, then every signal
+# net is routed again
+proc route_again {masters_before pins_before} {
+  set block [flow_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
+        [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
 
-# Routing again
-# The router cannot read back the off-grid jogs that its own pin access
-# left at the macro pins (DRT-1010 on 65 nets of route-04). route-02 got
-# past that by rerouting every net at a macro pin, over 3,900 nets, and
-# its router then found 423,765 violations in the first pass against
-# the wires it kept. So every signal wire is removed here and routed
-# again from the global route, whose guides change only for the nets
-# that the repair touched.
-set pins_after [net_pins]
-set touched 0
-dict for {name list} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
-    incr touched
+  # Routing again
+  # The router cannot read back the off-grid jogs that its own pin access
+  # left at the macro pins (DRT-1010 on 65 nets of route-04). route-02 got
+  # past that by rerouting every net at a macro pin, over 3,900 nets, and
+  # its router then found 423,765 violations in the first pass against
+  # the wires it kept. So every signal wire is removed here and routed
+  # again from the global route, whose guides change only for the nets
+  # that the repair touched.
+  set pins_after [net_pins]
+  set touched 0
+  dict for {name list} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
+      incr touched
+    }
   }
-}
-utl::info FLW 961 "$touched nets touched by the repair."
-global_route -end_incremental
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  utl::info FLW 961 "$touched nets touched by the repair."
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
 
-# Detailed routing with the flow's own settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas
+  # Detailed routing with the flow's own settings
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
   detailed_route {*}$route_args
+  for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  global_connect
+  check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
+  if {![design_is_routed]} {
+    utl::error FLW 962 "Nets left unrouted after the repair."
+  }
+  set violations [detailed_route_num_drvs]
+  utl::info FLW 964 "$violations router violations after the repair's routing."
+  if {$violations > 0} {
+    utl::error FLW 965 "The repair's routing left $violations violations."
+  }
 }
-global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 962 "Nets left unrouted after the repair."
-}
-set violations [detailed_route_num_drvs]
-utl::info FLW 964 "$violations router violations after the repair's routing."
-if {$violations > 0} {
-  utl::error FLW 965 "The repair's routing left $violations violations."
-}
+route_again $masters_before $pins_before
 
 # The database is written ahead of the extraction, which drops the
 # router's patches: route-05 lost its minimum-area patches that way and
@@ -230,3 +268,26 @@ if {$violations > 0} {
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 extract 5_2_eco
 summary "After repair and routing"
+
+# Second round
+# Routing every net again can lengthen a macro input's net past its slew
+# limit, and the antenna repair adds a diode to a net that already has
+# eight loads (route-09: a frame store's B_ADDR[2] at 0.631 ns against
+# 0.595 ns at slow, and a fanout of 9 at one buffer). Such pins get the
+# local buffers above, and the layout is routed once more.
+set pins_before [net_pins]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+set added [local_buffers]
+utl::info FLW 959 "$added local buffers after the repair's routing."
+if {$added > 0} {
+  route_again $masters_before $pins_before
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  extract 5_2_eco
+  summary "After the second round"
+} else {
+  global_route -end_incremental
+}
