@@ -551,6 +551,17 @@ by neighbouring pins within a short distance. They draw only leakage, so this
 saves area and not power. The hold buffers on paths between groups are
 counted in the combinational group and are reviewed after the tree changes.
 
+Release 1.1 holds the tree sizing and the tie sharing, and not the register
+clock gates. With the gates, three layouts missed the clock limits (route-08,
+and trials cts-23 and cts-24: insertion 3.59 to 4.35 ns and skew 1.02 to
+1.20 ns at slow against 3.5 and 0.6 ns), because the gates' leaf nets and
+the fanout splits above them crowd the channels where the spine and feeds
+run, and the tree then reads up to 0.5 ns apart with the placement's wire
+estimate and the global route's. A trial estimate at global routing of
+route-08 put the gated core at 70.20 mW. The gates were taken out of the RTL
+again, and the RTL of release 1.1 is that of release 1.0. The measured
+figures of release 1.1 are in its power record.
+
 12 Timing budgets
 =================
 
