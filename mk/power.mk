@@ -6,6 +6,7 @@ POWER_SIGNOFF ?= build/signoff_full
 POWER_RUN     ?= signoff-09
 POWER_RECORD  ?= build/power.rst
 POWER_TITLE   ?= Power at the workload
+POWER_PREAMBLE ?=
 
 .PHONY: power-record power-record-fault trial-power
 
@@ -13,7 +14,7 @@ POWER_TITLE   ?= Power at the workload
 power-record:
 	$(PYTHON) scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) \
 	  --netlist $(POWER_SIGNOFF)/layout/final.pg.v --run "$(POWER_RUN)" \
-	  --title "$(POWER_TITLE)" --output $(POWER_RECORD)
+	  --title "$(POWER_TITLE)" $(if $(POWER_PREAMBLE),--preamble $(POWER_PREAMBLE)) --output $(POWER_RECORD)
 
 # A table with a field that is not a number must stop the record
 power-record-fault:
