@@ -26,6 +26,13 @@ GDS, the whole run signoff-08 on the same database ended ``SIGNOFF OPEN``
 with 28 checks passed and only the routing check's top-layer item open
 (Section 10).
 
+Release 1.1 (run route-11, sign-off run signoff-12) has the same RTL, die,
+pad ring, pinout, modes, chains and constraints as route-06. Its clock tree
+has smaller leaf buffers and its tie cells are shared, which changes the
+power, the clock insertion and the slacks; those figures of release 1.1
+are given in Section 7 beside route-06's. Its sign-off also ended
+``SIGNOFF OPEN`` with only the top-layer item open.
+
 2 Pad ring
 ==========
 
@@ -339,6 +346,16 @@ Case         Power     VDD drop         VSS drop         Limit  Run
 Functional   140.4 mW  6.16 mV (0.51%)  6.77 mV (0.56%)  1.6%   signoff-07
 Shift        32.9 mW   1.99 mV (0.17%)  2.12 mV (0.18%)  2%     route-06, ``make check-ir-shift``
 ===========  ========  ===============  ===============  =====  =====================================
+
+Release 1.1 takes 120.67 mW at the same workload (signoff-12): clock
+network 30.25 mW, registers 49.89 mW, macros 20.36 mW, pads 16.41 mW and
+logic 3.76 mW, so 104.25 mW on the core grid. Its functional IR drop is
+4.75 mV (0.40%) on VDD and 6.12 mV (0.51%) on VSS (signoff-12), and the
+shift case 1.91 mV (0.16%) and 1.81 mV (0.15%) (route-11, ``make
+check-ir-shift``). Its clock insertion is 3.24 ns (``core_clk``) and
+3.29 ns (``test_clk``) at slow, with 0.27 ns of skew (route-11), and its
+worst slacks are +0.778 ns setup (func, slow) and +0.074 ns hold (fast)
+(signoff-12).
 
 8 Timing
 ========

@@ -75,6 +75,13 @@ cts-22      Clock tree          +0.82     0.00      -0.50      --        --     
 grt-06      Global route        -0.18     -0.22     -0.28      0         --     --          route-08.rst
 cts-23      Clock tree          +0.64     0.00      -0.66      --        --     --          route-08.rst
 cts-24      Clock tree          +0.56     0.00      -1.06      --        --     --          route-08.rst
+route-09    GDS                 +0.58     0.00      +0.06      0         0      --          release-1.1.rst
+signoff-10  Whole sign-off      +0.58     0.00      +0.06      --        0      --          release-1.1.rst
+cts-25      Clock tree          +0.49     0.00      -0.86      --        --     --          release-1.1.rst
+route-10    GDS                 +0.78     0.00      +0.07      0         0      971,112     release-1.1.rst
+signoff-11  Whole sign-off      +0.78     0.00      +0.07      --        0      971,112     release-1.1.rst
+route-11    GDS                 +0.78     0.00      +0.07      0         0      971,112     release-1.1.rst
+signoff-12  Whole sign-off      +0.78     0.00      +0.07      --        0      971,112     release-1.1.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -104,3 +111,10 @@ cts-21 and cts-22 is taken before the hold repair of global routing, and
 that of grt-06 is the slow corner's, where it failed. cts-23 is a
 trial on the placement of route-08 after it was stopped, and so is cts-24,
 whose hold is taken before any hold repair.
+
+route-09 to route-11 are release 1.1's layouts, each from a clean checkout
+(``runs/release-1.1.rst``). signoff-10, the sign-off of route-09, failed
+on the electrical check. cts-25 was stopped after the tree, and its hold is
+taken before any hold repair. route-10 had the routed repair's second
+round pulled in before that stage, and route-11, a clean checkout of
+commit a351b7a, is release 1.1, with signoff-12 its sign-off.

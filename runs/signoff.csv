@@ -4,16 +4,16 @@ phenakite,bench_rx_mbps,800
 phenakite,bench_tx_mbps,800
 phenakite,bench_window_end_ns,140936
 phenakite,bench_window_start_ns,99536
-phenakite,cell_area_um2,1.06744e+06
+phenakite,cell_area_um2,971112
 phenakite,core_area_um2,3.67987e+06
 phenakite,die_area_um2,7.28825e+06
 phenakite,excepted_endpoints,96
 phenakite,exceptions,16
-phenakite,hold_slack_ns,0.021015
+phenakite,hold_slack_ns,0.073957
 phenakite,max_delays_ns,2.5
 phenakite,period_ns,7.5
-phenakite,power_mw,140.383
-phenakite,setup_slack_ns,0.531038
+phenakite,power_mw,120.665
+phenakite,setup_slack_ns,0.777529
 phenakite,synth_cells,51362
 phenakite,timed_endpoints,75867
-phenakite,wire_length_um,3.18019e+06
+phenakite,wire_length_um,3.17665e+06

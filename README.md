@@ -15,94 +15,93 @@ taken to tapeout with staggered-shift scan in six chains.
 
 ![Routed layout](runs/phenakite_routed.png)
 
-The picture is the routed layout of run route-06 (`runs/route-05.rst`),
-drawn from its final GDS with seal ring and fill. The receive band lies
-along the south pads, the transmit band along the north pads, and the
-twelve macros stand in three columns between them.
+The picture is the routed layout of release 1.1 (run route-11), drawn from
+its final GDS with seal ring and fill. The receive band lies along the
+south pads, the transmit band along the north pads, and the twelve macros
+stand in three columns between them.
 
 ## Targets and results
 
-The design is not signed off in the sign-off command's sense: its last
-whole run, signoff-08, ended SIGNOFF OPEN, and its one open item is the
-command's count of the ports on the bond pads, a fault of the command
-(below). The targets are the
-specification's. Every figure below comes from one build, route-06: the
-base flow run with `make signoff` from a clean checkout (commit 90f1268
-for the layout, e0faf9e for the sign-off run), from its whole sign-off run
-signoff-07, whose figures `runs/signoff.csv` records, and from the
-project's checks on its database. signoff-07 failed on one Metal3 density
-window; signoff-08 ran whole again on the same database with Metal3 fill
-added in the GDS (commit 870b01f), as `make gds` and the sign-off command
-of `make signoff` run them, and passed every DRC and density rule.
-The record is `runs/release-1.0.rst`. Release 1.0 is the design and flow
-of commit 870b01f, with the records and documents of the commits up to
-81d0160. It is built from a checkout of commit 81d0160 with `make signoff`.
-That build was made again from a clean checkout (route-07, `make gds` in
-1 hour 47 minutes at eight cores), and its whole sign-off signoff-09 gave
-the same figures to the last digit, with DRC and LVS run again once the
-GDS was complete (`runs/route-08.rst`).
+Release 1.1 is the design and flow of commit a351b7a. It was built once
+from a clean checkout of that commit with `make signoff` at eight cores
+(run route-11: 1 hour 42 minutes of layout and 17 minutes of sign-off
+run), and its whole sign-off signoff-12 ended
+`SIGNOFF OPEN phenakite (not signed off): 28 passed; open: routing`. The
+one open item is the command's count of the ports on the bond pads, a
+fault of the command (below), so release 1.1 is not signed off by the
+command. Every target of release 1.0 is held; the power aim of 30% below
+release 1.0 is not met (Release 1.1, below). The commits after a351b7a
+change only documents, records and the power record's make target. Every
+figure below comes from
+that one build: the sign-off run (whose figures `runs/signoff.csv`
+records) and the project's checks that `make signoff` runs on the same
+database. The record is `runs/release-1.1.rst`. The targets are the
+specification's.
 
-The commits after 81d0160 hold the work towards release 1.1, which cuts the
-power at the workload (below). They are not a release: their layout
-misses the clock's skew and insertion limits, so the table below is
-release 1.0's.
+Release 1.0 is the design and flow of commit 870b01f, with the records and
+documents of the commits up to 81d0160 (`runs/release-1.0.rst`). It is
+built from a checkout of commit 81d0160 with `make signoff`; that build
+was made again from a clean checkout (route-07) and its sign-off
+signoff-09 gave the same figures to the last digit (`runs/route-08.rst`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, each way | 800 Mb/s | 800 Mb/s in, 800 Mb/s out | testbench `test=workload`, signoff-07 |
-| Testbench, mutants | 26 of 30, 14 of 20 | 12 runs pass on the RTL; 29 of 30 and 19 of 20 caught | signoff-07 |
-| Gate-level runs | all runs on both netlists | 24 of 24 pass, BIST and the staggered shift among them | signoff-07 |
-| Coverage, lines and branches | 90% | 99.2% of lines, 99.0% of branches | signoff-07 |
-| Core clock, func and bist | 7.5 ns | +0.531 ns setup at slow (func), +0.531 ns (bist) | signoff-07 |
-| Test clock, capture and shift | 20 ns | +1.481 ns (capture), +1.720 ns (shift) setup at slow | signoff-07 |
-| Hold, all modes and corners | 0 ns | +0.021 ns at worst (fast corner); [func](runs/hold-func.rst), [shift](runs/hold-shift.rst) | signoff-07, `make mode-reports` |
+| Throughput, each way | 800 Mb/s | 800 Mb/s in, 800 Mb/s out | testbench `test=workload`, signoff-12 |
+| Testbench, mutants | 26 of 30, 14 of 20 | 12 runs pass on the RTL; 29 of 30 and 19 of 20 caught | signoff-12 |
+| Gate-level runs | all runs on both netlists | 24 of 24 pass, BIST and the staggered shift among them | signoff-12 |
+| Coverage, lines and branches | 90% | 99.2% of lines, 99.0% of branches | signoff-12 |
+| Core clock, func and bist | 7.5 ns | +0.778 ns setup at slow (func), +0.778 ns (bist) | signoff-12 |
+| Test clock, capture and shift | 20 ns | +0.961 ns (capture), +1.705 ns (shift) setup at slow | signoff-12 |
+| Hold, all modes and corners | 0 ns | +0.074 ns at worst (fast corner); [func](runs/hold-func.rst), [shift](runs/hold-shift.rst) | signoff-12, `make mode-reports` |
 | Setup / hold uncertainty | 225 (core), 400 (test) / 50 ps | in the constraints | `constraints/` |
-| Skew within a domain and across shift groups | 0.6 ns | 0.45 ns slow, 0.26 ns fast | route-06, `make check-clock-skew` |
-| Clock insertion from pad | 3.5 ns | 3.35 ns (core), 3.39 ns (test) slow | route-06, `make check-clock-skew` |
-| Hold buffers | under 8% of cell area | 2.28% (1,489 cells) | route-06, `make check-hold-share` |
-| Die area | at most 7,290,000 um2 | 7,288,252 um2 (4,025.28 x 1,810.62 um) | signoff-07 |
-| Starting utilization | 52% | 52.10% at floorplan | route-06, `make check-utilization` |
-| Cells | 64,000 | 51,362 after synthesis, 58,757 placed | signoff-07 |
-| Scan chains | 6, lengths within 5% | 6 chains of 1,509 and 1,510 flops in 3 groups, shift simulation passes | route-06, `make check-chain-balance check-scan-shift` |
-| Static IR drop, shift | 2% per rail | VDD 0.17%, VSS 0.18%; [report](runs/ir-shift.rst) | route-06, `make check-ir-shift` |
-| Static IR drop, functional | 1.6% at the workload's power | 0.56% (6.77 mV) at 140.4 mW; [report](runs/ir-func.rst) | signoff-07 |
-| Power at the workload | none in release 1.0 | 140.38 mW, 123.97 mW of it on the core grid; [record](runs/power-01.rst) | signoff-09 |
-| DRC, LVS, density, antenna | no marker | none from the kit's main and density decks; LVS 25 of 25 items; no antenna net; no router violation | signoff-08 |
-| Electrical | the kit's limits | every slew, capacitance and fanout within its limit | signoff-07 |
-| Signal routing layers | Metal5 at most | no core wire or via above Metal5 (`make check-top-layer`); the command's count of the 54 ports on the bond pads stays open | route-06, signoff-07 |
+| Skew within a domain and across shift groups | 0.6 ns | 0.27 ns slow, 0.15 ns fast | route-11, `make check-clock-skew` |
+| Clock insertion from pad | 3.5 ns | 3.24 ns (core), 3.29 ns (test) slow | route-11, `make check-clock-skew` |
+| Hold buffers | under 8% of cell area | 2.33% (1,385 cells) | route-11, `make check-hold-share` |
+| Die area | at most 7,290,000 um2 | 7,288,252 um2 (4,025.28 x 1,810.62 um) | signoff-12 |
+| Starting utilization | 52% | 52.10% at floorplan, as in release 1.0: the ties are shared after global placement, and the placed cell area falls from 1,067,444 to 971,112 um2 | route-11, `make check-utilization` |
+| Cells | 64,000 | 51,362 after synthesis, 50,412 placed | signoff-12 |
+| Scan chains | 6, lengths within 5% | 6 chains of 1,509 and 1,510 flops in 3 groups, shift simulation passes | route-11, `make check-chain-balance check-scan-shift` |
+| Static IR drop, shift | 2% per rail | VDD 0.16%, VSS 0.15%; [report](runs/ir-shift.rst) | route-11, `make check-ir-shift` |
+| Static IR drop, functional | 1.6% at the workload's power | 0.51% (6.12 mV) at 120.7 mW; [report](runs/ir-func.rst) | signoff-12 |
+| Power at the workload | core at most 87 mW (30% below release 1.0), aim | 120.67 mW, 104.25 mW of it on the core grid: 15.9% below release 1.0's 123.97 mW, aim missed; [record](runs/power-03.rst) | signoff-12 |
+| DRC, LVS, density, antenna | no marker | none from the kit's main and density decks; LVS 25 of 25 items; no antenna net; no router violation | signoff-12 |
+| Electrical | the kit's limits | every slew, capacitance and fanout within its limit | signoff-12 |
+| Signal routing layers | Metal5 at most | no core wire or via above Metal5 (`make check-top-layer`); the command's count of the 54 ports on the bond pads stays open | route-11, signoff-12 |
 
 ## Release 1.1: power
 
 Release 1.0 spends four fifths of its core power in the clock tree, whose
-buffers are all `sg13g2_buf_16`, and in the clock pins of flops that hold
-for most cycles (`runs/power-01.rst`). The cuts and their estimates are
-in the specification, Section 11.2, and are in the main branch:
+buffers were all `sg13g2_buf_16`, and in the clock pins of flops that hold
+for most cycles (`runs/power-01.rst`). The cuts and their estimates are in
+the specification, Section 11.2. Release 1.1 holds two of them:
 
-- 903 register clock gates (`sg13g2_slgcp_1`, at most 8 flops each, test
-  enable at the scan mode) in front of 6,599 of the 9,085 flops (commit
-  f88ff22). The locked testbench passes on the RTL and on the synthesized
-  netlist, the mutant bars hold (29 of 30, 19 of 20) and coverage is 99.2%
-  of lines and 98.96% of branches.
-- Tree leaves of `sg13g2_buf_4`, and each register gate in place of a
-  trunk buffer above a leaf of its own.
-- Tie cells shared within a 40 um half-perimeter, 10,559 down to 2,265.
+- Tree leaves of `sg13g2_buf_4` in place of `sg13g2_buf_16`, with the
+  spine, feeds and upper levels unchanged.
+- Tie cells shared within a 40 um half-perimeter, 10,559 down to 2,265
+  (cell area, not power: ties draw only leakage).
 
-A trial estimate at global routing of route-08 (a clean checkout of
-caba5b7), with the power check's own workload activity and the flow's wire
-estimates, gives 70.20 mW on the core grid, 43% below release 1.0. The
-same estimate on release 1.0's tree gave 123.91 mW, against 123.97 mW
-from its sign-off. The smaller leaves alone give 104.38 mW (cts-19).
+With them the layout also gained a leaf balance that sees registers hung
+beside leaf buffers, and a second round of the routed repair's local
+buffers after routing again (`runs/release-1.1.rst`).
 
-The layout does not yet hold the clock limits. At global routing of
-route-08 the project's clock check reads 3.59 ns of insertion and 1.02 ns
-of skew at the slow corner, against 3.5 and 0.6 ns, and setup and hold miss
-in func (-0.18 and -0.28 ns at slow), so the run was stopped there. A gate
-takes 0.36 ns where the buffer it replaces takes about 0.15 ns, and the
-leaf balance then delays every other leaf to match (`runs/route-08.rst`).
-A trial that hung the gates one level higher, in place of two buffer
-stages, read worse (cts-23: 4.35 ns and 1.20 ns), since the tap balance
-pads every tap to the latest one. Release 1.1 has had no whole build or
-sign-off run.
+At the workload the core grid takes 104.25 mW in signoff-12, against
+123.97 mW in release 1.0: 15.9% less, short of the aim of 30% (87 mW). The
+clock network falls from 49.49 to 30.25 mW; the sequential group stays at
+49.89 mW, since every flop's clock pin still toggles on every edge
+(`runs/power-03.rst`, by group and unit, before and after).
+
+The register clock gates that would cut the sequential group are not in
+release 1.1. With 903 gates in front of 6,599 flops (commit f88ff22), a
+trial estimate at global routing put the core at 70.20 mW (43% less), but
+three layouts missed the clock limits: route-08 (insertion 3.59 ns, skew
+1.02 ns at slow against 3.5 and 0.6 ns), cts-23 (4.35 and 1.20 ns) and
+cts-24 (3.66 and 1.10 ns). The gates' leaf nets and the fanout splits above
+them crowd the channels where the spine and feeds run, and the tree then
+reads up to 0.5 ns apart with the placement's wire estimate and with the
+global route's, so its balance does not converge (`runs/route-08.rst`).
+Commit 840bab4 took the gates out of the RTL, which is again release
+1.0's. The best figure with gates, 70.20 mW, stays a trial estimate; what
+limits it is the tree's balance across the macro channels.
 
 ## Building and testing
 
@@ -123,7 +122,7 @@ Other targets:
 | `make model` | Murphi models of the frame hand-off and bank swap (outside CI; installs `rumur`) |
 | `make synth`, `make floorplan`, `make place` | Physical flow stages, each rerun only when its inputs change |
 | `make cts`, `make grt`, `make route`, `make gds` | Clock tree, global and detailed routing, and the final GDS with seal ring and fill |
-| `make signoff` | Builds the GDS, then runs the whole sign-off (recorded in `runs/signoff.csv`), the project's checks and their failure demonstrations, the hand-off views and the mode reports; about two and a half hours at eight cores from a clean checkout, by the stage times of route-07 and signoff-09 |
+| `make signoff` | Builds the GDS, then runs the whole sign-off (recorded in `runs/signoff.csv`), the project's checks and their failure demonstrations, the hand-off views and the mode reports; about two and a quarter hours at eight cores from a clean checkout, by the stage times of route-11 and signoff-12 |
 | `make views` | Hand-off views of the final database in `build/views`, each read back by a tool (`make views-fault` shows the check failing) |
 | `make mode-reports` | Hold and IR reports of func and shift and the worst paths of each mode, written into `runs/` from a sign-off run |
 | `make early` | Early sign-off of the constraints on the placed database |
@@ -140,12 +139,16 @@ and the fifth found the unslotted supply straps (Slt.c), which commit
 a72ab40 draws as fingers. That deck then found none on clips of the pads
 of a floorplan. `make extra-rules` runs the extra rules alone, on one
 thread and with twelve times the patience, into `build/signoff_extra`. On
-the final GDS of release 1.0 (route-07) with sign-off 1.6d, the extra-rule
-deck (`sg13g2_maximal.drc`) finished in 3 hours and its log reads
+the final GDS of release 1.0 (route-07) with sign-off 1.6d, run with the
+configuration that `make extra-rules` writes, the command's drc check
+passed with the extra rules in 12,212 s (3 hours 24 minutes): 863 KLayout
+rules against 591 without them, and no marker outside the kit's cells. The
+extra-rule deck (`sg13g2_maximal.drc`) alone took 9,888 s and its log reads
 `Number of DRC errors for maximum rule set: 0`, Slt.c on every top metal
-included. The sign-off command's drc item of that run was still running
-the main decks at the time of this commit, so it has no verdict and stays
-open.
+included. The command notes, and does not count, 914 markers inside the
+kit's black-boxed cells where a bond pad meets its I/O cell (Pad.fR on
+Metal2 to TopMetal2). The run was not repeated on release 1.1's GDS, whose
+supply straps and pads are those of release 1.0.
 
 The project needs the installed tools: the `signoff` command (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
@@ -164,44 +167,46 @@ sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 
 ## RTL freeze
 
-The RTL was frozen at commit c82a08f. It has changed three times since,
+The RTL was frozen at commit c82a08f. It has changed four times since,
 each time for a named report. Commit 167a286, for the equiv miss of
 signoff-02, clocks each macro from its column's shift group, as the layout
 gives it. Commit 8d71e40, for the six worst setup paths of signoff-05,
 gives each lane its own copy of the frame start register, in place of one
 copy for eight lanes. Commit f88ff22, for the power record of release 1.0
-(`runs/power-01.rst`), adds the register clock gates. A later change to `rtl/` needs a reason from a
-report, a review finding or a failing test, named in its commit.
+(`runs/power-01.rst`), added the register clock gates, and commit 840bab4,
+for the clock limits that their layouts missed (`runs/route-08.rst`), took
+them out again, so the RTL of release 1.1 is that of release 1.0. A later
+change to `rtl/` needs a reason from a report, a review finding or a
+failing test, named in its commit.
 
 ## Status
 
-Release 1.0 stands as it was released: signoff-08 on route-06
-ended `SIGNOFF OPEN phenakite (not signed off): 28 passed; open: routing`,
-and signoff-09 on the clean rebuild route-07 gave the same figures. Every
-check passed except the routing check's top-layer item, which
+Release 1.1 (commit a351b7a, route-11 and signoff-12) ended `SIGNOFF OPEN`
+with only the routing check's top-layer item open, which
 `signoff/pending` lists as a fault of the command. It is therefore not
-signed off by the command, and nothing else stays open in it.
+signed off by the command. Every other check passed, and every target of
+release 1.0 is held, but the power aim of release 1.1 is not met (below).
 
-Closed in release 1.0, in route-06 and signoff-07 and -08: setup and hold
-in every mode at every corner, with the flow's own timing within 1 ps of
-sign-off's; the electrical limits, with clock fanout at 8 or less; router,
-antenna and LVS checks, and every DRC and density rule; equivalence,
-crossings, the power grid and IR drop in both cases; clock skew of 0.45 ns
-and insertion of 3.39 ns at most, by the project's clock check on
-sign-off's timing setup; every gate-level run on both netlists; the mutant
-bars (29 of 30, 19 of 20) and coverage; the project's checks with their
-failure demonstrations; the hand-off views, each read back; the reports of
-func and shift.
+Closed in release 1.1, in route-11 and signoff-12: setup and hold in every
+mode at every corner; the electrical limits, with every fanout at 8 or
+less; router, antenna and LVS checks, and every DRC and density rule of
+the main decks; equivalence, crossings, the power grid and IR drop in both
+cases; clock skew of 0.27 ns and insertion of 3.29 ns at most, by the
+project's clock check on sign-off's timing setup; every gate-level run on
+both netlists, BIST and the chains among them; the mutant bars (29 of 30,
+19 of 20) and coverage; the project's checks with their failure
+demonstrations; the hand-off views, each read back; the reports of func
+and shift. Release 1.0 stands as it was released (signoff-08 and
+signoff-09, the same verdict).
 
 Open:
-- Release 1.1 (power). The main branch holds the register clock gates,
-  the smaller tree buffers and the shared tie cells, with a trial core
-  power of 70.20 mW against 123.97 mW. Its layout misses the clock skew
-  and insertion limits and the func timing at global routing (route-08),
-  so it has no sign-off run, and `make signoff` on the main branch is
-  expected to fail there. The next step is to shorten the tree of the
-  latest tap, where the gates add their stage, rather than pad the other
-  taps to it.
+- Power aim. The core takes 104.25 mW at the workload, 15.9% below
+  release 1.0, against the aim of 30% (87 mW). The register clock gates,
+  which a trial estimate puts at 70.20 mW, missed the clock limits in
+  three layouts and are not in the release (Release 1.1 above). The next
+  step is a tree in which a gate's leaf net does not cross the macro
+  channels, and a balance that reads the global route's parasitics from
+  the start.
 - `routing:top_layer` (`signoff/pending`) stays open with a reason that starts with `tool:`.
   The sign-off command counts the 54 signal ports, which sit on the bond
   pads' TopMetal2 as every padded chip of this kit has them, against the
@@ -209,21 +214,18 @@ Open:
   (`scripts/check_top_layer.py`) stands in: it fails on any signal or
   clock wire or via above Metal5 outside the pad cells, found none on
   route-06, and is seen to fail on a damaged copy in `make check-faults`.
-  It was tried again with sign-off 1.6d in signoff-09 and still counts
-  the bond pads.
+  It was tried again with sign-off 1.6d in signoff-09 and signoff-12 and
+  still counts the bond pads.
 
 Known weaknesses, written down and not fixed here:
-- In release 1.0, mutant 18 (a connection memory's read enable held high) survives. It
+- Mutant 18 (a connection memory's read enable held high) survives, in
+  release 1.0 and 1.1 alike. It
   shows at the ports only in capture mode, through an output that the
   specification leaves undefined (`doc/test_plan.rst`).
-- On the gated RTL, mutant 11 (the self-test starting 5 cycles late)
-  survives, because the locked testbench accepts any self-test end between
-  2,560 and 20,000 cycles. It is listed as a miss in the test plan. The
-  register gates also slow the RTL simulation of the testbench from 13 s to
-  about 110 s, and the mutant check from 6 to 17 minutes at four jobs.
-- In `capture` every register gate is open, as the test modes require, so
-  a stuck enable of a gate is seen only by the functional runs
-  (`doc/design_review.rst`, G4).
+- The locked testbench accepts any self-test end between 2,560 and 20,000
+  cycles, so a self-test that starts a few cycles late passes. Mutant 11
+  of the gated RTL, which is not in release 1.1, showed it; it is listed
+  in the test plan.
 - Mutant 95 is argued equivalent in the test plan, but the sign-off
   command's proof of it timed out.
 - Reading the RTL for the interface specification raised two points that
@@ -235,10 +237,11 @@ Known weaknesses, written down and not fixed here:
   reference, because the status queue is then popped before the push;
   the specification assumes lane 0 within its margin.
 - The routed repair routes every signal net again, because the router
-  cannot read back its own pin-access jogs at the macro pins (DRT-1010);
-  it takes about 48 minutes at eight cores.
-- The kit's extra-rule decks are left out of sign-off. Their deck found no
-  marker on the whole GDS of release 1.0 in 3 hours, but the command's
-  verdict of that run was not reached (above).
+  cannot read back its own pin-access jogs at the macro pins (DRT-1010),
+  and in release 1.1 it does so twice, since routing again left a macro
+  input over its slew limit and a diode on a net of eight loads; it took
+  30 minutes at eight cores in route-11.
+- The kit's extra-rule decks are left out of `make signoff`. They passed
+  on release 1.0's GDS (above) but were not run on release 1.1's.
 
 The runs and their records are in `runs/index.rst`.
