@@ -33,10 +33,10 @@ GDS with seal ring and fill   606
 Layout in all                 6,113
 ============================  =======
 
-The layout took 1 hour 41 minutes, while route-10 and the kit's
+The layout took 1 hour 42 minutes, while route-10 and the kit's
 extra-rule decks (as ``make extra-rules`` runs them, on release 1.0's GDS)
-ran on the same machine. The sign-off run and the checks, views and reports of ``make
-signoff`` followed: the sign-off run took 996 s and the checks, their
+ran on the same machine. The sign-off run and the checks, views and
+reports of ``make signoff`` followed: the sign-off run took 996 s and the checks, their
 failure demonstrations, the views and the mode reports about 12 minutes,
 2 hours 11 minutes in all from the clean checkout.
 
@@ -58,7 +58,9 @@ checkout:
   commit a351b7a (the routed repair's second round) pulled into the
   checkout before its routed repair. It gave the same routed layout as
   route-11 up to that stage (371,013 vias after detailed routing in both)
-  and was used to judge the routed repair before route-11 reached it.
+  and was used to judge the routed repair before route-11 reached it. Its
+  sign-off signoff-11 gave every figure of signoff-12 to the last digit,
+  and its mode reports are the same files.
 
 2 Verdict
 =========
