@@ -110,8 +110,9 @@ reference model's self-test, the sign-off command's lock, design, bench,
 mutant and coverage checks, the physical flow through placement with its
 checks, the sign-off command's early checks on the placed database, and
 the project's floorplan and scan check with its failure demonstration. On
-a clean checkout of commit 23cc5ca with an empty HOME it took 15 minutes
-and ended `ci: 8 passed, 0 failed`.
+a clean checkout of commit 74a0e40 (release 1.1's records) with an empty
+HOME it took 8 minutes and ended `ci: 8 passed, 0 failed`; the commits
+after it change only records and this file.
 
 Other targets:
 
