@@ -17,9 +17,13 @@ clock gates of release 1.1 (Phenakite-CDR specification, Sections 7.1 and
 11.2), made against the RTL of the change before its first layout. The register
 clock gates were taken out of the RTL again before release 1.1 (Phenakite-CDR
 specification, Section 11.2), so rows G1 to G4 no longer apply to the
-release; the flow keeps the fixes of G1 and G3 for gates. Every other fix is now part of the Phenakite-CDR specification
-and, where it is seen at the ports, of the Phenakite-CDR interface
-specification.
+release; the flow keeps the fixes of G1 and G3 for gates. Rows E1 to E13
+come from a fourth reading, of the lost-alignment flags of release 1.2 and
+their ECO (Phenakite-CDR specification, Section 15), by a reader who got
+only the requirements and the plan of the change with its scripts, before
+the ECO's first complete run. Every other fix is now part of the
+Phenakite-CDR specification and, where it is seen at the ports, of the
+Phenakite-CDR interface specification.
 
 The table gives each finding with the run that covers it. A name such as
 ``test=skew`` is a run of the top-level testbench, and ``make model`` runs the
@@ -158,6 +162,65 @@ G4   minor     With the test enable at the scan mode, every  None. The test mode
                enable stuck low is not seen by any scan      are covered by the functional runs only.
                pattern (about 2,000 faults of enable
                logic).
+E1   serious   The ECO works out a new register's shift      The group is fixed once, when the register    ECO stage check FLW-0977 on
+               group from its place twice, for its clock     takes its clock, and the scan step uses it.   every chain member,
+               and for its chain. A legalization between     Cells already legal are locked in later       ``make check-scan-shift`` on
+               the two can move a register across the        legalizations, and the stage stops if any     the ECO database
+               boundary at 1,552.68 um, so that it shifts    chain member's clock does not come from its
+               on group 0's edges in a group 1 chain.        chain's group gate.
+
+E2   serious   A new leaf buffer on the net above existing   The data and scan inputs of every register    Sign-off hold in every mode at
+               leaves delays those leaves' registers a       under a clock net whose pins changed are      both corners on the ECO
+               little. A hold miss on their inputs could     free for repair, as are all nets of new
+               not be repaired, since those nets touch no    cells. New leaf buffers hang within 100 um
+               new cell and were held.                       of their registers.
+
+E3   serious   Repair may give a start cell on a free net    A start cell that repair gives a wider        Sign-off ``placement`` and
+               a wider master of the same footprint, which   master gets its own back (FLW-0979).          ``frozen`` on the ECO
+               then overlaps a locked neighbour or a
+               restored fill cell.
+
+E4   serious   The frozen placement counts the 135 removed   The ECO stage lists every start cell that it  Sign-off ``frozen`` on the
+               cells and the fill cells under new cells as   removes, and the ECO configuration names      ECO
+               removed, and the ``except`` list named only   each of them under ``except``.
+               the new registers and leaf buffers.
+
+E5   serious   The detailed router also rips up neighbours   The plan counts the nets routed again from    Sign-off ``goals`` on the ECO
+               of the routed nets, and the count of about    the trial ECO run, and the goal is set from
+               700 left out the inputs of removed cells,     that count with the repair's share.
+               the scan enable and the repair's nets.
+
+E6   serious   Reuse of an old net by its value under        A net that is 0 or 1 in all but 32 of the     Sign-off ``equiv`` against the
+               1,024 random patterns can pick an unrelated   1,024 patterns is never reused. The           patched RTL's netlist
+               net that is constant under them, and an       sign-off's equivalence check proves the
+               input whose function changes only rarely      layout against the new netlist.
+               is judged unchanged.
+
+E7   minor     Registers that Yosys names after another      The difference stops unless every added       ``eco_diff`` in the ECO stage,
+               name of their output net cannot be paired,    register matches the plan's pattern           seen to stop on a wrong
+               and the ECO would remove and add them.        (``lost_flag``) and none is removed.          pattern
+
+E8   minor     If the registered aligned flags had no        They are reset with the output timer, so a    ``test=reset``, resets of one
+               reset, a one-edge reset while a lane is       reset shows no loss.                          and two cycles with lanes
+               aligned would set its flag.                                                                 aligned
+
+E9   serious   The change came without model or testbench    The model and the testbench gained the        ``test=status``,
+               patches, so no rule of Section 13.5 was       flags, the clear at E + 3 and E + 4, losses   ``test=reset``, ``test=lanes``
+               tested.                                       on lanes 0 and 23 and resets in mid-traffic.
+
+E10  minor     The ECO reads ``ECO_HOLD_MARGIN`` from the    None needed. The flow settings export it.     The ECO stage's log
+               environment.
+
+E11  minor     Antenna repair stops after two rounds and     Up to five rounds, and the stage stops with   Sign-off ``antenna``
+               does not fail on what is left.                an error on any violation left.
+
+E12  minor     The chain balance is not checked after the    The stage stops if the chains are more than   ``make check-chain-balance``
+               stitching.                                    5% apart (FLW-0976).                          on the ECO database
+
+E13  minor     The plan put the status frame register west   The counts and regions of Section 15.2 are    Section 15.2
+               of the group boundary, but it spans both      taken from the ECO's own log.
+               sides.
+
 ===  ========  ============================================  ============================================  ==============================
 
 2 Checked and found sound

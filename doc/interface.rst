@@ -325,8 +325,16 @@ Slots      Content
 32-39      Packets accepted
 40-47      Packets with a CRC error
 48-55      Packets rejected (unknown command or full queue)
-56-127     0
+56-79      Lost-alignment flag of lanes 0 to 23
+80-127     0
 =========  =================================================================
+
+A lane's lost-alignment flag is set when the lane leaves the aligned state of
+Section 4.2, and holds, whether or not the lane aligns again, until bit 0 of
+``COUNT_CLEAR`` or a reset clears it. Becoming aligned sets nothing, so a lane
+that has aligned once since the last clear and never lost it shows 0. The flag
+tells a lane that lost its frame timing from one that only saw header errors.
+Releases 1.0 and 1.1 send 0 in slots 56 to 79.
 
 Pages 1, 2 and 3 hold the lane counters of lanes 0 to 7, 8 to 15 and 16 to 23.
 Lane *i* of the page occupies slots 16 *i* to 16 *i* + 15.
@@ -363,8 +371,8 @@ at the same edge. In ``shift`` the reset registers shift with their chains and
 
 While the logic is in reset no port accepts a transfer. No input bit is
 decided, so no frame and no configuration packet is received, and every output
-is at the idle level 0. Reset clears every lane's lock, FIFO, hand-off queue
-and counters, discards the executing and the waiting configuration packet and
+is at the idle level 0. Reset clears every lane's lock, FIFO, hand-off queue,
+counters and lost-alignment flag, discards the executing and the waiting configuration packet and
 any status frame not yet sent, sets the registers to their reset values, makes
 the map invalid and sets the active bank to 0. A macro access that was
 registered before the first edge of the reset completes at that edge, and
@@ -516,7 +524,26 @@ frame, the value of ``STATUS_PAGE`` included. The outcomes below follow.
 counter then reads 1 afterwards, since the clear acts first. A lane's slip or
 header-error counter then reads 0, and the event is lost.
 
-13.5 Reset and traffic
+13.5 Lost-alignment flags
+-------------------------
+
+A lane leaves the aligned state in cycle *L* when its aligned flag reads 0 in
+cycle *L* and read 1 in cycle *L* - 1. Its lost-alignment flag reads 1 from
+cycle *L* on, so a status frame whose start cycle is *L* or later shows the
+loss together with the cleared aligned flag. A ``COUNT_CLEAR`` with bit 0 set
+clears the flags from cycle *E* + 5 of its packet, as it clears the lane
+counters. The outcomes below follow.
+
+* A loss in cycle *E* + 4 or later leaves the flag set after the clear, so a
+  loss is never missed. A loss in cycle *E* + 3 or earlier is cleared.
+* A lane that is still not aligned when the clear acts reads 0 until it
+  aligns and is lost again.
+* A lane that is aligned when a reset starts sets no flag, and every flag
+  reads 0 from the first edge of the reset until the lane has aligned and
+  lost alignment after the reset ends. A ``STATUS`` in the first frame after
+  a reset therefore shows every flag at 0.
+
+13.6 Reset and traffic
 ----------------------
 
 A reset discards every packet in flight, whether partly received, waiting or
@@ -526,7 +553,7 @@ wrote reaches an output. A reset also discards every frame and FIFO word, and
 cuts off a status frame under way. The rest of the outcome is given in
 Section 11.
 
-13.6 Self-test and functional traffic
+13.7 Self-test and functional traffic
 -------------------------------------
 
 The self-test and the functional logic never meet. The reset tree samples

@@ -64,7 +64,9 @@ Configuration          1       Packet decoder on lane 0 with CRC-16, one-packet
                                queue, lane registers, shadow writes, swap, copy
                                of the new active bank, bank clearing after reset
 Status                 1       Status frame on output lane 0 in reply to a
-                               ``STATUS`` packet, in four pages
+                               ``STATUS`` packet, in four pages, and from
+                               release 1.2 a sticky lost-alignment flag per
+                               lane
 Memory BIST            1 + 6   March sequencer on the core clock and one compare
                                agent per group, driving the macros' BIST ports
                                from a few shared pattern nets
@@ -168,6 +170,16 @@ sends it in place of its routed slots, in the output frame in which the
 packet's own frame would have appeared, so its time follows from the hand-off
 rule. Both rules close a gap in which packets were routed as lane 0 user data
 and status had no stated time (design review, row S2).
+
+Release 1.2 adds a lost-alignment flag per lane to page 0 (Phenakite-CDR
+interface specification, Sections 9 and 13.5). The status unit sets a lane's
+flag when the lane's aligned flag falls and holds it until ``COUNT_CLEAR``
+bit 0 or reset. It needs the aligned flags of the cycle before, and the
+output timer already registers them for the reference choice, so the unit
+takes that register's output and adds only the 24 flag registers. The page
+shows the flag register ORed with the loss of the present cycle, so a status
+frame that starts in the cycle of a loss shows it, and a loss in the cycle of
+a clear sets the flag after the clear.
 
 5 Memories
 ==========
@@ -695,3 +707,100 @@ The models settled the following points.
   that were never written.
 * A packet holds one command, so a swap never delays a later command of the
   same packet.
+
+15 Release 1.2 engineering change
+=================================
+
+15.1 Method
+-----------
+
+Release 1.2 adds the lost-alignment flags of Section 4.1 as a functional ECO
+on the routed database of release 1.1, and changes the layout only where the
+function needs it. Release 1.1's RTL, model, testbench and flow scripts stay
+as they are, so ``make`` still builds release 1.1's database first. The RTL,
+model and test changes are patches in ``eco/``, which ``make eco`` applies to
+a copy of the sources, and the ECO is one scripted stage on release 1.1's
+final database (``flow/eco_function.tcl``). Its steps are listed below.
+
+===================  ==========================================================
+Step                 Action
+===================  ==========================================================
+Synthesis            Patched RTL with release 1.1's synthesis script
+Difference           Registers of the new netlist matched to the old by name.
+                     A register input has changed when its cone gives another
+                     value under 1,024 random patterns at the cone inputs.
+                     Only the cones of changed inputs and new registers are
+                     copied, and a cone stops at any net whose value an old
+                     net of the database already gives
+Netlist edit         New registers as scan flops, copied cells, a tie per
+                     constant input, changed inputs reconnected, dead cells
+                     and their diodes removed
+Placement            New cells start at the mean of their neighbours and are
+                     legalized with every start cell locked
+Clock                Each new register takes a leaf buffer of its own shift
+                     group within 50 um that drives fewer than eight loads.
+                     Where none has room, new leaf buffers of the leaves'
+                     size take up to eight registers each and hang on the
+                     net above the nearest leaf of the group whose driver has
+                     room, at the depth of every other leaf
+Scan                 The new registers of a group go in as one run at the hop
+                     of one of the group's chains that adds the least wire,
+                     while the chains stay within 5%. The chain map is traced
+                     again from the netlist
+Routing              Wires are removed only from nets whose pins changed, and
+                     the router keeps every other wire
+Repair               Extraction with sign-off's corner scaling, then design,
+                     setup and hold repair with every other cell and net held
+Fill and GDS         Fill cells come back under their own names where no new
+                     cell stands, then the final report, GDS and seal ring
+===================  ==========================================================
+
+15.2 Cells, nets and registers
+------------------------------
+
+The patch of the status unit, as the difference of the two netlists gives it
+for release 1.1's database, is listed below.
+
+============================  ======  =============================================
+Item                          Count   Content
+============================  ======  =============================================
+New registers                 24      ``u_status_unit.lost_flag[0:23]``, as
+                                      ``sg13g2_sdfrbpq_1`` with a tie on RESET_B
+Changed register inputs       24      D of ``u_status_unit.frame_bits[48:71]``,
+                                      page 0 slots 56 to 79
+Copied cells                  406     Set, clear and page-select logic of the
+                                      flags, with the buffers of their cones
+Ties                          24      One per new register
+Cells removed                 135     The old cones of the changed inputs, where
+                                      nothing else reads them, and their diodes
+Leaf buffers                  3       ``sg13g2_buf_4``, eight new registers each
+Nets routed again             About   The nets of new cells, the 206 nets that
+                              700     start the copied cones and take new loads,
+                              and     the changed inputs, three leaf nets and
+                                      the nets above them, and the scan hops
+============================  ======  =============================================
+
+The status frame register lies at x = 1,190 to 1,830 um in the receive band,
+west of the group boundary at 1,552.68 um, and the copied cones start from
+it, so the 24 flag registers land in group 0's region beside it and shift on
+edges 3 *n* with chain 0 or 1. Every leaf of group 0 there already drives
+eight loads, and the buffers above them drive seven, so three new leaf
+buffers take the flags. All 24 flags join chain 1 in one run, which makes
+chain 1 1,533 registers long against 1,509 for the shortest (1.6%).
+
+15.3 Goals
+----------
+
+The ECO is signed off by its own configuration, which includes the same
+locked limits and keeps ports, pins, pin order, outline, placement and clock
+tree of the start. Its goals come from the counts above with room for the
+hold buffers that the new scan hops may need.
+
+===================  =====  =====================================================
+Figure               Bound  Derivation
+===================  =====  =====================================================
+``cells_added``      500    24 registers, 406 copied cells, 24 ties, 3 leaf
+                            buffers and up to 40 repair buffers
+``nets_rerouted``    800    About 700 nets of the patch and up to 100 of repair
+===================  =====  =====================================================
+

@@ -20,9 +20,14 @@ every other outcome itself: which input frame each output frame carries, the
 lock of each lane, the output frame timing and the status counters.
 
 Each run is selected by a plusarg and named after it, as the sign-off command
-names it (``test=workload``). In ``signoff run signoff/phenakite.toml
---only bench`` the twelve runs together take about 17 s of Verilator time on
-the RTL, 7 s of it in ``test=crossbar``.
+names it (``test=workload``). In ``signoff run signoff/phenakite_eco.toml
+--only bench`` the twelve runs together take 7 to 8 s of Verilator time on
+the release 1.2 RTL, about 3 s of it in ``test=crossbar``.
+
+The testbench, model and cases of release 1.1 stand in ``tb/``, ``model/``
+and ``tests/cases/``, and release 1.2's changes to them are the patches
+``eco/tb.patch`` and ``eco/model.patch``, which ``make eco-source`` applies
+to a copy in ``build/eco/src``. This plan describes the patched testbench.
 
 Section numbers below refer to the Phenakite-CDR interface specification (I)
 and the Phenakite-CDR specification (S). Rows of the Phenakite-CDR design
@@ -50,6 +55,9 @@ First frame                            A lane's first frame follows the lock rul
                                        leaves at least the margin after its last bit
 Status frames                          Sent exactly when a ``STATUS`` packet is due,   I9, S4.1
                                        with the page that the log of packets gives
+Lost-alignment flags                   Slots 56 to 79 of page 0 set for every loss     I9, I13.5
+                                       that the bench caused since the last lane
+                                       clear or reset, slots 80 to 127 at 0
 Output timer                           Output frames hold their distance to the        I6, S3.2
                                        reference lane within six cycles, and send 2
                                        idle bits while no lane can be aligned
@@ -60,6 +68,28 @@ Memory enable rule                     No macro access next to a ``BIST_EN`` edg
                                        (assertion in the memory wrappers)
 Watchdog                               The run ends within its cycle budget            --
 =====================================  ==============================================  ===========
+
+The bench knows each loss of alignment that it causes only within a window.
+A lane that stops sending loses alignment at its third missing header,
+within four frames of its last frame. A loss placed by sequence errors
+(Section 3.1) falls within 24 cycles of the end of its third bad sequence
+bit. A lane clear is taken to act within 20 cycles of the end of its
+packet's slot 127 at the pin, and a reset within five cycles of the fall of
+``rst_n``, which also cancels any loss still to come. The flags are then
+predicted as listed below, and a masked flag is not compared.
+
+============================================  ==============================
+Case                                          Flag expected
+============================================  ==============================
+No loss since the last clear or reset         0
+Loss window wholly between that clear and     1
+the status frame's start
+Loss window that overlaps the clear, or the   Masked
+status frame's start
+Lane whose alignment the bench cannot tell    Masked until the next clear
+when it stops sending
+Lane placed around the clear of Section 3.1   Masked, checked by Section 3.1
+============================================  ==============================
 
 3 Runs
 ======
@@ -90,12 +120,15 @@ Run                  Drives                                           Checks    
                      five lanes 4 or 5 cycles a frame off the         slips only on the off-rate lanes, slip counters
                      system frame period                              on status page 3
 ``test=status``      Header errors of every kind on every lane, CRC   All four status pages and the counters, with     I4.2, I7.1, I8,
-                     errors, unknown commands and addresses           both ``COUNT_CLEAR`` bits                         I9, R3
+                     errors, unknown commands and addresses, lanes    both ``COUNT_CLEAR`` bits, flags that stay set   I9, R3, I13.5
+                     0, 9, 17 and 23 silent for three frames, and     after the lanes align again, and the cycle in
+                     losses on twelve lanes around a lane clear       which a clear meets a loss (Section 3.1)
 ``test=reset``       See Section 4                                    See Section 4                                    I7.2, I11, S5,
                                                                                                                        R5, S4
-``test=lanes``       Frames without transitions, ``REF_LANE`` = 7     Reference choice, offset taken anew at each      I6, I4.3, S3
-                     and its drift, loss of the reference and of      change, lost lanes sent as 0 from the next
-                     another lane, noise on a dead input, revival     output frame
+``test=lanes``       Frames without transitions, ``REF_LANE`` = 7     Reference choice, offset taken anew at each      I6, I4.3, S3,
+                     and its drift, loss of the reference and of      change, lost lanes sent as 0 from the next       I13.5
+                     another lane, noise on a dead input, revival     output frame, flags of lanes 5 and 7 set while
+                                                                      they are lost and after they align again
 ``test=config``      Fills past lane 23, zero fills, entries for      Every field and ignore rule, rejected counts,    I7.1, I7.2, I8
                      lanes 24 to 31, unknown codes and registers,     the queue dropping a ``SWAP`` when full
                      back-to-back ``SWAP`` packets
@@ -104,6 +137,29 @@ Run                  Drives                                           Checks    
                      cycles, loss and revival of lane 0, then two     shift phases of Section 5
                      shift windows
 ===================  ===============================================  ===============================================  =================
+
+3.1 Losses at a lane clear
+--------------------------
+
+In ``test=status`` twelve lanes (10 to 16 and 18 to 22) run at lane 0's
+phase, each a whole number of cycles from it, with no jitter. Around the
+lane clear (``COUNT_CLEAR`` bit 0) each of them gets three consecutive
+sequence errors, and the sequence bit of the third ends 5 cycles before to 6
+cycles after the end of the clear packet's slot 127 at the pin, one lane to
+each offset. The slots of the frames around the loss are sent as 0, so that
+the outputs send 0 whichever frames the loss discards. The flags are read
+from the next page 0 and must step once, from cleared to set, between the
+offsets of 2 and 3 cycles.
+
+The interface specification gives cycle *E* only as about four cycles after
+slot 127 ends, and does not say in which cycle a header error is decided.
+The bench assumes that a lane takes its sequence bit as many cycles after
+the bit ends as lane 0 takes slot 127, and that the loss reads from the
+next cycle, as a count reads from the cycle after its event (I13). A
+sequence bit that ends 3 cycles after slot 127 then gives a loss in cycle
+*E* + 4, which must stay set, and one that ends 2 cycles after gives a loss
+in *E* + 3, which must be cleared. The next clear of both counter groups
+comes while these lanes still search, and every flag must then read 0.
 
 4 Reset tests
 =============
@@ -121,25 +177,37 @@ which must have no effect there. Its steps are listed below.
 ====  ================================================================  ===========================================
 Step  Stimulus                                                          Expected outcome
 ====  ================================================================  ===========================================
-1     Map active, a ``SWAP`` received 6 cycles before ``rst_n`` falls   The swap never takes effect
-2     Reset ends so that the idle bit before a lane 0 header falls in   The bit is received, every lane aligns
-      the first cycle after it, with a packet in that frame             afresh, the packet is discarded because
+1     Map active, lanes 0, 12 and 23 silent for three frames, then      Page 0 shows the flags of lanes 0, 12 and
+      ``STATUS`` once they align again                                  23 with every lane aligned
+2     A ``SWAP`` received 6 cycles before ``rst_n`` falls               The swap never takes effect
+3     Reset ends so that the idle bit before a lane 0 header falls in   The bit is received, every lane aligns
+      the first cycle after it, with a ``STATUS`` in that frame         afresh, no status frame is sent because
                                                                         lane 0 is not aligned
-3     Fill of lanes 0 to 11, ``SWAP``, ``STATUS``                       Lanes 12 to 23 send 0 (banks cleared),
-                                                                        counters count from the reset
-4     ``rst_n`` low for one cycle halfway through a packet              The packet is lost, outputs are 0 for the
-                                                                        one reset cycle, the map is invalid
-5     ``rst_n`` low for two cycles 150 cycles later, while the banks    The clearing starts again and completes
+4     ``STATUS`` in lane 0's 17th frame after the reset, then a fill    The status frame shows every flag at 0 and
+      of lanes 0 to 11, ``SWAP``, ``STATUS``                            one packet. Lanes 12 to 23 send 0 (banks
+                                                                        cleared), counters count from the reset
+5     Lanes 0, 12 and 23 silent again, then ``rst_n`` low for one       The packet is lost, outputs are 0 for the
+      cycle halfway through a packet                                    one reset cycle, the map is invalid
+6     ``rst_n`` low for two cycles 150 cycles later, while the banks    The clearing starts again and completes
       are being cleared
-6     Fill of lanes 12 to 15, four entries, ``SWAP``, ``STATUS``        Only the written entries route a slot,
-                                                                        page 0 counts four packets
+7     ``STATUS``, fill of lanes 12 to 15, four entries, ``SWAP``,       Every flag at 0, only the written entries
+      ``STATUS``                                                        route a slot, page 0 counts five packets
 ====  ================================================================  ===========================================
 
+Lane 0 sends its first ``STATUS`` after the reset in its 17th frame, the
+first that it surely takes. The header two bits after the reset carries the
+line's first rising edge, and the phase picker locks only within two bits
+after a transition (I4.1), so that header may be lost.
+
 ``test=bist`` moves from ``func`` to ``bist`` mode and back, always under
-reset. Its steps are listed below. The self-test must report done between
-2,560 cycles after the reset ends, since March C- makes ten accesses to every
-one of the 256 words of a single-port connection memory, and 20,000 cycles.
-It must never report a fault, and every other output must stay at 0.
+reset. Its steps are listed below. After every reset ``tx_data[0]`` must
+rise exactly at the 3,850th edge after the reset ends (I10), where the reset
+ends at the third rising edge after the falling edge at which the bench
+raises ``rst_n``, as in the reset window of Section 2. ``tx_data[1]`` must be
+0 at that edge and after it, and every other output must stay at 0. The
+bounds of 2,560 cycles, since March C- makes ten accesses to every one of the
+256 words of a single-port connection memory, and 20,000 cycles are checked
+first, with their own message.
 
 ====  ================================================================  ===========================================
 Step  Stimulus                                                          Expected outcome
@@ -147,10 +215,10 @@ Step  Stimulus                                                          Expected
 1     Traffic and a full map in ``func`` mode, ``rst_n`` falls with a   Outputs 0 from the fourth edge, no macro
       packet in flight and the slot reads running                       access next to the ``BIST_EN`` edge
 2     ``bist`` mode under reset, the test starting in the first cycle   The test restarts after each reset and
-      after it ends, then resets of 1, 2 and 3 cycles, each 2, 700      passes within the bounds
+      after it ends, then resets of 1, 2 and 3 cycles, each 2, 700      passes at its exact edge
       and 2,001 cycles after the one before ends
 3     A reset after done, then a one-cycle reset in the test's last     done falls with the reset and the next
-      cycles, then a whole test from a long reset                       test passes within the bounds
+      cycles, then a whole test from a long reset                       test passes at its exact edge
 4     ``func`` mode under reset, lane 0's idle bit in the first cycle   Every lane aligns afresh. The memories
       after it ends, then a fill of lanes 16 to 19, four entries,       hold the test's last pattern (source index
       ``SWAP`` and ``STATUS``                                           0), so only the clearing after reset keeps
@@ -236,6 +304,12 @@ Draw               Before Sections 4, 5  Before Section 6      This testbench
 All modules        27 of 30              28 of 30              29 of 30
 Control logic      19 of 20              19 of 20              19 of 20
 =================  ====================  ====================  ====================
+
+On the release 1.2 RTL, with the lost-alignment flags and the checks of
+Sections 2, 3.1 and 4, the check caught 29 of 30 and 19 of 20 again, with
+the survivors and equivalents below. That draw holds no mutant of the flag
+logic, and mutant 94 of control logic (a constant in the map port's reset
+branch) was set aside by the check's rule and redrawn.
 
 The survivors and proved equivalents of the draw are listed below, before
 and after the frame-drop test of Section 6. Mutant 23 (group 0 clock gate,
@@ -329,8 +403,9 @@ testbench unchanged, and two mutants survived.
   place of 2. The self-test then starts 5 cycles later and ends 5 cycles
   later. The testbench accepts the end of the self-test anywhere between
   2,560 and 20,000 cycles, so no run can see it. A run that checks the exact
-  start of the self-test would catch it. The testbench is locked for the
-  release, so this is listed as a weakness in Section 8.
+  start of the self-test would catch it. The testbench was locked for
+  release 1.1. From release 1.2 on ``test=bist`` checks the exact edge
+  (Section 4), which a start 5 cycles late fails.
 * 94 (control logic). This is mutant 95 of the earlier draw, ``issue_cycle``
   stuck at 1 for ``map_first`` in the clearing state, equivalent as argued
   in Section 7.2. Its proof again did not finish within its time.
@@ -340,11 +415,26 @@ testbench unchanged, and two mutants survived.
 
 No run fails on the present RTL, and the weaknesses below are known.
 
-* The testbench does not check the self-test's exact start, so a self-test
-  that starts a few cycles late passes. Mutant 11 of the gated RTL showed it
-  (Section 7.4); that RTL is not in release 1.1, but the gap in the locked
-  testbench remains.
-
+* The check of a loss in the cycle of a lane clear (Section 3.1) rests on
+  the bench's reading of when a lane takes its sequence bit and when the
+  loss reads, which the interface specification leaves open. A design that
+  decided header errors one cycle later, with its step between 1 and 2
+  cycles, would fail the check without breaking Section 13.5.
+* A lane that stops sending loses alignment somewhere in the four frames
+  after its last frame, so its flag is masked in status frames that start
+  in that time. Section 13.5 also says that a status frame starting in cycle
+  *L* shows the loss together with the cleared aligned flag. No run places
+  a loss in the cycles next to a status frame's start, so that rule is not
+  checked to the cycle.
+* No memory fault can be put in at the ports, so ``tx_data[1]`` is checked
+  only at 0, and its rise at the edge of ``tx_data[0]`` is never seen.
+* Interface specification Section 11 counts the third and the eleventh
+  edge after ``rst_n`` is first sampled high with the sampling edge as the
+  first, which puts the first output header where the bench sees it.
+  Section 10 counts the 3,850th edge after the reset ends without the edge
+  at which it ends. The bench reads both in that way (Section 4). A design
+  that counted the sampling edge out would end its self-test one edge later
+  and fail ``test=bist``.
 * After a reset the map is invalid until the first swap, which needs lane 0
   aligned, so the first frame of a lane that aligns after a reset is never
   seen at an output. The bit in the first cycle after the reset is therefore

@@ -9,6 +9,7 @@ CHECK_CHAINS   ?= $(CHECK_RESULTS)/scan_chains.json
 CHECK_WORK     ?= build/checks
 CHECK_FAULTS   := $(CHECK_WORK)/faults
 CHECK_SCRIPTS  := scripts
+CHECK_RTL      ?= rtl
 
 .PHONY: checks check-scan-shift check-four-state check-hold-share check-chain-balance \
         check-clock-skew check-utilization check-ir-shift check-top-layer check-faults check-fault-scan-shift \
@@ -27,7 +28,7 @@ check-scan-shift:
 	  --work $(CHECK_WORK)/scan_shift
 
 check-four-state:
-	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/four_state_sim.py --rtl rtl --work $(CHECK_WORK)/four_state
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/four_state_sim.py --rtl $(CHECK_RTL) --work $(CHECK_WORK)/four_state
 
 check-hold-share:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_share.py --database $(CHECK_DATABASE) --work $(CHECK_WORK)/hold_share
@@ -101,7 +102,7 @@ check-fault-missing:
 
 # Output registers without reset stay unknown after reset
 check-fault-four-state:
-	$(DAMAGE) drop-reset --rtl rtl --out $(CHECK_FAULTS)/rtl
+	$(DAMAGE) drop-reset --rtl $(CHECK_RTL) --out $(CHECK_FAULTS)/rtl
 	$(call expect_failure,four_state,^FAIL four_state_sim: func has unknown tx_data,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/four_state_sim.py --rtl $(CHECK_FAULTS)/rtl --work $(CHECK_FAULTS)/four_state)
 

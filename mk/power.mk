@@ -42,8 +42,11 @@ EXTRA_PATIENCE ?= 12
 .PHONY: extra-rules
 extra-rules:
 	mkdir -p build/extra_rules
-	sed -e 's/^extra_rules = false/extra_rules = true/' \
+	sed -e 's/^extra_rules = false/extra_rules = true/' signoff/phenakite.common.toml \
+	    > build/extra_rules/phenakite.common.toml
+	sed -e 's|signoff/phenakite.common.toml|build/extra_rules/phenakite.common.toml|' \
 	    -e 's/^design  = "design.json"/design  = "design.json"\npatience = $(EXTRA_PATIENCE)/' \
 	    signoff/phenakite.toml > build/extra_rules/phenakite.toml
-	grep -q '^extra_rules = true' build/extra_rules/phenakite.toml
+	grep -q '^extra_rules = true' build/extra_rules/phenakite.common.toml
+	grep -q '^include = .*build/extra_rules/phenakite.common.toml' build/extra_rules/phenakite.toml
 	$(SIGNOFF) run build/extra_rules/phenakite.toml --only drc -j 1 --out build/signoff_extra
