@@ -91,7 +91,7 @@ signoff: eco
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) --record --out build/signoff_eco || status=1; \
 	$(MAKE) checks check-faults || status=1; \
 	$(MAKE) eco-checks || status=1; \
-	$(MAKE) views FLOW_VARIANT=eco VIEWS_SIGNOFF=build/signoff_eco || status=1; \
+	$(MAKE) views-only FLOW_VARIANT=eco VIEWS_SIGNOFF=build/signoff_eco || status=1; \
 	$(MAKE) eco-pinout || status=1; \
 	$(MAKE) mode-reports FLOW_VARIANT=eco VIEWS_SIGNOFF=build/signoff_eco || status=1; \
 	exit $$status

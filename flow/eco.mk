@@ -45,6 +45,7 @@ eco-layout:
 	    ECO_PATCH=$(FLOW_RESULTS)/eco_patch.tcl ECO_START_CHAINS=$(ECO_BASE)/scan_chains.json \
 	    ECO_LEAF_REACH=$(ECO_LEAF_REACH),\
 	  $(FLOW_RESULTS)/6_1_fill.odb)
+	cp $(FLOW_RESULTS)/5_9_start.sdc $(FLOW_RESULTS)/5_route.sdc
 	$(call flow_stage,finish,Design|Finishing,\
 	  $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_DIR)/parasitics.tcl,\
 	  do-6_final.sdc do-6_report,$(FLOW_RESULTS)/6_final.odb)

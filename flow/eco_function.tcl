@@ -287,6 +287,13 @@ proc live_loads {net} {
   return $count
 }
 
+# Sites that a removed cell leaves, to be filled at the end
+set ::open_spans {}
+proc freed {inst} {
+  set box [$inst getBBox]
+  lappend ::open_spans [list [$box yMin] [$box xMin] [$box xMax]]
+}
+
 proc logic_cell {inst} {
   set master [$inst getMaster]
   return [expr {![$master isBlock] && ![string match PAD* [$master getType]]
@@ -297,6 +304,7 @@ set ::removed {}
 foreach name $eco_removed {
   set inst [find_inst $name]
   lappend ::removed [$inst getName]
+  freed $inst
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ![$iterm isOutputSignal]} {
       lappend dead [[$iterm getNet] getName]
@@ -323,6 +331,7 @@ while {[llength $dead] > 0} {
   }
   foreach inst $diodes {
     lappend ::removed [$inst getName]
+    freed $inst
     odb::dbInst_destroy $inst
   }
   if {$driver ne "NULL"} {
@@ -332,6 +341,7 @@ while {[llength $dead] > 0} {
       }
     }
     lappend ::removed [$driver getName]
+    freed $driver
     odb::dbInst_destroy $driver
   }
   odb::dbNet_destroy $net
@@ -350,13 +360,16 @@ foreach pair $::ties {
   $tie setPlacementStatus PLACED
 }
 
-# Only the cells placed since the last legalization move in it
+# Only the cells placed or resized since the last legalization move in
+# it. A start cell keeps its master, so it never moves.
 set ::legal [dict create]
 proc legalize {} {
   set locked {}
   foreach inst [[flow_block] getInsts] {
     set name [$inst getName]
-    if {([dict exists $::start_masters $name] || [dict exists $::legal $name]) && [$inst getPlacementStatus] eq "PLACED"} {
+    set master [[$inst getMaster] getName]
+    if {([dict exists $::start_masters $name] || ([dict exists $::legal $name] && [dict get $::legal $name] eq $master))
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -367,9 +380,10 @@ proc legalize {} {
   }
   foreach inst [[flow_block] getInsts] {
     if {![dict exists $::start_masters [$inst getName]]} {
-      dict set ::legal [$inst getName] 1
+      dict set ::legal [$inst getName] [[$inst getMaster] getName]
     }
   }
+  check_placement -verbose
 }
 legalize
 
@@ -755,7 +769,18 @@ proc route_changed {pins_before label} {
   }
   detailed_route {*}$route_args
   for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
     repair_antennas
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
     detailed_route {*}$route_args
   }
   global_connect
@@ -938,11 +963,13 @@ foreach object $held {
 # Fill and results
 # ------------------------------------------------------------------
 
-set rows [dict create]
+# The rows' free sites are filled again from the spans that the start's
+# fill cells and removed cells held, so that no other site changes
+set new_rows [dict create]
 foreach inst [$::block getInsts] {
   if {![dict exists $::start_masters [$inst getName]]} {
     set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend new_rows [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
 set restored 0
@@ -951,8 +978,8 @@ foreach filler $::fillers {
   lassign $filler name master_name x y orient status
   set width [[master $master_name] getWidth]
   set clear 1
-  if {[dict exists $rows $y]} {
-    foreach span [dict get $rows $y] {
+  if {[dict exists $new_rows $y]} {
+    foreach span [dict get $new_rows $y] {
       lassign $span x0 x1
       if {$x < $x1 && $x + $width > $x0} {
         set clear 0
@@ -962,6 +989,7 @@ foreach filler $::fillers {
   }
   if {!$clear} {
     lappend dropped $name
+    lappend ::open_spans [list $y $x [expr {$x + $width}]]
     continue
   }
   set inst [odb::dbInst_create $::block [master $master_name] $name]
@@ -972,15 +1000,84 @@ foreach filler $::fillers {
 }
 utl::info FLW 975 "$restored fill cells back in place, [llength $dropped] under new cells."
 
+# Free sites in the open spans, with every cell that stands in them
+set span_rows [dict create]
+foreach span $::open_spans {
+  dict set span_rows [lindex $span 0] 1
+}
+set taken [dict create]
+foreach inst [$::block getInsts] {
+  set box [$inst getBBox]
+  if {[dict exists $span_rows [$box yMin]]} {
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set site_width [[[lindex [$::block getRows] 0] getSite] getWidth]
+set row_orient [dict create]
+foreach row [$::block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set fill_masters {}
+foreach name [lsort -decreasing -command {apply {{a b} {
+  expr {[[master $a] getWidth] - [[master $b] getWidth]}}}} $::env(FILL_CELLS)] {
+  lappend fill_masters [master $name]
+}
+set filled 0
+foreach span [lsort -unique $::open_spans] {
+  lassign $span y x0 x1
+  set free [list [list $x0 $x1]]
+  foreach box [dict get $taken $y] {
+    lassign $box b0 b1
+    set next {}
+    foreach piece $free {
+      lassign $piece f0 f1
+      if {$b1 <= $f0 || $b0 >= $f1} {
+        lappend next $piece
+        continue
+      }
+      if {$b0 > $f0} {
+        lappend next [list $f0 $b0]
+      }
+      if {$b1 < $f1} {
+        lappend next [list $b1 $f1]
+      }
+    }
+    set free $next
+  }
+  foreach piece $free {
+    lassign $piece f0 f1
+    set x $f0
+    while {$x < $f1} {
+      set placed 0
+      foreach fill $fill_masters {
+        if {$x + [$fill getWidth] <= $f1} {
+          set inst [odb::dbInst_create $::block $fill "eco_fill_$filled"]
+          $inst setOrient [dict get $row_orient $y]
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          dict lappend taken $y [list $x [expr {$x + [$fill getWidth]}]]
+          incr x [$fill getWidth]
+          incr filled
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        utl::error FLW 968 "A gap of [expr {$f1 - $x}] dbu at ([um $x], [um $y]) is narrower than any fill cell."
+      }
+    }
+  }
+}
+utl::info FLW 969 "$filled fill cells in the sites that the ECO freed."
+global_connect
+check_placement -verbose
+
 # Start cells that the ECO removed, for the sign-off's frozen check
 set out [open $::env(RESULTS_DIR)/eco_removed.txt w]
 foreach name [lsort [concat $::removed $dropped]] {
   puts $out [plain_name $name]
 }
 close $out
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 set added_count 0
 foreach inst [$::block getInsts] {

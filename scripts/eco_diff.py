@@ -19,10 +19,11 @@ BOUNDARY_MASTER = re.compile(r"^(sg13g2_s?df|sg13g2_dl[hl]|sg13g2_s?lgcp|sg13g2_
 TIE_MASTER = re.compile(r"^sg13g2_tie(hi|lo)$")
 CONSTANT = re.compile(r"^\d+'[bh]([01])$")
 REGISTER = re.compile(r"^sg13g2_s?df")
+BUFFER_MASTER = re.compile(r"^sg13g2_(buf|dlygate)")
+PLAIN_BUFFER = re.compile(r"^sg13g2_buf_")
 ANONYMOUS = re.compile(r"^_\d+_$")
 LIBERTY = "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-PATTERNS = 1024
-MARGIN = 32
+PATTERNS = 4096
 
 
 def cell_functions(path):
@@ -51,6 +52,8 @@ class Cones:
         self.netlist = netlist
         self.functions = functions
         self.values = {}
+        self.signatures = {}
+        self.aliases_of_nets = {}
         self.registers = {}
         self.aliases = {}
         self.outputs = {}
@@ -107,7 +110,7 @@ class Cones:
                     self.values[current] = (1 << PATTERNS) - 1 if start[1] == "1" else 0
                 else:
                     seed = hashlib.sha512(json.dumps(start).encode()).digest()
-                    bits = b"".join(hashlib.sha512(seed + bytes([k])).digest() for k in range(PATTERNS // 512))
+                    bits = b"".join(hashlib.sha512(seed + k.to_bytes(2, "big")).digest() for k in range(PATTERNS // 512))
                     self.values[current] = int.from_bytes(bits, "big")
                 stack.pop()
                 continue
@@ -126,6 +129,34 @@ class Cones:
             self.values[current] = eval(function, {"__builtins__": {}}, scope) & mask
             stack.pop()
         return self.values[net]
+
+    def signature(self, net):
+        """Structural hash of the cone that drives a net, through buffers"""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.signatures:
+                stack.pop()
+                continue
+            start = self.boundary(current)
+            if start is not None:
+                self.signatures[current] = hashlib.sha1(json.dumps(start).encode()).hexdigest()
+                stack.pop()
+                continue
+            name, pin = self.netlist.driver[current]
+            master = self.netlist.masters[name]
+            inputs = sorted((p, n) for p, n in self.netlist.pins[name].items() if n not in self.outputs[name])
+            missing = [n for _, n in inputs if n not in self.signatures]
+            if missing:
+                stack.extend(missing)
+                continue
+            if BUFFER_MASTER.match(master):
+                self.signatures[current] = self.signatures[inputs[0][1]]
+            else:
+                text = json.dumps([master, pin, [[p, self.signatures[n]] for p, n in inputs]])
+                self.signatures[current] = hashlib.sha1(text.encode()).hexdigest()
+            stack.pop()
+        return self.signatures[net]
 
     def endpoints(self):
         """Every input pin of a boundary cell, keyed by register or instance"""
@@ -153,23 +184,26 @@ class Cones:
             seen.add(current)
             start = self.boundary(current)
             if start is None and reuse is not None and current != net:
-                start = reuse.get(self.value(current))
+                start = reuse.get(self.signature(current))
             if start is not None:
                 starts[current] = start
                 continue
             name, _ = self.netlist.driver[current]
+            if PLAIN_BUFFER.match(self.netlist.masters[name]):
+                self.aliases_of_nets[current] = self.netlist.pins[name]["A"]
+                stack.append(self.netlist.pins[name]["A"])
+                continue
             cells.add(name)
             for input_net in self.netlist.pins[name].values():
                 if input_net not in self.outputs[name]:
                     stack.append(input_net)
         return cells, starts
 
-
-def balanced(value):
-    """A net that is nearly constant under the patterns tells too little
-    of its function to stand in for another"""
-    ones = bin(value).count("1")
-    return MARGIN <= ones <= PATTERNS - MARGIN
+    def resolve(self, net):
+        """The net that a copied buffer's output stands for"""
+        while net in self.aliases_of_nets:
+            net = self.aliases_of_nets[net]
+        return net
 
 
 def def_nets(path):
@@ -279,7 +313,8 @@ def main():
         raise CheckError(f"input pins missing in the new netlist: {', '.join(lost[:10])}")
 
     # An input pin has changed when its cone gives another value under the
-    # same patterns at the cone inputs. Equal values are no proof, so the
+    # same patterns at the cone inputs. Synthesis restructures most cones,
+    # so structure cannot tell, and equal values are no proof: the
     # sign-off's equivalence check has the last word.
     changed = []
     for key, net in sorted(new_ends.items()):
@@ -295,13 +330,15 @@ def main():
         for pin, net in new.netlist.pins[new.registers[register]].items():
             if pin not in ("CLK", "Q", "Q_N") and (register, pin) in new_ends:
                 targets.append((register, pin, net))
-    # Old nets by value, the least loaded first, for the cones to reuse,
-    # that the database still holds under their names
+    # Old nets whose cones have the same structure, through buffers, the
+    # least loaded first, for the cones to reuse where the database still
+    # holds them under their names. Equal structure is equal function, so
+    # no reuse rests on the random patterns.
     present = def_nets(args.def_file)
     reuse = {}
     for net in sorted(old.netlist.driver, key=lambda n: len(old.netlist.loads.get(n, []))):
-        if old.boundary(net) is None and net in present and balanced(old.value(net)):
-            reuse.setdefault(old.value(net), ["net", net])
+        if old.boundary(net) is None and net in present:
+            reuse.setdefault(old.signature(net), ["net", net])
     cells = set()
     starts = {}
     for _, _, net in targets:
@@ -309,20 +346,26 @@ def main():
         cells |= cone_cells
         starts.update(cone_starts)
 
+    # Buffers of the new netlist are not copied: their loads take the
+    # buffer's input, and repair buffers the copied nets anew
+    def resolved_pins(name):
+        return {pin: new.resolve(net) for pin, net in new.netlist.pins[name].items()}
+
+    starts = {net: start for net, start in starts.items() if net not in new.aliases_of_nets}
     patch = {
         "added_registers": [
             {"name": register, "instance": new.registers[register],
              "master": new.netlist.masters[new.registers[register]],
-             "pins": new.netlist.pins[new.registers[register]]}
+             "pins": resolved_pins(new.registers[register])}
             for register in added],
         "removed_registers": [
             {"name": register, "instance": old.registers[register]} for register in removed],
         "changed_pins": [
-            {"owner": register, "pin": pin, "net": net,
+            {"owner": register, "pin": pin, "net": new.resolve(net),
              "register": register in new.registers}
             for register, pin, net in targets if register not in added],
         "cells": [
-            {"name": name, "master": new.netlist.masters[name], "pins": new.netlist.pins[name]}
+            {"name": name, "master": new.netlist.masters[name], "pins": resolved_pins(name)}
             for name in sorted(cells)],
         "starts": starts,
     }

@@ -125,7 +125,6 @@ reason = "The flow swaps in scan flops and stitches six chains from these data i
 # move with the die whenever the core is resized.
 [power]
 mode        = "func"
-workload    = "test=workload"
 sources.VDD = [
   ["TopMetal2", 835.00, 1521.00],
   ["TopMetal2", 1945.00, 1521.00],

@@ -17,3 +17,11 @@ variant = "base"
 synth = "build/flow/results/ihp-sg13g2/phenakite/$variant/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/phenakite/$variant/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/phenakite/$variant/6_final.gds"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The run whose activity gives the power; the feed points are common
+[power]
+workload = "test=workload"
