@@ -718,9 +718,10 @@ Release 1.2 adds the lost-alignment flags of Section 4.1 as a functional ECO
 on the routed database of release 1.1, and changes the layout only where the
 function needs it. Release 1.1's RTL, model, testbench and flow scripts stay
 as they are, so ``make`` still builds release 1.1's database first. The RTL,
-model and test changes are patches in ``eco/``, which ``make eco`` applies to
-a copy of the sources, and the ECO is one scripted stage on release 1.1's
-final database (``flow/eco_function.tcl``). Its steps are listed below.
+model and test changes are patches in ``eco/``, which ``make eco-source``
+applies to a copy of the sources, and the ECO is one scripted stage on
+release 1.1's final database (``flow/eco_function.tcl``, run by ``make
+eco``). Its steps are listed below.
 
 ===================  ==========================================================
 Step                 Action
@@ -728,79 +729,98 @@ Step                 Action
 Synthesis            Patched RTL with release 1.1's synthesis script
 Difference           Registers of the new netlist matched to the old by name.
                      A register input has changed when its cone gives another
-                     value under 1,024 random patterns at the cone inputs.
+                     value under 4,096 random patterns at the cone inputs.
                      Only the cones of changed inputs and new registers are
-                     copied, and a cone stops at any net whose value an old
-                     net of the database already gives
+                     copied. A cone stops at any net whose old cone has the
+                     same structure and that the database still holds, and
+                     the new netlist's buffers are not copied. Any register
+                     added or removed outside the plan stops the stage
 Netlist edit         New registers as scan flops, copied cells, a tie per
-                     constant input, changed inputs reconnected, dead cells
-                     and their diodes removed
-Placement            New cells start at the mean of their neighbours and are
-                     legalized with every start cell locked
+                     constant input, changed inputs reconnected
+Placement            New cells start at the mean of their neighbours, the
+                     cells that nothing reads any more are removed with their
+                     diodes, and the new cells are legalized with every start
+                     cell locked
 Clock                Each new register takes a leaf buffer of its own shift
                      group within 50 um that drives fewer than eight loads.
                      Where none has room, new leaf buffers of the leaves'
                      size take up to eight registers each and hang on the
                      net above the nearest leaf of the group whose driver has
-                     room, at the depth of every other leaf
+                     room, within 100 um, at the depth of every other leaf
 Scan                 The new registers of a group go in as one run at the hop
                      of one of the group's chains that adds the least wire,
                      while the chains stay within 5%. The chain map is traced
-                     again from the netlist
-Routing              Wires are removed only from nets whose pins changed, and
-                     the router keeps every other wire
-Repair               Extraction with sign-off's corner scaling, then design,
-                     setup and hold repair with every other cell and net held
+                     again from the netlist, and the stage stops if a chain
+                     register is clocked from another group
+Repair               Design, setup and hold repair on the nets of new cells
+                     and on the inputs of registers under changed clock nets,
+                     first on the placement estimate and again on the
+                     extracted layout with sign-off's corner scaling. Every
+                     other cell and net is held, and a start cell keeps its
+                     width
+Routing              Wires are removed only from nets whose pins changed. The
+                     router keeps the other wires, but may move neighbours of
+                     the routed nets to clear its violations
 Fill and GDS         Fill cells come back under their own names where no new
-                     cell stands, then the final report, GDS and seal ring
+                     cell stands, the freed sites are filled, then the final
+                     report, GDS and seal ring
 ===================  ==========================================================
+
+The random patterns only select the inputs to change. Equal values are no
+proof of equal function, so the sign-off's equivalence check of the layout
+against the patched RTL's netlist has the last word. A first version of the
+stage also reused old nets by value, and tied a frame bit's cone to logic of
+lane 19's aligner that agreed with the wanted net on all its patterns. Reuse
+therefore rests on equal structure alone.
 
 15.2 Cells, nets and registers
 ------------------------------
 
-The patch of the status unit, as the difference of the two netlists gives it
-for release 1.1's database, is listed below.
+The patch of the status unit, as the difference of the two netlists and the
+ECO stage's log give it for release 1.1's database, is listed below.
 
-============================  ======  =============================================
-Item                          Count   Content
-============================  ======  =============================================
-New registers                 24      ``u_status_unit.lost_flag[0:23]``, as
-                                      ``sg13g2_sdfrbpq_1`` with a tie on RESET_B
-Changed register inputs       24      D of ``u_status_unit.frame_bits[48:71]``,
-                                      page 0 slots 56 to 79
-Copied cells                  406     Set, clear and page-select logic of the
-                                      flags, with the buffers of their cones
-Ties                          24      One per new register
-Cells removed                 135     The old cones of the changed inputs, where
-                                      nothing else reads them, and their diodes
-Leaf buffers                  3       ``sg13g2_buf_4``, eight new registers each
-Nets routed again             About   The nets of new cells, the 206 nets that
-                              700     start the copied cones and take new loads,
-                              and     the changed inputs, three leaf nets and
-                                      the nets above them, and the scan hops
-============================  ======  =============================================
+=========================  =====  ================================================
+Item                       Count  Content
+=========================  =====  ================================================
+New registers              24     ``u_status_unit.lost_flag[0:23]``, as
+                                  ``sg13g2_sdfrbpq_1`` with a tie on RESET_B
+Changed register inputs    24     D of ``u_status_unit.frame_bits[48:71]``,
+                                  page 0 slots 56 to 79
+Copied cells               265    Set, clear and page-select logic of the flags
+Ties                       24     One per new register
+Cells removed              135    The old cones of the changed inputs where
+                                  nothing else reads them
+Leaf buffers               3      ``sg13g2_buf_4``, eight new registers each
+Repair buffers             About  Mostly on the nets that start the copied cones
+                           80     and already drove eight loads
+Nets routed again          About  The nets of new cells, the 204 nets that start
+                           650    the copied cones and take new loads, the changed
+                                  inputs, the leaf nets and the nets above them,
+                                  the scan hops and the repair's nets
+=========================  =====  ================================================
 
-The status frame register lies at x = 1,190 to 1,830 um in the receive band,
-west of the group boundary at 1,552.68 um, and the copied cones start from
-it, so the 24 flag registers land in group 0's region beside it and shift on
-edges 3 *n* with chain 0 or 1. Every leaf of group 0 there already drives
-eight loads, and the buffers above them drive seven, so three new leaf
-buffers take the flags. All 24 flags join chain 1 in one run, which makes
-chain 1 1,533 registers long against 1,509 for the shortest (1.6%).
+The status frame register spans x = 1,190 to 1,830 um, across the group
+boundary at x = 1,552.68 um, and the lane registers that the page reads lie
+along the receive band. The copied cells and the 24 flag registers land west
+of the boundary, beside the frame register's page-0 bits, so they belong to
+group 0 and shift on edges 3 *n*. Every leaf of group 0 there already drives
+eight loads, and the buffers above them drive seven, so three new leaf buffers
+take the flags. All 24 flags join chain 1 in one run, which makes chain 1
+1,533 registers long against 1,509 for the shortest (1.6%).
 
 15.3 Goals
 ----------
 
 The ECO is signed off by its own configuration, which includes the same
 locked limits and keeps ports, pins, pin order, outline, placement and clock
-tree of the start. Its goals come from the counts above with room for the
-hold buffers that the new scan hops may need.
+tree of the start. Its goals come from the counts above.
 
 ===================  =====  =====================================================
 Figure               Bound  Derivation
 ===================  =====  =====================================================
-``cells_added``      500    24 registers, 406 copied cells, 24 ties, 3 leaf
-                            buffers and up to 40 repair buffers
-``nets_rerouted``    800    About 700 nets of the patch and up to 100 of repair
+``cells_added``      450    24 registers, 265 copied cells, 24 ties, 3 leaf
+                            buffers, about 80 repair buffers and a few diodes,
+                            with room for 50 more
+``nets_rerouted``    800    About 650 nets of the patch and its repair, with
+                            room for the neighbours that the router moves
 ===================  =====  =====================================================
-

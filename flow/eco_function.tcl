@@ -751,10 +751,11 @@ proc route_changed {pins_before label} {
   set pins_after [net_pins]
   set count 0
   dict for {name list} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} {
+    set net [$::block findNet $name]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list &&
+        ([$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
       continue
     }
-    set net [$::block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -947,7 +948,22 @@ dict for {name master} [cell_masters] {
   }
 }
 utl::info FLW 973 "$changed cells added or resized by the repair on the extracted layout."
-if {$changed > 0} {
+
+# A resize takes the wires off the cell's nets, and a start cell given
+# its own master back keeps none, so such nets are routed again too
+proc unwired_nets {} {
+  set count 0
+  foreach net [[flow_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+set unwired [unwired_nets]
+utl::info FLW 967 "$unwired nets without wires after the repair on the extracted layout."
+if {$changed > 0 || $unwired > 0} {
   legalize
   route_changed $pins_routed "Repair"
   extract 5_9_eco
@@ -1078,6 +1094,10 @@ foreach name [lsort [concat $::removed $dropped]] {
   puts $out [plain_name $name]
 }
 close $out
+
+if {[unwired_nets] > 0} {
+  utl::error FLW 966 "[unwired_nets] nets are left without wires."
+}
 
 set added_count 0
 foreach inst [$::block getInsts] {

@@ -14,9 +14,12 @@ variant = "eco"
 # ------------------------------------------------------------------
 
 # The netlist is the patched RTL's, from release 1.1's synthesis script,
-# so equivalence proves the layout against the new function
+# so equivalence proves the layout against the new function. Its 40
+# unnamed registers, which Yosys numbers afresh in every run, carry the
+# names that release 1.1's netlist gives them, so that the check pairs
+# each register with its own (scripts/eco_diff.py, --renamed).
 [files]
-synth = "build/flow/results/ihp-sg13g2/phenakite/$variant/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/phenakite/$variant/1_2_yosys_renamed.v"
 odb   = "build/flow/results/ihp-sg13g2/phenakite/$variant/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/phenakite/$variant/6_final.gds"
 
@@ -73,14 +76,14 @@ workload = "test=workload,cases=cases"
 # Goals of the ECO
 # ------------------------------------------------------------------
 
-# From the plan: 24 registers, 276 cells of their cones, a few ties and
-# leaf buffers, and hold buffers on the new scan hops
+# From the plan: 24 registers, 265 cells of their cones, 24 ties, 3 leaf
+# buffers, about 80 repair buffers and a few diodes
 [[goal]]
 figure = "cells_added"
-max    = 500
+max    = 450
 
-# From the plan: the nets of the new cells and of the changed pins, and
-# those that the router must take up again
+# From the plan: about 650 nets of the patch and its repair, and the
+# neighbours that the router moves
 [[goal]]
 figure = "nets_rerouted"
 max    = 800
