@@ -769,9 +769,10 @@ Fill and GDS         Fill cells come back under their own names where no new
 The random patterns only select the inputs to change. Equal values are no
 proof of equal function, so the sign-off's equivalence check of the layout
 against the patched RTL's netlist has the last word. A first version of the
-stage also reused old nets by value, and tied a frame bit's cone to logic of
-lane 19's aligner that agreed with the wanted net on all its patterns. Reuse
-therefore rests on equal structure alone.
+stage also reused old nets by value. It tied a frame bit's cone to logic of
+lane 19's aligner that agreed with the wanted net on all its patterns, and
+the equivalence check of that trial found 414 registers whose next states
+differ. Reuse therefore rests on equal structure alone.
 
 15.2 Cells, nets and registers
 ------------------------------

@@ -33,8 +33,7 @@ eco: gds eco-source
 # Run with FLOW_VARIANT=eco, as eco does
 eco-layout:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/eco_diff.py --old $(ECO_BASE)/1_2_yosys.v \
-	  --new $(FLOW_RESULTS)/1_2_yosys.v --def $(ECO_BASE)/6_final.def --added '$(ECO_ADDED)' --out $(FLOW_RESULTS)/eco_patch.json --tcl $(FLOW_RESULTS)/eco_patch.tcl \
-	  --renamed $(FLOW_RESULTS)/1_2_yosys_renamed.v
+	  --new $(FLOW_RESULTS)/1_2_yosys.v --def $(ECO_BASE)/6_final.def --added '$(ECO_ADDED)' --out $(FLOW_RESULTS)/eco_patch.json --tcl $(FLOW_RESULTS)/eco_patch.tcl
 	cp $(ECO_BASE)/6_final.odb $(FLOW_RESULTS)/5_9_start.odb
 	cp $(ECO_BASE)/6_final.sdc $(FLOW_RESULTS)/5_9_start.sdc
 	cp $(ECO_BASE)/floorplan.json $(ECO_BASE)/place.json $(FLOW_RESULTS)/

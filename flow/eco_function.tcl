@@ -926,51 +926,14 @@ proc cell_masters {} {
   return $masters
 }
 
-# First on the placement's wire estimate, so that one routing takes the
-# patch and most of its repair
+# On the placement's wire estimate, so that one routing takes the patch
+# and its repair. Start cells keep their places, so the layout is judged
+# on the extraction after it is written (below), and not repaired again.
 estimate_parasitics -placement
 summary "Patch, placement estimate"
 repair
 legalize
 route_changed $pins_before "Patch"
-extract 5_9_eco
-summary "After the patch"
-
-# Then on the extracted layout, routing again only if that changes cells
-set masters_before [cell_masters]
-set pins_routed [net_pins]
-global_route -start_incremental
-repair
-set changed 0
-dict for {name master} [cell_masters] {
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master} {
-    incr changed
-  }
-}
-utl::info FLW 973 "$changed cells added or resized by the repair on the extracted layout."
-
-# A resize takes the wires off the cell's nets, and a start cell given
-# its own master back keeps none, so such nets are routed again too
-proc unwired_nets {} {
-  set count 0
-  foreach net [[flow_block] getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
-        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      incr count
-    }
-  }
-  return $count
-}
-set unwired [unwired_nets]
-utl::info FLW 967 "$unwired nets without wires after the repair on the extracted layout."
-if {$changed > 0 || $unwired > 0} {
-  legalize
-  route_changed $pins_routed "Repair"
-  extract 5_9_eco
-  summary "After repair"
-} else {
-  global_route -end_incremental
-}
 foreach object $held {
   $object setDoNotTouch 0
 }
@@ -1095,6 +1058,18 @@ foreach name [lsort [concat $::removed $dropped]] {
 }
 close $out
 
+# A resize takes the wires off a cell's nets, so no net may be left
+# without them
+proc unwired_nets {} {
+  set count 0
+  foreach net [[flow_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
 if {[unwired_nets] > 0} {
   utl::error FLW 966 "[unwired_nets] nets are left without wires."
 }
@@ -1108,3 +1083,12 @@ foreach inst [$::block getInsts] {
 utl::info FLW 974 "ECO: $added_count cells added, [dict size $::rerouted] nets routed again."
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_9_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# The extraction drops the router's patches (route-05 lost its minimum-area
+# patches so), so it comes only after the database is written. The stage
+# fails if the patch leaves a timing or design-rule miss.
+extract 5_9_eco
+summary "After the ECO"
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+  utl::error FLW 965 "The ECO's layout misses setup or hold on its extraction."
+}

@@ -251,41 +251,6 @@ def write_tcl(patch, path):
         handle.write("\n".join(lines) + "\n")
 
 
-def write_renamed(source, target, old, new):
-    """The new netlist with each register under the name that the database
-    gives it. Yosys numbers unnamed registers afresh in every run, so the
-    same register bit is _83837_ in one netlist and _83829_ in the next,
-    and the equivalence check would pair the wrong registers."""
-    names = {}
-    for key, name in new.registers.items():
-        if key in old.registers and old.registers[key] != name:
-            names[name] = old.registers[key]
-    expected = len(names)
-    for name in set(names.values()) & (set(new.netlist.masters) - set(names)):
-        if REGISTER.match(new.netlist.masters[name]):
-            raise CheckError(f"old register name {name} is another register's in the new netlist")
-        names[name] = name.rstrip("_") + "_moved_"
-    clashes = set(names.values()) & (set(new.netlist.masters) - set(names))
-    if clashes:
-        raise CheckError(f"names taken twice in the new netlist: {', '.join(sorted(clashes)[:5])}")
-    declaration = re.compile(r"^(\s*sg13g2_\w+\s+)(\S+)(\s*\()")
-    count = 0
-    with open(source) as handle, open(target, "w") as out:
-        for line in handle:
-            match = declaration.match(line)
-            if match and plain(match.group(2)) in names:
-                name = names[plain(match.group(2))]
-                if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
-                    name = "\\" + name + " "
-                line = match.group(1) + name + line[match.end(2):]
-                count += 1
-            out.write(line)
-    if count != len(names):
-        raise CheckError(f"renamed {count} of {len(names)} cells in {target}")
-    print(f"eco_diff: {expected} unnamed registers take their old names in {target}, "
-          f"{count - expected} cells give way")
-
-
 def match_unnamed(old, new):
     """Give an unnamed register of the new netlist the key of its old twin.
 
@@ -326,7 +291,6 @@ def main():
     parser.add_argument("--tcl", help="the same as Tcl lists, for the ECO stage")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the frozen layout")
     parser.add_argument("--added", required=True, help="pattern that every added register matches")
-    parser.add_argument("--renamed", help="the new netlist with the old names of its unnamed registers")
     parser.add_argument("--removed", help="pattern that every removed register matches")
     args = parser.parse_args()
 
@@ -416,8 +380,6 @@ def main():
         json.dump(patch, handle, indent=1, sort_keys=True)
     if args.tcl:
         write_tcl(patch, args.tcl)
-    if args.renamed:
-        write_renamed(args.new, args.renamed, old, new)
     print(f"eco_diff: {len(added)} registers added, {len(removed)} removed, "
           f"{len(patch['changed_pins'])} changed input pins, {len(cells)} cells in their cones, "
           f"{len(starts)} cone inputs")

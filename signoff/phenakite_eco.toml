@@ -14,12 +14,9 @@ variant = "eco"
 # ------------------------------------------------------------------
 
 # The netlist is the patched RTL's, from release 1.1's synthesis script,
-# so equivalence proves the layout against the new function. Its 40
-# unnamed registers, which Yosys numbers afresh in every run, carry the
-# names that release 1.1's netlist gives them, so that the check pairs
-# each register with its own (scripts/eco_diff.py, --renamed).
+# so equivalence proves the layout against the new function
 [files]
-synth = "build/flow/results/ihp-sg13g2/phenakite/$variant/1_2_yosys_renamed.v"
+synth = "build/flow/results/ihp-sg13g2/phenakite/$variant/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/phenakite/$variant/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/phenakite/$variant/6_final.gds"
 
