@@ -26,6 +26,15 @@ GDS, the whole run signoff-08 on the same database ended ``SIGNOFF OPEN``
 with 28 checks passed and only the routing check's top-layer item open
 (Section 10).
 
+Release 1.2 adds a lost-alignment flag per lane to status page 0, in slots
+56 to 79 (Phenakite-CDR interface specification, Sections 9 and 13.5). A
+status frame of releases 1.0 and 1.1 sends 0 there, so host software that
+reads page 0 needs no change to ignore the flags. Release 1.2 is an ECO on
+release 1.1's routed layout, with the same die, pad ring, pinout, modes,
+constraints and clock tree, 24 more registers in chain 1, and the views of
+Section 9 written from its own final database. Its figures are given in
+its release record and in the README.
+
 Release 1.1 (run route-11, sign-off run signoff-12) has the same RTL, die,
 pad ring, pinout, modes, chains and constraints as route-06. Its clock tree
 has smaller leaf buffers and its tie cells are shared, which changes the
@@ -276,7 +285,10 @@ the rising edge of ``test_clk`` at its pad:
 
 In route-06 a full load or unload takes 3 x 1,510 = 4,530 edges (90.6 us at
 50 MHz), since the longest chains hold 1,510 flops. In a chain of 1,509 flops
-the first bit shifted in is a pad bit.
+the first bit shifted in is a pad bit. In release 1.2 chain 1 holds the 24
+lost-alignment flags as well, 1,533 flops, so a full load or unload takes
+3 x 1,533 = 4,599 edges (92.0 us), and the shorter chains take pad bits
+first.
 
 5.3 Chain map
 -------------

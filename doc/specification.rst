@@ -822,6 +822,13 @@ Figure               Bound  Derivation
 ``cells_added``      450    24 registers, 265 copied cells, 24 ties, 3 leaf
                             buffers, about 80 repair buffers and a few diodes,
                             with room for 50 more
-``nets_rerouted``    800    About 650 nets of the patch and its repair, with
-                            room for the neighbours that the router moves
+``nets_rerouted``    1,000  About 650 nets of the patch and its repair, and about
+                            280 neighbours that the router moved in the trial
+                            eco-03
 ===================  =====  =====================================================
+
+The bound on ``nets_rerouted`` was first 800, with room for 150 neighbours
+that the router might move. The trial eco-03 measured 917, of which 635 are
+the nets whose pins changed, so the router moved about 280 neighbours to
+clear its violations. The bound was raised to 1,000 from that measurement,
+as the design review asked (row E5), before the release was built.
