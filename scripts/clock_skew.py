@@ -45,10 +45,20 @@ def liberty(corner):
     return files
 
 
+def config_modes(path):
+    """Modes of a sign-off configuration and of the files that it includes"""
+    require(path)
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    modes = {entry["name"]: entry["sdc"] for entry in config.get("mode", [])}
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        modes.update(config_modes(os.path.join(ROOT, name)))
+    return modes
+
+
 def mode_constraints(mode):
-    require(CONFIG)
-    with open(CONFIG, "rb") as handle:
-        modes = {entry["name"]: entry["sdc"] for entry in tomllib.load(handle).get("mode", [])}
+    modes = config_modes(CONFIG)
     if mode not in modes:
         raise CheckError(f"mode {mode} is not in {CONFIG}")
     files = [os.path.join(ROOT, path) for path in modes[mode]]
