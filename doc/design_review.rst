@@ -185,9 +185,9 @@ E4   serious   The frozen placement counts the 135 removed   The ECO stage lists
                removed, and the ``except`` list named only   each of them under ``except``.
                the new registers and leaf buffers.
 
-E5   serious   The detailed router also rips up neighbours   The plan counts the nets routed again from    Sign-off ``goals`` on the ECO
-               of the routed nets, and the count of about    the trial ECO run, and the goal is set from
-               700 left out the inputs of removed cells,     that count with the repair's share.
+E5   serious   The detailed router also rips up neighbours   The goal is set from the count of the trial   Sign-off ``goals`` on the ECO
+               of the routed nets, and the count of about    eco-03: 917 nets, of which about 280 are
+               700 left out the inputs of removed cells,     neighbours that the router moved.
                the scan enable and the repair's nets.
 
 E6   serious   Reuse of an old net by its value under        A net that is 0 or 1 in all but 32 of the     Sign-off ``equiv`` against the

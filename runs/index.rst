@@ -82,6 +82,16 @@ route-10    GDS                 +0.78     0.00      +0.07      0         0      
 signoff-11  Whole sign-off      +0.78     0.00      +0.07      --        0      971,112     release-1.1.rst
 route-11    GDS                 +0.78     0.00      +0.07      0         0      971,112     release-1.1.rst
 signoff-12  Whole sign-off      +0.78     0.00      +0.07      --        0      971,112     release-1.1.rst
+route-12    GDS                 +0.78     0.00      +0.07      0         0      971,112     release-1.2.rst
+eco-01      ECO, GDS            +0.22     0.00      +0.07      --        --     --          release-1.2.rst
+signoff-13  Whole sign-off      +0.22     0.00      +0.07      --        4      --          release-1.2.rst
+eco-02      ECO, GDS            +0.78     0.00      +0.07      --        --     --          release-1.2.rst
+signoff-14  Whole sign-off      +0.78     0.00      +0.07      --        4      974,630     release-1.2.rst
+eco-03      ECO, GDS            +0.78     0.00      +0.07      --        --     --          release-1.2.rst
+signoff-15  Layout checks       --        --        --         --        0      --          release-1.2.rst
+eco-04      ECO, GDS            +0.78     0.00      +0.07      --        --     --          release-1.2.rst
+signoff-16  Whole sign-off      +0.78     0.00      +0.07      --        0      971,112     release-1.2.rst
+signoff-17  Whole sign-off      +0.78     0.00      +0.07      --        0      974,630     release-1.2.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -118,3 +128,17 @@ on the electrical check. cts-25 was stopped after the tree, and its hold is
 taken before any hold repair. route-10 had the routed repair's second
 round pulled in before that stage, and route-11, a clean checkout of
 commit a351b7a, is release 1.1, with signoff-12 its sign-off.
+
+route-12 is release 1.1 built again by ``make`` in a clean checkout of
+commit 40e4d31, and its final DEF, netlist and chain map equal route-11's.
+eco-01 to eco-04 are release 1.2's ECO on release 1.1's final database
+(``runs/release-1.2.rst``). Their slacks are the ECO stage's own, on its
+extraction with sign-off's capacitance scale, and their DRC count is that
+of the sign-off run after them. eco-01 to eco-03 are trials on the
+database of route-11. signoff-13 failed equivalence, LVS and the routing
+rules, signoff-14 the routing rules and DRC, and signoff-15 ran only the
+layout checks and the goals. eco-04 is the ECO of release 1.2, built on
+route-12 by the release's ``make signoff``, whose sign-off runs are
+signoff-16 (release 1.1's configuration on route-12) and signoff-17 (the
+ECO's configuration on eco-04).
+

@@ -17,3 +17,21 @@ phenakite,setup_slack_ns,0.777529
 phenakite,synth_cells,51362
 phenakite,timed_endpoints,75867
 phenakite,wire_length_um,3.17665e+06
+phenakite_eco,bench_cycles,18795
+phenakite_eco,bench_rx_mbps,800
+phenakite_eco,bench_tx_mbps,800
+phenakite_eco,bench_window_end_ns,140936
+phenakite_eco,bench_window_start_ns,99536
+phenakite_eco,cell_area_um2,974630
+phenakite_eco,core_area_um2,3.67987e+06
+phenakite_eco,die_area_um2,7.28825e+06
+phenakite_eco,excepted_endpoints,96
+phenakite_eco,exceptions,16
+phenakite_eco,hold_slack_ns,0.073957
+phenakite_eco,max_delays_ns,2.5
+phenakite_eco,period_ns,7.5
+phenakite_eco,power_mw,120.885
+phenakite_eco,setup_slack_ns,0.778288
+phenakite_eco,synth_cells,51384
+phenakite_eco,timed_endpoints,76059
+phenakite_eco,wire_length_um,3.23682e+06
