@@ -19,12 +19,15 @@ The build was made in a clean checkout of commit 40e4d31 (release 1.1's
 records), where ``make gds`` at eight cores built release 1.1's layout
 again (run route-12). Its final DEF, netlists and chain map are equal, byte
 for byte, to those of route-11. The checkout was then brought forward to
-commit 4963e52, and ``make signoff`` at eight cores ran the ECO (eco-04),
-both sign-offs and the checks. Every stage of release 1.1's layout was
-reported with its inputs unchanged, since no file that those stages read
-had changed. That run ended with an error: the project's clock check
-could not find the modes, which had moved into
-``signoff/phenakite.common.toml``. Commit aed3d03 fixed the check, and
+commit 6095fa2, and ``make signoff`` at eight cores ran the ECO (eco-04).
+Every stage of release 1.1's layout was reported with its inputs
+unchanged, since no file that those stages read had changed. Before the
+sign-off runs began, the checkout was brought forward to commit 4963e52,
+which changed only the ECO configuration's bound on the nets routed again
+(Section 4) and documents, and the run went on through both sign-offs and
+the checks. It ended with an error: the project's clock check could not
+find the modes, which had moved into ``signoff/phenakite.common.toml``.
+Commit aed3d03 fixed the check, and
 ``make signoff`` ran once more in the same checkout, now a clean checkout
 of aed3d03 (``git status`` showed no change), with every layout stage
 reported unchanged. Its sign-off runs are signoff-16 (release 1.1's

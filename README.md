@@ -29,10 +29,18 @@ Release 1.2 is the design and flow of commit aed3d03: release 1.1's RTL,
 model, testbench and flow, with the lost-alignment flags as patches in
 `eco/` and an ECO stage on release 1.1's final database (Release 1.2,
 below). `make signoff` ran once in a clean checkout of aed3d03 at eight
-cores. Release 1.1's layout in that checkout had been built by `make`
-from commit 40e4d31 (run route-12, equal byte for byte to route-11), and
-was reported unchanged. The ECO (eco-04) took 21 minutes from release
-1.1's final database to its GDS. The two sign-off runs ended
+cores, and reported every layout stage unchanged. In that checkout
+release 1.1's layout had been built by `make` from commit 40e4d31 (run
+route-12, equal byte for byte to route-11), and the ECO (eco-04) by a
+first `make signoff` started at commit 6095fa2. It took 21 minutes from
+release 1.1's final database to the ECO's GDS. Before its sign-off runs
+the checkout was brought forward to commit 4963e52, which changed only
+the ECO configuration's goal on the nets routed again and documents, and
+the run ended with an error in the project's clock check, which could
+not find the modes after they moved into `signoff/phenakite.common.toml`.
+Commit aed3d03 fixed only that check, and the commits after it change
+only documents and records. The
+two sign-off runs of aed3d03 ended
 `SIGNOFF OPEN phenakite (not signed off): 28 passed; open: routing`
 (signoff-16, release 1.1 again) and
 `SIGNOFF OPEN phenakite_eco (not signed off): 29 passed; open: routing`
