@@ -167,9 +167,10 @@ the project's floorplan and scan check with its failure demonstration, and
 runs the model's self-test and the sign-off command's lock, design, bench,
 mutant and coverage checks once more on release 1.2's patched copy of the
 sources (`signoff/phenakite_eco.toml`). On a clean checkout of commit
-aed3d03 with an empty HOME it took 682 s (11 minutes, while a sign-off run
-shared the machine) and ended `ci: 12 passed, 0 failed`; the commits after
-it change only documents and records.
+aed3d03 with an empty HOME it took 682 s while a sign-off run shared the
+machine, and on one of commit 702dbcb (release 1.2's records) 630 s
+(11 minutes) alone; both ended `ci: 12 passed, 0 failed`. The commits after
+702dbcb change only this file and records.
 
 Other targets:
 
