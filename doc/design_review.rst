@@ -21,7 +21,11 @@ release; the flow keeps the fixes of G1 and G3 for gates. Rows E1 to E13
 come from a fourth reading, of the lost-alignment flags of release 1.2 and
 their ECO (Phenakite-CDR specification, Section 15), by a reader who got
 only the requirements and the plan of the change with its scripts, before
-the ECO's first complete run. Every other fix is now part of the
+the ECO's first complete run. Rows V1 to V13 come from a fifth reading, of
+the spare cells and revision ID of release 2.0 (Phenakite-CDR
+specification, Section 16) and of the newly specified loss cycle, by a
+reader who got only the requirements and the plan with its draft scripts,
+before the first layout with spares. Every other fix is now part of the
 Phenakite-CDR specification and, where it is seen at the ports, of the
 Phenakite-CDR interface specification.
 
@@ -162,7 +166,7 @@ G4   minor     With the test enable at the scan mode, every  None. The test mode
                enable stuck low is not seen by any scan      are covered by the functional runs only.
                pattern (about 2,000 faults of enable
                logic).
-E1   serious   The ECO works out a new register's shift      The group is fixed once, when the register    ECO stage check FLW-0977 on
+E1   serious   The ECO works out a new register's shift      The group is fixed once, when the register    ECO stage check FLW-1112 on
                group from its place twice, for its clock     takes its clock, and the scan step uses it.   every chain member,
                and for its chain. A legalization between     Cells already legal are locked in later       ``make check-scan-shift`` on
                the two can move a register across the        legalizations, and the stage stops if any     the ECO database
@@ -176,7 +180,7 @@ E2   serious   A new leaf buffer on the net above existing   The data and scan i
                new cell and were held.                       of their registers.
 
 E3   serious   Repair may give a start cell on a free net    A start cell that repair gives a wider        Sign-off ``placement`` and
-               a wider master of the same footprint, which   master gets its own back (FLW-0979).          ``frozen`` on the ECO
+               a wider master of the same footprint, which   master gets its own back (FLW-1114).          ``frozen`` on the ECO
                then overlaps a locked neighbour or a
                restored fill cell.
 
@@ -215,12 +219,88 @@ E11  minor     Antenna repair stops after two rounds and     Up to five rounds, 
                does not fail on what is left.                an error on any violation left.
 
 E12  minor     The chain balance is not checked after the    The stage stops if the chains are more than   ``make check-chain-balance``
-               stitching.                                    5% apart (FLW-0976).                          on the ECO database
+               stitching.                                    5% apart (FLW-1111).                          on the ECO database
 
 E13  minor     The plan put the status frame register west   The counts and regions of Section 15.2 are    Section 15.2
                of the group boundary, but it spans both      taken from the ECO's own log.
                sides.
 
+V1   serious   Hold repair or design repair buffers a spare  Q may reach exactly one scan input or scan    ``make check-spares`` on the
+               flop's Q on its way to the next scan input,   output mux through buffers and delay cells    final database; ``make
+               or resizes the flop to sdfrbpq_2, and a       only, and any drive of sdfrbpq counts as a    check-fault-spares``
+               check that wants Q on a scan input and one    spare flop. The map gives the cell it has.
+               master fails on a correct layout.
+
+V2   serious   A fix that joins a spare flop's RESET_B to a  RESET_B stays tied. A reset is built in D     ``make check-spares``
+               reset net gets a flop that the chain's data   from a spare nor2 or and2, and the spare
+               clears in ``shift`` and that resets one edge  check fails if RESET_B leaves its tie.
+               before every other register in ``func``,
+               since all resets are synchronous.
+
+V3   serious   A 4-bit register with load enable and         Unit sites add three mux2, two nor2 and one   Specification, Section 16.2;
+               synchronous reset needs four selects and      xor2, enough for a 4-bit enable register      ``make check-spares`` counts
+               four reset gates, and a 4-bit counter four    with reset or a 2-bit counter in one          them
+               toggles. One cluster of the first plan held   cluster.
+               one mux2 and one xor2, so such a fix needed
+               two clusters, and map port 2 had no second
+               one within 275 um.
+
+V4   serious   A fix takes a spare flop of the neighbouring  Every cluster holds one                       Specification, Section 16.4;
+               group. With the trees 0.6 ns apart, a path    sg13g2_dlygate4sd3_1. A fix between groups    sign-off hold of the fix
+               of two gates between the groups misses hold   is signed off at both corners like any
+               by about 0.29 ns at the fast corner, and no   other.
+               cluster cell could close it.
+
+V5   minor     The gate areas of the first cluster table     Table and totals recomputed from the cell     Flow message FLW-1003 and the
+               added up to 123.4 um2, not 143.4, the unit    sizes for the final clusters: 303.0 and       placement check's spare area
+               clusters had 5 ties, not 6, and the spare     527.9 um2, 42,257 um2 in all.
+               area of 39,050 um2 followed from neither.
+
+V6   minor     The 52.5% bound on the starting utilization   The count after tie sharing at global         ``make check-utilization``,
+               was stated nowhere else, and the floorplan    placement is judged, under 52.5%, and the     ``make
+               check still judged the floorplan's count of   floorplan's count is still reported.          check-fault-utilization``
+               52 +-2%.
+
+V7   minor     The sites were chosen on release 1.1's        The spare check measures, for each unit's     ``make check-spares``
+               placement, and a unit cluster takes more      registers on the final database, the
+               than the 400 um2 that a site needed free.     distance to the nearest site and to four
+               Nothing would show that release 2.0's units   spare flops, and fails above 270 and 300 um.
+               still find their spares within the stated
+               distances.
+
+V8   minor     A site's cells were placed from its point as  Each cluster is centred on its site, and the  ``make check-spares``
+               the south-west corner, so the far cells of a  check allows 40 um from the site's point.
+               unit cluster stood about 40 um away before
+               legalization, against a check radius of 30
+               um.
+
+V9   serious   No rule tied cycle numbers to edges. Section  Interface specification Section 13 states     ``test=status``: losses in
+               4.2's cycle W + 3 and Section 13's third      that cycle k begins at edge k.                cycles S and S + 1 of a status
+               cycle after an edge agree only if cycle k                                                   frame's start S
+               begins at edge k, and a loss next to a
+               status frame's start flips its expected
+               outcome under the other reading.
+
+V10  minor     Lane 0 loses alignment in the start cycle of  Interface specification Section 13.3 states   ``test=status``
+               a status frame. Section 13.3 discards frames  the boundary as the RTL has it: a status
+               not yet started and Section 13.5 says a       frame whose start S is L - 2 or earlier is
+               frame starting in cycle L shows the loss,     sent, one whose S is L - 1 or later is
+               but which applies was not stated.             discarded.
+
+V11  minor     Section 16 cited a serpentine order that      Section 8 describes the group boundaries by   ``make check-chain-balance``,
+               Section 8 did not describe, and Section 8     flop count with spares, the halves and the    ``make check-scan-shift``
+               said nothing of spare flops in the groups     serpentine.
+               and chains.
+
+V12  minor     Section 15.1 still said in the present tense  Section 15.1 records release 1.2's method in  Documentation
+               that release 1.1's RTL stays as it is and     the past tense and names its commit in the
+               that ``make eco-source`` applies the patches  README.
+               in ``eco/``, which release 2.0 removes.
+
+V13  serious   In a draft of the Makefile the targets        The targets were restored before the first    ``make test`` in CI from a
+               ``early``, ``test``, ``pinout`` and           commit of the change.                         clean checkout
+               ``signoff`` had been removed while ``ci``
+               still named them.
 ===  ========  ============================================  ============================================  ==============================
 
 2 Checked and found sound

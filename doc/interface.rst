@@ -143,6 +143,15 @@ a configuration frame even when its sequence bit or idle run is in error, and
 the packet's CRC then decides whether it acts. After 3 consecutive header
 errors the lane is no longer aligned and searches again.
 
+A lane takes a bit in cycle *W* + 3, where edge *W* takes the fourth sample
+of the picker's window for that bit. While the picker's phase is steady, *W*
+is the last edge at which the pin still holds the bit. Every kind of header
+error is decided in the cycle in which the lane takes the header's sequence
+bit, although a wrong sync or type field is seen from header bit 1 on and a
+wrong idle run at header bit 7. The lane leaves the aligned state in the cycle
+after it takes the sequence bit of the third consecutive header in error, and
+its aligned flag reads 0 from that cycle.
+
 4.3 Hand-off to the output frames
 ---------------------------------
 
@@ -326,7 +335,9 @@ Slots      Content
 40-47      Packets with a CRC error
 48-55      Packets rejected (unknown command or full queue)
 56-79      Lost-alignment flag of lanes 0 to 23
-80-127     0
+80-87      Base revision
+88-95      Metal revision
+96-127     0
 =========  =================================================================
 
 A lane's lost-alignment flag is set when the lane leaves the aligned state of
@@ -335,6 +346,16 @@ Section 4.2, and holds, whether or not the lane aligns again, until bit 0 of
 that has aligned once since the last clear and never lost it shows 0. The flag
 tells a lane that lost its frame timing from one that only saw header errors.
 Releases 1.0 and 1.1 send 0 in slots 56 to 79.
+
+Slots 80 to 95 hold the revision ID, each byte with its most significant bit
+first, as the counters. The base revision gives the major release in its
+upper four bits and the minor release in its lower four, and reads 0x20 in
+release 2.0. It changes only with a new set of base layers. The metal
+revision reads 0x00 in release 2.0 and is stepped by each release that
+changes only the metal and via layers. Each of its bits comes from a tie cell
+of its own, beside which stands a tie cell of the other value, so that a
+change in metal and via layers alone can flip any bit on its own. Releases
+1.0 to 1.2 send 0 in slots 80 to 95.
 
 Pages 1, 2 and 3 hold the lane counters of lanes 0 to 7, 8 to 15 and 16 to 23.
 Lane *i* of the page occupies slots 16 *i* to 16 *i* + 15.
@@ -376,7 +397,8 @@ counters and lost-alignment flag, discards the executing and the waiting configu
 any status frame not yet sent, sets the registers to their reset values, makes
 the map invalid and sets the active bank to 0. A macro access that was
 registered before the first edge of the reset completes at that edge, and
-none starts after it.
+none starts after it. The revision ID of status page 0 is held in no register,
+so no reset changes it.
 
 After a reset in ``func`` mode the following holds, counting edges from the
 one at which the reset ends:
@@ -418,12 +440,14 @@ group, and the Phenakite-CDR integration notes give the tester's timing.
 =====================
 
 This section gives the outcome wherever two requests can meet on one address
-or resource, or states that their order is free. Two cycle counts are used.
-Cycle *n* of an output frame is the *n*-th ``core_clk`` cycle after its start,
+or resource, or states that their order is free. Cycle *k* is the
+``core_clk`` period that begins at rising edge *k*, so a register loaded at
+edge *k* holds its new value in cycle *k*, and Section 4.2 counts in the same
+way. Two cycle counts are used. Cycle *n* of an output frame is the *n*-th ``core_clk`` cycle after its start,
 and cycle 0 is the first cycle of header bit 7 on ``tx_data[0]``. An output
 frame lasts 548, 552 or 556 cycles. Cycle *E* of a packet is the cycle in
-which lane 0 takes slot 127 of the packet's frame, about four cycles after
-that bit ends at ``rx_data[0]``. The packet is accepted in cycle *E* + 2 and
+which lane 0 takes slot 127 of the packet's frame (Section 4.2), the third
+cycle after the last edge that samples the bit at ``rx_data[0]``. The packet is accepted in cycle *E* + 2 and
 counted from cycle *E* + 3, and with the queue empty it starts to execute in
 cycle *E* + 3.
 
@@ -510,12 +534,19 @@ frame, the value of ``STATUS_PAGE`` included. The outcomes below follow.
   any configuration frame.
 * Two ``STATUS`` packets give two status frames, each in its own output frame
   and with the page as it stands at that frame's start.
+* ``STATUS`` and a reset. The first status frame of page 0 after any reset,
+  in ``func`` mode or after a scan or self-test session, reads the revision
+  ID of Section 9 (0x20 and 0x00 in release 2.0), as every later one does.
 * ``STATUS`` and a dropped frame. When lane 0 drops a configuration frame
   (Section 4.3), its packet still acts, but a ``STATUS`` in it sends no status
   frame.
-* ``STATUS`` and a loss of alignment. When lane 0 loses alignment, every
-  status frame not yet started is discarded, and one under way is sent to its
-  end.
+* ``STATUS`` and a loss of alignment. When lane 0 leaves the aligned state
+  in cycle *L* (Section 13.5), a status frame whose start cycle *S* is *L* - 2
+  or earlier is sent to its end, and one whose *S* is *L* - 1 or later is
+  discarded, so that output lane 0 sends a data frame in its place. A status
+  frame sent with *S* = *L* - 2 still shows lane 0 aligned and its
+  lost-alignment flag at 0. For lanes 1 to 23 the status frame is sent
+  whatever their alignment.
 
 13.4 Counters
 -------------
@@ -528,9 +559,19 @@ header-error counter then reads 0, and the event is lost.
 -------------------------
 
 A lane leaves the aligned state in cycle *L* when its aligned flag reads 0 in
-cycle *L* and read 1 in cycle *L* - 1. Its lost-alignment flag reads 1 from
-cycle *L* on, so a status frame whose start cycle is *L* or later shows the
-loss together with the cleared aligned flag. A ``COUNT_CLEAR`` with bit 0 set
+cycle *L* and read 1 in cycle *L* - 1, which is the cycle after the lane
+takes the sequence bit of its third consecutive header in error (Section
+4.2). Its lost-alignment flag reads 1 from cycle *L* on, so a status frame
+whose start cycle is *L* or later shows the loss together with the cleared
+aligned flag, and one whose start cycle is *L* - 1 shows neither.
+
+Take a lane whose bits change at the same point of the ``core_clk`` cycle as
+lane 0's, with both pickers at a steady phase. If *n* rising edges of
+``core_clk`` fall between the end of slot 127 at ``rx_data[0]`` and the end
+of the lane's sequence bit, the lane takes that bit in cycle *E* + *n* and
+leaves the aligned state in cycle *E* + *n* + 1. A sequence bit that ends 2
+cycles after slot 127 therefore gives a loss in cycle *E* + 3, and one that
+ends 3 cycles after gives a loss in cycle *E* + 4. A ``COUNT_CLEAR`` with bit 0 set
 clears the flags from cycle *E* + 5 of its packet, as it clears the lane
 counters. The outcomes below follow.
 

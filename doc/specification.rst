@@ -64,9 +64,10 @@ Configuration          1       Packet decoder on lane 0 with CRC-16, one-packet
                                queue, lane registers, shadow writes, swap, copy
                                of the new active bank, bank clearing after reset
 Status                 1       Status frame on output lane 0 in reply to a
-                               ``STATUS`` packet, in four pages, and from
-                               release 1.2 a sticky lost-alignment flag per
-                               lane
+                               ``STATUS`` packet, in four pages, with a
+                               sticky lost-alignment flag per lane (from
+                               release 1.2) and the revision ID (from
+                               release 2.0)
 Memory BIST            1 + 6   March sequencer on the core clock and one compare
                                agent per group, driving the macros' BIST ports
                                from a few shared pattern nets
@@ -180,6 +181,10 @@ takes that register's output and adds only the 24 flag registers. The page
 shows the flag register ORed with the loss of the present cycle, so a status
 frame that starts in the cycle of a loss shows it, and a loss in the cycle of
 a clear sets the flag after the clear.
+
+Release 2.0 adds the revision ID to page 0, slots 80 to 95. Its base part is
+a constant of the RTL and its metal part comes from eight tie cells that a
+metal-only change can flip one by one (Section 16.5).
 
 5 Memories
 ==========
@@ -377,6 +382,13 @@ status, test and reset flops in the west third and make its chains 7 to 14%
 longer. No chain crosses a group, and chain lengths are within 5% of each
 other. At the estimated 7,100 flops a chain holds about 1,180.
 
+The groups and chains are formed after global placement. The boundaries
+split the scan flops by count, spare flops included, and each group is cut
+at its median x into its two chains. A chain runs in a serpentine over its
+half, south to north in bands of about twice the mean flop spacing,
+starting at the end nearer its scan input. A spare flop (Section 16) is
+thus clocked and shifted by the group that its place falls in.
+
 The chains use the data pads as listed below.
 
 =====  =====  ==================  ==================  ====================
@@ -426,8 +438,9 @@ macro pins in the sign-off configuration. The supplies use
 10.1 Core and die
 -----------------
 
-Utilization is the area of the standard cells and macros over the core area,
-as the floorplan counts it. At four words per FIFO the scan-inserted cells take
+Utilization is the area of the standard cells and macros over the core area.
+Up to release 1.2 it was taken as the floorplan counts it, and from release
+2.0 after the tie sharing at global placement (Section 16.7). At four words per FIFO the scan-inserted cells take
 about 0.69 mm2. With the 1.00 mm2 of macros that is 1.69 mm2, and at the
 starting utilization of 52% the core needs 3.26 mm2. At the inherited 3:1
 shape that is about 3,125 x 1,042 um.
@@ -443,7 +456,9 @@ The outline was frozen with the RTL at 4,025.28 x 1,810.62 um (7.29 mm2),
 sized at the time from the measured area of the scan netlist at 52%, and the
 floorplan takes it as given. Inside the margin of 351.36 um the core measures
 3,322.56 x 1,107.54 um. The scan netlist of the final RTL fills 52.1% of it at
-floorplan (run route-05). The pads stand at a pitch of 111 um on the long edges,
+floorplan (run route-05), with one tie cell per tied pin. From release 2.0
+the starting utilization is counted after the tie sharing, with the spare
+cells (Section 16.7). The pads stand at a pitch of 111 um on the long edges,
 and the receive band, central channel and transmit band are each about 6%
 taller than listed below.
 
@@ -638,8 +653,9 @@ repaired once ahead of the fan-out, and unused mask and port inputs are tied.
 12.4 Hold buffers
 -----------------
 
-Hold buffers must stay under 8% of cell area. The budget is shared out as
-below, with areas taken at 0.69 mm2 of cells.
+Hold buffers must stay under 8% of cell area, which from release 2.0 is
+taken without the spare cells. The budget is shared out as below, with areas
+taken at 0.69 mm2 of cells.
 
 ==================  ============  ===========
 Paths               Share         Area (um2)
@@ -714,14 +730,18 @@ The models settled the following points.
 15.1 Method
 -----------
 
-Release 1.2 adds the lost-alignment flags of Section 4.1 as a functional ECO
-on the routed database of release 1.1, and changes the layout only where the
-function needs it. Release 1.1's RTL, model, testbench and flow scripts stay
-as they are, so ``make`` still builds release 1.1's database first. The RTL,
-model and test changes are patches in ``eco/``, which ``make eco-source``
-applies to a copy of the sources, and the ECO is one scripted stage on
-release 1.1's final database (``flow/eco_function.tcl``, run by ``make
-eco``). Its steps are listed below.
+Release 1.2 added the lost-alignment flags of Section 4.1 as a functional ECO
+on the routed database of release 1.1, and changed the layout only where the
+function needed it. Release 2.0 carries the same function in its RTL and is
+laid out anew (Section 16), so this section records how release 1.2 was
+built from its own commit. The ECO stage stays in the flow for later
+functional changes on a routed database. In release 1.2, release 1.1's RTL,
+model, testbench and flow scripts stayed as they were, so ``make`` still
+built release 1.1's database first. The RTL, model and test changes were
+patches in ``eco/``, which ``make eco-source`` applied to a copy of the
+sources, and the ECO was one scripted stage on release 1.1's final database
+(``flow/eco_function.tcl``, run by ``make eco``). Its steps are listed
+below.
 
 ===================  ==========================================================
 Step                 Action
@@ -832,3 +852,236 @@ that the router might move. The trial eco-03 measured 917, of which 635 are
 the nets whose pins changed, so the router moved about 280 neighbours to
 clear its violations. The bound was raised to 1,000 from that measurement,
 as the design review asked (row E5), before the release was built.
+
+16 Spare cells and revision ID
+==============================
+
+16.1 Purpose
+------------
+
+Release 2.0 is a new set of base layers that carries release 1.2's function
+in the RTL. It adds spare cells, so that a later fix can be made in the metal
+and via layers alone, and a revision ID whose metal part such a fix steps.
+The spares are sized for a fix of about ten gates and up to four flip-flops
+in one of the configuration unit, the status unit, the output timer, a map
+port or one lane's frame aligner. A metal-only release keeps every cell of
+the base in its place, so it can use only the spares that stand near the
+logic it changes.
+
+16.2 Kinds
+----------
+
+Every spare site holds one cluster of the cells listed below. The gates are
+the kinds that a small fix of decode, enable, select or count logic needs,
+at the smallest drive, with one ``sg13g2_buf_4`` for a longer net and one
+delay cell for a hold fix. The flops are the scan flop that every other
+register uses. A unit site adds a select and a reset gate for each of its
+two extra flops, and a second toggle, so that one unit cluster holds a
+4-bit register with load enable and synchronous reset, or a 2-bit counter.
+
+=========================  ====  ====  ==========  ===============================
+Cell                       Grid  Unit  Area (um2)  Use
+=========================  ====  ====  ==========  ===============================
+``sg13g2_inv_1``           2     2     5.44        Inversion, polarity
+``sg13g2_nand2_1``         2     2     7.26        Decode, gating
+``sg13g2_nor2_1``          2     4     7.26        Decode, synchronous reset
+``sg13g2_and2_1``          1     1     9.07        Enable terms
+``sg13g2_or2_1``           1     1     9.07        Set and clear terms
+``sg13g2_a21oi_1``         1     1     9.07        Set-reset and hold terms
+``sg13g2_o21ai_1``         1     1     9.07        Set-reset and hold terms
+``sg13g2_xor2_1``          1     2     14.52       Compare, parity, toggle
+``sg13g2_mux2_1``          1     4     18.14       Select, load enable
+``sg13g2_buf_4``           1     1     14.52       Drive of a longer net
+``sg13g2_dlygate4sd3_1``   1     1     16.33       Hold on a path between groups
+``sg13g2_sdfrbpq_1``       2     4     63.50       Registers
+``sg13g2_tielo``           4     6     7.26        Gate inputs and flop D
+``sg13g2_tiehi``           1     1     7.26        Flop RESET_B
+=========================  ====  ====  ==========  ===============================
+
+The area column is for one cell. A grid cluster holds 14 gates
+(139.7 um2), 2 flops and 5 ties, 303.0 um2 in all, and a unit cluster 20
+gates (223.1 um2), 4 flops and 7 ties, 527.9 um2.
+
+16.3 Sites
+----------
+
+The sites are listed in ``flow/spare_sites.csv`` with their place and the
+number of flops in their cluster. They were chosen on release 1.1's layout
+(route-12), whose floorplan release 2.0 keeps, from the free row area and the
+global route's use of Metal2 to Metal5 in tiles of about 100 um. Every site is
+a window of about 30 x 30 um outside the macros' keep-outs with at least
+400 um2 free, in a tile whose routing use is at most 65%, where the empty rows
+already read about 39% for the grid and pins. The flow centres each
+cluster on its site. The sites are of two kinds.
+
+* A grid of 75 sites at a pitch of about 208 x 185 um, each point moved by up
+  to 50 um to a window that qualifies. The points that fall in the macro rows
+  or in the central channel above the middle column, whose tiles use 64 to
+  73% of their routing, are left out. Each grid cluster has two flops.
+* 37 unit sites with four flops each: one at the median of the cells of each
+  of the configuration unit, the status unit, the output timer, the six map
+  ports and the 24 frame aligners, and one more for each of the
+  configuration unit, the output timer and map ports 2 and 4, whose cells
+  spread furthest from the grid. Map port 2 keeps much of its logic in the
+  central channel, so its second site stands there at 68% routing use, as
+  the one exception to the limit.
+
+Distances are Manhattan, measured from every cell of release 1.1 that belongs
+to a unit, its logic assigned by its connections, and are listed below.
+
+============================  =================  ==================
+Unit                          Nearest site, max  Four flops, max
+============================  =================  ==================
+Configuration unit            269 um             298 um
+Status unit                   160 um             245 um
+Output timer                  231 um             247 um
+Map ports                     134 to 264 um      235 to 296 um
+Frame aligners                116 to 208 um      116 to 280 um
+============================  =================  ==================
+
+A fix of about ten gates and four flops in one of these units therefore finds
+one cluster of 13 gates within 270 um and four flops within 300 um of every
+cell it changes, and in all but map port 2 a second cluster within 275 um
+for 95% of the cells. A fix that reaches that far drives the long net from
+the cluster's ``sg13g2_buf_4``. The 112 sites hold 298 flops and 1,790 gates.
+
+16.4 Connections
+----------------
+
+Every input of a spare gate is tied low, and its output is left open. The
+low ties of a site serve at most eight pins each and only that site's pins,
+so a fix that takes a spare input cuts no other cell's tie. A spare flop has
+D tied low and RESET_B tied high from its site's ties, and SCE on the scan
+enable of every other scan flop. Its clock and scan path are connected as
+for every other register (Section 8). It joins the clock of the shift group
+whose region holds it and a chain of that group, so it is clocked by its own
+group's tree and shifted in its own group's chain from the start.
+
+A fix uses a spare flop with the clock and scan path as they stand. It
+connects D and Q only, and never moves the clock pin to another group's
+tree. RESET_B stays on its tie, because every register of the design resets
+synchronously and the reset registers shift with their chains in ``shift``.
+A flop on the reset net would be cleared by the chain's data. A register
+that needs a reset takes it in D through a spare ``nor2`` or ``and2``.
+
+Every group is clocked together in ``func``, ``bist`` and ``capture``, so a
+spare flop of the neighbouring group may serve a fix on a unit near a group
+boundary, and is then timed as any path between groups. The groups' trees
+may differ by up to the skew limit of 0.6 ns, and a path between two flops
+of different groups through two gates then misses hold by about 0.3 ns at
+the fast corner. Such a fix uses the cluster's delay cell, and is signed off
+at both corners like any other. The spare map lists each flop's group,
+clock net and chain.
+
+16.5 Revision ID
+----------------
+
+The revision ID of status page 0 (interface specification, Section 9) has a
+base part set in the RTL and a metal part set by tie cells. Each metal
+revision bit N (0 to 7, bit 0 least significant) is the output of its own
+``revision_bit`` instance, ``u_core.u_status_unit.metal_bit[N].u_revision_bit``,
+which places the kit's cells directly, as the clock gates and scan output
+muxes do. Its ``sg13g2_tielo`` ``u_low`` drives the net ``value``, which
+reaches the page logic as a net of its own, so synthesis cannot fold it. Its
+``sg13g2_tiehi`` ``u_high`` has its output open. The floorplan marks the 16
+ties and the 8 nets fixed against dead-logic removal, tie repair and tie
+sharing, and after global placement each ``u_high`` is placed beside its
+``u_low``. A metal-only release flips bit N by cutting ``value`` from
+``u_low`` and joining it to ``u_high``, in the metal and via layers alone. The
+base part is a constant of the RTL and changes only with new base layers.
+The spare map lists the 16 revision ties with their places and nets.
+
+16.6 Protection
+---------------
+
+The spares are added by the flow after global placement and the revision
+bits are kept whole by synthesis. Each step that could remove or change them
+is listed below with what prevents it.
+
+=========================  =====================================================
+Step                       Protection
+=========================  =====================================================
+Synthesis                  Spares do not exist yet. The revision ties are
+                           kit cells placed in the RTL, so their outputs are
+                           not constants to synthesis
+Dead logic at floorplan    Spares do not exist yet. The revision ties are
+                           marked fixed before it runs
+Tie split and sharing      Spare and revision ties and their nets are marked
+                           fixed, and the sharing leaves such ties alone
+Repair and resizing        Spare gates, all spare and revision ties and the
+                           tie nets are marked fixed. Spare flops are not,
+                           because the tree builder must connect their clock
+                           pins. Repair may resize one or buffer its scan input
+Clock tree                 Spare flops are sinks of their group's tree
+Antenna repair             May add a diode on a tie net, and removes no cell
+Fill                       Fill goes only into rows left empty
+=========================  =====================================================
+
+The project's spare check (Section 16.8) fails if any spare or revision
+cell is missing, has an input without a driver, or has an output that drives
+a load. A spare flop's Q may reach, through buffers and delay cells only,
+exactly one scan input or a chain's scan output mux, since hold repair and
+design repair may buffer it. A spare flop may have been resized to another
+drive of ``sg13g2_sdfrbpq``, and the map gives the cell it has.
+
+16.7 Counting
+-------------
+
+The spares and the revision ties are cells of the layout, and they enter the
+figures as below.
+
+=========================  =====================================================
+Figure                     Rule
+=========================  =====================================================
+Cells                      Counted in the placed and final cell counts. The
+                           synthesized count has the revision bits and no spares
+Starting utilization       Counted at global placement, after the tie sharing,
+                           with the spares and the revision ties
+Hold buffers               Share of the cell area without the spares, which
+                           gives the higher share
+Power                      Included in the measured power. The spare flops'
+                           clock pins toggle on every edge
+=========================  =====================================================
+
+Up to release 1.2 the starting utilization was counted at the floorplan with
+one tie cell per tied pin, 10,559 ties in release 1.1, of which the sharing
+after global placement leaves 2,265. The other 8,294 ties, 60,195 um2 or 1.64
+points, were counted but never placed. From release 2.0 the starting
+utilization is therefore counted at global placement, once the ties are
+shared and the spares and revision ties are in, on the same core area. It
+must stay under 52.5%, at most half a point over the target of 52%. The
+spares take 42,257 um2 (1.15 points) and the revision ties 116 um2. On
+release 1.1's netlist the count would be about 51.6%. The buffers that
+timing-driven global placement keeps are counted too. The floorplan's count
+is still logged, and the flow's placement check reports both counts and the
+spares' share (run record of release 2.0).
+
+The spare flops' clock pins take about 5.5 uW each at the workload, 1.6 mW
+for the 298, and their leaves of the tree about as much again, some 3 mW or
+2.5% of the core's power. The gates and ties draw only leakage.
+
+16.8 Checks
+-----------
+
+``make checks`` runs the spare check on the final database. It counts the
+spares of each kind at each site against the site list, with every cell of a
+site within 40 um of the site's point, and checks every connection of
+Section 16.4 and every revision tie of Section 16.5. It also measures, for
+the registers of each unit of Section 16.3 in the new placement, the
+distance to the nearest site and to four spare flops, and fails above 270
+and 300 um. It writes the spare map,
+``doc/spare_map.csv``, which is the input of the next metal-only release.
+``make check-faults`` shows the check failing on a copy of the database with
+a spare removed, an input opened and an output connected.
+
+16.9 Equivalence
+----------------
+
+The synthesized netlist has the revision ties and no spares, and the final
+netlist has both. Sign-off's equivalence and RTL checks compare functional
+mode with ``scan_en`` at 0, where a spare flop holds its tied D and its Q
+reaches only scan inputs, and a spare gate's output reaches nothing. A trial
+on release 1.1's final netlist with 30 spare gates, four spare flops spliced
+into a chain and two revision tie pairs added passed the equivalence, RTL
+and structure checks with no added setting, so the spares need no entry in
+the sign-off configuration.
