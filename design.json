@@ -15,6 +15,7 @@
     "rtl/output_timer.sv",
     "rtl/phase_picker.sv",
     "rtl/reset_tree.sv",
+    "rtl/revision_bit.sv",
     "rtl/rx_lane.sv",
     "rtl/scan_out_mux.sv",
     "rtl/serializer.sv",

@@ -20,14 +20,13 @@ every other outcome itself: which input frame each output frame carries, the
 lock of each lane, the output frame timing and the status counters.
 
 Each run is selected by a plusarg and named after it, as the sign-off command
-names it (``test=workload``). In ``signoff run signoff/phenakite_eco.toml
---only bench`` the twelve runs together take 7 to 8 s of Verilator time on
-the release 1.2 RTL, about 3 s of it in ``test=crossbar``.
+names it (``test=workload``). In ``signoff run signoff/phenakite.toml --only
+bench`` the twelve runs together take 7 to 8 s of Verilator time on the
+release 2.0 RTL, about 3 s of it in ``test=crossbar``.
 
-The testbench, model and cases of release 1.1 stand in ``tb/``, ``model/``
-and ``tests/cases/``, and release 1.2's changes to them are the patches
-``eco/tb.patch`` and ``eco/model.patch``, which ``make eco-source`` applies
-to a copy in ``build/eco/src``. This plan describes the patched testbench.
+The testbench, model and cases in ``tb/``, ``model/`` and ``tests/cases/``
+hold release 1.2's changes and the release 2.0 checks of the revision ID
+(Section 4) and of losses counted to the cycle (Section 3.1).
 
 Section numbers below refer to the Phenakite-CDR interface specification (I)
 and the Phenakite-CDR specification (S). Rows of the Phenakite-CDR design
@@ -57,7 +56,10 @@ Status frames                          Sent exactly when a ``STATUS`` packet is 
                                        with the page that the log of packets gives
 Lost-alignment flags                   Slots 56 to 79 of page 0 set for every loss     I9, I13.5
                                        that the bench caused since the last lane
-                                       clear or reset, slots 80 to 127 at 0
+                                       clear or reset
+Revision ID                            Slots 80 to 87 of page 0 at 0x20, 88 to 95 at   I9, I11,
+                                       0x00, 96 to 127 at 0, and the first page 0      I13.3
+                                       after each reset checked on its own
 Output timer                           Output frames hold their distance to the        I6, S3.2
                                        reference lane within six cycles, and send 2
                                        idle bits while no lane can be aligned
@@ -71,12 +73,13 @@ Watchdog                               The run ends within its cycle budget     
 
 The bench knows each loss of alignment that it causes only within a window.
 A lane that stops sending loses alignment at its third missing header,
-within four frames of its last frame. A loss placed by sequence errors
-(Section 3.1) falls within 24 cycles of the end of its third bad sequence
-bit. A lane clear is taken to act within 20 cycles of the end of its
-packet's slot 127 at the pin, and a reset within five cycles of the fall of
-``rst_n``, which also cancels any loss still to come. The flags are then
-predicted as listed below, and a masked flag is not compared.
+within four frames of its last frame. A loss placed by sequence errors is
+taken to fall within 24 cycles of the end of its third bad sequence bit,
+until the checks of Section 3.1 fix it to the cycle. A lane clear is taken
+to act within 20 cycles of the end of its packet's slot 127 at the pin, and
+a reset within five cycles of the fall of ``rst_n``, which also cancels any
+loss still to come. The flags are then predicted as listed below, and a
+masked flag is not compared.
 
 ============================================  ==============================
 Case                                          Flag expected
@@ -88,7 +91,8 @@ Loss window that overlaps the clear, or the   Masked
 status frame's start
 Lane whose alignment the bench cannot tell    Masked until the next clear
 when it stops sending
-Lane placed around the clear of Section 3.1   Masked, checked by Section 3.1
+Lane placed around the clear or a status      Masked, checked by Section 3.1
+frame's start (Section 3.1)
 ============================================  ==============================
 
 3 Runs
@@ -120,9 +124,10 @@ Run                  Drives                                           Checks    
                      five lanes 4 or 5 cycles a frame off the         slips only on the off-rate lanes, slip counters
                      system frame period                              on status page 3
 ``test=status``      Header errors of every kind on every lane, CRC   All four status pages and the counters, with     I4.2, I7.1, I8,
-                     errors, unknown commands and addresses, lanes    both ``COUNT_CLEAR`` bits, flags that stay set   I9, R3, I13.5
-                     0, 9, 17 and 23 silent for three frames, and     after the lanes align again, and the cycle in
-                     losses on twelve lanes around a lane clear       which a clear meets a loss (Section 3.1)
+                     errors, unknown commands and addresses, lanes    both ``COUNT_CLEAR`` bits, flags that stay set   I9, R3, I13.3,
+                     0, 9, 17 and 23 silent for three frames,         after the lanes align again, and the cycles in   I13.5
+                     losses on twelve lanes around a lane clear and   which a clear or a status frame's start meets a
+                     on four next to a status frame's start           loss (Section 3.1)
 ``test=reset``       See Section 4                                    See Section 4                                    I7.2, I11, S5,
                                                                                                                        R5, S4
 ``test=lanes``       Frames without transitions, ``REF_LANE`` = 7     Reference choice, offset taken anew at each      I6, I4.3, S3,
@@ -138,28 +143,58 @@ Run                  Drives                                           Checks    
                      shift windows
 ===================  ===============================================  ===============================================  =================
 
-3.1 Losses at a lane clear
---------------------------
+3.1 Losses counted to the cycle
+-------------------------------
 
 In ``test=status`` twelve lanes (10 to 16 and 18 to 22) run at lane 0's
 phase, each a whole number of cycles from it, with no jitter. Around the
 lane clear (``COUNT_CLEAR`` bit 0) each of them gets three consecutive
 sequence errors, and the sequence bit of the third ends 5 cycles before to 6
 cycles after the end of the clear packet's slot 127 at the pin, one lane to
-each offset. The slots of the frames around the loss are sent as 0, so that
-the outputs send 0 whichever frames the loss discards. The flags are read
-from the next page 0 and must step once, from cleared to set, between the
-offsets of 2 and 3 cycles.
+each offset. The slots of the frames around a loss are sent as 0, so that
+the outputs send 0 whichever frames the loss discards.
 
-The interface specification gives cycle *E* only as about four cycles after
-slot 127 ends, and does not say in which cycle a header error is decided.
-The bench assumes that a lane takes its sequence bit as many cycles after
-the bit ends as lane 0 takes slot 127, and that the loss reads from the
-next cycle, as a count reads from the cycle after its event (I13). A
-sequence bit that ends 3 cycles after slot 127 then gives a loss in cycle
-*E* + 4, which must stay set, and one that ends 2 cycles after gives a loss
-in *E* + 3, which must be cleared. The next clear of both counter groups
-comes while these lanes still search, and every flag must then read 0.
+The bench counts the cycles from the pin edges as the interface
+specification defines them (I4.2, I13, I13.5). A bit is taken in cycle
+*W* + 3, where *W* is the last rising edge before the bit ends at the pin,
+and every bit end used lies at least an eighth of a cycle from an edge, so
+that *W* is never a race. Cycle *E* is therefore *W* + 3 for slot 127 of the
+clear packet at ``rx_data[0]``, and a lane leaves the aligned state in cycle
+*L* = *W* + 4 for the sequence bit of its third bad header. With *n* edges
+between the two bit ends, *L* is *E* + *n* + 1, so the twelve lanes lose
+alignment in cycles *E* - 4 to *E* + 7. The flags are read from the next
+page 0. Because the clear acts from *E* + 5, each flag must read 1 exactly
+when *L* is *E* + 4 or later, and the run fails unless one lane lost
+alignment in *E* + 3 and one in *E* + 4. The next clear of both counter
+groups comes while these lanes still search, and every flag must then read
+0.
+
+Lanes 10 to 13 are then moved by whole cycles while they still search, so
+that the last edge that samples their sequence bits falls 4 cycles (lane 10)
+or 3 cycles (lanes 11 to 13) before every output frame start, the output
+frames being 552 cycles apart. Once they have aligned again, the bench sends
+a ``STATUS`` for page 0 and places three bad headers on each lane, so that
+lane 10 leaves the aligned state in the start cycle *S* of that status frame
+and lanes 11 to 13 in *S* + 1. *S* is the cycle in which header bit 7 of the
+frame first drives ``tx_data[0]``, as the bench samples it (I13). The third
+bad header carries a wrong sequence bit on lanes 10 and 11, a wrong sync
+field on lane 12 and the reserved type on lane 13, since every kind of
+header error is decided in the cycle in which the lane takes the sequence
+bit (I4.2). The check takes *L* and *S* from the pins as above, not from the
+placement, and fails unless one lane lost alignment in *S* and one in
+*S* + 1.
+
+The placed losses and the flags that each must give are listed below.
+
+==============  ===========  =====================  ===========================
+Case            Lanes        Cycle of the loss      Flags expected
+==============  ===========  =====================  ===========================
+Lane clear      10 to 16,    *E* - 4 to *E* + 3     Lost 0
+                18
+Lane clear      19 to 22     *E* + 4 to *E* + 7     Lost 1
+Status frame    10           *S*                    Aligned 0, lost 1
+Status frame    11, 12, 13   *S* + 1                Aligned 1, lost 0
+==============  ===========  =====================  ===========================
 
 4 Reset tests
 =============
@@ -178,26 +213,39 @@ which must have no effect there. Its steps are listed below.
 Step  Stimulus                                                          Expected outcome
 ====  ================================================================  ===========================================
 1     Map active, lanes 0, 12 and 23 silent for three frames, then      Page 0 shows the flags of lanes 0, 12 and
-      ``STATUS`` once they align again                                  23 with every lane aligned
+      ``STATUS`` once they align again                                  23 with every lane aligned, and the
+                                                                        revision ID
 2     A ``SWAP`` received 6 cycles before ``rst_n`` falls               The swap never takes effect
 3     Reset ends so that the idle bit before a lane 0 header falls in   The bit is received, every lane aligns
       the first cycle after it, with a ``STATUS`` in that frame         afresh, no status frame is sent because
                                                                         lane 0 is not aligned
-4     ``STATUS`` in lane 0's 17th frame after the reset, then a fill    The status frame shows every flag at 0 and
-      of lanes 0 to 11, ``SWAP``, ``STATUS``                            one packet. Lanes 12 to 23 send 0 (banks
-                                                                        cleared), counters count from the reset
+4     ``STATUS`` in lane 0's 17th frame after the reset, then a fill    The status frame shows every flag at 0,
+      of lanes 0 to 11, ``SWAP``, ``STATUS``                            one packet and the revision ID. Lanes 12
+                                                                        to 23 send 0 (banks cleared), counters
+                                                                        count from the reset
 5     Lanes 0, 12 and 23 silent again, then ``rst_n`` low for one       The packet is lost, outputs are 0 for the
       cycle halfway through a packet                                    one reset cycle, the map is invalid
 6     ``rst_n`` low for two cycles 150 cycles later, while the banks    The clearing starts again and completes
       are being cleared
-7     ``STATUS``, fill of lanes 12 to 15, four entries, ``SWAP``,       Every flag at 0, only the written entries
-      ``STATUS``                                                        route a slot, page 0 counts five packets
+7     ``STATUS``, fill of lanes 12 to 15, four entries, ``SWAP``,       Every flag at 0 and the revision ID, only
+      ``STATUS``                                                        the written entries route a slot, page 0
+                                                                        counts five packets
 ====  ================================================================  ===========================================
 
 Lane 0 sends its first ``STATUS`` after the reset in its 17th frame, the
 first that it surely takes. The header two bits after the reset carries the
 line's first rising edge, and the phase picker locks only within two bits
 after a transition (I4.1), so that header may be lost.
+
+The revision ID is held in no register, so the first status page 0 after
+any reset must read it (I9, I11, I13.3). The bench counts the resets and
+checks the first page 0 after each one on its own: slots 80 to 87 must read
+0x20, slots 88 to 95 0x00 and slots 96 to 127 0. ``test=reset`` fails unless
+it has read that page after three resets: the power-on reset, the reset of
+steps 2 and 3 and the reset of step 6. No status frame comes between the
+resets of steps 5 and 6. ``test=bist`` fails unless it has read the page
+after its return from ``bist`` to ``func`` mode in step 4. Every other page
+0 of every run is checked for the same slots by the rule of Section 2.
 
 ``test=bist`` moves from ``func`` to ``bist`` mode and back, always under
 reset. Its steps are listed below. After every reset ``tx_data[0]`` must
@@ -222,7 +270,8 @@ Step  Stimulus                                                          Expected
 4     ``func`` mode under reset, lane 0's idle bit in the first cycle   Every lane aligns afresh. The memories
       after it ends, then a fill of lanes 16 to 19, four entries,       hold the test's last pattern (source index
       ``SWAP`` and ``STATUS``                                           0), so only the clearing after reset keeps
-                                                                        the other entries at "send 0"
+                                                                        the other entries at "send 0". Page 0
+                                                                        shows the revision ID
 ====  ================================================================  ===========================================
 
 5 Scan shift
@@ -415,17 +464,26 @@ testbench unchanged, and two mutants survived.
 
 No run fails on the present RTL, and the weaknesses below are known.
 
-* The check of a loss in the cycle of a lane clear (Section 3.1) rests on
-  the bench's reading of when a lane takes its sequence bit and when the
-  loss reads, which the interface specification leaves open. A design that
-  decided header errors one cycle later, with its step between 1 and 2
-  cycles, would fail the check without breaking Section 13.5.
-* A lane that stops sending loses alignment somewhere in the four frames
-  after its last frame, so its flag is masked in status frames that start
-  in that time. Section 13.5 also says that a status frame starting in cycle
-  *L* shows the loss together with the cleared aligned flag. No run places
-  a loss in the cycles next to a status frame's start, so that rule is not
-  checked to the cycle.
+* The losses of Section 3.1 are checked to the cycle, against the cycles
+  that the interface specification defines from the pin edges. They are
+  placed only at lane 0's phase within the clock cycle, with the bit ends
+  about a quarter cycle (1.97 ns) before a rising edge, on steady pickers
+  without jitter. A design whose loss cycle depended on that phase, or on a
+  picker step just before the header, would pass.
+* The lane clear is checked to the cycle only through the flags. No header
+  error or slip is placed next to a clear, so the clear of the lane
+  counters from cycle *E* + 5 is not checked to the cycle.
+* The status frame's start is checked against losses in cycles *S* and
+  *S* + 1 of one status frame, on four lanes, with the aligned and lost
+  flags of page 0. A loss by an idle run of 0 or 4 bits is not placed there,
+  and a lane that stops sending loses alignment somewhere in the four frames
+  after its last frame, so its flags are masked in status frames that start
+  in that time.
+* The revision ID is read after the power-on reset, after resets in
+  ``func`` mode and after a ``bist`` session. No run returns from ``capture``
+  or ``shift`` to ``func`` mode, so the ID after a scan session is not read.
+  The bench sees only the values, not whether a bit comes from a tie cell
+  with a spare tie beside it (I9).
 * No memory fault can be put in at the ports, so ``tx_data[1]`` is checked
   only at 0, and its rise at the edge of ``tx_data[0]`` is never seen.
 * Interface specification Section 11 counts the third and the eleventh

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco.mk      Functional ECO of release 1.2 on release 1.1's layout
+# eco.mk      Functional ECO on the base's routed layout
 # ------------------------------------------------------------------
 
 ECO_PATCHES    := $(FLOW_ROOT)/eco
@@ -13,9 +13,10 @@ ECO_RESULTS    := $(FLOW_BUILD)/results/ihp-sg13g2/phenakite/$(ECO_VARIANT)
 # spans up to 100 um (CTS_CLUSTER_DIAMETER).
 ECO_LEAF_REACH := 50
 
-# Registers that the change adds; any other added or removed register
-# stops the ECO
-ECO_ADDED := u_core.u_status_unit.lost_flag*
+# Registers that a change adds, given with it; any other added or removed
+# register stops the ECO. Release 1.2 added u_core.u_status_unit.lost_flag*
+# with the patches in eco/ of its commit.
+ECO_ADDED ?=
 
 .PHONY: eco eco-source eco-layout
 
@@ -23,8 +24,8 @@ ECO_ADDED := u_core.u_status_unit.lost_flag*
 eco-source:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_SOURCE)
 
-# Release 1.1's layout, the patched RTL synthesized with release 1.1's
-# script, then the ECO on release 1.1's final database
+# The base layout, the patched RTL synthesized with the base's script,
+# then the ECO on the base's final database
 eco: gds eco-source
 	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO_VARIANT) \
 	  FLOW_RTL="$$(ls $(abspath $(ECO_SOURCE))/rtl/*.sv | tr '\n' ' ')"

@@ -25,6 +25,10 @@ class Stream:
         self.pages = []
         self.injections = []
         self.phase_number = 0
+        self.clear_losses = set()
+        self.open_flags = set()
+        self.open_lanes = set()
+        self.late_losses = set()
 
     def add(self, vector, kind, value):
         self.packets.append(vector)
@@ -32,6 +36,9 @@ class Stream:
 
     def send(self, vector):
         kind, value = self.unit.receive(vector)
+        if kind == m.KIND_COUNT_CLEAR and value & 1:
+            self.open_flags = set(self.clear_losses)
+            self.clear_losses = set()
         if kind == m.KIND_SWAP:
             value = len(self.maps)
             self.maps.append([row[:] for row in self.unit.active])
@@ -64,15 +71,48 @@ class Stream:
         self.injections.append((self.phase_number + 1, lane, count, code))
         self.unit.header_errors[lane] = m.saturate(self.unit.header_errors[lane] + count)
 
+    def dropout(self, lane):
+        """Three frames without a header: three errors and a loss of alignment."""
+        self.inject(lane, 3, LOSS_DROPOUT)
+        self.unit.lose(lane)
+
+    def loss_at_clear(self, lane, offset):
+        """A loss that the bench places offset cycles after the next lane clear
+        packet's slot 127, so the clear may or may not remove its flag."""
+        self.injections.append((self.phase_number + 1, lane, offset + SWEEP_BIAS, LOSS_AT_CLEAR))
+        self.clear_losses.add(lane)
+        self.open_lanes.add(lane)
+
+    def loss_at_status(self, lane, offset, code):
+        """A loss that the bench places in cycle S + offset, S being the start
+        of the next status frame; the frame shows it only for offset 0 or less.
+        The third bad header of the loss carries the given error."""
+        self.injections.append((self.phase_number + 1, lane, offset + SWEEP_BIAS, code))
+        self.open_lanes.add(lane)
+        if offset <= 0:
+            self.unit.lose(lane)
+        else:
+            self.late_losses.add(lane)
+
+    def late_losses_done(self):
+        for lane in self.late_losses:
+            self.unit.lose(lane)
+        self.late_losses = set()
+
     def expected_page(self, page):
         unit = self.unit
         if page == 0:
             value = m.status_page_zero([1] * m.LANES, unit.valid, 0, unit.ref_lane, True,
-                                       unit.accepted, unit.crc_errors, unit.rejected)
+                                       unit.accepted, unit.crc_errors, unit.rejected, unit.lost)
             mask = ((1 << m.SLOTS) - 1) & ~m.STATUS_BANK_MASK
+            mask &= ~m.lane_flag_mask(m.ALIGNED_SLOT, self.open_lanes)
+            mask &= ~m.lane_flag_mask(m.LOST_SLOT, self.open_flags)
         else:
             value = m.status_page_lanes(page, unit.slips, unit.header_errors)
             mask = (1 << m.SLOTS) - 1
+            for lane in self.open_lanes:
+                if lane // 8 == page - 1:
+                    mask &= ~m.put_field(0, 16 * (lane % 8) + 8, 8, 0xFF)
         self.pages.append((value, mask))
         return len(self.pages) - 1
 
@@ -102,11 +142,29 @@ ERROR_CONFIG_TYPE = 4
 ERROR_SEQUENCE = 5
 ERROR_IDLE_NONE = 6
 ERROR_IDLE_LONG = 7
+LOSS_DROPOUT = 10
+LOSS_AT_CLEAR = 11
+LOSS_AT_STATUS = 12
+LOSS_AT_STATUS_SYNC = 13
+LOSS_AT_STATUS_TYPE = 14
+SWEEP_BIAS = 16
 
 # Pairs of each kind in turn, then sequence flips counting three errors
 ERROR_KINDS = (ERROR_SYNC, ERROR_RESERVED, ERROR_STATUS_TYPE, ERROR_CONFIG_TYPE,
                ERROR_IDLE_NONE, ERROR_IDLE_LONG)
 ERROR_PAIRS = 8
+
+# Lanes that drop out for three frames, and lanes that lose alignment at
+# whole-cycle offsets around a lane clear, from CLEAR_FIRST_OFFSET up
+DROPOUT_LANES = (0, 9, 17, 23)
+CLEAR_LANES = (10, 11, 12, 13, 14, 15, 16, 18, 19, 20, 21, 22)
+CLEAR_FIRST_OFFSET = -5
+RESET_DROPOUT_LANES = (0, 12, 23)
+
+# Lanes of the clear that lose alignment again next to a status frame's
+# start, with the cycle of the loss from that start and the third error
+STATUS_LOSSES = ((10, 0, LOSS_AT_STATUS), (11, 1, LOSS_AT_STATUS),
+                 (12, 1, LOSS_AT_STATUS_SYNC), (13, 1, LOSS_AT_STATUS_TYPE))
 
 
 # ------------------------------------------------------------------
@@ -230,6 +288,8 @@ def status():
                 code = ERROR_STATUS_TYPE
             stream.inject(lane, 2, code)
         stream.inject(lane, 3, ERROR_SEQUENCE)
+    for lane in DROPOUT_LANES:
+        stream.dropout(lane)
     stream.phase()
     stream.send(m.corrupt_crc(m.reg_write_packet(m.REG_STATUS_PAGE, 2)))
     stream.send(m.raw_packet(0x0))
@@ -238,6 +298,8 @@ def status():
     for page in range(4):
         stream.send(m.reg_write_packet(m.REG_STATUS_PAGE, page))
         stream.send(m.status_packet())
+    for offset, lane in enumerate(CLEAR_LANES):
+        stream.loss_at_clear(lane, offset + CLEAR_FIRST_OFFSET)
     stream.phase()
     stream.send(m.reg_write_packet(m.REG_COUNT_CLEAR, 1))
     stream.send(m.reg_write_packet(m.REG_STATUS_PAGE, 1))
@@ -245,8 +307,13 @@ def status():
     stream.send(m.reg_write_packet(m.REG_STATUS_PAGE, 0))
     stream.send(m.status_packet())
     stream.phase()
-    stream.send(m.reg_write_packet(m.REG_COUNT_CLEAR, 2))
+    stream.send(m.reg_write_packet(m.REG_COUNT_CLEAR, 3))
     stream.send(m.status_packet())
+    for lane, offset, code in STATUS_LOSSES:
+        stream.loss_at_status(lane, offset, code)
+    stream.phase()
+    stream.send(m.status_packet())
+    stream.late_losses_done()
     return stream
 
 
@@ -254,18 +321,26 @@ def reset():
     stream = Stream("reset")
     stream.send(m.map_fill_packet(0, 23, 0, 0))
     stream.send(m.swap_packet())
+    for lane in RESET_DROPOUT_LANES:
+        stream.dropout(lane)
+    stream.phase()
+    stream.send(m.status_packet())
     stream.phase()
     stream.send(m.map_fill_packet(0, 23, 5, 0))
     stream.discard(m.swap_packet())
     stream.reset()
-    stream.discard(m.map_fill_packet(0, 23, 9, 9))
+    stream.discard(m.status_packet())
     stream.phase()
+    stream.send(m.status_packet())
     stream.send(m.map_fill_packet(0, 11, 1, 0))
     stream.send(m.swap_packet())
     stream.send(m.status_packet())
+    for lane in RESET_DROPOUT_LANES:
+        stream.dropout(lane)
     stream.phase()
     stream.discard(m.map_fill_packet(12, 23, 2, 0))
     stream.reset()
+    stream.send(m.status_packet())
     stream.send(m.map_fill_packet(12, 15, 3, 11))
     stream.send(m.map_entry_packet([(12, 5, index(3, 7)), (20, 100, index(9, 64)),
                                     (1, 0, index(0, 127)), (23, 127, index(17, 0))]))
@@ -282,6 +357,9 @@ def lanes():
     stream.send(m.reg_write_packet(m.REG_REF_LANE, 7))
     stream.send(m.status_packet())
     stream.phase()
+    # Lanes 5 and 7 are cut off by the bench here
+    stream.unit.lose(5)
+    stream.unit.lose(7)
     stream.send(m.status_packet())
     stream.phase()
     stream.send(m.status_packet())

@@ -41,6 +41,12 @@ REG_REF_LANE = 0x00
 REG_STATUS_PAGE = 0x01
 REG_COUNT_CLEAR = 0x02
 
+ALIGNED_SLOT = 0
+LOST_SLOT = 56
+REVISION_SLOT = 80
+BASE_REVISION = 0x20
+METAL_REVISION = 0x00
+
 CRC_POLY = 0x1021
 CRC_INIT = 0xFFFF
 CRC_SLOTS = 112
@@ -243,6 +249,11 @@ class ConfigUnit:
         self.rejected = 0
         self.slips = [0] * LANES
         self.header_errors = [0] * LANES
+        self.lost = [0] * LANES
+
+    def lose(self, lane):
+        """A lane leaves the aligned state; its flag holds until a clear."""
+        self.lost[lane] = 1
 
     def receive(self, vector):
         """Return (kind, value) of the packet as the bench classes it."""
@@ -298,6 +309,7 @@ class ConfigUnit:
                 if data & 1:
                     self.slips = [0] * LANES
                     self.header_errors = [0] * LANES
+                    self.lost = [0] * LANES
                 if data & 2:
                     self.accepted = 0
                     self.crc_errors = 0
@@ -313,7 +325,7 @@ class ConfigUnit:
 # ------------------------------------------------------------------
 
 def status_page_zero(aligned, valid, bank, ref_lane, ref_present,
-                     accepted, crc_errors, rejected):
+                     accepted, crc_errors, rejected, lost=None):
     vector = 0
     for lane in range(LANES):
         vector = put_field(vector, lane, 1, aligned[lane] & 1)
@@ -324,6 +336,10 @@ def status_page_zero(aligned, valid, bank, ref_lane, ref_present,
     vector = put_field(vector, 32, 8, saturate(accepted))
     vector = put_field(vector, 40, 8, saturate(crc_errors))
     vector = put_field(vector, 48, 8, saturate(rejected))
+    for lane in range(LANES):
+        vector = put_field(vector, LOST_SLOT + lane, 1, lost[lane] & 1 if lost else 0)
+    vector = put_field(vector, REVISION_SLOT, 8, BASE_REVISION)
+    vector = put_field(vector, REVISION_SLOT + 8, 8, METAL_REVISION)
     return vector
 
 
@@ -338,6 +354,14 @@ def status_page_lanes(page, slips, header_errors):
 
 
 STATUS_BANK_MASK = put_field(0, 25, 1, 1)
+
+
+def lane_flag_mask(first_slot, lanes):
+    """Page 0 bits of the given lanes, from the lane 0 bit at first_slot."""
+    mask = 0
+    for lane in lanes:
+        mask = put_field(mask, first_slot + lane, 1, 1)
+    return mask
 
 
 # ------------------------------------------------------------------
@@ -601,6 +625,16 @@ def test_packets():
     kind, page = unit.receive(status_packet())
     expect(kind == KIND_STATUS and page == 0 and unit.accepted == 1, "status after clear")
 
+    unit.lose(0)
+    unit.lose(23)
+    unit.receive(reg_write_packet(REG_COUNT_CLEAR, 2))
+    expect(unit.lost[0] == 1 and unit.lost[23] == 1, "packet clear kept the lost flags")
+    unit.receive(reg_write_packet(REG_COUNT_CLEAR, 1))
+    expect(not any(unit.lost), "lane clear left a lost flag")
+    unit.lose(5)
+    unit.reset()
+    expect(not any(unit.lost), "reset left a lost flag")
+
 
 def test_crossbar():
     active = [[source_index((lane + 1) % LANES, slot) for slot in range(SLOTS)]
@@ -705,6 +739,16 @@ def test_status_pages():
     expect(get_field(page, 0, 24) == 0xFFFFFF, "aligned flags")
     expect(get_field(page, 26, 5) == 7 and get_field(page, 31, 1) == 1, "reference lane")
     expect(get_field(page, 32, 8) == 5 and get_field(page, 40, 8) == 1, "packet counters")
+    expect(get_field(page, 56, 24) == 0, "lost flags without a loss")
+    expect(get_field(page, 80, 8) == 0x20 and get_field(page, 88, 8) == 0x00, "revision ID")
+    lost = [0] * LANES
+    lost[0] = 1
+    lost[23] = 1
+    page = status_page_zero([0] * LANES, False, 0, 0, False, 0, 0, 0, lost)
+    expect(get_field(page, 56, 24) == 0x800001, "lost flags of lanes 0 and 23")
+    expect(get_field(page, 80, 16) == 0x2000, "revision ID beside lost flags")
+    expect(get_field(page, 96, 32) == 0, "slots above the revision ID")
+    expect(lane_flag_mask(LOST_SLOT, [1]) == 1 << (SLOTS - 1 - 57), "flag mask of lane 1")
     slips = [0] * LANES
     errors = [0] * LANES
     slips[23] = 300

@@ -18,6 +18,7 @@ module output_timer (
   output logic [9:0]  cycles_to_start,
   output logic [4:0]  reference_lane,
   output logic        reference_present,
+  output logic [23:0] lane_aligned,
 
   // Slot read schedule, to the map ports
   output logic        slot_read,
@@ -62,7 +63,6 @@ module output_timer (
   // registered here and everything that follows them runs one cycle behind
   // the lanes. The decision position is one cycle later to match, which
   // leaves every frame start and idle decision where it was.
-  logic [23:0] lane_aligned;
   logic [23:0] lane_header_start;
   logic [4:0]  preferred_lane;
 

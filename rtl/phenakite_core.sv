@@ -129,6 +129,7 @@ module phenakite_core #(
   logic        tx_type;
 
   logic [23:0] aligned;
+  logic [23:0] lane_aligned;
   logic [23:0] header_start;
   logic [4:0]  ref_lane;
 
@@ -144,6 +145,7 @@ module phenakite_core #(
     .cycles_to_start   (cycles_to_start),
     .reference_lane    (reference_lane),
     .reference_present (reference_present),
+    .lane_aligned      (lane_aligned),
     .slot_read         (slot_read),
     .slot_number       (slot_number),
     .tx_load           (tx_load),
@@ -314,6 +316,8 @@ module phenakite_core #(
     .tx_slot            (tx_slot),
     .status_page        (status_page),
     .aligned            (aligned),
+    .lane_aligned       (lane_aligned),
+    .count_clear        (count_clear),
     .slip_count         (slip_count),
     .header_error_count (header_error_count),
     .packets_accepted   (packets_accepted),

@@ -14,6 +14,8 @@ module status_unit (
   // Page contents
   input  logic [1:0]      status_page,
   input  logic [23:0]     aligned,
+  input  logic [23:0]     lane_aligned,
+  input  logic            count_clear,
   input  logic [23:0][7:0] slip_count,
   input  logic [23:0][7:0] header_error_count,
   input  logic [7:0]      packets_accepted,
@@ -26,6 +28,44 @@ module status_unit (
 
   output logic            status_bit
 );
+
+  // ------------------------------------------------------------------
+  // Lost-alignment flags
+  // ------------------------------------------------------------------
+
+  // The output timer's registered copy of the aligned flags is one cycle
+  // old, so a loss shows in the cycle in which aligned falls, and a loss
+  // in the cycle of a clear wins over the clear.
+  logic [23:0] alignment_lost;
+  logic [23:0] lost_flag;
+  logic [23:0] lost_shown;
+
+  assign alignment_lost = lane_aligned & ~aligned;
+  assign lost_shown     = lost_flag | alignment_lost;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      lost_flag <= '0;
+    else if (count_clear)
+      lost_flag <= alignment_lost;
+    else
+      lost_flag <= lost_shown;
+  end
+
+  // ------------------------------------------------------------------
+  // Revision
+  // ------------------------------------------------------------------
+
+  // Release 2.0, with each metal bit set by its own tie cell
+  localparam logic [7:0] BASE_REVISION = 8'h20;
+
+  logic [7:0] metal_revision;
+
+  for (genvar index = 0; index < 8; index++) begin : metal_bit
+    revision_bit u_revision_bit (
+      .value (metal_revision[index])
+    );
+  end
 
   // ------------------------------------------------------------------
   // Pages
@@ -48,6 +88,10 @@ module status_unit (
     chip_page[95:88]  = packets_accepted;
     chip_page[87:80]  = packets_crc_error;
     chip_page[79:72]  = packets_rejected;
+    for (int lane = 0; lane < 24; lane++)
+      chip_page[71 - lane] = lost_shown[lane];
+    chip_page[47:40]  = BASE_REVISION;
+    chip_page[39:32]  = metal_revision;
   end
 
   always_comb begin

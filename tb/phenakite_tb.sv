@@ -86,6 +86,12 @@ module phenakite_tb;
   int           s_frame          [LANES];
   longint       s_bits_sent      [LANES];
   longint       s_next_end_ps    [LANES];
+  int           s_dead_left      [LANES];
+  int           s_blank_first    [LANES];
+  int           s_blank_last     [LANES];
+  int           s_loss_frame     [LANES];
+  longint       s_loss_ps        [LANES];
+  int           lane0_packet_frame;
   int           lane0_queue      [$];
   bit           lane0_busy;
   bit           lane0_gap;
@@ -121,6 +127,24 @@ module phenakite_tb;
   longint       a_lost_ps        [LANES];
   int           a_extra_frames   [LANES];
 
+  // Losses of alignment, as windows in which the chip must see each one
+  longint       f_lo_ps          [LANES][LOSS_RECORDS];
+  longint       f_hi_ps          [LANES][LOSS_RECORDS];
+  bit           f_sure           [LANES][LOSS_RECORDS];
+  int           f_count          [LANES];
+
+  // Losses placed at whole-cycle offsets around a lane clear
+  int           sweep_offset     [LANES];
+  bit           sweep_waiting;
+  bit           sweep_due;
+  longint       sweep_clear_ps;
+  int           sweep_frame;
+
+  // Losses placed next to the start of a status frame
+  int           start_offset     [LANES];
+  int           start_code       [LANES];
+  bit           start_due;
+
   // ------------------------------------------------------------------
   // Reset
   // ------------------------------------------------------------------
@@ -133,6 +157,15 @@ module phenakite_tb;
   longint       reset_fall_cycle;
   longint       reset_rise_cycle;
   longint       reset_end_ps;
+
+  // First status page 0 after each reset
+  int           reset_count;
+  bit   [1:0]   reset_mode;
+  bit           reset_after_test;
+  int           revision_reset;
+  int           revision_checks;
+  int           revision_first_reset;
+  int           revision_after_test;
 
   // ------------------------------------------------------------------
   // Packets from the model

@@ -68,6 +68,70 @@
     return lost_window ? UNSURE : NO;
   endfunction
 
+  // ------------------------------------------------------------------
+  // Lost-alignment flags
+  // ------------------------------------------------------------------
+
+  task automatic add_loss(int lane, longint lo_ps, longint hi_ps, bit sure);
+    if (f_count[lane] >= LOSS_RECORDS) begin
+      fail($sformatf("more than %0d losses of alignment on input lane %0d", LOSS_RECORDS, lane));
+      return;
+    end
+    f_lo_ps[lane][f_count[lane]] = lo_ps;
+    f_hi_ps[lane][f_count[lane]] = hi_ps;
+    f_sure[lane][f_count[lane]]  = sure;
+    f_count[lane] = f_count[lane] + 1;
+  endtask
+
+  // A reset clears every flag, and a loss that the chip had not yet seen
+  // when the reset started never happens
+  task automatic clip_losses(longint at_ps);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < f_count[lane]; k++) begin
+        if (f_hi_ps[lane][k] >= at_ps) f_hi_ps[lane][k] = at_ps - 1;
+        if (f_lo_ps[lane][k] > f_hi_ps[lane][k]) f_lo_ps[lane][k] = f_hi_ps[lane][k];
+      end
+  endtask
+
+  // The flag that a status frame starting at at_ps shows. A lane clear acts
+  // some cycles after the end of its packet's slot 127 at the pin, a reset
+  // within its first edges.
+  function automatic int expected_lost(int lane, longint at_ps);
+    longint clear_lo;
+    longint clear_hi;
+    longint lo;
+    longint hi;
+    bit     open_clear;
+    bit     possible;
+    bit     surely;
+    clear_lo   = -1;
+    clear_hi   = -1;
+    open_clear = 1'b0;
+    for (int i = 0; i < log_count; i++) begin
+      if (log_kind[i] == KIND_RESET) hi = log_ps[i] + 5 * period_ps;
+      else if (log_kind[i] == KIND_COUNT_CLEAR && log_value[i][0]) hi = log_ps[i] + CLEAR_LAG_CYCLES * period_ps;
+      else continue;
+      lo = log_ps[i];
+      if (lo >= at_ps) break;
+      if (hi < at_ps) begin
+        clear_lo   = lo;
+        clear_hi   = hi;
+        open_clear = 1'b0;
+      end else begin
+        open_clear = 1'b1;
+      end
+    end
+    possible = 1'b0;
+    surely   = 1'b0;
+    for (int k = 0; k < f_count[lane]; k++) begin
+      if (f_hi_ps[lane][k] < clear_lo || f_lo_ps[lane][k] > at_ps) continue;
+      possible = 1'b1;
+      if (f_sure[lane][k] && f_lo_ps[lane][k] > clear_hi && f_hi_ps[lane][k] < at_ps) surely = 1'b1;
+    end
+    if (surely && !open_clear) return YES;
+    return possible ? UNSURE : NO;
+  endfunction
+
   function automatic bit no_lane_aligned(longint at_ps);
     for (int lane = 0; lane < LANES; lane++)
       if (expected_aligned(lane, at_ps) != NO) return 1'b0;
@@ -180,6 +244,13 @@
       pend_map.push_back(value);
       pend_after_ps.push_back(at_ps);
       pend_maybe.push_back(kind == KIND_SWAP_MAYBE);
+    end
+    if (kind == KIND_COUNT_CLEAR && sweep_waiting) begin
+      sweep_waiting  = 1'b0;
+      sweep_due      = 1'b1;
+      sweep_clear_ps = at_ps;
+      if (number != sweep_frame)
+        fail($sformatf("the lane clear placed in lane 0 frame %0d went out in frame %0d", sweep_frame, number));
     end
     if (kind == KIND_STATUS) begin
       stat_frame.push_back(number);
@@ -837,7 +908,16 @@
         mask[127 - 48 -: 8]  = '1;
         value[127 - 48 -: 8] = 8'(rejected);
       end
-      mask[127 - 56 : 0] = '1;
+      for (lane = 0; lane < LANES; lane++) begin
+        state = expected_lost(lane, start_ps);
+        if (state != UNSURE) begin
+          mask[127 - LOST_SLOT - lane]  = 1'b1;
+          value[127 - LOST_SLOT - lane] = state == YES;
+        end
+      end
+      mask[127 - LOST_SLOT - LANES : 0] = '1;
+      value[127 - REVISION_SLOT -: 8]     = BASE_REVISION;
+      value[127 - REVISION_SLOT - 8 -: 8] = METAL_REVISION;
     end else begin
       for (int position = 0; position < 8; position++) begin
         lane = 8 * (page - 1) + position;
@@ -895,6 +975,9 @@
       inform($sformatf("status page %0d in output frame %0d: %h", page, frame, seen));
       return;
     end
+    if (revision_reset != reset_count) check_revision(frame, seen);
+    if (sweep_due && start_ps > sweep_clear_ps + frame_ps) check_clear_sweep(frame, seen);
+    if (start_due && start_losses_sent(start_ps)) check_start_losses(frame, seen);
 
     // Active bank, and counters with SWAP packets that the queue may drop
     seen_bank = seen[127 - 25];
@@ -921,6 +1004,198 @@
     inform($sformatf("status page 0 in output frame %0d: %h", frame, seen));
   endtask
 
+  // ------------------------------------------------------------------
+  // Cycles of losses and clears, counted from the pin edges
+  // ------------------------------------------------------------------
+  // Rising edge n of the chip clock starts cycle n of the bench. A bit is
+  // taken in cycle W + TAKE_CYCLES, where edge W is the last that samples
+  // it at the pin, so W is the last edge before the bit ends. Every bit
+  // end used here must stay clear of an edge, so that W is not a race.
+
+  function automatic longint last_edge_before(longint at_ps);
+    longint distance;
+    distance = at_ps - posedge_ps - 1;
+    if (distance >= 0) return cycle + distance / period_ps;
+    return cycle - (period_ps - 1 - distance) / period_ps;
+  endfunction
+
+  function automatic longint edge_time_ps(longint edge_number);
+    return posedge_ps + (edge_number - cycle) * period_ps;
+  endfunction
+
+  function automatic bit clear_of_edges(longint at_ps);
+    longint residue;
+    residue = (at_ps - posedge_ps) % period_ps;
+    if (residue < 0) residue = residue + period_ps;
+    return residue >= period_ps / 8 && residue <= period_ps - period_ps / 8;
+  endfunction
+
+  function automatic string cycle_name(string base, int offset);
+    if (offset < 0) return $sformatf("%s - %0d", base, -offset);
+    return $sformatf("%s + %0d", base, offset);
+  endfunction
+
+  function automatic string error_name(int code);
+    if (code == ERROR_SYNC) return "sync field";
+    if (code == ERROR_RESERVED) return "type field";
+    return "sequence";
+  endfunction
+
+  // Cycle in which a lane leaves the aligned state, from the end of the
+  // sequence bit of its third bad header at the pin
+  function automatic longint loss_cycle(int lane);
+    return last_edge_before(s_loss_ps[lane]) + LOSS_CYCLES;
+  endfunction
+
+  // A placed loss must come from a steady picker on a lane that is aligned
+  task automatic check_placed_loss(int lane, string label);
+    if (s_loss_ps[lane] < 0)
+      fail($sformatf("%s: input lane %0d has not lost alignment where it was placed", label, lane));
+    else if (!clear_of_edges(s_loss_ps[lane]))
+      fail($sformatf("%s: the sequence bit of input lane %0d ends within %0d ps of a clock edge", label, lane, period_ps / 8));
+    if (s_jitter_ps[lane] != 0)
+      fail($sformatf("%s: input lane %0d is sent with jitter", label, lane));
+    if (f_count[lane] == 0 || !f_sure[lane][f_count[lane] - 1])
+      fail($sformatf("%s: input lane %0d is not surely aligned when its loss is placed", label, lane));
+  endtask
+
+  // Flags of the lanes that lost alignment around the lane clear. Lane 0
+  // takes slot 127 of the clear packet in cycle E, and the clear acts from
+  // cycle E + CLEAR_CYCLES, so a loss in E + CLEAR_CYCLES - 1 or later stays
+  // set and one in E + CLEAR_CYCLES - 2 or earlier is cleared.
+  task automatic check_clear_sweep(int frame, logic [127:0] seen);
+    longint clear_edge;
+    longint clear_cycle;
+    longint distance;
+    int     after;
+    int     edges;
+    bit     flag;
+    bit     expected;
+    bit     last_cleared;
+    bit     first_kept;
+    int     wrong;
+    int     last;
+
+    sweep_due    = 1'b0;
+    last_cleared = 1'b0;
+    first_kept   = 1'b0;
+    wrong        = 0;
+    if (!clear_of_edges(sweep_clear_ps))
+      fail($sformatf("lane clear: slot 127 ends at rx_data[0] within %0d ps of a clock edge", period_ps / 8));
+    if (s_jitter_ps[0] != 0) fail("lane clear: input lane 0 is sent with jitter");
+    clear_edge  = last_edge_before(sweep_clear_ps);
+    clear_cycle = clear_edge + TAKE_CYCLES;
+    inform($sformatf("lane clear: slot 127 last sampled at edge %0d, cycle E = %0d", clear_edge, clear_cycle));
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sweep_offset[lane] == NO_OFFSET) continue;
+      check_placed_loss(lane, "lane clear");
+      distance = s_loss_ps[lane] - sweep_clear_ps;
+      if (distance != longint'(sweep_offset[lane]) * period_ps)
+        fail($sformatf("input lane %0d lost alignment %0d ps after the lane clear's slot 127, placed at %0d cycles",
+                       lane, distance, sweep_offset[lane]));
+      edges    = int'(last_edge_before(s_loss_ps[lane]) - clear_edge);
+      after    = int'(loss_cycle(lane) - clear_cycle);
+      expected = after >= CLEAR_CYCLES - 1;
+      flag     = seen[127 - LOST_SLOT - lane];
+      inform($sformatf("input lane %0d: sequence bit ends n = %0d edges after slot 127, loss in cycle %s: flag %0b in output frame %0d",
+                       lane, edges, cycle_name("E", after), flag, frame));
+      if (flag != expected) wrong = wrong + 1;
+      if (flag != expected)
+        fail($sformatf("lane clear: input lane %0d left the aligned state in cycle %s, so its flag must read %0b after a clear that acts from E + %0d, but reads %0b",
+                       lane, cycle_name("E", after), expected, CLEAR_CYCLES, flag));
+      if (after == CLEAR_CYCLES - 2) last_cleared = 1'b1;
+      if (after == CLEAR_CYCLES - 1) first_kept = 1'b1;
+
+      // Later frames show the flag as expected here
+      last = f_count[lane] - 1;
+      if (expected) begin
+        f_lo_ps[lane][last] = sweep_clear_ps + CLEAR_LAG_CYCLES * period_ps + 1;
+        if (f_hi_ps[lane][last] < f_lo_ps[lane][last]) f_hi_ps[lane][last] = f_lo_ps[lane][last];
+      end else begin
+        f_hi_ps[lane][last] = sweep_clear_ps - 1;
+        if (f_lo_ps[lane][last] > f_hi_ps[lane][last]) f_lo_ps[lane][last] = f_hi_ps[lane][last];
+      end
+    end
+
+    if (!last_cleared)
+      fail($sformatf("lane clear in output frame %0d: no loss was placed in cycle E + %0d", frame, CLEAR_CYCLES - 2));
+    if (!first_kept)
+      fail($sformatf("lane clear in output frame %0d: no loss was placed in cycle E + %0d", frame, CLEAR_CYCLES - 1));
+    if (last_cleared && first_kept && wrong == 0)
+      inform($sformatf("lane clear: losses up to cycle E + %0d cleared, from E + %0d on kept", CLEAR_CYCLES - 2, CLEAR_CYCLES - 1));
+  endtask
+
+  // Lanes placed to lose alignment next to the start cycle S of a status
+  // frame. A loss in cycle S shows its lost flag with the aligned flag
+  // cleared, and one in S + 1 shows neither.
+  function automatic bit start_losses_sent(longint start_ps);
+    for (int lane = 0; lane < LANES; lane++)
+      if (start_offset[lane] != NO_OFFSET && (s_loss_ps[lane] < 0 || s_loss_ps[lane] >= start_ps)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic check_start_losses(int frame, logic [127:0] seen);
+    longint start_cycle;
+    longint loss;
+    int     after;
+    bit     lost_flag;
+    bit     aligned_flag;
+    bit     shown;
+    bit     at_start;
+    bit     after_start;
+    int     last;
+
+    start_due   = 1'b0;
+    at_start    = 1'b0;
+    after_start = 1'b0;
+    start_cycle = out_start_cycle[frame % OUT_HISTORY];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (start_offset[lane] == NO_OFFSET) continue;
+      check_placed_loss(lane, "status frame start");
+      loss         = loss_cycle(lane);
+      after        = int'(loss - start_cycle);
+      shown        = after <= 0;
+      lost_flag    = seen[127 - LOST_SLOT - lane];
+      aligned_flag = seen[127 - lane];
+      inform($sformatf("input lane %0d left the aligned state in cycle %s, S = %0d (output frame %0d), after a %s error: aligned %0b, lost %0b",
+                       lane, cycle_name("S", after), start_cycle, frame, error_name(start_code[lane]), aligned_flag, lost_flag));
+      if (after != start_offset[lane])
+        fail($sformatf("input lane %0d was placed to lose alignment in cycle %s of output frame %0d, but lost it in %s",
+                       lane, cycle_name("S", start_offset[lane]), frame, cycle_name("S", after)));
+      if (lost_flag != shown || aligned_flag != !shown)
+        fail($sformatf("status frame starting in cycle S = %0d: input lane %0d left the aligned state in cycle %s, so aligned %0b and lost %0b are expected, seen %0b and %0b",
+                       start_cycle, lane, cycle_name("S", after), !shown, shown, aligned_flag, lost_flag));
+      if (after == 0) at_start = 1'b1;
+      if (after == 1) after_start = 1'b1;
+
+      last = f_count[lane] - 1;
+      f_lo_ps[lane][last] = edge_time_ps(loss) - period_ps / 2;
+      f_hi_ps[lane][last] = f_lo_ps[lane][last];
+    end
+    if (!at_start) fail($sformatf("status frame starting in cycle %0d: no loss was placed in cycle S", start_cycle));
+    if (!after_start) fail($sformatf("status frame starting in cycle %0d: no loss was placed in cycle S + 1", start_cycle));
+  endtask
+
+  // Revision ID in the first status page 0 after a reset
+  task automatic check_revision(int frame, logic [127:0] seen);
+    logic [47:0] expected;
+    expected = {BASE_REVISION, METAL_REVISION, 32'h0};
+    revision_reset  = reset_count;
+    revision_checks = revision_checks + 1;
+    if (revision_first_reset == 0) revision_first_reset = reset_count;
+    if (reset_after_test) revision_after_test = revision_after_test + 1;
+    if (seen[127 - REVISION_SLOT -: 48] !== expected)
+      fail($sformatf("first status page 0 after reset %0d, in output frame %0d: slots 80 to 127 read %h, expected %h",
+                     reset_count, frame, seen[127 - REVISION_SLOT -: 48], expected));
+    else if (reset_after_test)
+      inform($sformatf("first status page 0 after reset %0d, back in func mode from a test mode, in output frame %0d: base revision %02h, metal revision %02h",
+                       reset_count, frame, seen[127 - REVISION_SLOT -: 8], seen[127 - REVISION_SLOT - 8 -: 8]));
+    else
+      inform($sformatf("first status page 0 after reset %0d, in output frame %0d: base revision %02h, metal revision %02h",
+                       reset_count, frame, seen[127 - REVISION_SLOT -: 8], seen[127 - REVISION_SLOT - 8 -: 8]));
+  endtask
+
   task automatic describe_page(int page, logic [127:0] seen, logic [127:0] value, logic [127:0] mask);
     if (page == 0) begin
       $display("  aligned   seen %06h expected %06h mask %06h", seen[127 -: 24], value[127 -: 24], mask[127 -: 24]);
@@ -928,6 +1203,10 @@
                seen[127 - 26 -: 5], value[127 - 26 -: 5], seen[127 - 31], value[127 - 31]);
       $display("  accepted %0d/%0d  crc %0d/%0d  rejected %0d/%0d", seen[127 - 32 -: 8], value[127 - 32 -: 8],
                seen[127 - 40 -: 8], value[127 - 40 -: 8], seen[127 - 48 -: 8], value[127 - 48 -: 8]);
+      $display("  lost      seen %06h expected %06h mask %06h", seen[127 - LOST_SLOT -: 24],
+               value[127 - LOST_SLOT -: 24], mask[127 - LOST_SLOT -: 24]);
+      $display("  revision  seen %04h expected %04h, then %08h/%08h", seen[127 - REVISION_SLOT -: 16],
+               value[127 - REVISION_SLOT -: 16], seen[31:0], value[31:0]);
     end else begin
       for (int position = 0; position < 8; position++)
         $display("  lane %0d slips %0d/%0d header errors %0d/%0d", 8 * (page - 1) + position,

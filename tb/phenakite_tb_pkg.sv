@@ -16,6 +16,7 @@ package phenakite_tb_pkg;
   localparam int DROP_LEAD_TENTHS = 53;
   localparam bit [4:0] SYNC    = 5'b10111;
   localparam longint TEST_PERIOD_PS = 20000;
+  localparam int BIST_DONE_EDGE = 3850;
 
   // Frame types
   localparam bit [1:0] TYPE_DATA     = 2'b00;
@@ -60,6 +61,32 @@ package phenakite_tb_pkg;
   localparam int ERROR_IDLE_LONG   = 7;
   localparam int PLAN_FLIP         = 8;
   localparam int PLAN_COUNT        = 9;
+  localparam int PLAN_FLIP_ERROR   = 10;
+
+  // Losses of alignment put on a lane by the model's cases
+  localparam int LOSS_DROPOUT        = 10;
+  localparam int LOSS_AT_CLEAR       = 11;
+  localparam int LOSS_AT_STATUS      = 12;
+  localparam int LOSS_AT_STATUS_SYNC = 13;
+  localparam int LOSS_AT_STATUS_TYPE = 14;
+  localparam int SWEEP_BIAS          = 16;
+  localparam int DROPOUT_FRAMES      = 3;
+  localparam int LOSS_RECORDS        = 16;
+  localparam int LOST_SLOT           = 56;
+  localparam int CLEAR_LAG_CYCLES    = 20;
+  localparam int LOSS_LAG_CYCLES     = 24;
+  localparam int NO_OFFSET           = -1000;
+
+  // Cycles from the edge that last samples a bit at the pin to the cycle
+  // in which the lane takes it, to a loss, and from cycle E to a lane clear
+  localparam int TAKE_CYCLES         = 3;
+  localparam int LOSS_CYCLES         = TAKE_CYCLES + 1;
+  localparam int CLEAR_CYCLES        = 5;
+
+  // Revision ID on status page 0
+  localparam int REVISION_SLOT       = 80;
+  localparam bit [7:0] BASE_REVISION  = 8'h20;
+  localparam bit [7:0] METAL_REVISION = 8'h00;
 
   // Sender slot patterns
   localparam int PATTERN_RANDOM    = 0;

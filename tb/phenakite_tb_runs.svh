@@ -39,6 +39,17 @@
     out_frames       = 0;
     lane0_busy       = 1'b0;
     lane0_gap        = 1'b0;
+    lane0_packet_frame = -1;
+    sweep_waiting    = 1'b0;
+    sweep_due        = 1'b0;
+    start_due        = 1'b0;
+    reset_count      = 0;
+    reset_mode       = 2'b00;
+    reset_after_test = 1'b0;
+    revision_reset   = 0;
+    revision_checks  = 0;
+    revision_first_reset = 0;
+    revision_after_test  = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       s_start[lane]          = 1'b0;
       s_live[lane]           = 1'b0;
@@ -70,6 +81,15 @@
       l_learn_after_ps[lane] = 0;
       l_may_slip[lane]       = 1'b0;
       l_slips[lane]          = 0;
+      s_dead_left[lane]      = 0;
+      s_blank_first[lane]    = -1;
+      s_blank_last[lane]     = -2;
+      s_loss_frame[lane]     = -1;
+      s_loss_ps[lane]        = -1;
+      f_count[lane]          = 0;
+      sweep_offset[lane]     = NO_OFFSET;
+      start_offset[lane]     = NO_OFFSET;
+      start_code[lane]       = PLAN_FLIP_ERROR;
       for (int entry = 0; entry < HISTORY; entry++) h_number[lane][entry] = -1;
     end
     restart_receivers();
@@ -174,6 +194,7 @@
     log_kind[log_count]  = KIND_RESET;
     log_value[log_count] = 0;
     log_count = log_count + 1;
+    clip_losses(now_ps());
     pend_map.delete();
     pend_after_ps.delete();
     pend_maybe.delete();
@@ -197,7 +218,10 @@
 
   task automatic on_reset_release();
     longint origin_ps;
-    bist_done_seen = 1'b0;
+    bist_done_seen   = 1'b0;
+    reset_count      = reset_count + 1;
+    reset_after_test = reset_count > 1 && test_mode == 2'b00 && reset_mode != 2'b00;
+    reset_mode       = test_mode;
     for (int lane = 0; lane < LANES; lane++) begin
       l_learn_after_ps[lane] = reset_end_ps;
       if (!s_live[lane] || s_dead[lane]) continue;
@@ -238,6 +262,31 @@
     repeat (4 * (HEADER_BITS + slots)) @(chip_fall);
   endtask
 
+  // Lane 0 in the middle of a frame's slots, with no packet waiting
+  task automatic wait_lane0_mid_frame();
+    int entry;
+    forever begin
+      entry = s_frame[0] % HISTORY;
+      if (h_number[0][entry] == s_frame[0] && !lane0_busy && !lane0_gap && lane0_queue.size() == 0 &&
+          now_ps() > h_start_ps[0][entry] + 160 * period_ps && now_ps() < h_start_ps[0][entry] + 400 * period_ps)
+        break;
+      @(chip_fall);
+    end
+  endtask
+
+  // The next phase's packets from a given lane 0 frame on
+  task automatic send_phase_at_lane0_frame(int number);
+    while (s_frame[0] < number - 1) @(chip_fall);
+    wait_lane0_mid_frame();
+    if (s_frame[0] != number - 1) fail($sformatf("lane 0 is past frame %0d, where its packets were to start", number));
+    push_phase();
+    while (!lane0_busy) @(chip_fall);
+    if (lane0_packet_frame != number)
+      fail($sformatf("the packets meant for lane 0 frame %0d start in frame %0d", number, lane0_packet_frame));
+    while (lane0_queue.size() > 0 || lane0_busy) @(chip_fall);
+    inform($sformatf("packets of phase %0d sent from lane 0 frame %0d", phase_number - 1, number));
+  endtask
+
   // ------------------------------------------------------------------
   // Packets on lane 0
   // ------------------------------------------------------------------
@@ -272,6 +321,7 @@
       lane  = int'(inject_mem[i][23:16]);
       count = int'(inject_mem[i][15:8]);
       code  = int'(inject_mem[i][7:0]);
+      if (code >= LOSS_DROPOUT) continue;
       if (code == ERROR_SEQUENCE) begin
         for (int triple = 0; triple < count / 3; triple++) begin
           plan_step(lane, PLAN_FLIP);
@@ -289,6 +339,13 @@
         end
       end
     end
+  endtask
+
+  // Lanes that drop out for three frames before the given phase
+  task automatic drop_lanes(int phase);
+    for (int i = 0; i < PAGES; i++)
+      if (int'(inject_mem[i][31:24]) == phase && int'(inject_mem[i][7:0]) == LOSS_DROPOUT)
+        drop_lane(int'(inject_mem[i][23:16]));
   endtask
 
   task automatic plan_step(int lane, int code);
@@ -314,6 +371,17 @@
       end
       repeat (16) @(chip_fall);
     end
+  endtask
+
+  // First status page 0 after the power-on reset, after a given number of
+  // resets in all, and after a given number of returns from a test mode
+  task automatic require_revision(bit power_on_reset, int resets, int after_test);
+    if (power_on_reset && revision_first_reset != 1)
+      fail("no status page 0 was read after the power-on reset");
+    if (revision_checks < resets)
+      fail($sformatf("the first status page 0 was read after %0d resets, fewer than %0d", revision_checks, resets));
+    if (revision_after_test < after_test)
+      fail($sformatf("the first status page 0 was read after %0d returns from a test mode, fewer than %0d", revision_after_test, after_test));
   endtask
 
   // ------------------------------------------------------------------
@@ -667,6 +735,9 @@
       return;
     end
     inform($sformatf("%s: memory self-test done %0d cycles after reset", label, bist_done_cycle - started));
+    if (bist_done_cycle != started + BIST_DONE_EDGE)
+      fail($sformatf("%s: memory self-test done at edge %0d after the reset ended, expected at edge %0d",
+                     label, bist_done_cycle - started, BIST_DONE_EDGE));
     if (bist_done_cycle - started < BIST_MIN_CYCLES)
       fail($sformatf("%s: memory self-test done after %0d cycles, fewer than the %0d accesses of a single port",
                      label, bist_done_cycle - started, BIST_MIN_CYCLES));
@@ -738,6 +809,7 @@
     wait_statuses(4);
     wait_locked(24'hE00001, 6);
     wait_frames(3);
+    require_revision(1'b0, 1, 1);
   endtask
 
   // ------------------------------------------------------------------
@@ -887,10 +959,149 @@
   // Status pages and counters
   // ------------------------------------------------------------------
 
+  // Lanes whose loss the cases place around the lane clear, at whole-cycle
+  // offsets from the end of its slot 127, and next to a status frame's
+  // start. Each sits at lane 0's phase, so that a sequence bit ends exactly
+  // that offset from lane 0's slot 127.
+  task automatic load_placed_losses();
+    int lane;
+    int offset;
+    int code;
+    for (int i = 0; i < PAGES; i++) begin
+      lane   = int'(inject_mem[i][23:16]);
+      offset = int'(inject_mem[i][15:8]) - SWEEP_BIAS;
+      code   = int'(inject_mem[i][7:0]);
+      case (code)
+        LOSS_AT_CLEAR:       sweep_offset[lane] = offset;
+        LOSS_AT_STATUS:      start_offset[lane] = offset;
+        LOSS_AT_STATUS_SYNC: start_offset[lane] = offset;
+        LOSS_AT_STATUS_TYPE: start_offset[lane] = offset;
+        default: ;
+      endcase
+      if (code == LOSS_AT_STATUS_SYNC) start_code[lane] = ERROR_SYNC;
+      if (code == LOSS_AT_STATUS_TYPE) start_code[lane] = ERROR_RESERVED;
+    end
+    for (lane = 0; lane < LANES; lane++)
+      if (start_offset[lane] != NO_OFFSET && sweep_offset[lane] == NO_OFFSET)
+        fail($sformatf("input lane %0d loses alignment at a status frame's start but not at the lane clear", lane));
+  endtask
+
+  // A header's sequence bit ends 40 cycles after slot 127 of the frame
+  // before, with two idle bits between them
+  task automatic start_status_lanes(longint after_ps);
+    longint origin;
+    origin = spread_origin(0, after_ps);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sweep_offset[lane] == NO_OFFSET)
+        start_lane(lane, PATTERN_RANDOM, 0, spread_origin(lane, after_ps), lane % 2 ? 200 : 0, 0);
+      else
+        start_lane(lane, PATTERN_RANDOM, 0, origin + longint'(sweep_offset[lane] - 40) * period_ps + frame_ps, 0, 0);
+    end
+  endtask
+
+  // The lane clear goes out in the lane 0 frame three after the present one,
+  // and each placed lane loses alignment in its frame after that one
+  task automatic send_phase_with_clear_losses();
+    int first;
+    wait_lane0_mid_frame();
+    first = s_frame[0] + 3;
+    for (int lane = 1; lane < LANES; lane++)
+      if (sweep_offset[lane] != NO_OFFSET) place_loss(lane, s_frame[lane] + 3);
+    sweep_frame   = first;
+    sweep_waiting = 1'b1;
+    send_phase_at_lane0_frame(first);
+  endtask
+
+  // Lanes still searching after the lane clear move by whole cycles, so
+  // that the last edge that samples each sequence bit falls a fixed number
+  // of cycles from every output frame start, which hold 552 cycles apart.
+  // The move adds at least four bits to one idle run, so that no candidate
+  // that the lane follows survives it.
+  task automatic move_start_lanes();
+    longint start_cycle;
+    longint wanted;
+    int     shift;
+    int     number;
+    start_cycle = out_start_cycle[(out_frames - 1) % OUT_HISTORY];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (start_offset[lane] == NO_OFFSET) continue;
+      if (expected_aligned(lane, now_ps() + frame_ps) != NO)
+        fail($sformatf("input lane %0d may align again before it moves", lane));
+      number = s_frame[lane];
+      if (h_number[lane][number % HISTORY] == number && h_start_ps[lane][number % HISTORY] != as_to_ps(frame_target_as(lane, number)))
+        fail($sformatf("input lane %0d is off its frame grid", lane));
+      wanted = start_cycle + start_offset[lane] - LOSS_CYCLES;
+      shift  = int'((wanted - last_edge_before(sequence_end_ps(lane, number + 2))) % FRAME_CYCLES);
+      if (shift < 0) shift = shift + FRAME_CYCLES;
+      if (shift < 16) shift = shift + FRAME_CYCLES;
+      s_sweep_slot[lane]     = -1;
+      s_sweep_cycles[lane]   = shift;
+      s_sweep_frames[lane]   = 1;
+      a_sync_ps[lane]        = now_ps() + frame_ps / 2;
+      a_extra_frames[lane]   = 2;
+      l_state[lane]          = LANE_UNKNOWN;
+      l_learn_after_ps[lane] = now_ps();
+      inform($sformatf("input lane %0d moves by %0d cycles, to lose alignment in cycle S + %0d of an output frame",
+                       lane, shift, start_offset[lane]));
+    end
+  endtask
+
+  function automatic logic [23:0] start_lanes();
+    logic [23:0] lanes;
+    lanes = '0;
+    for (int lane = 0; lane < LANES; lane++) lanes[lane] = start_offset[lane] != NO_OFFSET;
+    return lanes;
+  endfunction
+
+  // Frame of a lane whose sequence bit is last sampled at a given edge
+  function automatic int frame_sampled_at(int lane, longint edge_number);
+    for (int number = s_frame[lane]; number < s_frame[lane] + 12; number++)
+      if (last_edge_before(sequence_end_ps(lane, number)) == edge_number) return number;
+    return -1;
+  endfunction
+
+  // The STATUS of the next phase goes out a few lane 0 frames on, and each
+  // moved lane loses alignment next to the start of its status frame
+  task automatic send_phase_with_start_losses();
+    int     number;
+    int     frame;
+    int     first;
+    int     loss_frame [LANES];
+    bit     placed;
+    longint start_cycle;
+
+    if (!status_offset_known) fail("no status frame has yet given lane 0's offset to the output frames");
+    wait_lane0_mid_frame();
+    placed = 1'b0;
+    number = s_frame[0] + 2;
+    while (!placed && number < s_frame[0] + 7) begin
+      number = number + 1;
+      frame  = number - status_offset;
+      start_cycle = out_start_cycle[(out_frames - 1) % OUT_HISTORY] + longint'(frame - (out_frames - 1)) * FRAME_CYCLES;
+      placed = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (start_offset[lane] == NO_OFFSET) continue;
+        loss_frame[lane] = frame_sampled_at(lane, start_cycle + start_offset[lane] - LOSS_CYCLES);
+        first = h_number[lane][s_frame[lane] % HISTORY] == s_frame[lane] ? s_frame[lane] + 1 : s_frame[lane];
+        if (loss_frame[lane] < first + 2) placed = 1'b0;
+      end
+    end
+    if (!placed) begin
+      fail("the losses at a status frame's start could not be placed within five lane 0 frames");
+      return;
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (start_offset[lane] != NO_OFFSET) place_loss_at(lane, loss_frame[lane], start_code[lane]);
+    inform($sformatf("STATUS in lane 0 frame %0d, due in output frame %0d from cycle %0d", number, frame, start_cycle));
+    start_due = 1'b1;
+    send_phase_at_lane0_frame(number);
+  endtask
+
   task automatic run_status();
     power_on(2'b00);
     release_reset();
-    start_all_random(now_ps());
+    load_placed_losses();
+    start_status_lanes(now_ps());
     wait_aligned(24'hFFFFFF, 24);
     send_phase();
     wait_swaps(6);
@@ -901,13 +1112,30 @@
     wait_plans(60);
     wait_frames(4);
     timer_extra_ps = 0;
+
+    // Lanes 0, 9, 17 and 23 drop out for three frames and align again, and
+    // their flags stay set
+    drop_lanes(1);
+    wait_frames(4);
+    wait_aligned(24'hFFFFFF, 24);
+    wait_locked(24'hFFFFFF, 6);
     send_phase();
     wait_statuses(4);
+
+    // Lane clear with losses placed around it, then a clear of both
+    // counter groups while those lanes still search
+    send_phase_with_clear_losses();
+    wait_statuses(4);
+    move_start_lanes();
     send_phase();
     wait_statuses(4);
-    send_phase();
+
+    // Losses in the start cycle of a status frame and in the cycle after
+    wait_aligned(start_lanes(), 30);
+    send_phase_with_start_losses();
     wait_statuses(4);
     wait_frames(1);
+    if (start_due) fail("no status page 0 followed the losses placed at its start");
   endtask
 
   // ------------------------------------------------------------------
@@ -935,6 +1163,14 @@
     wait_locked(24'hFFFFFF, 6);
     wait_frames(3);
 
+    // Lost-alignment flags set on lanes 0, 12 and 23 before the reset
+    drop_lanes(1);
+    wait_frames(4);
+    wait_aligned(24'hFFFFFF, 24);
+    wait_locked(24'hFFFFFF, 6);
+    send_phase();
+    wait_statuses(4);
+
     // A swap that the reset must discard
     push_phase();
     while (lane0_queue.size() > 0 || lane0_busy) @(chip_fall);
@@ -942,33 +1178,38 @@
     assert_reset();
     repeat (20) @(chip_fall);
 
-    // Lane 0 idle bit in the first cycle after the reset, a packet right behind it
+    // Lane 0 idle bit in the first cycle after the reset, a STATUS right
+    // behind it that lane 0 cannot yet take, and another STATUS in the
+    // first frame after lane 0 surely aligns. The picker may need the
+    // first header's own rising edge to lock, so that header may be lost
+    // and the 16th header counted is the 17th frame.
     release_at_lane0_idle(1'b1);
-
-    wait_aligned(24'hFFFFFF, 24);
-    wait_frames(3);
-    send_phase();
+    send_phase_at_lane0_frame(lane0_packet_frame + 17);
     wait_swaps(6);
     wait_statuses(4);
     wait_locked(24'h001FFE, 6);
     wait_frames(3);
 
-    // A one-cycle reset halfway through a packet, and a two-cycle one while
-    // the banks are being cleared
+    // The flags set again, then a one-cycle reset halfway through a packet
+    // and a two-cycle one while the banks are being cleared
+    drop_lanes(5);
+    wait_frames(4);
+    wait_aligned(24'hFFFFFF, 24);
     push_phase();
     wait_packet_slots(60);
     pulse_reset(1);
     repeat (150) @(chip_fall);
     pulse_reset(2);
 
-    // Only the entries written after the resets may route a slot
-    wait_aligned(24'hFFFFFF, 24);
-    wait_frames(2);
+    // A STATUS first, and only the entries written after the resets may
+    // route a slot
+    wait_aligned(24'h000001, 24);
     send_phase();
     wait_swaps(6);
     wait_statuses(4);
     wait_locked(24'h078000, 6);
     wait_frames(3);
+    require_revision(1'b1, 3, 0);
   endtask
 
   // ------------------------------------------------------------------

@@ -203,11 +203,14 @@
       end else if (s_dead[lane]) begin
         kind  = FRAME_DEAD;
         slots = '0;
+      end else if (number >= s_blank_first[lane] && number <= s_blank_last[lane]) begin
+        slots = '0;
       end else if (lane == 0 && lane0_gap) begin
         lane0_gap = 1'b0;
         slots = pattern_slots(lane, number);
       end else if (lane == 0 && lane0_queue.size() > 0) begin
         packet     = lane0_queue.pop_front();
+        lane0_packet_frame = number;
         kind       = FRAME_CONFIG;
         frame_type = TYPE_CONFIG;
         slots      = packet_mem[packet];
@@ -231,11 +234,14 @@
         ERROR_STATUS_TYPE: header[2:1] = TYPE_STATUS;
         ERROR_CONFIG_TYPE: header[2:1] = TYPE_CONFIG;
         PLAN_FLIP:         header[0] = !sequence_bit;
+        PLAN_FLIP_ERROR:   header[0] = !sequence_bit;
         default: ;
       endcase
       start_ps = as_to_ps(bit_time_as(lane, index));
       if (code != 0 && code != PLAN_COUNT) kind = FRAME_ERROR;
-      if (code != 0 && code < PLAN_FLIP) note_header_error(lane, start_ps);
+      if (code != 0 && (code < PLAN_FLIP || code == PLAN_FLIP_ERROR)) note_header_error(lane, start_ps);
+      if (number == s_loss_frame[lane]) lane_lost_at(lane, as_to_ps(bit_time_as(lane, index + HEADER_BITS)));
+      if (number == s_blank_last[lane] + 1) lane_rejoined(lane, start_ps);
       if (code == PLAN_COUNT) for (int i = 0; i < 3; i++) note_header_error(lane, start_ps);
 
       // History, with the contents the chip must store
@@ -282,6 +288,10 @@
       end
 
       // Phase moves while the line is idle
+      if (s_dead[lane] && s_dead_left[lane] > 0) begin
+        s_dead_left[lane] = s_dead_left[lane] - 1;
+        if (s_dead_left[lane] == 0) revive_lane(lane, 0);
+      end
       if (s_dead[lane] && s_revive[lane]) begin
         s_revive[lane]   = 1'b0;
         s_dead[lane]     = 1'b0;
@@ -379,6 +389,12 @@
     s_kill[lane] = 1'b1;
   endtask
 
+  // Three frames without a header, then the lane sends again at its phase
+  task automatic drop_lane(int lane);
+    s_dead_left[lane] = DROPOUT_FRAMES;
+    s_kill[lane]      = 1'b1;
+  endtask
+
   task automatic revive_lane(int lane, longint shift_as);
     s_revive_as[lane] = shift_as;
     s_revive[lane]    = 1'b1;
@@ -403,6 +419,7 @@
     int state;
     state = expected_aligned(lane, now_ps());
     if (state != NO) begin
+      add_loss(lane, now_ps(), now_ps() + 4 * frame_ps, state == YES);
       for (int i = 0; i < 3; i++) begin
         event_ps.push_back(now_ps() + i * frame_ps + frame_ps / 4);
         event_lane.push_back(lane);
@@ -421,3 +438,48 @@
     l_state[lane]          = LANE_UNKNOWN;
     l_learn_after_ps[lane] = first_ps - frame_ps / 2;
   endtask
+
+  // A loss placed by header errors: the sequence bit of the third bad
+  // header decides it, and the lane searches again from the next header.
+  task automatic lane_lost_at(int lane, longint at_ps);
+    s_loss_ps[lane] = at_ps;
+    add_loss(lane, at_ps, at_ps + LOSS_LAG_CYCLES * period_ps, expected_aligned(lane, at_ps) == YES);
+    a_lost_ps[lane] = at_ps - frame_ps;
+    a_sync_ps[lane] = at_ps - frame_ps / 2;
+    close_log(lane);
+  endtask
+
+  // Frames sent blank around a placed loss have left the outputs by now
+  task automatic lane_rejoined(int lane, longint first_ps);
+    l_state[lane]          = LANE_UNKNOWN;
+    l_learn_after_ps[lane] = first_ps - frame_ps / 2;
+  endtask
+
+  // Plan of a placed loss: three bad headers that end at the given frame,
+  // with blank slots from the first of them to two frames after the last,
+  // so that the outputs send 0 whichever frames the loss discards. The
+  // first two carry a wrong sequence bit, the last the given error.
+  task automatic place_loss_at(int lane, int loss_frame, int last_code);
+    int next;
+    if (plan_left(lane) > 0) fail($sformatf("input lane %0d still has header errors planned where its loss is placed", lane));
+    next = h_number[lane][s_frame[lane] % HISTORY] == s_frame[lane] ? s_frame[lane] + 1 : s_frame[lane];
+    if (loss_frame - 2 < next) fail($sformatf("input lane %0d is past frame %0d, where its loss was to begin", lane, loss_frame - 2));
+    for (int number = next; number < loss_frame - 2; number++) plan_step(lane, 0);
+    plan_step(lane, PLAN_FLIP_ERROR);
+    plan_step(lane, PLAN_FLIP_ERROR);
+    plan_step(lane, last_code);
+    s_loss_frame[lane]  = loss_frame;
+    s_loss_ps[lane]     = -1;
+    s_blank_first[lane] = loss_frame - 2;
+    s_blank_last[lane]  = loss_frame + 2;
+  endtask
+
+  // Loss in the frame after the given one
+  task automatic place_loss(int lane, int frame);
+    place_loss_at(lane, frame + 1, PLAN_FLIP_ERROR);
+  endtask
+
+  // End of a frame's sequence bit on a lane that holds its frame grid
+  function automatic longint sequence_end_ps(int lane, int number);
+    return as_to_ps(frame_target_as(lane, number) + HEADER_BITS * s_bit_as[lane]);
+  endfunction
