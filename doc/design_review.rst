@@ -264,14 +264,14 @@ V6   minor     The 52.5% bound on the starting utilization   The count after tie
 V7   minor     The sites were chosen on release 1.1's        The spare check measures, for each unit's     ``make check-spares``
                placement, and a unit cluster takes more      registers on the final database, the
                than the 400 um2 that a site needed free.     distance to the nearest site and to four
-               Nothing would show that release 2.0's units   spare flops, and fails above 270 and 300 um.
+               Nothing would show that release 2.0's units   spare flops, and fails above 300 and 330 um.
                still find their spares within the stated
                distances.
 
-V8   minor     A site's cells were placed from its point as  Each cluster is centred on its site, and the  ``make check-spares``
-               the south-west corner, so the far cells of a  check allows 40 um from the site's point.
-               unit cluster stood about 40 um away before
-               legalization, against a check radius of 30
+V8   minor     A site's cells were placed from its point as  Each cluster is centred on its site.          ``make check-spares``
+               the south-west corner, so the far cells of a  Legalization spreads a cluster by up to
+               unit cluster stood about 40 um away before    about 45 um, so the check allows 60 um from
+               legalization, against a check radius of 30    the site's point.
                um.
 
 V9   serious   No rule tied cycle numbers to edges. Section  Interface specification Section 13 states     ``test=status``: losses in

@@ -24,7 +24,7 @@ own copy of the frame start register (commit 8d71e40). signoff-07 ended
 ``SIGNOFF FAIL`` on one Metal3 density window. With Metal3 fill added in the
 GDS, the whole run signoff-08 on the same database ended ``SIGNOFF OPEN``
 with 28 checks passed and only the routing check's top-layer item open
-(Section 10).
+(Section 11).
 
 Release 1.2 adds a lost-alignment flag per lane to status page 0, in slots
 56 to 79 (Phenakite-CDR interface specification, Sections 9 and 13.5). A
@@ -421,9 +421,43 @@ File                          Contents                                          
 ============================  ==================================================  ==============================================
 
 All 14 views of route-06 were read back. The views carry the open items of the
-run that they come from (Section 10).
+run that they come from (Section 11).
 
-10 Open items
+10 Revision ID and spare cells
+==============================
+
+Status page 0 carries a revision ID in slots 80 to 95 from release 2.0 on
+(Phenakite-CDR interface specification, Section 9). A host reads it with a
+``STATUS`` packet for page 0, after any reset, since the ID is held in no
+register. The values are listed below. Releases 1.0 to 1.2 read 0 there,
+so software can tell them from later parts by a base revision of 0.
+
+=============  ==============  =====================================================
+Slots          Field           Release 2.0
+=============  ==============  =====================================================
+80 to 87       Base revision   0x20: major release 2 in the upper four bits, minor
+                               release 0 in the lower four, most significant bit
+                               first
+88 to 95       Metal revision  0x00, stepped by each release that changes only the
+                               metal and via layers
+=============  ==============  =====================================================
+
+Each metal revision bit N comes from its own tie cell,
+``u_core.u_status_unit.metal_bit[N].u_revision_bit.u_low``, with a tie of the
+other value (``u_high``) beside it whose output is open. A metal-only release
+steps the metal revision by moving each changed bit's net from ``u_low`` to
+``u_high`` in the metal and via layers. The base revision changes only with
+new base layers.
+
+The layout carries 112 clusters of spare cells for such releases: 1,790
+gates, 298 scan flops clocked and stitched in their own shift group, and
+their ties (Phenakite-CDR specification, Section 16). ``doc/spare_map.csv``
+lists every spare and revision cell with its place, ties, clock net and
+chain, from the final database of the release. A metal-only release keeps
+every cell in place, so the chains and their lengths in the chain map stay
+as they are unless a fix rewires a spare flop's scan path, which it must not.
+
+11 Open items
 =============
 
 signoff-08 on route-06 leaves the item below. signoff-07 had also failed

@@ -78,6 +78,11 @@ if {$stage eq "place"} {
 
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set revision_area 0.0
+set spare_cells {gates 0 flops 0 ties 0}
+set revision_cells 0
+set repair_area 0.0
 set dbu_area [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -86,11 +91,27 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master isCore] && ![$master isFiller]} {
     set cell_area [expr {$cell_area + $area}]
+    set name [plain_name [$inst getName]]
+    if {[string match spare_* $name]} {
+      set spare_area [expr {$spare_area + $area}]
+      set kind [expr {[string match sg13g2_sdf* [$master getName]] ? "flops" :
+                      [string match sg13g2_tie* [$master getName]] ? "ties" : "gates"}]
+      dict incr spare_cells $kind
+    } elseif {[regexp {^u_core\.u_status_unit\.metal_bit\[\d+\]\.u_revision_bit\.u_(low|high)$} $name]} {
+      set revision_area [expr {$revision_area + $area}]
+      incr revision_cells
+    } elseif {[regexp {^place\d+$} $name]} {
+      set repair_area [expr {$repair_area + $area}]
+    }
   }
 }
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu_area}]
 lappend facts cell_area_um2 [format %.1f $cell_area] macro_area_um2 [format %.1f $macro_area] \
-  utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+  spare_area_um2 [format %.1f $spare_area] revision_area_um2 [format %.1f $revision_area] \
+  spare_cells [json_object $spare_cells] revision_cells $revision_cells \
+  repair_buffer_area_um2 [format %.1f $repair_area] \
+  start_utilization_pct [format %.2f [expr {100.0 * ($cell_area - $repair_area + $macro_area) / $core_area}]]
 
 # ------------------------------------------------------------------
 # Pads

@@ -109,15 +109,26 @@ export MAX_ROUTING_LAYER = Metal5
 
 export PLACE_DENSITY         = 0.60
 
-# The placer's own congestion estimate flags about 12% of its tiles
-# whatever it does, while global routing of the same placement overflows
-# nowhere, so its routability loop only costs time.
-export GPL_ROUTABILITY_DRIVEN = 0
+# Release 2.0's netlist, placed without the placer's routability loop,
+# overflowed global routing by 89 to 98 tracks on Metal3 and Metal5 where
+# the column channels meet the central channel, spares or none. With the
+# loop the same netlist routes with no overflow and 5% less wire.
+export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # Loads share a tie cell after global placement while their bounding
 # box has a half-perimeter of at most this, in um
 export TIE_SHARE_SPAN = 40
+
+# Spare cells go in after global placement, one cluster at each site.
+# Unit sites add a select and a reset gate for each of their extra flops
+# and a second toggle.
+export SPARE_SITES      = $(FLOW_DIR)/spare_sites.csv
+export SPARE_CLUSTER    = inv_1:2 nand2_1:2 nor2_1:2 and2_1:1 or2_1:1 a21oi_1:1 o21ai_1:1 xor2_1:1 \
+                          mux2_1:1 buf_4:1 dlygate4sd3_1:1
+export SPARE_UNIT_EXTRA = mux2_1:3 nor2_1:2 xor2_1:1
+export SPARE_FLOP       = sg13g2_sdfrbpq_1
+export SPARE_ROW_LENGTH = 30
 
 # ------------------------------------------------------------------
 # Placement repair

@@ -25,7 +25,7 @@ proc extract {name} {
     set scale [dict get $::flow_cap_scale $corner]
     set scaled $text
     if {![regsub {\n\*C_UNIT 1 PF\n} $scaled "\n*C_UNIT $scale PF\n" scaled]} {
-      utl::error FLW 963 "No capacitance unit of 1 PF in $name.spef."
+      utl::error FLW 1054 "No capacitance unit of 1 PF in $name.spef."
     }
     set target [open $::env(OBJECTS_DIR)/${name}_$corner.spef w]
     puts -nonewline $target $scaled
@@ -37,9 +37,8 @@ proc extract {name} {
 extract 5_2_detail
 
 proc summary {label} {
-  utl::info FLW 960 [format "%s: setup %.3f ns, hold %.3f ns, tns %.2f ns, %d slew, %d cap violations." \
-    $label [worst_slack -max] [worst_slack -min] [total_negative_slack -max] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  utl::info FLW 1051 [format "%s: setup %.3f ns, hold %.3f ns, tns %.2f ns, %s." \
+    $label [worst_slack -max] [worst_slack -min] [total_negative_slack -max] [electrical_counts 1.2]]
 }
 summary "Before repair"
 
@@ -55,11 +54,11 @@ source $::env(FLOW_DIR)/clock_balance.tcl
 update_arrivals
 set gates [group_gates]
 set means [lmap gate $gates {mean [lindex [leaf_arrivals [gate_net $gate]] 0]}]
-utl::info FLW 968 "Register mean arrival per group: [lmap m $means {format %.3f $m}] ns."
+utl::info FLW 1059 "Register mean arrival per group: [lmap m $means {format %.3f $m}] ns."
 set latest [lsearch -exact $means [tcl::mathfunc::max {*}$means]]
 if {[lindex $means $latest] - [tcl::mathfunc::min {*}$means] >= 0.1 &&
     [remove_ahead [[lindex $gates $latest] findITerm CLK]]} {
-  utl::info FLW 969 "Balance buffer ahead of [[lindex $gates $latest] getName] removed."
+  utl::info FLW 1060 "Balance buffer ahead of [[lindex $gates $latest] getName] removed."
 }
 
 # Pins and places of every signal net, to find the nets that repair touches
@@ -107,7 +106,7 @@ proc odb_pin {name} {
     }
   }
   if {$inst eq "NULL"} {
-    utl::error FLW 966 "No instance for pin $name."
+    utl::error FLW 1057 "No instance for pin $name."
   }
   return [$inst findITerm [string range $name [expr {$split + 1}] end]]
 }
@@ -193,7 +192,7 @@ proc local_buffers {} {
   return $added
 }
 set added [local_buffers]
-utl::info FLW 967 "$added local buffers at macro pins and wide drivers."
+utl::info FLW 1058 "$added local buffers at macro pins and wide drivers."
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
 summary "After repair, before routing"
 
@@ -231,7 +230,7 @@ proc route_again {masters_before pins_before} {
       incr touched
     }
   }
-  utl::info FLW 961 "$touched nets touched by the repair."
+  utl::info FLW 1052 "$touched nets touched by the repair."
   global_route -end_incremental
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -252,12 +251,12 @@ proc route_again {masters_before pins_before} {
   global_connect
   check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
   if {![design_is_routed]} {
-    utl::error FLW 962 "Nets left unrouted after the repair."
+    utl::error FLW 1053 "Nets left unrouted after the repair."
   }
   set violations [detailed_route_num_drvs]
-  utl::info FLW 964 "$violations router violations after the repair's routing."
+  utl::info FLW 1055 "$violations router violations after the repair's routing."
   if {$violations > 0} {
-    utl::error FLW 965 "The repair's routing left $violations violations."
+    utl::error FLW 1056 "The repair's routing left $violations violations."
   }
 }
 route_again $masters_before $pins_before
@@ -282,7 +281,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set added [local_buffers]
-utl::info FLW 959 "$added local buffers after the repair's routing."
+utl::info FLW 1050 "$added local buffers after the repair's routing."
 if {$added > 0} {
   route_again $masters_before $pins_before
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

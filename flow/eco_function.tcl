@@ -16,9 +16,8 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc summary {label} {
-  utl::info FLW 980 [format "%s: setup %.3f ns, hold %.3f ns, tns %.2f ns, %d slew, %d cap violations." \
-    $label [worst_slack -max] [worst_slack -min] [total_negative_slack -max] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  utl::info FLW 1115 [format "%s: setup %.3f ns, hold %.3f ns, tns %.2f ns, %s." \
+    $label [worst_slack -max] [worst_slack -min] [total_negative_slack -max] [electrical_counts 1.2]]
 }
 
 # Pins and places of every signal net, to find the nets to route again
@@ -45,7 +44,7 @@ proc escaped {name} {
 proc master {name} {
   set found [[ord::get_db] findMaster $name]
   if {$found eq "NULL"} {
-    utl::error FLW 981 "No master $name."
+    utl::error FLW 1116 "No master $name."
   }
   return $found
 }
@@ -83,7 +82,7 @@ foreach net [$::block getNets] {
 
 proc find_inst {name} {
   if {![dict exists $::insts $name]} {
-    utl::error FLW 982 "No instance $name in the database."
+    utl::error FLW 1117 "No instance $name in the database."
   }
   return [dict get $::insts $name]
 }
@@ -94,7 +93,7 @@ set ::created [dict create]
 foreach entry $eco_registers {
   lassign $entry name master_name pins
   if {[dict exists $::insts $name]} {
-    utl::error FLW 986 "Register $name is already in the database."
+    utl::error FLW 1121 "Register $name is already in the database."
   }
   set twin [regsub {^sg13g2_d} $master_name sg13g2_sd]
   set inst [odb::dbInst_create $::block [master $twin] [escaped $name]]
@@ -116,14 +115,14 @@ foreach start $eco_starts {
   switch $kind {
     net {
       if {![dict exists $nets $name]} {
-        utl::error FLW 983 "No net $name in the database for $patch_net."
+        utl::error FLW 1118 "No net $name in the database for $patch_net."
       }
       dict set ::sources $patch_net [dict get $nets $name]
     }
     register - instance {
       set iterm [[find_inst $name] findITerm $pin]
       if {$iterm eq "NULL"} {
-        utl::error FLW 984 "No pin $pin on $name."
+        utl::error FLW 1119 "No pin $pin on $name."
       }
       if {[$iterm getNet] eq "NULL"} {
         $iterm connect [odb::dbNet_create $::block "eco_[plain_name $name]_$pin"]
@@ -134,7 +133,7 @@ foreach start $eco_starts {
       dict set ::constants $patch_net $name
     }
     default {
-      utl::error FLW 985 "Unknown start $kind for $patch_net."
+      utl::error FLW 1120 "Unknown start $kind for $patch_net."
     }
   }
 }
@@ -170,7 +169,7 @@ proc patch_net {patch_net iterm} {
     lappend ::ties [list $tie $iterm]
     return $net
   }
-  utl::error FLW 987 "Net $patch_net of the patch has no source."
+  utl::error FLW 1122 "Net $patch_net of the patch has no source."
 }
 
 foreach entry [concat $eco_registers $eco_cells] inst [concat $added $copied] {
@@ -346,7 +345,7 @@ while {[llength $dead] > 0} {
   }
   odb::dbNet_destroy $net
 }
-utl::info FLW 988 "[llength $added] registers and [llength $copied] cells added, [llength $::ties] ties, [llength $::removed] cells removed."
+utl::info FLW 1123 "[llength $added] registers and [llength $copied] cells added, [llength $::ties] ties, [llength $::removed] cells removed."
 
 foreach inst $new_cells {
   lassign [dict get $::spot [$inst getName]] x y
@@ -426,7 +425,7 @@ proc sink_count {net} {
 # Group regions, as the scan stitching cut them
 set chain_text [read [open $::env(ECO_START_CHAINS)]]
 if {![regexp {"group_bounds_um":\s*\[([^\]]*)\]} $chain_text -> bound_text]} {
-  utl::error FLW 989 "No group bounds in $::env(ECO_START_CHAINS)."
+  utl::error FLW 1124 "No group bounds in $::env(ECO_START_CHAINS)."
 }
 set ::bounds [lmap bound [split $bound_text ,] {dbu [string trim $bound]}]
 proc region_of {inst} {
@@ -485,7 +484,7 @@ foreach flop $added {
     dict lappend homeless $group $flop
   } else {
     [$flop findITerm CLK] connect [output_net $best]
-    utl::info FLW 990 "[plain_name [$flop getName]]: clock from [$best getName], group $group."
+    utl::info FLW 1125 "[plain_name [$flop getName]]: clock from [$best getName], group $group."
   }
 }
 
@@ -519,7 +518,7 @@ dict for {group flops} $homeless {
       }
     }
     if {$best eq ""} {
-      utl::error FLW 991 "No clock net of group $group has room for a new leaf buffer."
+      utl::error FLW 1126 "No clock net of group $group has room for a new leaf buffer."
     }
     set count [llength $clock_buffers]
     set buffer [odb::dbInst_create $::block [$best getMaster] "eco_clock_leaf_$count"]
@@ -534,7 +533,7 @@ dict for {group flops} $homeless {
     $buffer setPlacementStatus PLACED
     lappend clock_buffers $buffer
     lappend leaves [list $buffer $group]
-    utl::info FLW 992 "eco_clock_leaf_$count: [llength $cluster] registers of group $group, fed beside [$best getName], [format %.1f [um $best_distance]] um away."
+    utl::info FLW 1127 "eco_clock_leaf_$count: [llength $cluster] registers of group $group, fed beside [$best getName], [format %.1f [um $best_distance]] um away."
   }
 }
 if {[llength $clock_buffers] > 0} {
@@ -567,13 +566,13 @@ proc trace_scan_chain {mux} {
   while {1} {
     set driver [chain_driver $net]
     if {$driver eq "NULL"} {
-      utl::error FLW 993 "Chain ending at [$mux getName] is broken after [llength $members] registers."
+      utl::error FLW 1128 "Chain ending at [$mux getName] is broken after [llength $members] registers."
     }
     if {[string match PAD* [[$driver getMaster] getType]]} {
       return [lreverse $members]
     }
     if {[$driver findITerm SCD] eq "NULL" || [llength $members] > 10000} {
-      utl::error FLW 994 "Chain ending at [$mux getName] reaches [$driver getName], which is no scan register."
+      utl::error FLW 1129 "Chain ending at [$mux getName] reaches [$driver getName], which is no scan register."
     }
     lappend members $driver
     set net [[$driver findITerm SCD] getNet]
@@ -658,7 +657,7 @@ proc insert_run {c run} {
   $scd disconnect
   $scd connect $net
   lset ::chains $c [linsert $chain $best {*}$run]
-  utl::info FLW 995 "Chain $c: [llength $run] registers before [plain_name [$after getName]], [format %.1f [um $cost]] um more wire."
+  utl::info FLW 1130 "Chain $c: [llength $run] registers before [plain_name [$after getName]], [format %.1f [um $cost]] um more wire."
 }
 
 set muxes [scan_out_muxes]
@@ -700,7 +699,7 @@ for {set group 0} {$group < 3} {incr group} {
 set traced [lmap mux $muxes {trace_scan_chain $mux}]
 foreach chain $::chains found $traced c {0 1 2 3 4 5} {
   if {$chain ne $found} {
-    utl::error FLW 996 "Chain $c as traced differs from its stitching."
+    utl::error FLW 1131 "Chain $c as traced differs from its stitching."
   }
 }
 set out [open $::env(RESULTS_DIR)/scan_chains.json w]
@@ -722,9 +721,9 @@ puts $out [join $texts ",\n"]
 puts $out "  \]"
 puts $out "\}"
 close $out
-utl::info FLW 997 "Chain lengths [join $start_lengths /] before, [join [lmap chain $traced {llength $chain}] /] after."
+utl::info FLW 1132 "Chain lengths [join $start_lengths /] before, [join [lmap chain $traced {llength $chain}] /] after."
 if {![balanced [lmap chain $traced {llength $chain}]]} {
-  utl::error FLW 976 "The chains are no longer within 5% of each other."
+  utl::error FLW 1111 "The chains are no longer within 5% of each other."
 }
 
 # Every register of a chain takes its clock from its chain's group
@@ -732,7 +731,7 @@ foreach chain $traced c {0 1 2 3 4 5} {
   foreach flop $chain {
     set leaf [net_driver [[$flop findITerm CLK] getNet]]
     if {$leaf eq "NULL" || [tree_group $leaf] != $c / 2} {
-      utl::error FLW 977 "[plain_name [$flop getName]] of chain $c is not clocked by group [expr {$c / 2}]."
+      utl::error FLW 1112 "[plain_name [$flop getName]] of chain $c is not clocked by group [expr {$c / 2}]."
     }
   }
 }
@@ -762,7 +761,7 @@ proc route_changed {pins_before label} {
     dict set ::rerouted $name 1
     incr count
   }
-  utl::info FLW 998 "$label: $count nets with changed pins to route."
+  utl::info FLW 1133 "$label: $count nets with changed pins to route."
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_9_eco_drc.rpt -droute_end_iter 64 -verbose 1]
   if {[env_var_exists_and_non_empty OR_SEED]} {
@@ -786,14 +785,14 @@ proc route_changed {pins_before label} {
   }
   global_connect
   if {[check_antennas]} {
-    utl::error FLW 978 "Antenna violations left after five rounds of repair."
+    utl::error FLW 1113 "Antenna violations left after five rounds of repair."
   }
   if {![design_is_routed]} {
-    utl::error FLW 999 "Nets left unrouted after the ECO's routing."
+    utl::error FLW 1134 "Nets left unrouted after the ECO's routing."
   }
   set violations [detailed_route_num_drvs]
   if {$violations > 0} {
-    utl::error FLW 970 "The ECO's routing left $violations violations."
+    utl::error FLW 1105 "The ECO's routing left $violations violations."
   }
 }
 
@@ -812,7 +811,7 @@ proc extract {name} {
   foreach corner {slow fast} {
     set scaled $text
     if {![regsub {\n\*C_UNIT 1 PF\n} $scaled "\n*C_UNIT [dict get $::flow_cap_scale $corner] PF\n" scaled]} {
-      utl::error FLW 971 "No capacitance unit of 1 PF in $name.spef."
+      utl::error FLW 1106 "No capacitance unit of 1 PF in $name.spef."
     }
     set target [open $::env(OBJECTS_DIR)/${name}_$corner.spef w]
     puts -nonewline $target $scaled
@@ -894,7 +893,7 @@ foreach inst [$::block getInsts] {
     lappend held $inst
   }
 }
-utl::info FLW 972 "[llength $clock_changed] clock nets changed, [dict size $free_nets] nets free for repair, [llength $held] cells and nets held."
+utl::info FLW 1107 "[llength $clock_changed] clock nets changed, [dict size $free_nets] nets free for repair, [llength $held] cells and nets held."
 
 # Start cells keep their places, so a start cell that repair gives a
 # wider master gets its own back, and no start buffer is removed
@@ -915,7 +914,7 @@ proc repair {} {
       incr restored
     }
   }
-  utl::info FLW 979 "$restored start cells given a wider master by repair restored."
+  utl::info FLW 1114 "$restored start cells given a wider master by repair restored."
 }
 
 proc cell_masters {} {
@@ -977,7 +976,7 @@ foreach filler $::fillers {
   $inst setPlacementStatus $status
   incr restored
 }
-utl::info FLW 975 "$restored fill cells back in place, [llength $dropped] under new cells."
+utl::info FLW 1110 "$restored fill cells back in place, [llength $dropped] under new cells."
 
 # Free sites in the open spans, with every cell that stands in them
 set span_rows [dict create]
@@ -1042,12 +1041,12 @@ foreach span [lsort -unique $::open_spans] {
         }
       }
       if {!$placed} {
-        utl::error FLW 968 "A gap of [expr {$f1 - $x}] dbu at ([um $x], [um $y]) is narrower than any fill cell."
+        utl::error FLW 1103 "A gap of [expr {$f1 - $x}] dbu at ([um $x], [um $y]) is narrower than any fill cell."
       }
     }
   }
 }
-utl::info FLW 969 "$filled fill cells in the sites that the ECO freed."
+utl::info FLW 1104 "$filled fill cells in the sites that the ECO freed."
 global_connect
 check_placement -verbose
 
@@ -1071,7 +1070,7 @@ proc unwired_nets {} {
   return $count
 }
 if {[unwired_nets] > 0} {
-  utl::error FLW 966 "[unwired_nets] nets are left without wires."
+  utl::error FLW 1101 "[unwired_nets] nets are left without wires."
 }
 
 set added_count 0
@@ -1080,7 +1079,7 @@ foreach inst [$::block getInsts] {
     incr added_count
   }
 }
-utl::info FLW 974 "ECO: $added_count cells added, [dict size $::rerouted] nets routed again."
+utl::info FLW 1109 "ECO: $added_count cells added, [dict size $::rerouted] nets routed again."
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_9_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
@@ -1090,5 +1089,5 @@ file copy -force $::env(RESULTS_DIR)/5_9_start.sdc $::env(RESULTS_DIR)/6_1_fill.
 extract 5_9_eco
 summary "After the ECO"
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
-  utl::error FLW 965 "The ECO's layout misses setup or hold on its extraction."
+  utl::error FLW 1100 "The ECO's layout misses setup or hold on its extraction."
 }

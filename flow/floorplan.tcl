@@ -11,6 +11,23 @@ foreach gate [group_gates] {
   $gate setDoNotTouch 1
 }
 
+# Revision ties
+# Each metal revision bit keeps its own low tie and the spare high tie
+# beside it, so that a metal-only change can move the load between them.
+# Tie repair, dead-logic removal and tie sharing must leave them alone.
+set revision_ties [insts_matching *metal_bit*u_revision_bit* sg13g2_tie*]
+if {[llength $revision_ties] != 16} {
+  utl::error FLW 1006 "Found [llength $revision_ties] revision tie cells, expected 16."
+}
+foreach tie $revision_ties {
+  $tie setDoNotTouch 1
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # Scan swap
 # The flops are replaced ahead of the floorplan, before any power grid
 # exists, so that the utilization is taken on the scan netlist.

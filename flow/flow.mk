@@ -84,7 +84,7 @@ floorplan: synth
 place: floorplan
 	$(call flow_stage,place,Design|Placement,\
 	  $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
-	  $(addprefix $(FLOW_DIR)/,setup.tcl scan.tcl place.tcl ties.tcl),\
+	  $(addprefix $(FLOW_DIR)/,setup.tcl scan.tcl place.tcl ties.tcl spares.tcl spare_sites.csv),\
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_RESULTS)/3_3_place_gp.odb)
 	$(call flow_stage,place-checks,Design,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CHECKS),\
 	  run RUN_SCRIPT=$(FLOW_DIR)/checks.tcl RUN_LOG_NAME_STEM=3_9_checks FLOW_CHECK_STAGE=place,\

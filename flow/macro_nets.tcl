@@ -65,4 +65,4 @@ foreach net [[flow_block] getNets] {
     incr added
   }
 }
-utl::info FLW 960 "$added buffers beside macro pin clusters."
+utl::info FLW 1011 "$added buffers beside macro pin clusters."

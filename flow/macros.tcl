@@ -29,7 +29,7 @@ set stack [expr {2 * ($cm_height + $::env(MACRO_GAP) + $fs_height)}]
 set bands [expr {$::env(RECEIVE_BAND) + $::env(CENTRAL_CHANNEL) + $::env(TRANSMIT_BAND)}]
 set scale [expr {($core_height - $stack) / $bands}]
 if {$scale < 0.5} {
-  utl::error FLW 950 [format "Core height %.1f um leaves the bands only %.0f%% of their height." \
+  utl::error FLW 1010 [format "Core height %.1f um leaves the bands only %.0f%% of their height." \
     $core_height [expr {100 * $scale}]]
 }
 

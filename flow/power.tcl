@@ -11,12 +11,23 @@ foreach gate [group_gates] {
   $gate setDoNotTouch 0
 }
 
+# The revision ties stay held for the rest of the flow, so they are
+# released only while they get their supplies.
+set revision_ties [insts_matching *metal_bit*u_revision_bit* sg13g2_tie*]
+foreach tie $revision_ties {
+  $tie setDoNotTouch 0
+}
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$} -power
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
 add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
+
+foreach tie $revision_ties {
+  $tie setDoNotTouch 1
+}
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

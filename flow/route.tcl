@@ -73,7 +73,7 @@ foreach pad [$block getInsts] {
     }
   }
 }
-utl::info FLW 985 "$diodes diodes at the pads."
+utl::info FLW 1012 "$diodes diodes at the pads."
 
 detailed_placement
 global_connect

@@ -150,3 +150,68 @@ proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# ------------------------------------------------------------------
+# Electrical counts
+# ------------------------------------------------------------------
+
+# Output pins that face the board, as sign-off's [[timing.macro_pin]]
+# tables list them
+proc board_pins {} {
+  set source [open $::env(PROJECT_DIR)/signoff/phenakite.common.toml]
+  set text [read $source]
+  close $source
+  set patterns {}
+  foreach table [lrange [split [string map [list "\n\[\[" \x01] $text] \x01] 1 end] {
+    if {[string match {timing.macro_pin]]*} $table] &&
+        [regexp {\nname\s*=\s*\[((?:[^\]"]|"[^"]*")*)\]} $table -> names]} {
+      foreach {quoted pattern} [regexp -all -inline {"([^"]*)"} $names] {
+        lappend patterns $pattern
+      }
+    }
+  }
+  return $patterns
+}
+
+# Slew and capacitance violators of each corner against the Liberty
+# limits that sign-off reads. The repairs' design slew bound is lifted
+# while counting and then set back to bound, because sign-off's SDC has
+# none: under it every port and bond pad would count. Board pins are
+# left to sign-off, which holds their load to the pad's delay tables.
+proc electrical_counts {bound} {
+  set board [board_pins]
+  set_max_transition 1000 [current_design]
+  set counts {}
+  set skipped [dict create]
+  foreach scene [sta::scenes] {
+    foreach kind {max_slew max_capacitance} {
+      sta::redirect_string_begin
+      report_check_types -scenes $scene -$kind -violators -max_count 1000000 -no_line_splits
+      set text [sta::redirect_string_end]
+      set pins [dict create]
+      foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+          continue
+        }
+        set listed 0
+        foreach pattern $board {
+          if {[string match $pattern $pin]} {
+            set listed 1
+          }
+        }
+        if {$listed} {
+          dict set skipped $pin 1
+        } else {
+          dict set pins $pin 1
+        }
+      }
+      dict set counts $scene $kind [dict size $pins]
+    }
+  }
+  set_max_transition $bound [current_design]
+  set text {}
+  dict for {scene kinds} $counts {
+    lappend text "$scene [dict get $kinds max_slew]/[dict get $kinds max_capacitance]"
+  }
+  return "slew/cap violations [join $text {, }], [dict size $skipped] board pins left to sign-off"
+}

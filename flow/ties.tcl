@@ -37,12 +37,12 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
   foreach tie [insts_matching * $master_name] {
     set output [tie_output $tie]
     set net [$output getNet]
-    if {$net eq "NULL"} {
-      utl::error FLW 942 "Tie cell [plain_name [$tie getName]] drives no net."
-    }
-    if {[$tie isDoNotTouch] || [$net isDoNotTouch]} {
+    if {[$tie isDoNotTouch] || ($net ne "NULL" && [$net isDoNotTouch])} {
       incr kept
       continue
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 942 "Tie cell [plain_name [$tie getName]] drives no net."
     }
     set net_loads {}
     foreach iterm [$net getITerms] {

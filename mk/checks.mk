@@ -12,12 +12,13 @@ CHECK_SCRIPTS  := scripts
 CHECK_RTL      ?= rtl
 
 .PHONY: checks check-scan-shift check-four-state check-hold-share check-chain-balance \
-        check-clock-skew check-utilization check-ir-shift check-top-layer check-faults check-fault-scan-shift \
-        check-fault-four-state check-fault-hold-share check-fault-chain-balance \
-        check-fault-clock-skew check-fault-utilization check-fault-ir-shift check-fault-top-layer check-fault-missing
+        check-clock-skew check-utilization check-ir-shift check-top-layer check-spares spare-map \
+        check-faults check-fault-scan-shift check-fault-four-state check-fault-hold-share \
+        check-fault-chain-balance check-fault-clock-skew check-fault-utilization check-fault-ir-shift \
+        check-fault-top-layer check-fault-spares check-fault-missing
 
 checks: check-four-state check-utilization check-chain-balance check-scan-shift \
-        check-hold-share check-clock-skew check-ir-shift check-top-layer
+        check-hold-share check-clock-skew check-ir-shift check-top-layer check-spares
 
 # ------------------------------------------------------------------
 # Checks
@@ -48,20 +49,29 @@ check-ir-shift:
 check-top-layer:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_top_layer.py --database $(CHECK_DATABASE) --work $(CHECK_WORK)/top_layer
 
-# Utilization at floorplan is measured by the floorplan check; only its
-# utilization lines are judged here.
+check-spares:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/spare_check.py --database $(CHECK_DATABASE) --chains $(CHECK_CHAINS) \
+	  --map $(CHECK_WORK)/spare_map.csv --work $(CHECK_WORK)/spare_check
+
+# The committed map of the next metal-only release
+spare-map: check-spares
+	cp $(CHECK_WORK)/spare_map.csv doc/spare_map.csv
+
+# Utilization is measured by the floorplan check on the placed facts;
+# only its utilization lines are judged here.
 CHECK_FLOORPLAN ?= $(CHECK_RESULTS)/floorplan.json
+CHECK_PLACED    ?= $(CHECK_RESULTS)/place.json
 
 define utilization
-	@mkdir -p $(dir $(2))
+	@mkdir -p $(dir $(3))
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_floorplan.py --config flow/config.mk --floorplan $(1) \
-	  --placed $(CHECK_RESULTS)/place.json --chains $(CHECK_CHAINS) > $(2) 2>&1 || true
-	@grep -E '^FAIL inputs|^(PASS|FAIL) utilization' $(2) || echo "FAIL utilization: no figure in $(2)"
-	@! grep -q '^FAIL utilization' $(2) && grep -q '^PASS utilization:' $(2)
+	  --placed $(2) --chains $(CHECK_CHAINS) > $(3) 2>&1 || true
+	@grep -E '^FAIL inputs|^(PASS|FAIL) utilization' $(3) || echo "FAIL utilization: no figure in $(3)"
+	@! grep -q '^FAIL utilization' $(3) && grep -q '^PASS utilization:' $(3)
 endef
 
 check-utilization:
-	$(call utilization,$(CHECK_FLOORPLAN),$(CHECK_WORK)/utilization.txt)
+	$(call utilization,$(CHECK_FLOORPLAN),$(CHECK_PLACED),$(CHECK_WORK)/utilization.txt)
 
 # ------------------------------------------------------------------
 # Faults
@@ -71,7 +81,7 @@ check-utilization:
 # with the failure named.
 check-faults: check-fault-missing check-fault-four-state check-fault-utilization \
               check-fault-chain-balance check-fault-hold-share check-fault-clock-skew \
-              check-fault-scan-shift check-fault-ir-shift check-fault-top-layer
+              check-fault-scan-shift check-fault-ir-shift check-fault-top-layer check-fault-spares
 	@echo "check-faults: every check failed on its damaged input"
 
 # $(1) name, $(2) expected FAIL line (extended regular expression), $(3) command
@@ -99,6 +109,9 @@ check-fault-missing:
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_skew.py --database $(CHECK_FAULTS)/absent.odb --work $(CHECK_FAULTS)/absent)
 	$(call expect_failure,missing_ir_shift,^FAIL ir_shift: cannot run: missing input,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_shift.py --database $(CHECK_FAULTS)/absent.odb --work $(CHECK_FAULTS)/absent)
+	$(call expect_failure,missing_spare_check,^FAIL spare_check: cannot run: missing input,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/spare_check.py --database $(CHECK_FAULTS)/absent.odb --chains $(CHECK_CHAINS) \
+	    --map $(CHECK_FAULTS)/absent/spare_map.csv --work $(CHECK_FAULTS)/absent)
 
 # Output registers without reset stay unknown after reset
 check-fault-four-state:
@@ -107,9 +120,9 @@ check-fault-four-state:
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/four_state_sim.py --rtl $(CHECK_FAULTS)/rtl --work $(CHECK_FAULTS)/four_state)
 
 check-fault-utilization:
-	$(DAMAGE) utilization --floorplan $(CHECK_FLOORPLAN) --value 60 --out $(CHECK_FAULTS)/floorplan.json
+	$(DAMAGE) utilization --placed $(CHECK_PLACED) --value 60 --out $(CHECK_FAULTS)/place.json
 	$(call expect_failure,utilization,^FAIL utilization: 60.00%,\
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-utilization CHECK_FLOORPLAN=$(CHECK_FAULTS)/floorplan.json \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-utilization CHECK_PLACED=$(CHECK_FAULTS)/place.json \
 	    CHECK_WORK=$(CHECK_FAULTS)/utilization)
 
 # Chain 1 ends 100 flops early
@@ -161,3 +174,18 @@ check-fault-top-layer:
 	$(call expect_failure,unreadable_top_layer,^FAIL top_layer: cannot run: openroad ended,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_top_layer.py --database $(CHECK_FAULTS)/unreadable.odb \
 	    --work $(CHECK_FAULTS)/unreadable_top_layer)
+
+# One spare gate removed, one spare input opened and one spare output
+# loaded. The check must name all three.
+check-fault-spares:
+	$(DAMAGE) spares --database $(CHECK_DATABASE) --out $(CHECK_FAULTS)/spares.odb
+	$(call expect_failure,spare_check,^FAIL spare_check: [0-9]+ findings,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/spare_check.py --database $(CHECK_FAULTS)/spares.odb --chains $(CHECK_CHAINS) \
+	    --map $(CHECK_FAULTS)/spare_map.csv --work $(CHECK_FAULTS)/spare_check)
+	@log=$(CHECK_FAULTS)/spares.odb.damage.log; \
+	for finding in "$$(sed -n 's/^REMOVED //p' $$log) is missing" "$$(sed -n 's/^OPENED //p' $$log) has no net" \
+	    "$$(sed -n 's/^LOADED \([^ ]*\) .*/\1/p' $$log) drives 1 load"; do \
+	  grep -qF "finding: $$finding" $(CHECK_FAULTS)/spare_check.txt || \
+	    { echo "spare_check: no finding '$$finding'"; exit 1; }; \
+	done
+	@echo "spare_check: the removed, opened and loaded spares are all named"

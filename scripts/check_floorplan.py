@@ -14,8 +14,7 @@ import sys
 # Targets
 # ------------------------------------------------------------------
 
-UTILIZATION_PCT = 52.0
-UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_PCT = (50.0, 52.5)
 ASPECT_RATIO = 3.0
 ASPECT_TOLERANCE = 0.15
 DIE_MARGIN_UM = 350.0
@@ -62,10 +61,11 @@ def read_settings(path):
     settings = {}
     pattern = re.compile(r"^(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$")
     with open(path) as handle:
-        for line in handle:
-            match = pattern.match(line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+        text = re.sub(r"\\\n\s*", " ", handle.read())
+    for line in text.splitlines():
+        match = pattern.match(line)
+        if match:
+            settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -123,10 +123,21 @@ def facing(edge, orient):
 # Checks
 # ------------------------------------------------------------------
 
-def check_size(checker, settings, floorplan):
-    utilization = floorplan["utilization_pct"]
-    checker.check("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
-                  f"{utilization:.2f}% of the core at floorplan, target {UTILIZATION_PCT:g} +-{UTILIZATION_TOLERANCE:g}")
+def check_size(checker, settings, floorplan, placed):
+    # Counted at global placement, after the tie sharing and with the spares
+    # in, without the buffers that the timing-driven placement keeps, as the
+    # floorplan's count had none
+    utilization = placed["start_utilization_pct"]
+    x0, y0, x1, y1 = placed["core"]
+    core = (x1 - x0) * (y1 - y0)
+    spares = 100 * placed["spare_area_um2"] / core
+    buffers = 100 * placed["repair_buffer_area_um2"] / core
+    low, high = UTILIZATION_PCT
+    checker.check("utilization", low <= utilization <= high,
+                  f"{utilization:.2f}% of the core at global placement, limit {low:g} to {high:g}% "
+                  f"(floorplan count {floorplan['utilization_pct']:.2f}%, spares {spares:.2f} points "
+                  f"in {sum(placed['spare_cells'].values())} cells, placement buffers {buffers:.2f} points "
+                  f"more, {placed['utilization_pct']:.2f}% with them)")
     outline = (float(setting(settings, "DIE_WIDTH")), float(setting(settings, "DIE_HEIGHT")))
     checker.check("outline setting", outline == DIE_UM,
                   f"DIE_WIDTH x DIE_HEIGHT = {outline[0]:g} x {outline[1]:g} um, frozen {DIE_UM[0]:g} x {DIE_UM[1]:g}")
@@ -342,7 +353,7 @@ def main():
         for stage, facts in (("floorplan", floorplan), ("place", placed)):
             checker.check(f"{stage} database checks", not facts["findings"],
                           f"{len(facts['findings'])} findings" + "".join(f"\n  {f}" for f in facts["findings"][:5]))
-        check_size(checker, settings, floorplan)
+        check_size(checker, settings, floorplan, placed)
         check_pads(checker, floorplan)
         check_macros(checker, settings, floorplan)
         check_layers(checker, settings, floorplan)

@@ -66,10 +66,10 @@ def drop_reset(args):
 
 
 def raise_utilization(args):
-    require(args.floorplan)
-    with open(args.floorplan) as handle:
+    require(args.placed)
+    with open(args.placed) as handle:
         facts = json.load(handle)
-    facts["utilization_pct"] = args.value
+    facts["start_utilization_pct"] = args.value
     with open(args.out, "w") as handle:
         json.dump(facts, handle)
 
@@ -216,6 +216,65 @@ write_db {%(out)s}
 """
 
 
+# One spare gate removed, one spare input opened, and one spare output
+# driving a functional gate's input. The held flags are cleared first,
+# because odb refuses to change the pins of a held cell or net.
+SPARES = r"""
+read_db {%(database)s}
+set block [ord::get_db_block]
+
+proc first_spare {pattern} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {$names eq ""} {
+    error "no spare $pattern"
+  }
+  return [[ord::get_db_block] findInst [lindex [lsort $names] 0]]
+}
+
+set removed [first_spare spare_*_nand2_1_0]
+foreach iterm [$removed getITerms] {
+  if {[$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch 0
+  }
+}
+$removed setDoNotTouch 0
+set name [$removed getName]
+odb::dbInst_destroy $removed
+puts "REMOVED $name"
+
+set opened [[first_spare spare_*_nor2_1_0] findITerm A]
+[$opened getNet] setDoNotTouch 0
+[$opened getInst] setDoNotTouch 0
+$opened disconnect
+puts "OPENED [[$opened getInst] getName]/A"
+
+set spare [first_spare spare_*_inv_1_0]
+set load ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_nand2_1" && ![string match spare_* [$inst getName]]
+      && ![$inst isDoNotTouch] && [[$inst findITerm A] getNet] ne "NULL"} {
+    set load [$inst findITerm A]
+    break
+  }
+}
+if {$load eq ""} {
+  error "no functional sg13g2_nand2_1 to load the spare with"
+}
+$spare setDoNotTouch 0
+set net [odb::dbNet_create $block "[$spare getName]_loaded"]
+[$spare findITerm Y] connect $net
+$load disconnect
+$load connect $net
+puts "LOADED [$spare getName]/Y [[$load getInst] getName]/A"
+write_db {%(out)s}
+"""
+
+
 def database_damage(script, result):
     def damage(args):
         require(args.database)
@@ -241,13 +300,14 @@ if __name__ == "__main__":
     kind.add_argument("--rtl", required=True)
     kind.set_defaults(run=drop_reset)
     kind = kinds.add_parser("utilization")
-    kind.add_argument("--floorplan", required=True)
+    kind.add_argument("--placed", required=True)
     kind.add_argument("--value", type=float, required=True)
     kind.set_defaults(run=raise_utilization)
     for name, script, result, count in (("hold-cells", HOLD_CELLS, "^INSERTED", 2000),
                                         ("late-clock", LATE_CLOCK, "^DELAYED", 6),
                                         ("weak-grid", WEAK_GRID, "", 0),
-                                        ("top-wire", TOP_WIRE, "^WIRED", 0)):
+                                        ("top-wire", TOP_WIRE, "^WIRED", 0),
+                                        ("spares", SPARES, "^LOADED", 0)):
         kind = kinds.add_parser(name)
         kind.add_argument("--database", required=True)
         kind.add_argument("--count", type=int, default=count)

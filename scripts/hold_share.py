@@ -13,6 +13,8 @@ LIMIT_PCT = 8.0
 PLANNED_PCT = {"macro": 2.0, "scan": 3.0, "functional": 3.0}
 
 # Hold repair names its cells hold<N>; delay cells serve nothing else.
+# Spare cells and revision ties count neither as hold buffers nor in
+# the cell area.
 # A buffer is put down to the first kind of load that its repeaters
 # reach: a macro input, else a scan input, else a functional one.
 SCRIPT = r"""
@@ -20,7 +22,16 @@ read_db {%(database)s}
 set block [ord::get_db_block]
 set dbu_area [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 
+proc is_spare {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  return [expr {[string match spare_* $name] ||
+                [regexp {^u_core\.u_status_unit\.metal_bit\[\d+\]\.u_revision_bit\.u_(low|high)$} $name]}]
+}
+
 proc is_hold {inst} {
+  if {[is_spare $inst]} {
+    return 0
+  }
   return [expr {[regexp {^hold\d+$} [$inst getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]}]
 }
 
@@ -56,6 +67,7 @@ proc load_kind {inst depth} {
 }
 
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore] || [$master isFiller]} {
@@ -63,11 +75,15 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu_area}]
   set cell_area [expr {$cell_area + $area}]
+  if {[is_spare $inst]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[is_hold $inst]} {
     puts "HOLD [$master getName] $area [load_kind $inst 0]"
   }
 }
 puts "CELL_AREA $cell_area"
+puts "SPARE_AREA $spare_area"
 """
 
 
@@ -76,9 +92,13 @@ def check(args):
     os.makedirs(args.work, exist_ok=True)
     text = openroad(SCRIPT % {"database": os.path.abspath(args.database)}, args.work, "hold_share", args.timeout)
     total = re.search(r"^CELL_AREA ([\d.eE+-]+)$", text, re.M)
-    if not total or float(total.group(1)) <= 0:
+    spares = re.search(r"^SPARE_AREA ([\d.eE+-]+)$", text, re.M)
+    if not total or not spares or float(total.group(1)) - float(spares.group(1)) <= 0:
         raise CheckError(f"no standard-cell area in {args.work}/hold_share.log")
-    cell_area = float(total.group(1))
+
+    cell_area = float(total.group(1)) - float(spares.group(1))
+    print(f"cell area {float(total.group(1)):.0f} um2, of which {float(spares.group(1)):.0f} um2 in spares "
+          f"and revision ties, {cell_area:.0f} um2 without them")
 
     areas = {kind: 0.0 for kind in ("macro", "scan", "functional", "none")}
     counts = dict.fromkeys(areas, 0)
