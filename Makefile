@@ -43,9 +43,36 @@ include mk/checks.mk
 include mk/views.mk
 include mk/power.mk
 
+# Pinout and chain map, generated from the placed design
+pinout: place
+	$(MAKE) --no-print-directory pinout-only
+
+pinout-only:
+	$(PYTHON) scripts/gen_pinout.py --floorplan build/flow/results/ihp-sg13g2/phenakite/base/floorplan.json \
+	  --chains build/flow/results/ihp-sg13g2/phenakite/base/scan_chains.json --output doc/pinout.rst
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early build/flow/placed.odb -j $(JOBS) --out build/signoff_early
+
+# The layout from a clean checkout, its sign-off, the project's checks
+# and their failure demonstrations, and the hand-off: views, pinout and
+# chain map, spare map and mode reports. The layout takes about 75
+# minutes at eight cores.
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record --out build/signoff_full || status=1; \
+	$(MAKE) checks check-faults || status=1; \
+	$(MAKE) views-only VIEWS_SIGNOFF=build/signoff_full || status=1; \
+	$(MAKE) pinout-only || status=1; \
+	$(MAKE) spare-map || status=1; \
+	$(MAKE) mode-reports VIEWS_SIGNOFF=build/signoff_full || status=1; \
+	exit $$status
+
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
+
+test: ci
 
 # The function checks and the flow run side by side: mutants and coverage
 # on 6 cores, the flow on NUM_CORES (8 in CI).

@@ -87,6 +87,11 @@ export UPPER_CONN_MEMORY_ORIENT = MX
 # Keep-out around each macro, in um
 export MACRO_KEEPOUT = 10
 
+# Where the column channels meet the central channel, in um either side of
+# a column channel, and the placement density held there, in percent
+export CHANNEL_MOUTH_REACH   = 100
+export CHANNEL_MOUTH_DENSITY = 30
+
 # ------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------
@@ -112,7 +117,9 @@ export PLACE_DENSITY         = 0.60
 # Release 2.0's netlist, placed without the placer's routability loop,
 # overflowed global routing by 89 to 98 tracks on Metal3 and Metal5 where
 # the column channels meet the central channel, spares or none. With the
-# loop the same netlist routes with no overflow and 5% less wire.
+# loop it routed clean, but the clock tree's trial route overflowed there
+# again. With the loop and the channel mouths at half density (Floorplan)
+# it routes clean even with 0.5 of Metal3 and 0.3 of Metal5 held back.
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 

@@ -83,3 +83,26 @@ foreach inst [concat $frame_stores $conn_memories] {
     [expr {min([$box xMax] + $keepout, [$core xMax])}] \
     [expr {min([$box yMax] + $keepout, [$core yMax])}]
 }
+
+# Channel mouths
+# Where the column channels meet the central channel, the buses that rise
+# in the column channels turn into it, and global routing overflowed on
+# Metal3 and Metal5 there. The placer fills them to half its density.
+set boxes [lsort -integer -index 0 [lmap inst $frame_stores {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set lower_top [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 3}]]
+set upper_bottom [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 1}]]
+set reach [dbu $::env(CHANNEL_MOUTH_REACH)]
+set mouths 0
+foreach box $boxes next [lrange $boxes 1 end] {
+  if {$next eq "" || [lindex $next 0] <= [lindex $box 2]} {
+    continue
+  }
+  set blockage [odb::dbBlockage_create $block [expr {[lindex $box 2] - $reach}] $lower_top \
+    [expr {[lindex $next 0] + $reach}] $upper_bottom]
+  $blockage setMaxDensity $::env(CHANNEL_MOUTH_DENSITY)
+  incr mouths
+}
+utl::info FLW 1013 "$mouths channel mouths held at $::env(CHANNEL_MOUTH_DENSITY)% density."
