@@ -502,7 +502,10 @@ the central channel, and no register-to-register hop on it is longer than
 about 1 mm. The west end holds the clock mux, the reset root, test control and
 the configuration decoder, next to lane 0. The configuration bus runs from
 there along the receive band and, through the west end, along the transmit
-band. The clock runs from the mux along a spine in the central channel, so
+band. From release 2.0 the placer holds the channel mouths, the central
+channel within 100 um of each column channel, at half its density, since
+global routing of release 2.0's netlist overflowed there on Metal3 and
+Metal5 where the column channels' buses turn into the central channel. The clock runs from the mux along a spine in the central channel, so
 that the farthest register, about 3.1 mm away, stays within the insertion
 budget.
 
@@ -912,7 +915,9 @@ global route's use of Metal2 to Metal5 in tiles of about 100 um. Every site is
 a window of about 30 x 30 um outside the macros' keep-outs with at least
 400 um2 free, in a tile whose routing use is at most 65%, where the empty rows
 already read about 39% for the grid and pins. The flow centres each
-cluster on its site. The sites are of two kinds.
+cluster on its site. Three sites of the central channel were later moved
+by 50 to 90 um out of the channel mouths, which the placement holds at
+half density (Section 10.3). The sites are of two kinds.
 
 * A grid of 75 sites at a pitch of about 208 x 185 um, each point moved by up
   to 50 um to a window that qualifies. The points that fall in the macro rows
