@@ -26,6 +26,15 @@ GDS, the whole run signoff-08 on the same database ended ``SIGNOFF OPEN``
 with 28 checks passed and only the routing check's top-layer item open
 (Section 11).
 
+Release 2.0 is a new set of base layers with release 1.2's function in the
+RTL, a revision ID in status page 0 (Section 10) and 112 clusters of spare
+cells for metal-only changes. It keeps the die, pad ring, pinout, modes,
+constraints and macro places of release 1.1, so a board and its software
+for release 1.2 serve it unchanged. Its placement, clock tree and routing
+are new, so its chains are longer by the spare flops and its figures are
+its own, given in its release record and in the README. The views of
+Section 9 are written from its final database.
+
 Release 1.2 adds a lost-alignment flag per lane to status page 0, in slots
 56 to 79 (Phenakite-CDR interface specification, Sections 9 and 13.5). A
 status frame of releases 1.0 and 1.1 sends 0 there, so host software that

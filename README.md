@@ -248,6 +248,28 @@ commit.
 
 ## Status
 
+Release 2.0 (new base with spare cells and revision ID; specification,
+Section 16) is planned, in the RTL, model and testbench, and in the flow,
+but is not built. Its release run, `make signoff NUM_CORES=8 JOBS=8` in a
+clean clone of commit 3e543f6 with an empty build folder, stopped in global
+routing after 2 hours 29 minutes of that stage: the hold repair (2,701
+endpoints, worst -0.951 ns at a connection memory's `A_BIST_DIN[2]`,
+which did not improve over 1,750 iterations, the SRAM inputs needing about
+0.9 ns of delay at their library hold time) ended with
+`[ERROR DRT-9419] Inst _45706_ not found in insts_set_` in
+`global_route.tcl`. Synthesis to the clock tree passed in that run (tree
+stage: setup +0.687 ns, hold -0.908 ns at slow in func, before hold
+repair; 1,790 spare gates and 298 spare flops at 112 sites, 634 ties).
+No 2.0 layout, sign-off, views or extra-rule result exists, so every
+figure below is still release 1.2's. CI (`.ci/run`) on a clean clone of
+commit 3e543f6 with an empty HOME ended `ci: 8 passed, 0 failed` in
+1,461 s while the release run shared the machine; its targets are now
+model-test, bench, mutants, coverage, place, early, check-floorplan and
+check-floorplan-fault, and `eco/` and the ECO configuration are retired,
+so the CI text under Building and testing is release 1.2's and out of
+date. Release 1.2 is built from commit aed3d03 as described above.
+
+
 Release 1.2 (commit aed3d03, eco-04 and signoff-17) ended `SIGNOFF OPEN`
 with only the routing check's top-layer item open, which
 `signoff/pending` lists as a fault of the command, as for release 1.1
