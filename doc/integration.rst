@@ -32,8 +32,8 @@ cells for metal-only changes. It keeps the die, pad ring, pinout, modes,
 constraints and macro places of release 1.1, so a board and its software
 for release 1.2 serve it unchanged. Its placement, clock tree and routing
 are new, so its chains are longer by the spare flops and its figures are
-its own, given in its release record and in the README. The views of
-Section 9 are written from its final database.
+its own, to be given in its release record and in the README. The views of
+Section 9 are to be written from its final database; release 2.0 is not yet built (README, Status).
 
 Release 1.2 adds a lost-alignment flag per lane to status page 0, in slots
 56 to 79 (Phenakite-CDR interface specification, Sections 9 and 13.5). A
