@@ -267,6 +267,61 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 utl::info FLW 997 "$wide_count clock buffers over a fanout of 8: $cloned copies beside them, $split buffers below them."
+
+# Buffer positions
+# The tree builder puts a buffer whose branch point falls on a macro at
+# the macro's nearest free edge, which can be the far side from its
+# loads. In release 2.0's first tree about 40 buffers that clock
+# registers in the channels stood across a macro, 340 to 800 um from
+# their loads, and on the trial route the leaves among them arrived up
+# to 0.6 ns after their group's mean. A buffer of the tree that drives
+# registers only, and stands more than CLOCK_BUFFER_REACH from the centre
+# of its loads, goes to that centre, with its dummy loads: the long wire
+# then hangs on the stronger buffer above it, and the balance below
+# sees the new arrivals.
+set reach [dbu $::env(CLOCK_BUFFER_REACH)]
+set relocated 0
+foreach inst [$block getInsts] {
+  if {![built_buffer $inst]} {
+    continue
+  }
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set points {}
+  set dummies {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[tree_cell $load] && [output_net $load] eq "NULL"} {
+      lappend dummies $load
+    } elseif {[tree_cell $load] || [register_gate $load] || [[$load getMaster] isBlock]} {
+      set registers_only 0
+    } else {
+      lappend points [inst_center $load]
+    }
+  }
+  if {!$registers_only || [llength $points] == 0} {
+    continue
+  }
+  set cx [expr {int([mean [lmap point $points {lindex $point 0}]])}]
+  set cy [expr {int([mean [lmap point $points {lindex $point 1}]])}]
+  lassign [inst_center $inst] x y
+  if {abs($x - $cx) + abs($y - $cy) <= $reach} {
+    continue
+  }
+  foreach cell [list $inst {*}$dummies] {
+    set box [$cell getBBox]
+    $cell setLocation [expr {$cx - ([$box xMax] - [$box xMin]) / 2}] [expr {$cy - ([$box yMax] - [$box yMin]) / 2}]
+    $cell setPlacementStatus PLACED
+  }
+  incr relocated
+}
+utl::info FLW 1140 "$relocated clock buffers moved to the centre of their registers, more than $::env(CLOCK_BUFFER_REACH) um away."
 detailed_placement
 estimate_parasitics -placement
 
@@ -493,14 +548,58 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------
 
-# Setup only. Hold is first repaired at global routing, after the last
-# change to the tree and on the wire model that balanced it, and last on
-# the extracted routed layout. The group gates moved to the central channel after placement repair,
+# Setup only, on the placement estimate. Hold is first repaired on the
+# trial route below, after the last change to the tree and on the wire
+# model that balanced it, and last on the extracted routed layout. The
+# group gates moved to the central channel after placement repair,
 # which left their test-enable net 2 mm long on one small inverter.
 # Design rules are repaired again, at the placement's 1.2 ns slew bound.
 set_max_transition 1.2 [current_design]
 repair_design -slew_margin 20 -cap_margin 40 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ------------------------------------------------------------------
+# Repair on a trial global route
+# ------------------------------------------------------------------
+
+# Global routing's own repair, as the flow scripts make it between
+# incremental routes, held a connection memory's BIST data pin at
+# -0.95 ns for 1,750 iterations in release 2.0's first build and then
+# stopped with DRT-9419, the router's pin access still listing a cell
+# that the repair had taken out. The same repair is made here instead:
+# design rules, setup and then hold on the parasitics of a trial route,
+# which is not kept, so global routing only routes
+# (SKIP_INCREMENTAL_REPAIR). On the placement estimate this tree met
+# setup; on the trial route an inverter drove 0.34 pF at 2.2 ns of
+# slew and setup missed by 0.39 ns. The route is taken again after the
+# design repair, so that its buffers are timed on routed wires.
+proc trial_route {} {
+  set_routing_layers -signal Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.4
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+}
+trial_route
+report_worst_slack -max
+report_worst_slack -min
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint -verbose
+detailed_placement
+trial_route
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+utl::info FLW 1141 [format "Trial route after repair: setup %.3f ns, hold %.3f ns, tns %.2f ns." \
+  [worst_slack -max] [worst_slack -min] [total_negative_slack -max]]
+clock_report $::env(REPORTS_DIR)/4_cts_clock_trial.rpt
 detailed_placement
 global_connect
 estimate_parasitics -placement

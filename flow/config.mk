@@ -173,6 +173,10 @@ export CTS_LEAF_BUFFER = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS          = 1
 
+# A tree buffer that clocks registers only, and stands further than this
+# from their centre, goes to it, in um (Clock tree, clock_repair.tcl)
+export CLOCK_BUFFER_REACH = 60
+
 # Leaf buffers earlier than their group's latest by more than this get
 # a buffer ahead, in ns. 0.1 added 490 buffers to the tree of release 1.1
 # and left its skew at 0.54 ns, as 0.2 did: the earliest register hung on
@@ -193,6 +197,11 @@ export TNS_END_PERCENT    = 100
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
+
+# Global routing only routes: its repair is made at the end of the clock
+# tree stage on a trial route, since the flow scripts' incremental repair
+# after global routing stopped with DRT-9419 on release 2.0's netlist
+export SKIP_INCREMENTAL_REPAIR = 1
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_done.tcl
