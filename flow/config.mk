@@ -228,6 +228,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export ROUTED_REPAIR   = 1
 export ECO_HOLD_MARGIN = 0.05
 
+# Rounds of repair and routing again at most, the first included
+export ECO_ROUNDS = 4
+
 # ------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------

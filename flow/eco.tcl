@@ -268,25 +268,41 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 extract 5_2_eco
 summary "After repair and routing"
 
-# Second round
+# Further rounds
 # Routing every net again can lengthen a macro input's net past its slew
 # limit, and the antenna repair adds a diode to a net that already has
 # eight loads (route-09: a frame store's B_ADDR[2] at 0.631 ns against
-# 0.595 ns at slow, and a fanout of 9 at one buffer). Such pins get the
-# local buffers above, and the layout is routed once more.
-set pins_before [net_pins]
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+# 0.595 ns at slow, and a fanout of 9 at one buffer). In release 2.0's
+# first build it also moved setup from +0.032 ns before routing to
+# -1.614 ns after it (route-15), whose global route also took a net with
+# its pins within 145 um round a whole macro stack. While the extracted layout misses setup, hold or a design rule,
+# the whole repair is made again on it, with the local buffers, and the
+# layout is routed once more, up to ECO_ROUNDS rounds in all.
+proc design_faults {} {
+  set faults 0
+  foreach {all slew cap} [regexp -all -inline {(\d+)/(\d+)} [electrical_counts 1.2]] {
+    incr faults [expr {$slew + $cap}]
+  }
+  return $faults
 }
-global_route -start_incremental
-set added [local_buffers]
-utl::info FLW 1050 "$added local buffers after the repair's routing."
-if {$added > 0} {
+for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [design_faults] == 0} {
+    break
+  }
+  set pins_before [net_pins]
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+  repair_timing -setup -setup_margin 0.03 -repair_tns 100 -match_cell_footprint -verbose
+  set added [local_buffers]
+  utl::info FLW 1050 "Round $round: $added local buffers."
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+  summary "Round $round, before routing"
   route_again $masters_before $pins_before
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   extract 5_2_eco
-  summary "After the second round"
-} else {
-  global_route -end_incremental
+  summary "After round $round"
 }
