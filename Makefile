@@ -61,7 +61,7 @@ early: place
 signoff: gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record --out build/signoff_full || status=1; \
-	$(MAKE) checks check-faults || status=1; \
+	$(MAKE) -k checks check-faults || status=1; \
 	$(MAKE) views-only VIEWS_SIGNOFF=build/signoff_full || status=1; \
 	$(MAKE) pinout-only || status=1; \
 	$(MAKE) spare-map || status=1; \

@@ -92,6 +92,14 @@ signoff-15  Layout checks       --        --        --         --        0      
 eco-04      ECO, GDS            +0.78     0.00      +0.07      --        --     --          release-1.2.rst
 signoff-16  Whole sign-off      +0.78     0.00      +0.07      --        0      971,112     release-1.2.rst
 signoff-17  Whole sign-off      +0.78     0.00      +0.07      --        0      974,630     release-1.2.rst
+route-14    Global route        --        --        -0.95      --        --     --          cts-26.rst
+cts-26      Clock tree          +0.69     0.00      -0.91      --        --     --          cts-26.rst
+cts-27      Clock tree          -0.25     --        -0.29      --        --     --          cts-26.rst
+cts-28      Clock tree          --        --        --         --        --     --          cts-26.rst
+cts-29      Clock tree          +0.02     0.00      -0.24      --        --     --          cts-26.rst
+route-15    Routed repair       -1.61     -4.84     -0.06      0         0      --          release-2.0.rst
+route-16    GDS                 -0.12     -0.41     +0.05      0         0      1,043,728   release-2.0.rst
+signoff-18  Whole sign-off      -0.12     -0.41     +0.05      --        0      1,043,728   release-2.0.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -142,3 +150,17 @@ route-12 by the release's ``make signoff``, whose sign-off runs are
 signoff-16 (release 1.1's configuration on route-12) and signoff-17 (the
 ECO's configuration on eco-04).
 
+route-14 is release 2.0's first release run (commit 3e543f6), stopped in
+global routing with DRT-9419 after its hold repair held at -0.95 ns, the
+figure given as its hold. cts-26 to cts-29 are release 2.0's tree runs
+(``runs/cts-26.rst``): the setup and hold of cts-26 are the flow's on the
+placement estimate (hold at slow), those of cts-27 too (hold the worse of
+the two corners), and those of cts-29 the trial route's after its repair;
+cts-28 was stopped after its balance. route-15 (commit ede508f) was
+stopped in its routed repair's second round, and its slacks are the
+repair's own after its first routing. route-16 is release 2.0 (commit
+a2ace25), with signoff-18 its sign-off, which ended SIGNOFF FAIL
+(``runs/release-2.0.rst``). The trials of placement and global routing
+that led to release 2.0's routability-driven placement and channel mouths
+were not given run names here; their figures are in the commit messages
+of commits 0a3462e and cc04fc6.

@@ -11,77 +11,89 @@ six frame stores, and a time-slot crossbar sends any stored bit in any slot of
 any of the 24 output lanes. The map is loaded in band by configuration packets
 on input lane 0, and status returns on output lane 0. The chip is flat, with a
 pad ring of 74 pads, 12 SRAM macros and about 30,000 standard cells, and is
-taken to tapeout with staggered-shift scan in six chains. Release 1.2 adds a
-sticky lost-alignment flag per lane to status page 0, brought in as an
-engineering change (ECO) on release 1.1's routed layout.
+taken to tapeout with staggered-shift scan in six chains.
+
+Release 2.0 is a new base: release 1.2's lost-alignment flags move into the
+RTL, 112 clusters of spare cells (1,790 gates, 298 scan flops) are placed for
+later fixes in metal alone, and status page 0 carries a revision ID whose
+metal part such a fix steps (specification, Section 16). **Release 2.0 is
+built but not signed off**: its sign-off ended `SIGNOFF FAIL` on setup,
+clock port skew and slew, and the project's clock check fails on insertion
+and skew (Status, below). Release 1.2 remains the signed-off release, as
+far as it was (its figures are beside 2.0's below).
 
 ![Routed layout](runs/phenakite_routed.png)
 
-The picture is the routed layout of release 1.2 (run eco-04), drawn from
+The picture is the routed layout of release 2.0 (run route-16), drawn from
 its final GDS with seal ring and fill. The receive band lies along the
 south pads, the transmit band along the north pads, and the twelve macros
-stand in three columns between them. It differs from release 1.1's only
-in a few hundred cells beside the status frame register.
+stand in three columns between them.
 
 ## Targets and results
 
-Release 1.2 is the design and flow of commit aed3d03: release 1.1's RTL,
-model, testbench and flow, with the lost-alignment flags as patches in
-`eco/` and an ECO stage on release 1.1's final database (Release 1.2,
-below). `make signoff` ran once in a clean checkout of aed3d03 at eight
-cores, and reported every layout stage unchanged. In that checkout
-release 1.1's layout had been built by `make` from commit 40e4d31 (run
-route-12, equal byte for byte to route-11), and the ECO (eco-04) by a
-first `make signoff` started at commit 6095fa2. It took 21 minutes from
-release 1.1's final database to the ECO's GDS. Before its sign-off runs
-the checkout was brought forward to commit 4963e52, which changed only
-the ECO configuration's goal on the nets routed again and documents, and
-the run ended with an error in the project's clock check, which could
-not find the modes after they moved into `signoff/phenakite.common.toml`.
-Commit aed3d03 fixed only that check, and the commits after it change
-only documents and records. The
-two sign-off runs of aed3d03 ended
-`SIGNOFF OPEN phenakite (not signed off): 28 passed; open: routing`
-(signoff-16, release 1.1 again) and
-`SIGNOFF OPEN phenakite_eco (not signed off): 29 passed; open: routing`
-(signoff-17, the ECO). The one open item in both is the command's count of
-the ports on the bond pads, a fault of the command (below), so release 1.2
-is signed off as far as release 1.1 was, and not by the command. Every
-figure below comes from that run: signoff-17 (whose figures
-`runs/signoff.csv` records beside signoff-16's) and the project's checks
-on the ECO's database. The record is `runs/release-1.2.rst`, with every
-figure beside release 1.1's. The targets are the specification's.
+Release 2.0 is the design and flow of commit a2ace25. Its layout, route-16,
+was built by `make signoff NUM_CORES=8 JOBS=8` at that commit. Its layout
+stages took 8,276 s (2 hours 18 minutes) at eight cores; those up to
+detailed routing were built earlier the same day in the same build folder
+from the same inputs, which `make` reported unchanged. Its sign-off run is
+signoff-18
+(`runs/release-2.0.rst`, with every figure and its source). Release 1.2's
+figures come from commit aed3d03 (eco-04 and signoff-17,
+`runs/release-1.2.rst`). The targets are the specification's.
+`runs/signoff.csv` records signoff-18's figures as `phenakite` and
+signoff-17's as `phenakite_eco`.
 
-Release 1.1 is the design and flow of commit a351b7a (`runs/release-1.1.rst`),
-and `make signoff` still builds it first, as route-12 and signoff-16
-show. Release 1.0 is the design and flow of commit 870b01f, built from a
-checkout of commit 81d0160 with `make signoff` (`runs/release-1.0.rst`).
-
-| Target | Limit | Result | Run |
+| Target | Limit | Release 2.0 (route-16, signoff-18) | Release 1.2 |
 |---|---|---|---|
-| Throughput, each way | 800 Mb/s | 800 Mb/s in, 800 Mb/s out | testbench `test=workload`, signoff-17 |
-| Testbench, mutants | 26 of 30, 14 of 20 | 12 runs pass on the patched RTL; 29 of 30 and 19 of 20 caught | signoff-17 |
-| Gate-level runs | all runs on both netlists | 24 of 24 pass, BIST and the staggered shift among them | signoff-17 |
-| Coverage, lines and branches | 90% | 99.2% of lines, 99.0% of branches | signoff-17 |
-| Core clock, func and bist | 7.5 ns | +0.778 ns setup at slow (func), +0.778 ns (bist) | signoff-17 |
-| Test clock, capture and shift | 20 ns | +0.961 ns (capture), +1.705 ns (shift) setup at slow | signoff-17 |
-| Hold, all modes and corners | 0 ns | +0.074 ns at worst (fast corner); [func](runs/hold-func.rst), [shift](runs/hold-shift.rst) | signoff-17, `make mode-reports` |
-| Setup / hold uncertainty | 225 (core), 400 (test) / 50 ps | in the constraints | `constraints/` |
-| Skew within a domain and across shift groups | 0.6 ns | 0.27 ns slow, 0.15 ns fast | eco-04, `make eco-checks` |
-| Clock insertion from pad | 3.5 ns | 3.24 ns (core), 3.29 ns (test) slow | eco-04, `make eco-checks` |
-| Hold buffers | under 8% of cell area | 2.32% (1,383 cells) | eco-04, `make eco-checks` |
-| Die area | at most 7,290,000 um2 | 7,288,252 um2 (4,025.28 x 1,810.62 um) | signoff-17 |
-| Starting utilization | 52% | 52.10% at floorplan (release 1.1's floorplan, which the ECO keeps); cell area 974,630 um2 after the ECO | eco-04, `make eco-checks` |
-| Cells | 64,000 | 51,384 after synthesis, 50,666 placed | signoff-17 |
-| Scan chains | 6, lengths within 5% | 1,509, 1,533, 1,509, 1,510, 1,509 and 1,510 flops in 3 groups (1.59%), shift simulation passes | eco-04, `make eco-checks` |
-| Static IR drop, shift | 2% per rail | VDD 0.16%, VSS 0.15%; [report](runs/ir-shift.rst) | eco-04, `make eco-checks` |
-| Static IR drop, functional | 1.6% at the workload's power | 0.51% (6.13 mV) at 120.9 mW; [report](runs/ir-func.rst) | signoff-17 |
-| Power at the workload | core at most 87 mW (30% below release 1.0), aim | 120.88 mW, 104.47 mW of it on the core grid, against release 1.1's 120.67 mW; aim missed; [record](runs/power-04.rst) | signoff-17 |
-| DRC, LVS, density, antenna | no marker | none from the kit's main and density decks; LVS 25 of 25 items; no antenna net; no router violation | signoff-17 |
-| Electrical | the kit's limits | every slew, capacitance and fanout within its limit | signoff-17 |
-| Signal routing layers | Metal5 at most | no core wire or via above Metal5 (`make check-top-layer`); the command's count of the 54 ports on the bond pads stays open | eco-04, signoff-17 |
-| ECO: cells added, removed, resized, moved | 450, --, --, -- (goals of the ECO) | 386, 135, 0, 0 | signoff-17 |
-| ECO: nets routed again | 1,000 (goal of the ECO) | 917 | signoff-17 |
+| Throughput, each way | 800 Mb/s | 800 Mb/s in, 800 Mb/s out | the same |
+| Testbench, mutants | 26 of 30, 14 of 20 | 16 bench items pass; 29 of 30 and 19 of 20 caught | 12 runs; 29 of 30, 19 of 20 |
+| Gate-level runs | all runs on both netlists | 24 of 24 pass | 24 of 24 |
+| Coverage, lines and branches | 90% | 99.2% of lines, 99.0% of branches | the same |
+| Core clock, func and bist | 7.5 ns | **-0.121 ns** setup at slow, 4 endpoints (TNS -0.41 ns): missed | +0.778 ns |
+| Test clock, capture and shift | 20 ns | +1.233 ns (capture), +1.924 ns (shift) at slow, by the flow's report | +0.961, +1.705 ns |
+| Hold, all modes and corners | 0 ns | +0.047 ns at worst (fast corner); [func](runs/hold-func.rst), [shift](runs/hold-shift.rst) | +0.074 ns |
+| Setup / hold uncertainty | 225 (core), 400 (test) / 50 ps | in the constraints | the same |
+| Skew within a domain and across shift groups | 0.6 ns | **1.22 ns** slow, 0.77 ns fast: missed (`make check-clock-skew`) | 0.27, 0.15 ns |
+| Clock insertion from pad | 3.5 ns | **4.16 ns** (core), 4.20 ns (test) at slow: missed | 3.24, 3.29 ns |
+| Clock port skew (sign-off) | 0.5 ns | **0.699 ns** in bist at slow (`u_mbist_sequencer.done`): missed | met |
+| Hold buffers | under 8% of cell area | 2.90% (1,778 cells) of the cell area without spares | 2.32% |
+| Die area | at most 7,290,000 um2 | 7,288,252 um2 (4,025.28 x 1,810.62 um) | the same |
+| Starting utilization | 52% | 51.68% at global placement after tie sharing, with spares (specification, Section 16.7); 52.15% by the floorplan's count | 52.10% at floorplan |
+| Cells | 64,000 | 51,761 after synthesis, 55,405 placed with spares | 51,384, 50,666 |
+| Scan chains | 6, lengths within 5% | 6 x 1,563 flops in 3 groups (0.00%), shift simulation passes | 1,509 to 1,533 (1.59%) |
+| Static IR drop, shift | 2% per rail | VDD 0.16%, VSS 0.14%; [report](runs/ir-shift.rst) | 0.16%, 0.15% |
+| Static IR drop, functional | 1.6% at the workload's power | VDD 0.536%, VSS 0.615% at 1.25 times the workload; [report](runs/ir-func.rst) | 0.51% |
+| Power at the workload | core at most 87 mW, aim | 127.52 mW, 111.11 mW on the core grid; aim missed; [record](runs/power-05.rst) | 120.88, 104.47 mW |
+| DRC, LVS, density, antenna | no marker | none from the kit's main and density decks; LVS 25 of 25; no antenna net; no router violation | the same |
+| Electrical | the kit's limits | **31 slew and 4 capacitance violations** at slow (worst 3.78 ns against 2.51 ns): missed | none |
+| Signal routing layers | Metal5 at most | no core wire or via above Metal5 (`make check-top-layer`); the command's count of the 54 ports on the bond pads stays open | the same |
+| Spare cells and revision ID | specification, Section 16 | 1,790 gates, 298 flops and 634 ties at 112 of 112 sites, 16 revision ties, every connection as planned (`make check-spares`, [map](doc/spare_map.csv)) | -- |
+
+## Release 2.0: new base with spare cells
+
+- RTL, model and testbench (commit 75cff33): release 1.2's
+  lost-alignment flags as release 1.2 signed them off, and the revision ID
+  in status page 0, slots 80 to 95 (interface specification, Sections 9
+  and 13): base 0x20 in the RTL, metal 0x00 from eight `revision_bit`
+  pairs of tie cells. The testbench checks the ID after each reset.
+- Spare cells (`flow/spares.tcl`, `flow/spare_sites.csv`): one cluster at
+  each of 75 grid sites and 37 unit sites, placed after global placement,
+  every input tied low, the flops in their group's tree and chain, and
+  held against repair and tie sharing. `make check-spares` checks them and
+  writes `doc/spare_map.csv`, the input of the next metal-only release.
+- Placement: routability-driven global placement, since the new netlist
+  overflowed global routing by 89 to 98 tracks where the column channels
+  meet the central channel without it, and those two places held at 30%
+  density, since the tree stage's trial route still overflowed there by
+  4 to 5 tracks.
+- Clock tree: buffers of the tree that clock registers only go to the
+  centre of their registers where the tree builder left them more than
+  60 um away, and the repair that followed global routing is made at the
+  end of the tree stage on a trial route, since global routing's own
+  repair stopped release 2.0's first release run with DRT-9419
+  (`runs/cts-26.rst`).
+- Routed repair in up to four rounds of repair and routing again
+  (`runs/release-2.0.rst`, Section 4).
 
 ## Release 1.2: lost-alignment flags as an ECO
 
@@ -93,8 +105,9 @@ signed-off layout: as an engineering change on release 1.1's routed
 database, with the layout changed only where the function needs it
 (specification, Section 15).
 
-- Release 1.1's RTL, model, testbench and flow scripts stay as they are,
-  and `make` still builds release 1.1's database first.
+- At commit aed3d03 release 1.1's RTL, model, testbench and flow scripts
+  stay as they are, and `make` builds release 1.1's database first. The
+  targets and files named below are those of that commit.
 - The RTL, model and testbench changes are the patches in `eco/`, which
   `make eco-source` applies to a copy in `build/eco/src`. The status unit
   adds 24 flag registers and takes the aligned flags of the cycle before
@@ -159,18 +172,16 @@ limits it is the tree's balance across the macro channels.
 
 ## Building and testing
 
-The test command is `make test`, which CI runs through `.ci/run`. It runs the
-reference model's self-test, the sign-off command's lock, design, bench,
-mutant and coverage checks, the physical flow through placement with its
-checks, the sign-off command's early checks on the placed database, and
-the project's floorplan and scan check with its failure demonstration, and
-runs the model's self-test and the sign-off command's lock, design, bench,
-mutant and coverage checks once more on release 1.2's patched copy of the
-sources (`signoff/phenakite_eco.toml`). On a clean checkout of commit
-aed3d03 with an empty HOME it took 682 s while a sign-off run shared the
-machine, and on one of commit 702dbcb (release 1.2's records) 630 s
-(11 minutes) alone; both ended `ci: 12 passed, 0 failed`. The commits after
-702dbcb change only this file and records.
+The test command is `make test`, which CI runs through `.ci/run`. It runs
+the reference model's self-test and the sign-off command's lock, design,
+bench, mutant and coverage checks on 6 cores, and beside them the physical
+flow through placement with its checks, the sign-off command's early
+checks on the placed database, and the project's floorplan and scan check
+with its failure demonstration, on 8 cores. On a clean checkout of commit
+a2ace25 with an empty HOME it ended `ci: 8 passed, 0 failed` in 621 s
+(10 minutes), run at low priority beside the project's checks; the
+commits after a2ace25 change nothing that CI runs but the Makefile's
+`signoff` target, which CI does not call.
 
 Other targets:
 
@@ -179,60 +190,74 @@ Other targets:
 | `make bench` | Testbench runs on the RTL through the sign-off command |
 | `make mutants`, `make coverage` | Mutant and coverage checks of the sign-off command |
 | `make model` | Murphi models of the frame hand-off and bank swap (outside CI; installs `rumur`) |
-| `make synth`, `make floorplan`, `make place` | Physical flow stages, each rerun only when its inputs change |
-| `make cts`, `make grt`, `make route`, `make gds` | Clock tree, global and detailed routing, and the final GDS with seal ring and fill |
-| `make signoff` | Builds release 1.1's GDS and the ECO of release 1.2 on it, then runs both sign-off configurations (recorded in `runs/signoff.csv`), the project's checks and their failure demonstrations on both databases, and writes release 1.2's hand-off: the views, the pinout and chain map (`build/views/pinout.rst`) and the mode reports; about 75 minutes for release 1.1's layout, 21 for the ECO and 50 for sign-off and checks at eight cores, by the stage times of route-12, eco-04 and the release run |
-| `make eco-source`, `make eco` | The patched copy of RTL, model, testbench and cases in `build/eco/src`; the ECO of release 1.2 on release 1.1's final database, to its GDS (flow variant `eco`) |
-| `make eco-bench`, `make eco-mutants`, `make eco-coverage`, `make eco-model-test` | The function checks of the patched copy, as CI runs them |
-| `make eco-checks`, `make eco-pinout` | The project's checks and their failure demonstrations on the ECO's database and the patched RTL; the pinout and chain map of the ECO |
-| `make views` | Hand-off views of the final database in `build/views`, each read back by a tool (`make views-fault` shows the check failing); `make views-only FLOW_VARIANT=eco` writes them from the ECO's database without building |
+| `make synth`, `make floorplan`, `make place` | Physical flow stages, each run again only when the content of its inputs changes |
+| `make cts`, `make grt`, `make route`, `make gds` | Clock tree with its repair on a trial route, global routing, detailed routing with the routed repair, and the final GDS with seal ring and fill |
+| `make signoff` | The layout from the checkout, the sign-off run (recorded in `runs/signoff.csv`), the project's checks and their failure demonstrations, and the hand-off: views, pinout and chain map, spare map (`doc/spare_map.csv`) and mode reports; about 2 hours 20 minutes for the layout and 30 for sign-off and checks at eight cores (route-16) |
+| `make views` | Hand-off views of the final database in `build/views`, each read back by a tool (`make views-fault` shows the check failing) |
 | `make mode-reports` | Hold and IR reports of func and shift and the worst paths of each mode, written into `runs/` from a sign-off run |
 | `make early` | Early sign-off of the constraints on the placed database |
 | `make checks`, `make check-faults` | The project's own checks and their failure demonstrations |
+| `make check-spares`, `make spare-map` | The spare check on the final database, and the spare map that it writes |
 | `make pinout` | Regenerates `doc/pinout.rst` from the floorplan and the scan chains of the build |
+| `make power-record` | The power record of a sign-off run, by group and unit |
+| `make extra-rules` | The kit's extra-rule decks alone on the final GDS, on one thread |
 
 Build results go to `build/`, which may be a link to a cache folder.
 The sign-off configuration judges the flow variant `base` unless another
-is named (`signoff run signoff/phenakite.toml -D variant=NAME`), and the
-ECO's configuration judges the variant `eco`. Both leave
-out the kit's extra-rule decks, as a release of more than 10,000 cells
-does: their flat front-end deck had not finished after 100 minutes on this
-die in signoff-02. Of the others, the four latch-up decks found nothing,
-and the fifth found the unslotted supply straps (Slt.c), which commit
-a72ab40 draws as fingers. That deck then found none on clips of the pads
-of a floorplan. `make extra-rules` runs the extra rules alone, on one
-thread and with twelve times the patience, into `build/signoff_extra`. On
-the final GDS of release 1.0 (route-07) with sign-off 1.6d, run with the
-configuration that `make extra-rules` writes, the command's drc check
-passed with the extra rules in 12,212 s (3 hours 24 minutes): 863 KLayout
-rules against 591 without them, and no marker outside the kit's cells. The
-extra-rule deck (`sg13g2_maximal.drc`) alone took 9,888 s and its log reads
+is named (`signoff run signoff/phenakite.toml -D variant=NAME`). It
+leaves out the kit's extra-rule decks, as a release of more than 10,000
+cells does: their flat front-end deck had not finished after 100 minutes
+on this die in signoff-02. Of the others, the four latch-up decks found
+nothing, and the fifth found the unslotted supply straps (Slt.c), which
+commit a72ab40 draws as fingers. `make extra-rules` runs the extra rules
+alone, on one thread and with twelve times the patience, into
+`build/signoff_extra`. On the final GDS of release 1.0 (route-07) with
+sign-off 1.6d the command's drc check passed with the extra rules in
+12,212 s (3 hours 24 minutes): 863 KLayout rules against 591 without
+them, and no marker outside the kit's cells. The extra-rule deck
+(`sg13g2_maximal.drc`) alone took 9,888 s and its log reads
 `Number of DRC errors for maximum rule set: 0`, Slt.c on every top metal
 included. The command notes, and does not count, 914 markers inside the
 kit's black-boxed cells where a bond pad meets its I/O cell (Pad.fR on
-Metal2 to TopMetal2). The run was not repeated on the GDS of release 1.1
-or 1.2, whose supply straps and pads are those of release 1.0.
+Metal2 to TopMetal2). The run was not repeated on the GDS of release 1.1,
+1.2 or 2.0, whose supply straps and pads are those of release 1.0.
 
 The project needs the installed tools: the `signoff` command (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, and the IHP SG13G2 kit in
-`$PDK_ROOT`, and `patch` for the ECO's copy of the sources (`.ci/run`
-installs it where it is missing). The Murphi models need Debian's `rumur`.
+`$PDK_ROOT`. The Murphi models need Debian's `rumur`.
+
+## Earlier releases
+
+Each earlier release is built from its own commit with `make signoff` in
+a clean checkout, at eight cores:
+
+| Release | Commit | What `make signoff` builds |
+|---|---|---|
+| 1.2 | aed3d03 | Release 1.1's layout, then the ECO of the lost-alignment flags on it (flow variant `eco`), both sign-off runs and the checks of both; about 2.5 hours (`runs/release-1.2.rst`) |
+| 1.1 | a351b7a | Release 1.1's layout, its sign-off and checks; about 2 hours 11 minutes (`runs/release-1.1.rst`) |
+| 1.0 | 870b01f | Release 1.0's layout and sign-off, built from a checkout of commit 81d0160, whose later commits change only records (`runs/release-1.0.rst`) |
+
+Release 1.2's patches to the RTL, model and testbench, its ECO stage and
+its configuration `signoff/phenakite_eco.toml` are in the tree of commit
+aed3d03 (`eco/`, `flow/eco_function.tcl`, `flow/eco.mk`); release 2.0
+carries its function in the RTL instead.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan, clocking and budgets
+- `doc/specification.rst`: the specification, with floorplan, clocking, budgets, and the spare cells and revision ID (Section 16)
 - `doc/interface.rst`: ports, line format, packets, registers and status pages
 - `doc/pinout.rst`: pad ring and scan chain map (generated)
-- `doc/integration.rst`: integration notes on the pads, clocks, reset, test modes, power and hand-off views
+- `doc/spare_map.csv`: every spare cell and revision tie of the final layout, with its place, nets, and for a flop its group, clock net and chain (generated by `make spare-map`)
+- `doc/integration.rst`: integration notes on the pads, clocks, reset, test modes, power, hand-off views, revision ID and spare cells
+- `doc/test_plan.rst`: the test plan, with the cases, the mutants and what no test settles
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/model_checking.rst`: the Murphi models and their results
-- `eco/`: release 1.2's changes to RTL, model, testbench and cases, as patches
 - `runs/`: the table of flow runs and a record of each run that decided something
 
 ## RTL freeze
 
-The RTL was frozen at commit c82a08f. It has changed four times since,
+The RTL was frozen at commit c82a08f. It has changed five times since,
 each time for a named report. Commit 167a286, for the equiv miss of
 signoff-02, clocks each macro from its column's shift group, as the layout
 gives it. Commit 8d71e40, for the six worst setup paths of signoff-05,
@@ -240,96 +265,79 @@ gives each lane its own copy of the frame start register, in place of one
 copy for eight lanes. Commit f88ff22, for the power record of release 1.0
 (`runs/power-01.rst`), added the register clock gates, and commit 840bab4,
 for the clock limits that their layouts missed (`runs/route-08.rst`), took
-them out again, so the RTL of release 1.1 is that of release 1.0. Release
-1.2's change, the lost-alignment flags, is the patch `eco/rtl.patch` and
-leaves `rtl/` as release 1.1 has it. A later change to `rtl/` needs a
-reason from a report, a review finding or a failing test, named in its
-commit.
+them out again. Commit 75cff33, for release 2.0 (specification,
+Section 16), takes release 1.2's lost-alignment flags into the RTL as
+release 1.2 signed them off, and adds the revision ID. A later change to
+`rtl/` needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 ## Status
 
-Release 2.0 (new base with spare cells and revision ID; specification,
-Section 16) is planned, in the RTL, model and testbench, and in the flow,
-but is not built. Its release run, `make signoff NUM_CORES=8 JOBS=8` in a
-clean clone of commit 3e543f6 with an empty build folder, stopped in global
-routing after 2 hours 29 minutes of that stage: the hold repair (2,701
-endpoints, worst -0.951 ns at a connection memory's `A_BIST_DIN[2]`,
-which did not improve over 1,750 iterations, the SRAM inputs needing about
-0.9 ns of delay at their library hold time) ended with
-`[ERROR DRT-9419] Inst _45706_ not found in insts_set_` in
-`global_route.tcl`. Synthesis to the clock tree passed in that run (tree
-stage: setup +0.687 ns, hold -0.908 ns at slow in func, before hold
-repair; 1,790 spare gates and 298 spare flops at 112 sites, 634 ties).
-No 2.0 layout, sign-off, views or extra-rule result exists, so every
-figure below is still release 1.2's. CI (`.ci/run`) on a clean clone of
-commit 3e543f6 with an empty HOME ended `ci: 8 passed, 0 failed` in
-1,461 s while the release run shared the machine; its targets are now
-model-test, bench, mutants, coverage, place, early, check-floorplan and
-check-floorplan-fault, and `eco/` and the ECO configuration are retired,
-so the CI text under Building and testing is release 1.2's and out of
-date. Release 1.2 is built from commit aed3d03 as described above.
+Figures in this file come from commit a2ace25 (route-16, signoff-18) for
+release 2.0 and from commit aed3d03 (eco-04, signoff-17) for release 1.2.
+The commits after a2ace25 change records and documents, the Makefile's
+checks step (`make -k`), and nothing that a layout stage reads.
 
+Release 2.0 is built and is **not signed off**. signoff-18 ended
+`SIGNOFF FAIL phenakite (not signed off): 25 passed; failed: slack,
+clocks, electrical; open: routing`. Open, with their causes as far as
+they were found:
 
-Release 1.2 (commit aed3d03, eco-04 and signoff-17) ended `SIGNOFF OPEN`
-with only the routing check's top-layer item open, which
-`signoff/pending` lists as a fault of the command, as for release 1.1
-(signoff-16). It is therefore not signed off by the command. Every other
-check passed, every target of release 1.1 is held, and the power aim of
-release 1.1 is still not met (below).
-
-Closed in release 1.2, in eco-04 and signoff-17: the ECO's frozen check
-(ports, pins, pin order, outline, placement and clock tree of release
-1.1's final database) and its goals (386 cells added, 917 nets routed
-again); equivalence of the layout with the patched RTL's netlist, and the
-RTL check; setup and hold in every mode at every corner; the electrical
-limits; router, antenna and LVS checks, and every DRC and density rule of
-the main decks; crossings, the power grid and IR drop in both cases; clock
-skew of 0.27 ns and insertion of 3.29 ns at most, by the project's clock
-check; every gate-level run on both netlists, BIST and the chains among
-them; the mutant bars (29 of 30, 19 of 20) and coverage on the patched RTL;
-the four-state simulation of the patched RTL; the project's checks with
-their failure demonstrations; the hand-off views, each read back; the
-reports of func and shift. Release 1.1 stands as it was released
-(signoff-12, and signoff-16 with the same figures), and so does release 1.0.
-
-Open:
-- Power aim. The core takes 104.47 mW at the workload in release 1.2
-  (104.25 mW in release 1.1), 15.7% below release 1.0, against the aim
-  of 30% (87 mW). The register clock gates,
-  which a trial estimate puts at 70.20 mW, missed the clock limits in
-  three layouts and are not in the release (Release 1.1 above). The next
-  step is a tree in which a gate's leaf net does not cross the macro
-  channels, and a balance that reads the global route's parasitics from
-  the start.
-- `routing:top_layer` (`signoff/pending`, for both configurations) stays open with a reason that starts with `tool:`.
-  The sign-off command counts the 54 signal ports, which sit on the bond
-  pads' TopMetal2 as every padded chip of this kit has them, against the
-  Metal5 bound. The project's `make check-top-layer`
+- Setup in func and bist: -0.121 ns at slow on 4 endpoints of the
+  configuration unit. Each round of the routed repair meets setup with its
+  0.03 ns margin, and routing every net again loses 0.1 to 0.2 ns.
+- Clock: insertion 4.16 ns and skew 1.22 ns at slow against 3.5 and
+  0.6 ns, and the port skew of `u_mbist_sequencer.done` in bist (0.699 ns
+  against 0.5 ns). The tree read 3.863 ns and 0.525 ns on the tree stage's
+  trial route but 4.914 ns and 1.488 ns on the flow's own global route of
+  the same database: the flow's global and detailed routes give clock and
+  signal nets far longer wires than the trial route (one net with its pins
+  within 145 um went round a whole macro stack). On its trial route
+  release 2.0's latest register (3.863 ns) is also later than release
+  1.1's tree in cts-19 (3.33 ns). Neither cause was fixed.
+- Electrical: 31 slew and 4 capacitance violations at slow, on small
+  drivers of two-pin nets between a column channel and the central
+  channel that the design repair leaves in every round.
+- `routing:top_layer` (`signoff/pending`) stays open with a reason that
+  starts with `tool:`. The sign-off command counts the 54 signal ports,
+  which sit on the bond pads' TopMetal2 as every padded chip of this kit
+  has them, against the Metal5 bound. It was tried again in signoff-18 and
+  still counts them. The project's `make check-top-layer`
   (`scripts/check_top_layer.py`) stands in: it fails on any signal or
   clock wire or via above Metal5 outside the pad cells, found none on
-  route-06, and is seen to fail on a damaged copy in `make check-faults`.
-  It was tried again with sign-off 1.6d in signoff-09 and signoff-12 and
-  still counts the bond pads.
+  route-16, and is seen to fail on a damaged copy in `make check-faults`.
+- Power aim: 111.11 mW on the core grid at the workload in release 2.0
+  (104.47 mW in release 1.2), against the aim of 87 mW. The register
+  clock gates that a trial put at 70.20 mW missed the clock limits in
+  three layouts of release 1.1 and are not in the design.
+
+Closed in release 2.0 (route-16, signoff-18 and the project's checks):
+the spare cells and revision ties, every connection as planned; hold in
+every mode and corner; equivalence with the RTL's netlist and the RTL
+check; DRC of the main and density decks, LVS, antenna and router checks;
+IR drop in both cases; every gate-level run, the bench, the mutant bars
+and coverage; chain balance and the shift simulation; utilization and
+hold share. The views and mode reports were written from route-16, which
+is not signed off, so they are not for hand-off. Release 1.2 (commit
+aed3d03) stands as released: `SIGNOFF OPEN` with only the tool row open,
+every target of release 1.1 held, the power aim missed.
+
+Next steps for release 2.0, not taken: find why the flow's global route
+lengthens nets so far beyond the trial route (the two differ in their
+tracks, pad diodes and pin access) and balance the tree on that route;
+buffer the small drivers of long routed nets in the routed repair; and
+give the later repair rounds a setup margin above the 0.2 ns that routing
+again takes.
 
 Known weaknesses, written down and not fixed here:
-- Mutant 18 (a connection memory's read enable held high) survives, in
-  releases 1.0, 1.1 and 1.2 alike. It
-  shows at the ports only in capture mode, through an output that the
-  specification leaves undefined (`doc/test_plan.rst`).
-- Release 1.1's testbench (`tb/`) accepts any self-test end between 2,560
-  and 20,000 cycles, so a self-test that starts a few cycles late passes
-  there. Release 1.2's patched testbench checks the exact edge, and fails
-  with the expected edge moved by one in a scratch copy.
-- The patched testbench places a loss of alignment at cycle E + 3 or
-  E + 4 of a lane clear by its own reading of when a lane takes its
-  sequence bit, which the interface specification leaves open, and no
-  run places a loss next to a status frame's start cycle (test plan,
-  Section 8).
-- The ECO's router moved about 280 nets outside the patch to clear its
-  violations (917 nets routed again, 635 of them with changed pins). A
-  route that holds every other wire was not tried.
+- Mutant 18 (a connection memory's read enable held high) survives in
+  every release. It shows at the ports only in capture mode, through an
+  output that the specification leaves undefined (`doc/test_plan.rst`).
 - Mutant 95 is argued equivalent in the test plan, but the sign-off
   command's proof of it timed out.
+- The testbench places a loss of alignment at cycle E + 3 or E + 4 of a
+  lane by its own reading of when a lane takes its sequence bit, which the
+  interface specification leaves open (test plan, Section 8).
 - Reading the RTL for the interface specification raised two points that
   no test settles. A counter clear in the same cycle as a counted event
   keeps the event in the packet counters and loses it in the lane
@@ -338,19 +346,17 @@ Known weaknesses, written down and not fixed here:
   if lane 0 drifts past its hand-off margin while another lane is the
   reference, because the status queue is then popped before the push;
   the specification assumes lane 0 within its margin.
-- The routed repair routes every signal net again, because the router
-  cannot read back its own pin-access jogs at the macro pins (DRT-1010),
-  and in release 1.1 it does so twice, since routing again left a macro
-  input over its slew limit and a diode on a net of eight loads; it took
-  30 minutes at eight cores in route-11.
-- The kit's extra-rule decks are left out of `make signoff`. They passed
-  on release 1.0's GDS (above) but were not run on release 1.1's or 1.2's.
-- Message IDs FLW 960 to 962 are used in both `flow/checks.tcl` and
-  `flow/eco.tcl`, and FLW 950 in `flow/clock_report.tcl` and
-  `flow/macros.tcl`; release 1.1's flow scripts are left as they are.
-  `flow/eco_function.tcl` of release 1.2 reuses 21 IDs between 965 and
-  997 that other flow scripts also use, so a message ID alone does not
-  name its script. Renumbering it would change the ECO stage's inputs
-  after the release build, so it waits for the next change of the stage.
+- The routed repair routes every signal net again in each round, because
+  the router cannot read back its own pin-access jogs at the macro pins
+  (DRT-1010); four rounds took 71 minutes at eight cores in route-16.
+- The clock check's failure demonstration on release 2.0 failed as it
+  should, but its second condition, that the delayed register ends the
+  skew, did not hold, since the undamaged layout already misses by more.
+- The stage keys hash whole files, comments included, so a change to a
+  comment in a stage's script makes that stage run again. For that reason
+  a wrong count in a comment of `flow/clock_repair.tcl` (about 40 buffers
+  moved; the stage moved 1,222) is left in place and corrected in
+  `runs/release-2.0.rst`.
+- The kit's extra-rule decks were not run on release 1.1, 1.2 or 2.0.
 
 The runs and their records are in `runs/index.rst`.
