@@ -7,17 +7,15 @@ source $::env(FLOW_DIR)/setup.tcl
 set block [flow_block]
 set tech [[ord::get_db] getTech]
 
-# Tracks on the cells' grid
-# The platform's tracks miss the pin grid of the cells, 0.48 um across
-# and 0.42 um upright, which slows pin access in detailed routing.
-foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  set layer [$tech findLayer $name]
-  set grid [$block findTrackGrid $layer]
-  if {$grid ne "NULL"} {
-    odb::dbTrackGrid_destroy $grid
-  }
-  make_tracks $name -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
-}
+# Tracks
+# Up to release 1.2 the tracks were laid on the cells' grid on every
+# layer, 0.48 um across and 0.42 um upright, for pin access. That gives
+# the upright layers Metal2 and Metal4 one eighth fewer tracks than the
+# platform's 0.42 um, and on release 2.0's database a trial route with
+# them read setup -2.66 ns and a latest register of 5.03 ns, against
+# +0.03 and 3.83 ns with the platform's tracks (runs/cts-26.rst); with
+# the cells' grid on Metal1 and Metal2 alone it read -0.94 and 5.17 ns.
+# Routing keeps the platform's tracks.
 
 # Routing supply
 # Metal2 and Metal3 are held back more than the upper layers, so that

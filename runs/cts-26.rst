@@ -150,3 +150,28 @@ tracks (the cells' grid from ``flow/route.tcl``), the pad diodes and pin
 access. The routed repair starts from the extracted layout, where the
 route read setup -3.080 ns, hold -0.357 ns and TNS -88.23 ns before
 repair (``release-2.0.rst``).
+
+6 Tracks
+========
+
+After route-16, the trial route of the tree stage was repeated on
+cts-27's database (``4_cts.odb``) in three sessions of its own at four
+cores, with the same layer settings and only the tracks changed. The
+tree stage's trial route keeps the platform's tracks, while
+``flow/route.tcl`` of route-15 and route-16 laid the cells' grid on every
+layer (0.48 um across, 0.42 um upright), which gives the upright layers
+Metal2 and Metal4 one eighth fewer tracks than the platform's 0.42 um.
+
+============================  ===========  ================  ===========
+Tracks                        Setup (ns)   Skew, all groups  Latest reg.
+============================  ===========  ================  ===========
+Platform's on every layer     +0.03        0.487 ns          3.827 ns
+Cells' grid on Metal1, Metal2 -0.94        1.780 ns          5.173 ns
+Cells' grid on every layer    -2.66        1.614 ns          5.026 ns
+============================  ===========  ================  ===========
+
+Setup is taken before any repair, at slow, in the flow's constraints. The
+cells' grid is therefore the difference between the trial route and the
+flow's global route found in Section 5: the column channels between the
+macro stacks need their upright tracks. After route-16 the flow keeps the
+platform's tracks for routing (``flow/route.tcl``), in run route-17.
