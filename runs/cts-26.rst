@@ -162,13 +162,13 @@ tree stage's trial route keeps the platform's tracks, while
 layer (0.48 um across, 0.42 um upright), which gives the upright layers
 Metal2 and Metal4 one eighth fewer tracks than the platform's 0.42 um.
 
-============================  ===========  ================  ===========
-Tracks                        Setup (ns)   Skew, all groups  Latest reg.
-============================  ===========  ================  ===========
-Platform's on every layer     +0.03        0.487 ns          3.827 ns
-Cells' grid on Metal1, Metal2 -0.94        1.780 ns          5.173 ns
-Cells' grid on every layer    -2.66        1.614 ns          5.026 ns
-============================  ===========  ================  ===========
+==============================  ===========  ================  ===========
+Tracks                          Setup (ns)   Skew, all groups  Latest reg.
+==============================  ===========  ================  ===========
+Platform's on every layer       +0.03        0.487 ns          3.827 ns
+Cells' grid on Metal1, Metal2   -0.94        1.780 ns          5.173 ns
+Cells' grid on every layer      -2.66        1.614 ns          5.026 ns
+==============================  ===========  ================  ===========
 
 Setup is taken before any repair, at slow, in the flow's constraints. The
 cells' grid is therefore the difference between the trial route and the

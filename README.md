@@ -276,7 +276,12 @@ named in its commit.
 Figures in this file come from commit a2ace25 (route-16, signoff-18) for
 release 2.0 and from commit aed3d03 (eco-04, signoff-17) for release 1.2.
 The commits after a2ace25 change records and documents, the Makefile's
-checks step (`make -k`), and nothing that a layout stage reads.
+checks step (`make -k`), and, in commit c406003, the routing tracks
+(`flow/route.tcl`: the platform's tracks in place of the cells' grid,
+which trial routes of route-16's tree showed to be the cause of its long
+routed wires; `runs/cts-26.rst`, Section 6). The layout of c406003,
+route-17, had not finished when this was written, so no figure here
+comes from it.
 
 Release 2.0 is built and is **not signed off**. signoff-18 ended
 `SIGNOFF FAIL phenakite (not signed off): 25 passed; failed: slack,
@@ -322,12 +327,11 @@ is not signed off, so they are not for hand-off. Release 1.2 (commit
 aed3d03) stands as released: `SIGNOFF OPEN` with only the tool row open,
 every target of release 1.1 held, the power aim missed.
 
-Next steps for release 2.0, not taken: find why the flow's global route
-lengthens nets so far beyond the trial route (the two differ in their
-tracks, pad diodes and pin access) and balance the tree on that route;
-buffer the small drivers of long routed nets in the routed repair; and
-give the later repair rounds a setup margin above the 0.2 ns that routing
-again takes.
+Next steps for release 2.0: route-17 routes with the platform's tracks,
+which on trial routes removed the gap between the tree stage's trial
+route and the flow's global route; if misses remain, buffer the small
+drivers of long routed nets in the routed repair, and give the later
+repair rounds a setup margin above the 0.2 ns that routing again takes.
 
 Known weaknesses, written down and not fixed here:
 - Mutant 18 (a connection memory's read enable held high) survives in
