@@ -266,3 +266,30 @@ buffers that stood more than 60 um from their registers, 689 of them more
 than 200 um (cts-27, cts-28). The comment is left as it is, since the
 tree stage hashes its script whole and a corrected comment would make it
 run again.
+
+7 route-17: the platform's tracks
+=================================
+
+route-17 is ``make signoff NUM_CORES=8 JOBS=8`` at commit c406003 in the
+same build folder, which reported every stage up to the tree unchanged and
+routed with the platform's tracks (``runs/cts-26.rst``, Section 6). Its
+global route (0 overflow) read 0.456 ns of skew and a latest register of
+3.811 ns, against 1.488 and 4.914 ns in route-16, and setup -1.445 ns on
+one endpoint (TNS -1.445 ns), where route-16 read -2.492 ns and TNS
+-292.6 ns. Its routed repair so far:
+
+=====================  =========  ========  =========  ==========
+Point                  Setup      Hold      TNS        Slew / cap
+=====================  =========  ========  =========  ==========
+Before repair          -1.037     -0.013    -1.21      27 / 2
+Round 1, repaired      -0.520     +0.054    -0.52      2 / 2
+Round 1, routed        -1.347     +0.032    -1.35      4 / 0
+Round 2, repaired      -0.938     +0.058    -0.94      2 / 0
+Round 2, routed        -1.344     +0.055    -1.34      4 / 0
+Round 3, repaired      -0.874     +0.055    -0.87      2 / 0
+=====================  =========  ========  =========  ==========
+
+One endpoint misses throughout: ``u_core.group[4].u_mbist_agent.fail``,
+reached from ``store_a_q[9]`` through an ``sg13g2_nor4_2`` that drives
+0.32 pF at 4.17 ns of slew on the global route; the setup repair does not
+recover it in any round.
