@@ -100,6 +100,8 @@ cts-29      Clock tree          +0.02     0.00      -0.24      --        --     
 route-15    Routed repair       -1.61     -4.84     -0.06      0         0      --          release-2.0.rst
 route-16    GDS                 -0.12     -0.41     +0.05      0         0      1,043,728   release-2.0.rst
 signoff-18  Whole sign-off      -0.12     -0.41     +0.05      --        0      1,043,728   release-2.0.rst
+route-17    GDS                 -0.83     -0.83     +0.06      0         0      1,038,269   release-2.0.rst
+signoff-19  Whole sign-off      -0.83     -0.83     +0.06      --        1      1,038,269   release-2.0.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -160,7 +162,9 @@ cts-28 was stopped after its balance. route-15 (commit ede508f) was
 stopped in its routed repair's second round, and its slacks are the
 repair's own after its first routing. route-16 is release 2.0 (commit
 a2ace25), with signoff-18 its sign-off, which ended SIGNOFF FAIL
-(``runs/release-2.0.rst``). The trials of placement and global routing
+(``runs/release-2.0.rst``). route-17 (commit c406003) routes on the
+platform's tracks, with signoff-19 its sign-off (SIGNOFF FAIL, one DRC
+marker). The trials of placement and global routing
 that led to release 2.0's routability-driven placement and channel mouths
 were not given run names here; their figures are in the commit messages
 of commits 0a3462e and cc04fc6.

@@ -276,7 +276,7 @@ routed with the platform's tracks (``runs/cts-26.rst``, Section 6). Its
 global route (0 overflow) read 0.456 ns of skew and a latest register of
 3.811 ns, against 1.488 and 4.914 ns in route-16, and setup -1.445 ns on
 one endpoint (TNS -1.445 ns), where route-16 read -2.492 ns and TNS
--292.6 ns. Its routed repair so far:
+-292.6 ns. Its routed repair:
 
 =====================  =========  ========  =========  ==========
 Point                  Setup      Hold      TNS        Slew / cap
@@ -287,9 +287,51 @@ Round 1, routed        -1.347     +0.032    -1.35      4 / 0
 Round 2, repaired      -0.938     +0.058    -0.94      2 / 0
 Round 2, routed        -1.344     +0.055    -1.34      4 / 0
 Round 3, repaired      -0.874     +0.055    -0.87      2 / 0
+Round 3, routed        -0.648     +0.055    -0.65      4 / 0
+Round 4, repaired      -0.356     +0.055    -0.36      2 / 0
+Round 4, routed        -0.828     +0.055    -0.83      3 / 0
 =====================  =========  ========  =========  ==========
 
 One endpoint misses throughout: ``u_core.group[4].u_mbist_agent.fail``,
 reached from ``store_a_q[9]`` through an ``sg13g2_nor4_2`` that drives
 0.32 pF at 4.17 ns of slew on the global route; the setup repair does not
 recover it in any round.
+
+Its sign-off, signoff-19, ended as below.
+
+.. code-block:: text
+
+   SIGNOFF FAIL phenakite (not signed off): 25 passed; failed: drc, slack,
+     electrical; open: routing; not applicable: frozen, rebuilt, levels,
+     faults, record
+   fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.'
+     at (1217.79, 508.56) in phenakite
+   fail setup/func/slow_1p08V_125C: -0.82847 ns (at least 0),
+     u_core.group[4].u_mbist_agent.store_a_q[9]$_DFF_P_/Q to
+     u_core.group[4].u_mbist_agent.fail$_SDFFE_PN0P_/D;
+     1 of 20102 endpoints miss (the same in bist)
+   fail slew/func/slow_1p08V_125C: 3 pins over; worst _77115_/A 3.923 ns
+     (at most 2.507), _77113_/Y 3.913 ns
+   fail slew/func/typ_1p20V_25C: 1 pins over; worst
+     u_core.group[1].u_frame_store.u_sram/B_ADDR[1] 0.7474 ns (at most 0.476)
+   fail slew/func/fast_1p32V_m40C: 1 pins over; worst
+     u_core.group[1].u_frame_store.u_sram/B_ADDR[1] 0.4314 ns (at most 0.38)
+   (the electrical items the same in every mode)
+
+The clock items, failed in signoff-18, all passed (20 of 20), and the
+project's clock check now fails on insertion alone: 3.63 ns (core_clk) and
+3.68 ns (test_clk) at slow against 3.5 ns, with the skew within 0.6 ns at
+both corners. The M2.b marker is new against route-16; whether the
+platform's tracks, which are off the cells' grid on Metal2, cause it was
+not traced. Other figures of route-17 and signoff-19: hold +0.055 ns
+(fast); capture +1.235 ns and shift +2.011 ns at slow by the flow's
+report; hold buffers 2.67% (1,627 cells, 26,550 um2 of 995,890 um2
+without spares); 51,761 cells after synthesis and 55,074 placed; cell
+area 1,038,269 um2; wire 3,612,730 um and 399,879 vias; power 126.37 mW
+at the workload (no breakdown was written); IR in shift 0.18% on each
+rail. The spare check, chain balance (6 x 1,563), shift simulation,
+four-state simulation, utilization (51.68%), top layer, LVS (25 of 25),
+equivalence, gate-level runs (24 of 24), mutants, coverage and IR passed
+as in route-16. The views, mode reports, chain map and spare map in the
+repository were written by route-17's ``make signoff``, as was the
+layout picture; ``runs/power-05.rst`` is route-16's.

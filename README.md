@@ -17,57 +17,56 @@ Release 2.0 is a new base: release 1.2's lost-alignment flags move into the
 RTL, 112 clusters of spare cells (1,790 gates, 298 scan flops) are placed for
 later fixes in metal alone, and status page 0 carries a revision ID whose
 metal part such a fix steps (specification, Section 16). **Release 2.0 is
-built but not signed off**: its sign-off ended `SIGNOFF FAIL` on setup,
-clock port skew and slew, and the project's clock check fails on insertion
-and skew (Status, below). Release 1.2 remains the signed-off release, as
+built but not signed off**: its latest sign-off ended `SIGNOFF FAIL` on one
+setup endpoint, one DRC marker and four slew pins, and the project's clock
+check fails on insertion (Status, below). Release 1.2 remains the signed-off release, as
 far as it was (its figures are beside 2.0's below).
 
 ![Routed layout](runs/phenakite_routed.png)
 
-The picture is the routed layout of release 2.0 (run route-16), drawn from
+The picture is the routed layout of release 2.0 (run route-17), drawn from
 its final GDS with seal ring and fill. The receive band lies along the
 south pads, the transmit band along the north pads, and the twelve macros
 stand in three columns between them.
 
 ## Targets and results
 
-Release 2.0 is the design and flow of commit a2ace25. Its layout, route-16,
-was built by `make signoff NUM_CORES=8 JOBS=8` at that commit. Its layout
-stages took 8,276 s (2 hours 18 minutes) at eight cores; those up to
-detailed routing were built earlier the same day in the same build folder
-from the same inputs, which `make` reported unchanged. Its sign-off run is
-signoff-18
-(`runs/release-2.0.rst`, with every figure and its source). Release 1.2's
-figures come from commit aed3d03 (eco-04 and signoff-17,
-`runs/release-1.2.rst`). The targets are the specification's.
-`runs/signoff.csv` records signoff-18's figures as `phenakite` and
+Release 2.0's current layout is route-17, built by `make signoff
+NUM_CORES=8 JOBS=8` at commit c406003 (routing on the platform's tracks),
+with every stage up to the clock tree reported unchanged from the same
+build folder; its sign-off run is signoff-19. The layout before it,
+route-16 at commit a2ace25 (signoff-18), routed on the cells' grid and
+missed by more; both are in `runs/release-2.0.rst`, with every figure and
+its source. Release 1.2's figures come from commit aed3d03 (eco-04 and
+signoff-17, `runs/release-1.2.rst`). The targets are the specification's.
+`runs/signoff.csv` records signoff-19's figures as `phenakite` and
 signoff-17's as `phenakite_eco`.
 
-| Target | Limit | Release 2.0 (route-16, signoff-18) | Release 1.2 |
-|---|---|---|---|
-| Throughput, each way | 800 Mb/s | 800 Mb/s in, 800 Mb/s out | the same |
-| Testbench, mutants | 26 of 30, 14 of 20 | 16 bench items pass; 29 of 30 and 19 of 20 caught | 12 runs; 29 of 30, 19 of 20 |
-| Gate-level runs | all runs on both netlists | 24 of 24 pass | 24 of 24 |
-| Coverage, lines and branches | 90% | 99.2% of lines, 99.0% of branches | the same |
-| Core clock, func and bist | 7.5 ns | **-0.121 ns** setup at slow, 4 endpoints (TNS -0.41 ns): missed | +0.778 ns |
-| Test clock, capture and shift | 20 ns | +1.233 ns (capture), +1.924 ns (shift) at slow, by the flow's report | +0.961, +1.705 ns |
-| Hold, all modes and corners | 0 ns | +0.047 ns at worst (fast corner); [func](runs/hold-func.rst), [shift](runs/hold-shift.rst) | +0.074 ns |
-| Setup / hold uncertainty | 225 (core), 400 (test) / 50 ps | in the constraints | the same |
-| Skew within a domain and across shift groups | 0.6 ns | **1.22 ns** slow, 0.77 ns fast: missed (`make check-clock-skew`) | 0.27, 0.15 ns |
-| Clock insertion from pad | 3.5 ns | **4.16 ns** (core), 4.20 ns (test) at slow: missed | 3.24, 3.29 ns |
-| Clock port skew (sign-off) | 0.5 ns | **0.699 ns** in bist at slow (`u_mbist_sequencer.done`): missed | met |
-| Hold buffers | under 8% of cell area | 2.90% (1,778 cells) of the cell area without spares | 2.32% |
-| Die area | at most 7,290,000 um2 | 7,288,252 um2 (4,025.28 x 1,810.62 um) | the same |
-| Starting utilization | 52% | 51.68% at global placement after tie sharing, with spares (specification, Section 16.7); 52.15% by the floorplan's count | 52.10% at floorplan |
-| Cells | 64,000 | 51,761 after synthesis, 55,405 placed with spares | 51,384, 50,666 |
-| Scan chains | 6, lengths within 5% | 6 x 1,563 flops in 3 groups (0.00%), shift simulation passes | 1,509 to 1,533 (1.59%) |
-| Static IR drop, shift | 2% per rail | VDD 0.16%, VSS 0.14%; [report](runs/ir-shift.rst) | 0.16%, 0.15% |
-| Static IR drop, functional | 1.6% at the workload's power | VDD 0.536%, VSS 0.615% at 1.25 times the workload; [report](runs/ir-func.rst) | 0.51% |
-| Power at the workload | core at most 87 mW, aim | 127.52 mW, 111.11 mW on the core grid; aim missed; [record](runs/power-05.rst) | 120.88, 104.47 mW |
-| DRC, LVS, density, antenna | no marker | none from the kit's main and density decks; LVS 25 of 25; no antenna net; no router violation | the same |
-| Electrical | the kit's limits | **31 slew and 4 capacitance violations** at slow (worst 3.78 ns against 2.51 ns): missed | none |
-| Signal routing layers | Metal5 at most | no core wire or via above Metal5 (`make check-top-layer`); the command's count of the 54 ports on the bond pads stays open | the same |
-| Spare cells and revision ID | specification, Section 16 | 1,790 gates, 298 flops and 634 ties at 112 of 112 sites, 16 revision ties, every connection as planned (`make check-spares`, [map](doc/spare_map.csv)) | -- |
+| Target | Limit | Release 2.0 (route-17, signoff-19) | Release 2.0 (route-16) | Release 1.2 |
+|---|---|---|---|---|
+| Throughput, each way | 800 Mb/s | 800 Mb/s in, 800 Mb/s out | the same | the same |
+| Testbench, mutants | 26 of 30, 14 of 20 | 16 bench items pass; 29 of 30 and 19 of 20 caught | the same | 29 of 30, 19 of 20 |
+| Gate-level runs | all runs on both netlists | 24 of 24 pass | 24 of 24 | 24 of 24 |
+| Coverage, lines and branches | 90% | 99.2% of lines, 99.0% of branches | the same | the same |
+| Core clock, func and bist | 7.5 ns | **-0.828 ns** setup at slow, 1 endpoint (group 4's BIST fail register): missed | -0.121 ns, 4 endpoints | +0.778 ns |
+| Test clock, capture and shift | 20 ns | +1.235 ns (capture), +2.011 ns (shift) at slow, by the flow's report | +1.233, +1.924 ns | +0.961, +1.705 ns |
+| Hold, all modes and corners | 0 ns | +0.055 ns at worst (fast corner); [func](runs/hold-func.rst), [shift](runs/hold-shift.rst) | +0.047 ns | +0.074 ns |
+| Setup / hold uncertainty | 225 (core), 400 (test) / 50 ps | in the constraints | the same | the same |
+| Skew within a domain and across shift groups | 0.6 ns | 0.55 ns slow, 0.25 ns fast (registers, `make check-clock-skew`) | 1.22, 0.77 ns | 0.27, 0.15 ns |
+| Clock insertion from pad | 3.5 ns | **3.63 ns** (core), 3.68 ns (test) at slow: missed | 4.16, 4.20 ns | 3.24, 3.29 ns |
+| Clock port skew (sign-off) | 0.5 ns | met (clocks 20 of 20) | 0.699 ns in bist | met |
+| Hold buffers | under 8% of cell area | 2.67% (1,627 cells) of the cell area without spares | 2.90% | 2.32% |
+| Die area | at most 7,290,000 um2 | 7,288,252 um2 (4,025.28 x 1,810.62 um) | the same | the same |
+| Starting utilization | 52% | 51.68% at global placement after tie sharing, with spares (specification, Section 16.7); 52.15% by the floorplan's count | the same | 52.10% at floorplan |
+| Cells | 64,000 | 51,761 after synthesis, 55,074 placed with spares | 51,761, 55,405 | 51,384, 50,666 |
+| Scan chains | 6, lengths within 5% | 6 x 1,563 flops in 3 groups (0.00%), shift simulation passes | the same | 1,509 to 1,533 (1.59%) |
+| Static IR drop, shift | 2% per rail | VDD 0.18%, VSS 0.18%; [report](runs/ir-shift.rst) | 0.16%, 0.14% | 0.16%, 0.15% |
+| Static IR drop, functional | 1.6% at the workload's power | VDD 0.535%, VSS 0.637% at 1.25 times the workload; [report](runs/ir-func.rst) | 0.536%, 0.615% | 0.51% |
+| Power at the workload | core at most 87 mW, aim | 126.37 mW in all; aim missed (no breakdown written) | 127.52 mW, core 111.11 mW; [record](runs/power-05.rst) | 120.88, 104.47 mW |
+| DRC, LVS, density, antenna | no marker | **1 marker** (M2.b, Metal2 space, at 1,217.79, 508.56 um); LVS 25 of 25; no antenna net; no router violation | none | none |
+| Electrical | the kit's limits | **3 slew pins** at slow (worst 3.92 ns against 2.51 ns) and one frame store's `B_ADDR[1]` at typical and fast: missed | 31 slew, 4 cap | none |
+| Signal routing layers | Metal5 at most | no core wire or via above Metal5 (`make check-top-layer`); the command's count of the 54 ports on the bond pads stays open | the same | the same |
+| Spare cells and revision ID | specification, Section 16 | 1,790 gates, 298 flops and 634 ties at 112 of 112 sites, 16 revision ties, every connection as planned (`make check-spares`, [map](doc/spare_map.csv)) | the same | -- |
 
 ## Release 2.0: new base with spare cells
 
@@ -93,7 +92,8 @@ signoff-17's as `phenakite_eco`.
   repair stopped release 2.0's first release run with DRT-9419
   (`runs/cts-26.rst`).
 - Routed repair in up to four rounds of repair and routing again
-  (`runs/release-2.0.rst`, Section 4).
+  (`runs/release-2.0.rst`, Section 4), and routing on the platform's
+  tracks in place of the cells' grid (`runs/cts-26.rst`, Section 6).
 
 ## Release 1.2: lost-alignment flags as an ECO
 
@@ -180,8 +180,9 @@ checks on the placed database, and the project's floorplan and scan check
 with its failure demonstration, on 8 cores. On a clean checkout of commit
 a2ace25 with an empty HOME it ended `ci: 8 passed, 0 failed` in 621 s
 (10 minutes), run at low priority beside the project's checks; the
-commits after a2ace25 change nothing that CI runs but the Makefile's
-`signoff` target, which CI does not call.
+commits after a2ace25 change nothing that CI runs: only records, the
+Makefile's `signoff` target and `flow/route.tcl`, which CI does not
+reach.
 
 Other targets:
 
@@ -273,65 +274,59 @@ named in its commit.
 
 ## Status
 
-Figures in this file come from commit a2ace25 (route-16, signoff-18) for
-release 2.0 and from commit aed3d03 (eco-04, signoff-17) for release 1.2.
-The commits after a2ace25 change records and documents, the Makefile's
-checks step (`make -k`), and, in commit c406003, the routing tracks
-(`flow/route.tcl`: the platform's tracks in place of the cells' grid,
-which trial routes of route-16's tree showed to be the cause of its long
-routed wires; `runs/cts-26.rst`, Section 6). The layout of c406003,
-route-17, had not finished when this was written, so no figure here
-comes from it.
+Figures in this file come from commit c406003 (route-17, signoff-19) and
+commit a2ace25 (route-16, signoff-18) for release 2.0, and from commit
+aed3d03 (eco-04, signoff-17) for release 1.2. The commits after c406003
+change records and documents only.
 
-Release 2.0 is built and is **not signed off**. signoff-18 ended
-`SIGNOFF FAIL phenakite (not signed off): 25 passed; failed: slack,
-clocks, electrical; open: routing`. Open, with their causes as far as
-they were found:
+Release 2.0 is built and is **not signed off**. signoff-19 ended
+`SIGNOFF FAIL phenakite (not signed off): 25 passed; failed: drc, slack,
+electrical; open: routing`. Open, with their causes as far as they were
+found:
 
-- Setup in func and bist: -0.121 ns at slow on 4 endpoints of the
-  configuration unit. Each round of the routed repair meets setup with its
-  0.03 ns margin, and routing every net again loses 0.1 to 0.2 ns.
-- Clock: insertion 4.16 ns and skew 1.22 ns at slow against 3.5 and
-  0.6 ns, and the port skew of `u_mbist_sequencer.done` in bist (0.699 ns
-  against 0.5 ns). The tree read 3.863 ns and 0.525 ns on the tree stage's
-  trial route but 4.914 ns and 1.488 ns on the flow's own global route of
-  the same database: the flow's global and detailed routes give clock and
-  signal nets far longer wires than the trial route (one net with its pins
-  within 145 um went round a whole macro stack). On its trial route
-  release 2.0's latest register (3.863 ns) is also later than release
-  1.1's tree in cts-19 (3.33 ns). Neither cause was fixed.
-- Electrical: 31 slew and 4 capacitance violations at slow, on small
-  drivers of two-pin nets between a column channel and the central
-  channel that the design repair leaves in every round.
+- Setup in func and bist: -0.828 ns at slow on one endpoint,
+  `u_core.group[4].u_mbist_agent.fail`, reached through an
+  `sg13g2_nor4_2` that drives a long net; no round of the routed repair
+  recovers it, and routing again moves it by up to 0.8 ns.
+- Clock insertion: 3.63 ns (core) and 3.68 ns (test) at slow against
+  3.5 ns; the skew is within its limit. Release 2.0's tree is later than
+  release 1.1's already on the tree stage's trial route (3.81 to 3.86 ns
+  against 3.33 ns in cts-19); the cause of the later taps was not traced.
+- DRC: one Metal2 spacing marker (M2.b) at (1,217.79, 508.56) um, new with
+  the platform's tracks; not traced.
+- Electrical: three slew pins at slow on the same long net, and one frame
+  store's `B_ADDR[1]` over its limit at typical and fast.
+- route-16, before the change of tracks, missed by more (setup -0.121 ns
+  on 4 endpoints, clock port skew, 31 slew pins, insertion 4.16 ns, skew
+  1.22 ns): the cells' grid on every layer cost the column channels one
+  eighth of their upright tracks (`runs/cts-26.rst`, Section 6).
 - `routing:top_layer` (`signoff/pending`) stays open with a reason that
   starts with `tool:`. The sign-off command counts the 54 signal ports,
   which sit on the bond pads' TopMetal2 as every padded chip of this kit
   has them, against the Metal5 bound. It was tried again in signoff-18 and
-  still counts them. The project's `make check-top-layer`
+  signoff-19 and still counts them. The project's `make check-top-layer`
   (`scripts/check_top_layer.py`) stands in: it fails on any signal or
   clock wire or via above Metal5 outside the pad cells, found none on
-  route-16, and is seen to fail on a damaged copy in `make check-faults`.
-- Power aim: 111.11 mW on the core grid at the workload in release 2.0
-  (104.47 mW in release 1.2), against the aim of 87 mW. The register
+  route-17, and is seen to fail on a damaged copy in `make check-faults`.
+- Power aim: 126.37 mW at the workload in release 2.0 (route-17), against
+  a core aim of 87 mW; release 1.2's core took 104.47 mW. The register
   clock gates that a trial put at 70.20 mW missed the clock limits in
   three layouts of release 1.1 and are not in the design.
 
-Closed in release 2.0 (route-16, signoff-18 and the project's checks):
+Closed in release 2.0 (route-17, signoff-19 and the project's checks):
 the spare cells and revision ties, every connection as planned; hold in
-every mode and corner; equivalence with the RTL's netlist and the RTL
-check; DRC of the main and density decks, LVS, antenna and router checks;
-IR drop in both cases; every gate-level run, the bench, the mutant bars
-and coverage; chain balance and the shift simulation; utilization and
-hold share. The views and mode reports were written from route-16, which
-is not signed off, so they are not for hand-off. Release 1.2 (commit
+every mode and corner; clock skew and port skew; equivalence with the
+RTL's netlist and the RTL check; LVS, antenna and router checks; IR drop
+in both cases; every gate-level run, the bench, the mutant bars and
+coverage; chain balance and the shift simulation; utilization and hold
+share. The views, mode reports, chain map and spare map were written from
+route-17, which is not signed off, so they are not for hand-off. Release 1.2 (commit
 aed3d03) stands as released: `SIGNOFF OPEN` with only the tool row open,
 every target of release 1.1 held, the power aim missed.
 
-Next steps for release 2.0: route-17 routes with the platform's tracks,
-which on trial routes removed the gap between the tree stage's trial
-route and the flow's global route; if misses remain, buffer the small
-drivers of long routed nets in the routed repair, and give the later
-repair rounds a setup margin above the 0.2 ns that routing again takes.
+Next steps for release 2.0, not taken: buffer the small drivers of long
+routed nets in the routed repair (group 4's BIST compare net), find why
+the taps are later than release 1.1's, and trace the M2.b marker.
 
 Known weaknesses, written down and not fixed here:
 - Mutant 18 (a connection memory's read enable held high) survives in
@@ -353,9 +348,12 @@ Known weaknesses, written down and not fixed here:
 - The routed repair routes every signal net again in each round, because
   the router cannot read back its own pin-access jogs at the macro pins
   (DRT-1010); four rounds took 71 minutes at eight cores in route-16.
-- The clock check's failure demonstration on release 2.0 failed as it
-  should, but its second condition, that the delayed register ends the
-  skew, did not hold, since the undamaged layout already misses by more.
+- The clock check's failure demonstration is a listed miss on release
+  2.0. On route-16 the damaged copy failed, but the delayed register did
+  not end the skew, since the layout already missed by more; on route-17
+  the damaged copy failed on insertion only, not on skew as the
+  demonstration expects (`make check-fault-clock-skew`: "not the expected
+  failure").
 - The stage keys hash whole files, comments included, so a change to a
   comment in a stage's script makes that stage run again. For that reason
   a wrong count in a comment of `flow/clock_repair.tcl` (about 40 buffers
