@@ -178,11 +178,9 @@ bench, mutant and coverage checks on 6 cores, and beside them the physical
 flow through placement with its checks, the sign-off command's early
 checks on the placed database, and the project's floorplan and scan check
 with its failure demonstration, on 8 cores. On a clean checkout of commit
-a2ace25 with an empty HOME it ended `ci: 8 passed, 0 failed` in 621 s
-(10 minutes), run at low priority beside the project's checks; the
-commits after a2ace25 change nothing that CI runs: only records, the
-Makefile's `signoff` target and `flow/route.tcl`, which CI does not
-reach.
+1213dcf with an empty HOME it ended `ci: 8 passed, 0 failed` in 693 s
+(12 minutes), alone on the machine; on one of commit a2ace25 it took
+621 s at low priority beside the project's checks.
 
 Other targets:
 
