@@ -228,8 +228,17 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export ROUTED_REPAIR   = 1
 export ECO_HOLD_MARGIN = 0.05
 
-# Rounds of repair and routing again at most, the first included
+# Rounds of repair and routing again at most, the first included, and
+# the setup margin of the rounds after the first, in ns: routing again
+# after rounds at 0.03 ns left setup at -0.108, -0.192 and -0.120 ns
+# (route-16)
 export ECO_ROUNDS = 4
+export ECO_ROUND_SETUP_MARGIN = 0.2
+
+# Clock insertion from the pad that the routed repair trims the latest
+# registers to, in ns at slow: the specification's 3.5 ns less the test
+# clock's 0.05 ns of later pad and 0.05 ns for routing again (route-17)
+export ECO_INSERTION_TARGET = 3.40
 
 # ------------------------------------------------------------------
 # Finishing

@@ -14,7 +14,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Extraction
 # One extraction, with capacitance scaled by 1.12 at the slow corner and
-# 0.88 at the fast one, as sign-off gives its corners.
+# 0.88 at the fast one, as sign-off gives its corners. A net that the
+# repair changes is then judged by wire load models, which give it no
+# wire (EST-0027). Placement estimates read in ahead of the extraction
+# would give such nets a wire, but then any netlist edit made here
+# through the database, such as the local buffers below, stops the next
+# repair with EST-0104 (a trial on route-17's database).
 proc extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
@@ -56,10 +61,75 @@ set gates [group_gates]
 set means [lmap gate $gates {mean [lindex [leaf_arrivals [gate_net $gate]] 0]}]
 utl::info FLW 1059 "Register mean arrival per group: [lmap m $means {format %.3f $m}] ns."
 set latest [lsearch -exact $means [tcl::mathfunc::max {*}$means]]
-if {[lindex $means $latest] - [tcl::mathfunc::min {*}$means] >= 0.1 &&
-    [remove_ahead [[lindex $gates $latest] findITerm CLK]]} {
+# Balance buffers come out through the resizer's remove_buffers.
+proc balance_buffer_ahead {iterm} {
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "NULL" || ![string match clock_delay* [$driver getName]]
+      || [[$driver getMaster] getName] ne "sg13g2_buf_2"} {
+    return ""
+  }
+  return [$driver getName]
+}
+set ahead [balance_buffer_ahead [[lindex $gates $latest] findITerm CLK]]
+if {[lindex $means $latest] - [tcl::mathfunc::min {*}$means] >= 0.1 && $ahead ne ""} {
+  remove_buffers $ahead
   utl::info FLW 1060 "Balance buffer ahead of [[lindex $gates $latest] getName] removed."
 }
+
+# Insertion trim
+# The tree stage balances the taps on a trial route by buffers ahead of
+# the early leaves, up to three a leaf. Once routed and extracted, the
+# leaves of group 1's column and south taps came out latest, up to
+# 3.78 ns at slow against 3.67 ns in group 2, and with the test clock's
+# pad 0.05 ns later they set an insertion of 3.68 ns against the
+# specification's 3.5 ns (route-17). Every register or macro clock pin
+# whose insertion from the clock pad is over ECO_INSERTION_TARGET loses
+# the balance buffers on its path, nearest the pin first, until the
+# buffers taken out add up to its excess. The pins below them stay later
+# than the earliest register, so skew only falls.
+proc balance_buffers_above {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![tree_cell $driver]} {
+      break
+    }
+    if {[string match clock_delay* [$driver getName]] && [[$driver getMaster] getName] eq "sg13g2_buf_2"} {
+      set delay [expr {[get_property [get_pins [$driver getName]/X] arrival_max_rise]
+                       - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+      lappend path [list $driver $delay]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $path
+}
+set pad_arrival [get_property [get_pins u_pad_core_clk/pad] arrival_max_rise]
+set trim [dict create]
+set trimmed_pins 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || "core_clk" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
+    continue
+  }
+  set excess [expr {$arrival - $pad_arrival - $::env(ECO_INSERTION_TARGET)}]
+  if {$excess <= 0} {
+    continue
+  }
+  incr trimmed_pins
+  foreach step [balance_buffers_above [sta::sta_to_db_pin $pin]] {
+    lassign $step driver delay
+    if {$excess <= 0} {
+      break
+    }
+    dict set trim [$driver getName] 1
+    set excess [expr {$excess - $delay}]
+  }
+}
+if {[dict size $trim] > 0} {
+  remove_buffers {*}[dict keys $trim]
+}
+utl::info FLW 1061 "Insertion trim: $trimmed_pins clock pins over [format %.2f $::env(ECO_INSERTION_TARGET)] ns from the pad, [dict size $trim] balance buffers removed."
 
 # Pins and places of every signal net, to find the nets that repair touches
 proc net_pins {} {
@@ -136,6 +206,7 @@ proc buffer_loads {net loads name} {
 # returns how many buffers went in
 set ::local_count 0
 proc local_buffers {} {
+  array set driven {}
   set text [sta::redirect_string_begin; report_check_types -max_slew -max_fanout -violators; sta::redirect_string_end]
   set added 0
   set section ""
@@ -149,6 +220,66 @@ proc local_buffers {} {
     if {$section eq "slew" && [string match *u_sram/* $pin]} {
       set iterm [odb_pin $pin]
       buffer_loads [$iterm getNet] [list $iterm] eco_pin_buffer_$::local_count
+      incr ::local_count
+      incr added
+    } elseif {$section eq "slew" && [string first / $pin] > 0} {
+      # A signal net that the global router took round a macro stack
+      # reads short to the design repair, which judges a net that it
+      # touches without its routed wire, and keeps its small driver
+      # (route-17: a NOR4 of group 4's BIST compare drove 0.27 pF round a
+      # frame store, 3.9 ns of slew against 2.5 ns, through four
+      # rounds). A buffer beside the driver takes over all its loads and
+      # drives the long wire.
+      set net [[odb_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] ||
+          [info exists driven([$net getName])]} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock] ||
+          [string match PAD* [[$driver getMaster] getType]] || [string match eco_driver_buffer_* [$driver getName]]} {
+        continue
+      }
+      set driven([$net getName]) 1
+      set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+      }]
+      buffer_loads $net $loads eco_driver_buffer_$::local_count
+      [[flow_block] findInst eco_driver_buffer_$::local_count] setLocation {*}[$driver getOrigin]
+      incr ::local_count
+      incr added
+    } elseif {$section eq "fanout" && [string first / $pin] > 0 &&
+              [[[odb_pin $pin] getNet] getSigType] eq "CLOCK"} {
+      # A clock net over the fanout limit: the antenna repair of global
+      # routing put eight diodes on the net of group 4's frame store
+      # clock pins. A buffer in series, as for a signal net, put 0.25 ns
+      # more on those pins and made them the latest of the design
+      # (route-17: 3.92 ns, insertion 3.63 ns). The tree buffer that
+      # drives the net is cloned instead, and the clone takes the half of
+      # the loads further east, so the pins keep their arrival.
+      set net [[odb_pin $pin] getNet]
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![tree_cell $driver]} {
+        continue
+      }
+      set loads [lsort -integer -index 1 [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        list $iterm [lindex [inst_center [$iterm getInst]] 0]
+      }]]
+      set name eco_clock_clone_$::local_count
+      set clone [odb::dbInst_create [flow_block] [$driver getMaster] $name]
+      set output [odb::dbNet_create [flow_block] ${name}_net]
+      $output setSigType CLOCK
+      [$clone findITerm A] connect [[$driver findITerm A] getNet]
+      [$clone findITerm X] connect $output
+      foreach entry [lrange $loads [expr {[llength $loads] / 2}] end] {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $clone setLocation {*}[$driver getOrigin]
+      $clone setPlacementStatus PLACED
       incr ::local_count
       incr added
     } elseif {$section eq "fanout" && [string first / $pin] > 0} {
@@ -296,7 +427,7 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
-  repair_timing -setup -setup_margin 0.03 -repair_tns 100 -match_cell_footprint -verbose
+  repair_timing -setup -setup_margin $::env(ECO_ROUND_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
   set added [local_buffers]
   utl::info FLW 1050 "Round $round: $added local buffers."
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
