@@ -153,12 +153,6 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair
-# Margins cover the change that routing every net again brings.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -match_cell_footprint -verbose
-
 # Local buffers
 # repair_design left seven macro inputs over their slew limit of 0.6 ns
 # at the end of long shared nets, and two nets at a fanout of 12
@@ -322,8 +316,19 @@ proc local_buffers {} {
   }
   return $added
 }
+
+# Repair
+# The local buffers go in first, while every net's parasitics are still
+# the extraction's: a net that the design repair has changed reads no
+# wire afterwards (EST-0027), so in route-18 the frame store inputs
+# behind the repair's wire buffers read under their limit after the
+# repair in every round and 1.0 to 1.25 ns against 0.595 ns once routed
+# again. Margins cover the change that routing every net again brings.
+global_route -start_incremental
 set added [local_buffers]
 utl::info FLW 1058 "$added local buffers at macro pins and wide drivers."
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
 summary "After repair, before routing"
 
@@ -426,10 +431,10 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
-  repair_timing -setup -setup_margin $::env(ECO_ROUND_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
   set added [local_buffers]
   utl::info FLW 1050 "Round $round: $added local buffers."
+  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+  repair_timing -setup -setup_margin $::env(ECO_ROUND_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
   summary "Round $round, before routing"
   route_again $masters_before $pins_before
