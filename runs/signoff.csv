@@ -4,19 +4,19 @@ phenakite,bench_rx_mbps,800
 phenakite,bench_tx_mbps,800
 phenakite,bench_window_end_ns,140936
 phenakite,bench_window_start_ns,99536
-phenakite,cell_area_um2,1.03827e+06
+phenakite,cell_area_um2,1.03812e+06
 phenakite,core_area_um2,3.67987e+06
 phenakite,die_area_um2,7.28825e+06
 phenakite,excepted_endpoints,96
 phenakite,exceptions,16
-phenakite,hold_slack_ns,0.054521
+phenakite,hold_slack_ns,0.042503
 phenakite,max_delays_ns,2.5
 phenakite,period_ns,7.5
-phenakite,power_mw,126.369
-phenakite,setup_slack_ns,-0.828472
+phenakite,power_mw,126.124
+phenakite,setup_slack_ns,0.20854
 phenakite,synth_cells,51761
 phenakite,timed_endpoints,77251
-phenakite,wire_length_um,3.61273e+06
+phenakite,wire_length_um,3.60997e+06
 phenakite_eco,bench_cycles,18795
 phenakite_eco,bench_rx_mbps,800
 phenakite_eco,bench_tx_mbps,800

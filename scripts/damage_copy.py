@@ -128,7 +128,11 @@ dict for {kind iterms} $picked {
 write_db {%(out)s}
 """
 
-# A chain of delay cells ahead of one group 1 register's clock pin
+# A chain of delay cells ahead of one group 1 register's clock pin. The
+# search goes down through the tree's buffers, inverters, delay cells and
+# clock gates only, and takes a register's CLK pin: descending through
+# any cell reached a macro's data outputs on route-19 and delayed a
+# register's D pin, so the damaged copy passed.
 LATE_CLOCK = DELAY_CELL + r"""
 read_db {%(database)s}
 proc first_register {net} {
@@ -137,8 +141,12 @@ proc first_register {net} {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       return $iterm
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master]} {
+      continue
     }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
