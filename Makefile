@@ -7,6 +7,11 @@ CONFIG     := signoff/phenakite.toml
 JOBS       ?= 8
 PYTHON     ?= python3
 
+# Python reads text as UTF-8 whatever the locale: a build with no locale
+# set (an empty environment) read the kit's seal ring script as ASCII and
+# stopped at its first non-ASCII byte
+export PYTHONUTF8 := 1
+
 .PHONY: all test ci ci-function ci-flow bench mutants coverage model model-test check-floorplan \
         check-floorplan-fault early pinout pinout-only signoff clean
 

@@ -24,7 +24,7 @@ dbu = layout.dbu
 # The kit's script reads its width along y and its height along x, so
 # the die's sides are passed crossed.
 seal_file = output + ".seal.gds"  # noqa: F821
-exec(open(sealring).read(), {"width": die_box.height(), "height": die_box.width(),  # noqa: F821
+exec(open(sealring, encoding="utf-8").read(), {"width": die_box.height(), "height": die_box.width(),  # noqa: F821
                              "output": seal_file, "offset_x": die_box.left, "offset_y": die_box.bottom,
                              "__name__": "sealring"})
 names_before = {cell.name for cell in layout.each_cell()}
