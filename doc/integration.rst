@@ -32,13 +32,14 @@ cells for metal-only changes. It keeps the die, pad ring, pinout, modes,
 constraints and macro places of release 1.1, so a board and its software
 for release 1.2 serve it unchanged. Its placement, clock tree and routing
 are new, so its chains are longer by the spare flops and its figures are
-its own (run record of release 2.0, and the README). Its latest layout,
-route-17, is built but not signed off: its sign-off signoff-19 ended
-``SIGNOFF FAIL`` on one setup endpoint (-0.828 ns at slow), one DRC
-marker and four slew pins, and its clock tree misses the insertion limit
-(3.63 ns at slow against 3.5 ns). The views of Section 9 were written
-from route-17 for trial use only; release 1.2's remain the hand-off views
-until release 2.0 is signed off.
+its own (run record of release 2.0, and the README). Its layout,
+route-19 (commit 36bba27), is signed off as far as release 1.2 was: its
+sign-off signoff-20 ended ``SIGNOFF OPEN`` with 28 checks passed and only
+the routing check's top-layer item open, the command's count of the ports
+on the bond pads (Section 11), and the project's checks pass, the clock
+check at 3.37 ns of insertion (3.42 ns on the test clock) and 0.44 ns of
+skew at slow. The views of Section 9 are written from route-19 and are
+the hand-off views of release 2.0.
 
 Release 1.2 adds a lost-alignment flag per lane to status page 0, in slots
 56 to 79 (Phenakite-CDR interface specification, Sections 9 and 13.5). A
@@ -302,7 +303,7 @@ In route-06 a full load or unload takes 3 x 1,510 = 4,530 edges (90.6 us at
 the first bit shifted in is a pad bit. In release 1.2 chain 1 holds the 24
 lost-alignment flags as well, 1,533 flops, so a full load or unload takes
 3 x 1,533 = 4,599 edges (92.0 us), and the shorter chains take pad bits
-first. In release 2.0 (route-16 and route-17) every chain holds 1,563 flops, the
+first. In release 2.0 (route-16 to route-19) every chain holds 1,563 flops, the
 spare flops of its group among them, so a full load or unload takes
 3 x 1,563 = 4,689 edges (93.8 us).
 
@@ -314,7 +315,7 @@ from west to east, split by flop count, and group *g* holds chains 2 *g* and
 2 *g* + 1, so no chain crosses a group. Together the chains hold every flop
 except the synchronizers' first stages and the shift sequencer. In route-06
 they hold 1,509 or 1,510 flops and the group bounds lie at x = 1,552.6 um and
-x = 2,515.3 um; in release 2.0 (route-16 and route-17) they hold 1,563 flops each and
+x = 2,515.3 um; in release 2.0 (route-16 to route-19) they hold 1,563 flops each and
 the bounds lie at x = 1,506.3 um and x = 2,550.5 um. The length, group, test-clock edge and scan pins of each chain
 are given in the Pinout and chain map, Section 2, which is generated from the
 flow's chain report.

@@ -102,6 +102,11 @@ route-16    GDS                 -0.12     -0.41     +0.05      0         0      
 signoff-18  Whole sign-off      -0.12     -0.41     +0.05      --        0      1,043,728   release-2.0.rst
 route-17    GDS                 -0.83     -0.83     +0.06      0         0      1,038,269   release-2.0.rst
 signoff-19  Whole sign-off      -0.83     -0.83     +0.06      --        1      1,038,269   release-2.0.rst
+route-18    Routed repair       +0.20     0.00      +0.06      0         --     --          release-2.0.rst
+route-19    GDS                 +0.21     0.00      +0.04      0         0      1,038,122   release-2.0.rst
+signoff-20  Whole sign-off      +0.21     0.00      +0.04      --        0      1,038,122   release-2.0.rst
+route-20    GDS                 +0.21     0.00      +0.04      0         0      1,038,122   release-2.0.rst
+signoff-21  Whole sign-off      +0.21     0.00      +0.04      --        0      1,038,122   release-2.0.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -160,11 +165,21 @@ placement estimate (hold at slow), those of cts-27 too (hold the worse of
 the two corners), and those of cts-29 the trial route's after its repair;
 cts-28 was stopped after its balance. route-15 (commit ede508f) was
 stopped in its routed repair's second round, and its slacks are the
-repair's own after its first routing. route-16 is release 2.0 (commit
-a2ace25), with signoff-18 its sign-off, which ended SIGNOFF FAIL
+repair's own after its first routing. route-16 (commit a2ace25) is
+release 2.0's first whole build, with signoff-18 its sign-off, which ended SIGNOFF FAIL
 (``runs/release-2.0.rst``). route-17 (commit c406003) routes on the
 platform's tracks, with signoff-19 its sign-off (SIGNOFF FAIL, one DRC
 marker). The trials of placement and global routing
 that led to release 2.0's routability-driven placement and channel mouths
 were not given run names here; their figures are in the commit messages
 of commits 0a3462e and cc04fc6.
+
+route-18 (commit e87436a) was stopped in its routed repair's
+third round; its slacks are those after round 2. route-19 (commit 36bba27)
+is release 2.0 from route-17's detailed route, with signoff-20 its
+sign-off (SIGNOFF OPEN, only the tool row open). route-20 is the release
+run of release 2.0: ``make signoff`` in a clean clone of commit 36bba27
+with an empty build folder, whose final database is identical to
+route-19's; its GDS stage stopped on the locale, and the clone, brought to
+commit d623b44, built the GDS and ran signoff-21 (SIGNOFF OPEN, only the
+tool row open, the lock not applicable in the clone).

@@ -16,57 +16,62 @@ taken to tapeout with staggered-shift scan in six chains.
 Release 2.0 is a new base: release 1.2's lost-alignment flags move into the
 RTL, 112 clusters of spare cells (1,790 gates, 298 scan flops) are placed for
 later fixes in metal alone, and status page 0 carries a revision ID whose
-metal part such a fix steps (specification, Section 16). **Release 2.0 is
-built but not signed off**: its latest sign-off ended `SIGNOFF FAIL` on one
-setup endpoint, one DRC marker and four slew pins, and the project's clock
-check fails on insertion (Status, below). Release 1.2 remains the signed-off release, as
-far as it was (its figures are beside 2.0's below).
+metal part such a fix steps (specification, Section 16). Release 2.0 is
+signed off as far as release 1.2 was: its sign-off ends `SIGNOFF OPEN` with
+only the command's count of the bond-pad ports open (a `tool:` row), and
+the project's checks pass (Status, below).
 
 ![Routed layout](runs/phenakite_routed.png)
 
-The picture is the routed layout of release 2.0 (run route-17), drawn from
+The picture is the routed layout of release 2.0 (run route-19), drawn from
 its final GDS with seal ring and fill. The receive band lies along the
 south pads, the transmit band along the north pads, and the twelve macros
 stand in three columns between them.
 
 ## Targets and results
 
-Release 2.0's current layout is route-17, built by `make signoff
-NUM_CORES=8 JOBS=8` at commit c406003 (routing on the platform's tracks),
-with every stage up to the clock tree reported unchanged from the same
-build folder; its sign-off run is signoff-19. The layout before it,
-route-16 at commit a2ace25 (signoff-18), routed on the cells' grid and
-missed by more; both are in `runs/release-2.0.rst`, with every figure and
-its source. Release 1.2's figures come from commit aed3d03 (eco-04 and
-signoff-17, `runs/release-1.2.rst`). The targets are the specification's.
-`runs/signoff.csv` records signoff-19's figures as `phenakite` and
+Release 2.0's layout is built by commit 36bba27. Its figures below are
+those of route-19, built by `make signoff NUM_CORES=8 JOBS=8` at that
+commit in the development build folder, from route-17's detailed route;
+its sign-off run is signoff-20. The release run, route-20, is the same
+command in a clean clone of 36bba27 with an empty build folder and an empty
+HOME; its final database is identical to route-19's, and after its GDS
+stage stopped on the locale (fixed in commit d623b44, to which the clone
+was brought) its sign-off signoff-21 gave the same figures
+(`runs/release-2.0.rst`, Section 1). The layout before it, route-17
+at commit c406003 (signoff-19), missed setup, one DRC marker, four slew
+pins and the clock insertion; it and route-16 are in
+`runs/release-2.0.rst`, with every figure and its source. Release 1.2's
+figures come from commit aed3d03 (eco-04 and signoff-17,
+`runs/release-1.2.rst`). The targets are the specification's.
+`runs/signoff.csv` records signoff-20's figures as `phenakite` and
 signoff-17's as `phenakite_eco`.
 
-| Target | Limit | Release 2.0 (route-17, signoff-19) | Release 2.0 (route-16) | Release 1.2 |
+| Target | Limit | Release 2.0 (route-19, signoff-20) | Release 2.0 (route-17) | Release 1.2 |
 |---|---|---|---|---|
 | Throughput, each way | 800 Mb/s | 800 Mb/s in, 800 Mb/s out | the same | the same |
 | Testbench, mutants | 26 of 30, 14 of 20 | 16 bench items pass; 29 of 30 and 19 of 20 caught | the same | 29 of 30, 19 of 20 |
 | Gate-level runs | all runs on both netlists | 24 of 24 pass | 24 of 24 | 24 of 24 |
 | Coverage, lines and branches | 90% | 99.2% of lines, 99.0% of branches | the same | the same |
-| Core clock, func and bist | 7.5 ns | **-0.828 ns** setup at slow, 1 endpoint (group 4's BIST fail register): missed | -0.121 ns, 4 endpoints | +0.778 ns |
-| Test clock, capture and shift | 20 ns | +1.235 ns (capture), +2.011 ns (shift) at slow, by the flow's report | +1.233, +1.924 ns | +0.961, +1.705 ns |
-| Hold, all modes and corners | 0 ns | +0.055 ns at worst (fast corner); [func](runs/hold-func.rst), [shift](runs/hold-shift.rst) | +0.047 ns | +0.074 ns |
+| Core clock, func and bist | 7.5 ns | +0.209 ns setup at slow | -0.828 ns, 1 endpoint | +0.778 ns |
+| Test clock, capture and shift | 20 ns | +1.222 ns (capture), +2.014 ns (shift) at slow | +1.235, +2.011 ns | +0.961, +1.705 ns |
+| Hold, all modes and corners | 0 ns | +0.043 ns at worst (fast corner); [func](runs/hold-func.rst), [shift](runs/hold-shift.rst) | +0.055 ns | +0.074 ns |
 | Setup / hold uncertainty | 225 (core), 400 (test) / 50 ps | in the constraints | the same | the same |
-| Skew within a domain and across shift groups | 0.6 ns | 0.55 ns slow, 0.25 ns fast (registers, `make check-clock-skew`) | 1.22, 0.77 ns | 0.27, 0.15 ns |
-| Clock insertion from pad | 3.5 ns | **3.63 ns** (core), 3.68 ns (test) at slow: missed | 4.16, 4.20 ns | 3.24, 3.29 ns |
-| Clock port skew (sign-off) | 0.5 ns | met (clocks 20 of 20) | 0.699 ns in bist | met |
-| Hold buffers | under 8% of cell area | 2.67% (1,627 cells) of the cell area without spares | 2.90% | 2.32% |
+| Skew within a domain and across shift groups | 0.6 ns | 0.44 ns slow, 0.23 ns fast (registers, `make check-clock-skew`) | 0.55, 0.25 ns | 0.27, 0.15 ns |
+| Clock insertion from pad | 3.5 ns | 3.37 ns (core), 3.42 ns (test) at slow | 3.63, 3.68 ns: missed | 3.24, 3.29 ns |
+| Clock port skew (sign-off) | 0.5 ns | 0.208 ns (clocks 20 of 20) | met | met |
+| Hold buffers | under 8% of cell area | 2.65% (1,620 cells) of the cell area without spares | 2.67% | 2.32% |
 | Die area | at most 7,290,000 um2 | 7,288,252 um2 (4,025.28 x 1,810.62 um) | the same | the same |
 | Starting utilization | 52% | 51.68% at global placement after tie sharing, with spares (specification, Section 16.7); 52.15% by the floorplan's count | the same | 52.10% at floorplan |
-| Cells | 64,000 | 51,761 after synthesis, 55,074 placed with spares | 51,761, 55,405 | 51,384, 50,666 |
+| Cells | 64,000 | 51,761 after synthesis, 55,015 placed with spares | 51,761, 55,074 | 51,384, 50,666 |
 | Scan chains | 6, lengths within 5% | 6 x 1,563 flops in 3 groups (0.00%), shift simulation passes | the same | 1,509 to 1,533 (1.59%) |
-| Static IR drop, shift | 2% per rail | VDD 0.18%, VSS 0.18%; [report](runs/ir-shift.rst) | 0.16%, 0.14% | 0.16%, 0.15% |
-| Static IR drop, functional | 1.6% at the workload's power | VDD 0.535%, VSS 0.637% at 1.25 times the workload; [report](runs/ir-func.rst) | 0.536%, 0.615% | 0.51% |
-| Power at the workload | core at most 87 mW, aim | 126.37 mW in all; aim missed (no breakdown written) | 127.52 mW, core 111.11 mW; [record](runs/power-05.rst) | 120.88, 104.47 mW |
-| DRC, LVS, density, antenna | no marker | **1 marker** (M2.b, Metal2 space, at 1,217.79, 508.56 um); LVS 25 of 25; no antenna net; no router violation | none | none |
-| Electrical | the kit's limits | **3 slew pins** at slow (worst 3.92 ns against 2.51 ns) and one frame store's `B_ADDR[1]` at typical and fast: missed | 31 slew, 4 cap | none |
+| Static IR drop, shift | 2% per rail | VDD 0.18%, VSS 0.18%; [report](runs/ir-shift.rst) | 0.18%, 0.18% | 0.16%, 0.15% |
+| Static IR drop, functional | 1.6% at the workload's power | VDD 0.532%, VSS 0.635% at 1.25 times the workload; [report](runs/ir-func.rst) | 0.535%, 0.637% | 0.51% |
+| Power at the workload | core at most 87 mW, aim | 126.12 mW, core 109.71 mW; aim missed; [record](runs/power-06.rst) | 126.37 mW | 120.88, 104.47 mW |
+| DRC, LVS, density, antenna | no marker | none; LVS 25 of 25; no antenna net; no router violation | 1 marker (M2.b) | none |
+| Electrical | the kit's limits | none over (37 of 37 items) | 3 slew pins at slow, 1 at typical and fast | none |
 | Signal routing layers | Metal5 at most | no core wire or via above Metal5 (`make check-top-layer`); the command's count of the 54 ports on the bond pads stays open | the same | the same |
-| Spare cells and revision ID | specification, Section 16 | 1,790 gates, 298 flops and 634 ties at 112 of 112 sites, 16 revision ties, every connection as planned (`make check-spares`, [map](doc/spare_map.csv)) | the same | -- |
+| Spare cells and revision ID | specification, Section 16 | 1,790 gates, 298 flops and 634 ties at 112 of 112 sites, 16 revision ties, every connection as planned (`make check-spares`, [map](doc/spare_map.csv)); 42,379 um2, 1.15 points of utilization, 1.72 mW | the same | -- |
 
 ## Release 2.0: new base with spare cells
 
@@ -91,9 +96,15 @@ signoff-17's as `phenakite_eco`.
   end of the tree stage on a trial route, since global routing's own
   repair stopped release 2.0's first release run with DRT-9419
   (`runs/cts-26.rst`).
-- Routed repair in up to four rounds of repair and routing again
-  (`runs/release-2.0.rst`, Section 4), and routing on the platform's
-  tracks in place of the cells' grid (`runs/cts-26.rst`, Section 6).
+- Routing on the platform's tracks in place of the cells' grid
+  (`runs/cts-26.rst`, Section 6).
+- Routed repair in up to four rounds of repair and routing again. Before
+  the repair, the balance buffers above clock pins more than 3.40 ns from
+  the clock pad come out (77 in route-19), a clock net over the fanout
+  limit clones its tree buffer, the driver of a long routed net over its
+  slew limit gets a buffer beside it, and the macro pins over their limit
+  get theirs, all on the extraction's parasitics
+  (`runs/release-2.0.rst`, Section 5).
 
 ## Release 1.2: lost-alignment flags as an ECO
 
@@ -178,9 +189,8 @@ bench, mutant and coverage checks on 6 cores, and beside them the physical
 flow through placement with its checks, the sign-off command's early
 checks on the placed database, and the project's floorplan and scan check
 with its failure demonstration, on 8 cores. On a clean checkout of commit
-1213dcf with an empty HOME it ended `ci: 8 passed, 0 failed` in 693 s
-(12 minutes), alone on the machine; on one of commit a2ace25 it took
-621 s at low priority beside the project's checks.
+173ab24 with an empty HOME it ended `ci: 8 passed, 0 failed` in 716 s
+(12 minutes), beside the release run; CI_LATEST
 
 Other targets:
 
@@ -218,8 +228,14 @@ them, and no marker outside the kit's cells. The extra-rule deck
 `Number of DRC errors for maximum rule set: 0`, Slt.c on every top metal
 included. The command notes, and does not count, 914 markers inside the
 kit's black-boxed cells where a bond pad meets its I/O cell (Pad.fR on
-Metal2 to TopMetal2). The run was not repeated on the GDS of release 1.1,
-1.2 or 2.0, whose supply straps and pads are those of release 1.0.
+Metal2 to TopMetal2). The run was not repeated on the GDS of release 1.1
+or 1.2. On release 2.0's route-17 GDS (the layout before route-19, with
+the same cells, spares and power grid, and the routed repair's cells and
+wires of route-17) the same command ran 863 rules in 8,469 s: the
+extra-rule deck's log reads `Number of DRC errors for maximum rule set:
+0` after 6,663 s, and the only marker was route-17's M2.b marker from the
+main deck, which route-19 does not have. The same run on route-19's GDS (`make extra-rules` at
+commit d623b44) was started and had not ended when this was written.
 
 The project needs the installed tools: the `signoff` command (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
@@ -272,59 +288,47 @@ named in its commit.
 
 ## Status
 
-Figures in this file come from commit c406003 (route-17, signoff-19) and
-commit a2ace25 (route-16, signoff-18) for release 2.0, and from commit
-aed3d03 (eco-04, signoff-17) for release 1.2. The commits after c406003
-change records and documents only.
+Figures in this file come from commit 36bba27 (route-19, signoff-20) for
+release 2.0, with route-17 (commit c406003, signoff-19) beside them, and
+from commit aed3d03 (eco-04, signoff-17) for release 1.2. The commits after
+36bba27 change records, documents, the clock check's failure
+demonstration (commit 173ab24) and the GDS stage's reading of the kit's
+seal ring script (commit d623b44, which leaves the GDS as it was), not the
+design or the layout.
 
-Release 2.0 is built and is **not signed off**. signoff-19 ended
-`SIGNOFF FAIL phenakite (not signed off): 25 passed; failed: drc, slack,
-electrical; open: routing`. Open, with their causes as far as they were
-found:
+Release 2.0 is signed off as far as release 1.2 was. signoff-20 ended
+`SIGNOFF OPEN phenakite (not signed off): 28 passed; open: routing`, and
+the project's checks and their failure demonstrations pass. The release
+run route-20, a clean checkout built from an empty build folder, gave the
+same final database, and its sign-off signoff-21 the same verdict and
+figures.
 
-- Setup in func and bist: -0.828 ns at slow on one endpoint,
-  `u_core.group[4].u_mbist_agent.fail`, reached through an
-  `sg13g2_nor4_2` that drives a long net; no round of the routed repair
-  recovers it, and routing again moves it by up to 0.8 ns.
-- Clock insertion: 3.63 ns (core) and 3.68 ns (test) at slow against
-  3.5 ns; the skew is within its limit. Release 2.0's tree is later than
-  release 1.1's already on the tree stage's trial route (3.81 to 3.86 ns
-  against 3.33 ns in cts-19); the cause of the later taps was not traced.
-- DRC: one Metal2 spacing marker (M2.b) at (1,217.79, 508.56) um, new with
-  the platform's tracks; not traced.
-- Electrical: three slew pins at slow on the same long net, and one frame
-  store's `B_ADDR[1]` over its limit at typical and fast.
-- route-16, before the change of tracks, missed by more (setup -0.121 ns
-  on 4 endpoints, clock port skew, 31 slew pins, insertion 4.16 ns, skew
-  1.22 ns): the cells' grid on every layer cost the column channels one
-  eighth of their upright tracks (`runs/cts-26.rst`, Section 6).
+Open:
+
 - `routing:top_layer` (`signoff/pending`) stays open with a reason that
   starts with `tool:`. The sign-off command counts the 54 signal ports,
   which sit on the bond pads' TopMetal2 as every padded chip of this kit
-  has them, against the Metal5 bound. It was tried again in signoff-18 and
-  signoff-19 and still counts them. The project's `make check-top-layer`
+  has them, against the Metal5 bound. It was tried again in signoff-20
+  and still counts them. The project's `make check-top-layer`
   (`scripts/check_top_layer.py`) stands in: it fails on any signal or
   clock wire or via above Metal5 outside the pad cells, found none on
-  route-17, and is seen to fail on a damaged copy in `make check-faults`.
-- Power aim: 126.37 mW at the workload in release 2.0 (route-17), against
-  a core aim of 87 mW; release 1.2's core took 104.47 mW. The register
-  clock gates that a trial put at 70.20 mW missed the clock limits in
-  three layouts of release 1.1 and are not in the design.
+  route-19, and is seen to fail on a damaged copy in `make check-faults`.
+- Power aim: 126.12 mW at the workload in release 2.0 (route-19), 109.71 mW
+  of it on the core grid, against a core aim of 87 mW; release 1.2's core
+  took 104.47 mW. The register clock gates that a trial put at 70.20 mW
+  missed the clock limits in three layouts of release 1.1 and are not in
+  the design.
 
-Closed in release 2.0 (route-17, signoff-19 and the project's checks):
-the spare cells and revision ties, every connection as planned; hold in
-every mode and corner; clock skew and port skew; equivalence with the
-RTL's netlist and the RTL check; LVS, antenna and router checks; IR drop
-in both cases; every gate-level run, the bench, the mutant bars and
+Closed in release 2.0 (route-19, signoff-20 and the project's checks):
+setup and hold in every mode and corner and the port budgets; clock skew,
+insertion and port skew; the spare cells and revision ties, every
+connection as planned; equivalence with the RTL's netlist and the RTL
+check; DRC, LVS, antenna, density, electrical and the router's checks; IR
+drop in both cases; every gate-level run, the bench, the mutant bars and
 coverage; chain balance and the shift simulation; utilization and hold
-share. The views, mode reports, chain map and spare map were written from
-route-17, which is not signed off, so they are not for hand-off. Release 1.2 (commit
-aed3d03) stands as released: `SIGNOFF OPEN` with only the tool row open,
-every target of release 1.1 held, the power aim missed.
-
-Next steps for release 2.0, not taken: buffer the small drivers of long
-routed nets in the routed repair (group 4's BIST compare net), find why
-the taps are later than release 1.1's, and trace the M2.b marker.
+share; the views, read back. The kit's extra-rule decks found nothing on
+route-17's GDS (see Building and testing). Release 1.2 (commit aed3d03)
+stands as released: `SIGNOFF OPEN` with only the tool row open.
 
 Known weaknesses, written down and not fixed here:
 - Mutant 18 (a connection memory's read enable held high) survives in
@@ -345,18 +349,25 @@ Known weaknesses, written down and not fixed here:
   the specification assumes lane 0 within its margin.
 - The routed repair routes every signal net again in each round, because
   the router cannot read back its own pin-access jogs at the macro pins
-  (DRT-1010); four rounds took 71 minutes at eight cores in route-16.
-- The clock check's failure demonstration is a listed miss on release
-  2.0. On route-16 the damaged copy failed, but the delayed register did
-  not end the skew, since the layout already missed by more; on route-17
-  the damaged copy failed on insertion only, not on skew as the
-  demonstration expects (`make check-fault-clock-skew`: "not the expected
-  failure").
+  (DRT-1010); two rounds took 41 minutes at eight cores in route-19.
+- The routed repair judges a net that it changes by wire load models,
+  which give it no wire (EST-0027). Placement estimates under the
+  extraction would cure that, but any netlist edit made through the
+  database then stops the next repair with EST-0104 (a trial on
+  route-17's database). The local buffers therefore go in first, on the
+  extraction's figures, and a net that routes round a macro stack after
+  the last round is caught only by sign-off.
+- The tree stage balances its taps with up to eight buffers ahead of some
+  of group 1's leaves; the routed repair takes 77 of them out again to
+  meet the insertion limit. Why the taps need so much balance (group 1's
+  south tap of 1,946 registers behind three feed buffers is the latest)
+  was not traced further.
 - The stage keys hash whole files, comments included, so a change to a
   comment in a stage's script makes that stage run again. For that reason
   a wrong count in a comment of `flow/clock_repair.tcl` (about 40 buffers
   moved; the stage moved 1,222) is left in place and corrected in
   `runs/release-2.0.rst`.
-- The kit's extra-rule decks were not run on release 1.1, 1.2 or 2.0.
+- The kit's extra-rule decks ran on route-17's GDS, not on the release
+  GDS of route-19, whose run had not ended when this was written.
 
 The runs and their records are in `runs/index.rst`.
