@@ -257,9 +257,11 @@ ended after 6,663 s with ``Number of DRC errors for maximum rule set: 0``;
 the check's only marker was route-17's M2.b marker from the main deck,
 which route-19 does not have (signoff-20: 0 markers), and it notes, and
 does not count, the 914 markers inside the black-boxed pad cells where a
-bond pad meets its I/O cell, as on release 1.0. The same run on route-19's GDS (``make
-extra-rules`` at commit d623b44) was started and had not ended when this
-was written.
+bond pad meets its I/O cell, as on release 1.0. On route-19's GDS, the release GDS, ``make
+extra-rules`` at commit d623b44 then passed the drc check (3 of 3 items)
+in 8,355 s; its extra-rule deck ended after 6,629 s with ``Number of DRC
+errors for maximum rule set: 0``, and the same 914 markers inside the pad
+cells were noted and not counted.
 
 
 5 Routed repair of route-19

@@ -235,8 +235,11 @@ the same cells, spares and power grid, and the routed repair's cells and
 wires of route-17) the same command ran 863 rules in 8,469 s: the
 extra-rule deck's log reads `Number of DRC errors for maximum rule set:
 0` after 6,663 s, and the only marker was route-17's M2.b marker from the
-main deck, which route-19 does not have. The same run on route-19's GDS (`make extra-rules` at
-commit d623b44) was started and had not ended when this was written.
+main deck, which route-19 does not have. On route-19's GDS, the release GDS, `make extra-rules` at
+commit d623b44 passed the drc check (3 of 3 items) in 8,355 s: the
+extra-rule deck's log reads `Number of DRC errors for maximum rule set: 0`
+after 6,629 s, with the same 914 markers inside the pad cells noted and not
+counted.
 
 The project needs the installed tools: the `signoff` command (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
@@ -327,8 +330,8 @@ connection as planned; equivalence with the RTL's netlist and the RTL
 check; DRC, LVS, antenna, density, electrical and the router's checks; IR
 drop in both cases; every gate-level run, the bench, the mutant bars and
 coverage; chain balance and the shift simulation; utilization and hold
-share; the views, read back. The kit's extra-rule decks found nothing on
-route-17's GDS (see Building and testing). Release 1.2 (commit aed3d03)
+share; the views, read back; the kit's extra-rule decks on the release
+GDS (see Building and testing). Release 1.2 (commit aed3d03)
 stands as released: `SIGNOFF OPEN` with only the tool row open.
 
 Known weaknesses, written down and not fixed here:
@@ -368,7 +371,5 @@ Known weaknesses, written down and not fixed here:
   a wrong count in a comment of `flow/clock_repair.tcl` (about 40 buffers
   moved; the stage moved 1,222) is left in place and corrected in
   `runs/release-2.0.rst`.
-- The kit's extra-rule decks ran on route-17's GDS, not on the release
-  GDS of route-19, whose run had not ended when this was written.
 
 The runs and their records are in `runs/index.rst`.
