@@ -25,6 +25,7 @@ module config_unit (
   output logic [4:0]  ref_lane,
   output logic [1:0]  status_page,
   output logic        count_clear,
+  output logic        flag_clear,
   output logic [7:0]  packets_accepted,
   output logic [7:0]  packets_crc_error,
   output logic [7:0]  packets_rejected,
@@ -312,11 +313,13 @@ module config_unit (
       ref_lane       <= '0;
       status_page    <= '0;
       count_clear    <= 1'b0;
+      flag_clear     <= 1'b0;
       clear_counters <= 1'b0;
     end
     else begin
       map_write      <= 1'b0;
       count_clear    <= 1'b0;
+      flag_clear     <= 1'b0;
       clear_counters <= 1'b0;
 
       case (state)
@@ -352,6 +355,9 @@ module config_unit (
             if (command == CommandRegister && register_address == AddressCountClear) begin
               count_clear    <= register_data[0];
               clear_counters <= register_data[1];
+              // Bit 0 clears the lane counters and the lost-alignment
+              // flags, bit 2 the flags alone (from release 2.1)
+              flag_clear     <= register_data[0] | register_data[2];
             end
           end
         end

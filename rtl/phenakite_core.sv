@@ -174,6 +174,7 @@ module phenakite_core #(
   logic [23:0][7:0]  slip_count;
   logic [23:0][7:0]  header_error_count;
   logic              count_clear;
+  logic              flag_clear;
 
   for (genvar i = 0; i < 24; i++) begin : lane
     rx_lane #(
@@ -292,6 +293,7 @@ module phenakite_core #(
     .ref_lane          (ref_lane),
     .status_page       (status_page),
     .count_clear       (count_clear),
+    .flag_clear        (flag_clear),
     .packets_accepted  (packets_accepted),
     .packets_crc_error (packets_crc_error),
     .packets_rejected  (packets_rejected),
@@ -317,7 +319,7 @@ module phenakite_core #(
     .status_page        (status_page),
     .aligned            (aligned),
     .lane_aligned       (lane_aligned),
-    .count_clear        (count_clear),
+    .flag_clear         (flag_clear),
     .slip_count         (slip_count),
     .header_error_count (header_error_count),
     .packets_accepted   (packets_accepted),

@@ -15,7 +15,7 @@ module status_unit (
   input  logic [1:0]      status_page,
   input  logic [23:0]     aligned,
   input  logic [23:0]     lane_aligned,
-  input  logic            count_clear,
+  input  logic            flag_clear,
   input  logic [23:0][7:0] slip_count,
   input  logic [23:0][7:0] header_error_count,
   input  logic [7:0]      packets_accepted,
@@ -35,7 +35,8 @@ module status_unit (
 
   // The output timer's registered copy of the aligned flags is one cycle
   // old, so a loss shows in the cycle in which aligned falls, and a loss
-  // in the cycle of a clear wins over the clear.
+  // in the cycle of a clear wins over the clear. The configuration unit
+  // raises flag_clear for COUNT_CLEAR bit 0 or bit 2.
   logic [23:0] alignment_lost;
   logic [23:0] lost_flag;
   logic [23:0] lost_shown;
@@ -46,7 +47,7 @@ module status_unit (
   always_ff @(posedge clk) begin
     if (reset)
       lost_flag <= '0;
-    else if (count_clear)
+    else if (flag_clear)
       lost_flag <= alignment_lost;
     else
       lost_flag <= lost_shown;
@@ -56,13 +57,17 @@ module status_unit (
   // Revision
   // ------------------------------------------------------------------
 
-  // Release 2.0, with each metal bit set by its own tie cell
-  localparam logic [7:0] BASE_REVISION = 8'h20;
+  // Base layers of release 2.0, with each metal bit set by its own tie
+  // cell; release 2.1 is metal revision 1
+  localparam logic [7:0] BASE_REVISION  = 8'h20;
+  localparam logic [7:0] METAL_REVISION = 8'h01;
 
   logic [7:0] metal_revision;
 
   for (genvar index = 0; index < 8; index++) begin : metal_bit
-    revision_bit u_revision_bit (
+    revision_bit #(
+      .VALUE (METAL_REVISION[index])
+    ) u_revision_bit (
       .value (metal_revision[index])
     );
   end
