@@ -308,9 +308,15 @@ Address  Name              Bits   Reset    Function
 0x00     ``REF_LANE``      4:0    0        Preferred reference lane for the output timer.
                                            Values 24 to 31 name no lane
 0x01     ``STATUS_PAGE``   1:0    0        Page sent by the ``STATUS`` command
-0x02     ``COUNT_CLEAR``   1:0    --       Bit 0 clears the lane counters, bit 1 the
-                                           packet counters; not stored
+0x02     ``COUNT_CLEAR``   2:0    --       Bit 0 clears the lane counters and the
+                                           lost-alignment flags, bit 1 the packet counters
+                                           and bit 2 the lost-alignment flags alone. Not
+                                           stored
 =======  ================  =====  =======  =================================================
+
+The bits of ``COUNT_CLEAR`` act independently, so a write with bits 0 and 2
+set acts as one with bit 0 alone. Bit 2 acts from release 2.1 on, and
+earlier releases ignore it.
 
 9 Status frames
 ===============
@@ -341,21 +347,22 @@ Slots      Content
 =========  =================================================================
 
 A lane's lost-alignment flag is set when the lane leaves the aligned state of
-Section 4.2, and holds, whether or not the lane aligns again, until bit 0 of
-``COUNT_CLEAR`` or a reset clears it. Becoming aligned sets nothing, so a lane
-that has aligned once since the last clear and never lost it shows 0. The flag
-tells a lane that lost its frame timing from one that only saw header errors.
-Releases 1.0 and 1.1 send 0 in slots 56 to 79.
+Section 4.2, and holds, whether or not the lane aligns again, until bit 0 or
+bit 2 of ``COUNT_CLEAR`` or a reset clears it. Bit 2 clears the flags without
+touching the lane counters of pages 1 to 3. Becoming aligned sets nothing, so
+a lane that has aligned once since the last clear and never lost it shows 0.
+The flag tells a lane that lost its frame timing from one that only saw
+header errors. Releases 1.0 and 1.1 send 0 in slots 56 to 79.
 
 Slots 80 to 95 hold the revision ID, each byte with its most significant bit
 first, as the counters. The base revision gives the major release in its
 upper four bits and the minor release in its lower four, and reads 0x20 in
-release 2.0. It changes only with a new set of base layers. The metal
-revision reads 0x00 in release 2.0 and is stepped by each release that
-changes only the metal and via layers. Each of its bits comes from a tie cell
-of its own, beside which stands a tie cell of the other value, so that a
-change in metal and via layers alone can flip any bit on its own. Releases
-1.0 to 1.2 send 0 in slots 80 to 95.
+releases 2.0 and 2.1. It changes only with a new set of base layers. The
+metal revision is stepped by each release that changes only the metal and
+via layers, and reads 0x00 in release 2.0 and 0x01 in release 2.1. Each of
+its bits comes from a tie cell of its own, beside which stands a tie cell of
+the other value, so that a change in metal and via layers alone can flip any
+bit on its own. Releases 1.0 to 1.2 send 0 in slots 80 to 95.
 
 Pages 1, 2 and 3 hold the lane counters of lanes 0 to 7, 8 to 15 and 16 to 23.
 Lane *i* of the page occupies slots 16 *i* to 16 *i* + 15.
@@ -519,11 +526,12 @@ frame, the value of ``STATUS_PAGE`` included. The outcomes below follow.
   ``SWAP`` therefore shows the swap, provided that the ``SWAP`` started to
   execute at once, with no earlier packet still executing or waiting.
 * ``STATUS`` and a later packet. A ``REG_WRITE`` takes effect in cycle
-  *E* + 4 of its packet and a ``COUNT_CLEAR`` clears the counters from cycle
-  *E* + 5. A packet in the lane 0 frame directly after the ``STATUS`` packet
-  may or may not be counted, and its register write may or may not be seen,
-  in that status frame, depending on lane 0's phase to the output frames. The
-  order is free there. A packet two or more frames later is never seen.
+  *E* + 4 of its packet and a ``COUNT_CLEAR`` clears the counters and flags
+  from cycle *E* + 5. A packet in the lane 0 frame directly after the
+  ``STATUS`` packet may or may not be counted, and its register write may or
+  may not be seen, in that status frame, depending on lane 0's phase to the
+  output frames. The order is free there. A packet two or more frames later
+  is never seen.
 * ``STATUS`` and an earlier ``REG_WRITE``. A ``STATUS`` in any later frame
   sees the value written, since the write takes effect long before the status
   frame of a later packet starts.
@@ -536,7 +544,7 @@ frame, the value of ``STATUS_PAGE`` included. The outcomes below follow.
   and with the page as it stands at that frame's start.
 * ``STATUS`` and a reset. The first status frame of page 0 after any reset,
   in ``func`` mode or after a scan or self-test session, reads the revision
-  ID of Section 9 (0x20 and 0x00 in release 2.0), as every later one does.
+  ID of Section 9 (0x20 and 0x01 in release 2.1), as every later one does.
 * ``STATUS`` and a dropped frame. When lane 0 drops a configuration frame
   (Section 4.3), its packet still acts, but a ``STATUS`` in it sends no status
   frame.
@@ -573,7 +581,9 @@ leaves the aligned state in cycle *E* + *n* + 1. A sequence bit that ends 2
 cycles after slot 127 therefore gives a loss in cycle *E* + 3, and one that
 ends 3 cycles after gives a loss in cycle *E* + 4. A ``COUNT_CLEAR`` with bit 0 set
 clears the flags from cycle *E* + 5 of its packet, as it clears the lane
-counters. The outcomes below follow.
+counters. One with bit 2 set clears the flags from the same cycle *E* + 5,
+whether or not bit 0 is set, and with bit 0 clear it leaves the lane
+counters as they are. The outcomes below hold for either bit.
 
 * A loss in cycle *E* + 4 or later leaves the flag set after the clear, so a
   loss is never missed. A loss in cycle *E* + 3 or earlier is cleared.

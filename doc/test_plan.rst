@@ -21,12 +21,14 @@ lock of each lane, the output frame timing and the status counters.
 
 Each run is selected by a plusarg and named after it, as the sign-off command
 names it (``test=workload``). In ``signoff run signoff/phenakite.toml --only
-bench`` the twelve runs together take 7 to 8 s of Verilator time on the
-release 2.0 RTL, about 3 s of it in ``test=crossbar``.
+bench`` the twelve runs together take 9 to 11 s of Verilator time on the
+release 2.1 RTL, about 3.5 s of it in ``test=crossbar``.
 
 The testbench, model and cases in ``tb/``, ``model/`` and ``tests/cases/``
-hold release 1.2's changes and the release 2.0 checks of the revision ID
-(Section 4) and of losses counted to the cycle (Section 3.1).
+hold release 1.2's changes, the release 2.0 checks of the revision ID
+(Section 4) and of losses counted to the cycle (Section 3.1), and the
+release 2.1 checks of the flag clear, bit 2 of ``COUNT_CLEAR`` (Section 3.2),
+and of metal revision 0x01.
 
 Section numbers below refer to the Phenakite-CDR interface specification (I)
 and the Phenakite-CDR specification (S). Rows of the Phenakite-CDR design
@@ -55,10 +57,11 @@ First frame                            A lane's first frame follows the lock rul
 Status frames                          Sent exactly when a ``STATUS`` packet is due,   I9, S4.1
                                        with the page that the log of packets gives
 Lost-alignment flags                   Slots 56 to 79 of page 0 set for every loss     I9, I13.5
-                                       that the bench caused since the last lane
-                                       clear or reset
+                                       that the bench caused since the last clear of
+                                       the flags (``COUNT_CLEAR`` bit 0 or 2) or
+                                       reset
 Revision ID                            Slots 80 to 87 of page 0 at 0x20, 88 to 95 at   I9, I11,
-                                       0x00, 96 to 127 at 0, and the first page 0      I13.3
+                                       0x01, 96 to 127 at 0, and the first page 0      I13.3
                                        after each reset checked on its own
 Output timer                           Output frames hold their distance to the        I6, S3.2
                                        reference lane within six cycles, and send 2
@@ -75,8 +78,9 @@ The bench knows each loss of alignment that it causes only within a window.
 A lane that stops sending loses alignment at its third missing header,
 within four frames of its last frame. A loss placed by sequence errors is
 taken to fall within 24 cycles of the end of its third bad sequence bit,
-until the checks of Section 3.1 fix it to the cycle. A lane clear is taken
-to act within 20 cycles of the end of its packet's slot 127 at the pin, and
+until the checks of Section 3.1 fix it to the cycle. A clear of the flags,
+by ``COUNT_CLEAR`` bit 0 or bit 2, is taken to act within 20 cycles of the
+end of its packet's slot 127 at the pin, and
 a reset within five cycles of the fall of ``rst_n``, which also cancels any
 loss still to come. The flags are then predicted as listed below, and a
 masked flag is not compared.
@@ -91,8 +95,8 @@ Loss window that overlaps the clear, or the   Masked
 status frame's start
 Lane whose alignment the bench cannot tell    Masked until the next clear
 when it stops sending
-Lane placed around the clear or a status      Masked, checked by Section 3.1
-frame's start (Section 3.1)
+Lane placed around the clear or a status      Masked, checked by Sections
+frame's start (Sections 3.1 and 3.2)          3.1 and 3.2
 ============================================  ==============================
 
 3 Runs
@@ -120,14 +124,17 @@ Run                  Drives                                           Checks    
 ``test=lookalike``   Header look-alikes of eight kinds ahead of each  Lock at the 16th real header on 23 lanes, a      I4.2, R7, S1, S5
                      lane's first real header, phase steps while      configuration frame with a bad CRC discarded
                      candidates are followed
-``test=ppm``         Senders at -200 to +2000 ppm with jitter, and    Bits neither dropped nor repeated, whole-frame   I4.1, I4.3, R8
-                     five lanes 4 or 5 cycles a frame off the         slips only on the off-rate lanes, slip counters
-                     system frame period                              on status page 3
+``test=ppm``         Senders at -200 to +2000 ppm with jitter, and    Bits neither dropped nor repeated, whole-frame   I4.1, I4.3, R8,
+                     five lanes 4 or 5 cycles a frame off the         slips only on the off-rate lanes, slip counters  I8
+                     system frame period, a flag clear before the     on status page 3, kept by the flag clear
+                     ``STATUS`` of page 3
 ``test=status``      Header errors of every kind on every lane, CRC   All four status pages and the counters, with     I4.2, I7.1, I8,
-                     errors, unknown commands and addresses, lanes    both ``COUNT_CLEAR`` bits, flags that stay set   I9, R3, I13.3,
-                     0, 9, 17 and 23 silent for three frames,         after the lanes align again, and the cycles in   I13.5
-                     losses on twelve lanes around a lane clear and   which a clear or a status frame's start meets a
-                     on four next to a status frame's start           loss (Section 3.1)
+                     errors, unknown commands and addresses, lanes    all three ``COUNT_CLEAR`` bits, flags that stay  I9, R3, I13.3,
+                     0, 9, 17 and 23 silent for three frames,         set after the lanes align again, lane counts     I13.5
+                     losses on twelve lanes around a lane clear and   kept by the flag clear, and the cycles in which
+                     on four next to a status frame's start, then     a clear or a status frame's start meets a loss
+                     losses on eight lanes around a flag clear and    (Sections 3.1 and 3.2)
+                     around a clear of bits 0 and 2
 ``test=reset``       See Section 4                                    See Section 4                                    I7.2, I11, S5,
                                                                                                                        R5, S4
 ``test=lanes``       Frames without transitions, ``REF_LANE`` = 7     Reference choice, offset taken anew at each      I6, I4.3, S3,
@@ -165,9 +172,9 @@ between the two bit ends, *L* is *E* + *n* + 1, so the twelve lanes lose
 alignment in cycles *E* - 4 to *E* + 7. The flags are read from the next
 page 0. Because the clear acts from *E* + 5, each flag must read 1 exactly
 when *L* is *E* + 4 or later, and the run fails unless one lane lost
-alignment in *E* + 3 and one in *E* + 4. The next clear of both counter
-groups comes while these lanes still search, and every flag must then read
-0.
+alignment in each of *E* + 3, *E* + 4 and *E* + 5. The next clear of both
+counter groups comes while these lanes still search, and every flag must
+then read 0.
 
 Lanes 10 to 13 are then moved by whole cycles while they still search, so
 that the last edge that samples their sequence bits falls 4 cycles (lane 10)
@@ -195,6 +202,50 @@ Lane clear      19 to 22     *E* + 4 to *E* + 7     Lost 1
 Status frame    10           *S*                    Aligned 0, lost 1
 Status frame    11, 12, 13   *S* + 1                Aligned 1, lost 0
 ==============  ===========  =====================  ===========================
+
+3.2 Flag clear
+--------------
+
+From release 2.1 bit 2 of ``COUNT_CLEAR`` clears the lost-alignment flags
+alone, from the same cycle *E* + 5 as bit 0 (I8, I9, I13.5). ``test=status``
+checks it in two more phases after those of Section 3.1. Each places the
+losses of Section 3.1 again on the eight lanes of the lane clear that still
+sit at lane 0's phase (14 to 16 and 18 to 22), which then lose alignment in
+cycles *E* to *E* + 7 of the clear, and fails unless one lane lost alignment
+in each of *E* + 3, *E* + 4 and *E* + 5. The two phases are listed below.
+
+====================  =============================================  ==============================================
+Clear                 Before the clear                               Checked after the clear
+====================  =============================================  ==============================================
+Flag clear (bit 2)    Two header errors on each of lanes 1 to 8,     Pages 1, 2 and 3 show every lane count as
+                      lanes 0, 9, 17 and 23 silent for three         before the clear. Page 0 shows every flag at
+                      frames, the flags of lanes 10 to 13 still      0 but those of the losses in *E* + 4 or
+                      set from their losses at the status frame's    later, and the packet counters kept
+                      start
+Lane and flag clear   Lanes 0, 9, 17 and 23 silent for three         Page 1 shows every count of lanes 0 to 7 at 0.
+(bits 0 and 2)        frames again                                   Page 0 shows the flags as for the flag clear,
+                                                                     and the packet counters kept
+====================  =============================================  ==============================================
+
+``test=ppm`` sends a flag clear just before its ``STATUS`` of page 3, whose
+slip counters of lanes 16, 19, 20, 21 and 23 must then read as the bench
+counted them, at least 1 each.
+
+These checks were seen to fail on four changed copies of the RTL, built
+outside the repository, and every run passes on the RTL as it stands. The
+copies and the runs that fail on them are listed below.
+
+=========================================  ====================================================
+Change                                     Failure
+=========================================  ====================================================
+Bit 2 ignored, as in release 2.0           ``test=status``: flags of the losses in *E* to
+                                           *E* + 3 and the older flags set after the flag clear
+Bit 2 also clears the lane counters        ``test=status`` pages 1 to 3, ``test=ppm`` page 3
+Bit 2 holds off bit 0's clear of the       ``test=status``: page 1 after the lane and flag
+lane counters                              clear
+Flags cleared one cycle late               ``test=status``: the loss in *E* + 4 cleared, in
+                                           all three clears
+=========================================  ====================================================
 
 4 Reset tests
 =============
@@ -240,7 +291,7 @@ after a transition (I4.1), so that header may be lost.
 The revision ID is held in no register, so the first status page 0 after
 any reset must read it (I9, I11, I13.3). The bench counts the resets and
 checks the first page 0 after each one on its own: slots 80 to 87 must read
-0x20, slots 88 to 95 0x00 and slots 96 to 127 0. ``test=reset`` fails unless
+0x20, slots 88 to 95 0x01 and slots 96 to 127 0. ``test=reset`` fails unless
 it has read that page after three resets: the power-on reset, the reset of
 steps 2 and 3 and the reset of step 6. No status frame comes between the
 resets of steps 5 and 6. ``test=bist`` fails unless it has read the page
@@ -360,6 +411,11 @@ the survivors and equivalents below. That draw holds no mutant of the flag
 logic, and mutant 94 of control logic (a constant in the map port's reset
 branch) was set aside by the check's rule and redrawn.
 
+On the release 2.1 RTL, with the checks of Section 3.2, the check caught 29
+of 30 and 19 of 20 once more. The draw is the same, with the same survivors
+(18 and 95) and mutant 94 set aside again, and it holds no mutant of the
+flag clear or of the revision ties.
+
 The survivors and proved equivalents of the draw are listed below, before
 and after the frame-drop test of Section 6. Mutant 23 (group 0 clock gate,
 ``GATE`` stuck at 0) survived before Sections 4 and 5 and is caught by
@@ -437,6 +493,34 @@ The sign-off check does not set mutant 18 aside as an idle-pin change,
 because the held output does reach ``tx_data`` in ``capture`` mode. It stays
 listed as a survivor.
 
+An assertion in the testbench could see the mutant directly. With it the
+read enable of group 3's connection memory is high in every cycle, where
+the interface specification has a connection memory read only in cycle
+27 + 4 *s* of an output frame (I13.1). A trial bench, not part of the
+repository, compared the ``A_REN`` pin of each of the six macros with those
+cycles in every cycle of ``func`` mode. It passed all twelve runs on the
+RTL. With the pin of group 3 tied to 1 it failed eleven of them as soon as
+the first output frame after reset was seen, and ``test=capture`` passed,
+because the trial does not judge capture mode.
+
+Such an assertion cannot stand in the testbench, and would not count against
+mutant 18 if it did, for the reasons below.
+
+* The sign-off command's design check fails a bench that reaches inside the
+  design. The trial's references to the six macro pins failed its
+  ``bench/inside`` item.
+* The mutant check simulates the RTL as Yosys reads it, flattened into one
+  module and without assertions. The macro then stands in the top module as
+  ``\u_core.group[3].u_conn_memory.u_sram``, so the trial bench did not
+  build (``Can't find definition of 'u_core' in dotted scope``) and the
+  check could not run.
+* An assertion in the ``conn_memory`` wrapper would be dropped in the same
+  way. It would also see the wrapper's ``read_enable`` port, which the
+  mutant leaves as it is, since the mutant changes the macro pin behind it.
+
+Mutant 18 therefore still survives, and only a test of capture mode after a
+swap could show it at the ports, where no slot bit is defined.
+
 7.4 Register clock gates
 ------------------------
 
@@ -472,7 +556,10 @@ No run fails on the present RTL, and the weaknesses below are known.
   picker step just before the header, would pass.
 * The lane clear is checked to the cycle only through the flags. No header
   error or slip is placed next to a clear, so the clear of the lane
-  counters from cycle *E* + 5 is not checked to the cycle.
+  counters from cycle *E* + 5 is not checked to the cycle. In the same way
+  the flag clear is seen to keep the lane counters only in pages read
+  frames after it, and after a clear of bits 0 and 2 only page 1 is read,
+  which holds none of the lanes placed around it.
 * The status frame's start is checked against losses in cycles *S* and
   *S* + 1 of one status frame, on four lanes, with the aligned and lost
   flags of page 0. A loss by an idle run of 0 or 4 bits is not placed there,
@@ -509,4 +596,7 @@ No run fails on the present RTL, and the weaknesses below are known.
   the write collectors serve the lanes. Lanes 14, 15, 16, 22 and 23 show a
   single frame against the rule when it is changed, so other traffic in
   ``test=crossbar`` could move them out of reach without any run failing.
-* Mutant 18 survives, as given in Section 7.3.
+* Mutant 18 survives, as given in Section 7.3. A testbench assertion on the
+  macro's read enable would see it, but the sign-off command allows the
+  bench no reference inside the design and runs its mutants on a flattened
+  netlist without assertions.

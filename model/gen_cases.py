@@ -36,7 +36,7 @@ class Stream:
 
     def send(self, vector):
         kind, value = self.unit.receive(vector)
-        if kind == m.KIND_COUNT_CLEAR and value & 1:
+        if kind == m.KIND_COUNT_CLEAR and value & (m.CLEAR_LANE_COUNTERS | m.CLEAR_FLAGS):
             self.open_flags = set(self.clear_losses)
             self.clear_losses = set()
         if kind == m.KIND_SWAP:
@@ -82,6 +82,11 @@ class Stream:
         self.injections.append((self.phase_number + 1, lane, offset + SWEEP_BIAS, LOSS_AT_CLEAR))
         self.clear_losses.add(lane)
         self.open_lanes.add(lane)
+
+    def losses_at_clear(self, lanes):
+        """Losses on the given lanes of CLEAR_LANES, each at its own offset."""
+        for lane in lanes:
+            self.loss_at_clear(lane, CLEAR_LANES.index(lane) + CLEAR_FIRST_OFFSET)
 
     def loss_at_status(self, lane, offset, code):
         """A loss that the bench places in cycle S + offset, S being the start
@@ -165,6 +170,12 @@ RESET_DROPOUT_LANES = (0, 12, 23)
 # start, with the cycle of the loss from that start and the third error
 STATUS_LOSSES = ((10, 0, LOSS_AT_STATUS), (11, 1, LOSS_AT_STATUS),
                  (12, 1, LOSS_AT_STATUS_SYNC), (13, 1, LOSS_AT_STATUS_TYPE))
+
+# Lanes of the clear that stay at lane 0's phase and lose alignment again
+# around the flag clear and around the clear of lane counters and flags,
+# and lanes that count header errors before the flag clear
+FLAG_CLEAR_LANES = (14, 15, 16, 18, 19, 20, 21, 22)
+FLAG_ERROR_LANES = (1, 2, 3, 4, 5, 6, 7, 8)
 
 
 # ------------------------------------------------------------------
@@ -269,6 +280,7 @@ def ppm():
     stream.send(m.map_fill_packet(0, 23, 7, 5))
     stream.send(m.swap_packet())
     stream.phase()
+    stream.send(m.reg_write_packet(m.REG_COUNT_CLEAR, m.CLEAR_FLAGS))
     stream.send(m.reg_write_packet(m.REG_STATUS_PAGE, 3))
     stream.send(m.status_packet())
     stream.send(m.reg_write_packet(m.REG_STATUS_PAGE, 0))
@@ -314,6 +326,30 @@ def status():
     stream.phase()
     stream.send(m.status_packet())
     stream.late_losses_done()
+
+    # Flag clear alone, with counters and flags set before it and losses
+    # placed around it
+    for lane in FLAG_ERROR_LANES:
+        stream.inject(lane, 2, ERROR_KINDS[lane % 4])
+    for lane in DROPOUT_LANES:
+        stream.dropout(lane)
+    stream.losses_at_clear(FLAG_CLEAR_LANES)
+    stream.phase()
+    stream.send(m.reg_write_packet(m.REG_COUNT_CLEAR, m.CLEAR_FLAGS))
+    for page in (1, 2, 3, 0):
+        stream.send(m.reg_write_packet(m.REG_STATUS_PAGE, page))
+        stream.send(m.status_packet())
+
+    # Lane counters and flags cleared together
+    for lane in DROPOUT_LANES:
+        stream.dropout(lane)
+    stream.losses_at_clear(FLAG_CLEAR_LANES)
+    stream.phase()
+    stream.send(m.reg_write_packet(m.REG_COUNT_CLEAR, m.CLEAR_LANE_COUNTERS | m.CLEAR_FLAGS))
+    stream.send(m.reg_write_packet(m.REG_STATUS_PAGE, 1))
+    stream.send(m.status_packet())
+    stream.send(m.reg_write_packet(m.REG_STATUS_PAGE, 0))
+    stream.send(m.status_packet())
     return stream
 
 

@@ -41,11 +41,16 @@ REG_REF_LANE = 0x00
 REG_STATUS_PAGE = 0x01
 REG_COUNT_CLEAR = 0x02
 
+# COUNT_CLEAR bits
+CLEAR_LANE_COUNTERS = 0x1
+CLEAR_PACKET_COUNTERS = 0x2
+CLEAR_FLAGS = 0x4
+
 ALIGNED_SLOT = 0
 LOST_SLOT = 56
 REVISION_SLOT = 80
 BASE_REVISION = 0x20
-METAL_REVISION = 0x00
+METAL_REVISION = 0x01
 
 CRC_POLY = 0x1021
 CRC_INIT = 0xFFFF
@@ -306,15 +311,16 @@ class ConfigUnit:
                 self.status_page = data & 0x3
                 return KIND_STATUS_PAGE, self.status_page
             if address == REG_COUNT_CLEAR:
-                if data & 1:
+                if data & CLEAR_LANE_COUNTERS:
                     self.slips = [0] * LANES
                     self.header_errors = [0] * LANES
+                if data & (CLEAR_LANE_COUNTERS | CLEAR_FLAGS):
                     self.lost = [0] * LANES
-                if data & 2:
+                if data & CLEAR_PACKET_COUNTERS:
                     self.accepted = 0
                     self.crc_errors = 0
                     self.rejected = 0
-                return KIND_COUNT_CLEAR, data & 0x3
+                return KIND_COUNT_CLEAR, data & 0x7
             return KIND_REG_NONE, 0
 
         return KIND_STATUS, self.status_page
@@ -631,6 +637,23 @@ def test_packets():
     expect(unit.lost[0] == 1 and unit.lost[23] == 1, "packet clear kept the lost flags")
     unit.receive(reg_write_packet(REG_COUNT_CLEAR, 1))
     expect(not any(unit.lost), "lane clear left a lost flag")
+
+    unit.lose(7)
+    unit.slips[7] = 2
+    unit.header_errors[7] = 5
+    accepted = unit.accepted
+    kind, value = unit.receive(reg_write_packet(REG_COUNT_CLEAR, CLEAR_FLAGS))
+    expect(kind == KIND_COUNT_CLEAR and value == CLEAR_FLAGS, "flag clear class")
+    expect(not any(unit.lost), "flag clear left a lost flag")
+    expect(unit.slips[7] == 2 and unit.header_errors[7] == 5, "flag clear changed the lane counters")
+    expect(unit.accepted == accepted + 1, "flag clear changed the packet counters")
+
+    unit.lose(7)
+    kind, value = unit.receive(reg_write_packet(REG_COUNT_CLEAR, CLEAR_LANE_COUNTERS | CLEAR_FLAGS))
+    expect(value == CLEAR_LANE_COUNTERS | CLEAR_FLAGS and not any(unit.lost), "lane and flag clear left a lost flag")
+    expect(unit.slips[7] == 0 and unit.header_errors[7] == 0, "lane and flag clear kept the lane counters")
+    expect(unit.accepted == accepted + 2, "lane and flag clear changed the packet counters")
+
     unit.lose(5)
     unit.reset()
     expect(not any(unit.lost), "reset left a lost flag")
@@ -740,13 +763,13 @@ def test_status_pages():
     expect(get_field(page, 26, 5) == 7 and get_field(page, 31, 1) == 1, "reference lane")
     expect(get_field(page, 32, 8) == 5 and get_field(page, 40, 8) == 1, "packet counters")
     expect(get_field(page, 56, 24) == 0, "lost flags without a loss")
-    expect(get_field(page, 80, 8) == 0x20 and get_field(page, 88, 8) == 0x00, "revision ID")
+    expect(get_field(page, 80, 8) == 0x20 and get_field(page, 88, 8) == 0x01, "revision ID")
     lost = [0] * LANES
     lost[0] = 1
     lost[23] = 1
     page = status_page_zero([0] * LANES, False, 0, 0, False, 0, 0, 0, lost)
     expect(get_field(page, 56, 24) == 0x800001, "lost flags of lanes 0 and 23")
-    expect(get_field(page, 80, 16) == 0x2000, "revision ID beside lost flags")
+    expect(get_field(page, 80, 16) == 0x2001, "revision ID beside lost flags")
     expect(get_field(page, 96, 32) == 0, "slots above the revision ID")
     expect(lane_flag_mask(LOST_SLOT, [1]) == 1 << (SLOTS - 1 - 57), "flag mask of lane 1")
     slips = [0] * LANES

@@ -133,11 +133,15 @@ module phenakite_tb;
   bit           f_sure           [LANES][LOSS_RECORDS];
   int           f_count          [LANES];
 
-  // Losses placed at whole-cycle offsets around a lane clear
+  // Losses placed at whole-cycle offsets around a clear of the flags,
+  // in the phases that the cases name for each lane
   int           sweep_offset     [LANES];
+  bit           sweep_phase      [LANES][PHASES];
+  bit           sweep_placed     [LANES];
   bit           sweep_waiting;
   bit           sweep_due;
   longint       sweep_clear_ps;
+  int           sweep_clear_value;
   int           sweep_frame;
 
   // Losses placed next to the start of a status frame
@@ -175,7 +179,7 @@ module phenakite_tb;
   logic [15:0]  meta_mem         [PACKETS];
   logic [11:0]  map_mem          [MAP_WORDS];
   logic [127:0] page_mem         [PAGES];
-  logic [31:0]  inject_mem       [PAGES];
+  logic [31:0]  inject_mem       [INJECTIONS];
   int           packet_count;
   int           packet_next;
   int           phase_number;

@@ -93,9 +93,9 @@
       end
   endtask
 
-  // The flag that a status frame starting at at_ps shows. A lane clear acts
-  // some cycles after the end of its packet's slot 127 at the pin, a reset
-  // within its first edges.
+  // The flag that a status frame starting at at_ps shows. A clear of the
+  // flags acts some cycles after the end of its packet's slot 127 at the
+  // pin, a reset within its first edges.
   function automatic int expected_lost(int lane, longint at_ps);
     longint clear_lo;
     longint clear_hi;
@@ -109,7 +109,8 @@
     open_clear = 1'b0;
     for (int i = 0; i < log_count; i++) begin
       if (log_kind[i] == KIND_RESET) hi = log_ps[i] + 5 * period_ps;
-      else if (log_kind[i] == KIND_COUNT_CLEAR && log_value[i][0]) hi = log_ps[i] + CLEAR_LAG_CYCLES * period_ps;
+      else if (log_kind[i] == KIND_COUNT_CLEAR && (log_value[i][CLEAR_LANE_BIT] || log_value[i][CLEAR_FLAG_BIT]))
+        hi = log_ps[i] + CLEAR_LAG_CYCLES * period_ps;
       else continue;
       lo = log_ps[i];
       if (lo >= at_ps) break;
@@ -167,13 +168,13 @@
           if (log_kind[i] == KIND_REF_LANE) ref_lane = log_value[i];
           if (log_kind[i] == KIND_STATUS_PAGE) page = log_value[i];
           if (log_kind[i] == KIND_COUNT_CLEAR) begin
-            if (log_value[i] & 2) begin
+            if (log_value[i][CLEAR_PACKET_BIT]) begin
               accepted   = 0;
               crc_errors = 0;
               rejected   = 0;
               maybe      = 0;
             end
-            if (log_value[i] & 1) lane_clear_ps = log_ps[i];
+            if (log_value[i][CLEAR_LANE_BIT]) lane_clear_ps = log_ps[i];
           end
         end
       endcase
@@ -246,11 +247,14 @@
       pend_maybe.push_back(kind == KIND_SWAP_MAYBE);
     end
     if (kind == KIND_COUNT_CLEAR && sweep_waiting) begin
-      sweep_waiting  = 1'b0;
-      sweep_due      = 1'b1;
-      sweep_clear_ps = at_ps;
+      sweep_waiting     = 1'b0;
+      sweep_due         = 1'b1;
+      sweep_clear_ps    = at_ps;
+      sweep_clear_value = value;
       if (number != sweep_frame)
-        fail($sformatf("the lane clear placed in lane 0 frame %0d went out in frame %0d", sweep_frame, number));
+        fail($sformatf("the %s placed in lane 0 frame %0d went out in frame %0d", clear_name(value), sweep_frame, number));
+      if (!value[CLEAR_LANE_BIT] && !value[CLEAR_FLAG_BIT])
+        fail($sformatf("the COUNT_CLEAR placed in lane 0 frame %0d clears no flag", sweep_frame));
     end
     if (kind == KIND_STATUS) begin
       stat_frame.push_back(number);
@@ -1059,11 +1063,23 @@
       fail($sformatf("%s: input lane %0d is not surely aligned when its loss is placed", label, lane));
   endtask
 
-  // Flags of the lanes that lost alignment around the lane clear. Lane 0
-  // takes slot 127 of the clear packet in cycle E, and the clear acts from
-  // cycle E + CLEAR_CYCLES, so a loss in E + CLEAR_CYCLES - 1 or later stays
-  // set and one in E + CLEAR_CYCLES - 2 or earlier is cleared.
+  // Name of a COUNT_CLEAR by the bits that it sets
+  function automatic string clear_name(int value);
+    if (value[CLEAR_LANE_BIT] && value[CLEAR_FLAG_BIT]) return "lane and flag clear";
+    if (value[CLEAR_LANE_BIT]) return "lane clear";
+    if (value[CLEAR_FLAG_BIT]) return "flag clear";
+    return "counter clear";
+  endfunction
+
+  // Flags of the lanes that lost alignment around a clear of the flags
+  // (COUNT_CLEAR bit 0, bit 2 or both). Lane 0 takes slot 127 of the clear
+  // packet in cycle E, and the clear acts from cycle E + CLEAR_CYCLES, so a
+  // loss in E + CLEAR_CYCLES - 1 or later stays set and one in
+  // E + CLEAR_CYCLES - 2 or earlier is cleared. The run fails unless losses
+  // fall in the last cycle that the clear removes and in the first two that
+  // it keeps.
   task automatic check_clear_sweep(int frame, logic [127:0] seen);
+    string  label;
     longint clear_edge;
     longint clear_cycle;
     longint distance;
@@ -1073,27 +1089,30 @@
     bit     expected;
     bit     last_cleared;
     bit     first_kept;
+    bit     next_kept;
     int     wrong;
     int     last;
 
     sweep_due    = 1'b0;
     last_cleared = 1'b0;
     first_kept   = 1'b0;
+    next_kept    = 1'b0;
     wrong        = 0;
+    label        = clear_name(sweep_clear_value);
     if (!clear_of_edges(sweep_clear_ps))
-      fail($sformatf("lane clear: slot 127 ends at rx_data[0] within %0d ps of a clock edge", period_ps / 8));
-    if (s_jitter_ps[0] != 0) fail("lane clear: input lane 0 is sent with jitter");
+      fail($sformatf("%s: slot 127 ends at rx_data[0] within %0d ps of a clock edge", label, period_ps / 8));
+    if (s_jitter_ps[0] != 0) fail($sformatf("%s: input lane 0 is sent with jitter", label));
     clear_edge  = last_edge_before(sweep_clear_ps);
     clear_cycle = clear_edge + TAKE_CYCLES;
-    inform($sformatf("lane clear: slot 127 last sampled at edge %0d, cycle E = %0d", clear_edge, clear_cycle));
+    inform($sformatf("%s: slot 127 last sampled at edge %0d, cycle E = %0d", label, clear_edge, clear_cycle));
 
     for (int lane = 0; lane < LANES; lane++) begin
-      if (sweep_offset[lane] == NO_OFFSET) continue;
-      check_placed_loss(lane, "lane clear");
+      if (!sweep_placed[lane]) continue;
+      check_placed_loss(lane, label);
       distance = s_loss_ps[lane] - sweep_clear_ps;
       if (distance != longint'(sweep_offset[lane]) * period_ps)
-        fail($sformatf("input lane %0d lost alignment %0d ps after the lane clear's slot 127, placed at %0d cycles",
-                       lane, distance, sweep_offset[lane]));
+        fail($sformatf("input lane %0d lost alignment %0d ps after the %s's slot 127, placed at %0d cycles",
+                       lane, distance, label, sweep_offset[lane]));
       edges    = int'(last_edge_before(s_loss_ps[lane]) - clear_edge);
       after    = int'(loss_cycle(lane) - clear_cycle);
       expected = after >= CLEAR_CYCLES - 1;
@@ -1102,10 +1121,11 @@
                        lane, edges, cycle_name("E", after), flag, frame));
       if (flag != expected) wrong = wrong + 1;
       if (flag != expected)
-        fail($sformatf("lane clear: input lane %0d left the aligned state in cycle %s, so its flag must read %0b after a clear that acts from E + %0d, but reads %0b",
-                       lane, cycle_name("E", after), expected, CLEAR_CYCLES, flag));
+        fail($sformatf("%s: input lane %0d left the aligned state in cycle %s, so its flag must read %0b after a clear that acts from E + %0d, but reads %0b",
+                       label, lane, cycle_name("E", after), expected, CLEAR_CYCLES, flag));
       if (after == CLEAR_CYCLES - 2) last_cleared = 1'b1;
       if (after == CLEAR_CYCLES - 1) first_kept = 1'b1;
+      if (after == CLEAR_CYCLES) next_kept = 1'b1;
 
       // Later frames show the flag as expected here
       last = f_count[lane] - 1;
@@ -1116,14 +1136,17 @@
         f_hi_ps[lane][last] = sweep_clear_ps - 1;
         if (f_lo_ps[lane][last] > f_hi_ps[lane][last]) f_lo_ps[lane][last] = f_hi_ps[lane][last];
       end
+      sweep_placed[lane] = 1'b0;
     end
 
     if (!last_cleared)
-      fail($sformatf("lane clear in output frame %0d: no loss was placed in cycle E + %0d", frame, CLEAR_CYCLES - 2));
+      fail($sformatf("%s in output frame %0d: no loss was placed in cycle E + %0d", label, frame, CLEAR_CYCLES - 2));
     if (!first_kept)
-      fail($sformatf("lane clear in output frame %0d: no loss was placed in cycle E + %0d", frame, CLEAR_CYCLES - 1));
-    if (last_cleared && first_kept && wrong == 0)
-      inform($sformatf("lane clear: losses up to cycle E + %0d cleared, from E + %0d on kept", CLEAR_CYCLES - 2, CLEAR_CYCLES - 1));
+      fail($sformatf("%s in output frame %0d: no loss was placed in cycle E + %0d", label, frame, CLEAR_CYCLES - 1));
+    if (!next_kept)
+      fail($sformatf("%s in output frame %0d: no loss was placed in cycle E + %0d", label, frame, CLEAR_CYCLES));
+    if (last_cleared && first_kept && next_kept && wrong == 0)
+      inform($sformatf("%s: losses up to cycle E + %0d cleared, from E + %0d on kept", label, CLEAR_CYCLES - 2, CLEAR_CYCLES - 1));
   endtask
 
   // Lanes placed to lose alignment next to the start cycle S of a status

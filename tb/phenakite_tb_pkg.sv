@@ -30,9 +30,11 @@ package phenakite_tb_pkg;
   localparam int PACKETS       = 1024;
   localparam int MAP_WORDS     = 16 * LANES * SLOTS;
   localparam int PAGES         = 256;
+  localparam int INJECTIONS    = 512;
   localparam int CANDIDATES    = 12;
   localparam int LOG_BITS      = 8192;
   localparam int PLAN_STEPS    = 512;
+  localparam int PHASES        = 16;
 
   // Packet classes written by the model
   localparam int KIND_MAP          = 0;
@@ -50,6 +52,11 @@ package phenakite_tb_pkg;
   localparam int KIND_RESET        = 12;
   localparam int KIND_END          = 15;
   localparam int NO_PAGE           = 12'hFFF;
+
+  // COUNT_CLEAR bits
+  localparam int CLEAR_LANE_BIT    = 0;
+  localparam int CLEAR_PACKET_BIT  = 1;
+  localparam int CLEAR_FLAG_BIT    = 2;
 
   // Header errors put on a lane, and the plan steps of sequence errors
   localparam int ERROR_SYNC        = 1;
@@ -86,7 +93,7 @@ package phenakite_tb_pkg;
   // Revision ID on status page 0
   localparam int REVISION_SLOT       = 80;
   localparam bit [7:0] BASE_REVISION  = 8'h20;
-  localparam bit [7:0] METAL_REVISION = 8'h00;
+  localparam bit [7:0] METAL_REVISION = 8'h01;
 
   // Sender slot patterns
   localparam int PATTERN_RANDOM    = 0;

@@ -88,6 +88,8 @@
       s_loss_ps[lane]        = -1;
       f_count[lane]          = 0;
       sweep_offset[lane]     = NO_OFFSET;
+      sweep_placed[lane]     = 1'b0;
+      for (int phase = 0; phase < PHASES; phase++) sweep_phase[lane][phase] = 1'b0;
       start_offset[lane]     = NO_OFFSET;
       start_code[lane]       = PLAN_FLIP_ERROR;
       for (int entry = 0; entry < HISTORY; entry++) h_number[lane][entry] = -1;
@@ -101,7 +103,7 @@
     if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases";
     base = {folder, "/", test_name};
     for (int i = 0; i < PACKETS; i++) meta_mem[i] = 16'hF000;
-    for (int i = 0; i < PAGES; i++) inject_mem[i] = '0;
+    for (int i = 0; i < INJECTIONS; i++) inject_mem[i] = '0;
     $readmemh({base, "_packets.hex"}, packet_mem);
     $readmemh({base, "_meta.hex"}, meta_mem);
     $readmemh({base, "_maps.hex"}, map_mem);
@@ -316,7 +318,7 @@
     int lane;
     int count;
     int code;
-    for (int i = 0; i < PAGES; i++) begin
+    for (int i = 0; i < INJECTIONS; i++) begin
       if (int'(inject_mem[i][31:24]) != phase) continue;
       lane  = int'(inject_mem[i][23:16]);
       count = int'(inject_mem[i][15:8]);
@@ -343,7 +345,7 @@
 
   // Lanes that drop out for three frames before the given phase
   task automatic drop_lanes(int phase);
-    for (int i = 0; i < PAGES; i++)
+    for (int i = 0; i < INJECTIONS; i++)
       if (int'(inject_mem[i][31:24]) == phase && int'(inject_mem[i][7:0]) == LOSS_DROPOUT)
         drop_lane(int'(inject_mem[i][23:16]));
   endtask
@@ -959,18 +961,30 @@
   // Status pages and counters
   // ------------------------------------------------------------------
 
-  // Lanes whose loss the cases place around the lane clear, at whole-cycle
-  // offsets from the end of its slot 127, and next to a status frame's
-  // start. Each sits at lane 0's phase, so that a sequence bit ends exactly
-  // that offset from lane 0's slot 127.
+  // Lanes whose loss the cases place around a clear of the flags, at
+  // whole-cycle offsets from the end of its slot 127, and next to a status
+  // frame's start. Each sits at lane 0's phase, so that a sequence bit ends
+  // exactly that offset from lane 0's slot 127. A lane placed around more
+  // than one clear keeps its offset.
   task automatic load_placed_losses();
     int lane;
+    int phase;
     int offset;
     int code;
-    for (int i = 0; i < PAGES; i++) begin
+    for (int i = 0; i < INJECTIONS; i++) begin
+      phase  = int'(inject_mem[i][31:24]);
       lane   = int'(inject_mem[i][23:16]);
       offset = int'(inject_mem[i][15:8]) - SWEEP_BIAS;
       code   = int'(inject_mem[i][7:0]);
+      if (code == LOSS_AT_CLEAR) begin
+        if (phase >= PHASES)
+          fail($sformatf("input lane %0d is placed around a clear in phase %0d, beyond the bench's %0d phases", lane, phase, PHASES));
+        else if (sweep_offset[lane] != NO_OFFSET && sweep_offset[lane] != offset)
+          fail($sformatf("input lane %0d is placed around a clear at %0d cycles, and around an earlier one at %0d cycles",
+                         lane, offset, sweep_offset[lane]));
+        else
+          sweep_phase[lane][phase] = 1'b1;
+      end
       case (code)
         LOSS_AT_CLEAR:       sweep_offset[lane] = offset;
         LOSS_AT_STATUS:      start_offset[lane] = offset;
@@ -999,14 +1013,22 @@
     end
   endtask
 
-  // The lane clear goes out in the lane 0 frame three after the present one,
-  // and each placed lane loses alignment in its frame after that one
+  // The clear goes out in the lane 0 frame three after the present one,
+  // and each lane placed around it loses alignment in its frame after
+  // that one
   task automatic send_phase_with_clear_losses();
     int first;
+    int placed;
     wait_lane0_mid_frame();
-    first = s_frame[0] + 3;
-    for (int lane = 1; lane < LANES; lane++)
-      if (sweep_offset[lane] != NO_OFFSET) place_loss(lane, s_frame[lane] + 3);
+    first  = s_frame[0] + 3;
+    placed = 0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      sweep_placed[lane] = sweep_phase[lane][phase_number];
+      if (!sweep_placed[lane]) continue;
+      place_loss(lane, s_frame[lane] + 3);
+      placed++;
+    end
+    if (placed == 0) fail($sformatf("no loss is placed around the clear of phase %0d", phase_number));
     sweep_frame   = first;
     sweep_waiting = 1'b1;
     send_phase_at_lane0_frame(first);
@@ -1098,6 +1120,7 @@
   endtask
 
   task automatic run_status();
+    watchdog_cycles = 200000;
     power_on(2'b00);
     release_reset();
     load_placed_losses();
@@ -1136,6 +1159,30 @@
     wait_statuses(4);
     wait_frames(1);
     if (start_due) fail("no status page 0 followed the losses placed at its start");
+
+    // Flag clear alone, after header errors on lanes 1 to 8 and lanes 0,
+    // 9, 17 and 23 silent for three frames, with losses on eight lanes
+    // around it. Pages 1 to 3 then show every lane count as before.
+    inject_errors(5);
+    wait_plans(10);
+    drop_lanes(5);
+    wait_frames(4);
+    wait_aligned(24'hFFFFFF, 30);
+    wait_locked(24'hFFFFFF, 6);
+    send_phase_with_clear_losses();
+    wait_statuses(4);
+    wait_frames(1);
+    if (sweep_due) fail("no status page 0 followed the flag clear");
+
+    // Lane counters and flags cleared together, with the same losses
+    drop_lanes(6);
+    wait_frames(4);
+    wait_aligned(24'hFFFFFF, 30);
+    wait_locked(24'hFFFFFF, 6);
+    send_phase_with_clear_losses();
+    wait_statuses(4);
+    wait_frames(1);
+    if (sweep_due) fail("no status page 0 followed the clear of lane counters and flags");
   endtask
 
   // ------------------------------------------------------------------
