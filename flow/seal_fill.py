@@ -6,7 +6,8 @@ import pya
 
 import re
 
-# klayout -rd arguments: input, output, sealring, def
+# klayout -rd arguments: input, output, sealring, def_file, and for an
+# ECO fill_layers and base_gds
 with open(def_file) as text:  # noqa: F821
     header = text.read(20000)
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", header).group(1))
@@ -42,6 +43,42 @@ inner = inner.merged()
 inner_box = max(inner.each(), key=lambda polygon: polygon.area()).bbox()
 inside = pya.Region(inner_box)
 print(f"seal ring inner edge {inner_box.to_dtype(dbu)}")
+
+# ------------------------------------------------------------------
+# Fill of an ECO
+# ------------------------------------------------------------------
+
+# A metal-only ECO lists the metals it changes in fill_layers and gives
+# the released GDS as base_gds. The fill of every other layer, Activ and
+# GatPoly included, is copied from base_gds, so that their masks stay as
+# released. The via layers of the ECO's mask list may be given with the
+# metals, and get no fill.
+FILL_NAMES = ("Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
+VIA_NAMES = ("Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2")
+refill = [name for name in globals().get("fill_layers", "").split(",") if name]
+base_path = globals().get("base_gds", "")
+copied = set()
+if refill and not base_path:
+    raise RuntimeError("fill_layers needs base_gds, the GDS whose fill the other layers keep")
+if base_path:
+    wrong = [name for name in refill if name not in FILL_NAMES[2:] + VIA_NAMES]
+    if wrong:
+        raise RuntimeError(f"fill_layers {','.join(wrong)}: only {','.join(FILL_NAMES[2:] + VIA_NAMES)} can be given")
+    base = pya.Layout()
+    base.read(base_path)
+    base_seal = pya.Region(base.top_cell().begin_shapes_rec(base.layer(39, 0)))
+    if base.dbu != dbu or base_seal.bbox() != edge_seal.bbox():
+        raise RuntimeError(f"{base_path} is not a GDS of this die: seal ring {base_seal.bbox()}, dbu {base.dbu}")
+    copied = set(FILL_NAMES) - set(refill)
+    print(f"fill copied from {base_path} on {', '.join(name for name in FILL_NAMES if name in copied)}")
+
+
+def copy_fill(layer):
+    index = base.find_layer(layer, 22)
+    if index is None:
+        raise RuntimeError(f"{base_path} holds no fill on layer {layer}")
+    top.shapes(layout.layer(layer, 22)).insert(base.top_cell().begin_shapes_rec(index))
+
 
 # ------------------------------------------------------------------
 # Fill
@@ -121,16 +158,20 @@ def density(layer, name, in_macros=True):
 # encloses it by 0.18 um, as the filler end-cap rule asks. Fill cells and
 # the pad ring leave GatPoly under 15% of the die, so the poly blocks stand
 # on Activ, where they cost no Activ area.
-free = inside - cells.sized(um(1.5))
-tiles = grid(free.bbox(), 10.0, 5.0, 10.0, 5.0).inside(free)
-activ = top.shapes(layout.layer(1, 22))
-poly = top.shapes(layout.layer(5, 22))
-for tile in tiles.each():
-    corner = tile.bbox().p1
-    activ.insert(pya.Box(corner.x + um(0.6), corner.y + um(0.6), corner.x + um(4.4), corner.y + um(4.4)))
-    poly.insert(pya.Box(corner.x + um(0.42), corner.y + um(0.42), corner.x + um(4.58), corner.y + um(4.58)))
-    activ.insert(pya.Box(corner.x + um(5.7), corner.y + um(0.45), corner.x + um(9.3), corner.y + um(4.05)))
-    poly.insert(pya.Box(corner.x + um(5.52), corner.y + um(0.27), corner.x + um(9.48), corner.y + um(4.23)))
+if "Activ" in copied:
+    copy_fill(1)
+    copy_fill(5)
+else:
+    free = inside - cells.sized(um(1.5))
+    tiles = grid(free.bbox(), 10.0, 5.0, 10.0, 5.0).inside(free)
+    activ = top.shapes(layout.layer(1, 22))
+    poly = top.shapes(layout.layer(5, 22))
+    for tile in tiles.each():
+        corner = tile.bbox().p1
+        activ.insert(pya.Box(corner.x + um(0.6), corner.y + um(0.6), corner.x + um(4.4), corner.y + um(4.4)))
+        poly.insert(pya.Box(corner.x + um(0.42), corner.y + um(0.42), corner.x + um(4.58), corner.y + um(4.58)))
+        activ.insert(pya.Box(corner.x + um(5.7), corner.y + um(0.45), corner.x + um(9.3), corner.y + um(4.05)))
+        poly.insert(pya.Box(corner.x + um(5.52), corner.y + um(0.27), corner.x + um(9.48), corner.y + um(4.23)))
 density(1, "Activ")
 density(5, "GatPoly")
 
@@ -142,6 +183,10 @@ density(5, "GatPoly")
 # the same in its own direction, since one window of route-06 in the east
 # end region fell to under 25% (M3Fil.h).
 for layer, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
+    if name in copied:
+        copy_fill(layer)
+        density(layer, name, layer == 67)
+        continue
     keep = shapes(layer, in_macros=(layer == 67)).sized(um(0.6))
     if layer != 67:
         keep += macros.sized(um(1.0))
@@ -155,8 +200,11 @@ for layer, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"
     density(layer, name, layer == 67)
 
 for layer, name in ((126, "TopMetal1"), (134, "TopMetal2")):
-    keep = shapes(layer).sized(um(3.5))
-    fill(layer, keep, 6.0, 6.0, 10.0, 10.0)
+    if name in copied:
+        copy_fill(layer)
+    else:
+        keep = shapes(layer).sized(um(3.5))
+        fill(layer, keep, 6.0, 6.0, 10.0, 10.0)
     density(layer, name)
 
 options = pya.SaveLayoutOptions()

@@ -15,7 +15,7 @@ CHECK_RTL      ?= rtl
         check-clock-skew check-utilization check-ir-shift check-top-layer check-spares spare-map \
         check-faults check-fault-scan-shift check-fault-four-state check-fault-hold-share \
         check-fault-chain-balance check-fault-clock-skew check-fault-utilization check-fault-ir-shift \
-        check-fault-top-layer check-fault-spares check-fault-missing
+        check-fault-top-layer check-fault-spares check-fault-spare-plan check-fault-missing
 
 checks: check-four-state check-utilization check-chain-balance check-scan-shift \
         check-hold-share check-clock-skew check-ir-shift check-top-layer check-spares
@@ -49,9 +49,14 @@ check-ir-shift:
 check-top-layer:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_top_layer.py --database $(CHECK_DATABASE) --work $(CHECK_WORK)/top_layer
 
+# Pin moves of a metal-only change, checked in place of the base
+# connections of the cells they name
+CHECK_SPARE_PLAN ?=
+SPARE_PLAN        = $(if $(CHECK_SPARE_PLAN),--plan $(CHECK_SPARE_PLAN))
+
 check-spares:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/spare_check.py --database $(CHECK_DATABASE) --chains $(CHECK_CHAINS) \
-	  --map $(CHECK_WORK)/spare_map.csv --work $(CHECK_WORK)/spare_check
+	  $(SPARE_PLAN) --map $(CHECK_WORK)/spare_map.csv --work $(CHECK_WORK)/spare_check
 
 # The committed map of the next metal-only release
 spare-map: check-spares
@@ -81,7 +86,8 @@ check-utilization:
 # with the failure named.
 check-faults: check-fault-missing check-fault-four-state check-fault-utilization \
               check-fault-chain-balance check-fault-hold-share check-fault-clock-skew \
-              check-fault-scan-shift check-fault-ir-shift check-fault-top-layer check-fault-spares
+              check-fault-scan-shift check-fault-ir-shift check-fault-top-layer check-fault-spares \
+              $(if $(CHECK_SPARE_PLAN),check-fault-spare-plan)
 	@echo "check-faults: every check failed on its damaged input"
 
 # $(1) name, $(2) expected FAIL line (extended regular expression), $(3) command
@@ -181,7 +187,7 @@ check-fault-spares:
 	$(DAMAGE) spares --database $(CHECK_DATABASE) --out $(CHECK_FAULTS)/spares.odb
 	$(call expect_failure,spare_check,^FAIL spare_check: [0-9]+ findings,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/spare_check.py --database $(CHECK_FAULTS)/spares.odb --chains $(CHECK_CHAINS) \
-	    --map $(CHECK_FAULTS)/spare_map.csv --work $(CHECK_FAULTS)/spare_check)
+	    $(SPARE_PLAN) --map $(CHECK_FAULTS)/spare_map.csv --work $(CHECK_FAULTS)/spare_check)
 	@log=$(CHECK_FAULTS)/spares.odb.damage.log; \
 	for finding in "$$(sed -n 's/^REMOVED //p' $$log) is missing" "$$(sed -n 's/^OPENED //p' $$log) has no net" \
 	    "$$(sed -n 's/^LOADED \([^ ]*\) .*/\1/p' $$log) drives 1 load"; do \
@@ -189,3 +195,16 @@ check-fault-spares:
 	    { echo "spare_check: no finding '$$finding'"; exit 1; }; \
 	done
 	@echo "spare_check: the removed, opened and loaded spares are all named"
+
+# One planned input of a used spare put back on its tie. The check must
+# name that pin and the tie.
+check-fault-spare-plan:
+	@test -n "$(CHECK_SPARE_PLAN)" || { echo "spare_plan: CHECK_SPARE_PLAN is not set"; exit 1; }
+	$(DAMAGE) spare-plan --database $(CHECK_DATABASE) --plan $(CHECK_SPARE_PLAN) --out $(CHECK_FAULTS)/spare_plan.odb
+	$(call expect_failure,spare_plan,^FAIL spare_check: [0-9]+ findings?:,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/spare_check.py --database $(CHECK_FAULTS)/spare_plan.odb --chains $(CHECK_CHAINS) \
+	    $(SPARE_PLAN) --map $(CHECK_FAULTS)/spare_plan_map.csv --work $(CHECK_FAULTS)/spare_plan)
+	@finding="$$(sed -n 's/^MOVED \([^ ]*\) back to \([^ ]*\) .*/\1 is still on \2/p' $(CHECK_FAULTS)/spare_plan.odb.damage.log)"; \
+	test -n "$$finding" && grep -qF "finding: $$finding" $(CHECK_FAULTS)/spare_plan.txt || \
+	  { echo "spare_plan: no finding '$$finding'"; exit 1; }
+	@echo "spare_plan: the pin put back on its tie is named"

@@ -38,6 +38,8 @@ trial-power:
 # The kit's extra rules run flat on one thread and take hours on this
 # die, so they run apart from the whole sign-off, with more patience.
 EXTRA_PATIENCE ?= 12
+EXTRA_CONFIG   ?= phenakite
+EXTRA_OUT      ?= build/signoff_extra
 
 .PHONY: extra-rules
 extra-rules:
@@ -46,7 +48,7 @@ extra-rules:
 	    > build/extra_rules/phenakite.common.toml
 	sed -e 's|signoff/phenakite.common.toml|build/extra_rules/phenakite.common.toml|' \
 	    -e 's/^design  = "design.json"/design  = "design.json"\npatience = $(EXTRA_PATIENCE)/' \
-	    signoff/phenakite.toml > build/extra_rules/phenakite.toml
+	    signoff/$(EXTRA_CONFIG).toml > build/extra_rules/$(EXTRA_CONFIG).toml
 	grep -q '^extra_rules = true' build/extra_rules/phenakite.common.toml
-	grep -q '^include = .*build/extra_rules/phenakite.common.toml' build/extra_rules/phenakite.toml
-	$(SIGNOFF) run build/extra_rules/phenakite.toml --only drc -j 1 --out build/signoff_extra
+	grep -q '^include = .*build/extra_rules/phenakite.common.toml' build/extra_rules/$(EXTRA_CONFIG).toml
+	$(SIGNOFF) run build/extra_rules/$(EXTRA_CONFIG).toml --only drc -j 1 --out $(EXTRA_OUT)

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import csv
 import glob
 import json
 import os
@@ -283,6 +284,54 @@ write_db {%(out)s}
 """
 
 
+# One planned input of a used spare back on its release 2.0 tie
+SPARE_PLAN = r"""
+read_db {%(database)s}
+set block [ord::get_db_block]
+set inst [$block findInst {%(instance)s}]
+set tie [$block findNet {%(tie)s}]
+if {$inst eq "NULL" || $tie eq "NULL"} {
+  error "no cell or tie net of the plan row"
+}
+set iterm [$inst findITerm %(pin)s]
+set net [$iterm getNet]
+if {$net eq "NULL" || [$net getName] ne {%(planned)s}} {
+  error "the pin is not on its planned net"
+}
+$inst setDoNotTouch 0
+$net setDoNotTouch 0
+$tie setDoNotTouch 0
+$iterm disconnect
+$iterm connect $tie
+puts {MOVED %(place)s back to %(tie_name)s from %(planned_name)s}
+write_db {%(out)s}
+"""
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def spare_plan(args):
+    require(args.database, args.plan)
+    with open(args.plan, newline="") as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    tied = [row for row in rows if row["instance"].startswith("spare_") and row["to"]
+            and re.fullmatch(r"spare_.+_tie_\d+_net", row["from"])]
+    if not tied:
+        raise CheckError(f"{args.plan} moves no spare input off its tie")
+    row = tied[0]
+    work = os.path.dirname(os.path.abspath(args.out))
+    text = openroad(SPARE_PLAN % {"database": os.path.abspath(args.database), "out": os.path.abspath(args.out),
+                                  "instance": escaped(row["instance"]), "pin": row["pin"],
+                                  "tie": escaped(row["from"]), "planned": escaped(row["to"]),
+                                  "place": f"{row['instance']}/{row['pin']}", "tie_name": row["from"],
+                                  "planned_name": row["to"]},
+                    work, os.path.basename(args.out) + ".damage", 900)
+    if not re.search("^MOVED", text, re.M):
+        raise CheckError("the damage left no MOVED line")
+
+
 def database_damage(script, result):
     def damage(args):
         require(args.database)
@@ -311,6 +360,10 @@ if __name__ == "__main__":
     kind.add_argument("--placed", required=True)
     kind.add_argument("--value", type=float, required=True)
     kind.set_defaults(run=raise_utilization)
+    kind = kinds.add_parser("spare-plan")
+    kind.add_argument("--database", required=True)
+    kind.add_argument("--plan", required=True)
+    kind.set_defaults(run=spare_plan)
     for name, script, result, count in (("hold-cells", HOLD_CELLS, "^INSERTED", 2000),
                                         ("late-clock", LATE_CLOCK, "^DELAYED", 6),
                                         ("weak-grid", WEAK_GRID, "", 0),

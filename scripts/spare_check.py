@@ -11,7 +11,7 @@ import re
 from collections import Counter
 
 from check_floorplan import read_settings, setting
-from checklib import CHAIN_MAP, FINAL_DATABASE, ROOT, CheckError, main, openroad, require
+from checklib import CHAIN_MAP, FINAL_DATABASE, ROOT, CheckError, main, openroad, require, tcl_list
 
 SITE_DISTANCE_UM = 60.0
 PAIR_DISTANCE_UM = 25.0
@@ -21,6 +21,7 @@ REACH_FLOPS = 4
 TIE_LOADS = 8
 BITS = 8
 FLOP_MASTER = re.compile(r"^sg13g2_sdfrbpq_\d+$")
+FLOP_KEPT = ("CLK", "RESET_B", "SCD", "SCE", "Q")
 REVISION = "u_core.u_status_unit.metal_bit[{bit}].u_revision_bit.{cell}"
 
 # Registers of the units that a small fix may change
@@ -191,12 +192,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+set ::moved {}
+foreach name {%(moved)s} {
+  dict set ::moved $name 1
+}
+
 set enable_root [root_net [[[$block findInst {u_core.scan_out\[0\].u_scan_out_mux.u_cell}] findITerm S] getNet]]
 puts "ENABLE [plain [$enable_root getName]]"
 
 foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
-  if {![string match spare_* $name] &&
+  if {![string match spare_* $name] && ![dict exists $::moved $name] &&
       ![regexp {^u_core\.u_status_unit\.metal_bit\[\d+\]\.u_revision_bit\.u_(low|high)$} $name]} {
     continue
   }
@@ -284,6 +290,21 @@ def read_plan(config, sites_path):
     return sites, planned, flop
 
 
+def read_moves(path):
+    require(path)
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    if not rows or list(rows[0]) != ["instance", "pin", "from", "to"]:
+        raise CheckError(f"{path} has no pin moves")
+    moves = {}
+    for row in rows:
+        pins = moves.setdefault(row["instance"], {})
+        if row["pin"] in pins:
+            raise CheckError(f"{path} moves {row['instance']}/{row['pin']} twice")
+        pins[row["pin"]] = (row["from"] or None, row["to"] or None)
+    return moves
+
+
 # ------------------------------------------------------------------
 # Database
 # ------------------------------------------------------------------
@@ -365,7 +386,7 @@ def check_input(cell, name, site, pin, source, chains, enable, findings):
             findings.append(f"{name}/{pin} follows {' '.join(facts[1:3])}, the chain map has {' '.join(expected)}")
 
 
-def check_spare(name, cell, site, sites, planned, flop, chains, enable, findings):
+def check_spare(name, cell, site, sites, planned, flop, chains, enable, findings, moved, joined):
     if name in planned:
         master = planned[name][1]
         if cell["master"] != master and not (master == flop and FLOP_MASTER.match(cell["master"])):
@@ -386,15 +407,17 @@ def check_spare(name, cell, site, sites, planned, flop, chains, enable, findings
             if pin not in cell["inputs"]:
                 findings.append(f"{name} has no pin {pin}")
     for pin, source in cell["inputs"].items():
-        check_input(cell, name, site, pin, source, chains, enable, findings)
+        if pin not in moved:
+            check_input(cell, name, site, pin, source, chains, enable, findings)
 
     for pin, (net, drivers, loads) in cell["outputs"].items():
-        if net is None:
+        if net is None or pin in moved:
             continue
         if drivers != 1:
             findings.append(f"{name}/{pin} shares {net} with {counted(drivers - 1, 'other driver')}")
         if is_flop:
-            wrong = [load.split(":", 1)[1] for load in loads if load.startswith("other:")]
+            wrong = [load.split(":", 1)[1] for load in loads
+                     if load.startswith("other:") and load.split(":")[1] not in joined]
             if wrong:
                 findings.append(f"{name}/{pin} reaches {counted(len(wrong), 'pin')} beside the chain, first {wrong[0]}")
         elif name.startswith(f"spare_{site}_tie_"):
@@ -407,7 +430,61 @@ def check_spare(name, cell, site, sites, planned, flop, chains, enable, findings
             findings.append(f"{name}/{pin} drives {counted(len(loads), 'load')}, first {loads[0]}")
 
 
-def check_revision(cells, findings):
+def input_drivers(facts):
+    if facts[0] == "drivers":
+        return int(facts[1])
+    if facts[0] in ("clock", "scan") and facts[1] == "none":
+        return int(facts[2])
+    return 1
+
+
+def check_moves(cells, moves, planned, findings):
+    for name, pins in moves.items():
+        cell = cells.get(name)
+        if cell is None:
+            if name not in planned:
+                findings.append(f"{name} is missing")
+            continue
+        is_flop = name.startswith("spare_") and FLOP_MASTER.match(cell["master"])
+        for pin, (source, target) in pins.items():
+            place = f"{name}/{pin}"
+            if is_flop and pin in FLOP_KEPT:
+                findings.append(f"the plan moves {place}, which a spare flop keeps as built")
+            if pin in cell["inputs"]:
+                net, facts = cell["inputs"][pin]
+            elif pin in cell["outputs"]:
+                net, drivers, loads = cell["outputs"][pin]
+            else:
+                findings.append(f"{name} has no pin {pin}")
+                continue
+
+            # Pin against its row
+            if net != target:
+                if net is None:
+                    findings.append(f"{place} has no net, the plan connects it to {target}")
+                elif target is None:
+                    findings.append(f"{place} is on {net}, the plan leaves it open")
+                elif net == source:
+                    findings.append(f"{place} is still on {net}, the plan moves it to {target}")
+                else:
+                    findings.append(f"{place} is on {net}, the plan moves it to {target}")
+                continue
+            if target is None:
+                continue
+
+            # New net driven once
+            if pin in cell["inputs"]:
+                count = input_drivers(facts)
+                if count != 1:
+                    findings.append(f"{place} on {net} has {counted(count, 'driver')}")
+            else:
+                if drivers != 1:
+                    findings.append(f"{place} shares {net} with {counted(drivers - 1, 'other driver')}")
+                if not loads:
+                    findings.append(f"{place} drives nothing on {net}")
+
+
+def check_revision(cells, findings, moves):
     nets = Counter()
     for bit in range(BITS):
         low_name = REVISION.format(bit=bit, cell="u_low")
@@ -419,18 +496,28 @@ def check_revision(cells, findings):
                 findings.append(f"{name} is missing")
             elif cell["master"] != master:
                 findings.append(f"{name} is {cell['master']}, not {master}")
-        if low is not None and "L_LO" in low["outputs"]:
-            net, drivers, loads = low["outputs"]["L_LO"]
-            if net is None or not loads:
-                findings.append(f"{low_name} drives nothing")
+
+        # The low tie drives the bit unless the plan moves the pair
+        driving = {low_name: True, high_name: False}
+        for name, pin in ((low_name, "L_LO"), (high_name, "L_HI")):
+            if pin in moves.get(name, {}):
+                driving[name] = moves[name][pin][1] is not None
+        if sum(driving.values()) != 1:
+            findings.append(f"the plan leaves metal_bit[{bit}] with {counted(sum(driving.values()), 'driving tie')}")
+
+        for name, cell, pin in ((low_name, low, "L_LO"), (high_name, high, "L_HI")):
+            if cell is None or pin not in cell["outputs"]:
+                continue
+            net, drivers, loads = cell["outputs"][pin]
+            if not driving[name]:
+                if loads:
+                    findings.append(f"{name} drives {counted(len(loads), 'load')}, first {loads[0]}")
+            elif net is None or not loads:
+                findings.append(f"{name} drives nothing")
             else:
                 nets[net] += 1
                 if drivers != 1:
-                    findings.append(f"{low_name} shares {net} with {counted(drivers - 1, 'other driver')}")
-        if high is not None and "L_HI" in high["outputs"]:
-            net, drivers, loads = high["outputs"]["L_HI"]
-            if loads:
-                findings.append(f"{high_name} drives {counted(len(loads), 'load')}, first {loads[0]}")
+                    findings.append(f"{name} shares {net} with {counted(drivers - 1, 'other driver')}")
         if low is not None and high is not None:
             distance = abs(low["x"] - high["x"]) + abs(low["y"] - high["y"])
             if distance > PAIR_DISTANCE_UM:
@@ -444,28 +531,40 @@ def check_revision(cells, findings):
 # Map
 # ------------------------------------------------------------------
 
-def output_state(cell):
+def load_pin(load):
+    if load.startswith("scan:"):
+        return f"{load[5:]}/SCD"
+    if load.startswith("mux:"):
+        return f"scan_out[{load[4:]}]"
+    if load.startswith("other:"):
+        return load.split(":")[1]
+    return load
+
+
+def output_state(cell, used=False):
     states = []
     for pin, (net, drivers, loads) in cell["outputs"].items():
         if net is None:
             states.append(f"{pin} open")
         elif not loads:
             states.append(f"{pin}={net} unloaded")
-        elif all(load.startswith(("scan:", "mux:")) for load in loads):
-            states.append(f"{pin}={net} to " + " ".join(
-                f"{load[5:]}/SCD" if load.startswith("scan:") else f"scan_out[{load[4:]}]" for load in loads))
+        elif used or all(load.startswith(("scan:", "mux:")) for load in loads):
+            states.append(f"{pin}={net} to " + " ".join(load_pin(load) for load in loads))
         else:
             states.append(f"{pin}={net} {counted(len(loads), 'load')}")
     return "; ".join(states)
 
 
-def write_map(path, database, rows):
+def write_map(path, database, rows, plan):
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    header = ["name", "site", "kind", "x_um", "y_um", "group", "clock_net", "chain", "position", "inputs", "outputs"]
     with open(path, "w", newline="") as handle:
         handle.write(f"# generated by scripts/spare_check.py from {database}\n")
+        if plan:
+            handle.write(f"# use after the connections of {plan}\n")
+            header.insert(3, "use")
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["name", "site", "kind", "x_um", "y_um", "group", "clock_net", "chain", "position",
-                         "inputs", "outputs"])
+        writer.writerow(header)
         writer.writerows(rows)
 
 
@@ -475,6 +574,8 @@ def region_group(x, bounds):
 
 def check(args):
     sites, planned, flop = read_plan(args.config, args.sites)
+    moves = read_moves(args.plan) if args.plan else {}
+    joined = {f"{name}/{pin}" for name, pins in moves.items() for pin, (_, target) in pins.items() if target}
     require(args.database, args.chains)
     with open(args.chains) as handle:
         chain_map = json.load(handle)
@@ -487,7 +588,7 @@ def check(args):
 
     os.makedirs(args.work, exist_ok=True)
     database = os.path.abspath(args.database)
-    text = openroad(SCRIPT % {"database": database}, args.work, "spare_check", args.timeout)
+    text = openroad(SCRIPT % {"database": database, "moved": tcl_list(moves)}, args.work, "spare_check", args.timeout)
     cells, enable = read_database(text)
     findings = []
 
@@ -501,8 +602,10 @@ def check(args):
         if site not in sites:
             findings.append(f"{name} is no planned spare")
             continue
-        check_spare(name, cells[name], site, sites, planned, flop, chains, enable, findings)
-    check_revision(cells, findings)
+        check_spare(name, cells[name], site, sites, planned, flop, chains, enable, findings,
+                    moves.get(name, {}), joined)
+    check_moves(cells, moves, planned, findings)
+    check_revision(cells, findings, moves)
 
     # Reach from each unit's registers to the nearest site and four spare flops
     registers = [line.split()[1:] for line in text.splitlines() if line.startswith("REG ")]
@@ -538,9 +641,15 @@ def check(args):
 
     kinds = Counter(kind_of(cells[name]["master"]) for name in spares)
     plan_kinds = Counter(kind_of(master) for _, master in planned.values())
+    used = [name for name in spares if name in moves and name in planned]
+    used_kinds = Counter(kind_of(cells[name]["master"]) for name in used)
     for kind in sorted(set(kinds) | set(plan_kinds)):
         plan = f"{plan_kinds[kind]:5d} planned" if kind in plan_kinds else "one per eight tied pins"
+        if moves and kind in plan_kinds:
+            plan += f", {used_kinds[kind]:2d} used, {kinds[kind] - used_kinds[kind]:5d} left"
         print(f"{kind:22s} {kinds[kind]:5d} placed, {plan}")
+    for name in used:
+        print(f"used {name:36s} {cells[name]['master']:22s} site {cell_site(name, planned)}")
 
     by_site = {site: Counter() for site in sites}
     for name in spares:
@@ -582,18 +691,27 @@ def check(args):
         inputs = " ".join(f"{pin}={net or 'open'}" for pin, (net, _) in sorted(cell["inputs"].items()))
         rows.append([name, cell_site(name, planned) or "", cell["master"], f"{cell['x']:.3f}", f"{cell['y']:.3f}",
                      group, clock or "", place["chain"] if place else "", place["position"] if place else "",
-                     inputs, output_state(cell)])
+                     inputs, output_state(cell, name in moves)])
     revision = 0
+    moved_bits = []
     for bit in range(BITS):
         for part in ("u_low", "u_high"):
             name = REVISION.format(bit=bit, cell=part)
+            if name in moves and bit not in moved_bits:
+                moved_bits.append(bit)
             if name in cells:
                 cell = cells[name]
                 revision += 1
                 rows.append([name, f"metal_bit[{bit}]", cell["master"], f"{cell['x']:.3f}", f"{cell['y']:.3f}",
-                             region_group(cell["x"], bounds), "", "", "", "", output_state(cell)])
-    print(f"revision ties {revision} of {2 * BITS}")
-    write_map(args.map, args.database, rows)
+                             region_group(cell["x"], bounds), "", "", "", "", output_state(cell, name in moves)])
+    if moves:
+        bits = ", ".join(map(str, moved_bits)) or "none"
+        print(f"revision ties {revision} of {2 * BITS}, bits moved by the plan: {bits}")
+        for row in rows:
+            row.insert(3, "used" if row[0] in moves else "free")
+    else:
+        print(f"revision ties {revision} of {2 * BITS}")
+    write_map(args.map, args.database, rows, args.plan)
     print(f"spare map {args.map}, {len(rows)} cells")
 
     for finding in findings:
@@ -603,6 +721,12 @@ def check(args):
         totals.update({part: found[part] for part in ("gates", "flops", "ties")})
     figure = (f"{totals['gates']} gates, {totals['flops']} flops and {totals['ties']} ties at {complete} of "
               f"{len(sites)} sites, {revision} revision ties")
+    if moves:
+        used_gates = sum(1 for name in used if not FLOP_MASTER.match(cells[name]["master"]))
+        used_flops = len(used) - used_gates
+        figure += (f", {used_gates} gates, {counted(used_flops, 'flop')} and {counted(len(moved_bits), 'revision bit')} "
+                   f"used by {os.path.basename(args.plan)}, {totals['gates'] - used_gates} gates and "
+                   f"{totals['flops'] - used_flops} flops left")
     if findings:
         shown = "; ".join(findings[:5]) + (f"; and {len(findings) - 5} more" if len(findings) > 5 else "")
         return False, f"{counted(len(findings), 'finding')}: {shown}"
@@ -615,6 +739,7 @@ if __name__ == "__main__":
     parser.add_argument("--chains", default=CHAIN_MAP)
     parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
     parser.add_argument("--sites", default=os.path.join(ROOT, "flow/spare_sites.csv"))
+    parser.add_argument("--plan", help="pin moves of a metal-only change (instance,pin,from,to)")
     parser.add_argument("--map", default="build/checks/spare_map.csv")
     parser.add_argument("--work", default="build/checks/spare_check")
     parser.add_argument("--timeout", type=int, default=900)
