@@ -13,7 +13,7 @@ PYTHON     ?= python3
 export PYTHONUTF8 := 1
 
 .PHONY: all test ci ci-function ci-flow bench mutants coverage model model-test check-floorplan \
-        check-floorplan-fault early pinout pinout-only signoff clean
+        check-floorplan-fault early pinout pinout-only signoff metal-signoff clean
 
 all: test
 
@@ -44,6 +44,7 @@ model:
 
 -include flow/flow.mk
 include flow/eco.mk
+include flow/metal.mk
 include mk/checks.mk
 include mk/views.mk
 include mk/power.mk
@@ -59,18 +60,26 @@ pinout-only:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/placed.odb -j $(JOBS) --out build/signoff_early
 
-# The layout from a clean checkout, its sign-off, the project's checks
-# and their failure demonstrations, and the hand-off: views, pinout and
-# chain map, spare map and mode reports. The layout takes about 75
-# minutes at eight cores.
-signoff: gds
+# Release 2.1 from a clean checkout. Release 2.0 is built from its own
+# commit and signed off there as before, and beside that sign-off the
+# metal-only change runs on its final database, with its own sign-off,
+# the project's checks and their failure demonstrations, the mask
+# comparison and the hand-off: views, spare map and mode reports.
+METAL_SIGNOFF := build/signoff_metal
+METAL_CHECKS   = CHECK_RESULTS=build/flow/results/ihp-sg13g2/phenakite/metal CHECK_WORK=build/checks_metal \
+                 CHECK_SPARE_PLAN=eco/release-2.1.csv
+
+signoff: base
+	$(MAKE) -j2 --no-print-directory base-signoff metal-signoff
+
+metal-signoff: metal
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record --out build/signoff_full || status=1; \
-	$(MAKE) -k checks check-faults || status=1; \
-	$(MAKE) views-only VIEWS_SIGNOFF=build/signoff_full || status=1; \
-	$(MAKE) pinout-only || status=1; \
-	$(MAKE) spare-map || status=1; \
-	$(MAKE) mode-reports VIEWS_SIGNOFF=build/signoff_full || status=1; \
+	$(SIGNOFF) run signoff/phenakite_metal.toml -j $(JOBS) --record --out $(METAL_SIGNOFF) || status=1; \
+	$(MAKE) -j1 -k checks check-faults $(METAL_CHECKS) || status=1; \
+	$(MAKE) -j1 metal-xor metal-xor-fault || status=1; \
+	$(MAKE) -j1 views-only FLOW_VARIANT=metal VIEWS_SIGNOFF=$(METAL_SIGNOFF) || status=1; \
+	$(MAKE) -j1 spare-map $(METAL_CHECKS) || status=1; \
+	$(MAKE) -j1 mode-reports FLOW_VARIANT=metal VIEWS_SIGNOFF=$(METAL_SIGNOFF) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------

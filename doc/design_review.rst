@@ -25,7 +25,11 @@ the ECO's first complete run. Rows V1 to V13 come from a fifth reading, of
 the spare cells and revision ID of release 2.0 (Phenakite-CDR
 specification, Section 16) and of the newly specified loss cycle, by a
 reader who got only the requirements and the plan with its draft scripts,
-before the first layout with spares. Every other fix is now part of the
+before the first layout with spares. Rows W1 to W14 come from a sixth
+reading, of release 2.1's metal-only change (Phenakite-CDR specification,
+Section 17), by a reader who got only the requirements and the plan with
+its draft scripts, before the change's first trial was signed off. Every
+other fix is now part of the
 Phenakite-CDR specification and, where it is seen at the ports, of the
 Phenakite-CDR interface specification.
 
@@ -301,6 +305,78 @@ V13  serious   In a draft of the Makefile the targets        The targets were re
                ``early``, ``test``, ``pinout`` and           commit of the change.                         clean checkout
                ``signoff`` had been removed while ``ci``
                still named them.
+
+W1   serious   The plan moved ``_50033_``, the inverter of   ``_50033_`` stays. A spare inverter and       Testbench ``status`` (bit 2
+               ``count_clear``, to the new register.         ``buf_4`` on the new register's Q drive       with counts unchanged) on the
+               Synthesis shares it: through ``fanout29118``  ``place23604``, ``place23606``,               final netlist, sign-off
+               it reaches the 24 flag gates and 12 counter-  ``place23607`` and three flag gates, and      ``equiv`` and ``rtl``
+               clear gates of lanes 2, 3, 5 to 9, 11, 14,    ``_60765_`` goes back onto ``net29117``
+               18, 22 and 23, so a bit-2 clear would also    (Section 17.2).
+               clear those lanes' counters.
+
+W2   serious   ``[frozen]`` holds unchanged what its         ``layers`` lists the held layers, Cont,       Sign-off ``frozen`` layer
+               ``layers`` name, so listing the seven         Via4, Metal5 and the top layers. The changed  items, ``make metal-xor``
+               changed masks fails a correct change and      masks are judged by ``nets_rerouted`` and
+               leaves Metal5 and the top layers uncompared.  the GDS comparison (Section 17.9).
+
+W3   serious   The route stage's second round routes held    The first trial's violations came from        Sign-off ``goals``, the route
+               neighbours again (two in the first trial),    ``count_clear``, which no longer changes. A   stage's log
+               against the request that every other wire is  neighbour that must still move is counted,
+               held, and a neighbour on Metal5 would lose    and ``nets_rerouted`` is bounded at the
+               it.                                           changed nets alone, so any neighbour fails
+                                                             the goal.
+
+W4   serious   Every comparison is made with release 2.0 as  ``make base`` stops unless the rebuilt        ``make base`` in the release
+               rebuilt now. A changed tool would give        databases after fill and at the end have the  run
+               another base layout, and the change would     checksums of release 2.0's release runs.
+               still pass against it.
+
+W5   minor     The edit stage compared the spare map's       The stage compares the centre of the cell's   The edit stage's log (FLW-1207
+               place, the cell's centre, with the            box.                                          for every row)
+               database's lower-left corner, and would stop
+               on the first spare.
+
+W6   minor     The route stage checked no antenna, and a     The route stage runs the antenna check on     The route stage's log, sign-
+               long new net on one gate input could exceed   the routed nets and stops on any violation.   off ``antenna`` and
+               the ratio with no diode to fix it.            Sign-off checks routing and antennas on the   ``routing``
+                                                             whole chip.
+
+W7   minor     The pending row of the bond-pad ports covers  A row ``phenakite_metal:routing:top_layer``   The change's sign-off verdict
+               the configuration ``phenakite`` only, so the  with the same ``tool:`` reason. ``make
+               change's sign-off would end FAIL.             check-top-layer`` runs on the change's
+                                                             database.
+
+W8   minor     Nothing showed the GDS comparison failing.    ``make metal-xor-fault`` runs it with only    ``make metal-signoff``
+                                                             Metal1 allowed and expects it to fail naming
+                                                             Metal2.
+
+W9   minor     The requirements keep a frozen design's RTL   The request puts the function in ``rtl/``,    ``make base`` against the
+               as it is, with an ECO's changes as patches.   and release 2.0 is built from its own         recorded checksums
+               Here ``rtl/`` holds release 2.1, so the       commit, which keeps its RTL and scripts
+               checkout's own full flow would lay out a 2.1  whole (Section 17.1).
+               base that is never made.
+
+W10  note      Section 17.2 said that no net carries the     Section 17.2 now says that no net holds the   Section 17.2
+               decode and a data bit together, but the D     OR of two bits under the decode.
+               nets of ``count_clear`` and
+               ``clear_counters`` do.
+
+W11  note      The plan took the second nor2 and the flop    Those spares come from ``config_unit_b``,     ``make check-spares`` with the
+               from lane 0's aligner site, which Section     the configuration unit's own second site.     plan
+               16.1 keeps for that aligner.
+
+W12  note      Section 17.4 argued hold from the long data   Section 17.4 names the decode tap, and the    Sign-off hold at both corners
+               path, but the shortest path into the          release record gives its hold slack.
+               register is the decode tap.
+
+W13  note      The reason of the common ``[[inserted]]``     Both now speak of unused spare flops, and     Sign-off ``equiv``
+               entry and Section 16.9 still said that a      Section 17 says that equivalence pairs
+               spare flop's Q reaches only scan inputs.      ``flag_clear`` with the spare flop by
+                                                             function.
+
+W14  note      Metal4 and Via3 change only because the two   Not done, since the router routes a net       The mask comparison
+               data bits are routed again whole. Keeping     whole. Section 17.6 says so.
+               their held parts would hold two more masks.
 ===  ========  ============================================  ============================================  ==============================
 
 2 Checked and found sound

@@ -41,6 +41,14 @@ check at 3.37 ns of insertion (3.42 ns on the test clock) and 0.44 ns of
 skew at slow. The views of Section 9 are written from route-19 and are
 the hand-off views of release 2.0.
 
+Release 2.1 is a metal-only change on release 2.0's layout. Bit 2 of
+``COUNT_CLEAR`` clears the lost-alignment flags without the lane counters,
+and the metal revision reads 0x01 (Section 10). It keeps every cell of
+release 2.0 in its place, so the die, pad ring, pinout, modes, chains,
+constraints and clock tree are release 2.0's, and only the Metal1 to Metal4
+and Via1 to Via3 masks differ. Its figures and views come from its own
+release run (run record of release 2.1, and the README).
+
 Release 1.2 adds a lost-alignment flag per lane to status page 0, in slots
 56 to 79 (Phenakite-CDR interface specification, Sections 9 and 13.5). A
 status frame of releases 1.0 and 1.1 sends 0 there, so host software that
@@ -450,15 +458,19 @@ Status page 0 carries a revision ID in slots 80 to 95 from release 2.0 on
 register. The values are listed below. Releases 1.0 to 1.2 read 0 there,
 so software can tell them from later parts by a base revision of 0.
 
-=============  ==============  =====================================================
-Slots          Field           Release 2.0
-=============  ==============  =====================================================
-80 to 87       Base revision   0x20: major release 2 in the upper four bits, minor
-                               release 0 in the lower four, most significant bit
-                               first
-88 to 95       Metal revision  0x00, stepped by each release that changes only the
-                               metal and via layers
-=============  ==============  =====================================================
+=============  ==============  ===========================================  ===========
+Slots          Field           Release 2.0                                  Release 2.1
+=============  ==============  ===========================================  ===========
+80 to 87       Base revision   0x20: major release 2 in the upper four      0x20
+                               bits, minor release 0 in the lower four,
+                               most significant bit first
+88 to 95       Metal revision  0x00, stepped by each release that changes   0x01
+                               only the metal and via layers
+=============  ==============  ===========================================  ===========
+
+Release 2.1 is the first metal-only release. Software tells it from release
+2.0 by the metal revision alone, since both share base 0x20, and reads the
+ID in the first page 0 after reset as for release 2.0.
 
 Each metal revision bit N comes from its own tie cell,
 ``u_core.u_status_unit.metal_bit[N].u_revision_bit.u_low``, with a tie of the
@@ -474,6 +486,20 @@ lists every spare and revision cell with its place, ties, clock net and
 chain, from the final database of the release. A metal-only release keeps
 every cell in place, so the chains and their lengths in the chain map stay
 as they are unless a fix rewires a spare flop's scan path, which it must not.
+
+10.1 Clearing the lost-alignment flags
+--------------------------------------
+
+In release 2.0 the lost-alignment flags of page 0 are cleared only by bit 0
+of ``COUNT_CLEAR``, which also clears every lane's slip and header-error
+counters. From release 2.1, bit 2 clears the flags alone, so a board can
+re-arm them after a cable is re-seated and keep the header-error history.
+The clear acts in the cycle in which bit 0's does, and a loss in that cycle
+still sets the flag (Phenakite-CDR interface specification, Sections 8 and
+13.5). Bit 0 acts as before, and bits 0 and 2 together act as bit 0 alone,
+so software written for release 2.0 needs no change. On release 2.0 bit 2
+does nothing, so software that must run on both reads the metal revision
+first and uses bit 0 where it reads 0x00.
 
 11 Open items
 =============

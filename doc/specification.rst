@@ -1093,4 +1093,296 @@ reaches only scan inputs, and a spare gate's output reaches nothing. A trial
 on release 1.1's final netlist with 30 spare gates, four spare flops spliced
 into a chain and two revision tie pairs added passed the equivalence, RTL
 and structure checks with no added setting, so the spares need no entry in
-the sign-off configuration.
+the sign-off configuration. A spare flop that a metal-only change uses is a
+register of the function, and sign-off pairs it with the RTL's register by
+its next-state function, whatever its name (Section 17.2).
+
+17 Release 2.1 metal-only change
+================================
+
+17.1 Function
+-------------
+
+Release 2.1 adds bit 2 of ``COUNT_CLEAR``, which clears the lost-alignment
+flags without the lane counters (interface specification, Sections 8, 9 and
+13). Bit 0 keeps clearing both. In the RTL the configuration unit registers
+``flag_clear``, the OR of bits 0 and 2, in the cycle in which it registers
+``count_clear`` from bit 0, and the status unit clears the flags on
+``flag_clear`` where release 2.0 used ``count_clear``. A bit-2 clear
+therefore takes effect on the flags in exactly the cycle of a bit-0 clear,
+and a loss in that cycle still wins. The metal revision steps to 0x01.
+
+The change is made in the metal and via layers of release 2.0 alone, with
+release 2.0's spare cells and revision ties. No cell is added, removed,
+moved or resized. Release 2.0 is built from its own commit, with its RTL
+and scripts as they were taped out, so the layout that the change starts
+from is the one the base masks were made from. The checkout's ``rtl/``,
+model and testbench hold release 2.1, and its own full flow would lay out
+a new base of release 2.1, which is not made.
+
+17.2 Logic
+----------
+
+In release 2.0's netlist the register-write decode of ``COUNT_CLEAR`` is the
+net ``net22396``. It is high unless a valid ``COUNT_CLEAR`` command stands
+in the configuration unit with the control reset released, and its only
+loads are the D gates of ``count_clear`` and ``clear_counters``, each a
+``nor2`` of the decode and one inverted data bit. Data bits 0 and 2 are
+``current_packet[76]`` and ``current_packet[78]``. No net holds the OR of
+two data bits under the decode, so the new register takes the decode and
+both bits afresh.
+
+Synthesis shares one inverter of ``count_clear``, ``_50033_``, between the
+flags and the counters. Through ``fanout29118`` and the buffers
+``place23604`` to ``place23608`` it reaches 36 ``nand2`` gates, the 24 of
+the flags and 12 that clear the counters of lanes 2, 3, 5 to 9, 11, 14, 18,
+22 and 23. ``_50033_`` therefore stays on ``count_clear``, and the flags'
+gates move to an inverted copy of the new register. The spares used are
+listed below.
+
+==================================  ====================  ==========================================
+Spare                               Kind                  Function
+==================================  ====================  ==========================================
+``spare_g06_5_nor2_1_0``            ``sg13g2_nor2_1``     Neither bit 0 nor bit 2
+                                                          (``flag_clear_bits_n``)
+``spare_g06_5_buf_4_0``             ``sg13g2_buf_4``      Drives the 762 um net south
+                                                          (``flag_clear_bits_far_n``)
+``spare_config_unit_b_nor2_1_1``    ``sg13g2_nor2_1``     Next state, low while the decode is high
+                                                          (``flag_clear_next``)
+``spare_config_unit_b_flop_0``      ``sg13g2_sdfrbpq_1``  The registered clear of the flags
+``spare_config_unit_b_inv_1_1``     ``sg13g2_inv_1``      Its inverse (``flag_clear_n``)
+``spare_output_timer_b_buf_4_0``    ``sg13g2_buf_4``      Drives the flags' gates
+                                                          (``flag_clear_far_n``)
+==================================  ====================  ==========================================
+
+The first gate and its buffer come from the grid site ``g06_5`` beside the
+data registers, the next-state gate, the register and the inverter from the
+configuration unit's second site, and the last buffer from the output
+timer's second site, which stands among the flags' gates. The aligners'
+sites keep their spares. The spares were taken where the router reaches
+their pins with every neighbouring wire held. The trials took first
+``config_unit_b``'s ``inv_1_0`` and ``buf_4``, whose pins the neighbouring
+scan and tie wires left no room to reach, and then each of the four nor2
+gates of ``config_unit_a``, where the tie net that loses the gate's inputs
+could not be routed again past the cluster's other tie net. ``g06_5`` routed
+with no held net moved. The register
+takes its synchronous reset through D, as Section 16.4 asks, because the
+decode already holds the control reset. Its RESET_B stays on its tie, and
+its clock, scan input and scan enable stay as they are. Its Q,
+``spare_config_unit_b_flop_0_scan_q``, keeps its scan load and gains the
+inverter.
+
+The flags' gates take ``flag_clear_far_n`` as below. The buffers
+``place23604`` and ``place23607`` drive flag gates only and move whole.
+``place23606`` drives seven flag gates and one counter gate, ``_60765_``,
+so it moves whole and ``_60765_`` goes back onto ``net29117``, the
+inverted ``count_clear`` that ``place23606`` read. The other three flag
+gates move on their own.
+
+=========================  =============  =======================  ========
+Pin                        Release 2.0    Release 2.1              Flags
+=========================  =============  =======================  ========
+``place23604/A``           ``net23604``   ``flag_clear_far_n``     6
+``place23606/A``           ``net29117``   ``flag_clear_far_n``     7
+``place23607/A``           ``net23607``   ``flag_clear_far_n``     8
+``_69162_/A``              ``net23604``   ``flag_clear_far_n``     1
+``_69182_/A``              ``net23604``   ``flag_clear_far_n``     1
+``_69228_/A``              ``net23607``   ``flag_clear_far_n``     1
+``_60765_/A``              ``net23605``   ``net29117``             0
+=========================  =============  =======================  ========
+
+The distances between the cells that each new connection joins, centre to
+centre, are listed below.
+
+=======================================================  ===============
+Connection                                               Distance
+=======================================================  ===============
+``current_packet[78]`` register to the first nor2        146 um
+``current_packet[76]`` register to the first nor2        199 um
+First nor2 to the first buffer                           3 um
+First buffer to the second nor2                          762 um
+Decode driver ``place22397`` to the second nor2          140 um
+Second nor2 to the register                              12 um
+Register to the inverter                                 22 um
+Inverter to the second buffer                            246 um
+Second buffer to the moved loads                         46 to 659 um
+=======================================================  ===============
+
+``count_clear``'s own register stands 201 um from ``_50033_``, and the
+flags' gates lay 260 to 790 um beyond, so the flags' clear path keeps about
+its length.
+
+Sign-off's equivalence and RTL checks compare the layout with release 2.1's
+RTL synthesized by release 2.0's script. They pair the RTL's
+``u_config_unit.flag_clear`` with ``spare_config_unit_b_flop_0`` by its
+next-state function, since renamed registers need no setting.
+
+17.3 Nets
+---------
+
+Every net whose pins change is routed again whole, 20 in all: the two data
+bits and the decode, which gain a spare input, ``net23604``, ``net23605``,
+``net23607`` and ``net29117``, which lose or gain loads, the register's Q,
+the five new nets, the six tie nets that lose the used spares' inputs, and
+``value`` of ``metal_bit[0]``. The router is given only these nets, with every other wire
+of the chip held as fixed shapes (Section 17.8).
+
+17.4 Timing
+-----------
+
+All of the new logic is in shift group 1. The data bits and the decode come
+from group 1's registers, the spare register is on group 1's south feed, and
+so are the flags, so no new path crosses between groups, and the cluster's
+delay cell is not needed. The shortest path into the new register is the
+decode tap. It leaves ``place22397`` through the same nand4 and three
+buffers as ``count_clear``'s D, then runs 140 um to the second nor2, so its
+hold at the fast corner is ``count_clear``'s less the nor2 it shares, plus
+the longer wire. The figures are in the release record. A path between
+groups would take the delay cell (Section 16.4).
+
+17.5 Revision
+-------------
+
+Metal revision bit 0 flips as Section 16.5 plans. The net ``value`` of
+``metal_bit[0]`` leaves ``u_low`` and joins ``u_high``, which stands 14 um
+from it and 17 um from the page logic's gate. The revision reads 0x20 base
+and 0x01 metal.
+
+17.6 Masks
+----------
+
+The router works on Metal2 to Metal4, with pin access on Metal1. The masks
+that change and the reason for each are listed below.
+
+======  =================================================================
+Mask    Reason
+======  =================================================================
+Metal1  Pin access of the moved pins, and the tie stubs cut
+Via1    Pin vias of every moved pin
+Metal2  Vertical runs, among them the 762 um net
+Via2    Joins between Metal2 and Metal3
+Metal3  Horizontal runs, among them the flags' net
+Via3    Joins to Metal4
+Metal4  The two data bits already run on Metal4, and routed again whole
+        they leave and take Metal4 tracks
+======  =================================================================
+
+Metal5, Via4, the top metals and every base layer are held whole, fill
+included. The fill of the changed masks is made again from the new wires,
+and every other layer's fill is copied from release 2.0's GDS. The router
+is never given a layer outside the list, so a net that could not be routed
+on it stops the stage, and the layer-by-layer comparison of the GDS with
+release 2.0's fails on any other layer. Keeping the held parts of the two
+data bits and routing only their new branches would hold Metal4 and Via3
+too, but the router routes a net whole, so that was not tried.
+
+17.7 Antenna
+------------
+
+No diode can be added. After the global route of the changed nets, the
+route stage inserts jumpers alone (``repair_antennas -jumper_only``), which
+break a long run near the gate with a hop to another of the planned
+layers. The trial metal-02, which had no such step, left
+``flag_clear_far_n`` reaching the gate of ``_69228_`` at a ratio of 216
+against 200 on Metal3, and from metal-03 on the step put one jumper into
+that net and none was left. After detailed routing the stage runs the antenna check on
+the routed nets and stops on any violation, and sign-off checks the whole
+chip.
+
+17.8 Method
+-----------
+
+``make base`` builds release 2.0 in an archive of its commit and checks its
+databases after fill and at the end against the checksums of its release
+runs (acbc6c08 and 27a15dce). ``make metal`` then runs the change as stages
+on its final database.
+
+===================  ==========================================================
+Stage                Action
+===================  ==========================================================
+Edit                 Each pin of ``eco/release-2.1.csv`` moves from the net
+                     the plan gives, or the stage stops. A spare must stand
+                     in release 2.0's spare map, free and in the same place,
+                     with the pin on the net the map gives. Any other cell
+                     may move an input alone. The changed nets lose their
+                     wires
+Route                In a session read from the edited DEF, every other net is
+                     made special with its wires as fixed shapes, and only
+                     the changed nets are routed, on Metal2 to Metal4, with
+                     the antenna check after. A held net beside a violation
+                     that the router cannot clear is routed again with the
+                     changed nets in a second round, and is counted in
+                     ``nets_rerouted``
+Splice               The new routes are written into the edited database
+Finish               Final report, extraction and timing in every mode
+GDS                  Merged GDS, seal ring, and fill on the changed masks
+===================  ==========================================================
+
+17.9 Goals
+----------
+
+The change is signed off by its own configuration, with the locked limits
+and a ``[frozen]`` table whose start is release 2.0's final database. It
+keeps ports, pins, pin order, outline, placement, clock tree and base
+layers. Its ``layers`` are the layers that must stay shape for shape as
+they were, since sign-off holds unchanged what the table names: Cont, Via4,
+Metal5 and the top layers. The seven changed masks are judged by
+``nets_rerouted`` and by the GDS comparison. The goals are set from the
+trials metal-01 and metal-06 (run table).
+
+===================  =====  =====================================================
+Figure               Bound  Derivation
+===================  =====  =====================================================
+``cells_added``      1      No cell is added. Sign-off counts a cell only while
+                            a pin of it is connected, so the flip of revision
+                            bit 0 reads as ``u_high`` added, in metal-01
+``cells_removed``    1      As above, ``u_low`` removed
+``cells_resized``    0      No cell may be resized in a metal-only release
+``cells_moved``      0      As above, moved
+``nets_rerouted``    20     The 20 nets of Section 17.3, which metal-06 routed
+                            with no held neighbour
+===================  =====  =====================================================
+
+``base_layers``, kept, proves that every cell of release 2.0, fill cells
+included, stands in its place, so the two counts above are no cells.
+
+Timing, power and IR drop may move slightly, on the two data bits and the
+decode, which carry more wire, and on the flags' clear, whose register has
+changed. Every other figure of release 2.0 must hold.
+
+17.10 Next base
+---------------
+
+The worst functional setup path of release 2.0 runs from
+``lane_select[2]`` to ``bit_valid_read`` in the slot reader of frame store
+group 1, in shift group 0, and carries 1.40 ns of hold delay cells
+(``hold28237``, ``hold28238``) behind the register's output, on a stem that
+it shares with 16 endpoints. The tree stage's hold repair placed them at its 0.15 ns
+margin on a trial route. That repair walks a violating path from its start
+and delays the first net whose loads all lack margin, here the shared stem,
+and it never takes a cell out again. The hold-critical branch is the frame
+store's port B, which has delay cells of its own further down, and with the
+two stem cells at zero delay every endpoint behind them keeps at least
+0.318 ns of hold at the fast corner, while the setup path gains 1.0 ns. The
+next base should repair hold with a setup margin that keeps the repair off
+such a stem, and end the routed repair with a pass that removes delay cells
+whose endpoints keep their margin without them.
+
+The same path crosses a 0.51 pF net (``place21849`` to ``place21848``) and
+six placement buffers, because the 24-to-1 select of ``show`` and
+``read_bank`` by source lane sits among the lane registers, about 1.1 mm
+east of both flops. Of the 0.335 ns
+between its two clock arrivals, 0.244 ns is common path and comes back, so
+the path's real skew is the derate on two 1.2 ns branches. The next base
+should register a copy of the select beside each column's slot readers.
+
+Group 1's south tap holds 62% of the group's registers, and on the
+placement estimate it arrived 0.27 ns after the north tap and 0.76 ns after
+the column taps, so the balance steps padded the other taps. They put up to
+eight balance buffers on the paths of 67 clock pins under group 1's second
+column tap, five on the tap's feed and three at each of 16 leaves, and the
+routed repair's insertion trim removed one a leaf. Those pins are still the
+latest, at 3.375 ns, which sets the chip's insertion. On the trial route the
+south tap was no longer late. The next base should split the south tap in
+two, balance the taps on the trial route only, cap the balance below the
+insertion target, and allow at most three balance buffers above a pin.

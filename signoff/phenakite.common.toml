@@ -113,7 +113,7 @@ reason = "The scan enable is steady through each shift and each capture"
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["rx_data[0]", "rx_data[4]", "rx_data[8]", "rx_data[12]", "rx_data[16]", "rx_data[20]"]
-reason = "The flow swaps in scan flops and stitches six chains from these data inputs to the scan output muxes, through the spare scan flops too, whose D is tied and whose Q reaches only scan inputs"
+reason = "The flow swaps in scan flops and stitches six chains from these data inputs to the scan output muxes, through the spare scan flops too, whose D, while unused, is tied and whose Q reaches only scan inputs"
 
 # ------------------------------------------------------------------
 # Power
