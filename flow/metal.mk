@@ -19,7 +19,7 @@ BASE_SPARE_MAP ?= $(FLOW_ROOT)/build/release-2.0.spare_map.csv
 METAL_VARIANT := metal
 METAL_PLAN    := $(FLOW_ROOT)/eco/release-2.1.csv
 METAL_ROUTING := Metal2-Metal4
-METAL_MASKS   := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+METAL_MASKS   := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
 METAL_LEFS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
@@ -64,10 +64,12 @@ metal-layout:
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/metal_eco_edit.tcl > $(FLOW_LOGS)/5_9_edit.log 2>&1,\
 	  $(FLOW_RESULTS)/5_9_edited.odb)
 	$(call flow_command,metal-route,Design,\
-	  $(FLOW_RESULTS)/5_9_edited.def $(FLOW_RESULTS)/metal_nets.txt $(FLOW_DIR)/metal_eco_route.py,\
+	  $(FLOW_RESULTS)/5_9_edited.def $(FLOW_RESULTS)/metal_nets.txt $(BASE_RESULTS)/6_final.def \
+	  $(FLOW_DIR)/metal_eco_route.py,\
 	  rm -f $(FLOW_RESULTS)/metal_neighbours.txt $(FLOW_RESULTS)/metal_routed_nets.txt $(FLOW_LOGS)/5_9_route.log; \
 	  for round in 1 2 3; do \
 	    METAL_LEFS="$(METAL_LEFS)" METAL_EDITED_DEF=$(FLOW_RESULTS)/5_9_edited.def \
+	    METAL_START_DEF=$(BASE_RESULTS)/6_final.def METAL_MASKS=$(METAL_MASKS) \
 	    METAL_NETS=$(FLOW_RESULTS)/metal_nets.txt METAL_NEIGHBOURS=$(FLOW_RESULTS)/metal_neighbours.txt \
 	    METAL_ROUTED_NETS=$(FLOW_RESULTS)/metal_routed_nets.txt METAL_LAYERS=$(METAL_ROUTING) \
 	    METAL_DRC=$(FLOW_REPORTS)/5_9_route_drc.rpt METAL_ROUTED_DEF=$(FLOW_RESULTS)/5_9_routed.def \

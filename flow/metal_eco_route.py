@@ -56,6 +56,25 @@ for entry in re.split(r"\n\s*-\s+", "\n" + nets_text):
     if found:
         patches[entry.split()[0]] = found
 
+# Masks
+# A net routed again loses its old wire, so every layer that its old wire
+# used must be one of the change's masks.
+masks = set(environment["METAL_MASKS"].split(","))
+with open(environment["METAL_START_DEF"]) as handle:
+    start_text = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", handle.read(), re.S | re.M).group(1)
+
+
+def outside_masks(text, name):
+    entry = next((part for part in re.split(r"\n\s*-\s+", "\n" + text) if part.split()[:1] == [name]), "")
+    used = set(re.findall(r"(?:ROUTED|NEW) (\S+)", entry)) | set(re.findall(r"\b((?:Top)?Via\d)_", entry))
+    return sorted(used - masks)
+
+
+for name in sorted(changed):
+    outside = outside_masks(start_text, name)
+    if outside:
+        raise SystemExit(f"changed net {name} has wire on {outside} in the start, outside the masks")
+
 # Held wires
 # Every other net becomes special with its shapes as special wires, so
 # that the router takes them as fixed and routes the changed nets alone.
@@ -125,16 +144,11 @@ if violations and not held:
 print(f"{antenna_nets} nets over the antenna ratio")
 if not antenna_nets.strip().isdigit() or int(antenna_nets) != 0:
     raise SystemExit(f"antenna check of the routed nets gave '{antenna_nets}'")
-# A neighbour may be routed again only where its wire keeps to the
-# planned masks
-allowed = {"Metal1", "Metal2", "Metal3", "Metal4"}
+# A neighbour may be routed again only where its wire keeps to the masks
 for name in held:
-    entry = next((text for text in re.split(r"\n\s*-\s+", "\n" + nets_text) if text.split()[:1] == [stored(name)]), "")
-    layers = set(re.findall(r"(?:ROUTED|NEW) (\S+)", entry))
-    vias = set(re.findall(r"\b(Via\d|TopVia\d)_", entry))
-    outside = (layers - allowed) | (vias - {"Via1", "Via2", "Via3"})
+    outside = outside_masks(nets_text, stored(name))
     if outside:
-        raise SystemExit(f"held net {name} beside a violation has wire on {sorted(outside)}")
+        raise SystemExit(f"held net {name} beside a violation has wire on {outside}")
 if held:
     with open(environment["METAL_NEIGHBOURS"], "a") as handle:
         for name in sorted(held):

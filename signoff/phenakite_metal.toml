@@ -26,11 +26,11 @@ gds   = "build/flow/results/ihp-sg13g2/phenakite/$variant/6_final.gds"
 
 # Release 2.0's final database, rebuilt from its own commit, is the
 # start. The layers listed stay as they were, shape for shape; the
-# change's masks are the others, Metal1 to Metal4 and Via1 to Via3.
+# change's masks are the others, Metal1 to Metal5 and Via1 to Via4.
 [frozen]
 start  = "build/release-2.0/build/flow/results/ihp-sg13g2/phenakite/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["Cont", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # ------------------------------------------------------------------
 # Power
