@@ -45,8 +45,8 @@ Release 2.1 is a metal-only change on release 2.0's layout. Bit 2 of
 ``COUNT_CLEAR`` clears the lost-alignment flags without the lane counters,
 and the metal revision reads 0x01 (Section 10). It keeps every cell of
 release 2.0 in its place, so the die, pad ring, pinout, modes, chains,
-constraints and clock tree are release 2.0's, and only the Metal1 to Metal4
-and Via1 to Via3 masks differ. Its figures and views come from its own
+constraints and clock tree are release 2.0's, and only the Metal1 to Metal5
+and Via1 to Via4 masks differ. Its figures and views come from its own
 release run (run record of release 2.1, and the README).
 
 Release 1.2 adds a lost-alignment flag per lane to status page 0, in slots

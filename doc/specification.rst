@@ -1114,7 +1114,8 @@ and a loss in that cycle still wins. The metal revision steps to 0x01.
 
 The change is made in the metal and via layers of release 2.0 alone, with
 release 2.0's spare cells and revision ties. No cell is added, removed,
-moved or resized. Release 2.0 is built from its own commit, with its RTL
+moved or resized, and only the masks of Metal1 to Metal5 and Via1 to Via4
+change (Section 17.6). Release 2.0 is built from its own commit, with its RTL
 and scripts as they were taped out, so the layout that the change starts
 from is the one the base masks were made from. The checkout's ``rtl/``,
 model and testbench hold release 2.1, and its own full flow would lay out
@@ -1265,16 +1266,24 @@ Metal3  Horizontal runs, among them the flags' net
 Via3    Joins to Metal4
 Metal4  The two data bits already run on Metal4, and routed again whole
         they leave and take Metal4 tracks
+Via4    ``net23604`` and ``net23607``, which lose flag gates, ran partly
+        on Metal5, and routed again whole on Metal2 to Metal4 they leave
+        their Via4 cuts
+Metal5  As above, their Metal5 runs go. No new shape is drawn on Metal5
 ======  =================================================================
 
-Metal5, Via4, the top metals and every base layer are held whole, fill
-included. The fill of the changed masks is made again from the new wires,
-and every other layer's fill is copied from release 2.0's GDS. The router
-is never given a layer outside the list, so a net that could not be routed
-on it stops the stage, and the layer-by-layer comparison of the GDS with
-release 2.0's fails on any other layer. Keeping the held parts of the two
-data bits and routing only their new branches would hold Metal4 and Via3
-too, but the router routes a net whole, so that was not tried.
+The top metals and every base layer are held whole, fill included. The
+fill of the changed masks is made again from the new wires, and every
+other layer's fill is copied from release 2.0's GDS. The route stage stops
+if a changed net's old wire uses a layer outside the list, and the
+layer-by-layer comparison of the GDS with release 2.0's fails on any other
+layer. The first list, Metal1 to Metal4, came from the nets of the first
+plan, and the comparison of trial metal-06 showed the Metal5 and Via4
+shapes gone. A stage that cut only the stubs of a net that loses pins,
+and kept the rest of its wire, would hold Metal5 and Via4, and keeping the
+held parts of the two data bits and routing only their new branches would
+hold Metal4 and Via3 as well. The router routes a net whole, so neither was
+done in this release.
 
 17.7 Antenna
 ------------
@@ -1325,9 +1334,9 @@ The change is signed off by its own configuration, with the locked limits
 and a ``[frozen]`` table whose start is release 2.0's final database. It
 keeps ports, pins, pin order, outline, placement, clock tree and base
 layers. Its ``layers`` are the layers that must stay shape for shape as
-they were, since sign-off holds unchanged what the table names: Cont, Via4,
-Metal5 and the top layers. The seven changed masks are judged by
-``nets_rerouted`` and by the GDS comparison. The goals are set from the
+they were, since sign-off holds unchanged what the table names: Cont and
+the top layers. The nine changed masks are judged by ``nets_rerouted`` and
+by the GDS comparison. The goals are set from the
 trials metal-01 and metal-06 (run table).
 
 ===================  =====  =====================================================
