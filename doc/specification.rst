@@ -1234,12 +1234,24 @@ of the chip held as fixed shapes (Section 17.8).
 All of the new logic is in shift group 1. The data bits and the decode come
 from group 1's registers, the spare register is on group 1's south feed, and
 so are the flags, so no new path crosses between groups, and the cluster's
-delay cell is not needed. The shortest path into the new register is the
-decode tap. It leaves ``place22397`` through the same nand4 and three
-buffers as ``count_clear``'s D, then runs 140 um to the second nor2, so its
-hold at the fast corner is ``count_clear``'s less the nor2 it shares, plus
-the longer wire. The figures are in the release record. A path between
-groups would take the delay cell (Section 16.4).
+delay cell is not needed. The decode tap leaves ``place22397`` through the
+same nand4 and three buffers as ``count_clear``'s D and runs 140 um to the
+second nor2. On trial metal-06, timed on its extraction with the sign-off
+scaling and 5% of derate, the paths of the new register read as below.
+
+====================================================  =========  =========
+Path                                                  Slow (ns)  Fast (ns)
+====================================================  =========  =========
+Setup into the register (from ``control_run_q``)      +2.712     --
+Setup from the register (to ``lost_flag[13]``)        +4.998     --
+Hold into the register (from ``current_packet[78]``)  +1.249     +0.402
+Hold into ``count_clear``, for comparison             +1.391     +0.424
+Hold from the register (its scan load)                +0.590     +0.216
+====================================================  =========  =========
+
+The shortest path into the register comes from a data bit, not from the
+decode tap. A path between groups would take the delay cell (Section
+16.4).
 
 17.5 Revision
 -------------

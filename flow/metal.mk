@@ -27,7 +27,7 @@ METAL_LEFS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                  $(foreach m,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,\
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
 
-.PHONY: base-source base base-signoff metal metal-layout metal-xor metal-xor-fault
+.PHONY: base-source base base-signoff metal metal-layout metal-xor metal-xor-fault metal-picture
 
 base-source:
 	@if [ ! -f $(BASE_ROOT)/.commit ]; then \
@@ -121,3 +121,10 @@ metal-xor-fault:
 	fi
 	grep -q "^FAIL gds_xor: .*outside --allowed Metal1: .*Metal2" $(FLOW_ROOT)/build/metal_masks_fault.log
 	@echo "gds_xor: failed as expected with only Metal1 allowed, naming Metal2"
+
+# Map of the shapes that the change adds and removes, committed as
+# runs/phenakite_metal_change.png
+metal-picture:
+	$(FLOW_KLAYOUT_PYTHON) $(FLOW_ROOT)/scripts/change_picture.py --old $(BASE_RESULTS)/6_final.gds \
+	  --new $(FLOW_BUILD)/results/ihp-sg13g2/phenakite/$(METAL_VARIANT)/6_final.gds \
+	  --picture $(FLOW_ROOT)/runs/phenakite_metal_change.png

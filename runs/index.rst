@@ -107,6 +107,16 @@ route-19    GDS                 +0.21     0.00      +0.04      0         0      
 signoff-20  Whole sign-off      +0.21     0.00      +0.04      --        0      1,038,122   release-2.0.rst
 route-20    GDS                 +0.21     0.00      +0.04      0         0      1,038,122   release-2.0.rst
 signoff-21  Whole sign-off      +0.21     0.00      +0.04      --        0      1,038,122   release-2.0.rst
+metal-01    Metal change        +0.21     0.00      +0.04      --        0      1,038,122   release-2.1.rst
+signoff-22  Whole sign-off      +0.21     0.00      +0.04      --        0      1,038,122   release-2.1.rst
+metal-02    Metal change route  --        --        --         --        --     --          release-2.1.rst
+metal-03    Metal change        +0.21     0.00      +0.04      --        --     1,038,122   release-2.1.rst
+metal-04    Metal change route  --        --        --         --        --     --          release-2.1.rst
+metal-05    Metal change route  --        --        --         --        --     --          release-2.1.rst
+metal-06    Metal change        +0.21     0.00      +0.04      --        0      1,038,122   release-2.1.rst
+signoff-23  Whole sign-off      +0.21     0.00      +0.04      --        0      1,038,122   release-2.1.rst
+metal-07    Metal change route  --        --        --         --        --     --          release-2.1.rst
+metal-08    Metal change        +0.21     0.00      +0.04      --        --     1,038,122   release-2.1.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -183,3 +193,11 @@ with an empty build folder, whose final database is identical to
 route-19's; its GDS stage stopped on the locale, and the clone, brought to
 commit d623b44, built the GDS and ran signoff-21 (SIGNOFF OPEN, only the
 tool row open, the lock not applicable in the clone).
+
+metal-01 to metal-08 are the trials of release 2.1's metal-only change on
+route-19's final database, each a flow variant of its own in the
+development build folder (``runs/release-2.1.rst``, Section 4). Their
+slacks are the finish stage's on the extraction. metal-02, metal-04,
+metal-05 and metal-07 were stopped after their route stage. signoff-22
+judged metal-01 and signoff-23 metal-06 with the change's own
+configuration.
