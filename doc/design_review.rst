@@ -314,10 +314,12 @@ W1   serious   The plan moved ``_50033_``, the inverter of   ``_50033_`` stays. 
                18, 22 and 23, so a bit-2 clear would also    (Section 17.2).
                clear those lanes' counters.
 
-W2   serious   ``[frozen]`` holds unchanged what its         ``layers`` lists the held layers, Cont,       Sign-off ``frozen`` layer
-               ``layers`` name, so listing the seven         Via4, Metal5 and the top layers. The changed  items, ``make metal-xor``
-               changed masks fails a correct change and      masks are judged by ``nets_rerouted`` and
-               leaves Metal5 and the top layers uncompared.  the GDS comparison (Section 17.9).
+W2   serious   ``[frozen]`` holds unchanged what its         ``layers`` lists the held layers, Cont and    Sign-off ``frozen`` layer
+               ``layers`` name, so listing the seven         the top layers. The changed masks are judged  items, ``make metal-xor``
+               changed masks fails a correct change and      by ``nets_rerouted`` and the GDS comparison
+               leaves Metal5 and the top layers uncompared.  (Section 17.9). Via4 and Metal5 were held
+                                                             too until trial metal-06 showed two rerouted
+                                                             nets leaving them (Section 17.6).
 
 W3   serious   The route stage's second round routes held    The first trial's violations came from        Sign-off ``goals``, the route
                neighbours again (two in the first trial),    ``count_clear``, which no longer changes. A   stage's log

@@ -117,6 +117,10 @@ metal-06    Metal change        +0.21     0.00      +0.04      --        0      
 signoff-23  Whole sign-off      +0.21     0.00      +0.04      --        0      1,038,122   release-2.1.rst
 metal-07    Metal change route  --        --        --         --        --     --          release-2.1.rst
 metal-08    Metal change        +0.21     0.00      +0.04      --        --     1,038,122   release-2.1.rst
+route-21    GDS                 +0.21     0.00      +0.04      0         0      1,038,122   release-2.1.rst
+signoff-24  Whole sign-off      +0.21     0.00      +0.04      --        0      1,038,122   release-2.1.rst
+metal-09    Metal change        +0.21     0.00      +0.04      --        0      1,038,122   release-2.1.rst
+signoff-25  Whole sign-off      +0.21     0.00      +0.04      --        0      1,038,122   release-2.1.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -201,3 +205,12 @@ slacks are the finish stage's on the extraction. metal-02, metal-04,
 metal-05 and metal-07 were stopped after their route stage. signoff-22
 judged metal-01 and signoff-23 metal-06 with the change's own
 configuration.
+
+route-21, signoff-24, metal-09 and signoff-25 are the release run of
+release 2.1: ``make signoff`` in a clean clone of commit 0ab2d89 with an
+empty build folder, run once without a stop. route-21 is release 2.0
+built in an archive of its commit, with the databases of route-19, and
+signoff-24 its sign-off there (SIGNOFF OPEN, only the tool row open, the
+lock not applicable in the archive). metal-09 is the change on route-21's
+final database, and signoff-25 its sign-off (SIGNOFF OPEN, only the tool
+row open).

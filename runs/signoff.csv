@@ -35,3 +35,21 @@ phenakite_eco,setup_slack_ns,0.778288
 phenakite_eco,synth_cells,51384
 phenakite_eco,timed_endpoints,76059
 phenakite_eco,wire_length_um,3.23682e+06
+phenakite_metal,bench_cycles,18795
+phenakite_metal,bench_rx_mbps,800
+phenakite_metal,bench_tx_mbps,800
+phenakite_metal,bench_window_end_ns,140936
+phenakite_metal,bench_window_start_ns,99536
+phenakite_metal,cell_area_um2,1.03812e+06
+phenakite_metal,core_area_um2,3.67987e+06
+phenakite_metal,die_area_um2,7.28825e+06
+phenakite_metal,excepted_endpoints,96
+phenakite_metal,exceptions,16
+phenakite_metal,hold_slack_ns,0.042511
+phenakite_metal,max_delays_ns,2.5
+phenakite_metal,period_ns,7.5
+phenakite_metal,power_mw,126.126
+phenakite_metal,setup_slack_ns,0.2085
+phenakite_metal,synth_cells,51538
+phenakite_metal,timed_endpoints,77255
+phenakite_metal,wire_length_um,3.61208e+06

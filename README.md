@@ -13,13 +13,15 @@ on input lane 0, and status returns on output lane 0. The chip is flat, with a
 pad ring of 74 pads, 12 SRAM macros and about 30,000 standard cells, and is
 taken to tapeout with staggered-shift scan in six chains.
 
-Release 2.0 is a new base: release 1.2's lost-alignment flags move into the
-RTL, 112 clusters of spare cells (1,790 gates, 298 scan flops) are placed for
-later fixes in metal alone, and status page 0 carries a revision ID whose
-metal part such a fix steps (specification, Section 16). Release 2.0 is
-signed off as far as release 1.2 was: its sign-off ends `SIGNOFF OPEN` with
-only the command's count of the bond-pad ports open (a `tool:` row), and
-the project's checks pass (Status, below).
+Release 2.1 is the first metal-only change on release 2.0's layout. Bit 2 of
+`COUNT_CLEAR` clears the lost-alignment flags without the lane counters, and
+the metal revision reads 0x01 (interface specification, Sections 8, 9 and
+13; specification, Section 17). It uses only release 2.0's spare cells and
+revision ties, with every cell in its place, and changes only the Metal1 to
+Metal5 and Via1 to Via4 masks. Release 2.0 is the tapeout base: a new base
+with release 1.2's lost-alignment flags in the RTL, 112 clusters of spare
+cells (1,790 gates, 298 scan flops) and a revision ID in status page 0
+(specification, Section 16).
 
 ![Routed layout](runs/phenakite_routed.png)
 
@@ -30,48 +32,86 @@ stand in three columns between them.
 
 ## Targets and results
 
-Release 2.0's layout is built by commit 36bba27. Its figures below are
-those of route-19, built by `make signoff NUM_CORES=8 JOBS=8` at that
-commit in the development build folder, from route-17's detailed route;
-its sign-off run is signoff-20. The release run, route-20, is the same
-command in a clean clone of 36bba27 with an empty build folder and an empty
-HOME; its final database is identical to route-19's, and after its GDS
-stage stopped on the locale (fixed in commit d623b44, to which the clone
-was brought) its sign-off signoff-21 gave the same figures
-(`runs/release-2.0.rst`, Section 1). The layout before it, route-17
-at commit c406003 (signoff-19), missed setup, one DRC marker, four slew
-pins and the clock insertion; it and route-16 are in
-`runs/release-2.0.rst`, with every figure and its source. Release 1.2's
-figures come from commit aed3d03 (eco-04 and signoff-17,
-`runs/release-1.2.rst`). The targets are the specification's.
-`runs/signoff.csv` records signoff-20's figures as `phenakite` and
-signoff-17's as `phenakite_eco`.
+Release 2.1's figures come from its release run: `make signoff
+NUM_CORES=8 JOBS=6` in a clean clone of commit 0ab2d89 with an empty build
+folder and an empty HOME, run once without a stop (`runs/release-2.1.rst`).
+That run built release 2.0 from its own commit (route-21, with route-19's
+databases) and signed it off there (signoff-24), made the metal-only
+change on its final database (metal-09) and signed the change off with its
+own configuration (signoff-25), with the project's checks. Release 2.0's
+figures are those of route-19 and signoff-20 at commit 36bba27
+(`runs/release-2.0.rst`), which signoff-24 repeated, and release 1.2's
+those of eco-04 and signoff-17 at commit aed3d03 (`runs/release-1.2.rst`).
+The targets are the specification's. `runs/signoff.csv` records
+signoff-25's figures as `phenakite_metal`, signoff-20's as `phenakite`
+and signoff-17's as `phenakite_eco`.
 
-| Target | Limit | Release 2.0 (route-19, signoff-20) | Release 2.0 (route-17) | Release 1.2 |
+| Target | Limit | Release 2.1 (metal-09, signoff-25) | Release 2.0 (route-19, signoff-20) | Release 1.2 |
 |---|---|---|---|---|
 | Throughput, each way | 800 Mb/s | 800 Mb/s in, 800 Mb/s out | the same | the same |
 | Testbench, mutants | 26 of 30, 14 of 20 | 16 bench items pass; 29 of 30 and 19 of 20 caught | the same | 29 of 30, 19 of 20 |
-| Gate-level runs | all runs on both netlists | 24 of 24 pass | 24 of 24 | 24 of 24 |
-| Coverage, lines and branches | 90% | 99.2% of lines, 99.0% of branches | the same | the same |
-| Core clock, func and bist | 7.5 ns | +0.209 ns setup at slow | -0.828 ns, 1 endpoint | +0.778 ns |
-| Test clock, capture and shift | 20 ns | +1.222 ns (capture), +2.014 ns (shift) at slow | +1.235, +2.011 ns | +0.961, +1.705 ns |
-| Hold, all modes and corners | 0 ns | +0.043 ns at worst (fast corner); [func](runs/hold-func.rst), [shift](runs/hold-shift.rst) | +0.055 ns | +0.074 ns |
+| Gate-level runs | all runs on both netlists | 24 of 24 pass, among them the bit-2 clear and the revision 0x20 / 0x01 on the final netlist | 24 of 24 | 24 of 24 |
+| Coverage, lines and branches | 90% | 99.23% of lines, 98.98% of branches | 99.2%, 99.0% | the same |
+| Core clock, func and bist | 7.5 ns | +0.209 ns setup at slow | +0.209 ns | +0.778 ns |
+| Test clock, capture and shift | 20 ns | +1.222 ns (capture), +2.008 ns (shift) at slow | +1.222, +2.014 ns | +0.961, +1.705 ns |
+| Hold, all modes and corners | 0 ns | +0.043 ns at worst (fast corner); [func](runs/hold-func.rst), [shift](runs/hold-shift.rst) | +0.043 ns | +0.074 ns |
 | Setup / hold uncertainty | 225 (core), 400 (test) / 50 ps | in the constraints | the same | the same |
-| Skew within a domain and across shift groups | 0.6 ns | 0.44 ns slow, 0.23 ns fast (registers, `make check-clock-skew`) | 0.55, 0.25 ns | 0.27, 0.15 ns |
-| Clock insertion from pad | 3.5 ns | 3.37 ns (core), 3.42 ns (test) at slow | 3.63, 3.68 ns: missed | 3.24, 3.29 ns |
-| Clock port skew (sign-off) | 0.5 ns | 0.208 ns (clocks 20 of 20) | met | met |
-| Hold buffers | under 8% of cell area | 2.65% (1,620 cells) of the cell area without spares | 2.67% | 2.32% |
+| Skew within a domain and across shift groups | 0.6 ns | 0.44 ns slow, 0.23 ns fast (registers, `make check-clock-skew`) | the same | 0.27, 0.15 ns |
+| Clock insertion from pad | 3.5 ns | 3.37 ns (core), 3.42 ns (test) at slow | the same | 3.24, 3.29 ns |
+| Clock port skew (sign-off) | 0.5 ns | 0.209 ns (clocks 20 of 20) | 0.208 ns | met |
+| Hold buffers | under 8% of cell area | 2.65% (1,620 cells) of the cell area without spares | the same | 2.32% |
 | Die area | at most 7,290,000 um2 | 7,288,252 um2 (4,025.28 x 1,810.62 um) | the same | the same |
 | Starting utilization | 52% | 51.68% at global placement after tie sharing, with spares (specification, Section 16.7); 52.15% by the floorplan's count | the same | 52.10% at floorplan |
-| Cells | 64,000 | 51,761 after synthesis, 55,015 placed with spares | 51,761, 55,074 | 51,384, 50,666 |
+| Cells | 64,000 | 55,015 placed, every cell where release 2.0 placed it | 51,761 after synthesis, 55,015 placed | 51,384, 50,666 |
 | Scan chains | 6, lengths within 5% | 6 x 1,563 flops in 3 groups (0.00%), shift simulation passes | the same | 1,509 to 1,533 (1.59%) |
-| Static IR drop, shift | 2% per rail | VDD 0.18%, VSS 0.18%; [report](runs/ir-shift.rst) | 0.18%, 0.18% | 0.16%, 0.15% |
-| Static IR drop, functional | 1.6% at the workload's power | VDD 0.532%, VSS 0.635% at 1.25 times the workload; [report](runs/ir-func.rst) | 0.535%, 0.637% | 0.51% |
-| Power at the workload | core at most 87 mW, aim | 126.12 mW, core 109.71 mW; aim missed; [record](runs/power-06.rst) | 126.37 mW | 120.88, 104.47 mW |
-| DRC, LVS, density, antenna | no marker | none; LVS 25 of 25; no antenna net; no router violation | 1 marker (M2.b) | none |
-| Electrical | the kit's limits | none over (37 of 37 items) | 3 slew pins at slow, 1 at typical and fast | none |
+| Static IR drop, shift | 2% per rail | VDD 0.18%, VSS 0.18%; [report](runs/ir-shift.rst) | the same | 0.16%, 0.15% |
+| Static IR drop, functional | 1.6% at the workload's power | VDD 0.532%, VSS 0.635% at 1.25 times the workload; [report](runs/ir-func.rst) | the same | 0.51% |
+| Power at the workload | core at most 87 mW, aim | 126.13 mW, core 109.71 mW; aim missed; [record](runs/power-07.rst) | 126.12, 109.71 mW | 120.88, 104.47 mW |
+| DRC, LVS, density, antenna | no marker | none; LVS 25 of 25; no antenna net; no router violation | the same | the same |
+| Electrical | the kit's limits | none over (37 of 37 items) | the same | none |
 | Signal routing layers | Metal5 at most | no core wire or via above Metal5 (`make check-top-layer`); the command's count of the 54 ports on the bond pads stays open | the same | the same |
-| Spare cells and revision ID | specification, Section 16 | 1,790 gates, 298 flops and 634 ties at 112 of 112 sites, 16 revision ties, every connection as planned (`make check-spares`, [map](doc/spare_map.csv)); 42,379 um2, 1.15 points of utilization, 1.72 mW | the same | -- |
+| Spare cells and revision ID | specification, Sections 16 and 17 | 5 gates, 1 flop and revision bit 0 used as planned, 1,785 gates and 297 flops left (`make check-spares` with the plan, [map](doc/spare_map.csv)); metal revision 0x01 | 1,790 gates, 298 flops and 634 ties at 112 of 112 sites, 16 revision ties; 42,379 um2, 1.72 mW | -- |
+| Masks changed against release 2.0 | the planned masks | Metal1 to Metal5 and Via1 to Via4, every other layer equal, fill included ([comparison](runs/metal-masks.rst)) | -- | -- |
+
+## Release 2.1: metal-only change
+
+- RTL, model and testbench (commits dcee0ff and 8316134): `COUNT_CLEAR` bit
+  2 clears the lost-alignment flags alone, in the cycle of a bit-0 clear,
+  and a loss in that cycle still wins; the metal revision reads 0x01. The
+  testbench sweeps losses round bit-2 and bit-0-and-2 clears, checks the
+  lane counts unchanged after bit 2 and the revision after each reset.
+- Release 2.0 is built from its own commit, ae115cb, in an archive under
+  `build/release-2.0` (`make base`), which stops unless its databases match
+  route-19's checksums, and signed off there with its own configuration
+  (`make base-signoff`).
+- The change (`make metal`, `flow/metal.mk`; specification, Section 17):
+  the pins of `eco/release-2.1.csv` move, each checked against release
+  2.0's spare map; the 20 changed nets are routed in a session of their own
+  with every other wire held as fixed shapes, on Metal2 to Metal4, with
+  jumpers for antennas and no cell added; the fill is made again on the
+  changed masks and copied on the others. Six spares are used: two nor2,
+  two `buf_4`, an inverter and a flop, with revision bit 0's tie pair.
+- Sign-off configuration `signoff/phenakite_metal.toml`: the locked limits,
+  `[frozen]` keeping ports, pins, pin order, outline, placement, clock tree
+  and base layers, and holding Cont and the top layers shape for shape;
+  equivalence against the resynthesized 2.1 RTL.
+- Checks: the spare check with the plan (`CHECK_SPARE_PLAN`), the mask
+  comparison (`make metal-xor`, `scripts/gds_xor.py`) and their failure
+  demonstrations.
+- Design review rows W1 to W14 (`doc/design_review.rst`). W1 found that
+  the inverter of `count_clear` that the first plan moved also feeds 12
+  lanes' counter clears.
+- Masks: the layer-by-layer comparison with release 2.0's GDS finds
+  shapes changed on Metal1 to Metal5 and Via1 to Via4 only, 1,101 only in
+  release 2.0 and 1,322 only in release 2.1 with the fill of the changed
+  masks ([table](runs/metal-masks.rst)). Metal5 and Via4 lose 18 and 11
+  shapes and gain none, because two nets that lose flag gates ran partly
+  on Metal5 and are routed again whole below it. A stage that cut only the
+  stubs of such nets would keep those two masks. It was not written.
+- The picture below draws the changed shapes on the die
+  (`make metal-picture`, from the release run's GDS files).
+
+![Shapes changed by release 2.1](runs/phenakite_metal_change.png)
 
 ## Release 2.0: new base with spare cells
 
@@ -202,7 +242,11 @@ Other targets:
 | `make model` | Murphi models of the frame hand-off and bank swap (outside CI; installs `rumur`) |
 | `make synth`, `make floorplan`, `make place` | Physical flow stages, each run again only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make gds` | Clock tree with its repair on a trial route, global routing, detailed routing with the routed repair, and the final GDS with seal ring and fill |
-| `make signoff` | The layout from the checkout, the sign-off run (recorded in `runs/signoff.csv`), the project's checks and their failure demonstrations, and the hand-off: views, pinout and chain map, spare map (`doc/spare_map.csv`) and mode reports; about 2 hours 20 minutes for the layout and 30 for sign-off and checks at eight cores (route-16) |
+| `make signoff` | Release 2.1 from a clean checkout: release 2.0's layout from its own commit, its sign-off, checks and hand-off there, and beside them the metal-only change with its sign-off (recorded in `runs/signoff.csv`), the project's checks and their failure demonstrations, the mask comparison, and the hand-off: views, spare map (`doc/spare_map.csv`) and mode reports; 2 hours 28 minutes at eight cores, of which 1 hour 40 minutes is release 2.0's layout (`runs/release-2.1.rst`) |
+| `make base`, `make base-signoff` | Release 2.0 built in an archive of its commit under `build/release-2.0`, checked against route-19's database checksums, and its own `make signoff` there |
+| `make metal`, `make metal-xor` | The metal-only change on release 2.0's final database (flow variant `metal`), and the layer-by-layer comparison of its GDS with release 2.0's (`make metal-xor-fault` shows it failing) |
+| `make metal-picture` | The picture of the shapes that the change adds and removes, `runs/phenakite_metal_change.png` |
+| `make synth`, `make place` and the other stage targets of the checkout | The checkout's own flow on the 2.1 RTL, which lays out a new base; CI runs it through placement |
 | `make views` | Hand-off views of the final database in `build/views`, each read back by a tool (`make views-fault` shows the check failing) |
 | `make mode-reports` | Hold and IR reports of func and shift and the worst paths of each mode, written into `runs/` from a sign-off run |
 | `make early` | Early sign-off of the constraints on the placed database |
@@ -249,10 +293,13 @@ sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 ## Earlier releases
 
 Each earlier release is built from its own commit with `make signoff` in
-a clean checkout, at eight cores:
+a clean checkout, at eight cores. Release 2.0 is also built by this
+checkout's `make base` and `make base-signoff`, from an archive of its
+commit.
 
 | Release | Commit | What `make signoff` builds |
 |---|---|---|
+| 2.0 | ae115cb | Release 2.0's layout (its design is that of commit 36bba27, with the GDS stage's UTF-8 fix of d623b44), its sign-off, checks and hand-off; about 2 hours 30 minutes (`runs/release-2.0.rst`) |
 | 1.2 | aed3d03 | Release 1.1's layout, then the ECO of the lost-alignment flags on it (flow variant `eco`), both sign-off runs and the checks of both; about 2.5 hours (`runs/release-1.2.rst`) |
 | 1.1 | a351b7a | Release 1.1's layout, its sign-off and checks; about 2 hours 11 minutes (`runs/release-1.1.rst`) |
 | 1.0 | 870b01f | Release 1.0's layout and sign-off, built from a checkout of commit 81d0160, whose later commits change only records (`runs/release-1.0.rst`) |
@@ -260,23 +307,25 @@ a clean checkout, at eight cores:
 Release 1.2's patches to the RTL, model and testbench, its ECO stage and
 its configuration `signoff/phenakite_eco.toml` are in the tree of commit
 aed3d03 (`eco/`, `flow/eco_function.tcl`, `flow/eco.mk`); release 2.0
-carries its function in the RTL instead.
+carries its function in the RTL instead. The functional ECO stage of
+release 1.2 is still in this tree (`make eco`) but has no patches to apply.
 
 ## Documents
 
 - `doc/specification.rst`: the specification, with floorplan, clocking, budgets, and the spare cells and revision ID (Section 16)
 - `doc/interface.rst`: ports, line format, packets, registers and status pages
 - `doc/pinout.rst`: pad ring and scan chain map (generated)
-- `doc/spare_map.csv`: every spare cell and revision tie of the final layout, with its place, nets, and for a flop its group, clock net and chain (generated by `make spare-map`)
-- `doc/integration.rst`: integration notes on the pads, clocks, reset, test modes, power, hand-off views, revision ID and spare cells
+- `doc/spare_map.csv`: every spare cell and revision tie of release 2.1's layout, with its use (free or used by the metal-only change), place, nets, and for a flop its group, clock net and chain (generated by `make spare-map`); the input of the next metal-only change
+- `doc/integration.rst`: integration notes on the pads, clocks, reset, test modes, power, hand-off views, revision ID and spare cells, and on `COUNT_CLEAR` bit 2 and telling release 2.1 from 2.0 by the metal revision
 - `doc/test_plan.rst`: the test plan, with the cases, the mutants and what no test settles
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/model_checking.rst`: the Murphi models and their results
+- `runs/metal-masks.rst`: the masks that release 2.1 changes, with the count of differing shapes on each GDS layer (generated by `make metal-xor`)
 - `runs/`: the table of flow runs and a record of each run that decided something
 
 ## RTL freeze
 
-The RTL was frozen at commit c82a08f. It has changed five times since,
+The RTL was frozen at commit c82a08f. It has changed six times since,
 each time for a named report. Commit 167a286, for the equiv miss of
 signoff-02, clocks each macro from its column's shift group, as the layout
 gives it. Commit 8d71e40, for the six worst setup paths of signoff-05,
@@ -286,53 +335,68 @@ copy for eight lanes. Commit f88ff22, for the power record of release 1.0
 for the clock limits that their layouts missed (`runs/route-08.rst`), took
 them out again. Commit 75cff33, for release 2.0 (specification,
 Section 16), takes release 1.2's lost-alignment flags into the RTL as
-release 1.2 signed them off, and adds the revision ID. A later change to
+release 1.2 signed them off, and adds the revision ID. Commit dcee0ff,
+for release 2.1 (specification, Section 17), adds the clear of the
+lost-alignment flags by bit 2 of `COUNT_CLEAR` and sets the metal
+revision to 0x01; release 2.1's layout makes it from release 2.0's spare
+cells, and release 2.0 is built from its own commit. A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test,
 named in its commit.
 
 ## Status
 
-Figures in this file come from commit 36bba27 (route-19, signoff-20) for
-release 2.0, with route-17 (commit c406003, signoff-19) beside them, and
-from commit aed3d03 (eco-04, signoff-17) for release 1.2. The commits after
-36bba27 change records, documents, the clock check's failure
-demonstration (commit 173ab24) and the GDS stage's reading of the kit's
-seal ring script (commit d623b44, which leaves the GDS as it was), not the
-design or the layout.
+Release 2.1's figures come from its release run at commit 0ab2d89
+(route-21, signoff-24, metal-09 and signoff-25, `runs/release-2.1.rst`),
+release 2.0's from commit 36bba27 (route-19, signoff-20) and release
+1.2's from commit aed3d03 (eco-04, signoff-17). The commits after 0ab2d89
+change records and documents, not the design, the flow or the layout.
 
-Release 2.0 is signed off as far as release 1.2 was. signoff-20 ended
-`SIGNOFF OPEN phenakite (not signed off): 28 passed; open: routing`, and
-the project's checks and their failure demonstrations pass. The release
-run route-20, a clean checkout built from an empty build folder, gave the
-same final database, and its sign-off signoff-21 the same verdict and
-figures.
+Release 2.1 is signed off as far as release 2.0 was. signoff-25 ended
+`SIGNOFF OPEN phenakite_metal (not signed off): 29 passed; open: routing`,
+with the locked limits compared and passed, and its `[frozen]` check,
+started from release 2.0's final database, kept ports, pins, pin order,
+outline, placement, clock tree and base layers, and held Cont and the top
+layers shape for shape. The layer-by-layer comparison with release 2.0's
+GDS found changes on the nine planned masks alone. The project's checks
+and their failure demonstrations pass. Release 2.0's own configuration
+still signs release 2.0 as before: signoff-24, in the archive of its
+commit, ended `SIGNOFF OPEN phenakite (not signed off): 27 passed; open:
+routing`, with the lock not applicable there, as in release 2.0's own
+release run.
 
 Open:
 
-- `routing:top_layer` (`signoff/pending`) stays open with a reason that
-  starts with `tool:`. The sign-off command counts the 54 signal ports,
-  which sit on the bond pads' TopMetal2 as every padded chip of this kit
-  has them, against the Metal5 bound. It was tried again in signoff-20
-  and still counts them. The project's `make check-top-layer`
+- `routing:top_layer` (`signoff/pending`, rows `phenakite` and
+  `phenakite_metal`) stays open with a reason that starts with `tool:`.
+  The sign-off command counts the 54 signal ports, which sit on the bond
+  pads' TopMetal2 as every padded chip of this kit has them, against the
+  Metal5 bound. It was tried again in signoff-24 and signoff-25 and still
+  counts them. The project's `make check-top-layer`
   (`scripts/check_top_layer.py`) stands in: it fails on any signal or
   clock wire or via above Metal5 outside the pad cells, found none on
-  route-19, and is seen to fail on a damaged copy in `make check-faults`.
-- Power aim: 126.12 mW at the workload in release 2.0 (route-19), 109.71 mW
-  of it on the core grid, against a core aim of 87 mW; release 1.2's core
-  took 104.47 mW. The register clock gates that a trial put at 70.20 mW
-  missed the clock limits in three layouts of release 1.1 and are not in
-  the design.
+  metal-09's database (53,561 nets), and is seen to fail on a damaged copy
+  in `make check-faults`.
+- Power aim: 126.13 mW at the workload in release 2.1, 109.71 mW of it on
+  the core grid, against a core aim of 87 mW, as in release 2.0 (126.12
+  mW); release 1.2's core took 104.47 mW. The power aim is not part of the
+  metal-only release. The register clock gates that a trial put at 70.20
+  mW missed the clock limits in three layouts of release 1.1 and are not
+  in the design.
 
-Closed in release 2.0 (route-19, signoff-20 and the project's checks):
-setup and hold in every mode and corner and the port budgets; clock skew,
-insertion and port skew; the spare cells and revision ties, every
-connection as planned; equivalence with the RTL's netlist and the RTL
-check; DRC, LVS, antenna, density, electrical and the router's checks; IR
-drop in both cases; every gate-level run, the bench, the mutant bars and
-coverage; chain balance and the shift simulation; utilization and hold
-share; the views, read back; the kit's extra-rule decks on the release
-GDS (see Building and testing). Release 1.2 (commit aed3d03)
-stands as released: `SIGNOFF OPEN` with only the tool row open.
+Closed in release 2.1 (signoff-25 and the project's checks on metal-09):
+the bit-2 clear and the metal revision 0x01 in every gate-level run on the
+final netlist; setup and hold in every mode and corner and the port
+budgets; clock skew, insertion and port skew; the spares used as planned
+and the unused ones as before, with revision bit 0's `u_high` driving its
+`value` and `u_low` open; equivalence with release 2.1's RTL synthesized
+by release 2.0's script and the RTL check; DRC, LVS, antenna, density,
+electrical and the router's checks; IR drop in both cases; the bench, the
+mutant bars and coverage; chain balance and the shift simulation; the
+four-state simulation; utilization and hold share; the views, read back;
+the masks, by the layer-by-layer comparison. The kit's extra-rule decks
+on the change's GDS were still running when these figures were written.
+Release 2.0 (commit ae115cb)
+and release 1.2 (commit aed3d03) stand as released.
 
 Known weaknesses, written down and not fixed here:
 - Mutant 18 (a connection memory's read enable held high) survives in
@@ -340,6 +404,20 @@ Known weaknesses, written down and not fixed here:
   output that the specification leaves undefined (`doc/test_plan.rst`).
 - Mutant 95 is argued equivalent in the test plan, but the sign-off
   command's proof of it timed out.
+- Release 2.1 changes nine masks where seven could do. The change's route
+  stage routes every changed net whole, so two nets that lose flag gates
+  leave their Metal5 runs and Via4 cuts. A stage that cut only their stubs
+  would hold Metal5 and Via4, and one that kept the held parts of the two
+  data bits could hold Metal4 and Via3 too (specification, Section 17.6).
+- The change's `[frozen]` table lists in `layers` the layers that must
+  stay as they were (Cont and the top layers), not the changed masks,
+  because the command holds shape for shape what `layers` names. The
+  changed masks are judged by `nets_rerouted` and the mask comparison
+  (design review, row W2).
+- The command counts a cell as added or removed when its first pin is
+  connected or its last disconnected, so revision bit 0's flip reads as
+  one cell added and one removed; the goals allow one of each, and
+  `base_layers` kept shows that no cell moved, came or went.
 - The testbench places a loss of alignment at cycle E + 3 or E + 4 of a
   lane by its own reading of when a lane takes its sequence bit, which the
   interface specification leaves open (test plan, Section 8).
