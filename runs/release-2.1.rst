@@ -416,11 +416,20 @@ shapes of the table on the die from the same pairing.
 6 Extra-rule decks
 ==================
 
-The kit's extra-rule decks (``make extra-rules
-EXTRA_CONFIG=phenakite_metal``, the command's drc check with
-``extra_rules = true``, on one thread) were started on the change's GDS
-from the release run at 09:57, after the run. Their result is not in this
-record yet.
+The kit's extra-rule decks ran on the change's GDS from the release run
+(``make extra-rules EXTRA_CONFIG=phenakite_metal``, the command's drc
+check with ``extra_rules = true``, on one thread), from 09:57 to 12:08,
+after the release run. The drc check passed (3 of 3 items) in 7,849 s and
+ran 863 KLayout rules against 591 without the extra rules. The extra-rule
+deck (``sg13g2_maximal.drc``) ended after 6,052 s with:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+
+The check noted, and did not count, the 914 markers inside the
+black-boxed pad cells where a bond pad meets its I/O cell (Pad.fR on
+Metal2 to TopMetal2), as on release 2.0.
 
 7 Trials
 ========

@@ -283,7 +283,11 @@ main deck, which route-19 does not have. On route-19's GDS, the release GDS, `ma
 commit d623b44 passed the drc check (3 of 3 items) in 8,355 s: the
 extra-rule deck's log reads `Number of DRC errors for maximum rule set: 0`
 after 6,629 s, with the same 914 markers inside the pad cells noted and not
-counted.
+counted. On release 2.1's GDS from its release run, `make extra-rules
+EXTRA_CONFIG=phenakite_metal` passed the drc check (3 of 3 items, 863
+rules) in 7,849 s: the extra-rule deck's log reads `Number of DRC errors
+for maximum rule set: 0` after 6,052 s, with the same 914 markers noted
+and not counted (`runs/release-2.1.rst`, Section 6).
 
 The project needs the installed tools: the `signoff` command (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
@@ -393,9 +397,8 @@ by release 2.0's script and the RTL check; DRC, LVS, antenna, density,
 electrical and the router's checks; IR drop in both cases; the bench, the
 mutant bars and coverage; chain balance and the shift simulation; the
 four-state simulation; utilization and hold share; the views, read back;
-the masks, by the layer-by-layer comparison. The kit's extra-rule decks
-on the change's GDS were still running when these figures were written.
-Release 2.0 (commit ae115cb)
+the masks, by the layer-by-layer comparison; the kit's extra-rule decks
+on the change's GDS (see Building and testing). Release 2.0 (commit ae115cb)
 and release 1.2 (commit aed3d03) stand as released.
 
 Known weaknesses, written down and not fixed here:
