@@ -90,7 +90,7 @@ test: ci
 
 # The function checks and the flow run side by side: mutants and coverage
 # on 6 cores, the flow on NUM_CORES (8 in CI).
-CI_FUNCTION := model-test bench mutants coverage
+CI_FUNCTION := model-test bench mutants coverage check-read-enable check-fault-read-enable
 CI_FLOW     := place early check-floorplan check-floorplan-fault
 
 ci-function:

@@ -521,6 +521,28 @@ mutant 18 if it did, for the reasons below.
 Mutant 18 therefore still survives, and only a test of capture mode after a
 swap could show it at the ports, where no slot bit is defined.
 
+The assertion stands instead as a project check outside the sign-off
+bench (``make check-read-enable``). A simulation top wraps the sign-off
+testbench and compares the ``A_REN`` pin of each of the six connection
+memories with the read cycles of I13.1 in every ``func`` cycle of the
+twelve runs. It counts the output frame from header bit 7 on
+``tx_data[0]``, not from the output timer, so that a fault in the timer's
+read schedule cannot move the reference with the reads. The results are
+given below.
+
+====================  ==========================================================
+Run                   Result
+====================  ==========================================================
+RTL                   Pass: 201,094 reads in each memory over 870,931 ``func``
+                      cycles and 1,584 output frames, 70 s in Verilator
+Group 3's pin tied    Fail, as ``make check-fault-read-enable`` expects: group 3
+high (mutant 18)      high in 669,837 cycles outside its reads, first in cycle 4
+                      of ``test=workload``
+====================  ==========================================================
+
+The sign-off command's mutant check does not run this check, so its bar
+still counts mutant 18 as a survivor.
+
 7.4 Register clock gates
 ------------------------
 
@@ -596,7 +618,8 @@ No run fails on the present RTL, and the weaknesses below are known.
   the write collectors serve the lanes. Lanes 14, 15, 16, 22 and 23 show a
   single frame against the rule when it is changed, so other traffic in
   ``test=crossbar`` could move them out of reach without any run failing.
-* Mutant 18 survives, as given in Section 7.3. A testbench assertion on the
-  macro's read enable would see it, but the sign-off command allows the
-  bench no reference inside the design and runs its mutants on a flattened
-  netlist without assertions.
+* Mutant 18 survives the sign-off command's mutant check, as given in
+  Section 7.3. The command allows the bench no reference inside the design
+  and runs its mutants on a flattened netlist without assertions. The
+  project's ``make check-read-enable`` sees the mutant's change and fails
+  on it, outside that count.

@@ -15,7 +15,8 @@ CHECK_RTL      ?= rtl
         check-clock-skew check-utilization check-ir-shift check-top-layer check-spares spare-map \
         check-faults check-fault-scan-shift check-fault-four-state check-fault-hold-share \
         check-fault-chain-balance check-fault-clock-skew check-fault-utilization check-fault-ir-shift \
-        check-fault-top-layer check-fault-spares check-fault-spare-plan check-fault-missing
+        check-fault-top-layer check-fault-spares check-fault-spare-plan check-fault-missing \
+        check-read-enable check-fault-read-enable
 
 checks: check-four-state check-utilization check-chain-balance check-scan-shift \
         check-hold-share check-clock-skew check-ir-shift check-top-layer check-spares
@@ -30,6 +31,11 @@ check-scan-shift:
 
 check-four-state:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/four_state_sim.py --rtl $(CHECK_RTL) --work $(CHECK_WORK)/four_state
+
+# White-box bench runs outside sign-off, whose bench may not reach inside
+# the design
+check-read-enable:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/read_enable_sim.py --rtl $(CHECK_RTL) --work $(CHECK_WORK)/read_enable
 
 check-hold-share:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_share.py --database $(CHECK_DATABASE) --work $(CHECK_WORK)/hold_share
@@ -107,6 +113,8 @@ check-fault-missing:
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_shift_sim.py --database $(CHECK_FAULTS)/absent.odb --work $(CHECK_FAULTS)/absent)
 	$(call expect_failure,missing_four_state,^FAIL four_state_sim: cannot run: no RTL,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/four_state_sim.py --rtl $(CHECK_FAULTS)/absent --work $(CHECK_FAULTS)/absent)
+	$(call expect_failure,missing_read_enable,^FAIL read_enable: cannot run: no RTL,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/read_enable_sim.py --rtl $(CHECK_FAULTS)/absent --work $(CHECK_FAULTS)/absent)
 	$(call expect_failure,missing_hold_share,^FAIL hold_share: cannot run: missing input,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_share.py --database $(CHECK_FAULTS)/absent.odb --work $(CHECK_FAULTS)/absent)
 	$(call expect_failure,missing_chain_balance,^FAIL chain_balance: cannot run: missing input,\
@@ -124,6 +132,24 @@ check-fault-four-state:
 	$(DAMAGE) drop-reset --rtl $(CHECK_RTL) --out $(CHECK_FAULTS)/rtl
 	$(call expect_failure,four_state,^FAIL four_state_sim: func has unknown tx_data,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/four_state_sim.py --rtl $(CHECK_FAULTS)/rtl --work $(CHECK_FAULTS)/four_state)
+
+# Group 3's connection memory macro with A_REN tied high, as mutant 18
+# has it. The check must name group 3 alone.
+READ_TIED_RTL := $(CHECK_FAULTS)/read_enable_rtl
+
+check-fault-read-enable:
+	rm -rf $(READ_TIED_RTL)
+	mkdir -p $(CHECK_FAULTS)
+	cp -r $(CHECK_RTL) $(READ_TIED_RTL)
+	sed -i -e 's/^module conn_memory (/module conn_memory #(parameter bit TIE_READ = 0) (/' \
+	  -e 's/^\( *\.A_REN *\)(read_enable)/\1(read_enable | TIE_READ)/' $(READ_TIED_RTL)/conn_memory.sv
+	sed -i 's/^\( *\)conn_memory u_conn_memory (/\1conn_memory #(.TIE_READ (g == 3)) u_conn_memory (/' \
+	  $(READ_TIED_RTL)/phenakite_core.sv
+	@grep -q 'TIE_READ = 0' $(READ_TIED_RTL)/conn_memory.sv && grep -q 'read_enable | TIE_READ' $(READ_TIED_RTL)/conn_memory.sv \
+	  && grep -q 'TIE_READ (g == 3)' $(READ_TIED_RTL)/phenakite_core.sv || \
+	  { echo "read_enable: the A_REN tie found nothing to change"; exit 1; }
+	$(call expect_failure,read_enable,^FAIL read_enable: connection memory A_REN off its read cycles: group 3 high in [0-9]+ cycles [^;]*$$,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/read_enable_sim.py --rtl $(READ_TIED_RTL) --work $(CHECK_FAULTS)/read_enable)
 
 check-fault-utilization:
 	$(DAMAGE) utilization --placed $(CHECK_PLACED) --value 60 --out $(CHECK_FAULTS)/place.json

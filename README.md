@@ -225,7 +225,8 @@ limits it is the tree's balance across the macro channels.
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs
 the reference model's self-test and the sign-off command's lock, design,
-bench, mutant and coverage checks on 6 cores, and beside them the physical
+bench, mutant and coverage checks and the read enable check with its
+failure demonstration on 6 cores, and beside them the physical
 flow through placement with its checks, the sign-off command's early
 checks on the placed database, and the project's floorplan and scan check
 with its failure demonstration, on 8 cores. On a clean checkout of commit
@@ -251,6 +252,7 @@ Other targets:
 | `make mode-reports` | Hold and IR reports of func and shift and the worst paths of each mode, written into `runs/` from a sign-off run |
 | `make early` | Early sign-off of the constraints on the placed database |
 | `make checks`, `make check-faults` | The project's own checks and their failure demonstrations |
+| `make check-read-enable` | The connection memories' read enables against their slot cycles over the bench runs, on the RTL, outside the sign-off bench (`make check-fault-read-enable` shows it failing on mutant 18's change) |
 | `make check-spares`, `make spare-map` | The spare check on the final database, and the spare map that it writes |
 | `make pinout` | Regenerates `doc/pinout.rst` from the floorplan and the scan chains of the build |
 | `make power-record` | The power record of a sign-off run, by group and unit |
@@ -353,7 +355,8 @@ Release 2.1's figures come from its release run at commit 0ab2d89
 (route-21, signoff-24, metal-09 and signoff-25, `runs/release-2.1.rst`),
 release 2.0's from commit 36bba27 (route-19, signoff-20) and release
 1.2's from commit aed3d03 (eco-04, signoff-17). The commits after 0ab2d89
-change records and documents, not the design, the flow or the layout.
+change records and documents and add the read enable check of mutant 18
+(`make check-read-enable`), not the design, the flow or the layout.
 
 Release 2.1 is signed off as far as release 2.0 was. signoff-25 ended
 `SIGNOFF OPEN phenakite_metal (not signed off): 29 passed; open: routing`,
@@ -402,9 +405,15 @@ on the change's GDS (see Building and testing). Release 2.0 (commit ae115cb)
 and release 1.2 (commit aed3d03) stand as released.
 
 Known weaknesses, written down and not fixed here:
-- Mutant 18 (a connection memory's read enable held high) survives in
-  every release. It shows at the ports only in capture mode, through an
-  output that the specification leaves undefined (`doc/test_plan.rst`).
+- Mutant 18 (a connection memory's read enable held high) survives the
+  sign-off command's mutant check in every release. It shows at the ports
+  only in capture mode, through an output that the specification leaves
+  undefined. The command's bench may not reach inside the design, so the
+  assertion that sees it, each connection memory read only in its slot
+  cycles, is the project's `make check-read-enable`, which passes on the
+  RTL and fails with group 3's read enable tied high
+  (`make check-fault-read-enable`, in CI), outside the command's count
+  (`doc/test_plan.rst`, Section 7.3).
 - Mutant 95 is argued equivalent in the test plan, but the sign-off
   command's proof of it timed out.
 - Release 2.1 changes nine masks where seven could do. The change's route
