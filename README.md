@@ -232,7 +232,8 @@ checks on the placed database, and the project's floorplan and scan check
 with its failure demonstration, on 8 cores. On a clean checkout of commit
 173ab24 with an empty HOME it ended `ci: 8 passed, 0 failed` in 716 s
 (12 minutes), beside the release run; on one of commit ced0500, which
-carries the Makefile's UTF-8 setting, in 589 s beside the extra-rule run.
+carries the Makefile's UTF-8 setting, in 589 s beside the extra-rule run. On a clean checkout of commit bd8b05a, which adds the read enable check
+and its failure demonstration, it ended `ci: 10 passed, 0 failed` in 557 s.
 
 Other targets:
 
