@@ -543,6 +543,12 @@ high (mutant 18)      high in 669,837 cycles outside its reads, first in cycle 4
 The sign-off command's mutant check does not run this check, so its bar
 still counts mutant 18 as a survivor.
 
+The check builds the bench with Verilator, as the sign-off bench check
+does, because Icarus Verilog does not accept the testbench. The
+simulation has two states, so an unknown ``A_REN`` is not seen, and
+``test=capture`` has no ``func`` cycle to judge. A read enable tied low
+in a trial copy was reported as missed reads in every group.
+
 7.4 Register clock gates
 ------------------------
 
