@@ -1,14 +1,13 @@
 # ------------------------------------------------------------------
-# core_clk.sdc      Core clock and pad budgets of func and bist
+# core_clk.sdc      Test clock, data inputs and reset of func and bist
+#
+# The core clock and the tx_data budget come first, from the speed
+# grade's file: core_clk_133.sdc or core_clk_150.sdc
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
-# Clocks
+# Test clock
 # ------------------------------------------------------------------
-
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
-set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
-set_clock_uncertainty -hold  0.05  [get_clocks core_clk]
 
 # test_clk is held still. Outside shift it clocks only the shift sequencer,
 # which reset keeps at 001 and whose outputs the group gates' test enables
@@ -36,11 +35,3 @@ set_false_path -hold -from [get_ports rx_data*] -to $first_stages
 # ------------------------------------------------------------------
 
 set_input_delay 3.5 -clock core_clk [get_ports rst_n]
-
-# ------------------------------------------------------------------
-# Data outputs
-# ------------------------------------------------------------------
-
-# Clock pad to data pad within 12 ns, one period plus 4.5 ns
-set_output_delay -max -4.5 -clock core_clk [get_ports tx_data*]
-set_output_delay -min  0.0 -clock core_clk [get_ports tx_data*]

@@ -6,11 +6,12 @@
 # Clocks
 # ------------------------------------------------------------------
 
-create_clock -name core_clk -period 7.5  [get_ports core_clk]
+# The core clock and its tx_data budget come from the speed grade's file,
+# which config.mk names by SPEED_GRADE (133 or 150)
+source $::env(PROJECT_DIR)/constraints/core_clk_$::env(SPEED_GRADE).sdc
 create_clock -name test_clk -period 20.0 [get_ports test_clk]
-set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.4   [get_clocks test_clk]
-set_clock_uncertainty -hold  0.05  [get_clocks {core_clk test_clk}]
+set_clock_uncertainty -hold  0.05  [get_clocks test_clk]
 
 # test_mode is left free, so both clocks reach every register through the
 # clock mux. The mux passes one of them at a time and test_mode changes only
@@ -100,9 +101,8 @@ set_input_delay 3.5 -clock test_clk -add_delay [get_ports rst_n]
 # Data outputs
 # ------------------------------------------------------------------
 
-# Clock pad to data pad within 12 ns in func and bist
-set_output_delay -max -4.5 -clock core_clk [get_ports tx_data*]
-set_output_delay -min  0.0 -clock core_clk [get_ports tx_data*]
+# Clock pad to data pad within 12 ns in func and bist: set by the speed
+# grade's file above
 
 # Scan outputs
 set_output_delay -max 8.0 -clock test_clk -add_delay [get_ports tx_data*]

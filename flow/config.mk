@@ -47,7 +47,9 @@ export SDC_FILE              ?= $(PROJECT_DIR)/constraints/flow.sdc
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7500
+# The speed grade's core clock period (constraints/core_clk_$(SPEED_GRADE).sdc)
+export SPEED_GRADE           ?= 133
+export ABC_CLOCK_PERIOD_IN_PS = $(if $(filter 150,$(SPEED_GRADE)),6666,7500)
 export REMOVE_ABC_BUFFERS     = 1
 
 # ------------------------------------------------------------------

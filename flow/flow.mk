@@ -6,6 +6,10 @@ FLOW_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT    := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow
 FLOW_VARIANT ?= base
+# Speed grade of the constraints: 133 (the specification's 7.5 ns) or 150
+# (6.666 ns); the flow SDC reads constraints/core_clk_$(SPEED_GRADE).sdc
+SPEED_GRADE  ?= 133
+export SPEED_GRADE
 FLOW_RTL     ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_SDC     ?= $(FLOW_ROOT)/constraints/flow.sdc
 FLOW_CONFIG  := $(FLOW_ROOT)/flow/config.mk
@@ -30,12 +34,13 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A stage runs again only when the hash of its inputs changes: the
 # netlist or database of the stage before, its Tcl files, and the
-# sections of config.mk that it reads.
+# sections of config.mk that it reads. Files are named without their
+# folder, so that a copy of the build or the checkout keeps its stages.
 flow_section = awk -v want='^($(1))$$' \
   'prev ~ /^\# -+$$/ && /^\# / { keep = (substr($$0, 3) ~ want) } { prev = $$0 } keep' $(FLOW_CONFIG)
 
 flow_key = { $(call flow_section,$(1)); \
-  for file in $(2); do echo "$$file"; cat "$$file" || echo missing; done; } | sha256sum | cut -c1-16
+  for file in $(2); do basename "$$file"; cat "$$file" || echo missing; done; } | sha256sum | cut -c1-16
 
 # $(1) stage, $(2) config sections, $(3) input files, $(4) command, $(5) result
 define flow_command
@@ -62,10 +67,10 @@ flow_stage = $(call flow_command,$(1),$(2),$(3),$(ORFS) $(4),$(5))
 .PHONY: synth floorplan place check-floorplan check-floorplan-fault \
         layout-picture routed-picture clean-flow
 
-FLOW_CHECKS = $(FLOW_SDC) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/parasitics.tcl
+FLOW_CHECKS = $(FLOW_SDC) $(FLOW_ROOT)/constraints/core_clk_$(SPEED_GRADE).sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/parasitics.tcl
 
 synth:
-	$(call flow_stage,synth,Design|Synthesis,$(FLOW_RTL) $(FLOW_SDC),\
+	$(call flow_stage,synth,Design|Synthesis,$(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/constraints/core_clk_$(SPEED_GRADE).sdc,\
 	  do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
 
 floorplan: synth
@@ -104,16 +109,20 @@ place: floorplan
 # one session a mode and corner as sign-off runs them
 FLOW_MODES = func:core_clk bist:core_clk capture:test_clk shift:test_clk
 FLOW_CORNERS = slow fast
-FLOW_MODE_SDC = $(foreach mode,$(FLOW_MODES),$(addprefix $(FLOW_ROOT)/constraints/,\
-  common.sdc $(word 2,$(subst :, ,$(mode))).sdc $(word 1,$(subst :, ,$(mode))).sdc))
+# Constraint files of a mode, in sign-off's order, relative to constraints/
+mode_sdc = common.sdc $(if $(filter func bist,$(1)),core_clk_$(SPEED_GRADE).sdc core_clk.sdc,test_clk.sdc) $(1).sdc
+FLOW_MODE_SDC = $(sort $(foreach mode,$(FLOW_MODES),$(addprefix $(FLOW_ROOT)/constraints/,\
+  $(call mode_sdc,$(word 1,$(subst :, ,$(mode)))))))
 
 flow_timing_runs = for corner in $(FLOW_CORNERS); do \
     pids=""; \
     for entry in $(FLOW_MODES); do \
-      mode=$${entry%%:*}; clock=$${entry\#*:}; \
+      mode=$${entry%%:*}; \
+      case $$mode in func|bist) sdc="$(call mode_sdc,func)";; *) sdc="$(call mode_sdc,shift)";; esac; \
+      sdc="$${sdc% *} $$mode.sdc"; \
       rm -f $(FLOW_REPORTS)/$(1)_timing_$${mode}_$$corner.rpt; \
       $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/timing_report.tcl RUN_LOG_NAME_STEM=$(1)_timing_$${mode}_$$corner \
-        TIMING_STAGE=$(1) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC="common.sdc $$clock.sdc $$mode.sdc" \
+        TIMING_STAGE=$(1) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC="$$sdc" \
         TIMING_PARASITICS=$(2) TIMING_PROPAGATED=$(3) > /dev/null 2>&1 & pids="$$pids $$!"; \
     done; \
     for pid in $$pids; do wait $$pid; done; \

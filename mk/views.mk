@@ -45,7 +45,7 @@ VIEWS_MODELS := $(VIEWS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(VIEWS_KIT)/sg
   $(VIEWS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # Mode constraints in the order sign-off reads them
-views_sdc = $(addprefix constraints/,common.sdc $(if $(filter func bist,$(1)),core_clk,test_clk).sdc $(1).sdc)
+views_sdc = $(addprefix constraints/,$(call mode_sdc,$(1)))
 
 # ------------------------------------------------------------------
 # Views

@@ -57,10 +57,10 @@ module status_unit (
   // Revision
   // ------------------------------------------------------------------
 
-  // Base layers of release 2.0, with each metal bit set by its own tie
-  // cell; release 2.1 is metal revision 1
-  localparam logic [7:0] BASE_REVISION  = 8'h20;
-  localparam logic [7:0] METAL_REVISION = 8'h01;
+  // Base layers of release 3.0, with each metal bit set by its own tie
+  // cell
+  localparam logic [7:0] BASE_REVISION  = 8'h30;
+  localparam logic [7:0] METAL_REVISION = 8'h00;
 
   logic [7:0] metal_revision;
 

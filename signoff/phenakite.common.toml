@@ -48,11 +48,11 @@ fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/common.sdc", "constraints/core_clk.sdc", "constraints/func.sdc"]
+sdc  = ["constraints/common.sdc", "constraints/core_clk_$grade.sdc", "constraints/core_clk.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "bist"
-sdc  = ["constraints/common.sdc", "constraints/core_clk.sdc", "constraints/bist.sdc"]
+sdc  = ["constraints/common.sdc", "constraints/core_clk_$grade.sdc", "constraints/core_clk.sdc", "constraints/bist.sdc"]
 
 [[mode]]
 name = "capture"

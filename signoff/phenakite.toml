@@ -8,6 +8,7 @@ design  = "design.json"
 # The flow variant whose results are judged
 [vars]
 variant = "base"
+grade   = "133"
 
 # ------------------------------------------------------------------
 # Files

@@ -8,6 +8,7 @@ design  = "design.json"
 # The metal change's flow variant
 [vars]
 variant = "metal"
+grade   = "133"
 
 # ------------------------------------------------------------------
 # Files
