@@ -13,7 +13,7 @@ PYTHON     ?= python3
 export PYTHONUTF8 := 1
 
 .PHONY: all test ci ci-function ci-flow bench mutants coverage model model-test check-floorplan \
-        check-floorplan-fault early pinout pinout-only signoff metal-signoff clean
+        check-floorplan-fault early pinout pinout-only signoff clean
 
 all: test
 
@@ -60,26 +60,20 @@ pinout-only:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/placed.odb -j $(JOBS) --out build/signoff_early
 
-# Release 2.1 from a clean checkout. Release 2.0 is built from its own
-# commit and signed off there as before, and beside that sign-off the
-# metal-only change runs on its final database, with its own sign-off,
-# the project's checks and their failure demonstrations, the mask
-# comparison and the hand-off: views, spare map and mode reports.
-METAL_SIGNOFF := build/signoff_metal
-METAL_CHECKS   = CHECK_RESULTS=build/flow/results/ihp-sg13g2/phenakite/metal CHECK_WORK=build/checks_metal \
-                 CHECK_SPARE_PLAN=eco/release-2.1.csv
-
-signoff: base
-	$(MAKE) -j2 --no-print-directory base-signoff metal-signoff
-
-metal-signoff: metal
+# Release 3.0 in progress: the current RTL laid out at the 150 MHz
+# grade's constraints, and that one layout judged at both grades, with
+# the project's checks and the hand-off. Release 2.1, the released
+# design, is built by make signoff in a checkout of its own commit.
+signoff:
+	$(MAKE) --no-print-directory gds SPEED_GRADE=150
 	status=0; \
-	$(SIGNOFF) run signoff/phenakite_metal.toml -j $(JOBS) --record --out $(METAL_SIGNOFF) || status=1; \
-	$(MAKE) -j1 -k checks check-faults $(METAL_CHECKS) || status=1; \
-	$(MAKE) -j1 metal-xor metal-xor-fault || status=1; \
-	$(MAKE) -j1 views-only FLOW_VARIANT=metal VIEWS_SIGNOFF=$(METAL_SIGNOFF) || status=1; \
-	$(MAKE) -j1 spare-map $(METAL_CHECKS) || status=1; \
-	$(MAKE) -j1 mode-reports FLOW_VARIANT=metal VIEWS_SIGNOFF=$(METAL_SIGNOFF) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record --out build/signoff_full || status=1; \
+	$(SIGNOFF) run signoff/phenakite_150.toml -j $(JOBS) --record --out build/signoff_150 || status=1; \
+	$(MAKE) -k checks check-faults SPEED_GRADE=150 || status=1; \
+	$(MAKE) views-only SPEED_GRADE=150 VIEWS_SIGNOFF=build/signoff_150 || status=1; \
+	$(MAKE) pinout-only || status=1; \
+	$(MAKE) spare-map || status=1; \
+	$(MAKE) mode-reports SPEED_GRADE=150 VIEWS_SIGNOFF=build/signoff_150 || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------

@@ -17,6 +17,7 @@ from gds_xor import LAYER_PROPERTIES, Comparison, GdsFile, layer_names
 FILL_DATATYPE = 22
 MACRO_PREFIX = "RM_IHPSG13"
 TEXT_PIXELS = 12
+CHECKOUT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Canvas layers: number, frame colour, fill colour, dither pattern (0 solid, 1 hollow), line width
 STYLE = {
@@ -35,6 +36,10 @@ STYLE = {
 # ------------------------------------------------------------------
 # Comparison
 # ------------------------------------------------------------------
+
+def shown(path):
+    return os.path.relpath(os.path.abspath(path), CHECKOUT)
+
 
 def top_cell(gds, path):
     tops = gds.layout.top_cells()
@@ -190,8 +195,8 @@ def draw(args, layout, top, changes, names):
     y = die.top + gap + 3 * TEXT_PIXELS * pixel
     total = sum(len(shapes) for shapes in groups.values())
     y = canvas.text(f"Shapes only in old GDS or only in new GDS, {total:,} in all", x, y, TEXT_PIXELS + 2)
-    y = canvas.text(f"Old {args.old}", x, y)
-    canvas.text(f"New {args.new}", x, y)
+    y = canvas.text(f"Old {shown(args.old)}", x, y)
+    canvas.text(f"New {shown(args.new)}", x, y)
 
     canvas.text("Die", die.left, die.bottom - pixel * TEXT_PIXELS // 2)
     canvas.text(f"Window enlarged {magnification:.1f} times", inset.left, inset.bottom - pixel * TEXT_PIXELS // 2)
