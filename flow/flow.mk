@@ -237,3 +237,31 @@ clean-flow:
 	  $(FLOW_BUILD)/logs/ihp-sg13g2/phenakite/$(FLOW_VARIANT) \
 	  $(FLOW_BUILD)/reports/ihp-sg13g2/phenakite/$(FLOW_VARIANT) \
 	  $(FLOW_BUILD)/objects/ihp-sg13g2/phenakite/$(FLOW_VARIANT) $(FLOW_STAMPS)
+
+# ------------------------------------------------------------------
+# Path classes
+# ------------------------------------------------------------------
+
+# Setup endpoints of the placed database within the margin of failing at
+# slow, by the units at their two ends, and the count of hold misses at
+# fast. The database is read as it stands, so no stage runs again.
+PATH_CLASS_MARGIN ?= 0.3
+PATH_CLASS_MODES   = func bist
+
+path_class_run = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/path_classes.tcl \
+  RUN_LOG_NAME_STEM=3_place_path_classes_$(1)_$(2) TIMING_STAGE=3_place TIMING_MODE=$(1) \
+  TIMING_CORNER=$(2) TIMING_SDC="$(call mode_sdc,$(1))" TIMING_PARASITICS=placement \
+  TIMING_PROPAGATED=0 PATH_CLASS_MARGIN=$(PATH_CLASS_MARGIN) > /dev/null 2>&1
+
+.PHONY: path-classes
+
+path-classes: $(FLOW_RESULTS)/3_place.odb
+	rm -f $(FLOW_REPORTS)/3_place_path_classes*
+	pids=""; \
+	$(foreach mode,$(PATH_CLASS_MODES),$(foreach corner,slow fast,\
+	  $(call path_class_run,$(mode),$(corner)) & pids="$$pids $$!";)) \
+	for pid in $$pids; do \
+	  wait $$pid || { echo "FAIL path_classes: a timing session ended in error, see $(FLOW_LOGS)"; exit 1; }; \
+	done
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/path_classes.py --reports $(FLOW_REPORTS) --stage 3_place \
+	  --modes $(PATH_CLASS_MODES) --out $(FLOW_REPORTS)/3_place_path_classes.rpt

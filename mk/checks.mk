@@ -234,3 +234,26 @@ check-fault-spare-plan:
 	test -n "$$finding" && grep -qF "finding: $$finding" $(CHECK_FAULTS)/spare_plan.txt || \
 	  { echo "spare_plan: no finding '$$finding'"; exit 1; }
 	@echo "spare_plan: the pin put back on its tie is named"
+
+# Copies of the placed path reports (make path-classes), one with the
+# func report cut short and one with its first core endpoint moved out
+# of every unit. The classifier must refuse both.
+PATH_CLASS_FAULTS := $(CHECK_FAULTS)/path_classes
+
+.PHONY: path-classes-fault
+
+path-classes-fault:
+	rm -rf $(PATH_CLASS_FAULTS)
+	mkdir -p $(PATH_CLASS_FAULTS)/cut $(PATH_CLASS_FAULTS)/stray
+	cp $(FLOW_REPORTS)/3_place_path_classes_*.json $(FLOW_REPORTS)/3_place_path_classes_*.txt $(PATH_CLASS_FAULTS)/cut
+	cp $(FLOW_REPORTS)/3_place_path_classes_*.json $(FLOW_REPORTS)/3_place_path_classes_*.txt $(PATH_CLASS_FAULTS)/stray
+	head -c 20000 $(FLOW_REPORTS)/3_place_path_classes_func_slow.json > $(PATH_CLASS_FAULTS)/cut/3_place_path_classes_func_slow.json
+	sed -i '0,/"endpoint": "u_core\./s//"endpoint": "u_core.u_stray./' $(PATH_CLASS_FAULTS)/stray/3_place_path_classes_func_slow.json
+	@grep -q '"endpoint": "u_core\.u_stray\.' $(PATH_CLASS_FAULTS)/stray/3_place_path_classes_func_slow.json || \
+	  { echo "path_classes: no core endpoint to move"; exit 1; }
+	$(call expect_failure,path_classes_cut,^FAIL path_classes: cannot read .*_func_slow.json: not a path report,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/path_classes.py --reports $(PATH_CLASS_FAULTS)/cut \
+	    --out $(PATH_CLASS_FAULTS)/cut.rpt)
+	$(call expect_failure,path_classes_stray,^FAIL path_classes: no unit for endpoint u_core\.u_stray\.,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/path_classes.py --reports $(PATH_CLASS_FAULTS)/stray \
+	    --out $(PATH_CLASS_FAULTS)/stray.rpt)

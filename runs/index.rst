@@ -121,6 +121,7 @@ route-21    GDS                 +0.21     0.00      +0.04      0         0      
 signoff-24  Whole sign-off      +0.21     0.00      +0.04      --        0      1,038,122   release-2.1.rst
 metal-09    Metal change        +0.21     0.00      +0.04      --        0      1,038,122   release-2.1.rst
 signoff-25  Whole sign-off      +0.21     0.00      +0.04      --        0      1,038,122   release-2.1.rst
+place-10    Placement repair    +0.24     0.00      -0.23      --        --     948,430     trial-150.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
