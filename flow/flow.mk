@@ -248,20 +248,25 @@ clean-flow:
 PATH_CLASS_MARGIN ?= 0.3
 PATH_CLASS_MODES   = func bist
 
+# Stage database: 3_place (ideal clocks), 4_cts or 5_1_grt (built tree)
+PATH_CLASS_STAGE ?= 3_place
+path_class_parasitics = $(if $(filter 5_1_grt,$(PATH_CLASS_STAGE)),global_routing,placement)
+path_class_propagated = $(if $(filter 3_place,$(PATH_CLASS_STAGE)),0,1)
+
 path_class_run = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/path_classes.tcl \
-  RUN_LOG_NAME_STEM=3_place_path_classes_$(1)_$(2) TIMING_STAGE=3_place TIMING_MODE=$(1) \
-  TIMING_CORNER=$(2) TIMING_SDC="$(call mode_sdc,$(1))" TIMING_PARASITICS=placement \
-  TIMING_PROPAGATED=0 PATH_CLASS_MARGIN=$(PATH_CLASS_MARGIN) > /dev/null 2>&1
+  RUN_LOG_NAME_STEM=$(PATH_CLASS_STAGE)_path_classes_$(1)_$(2) TIMING_STAGE=$(PATH_CLASS_STAGE) TIMING_MODE=$(1) \
+  TIMING_CORNER=$(2) TIMING_SDC="$(call mode_sdc,$(1))" TIMING_PARASITICS=$(path_class_parasitics) \
+  TIMING_PROPAGATED=$(path_class_propagated) PATH_CLASS_MARGIN=$(PATH_CLASS_MARGIN) > /dev/null 2>&1
 
 .PHONY: path-classes
 
-path-classes: $(FLOW_RESULTS)/3_place.odb
-	rm -f $(FLOW_REPORTS)/3_place_path_classes*
+path-classes: $(FLOW_RESULTS)/$(PATH_CLASS_STAGE).odb
+	rm -f $(FLOW_REPORTS)/$(PATH_CLASS_STAGE)_path_classes*
 	pids=""; \
 	$(foreach mode,$(PATH_CLASS_MODES),$(foreach corner,slow fast,\
 	  $(call path_class_run,$(mode),$(corner)) & pids="$$pids $$!";)) \
 	for pid in $$pids; do \
 	  wait $$pid || { echo "FAIL path_classes: a timing session ended in error, see $(FLOW_LOGS)"; exit 1; }; \
 	done
-	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/path_classes.py --reports $(FLOW_REPORTS) --stage 3_place \
-	  --modes $(PATH_CLASS_MODES) --out $(FLOW_REPORTS)/3_place_path_classes.rpt
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/path_classes.py --reports $(FLOW_REPORTS) --stage $(PATH_CLASS_STAGE) \
+	  --modes $(PATH_CLASS_MODES) --out $(FLOW_REPORTS)/$(PATH_CLASS_STAGE)_path_classes.rpt
