@@ -12,7 +12,7 @@ PYTHON     ?= python3
 # stopped at its first non-ASCII byte
 export PYTHONUTF8 := 1
 
-.PHONY: all test ci ci-function ci-flow bench mutants coverage model model-test check-floorplan \
+.PHONY: all test ci ci-function ci-flow bench bench-133 bench-150 mutants coverage model model-test check-floorplan \
         check-floorplan-fault early pinout pinout-only signoff clean
 
 all: test
@@ -21,8 +21,14 @@ all: test
 # Function
 # ------------------------------------------------------------------
 
-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff_bench
+# Bench at both speed grades (7.5 ns and 6.666 ns)
+bench: bench-133 bench-150
+
+bench-133:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff_bench_133
+
+bench-150:
+	$(SIGNOFF) run signoff/phenakite_150.toml --only lock,design,bench -j $(JOBS) --out build/signoff_bench_150
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff_mutants

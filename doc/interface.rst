@@ -356,13 +356,14 @@ header errors. Releases 1.0 and 1.1 send 0 in slots 56 to 79.
 
 Slots 80 to 95 hold the revision ID, each byte with its most significant bit
 first, as the counters. The base revision gives the major release in its
-upper four bits and the minor release in its lower four, and reads 0x20 in
-releases 2.0 and 2.1. It changes only with a new set of base layers. The
-metal revision is stepped by each release that changes only the metal and
-via layers, and reads 0x00 in release 2.0 and 0x01 in release 2.1. Each of
-its bits comes from a tie cell of its own, beside which stands a tie cell of
-the other value, so that a change in metal and via layers alone can flip any
-bit on its own. Releases 1.0 to 1.2 send 0 in slots 80 to 95.
+upper four bits and the minor release in its lower four. It reads 0x20 in
+releases 2.0 and 2.1 and 0x30 in release 3.0, and changes only with a new
+set of base layers. The metal revision is stepped by each release that
+changes only the metal and via layers, and reads 0x00 in release 2.0, 0x01
+in release 2.1 and 0x00 in release 3.0. Each of its bits comes from a tie
+cell of its own, beside which stands a tie cell of the other value, so that
+a change in metal and via layers alone can flip any bit on its own.
+Releases 1.0 to 1.2 send 0 in slots 80 to 95.
 
 Pages 1, 2 and 3 hold the lane counters of lanes 0 to 7, 8 to 15 and 16 to 23.
 Lane *i* of the page occupies slots 16 *i* to 16 *i* + 15.
@@ -544,7 +545,7 @@ frame, the value of ``STATUS_PAGE`` included. The outcomes below follow.
   and with the page as it stands at that frame's start.
 * ``STATUS`` and a reset. The first status frame of page 0 after any reset,
   in ``func`` mode or after a scan or self-test session, reads the revision
-  ID of Section 9 (0x20 and 0x01 in release 2.1), as every later one does.
+  ID of Section 9 (0x30 and 0x00 in release 3.0), as every later one does.
 * ``STATUS`` and a dropped frame. When lane 0 drops a configuration frame
   (Section 4.3), its packet still acts, but a ``STATUS`` in it sends no status
   frame.

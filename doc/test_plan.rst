@@ -20,15 +20,18 @@ every other outcome itself: which input frame each output frame carries, the
 lock of each lane, the output frame timing and the status counters.
 
 Each run is selected by a plusarg and named after it, as the sign-off command
-names it (``test=workload``). In ``signoff run signoff/phenakite.toml --only
-bench`` the twelve runs together take 9 to 11 s of Verilator time on the
-release 2.1 RTL, about 3.5 s of it in ``test=crossbar``.
+names it (``test=workload``). The bench runs at both speed grades of release
+3.0, with a core clock of 7.5 ns (``signoff/phenakite.toml``) and of 6.666 ns
+(``signoff/phenakite_150.toml``), and ``make bench`` runs both (Section 9).
+At either period the twelve runs together take about 10 s of Verilator time,
+about 4 s of it in ``test=crossbar``.
 
 The testbench, model and cases in ``tb/``, ``model/`` and ``tests/cases/``
 hold release 1.2's changes, the release 2.0 checks of the revision ID
-(Section 4) and of losses counted to the cycle (Section 3.1), and the
-release 2.1 checks of the flag clear, bit 2 of ``COUNT_CLEAR`` (Section 3.2),
-and of metal revision 0x01.
+(Section 4) and of losses counted to the cycle (Section 3.1), the release
+2.1 check of the flag clear, bit 2 of ``COUNT_CLEAR`` (Section 3.2), and
+release 3.0's base revision 0x30 and metal revision 0x00 with the check of
+the first output header after each reset (Section 4).
 
 Section numbers below refer to the Phenakite-CDR interface specification (I)
 and the Phenakite-CDR specification (S). Rows of the Phenakite-CDR design
@@ -60,9 +63,12 @@ Lost-alignment flags                   Slots 56 to 79 of page 0 set for every lo
                                        that the bench caused since the last clear of
                                        the flags (``COUNT_CLEAR`` bit 0 or 2) or
                                        reset
-Revision ID                            Slots 80 to 87 of page 0 at 0x20, 88 to 95 at   I9, I11,
-                                       0x01, 96 to 127 at 0, and the first page 0      I13.3
+Revision ID                            Slots 80 to 87 of page 0 at 0x30, 88 to 95 at   I9, I11,
+                                       0x00, 96 to 127 at 0, and the first page 0      I13.3
                                        after each reset checked on its own
+First header                           Header bit 7 of the first output frame after    I11
+                                       each reset on ``tx_data[0]`` at the eleventh
+                                       edge after ``rst_n`` is first sampled high
 Output timer                           Output frames hold their distance to the        I6, S3.2
                                        reference lane within six cycles, and send 2
                                        idle bits while no lane can be aligned
@@ -291,12 +297,19 @@ after a transition (I4.1), so that header may be lost.
 The revision ID is held in no register, so the first status page 0 after
 any reset must read it (I9, I11, I13.3). The bench counts the resets and
 checks the first page 0 after each one on its own: slots 80 to 87 must read
-0x20, slots 88 to 95 0x01 and slots 96 to 127 0. ``test=reset`` fails unless
+0x30, slots 88 to 95 0x00 and slots 96 to 127 0. ``test=reset`` fails unless
 it has read that page after three resets: the power-on reset, the reset of
 steps 2 and 3 and the reset of step 6. No status frame comes between the
 resets of steps 5 and 6. ``test=bist`` fails unless it has read the page
 after its return from ``bist`` to ``func`` mode in step 4. Every other page
 0 of every run is checked for the same slots by the rule of Section 2.
+
+After every reset in ``func`` or ``capture`` mode, header bit 7 of the first
+output frame must reach ``tx_data[0]`` at the eleventh edge after ``rst_n``
+is first sampled high, counted with that edge as the first (I11). Every run
+checks it after each of its resets. A changed copy of the RTL with one more
+output register (Section 9.3) sends that bit at the twelfth edge and fails
+all twelve runs.
 
 ``test=bist`` moves from ``func`` to ``bist`` mode and back, always under
 reset. Its steps are listed below. After every reset ``tx_data[0]`` must
@@ -415,6 +428,12 @@ On the release 2.1 RTL, with the checks of Section 3.2, the check caught 29
 of 30 and 19 of 20 once more. The draw is the same, with the same survivors
 (18 and 95) and mutant 94 set aside again, and it holds no mutant of the
 flag clear or of the revision ties.
+
+On the release 3.0 RTL (base revision 0x30, metal revision 0x00), with the
+first header check of Section 4, the check at 7.5 ns caught 29 of 30 over
+all modules, with mutants 14 and 27 proved equivalent, and 19 of 20 in
+control logic, with mutant 104 proved equivalent and mutant 94 set aside.
+The draw and the survivors (18 and 95) are those of release 2.1 (Section 9.1).
 
 The survivors and proved equivalents of the draw are listed below, before
 and after the frame-drop test of Section 6. Mutant 23 (group 0 clock gate,
@@ -605,9 +624,10 @@ No run fails on the present RTL, and the weaknesses below are known.
   edge after ``rst_n`` is first sampled high with the sampling edge as the
   first, which puts the first output header where the bench sees it.
   Section 10 counts the 3,850th edge after the reset ends without the edge
-  at which it ends. The bench reads both in that way (Section 4). A design
-  that counted the sampling edge out would end its self-test one edge later
-  and fail ``test=bist``.
+  at which it ends. The bench reads both in that way (Sections 2 and 4). A
+  design that counted the sampling edge out would end its self-test one
+  edge later and fail ``test=bist``, and would send its first header one
+  edge later and fail every run.
 * After a reset the map is invalid until the first swap, which needs lane 0
   aligned, so the first frame of a lane that aligns after a reset is never
   seen at an output. The bit in the first cycle after the reset is therefore
@@ -629,3 +649,207 @@ No run fails on the present RTL, and the weaknesses below are known.
   and runs its mutants on a flattened netlist without assertions. The
   project's ``make check-read-enable`` sees the mutant's change and fails
   on it, outside that count.
+
+9 Speed grades and cycle counts
+===============================
+
+9.1 Runs at both periods
+------------------------
+
+Release 3.0 has one layout, signed off with a core clock of 7.5 ns and of
+6.666 ns. The bench passes at both, and ``make bench`` runs it at both
+(``make bench-133`` and ``make bench-150``, results in
+``build/signoff_bench_133`` and ``build/signoff_bench_150``). Mutants and
+coverage run at 7.5 ns. The runs on the release 3.0 RTL and this testbench
+are listed below by their output folders.
+
+========  =================  ==================================  ========================================
+Run       Started (UTC)      Check                               Result
+========  =================  ==================================  ========================================
+b150      2026-12-23 16:09   ``signoff/phenakite_150.toml``,     PASS, 12 of 12 runs, ``bench_rx_mbps``
+                             lock, design and bench              900, ``bench_tx_mbps`` 900,
+                                                                 ``bench_cycles`` 18,795
+b133      2026-12-23 16:10   ``signoff/phenakite.toml``, lock,   PASS, 12 of 12 runs, ``bench_rx_mbps``
+                             design and bench                    800, ``bench_tx_mbps`` 800,
+                                                                 ``bench_cycles`` 18,795
+m133      2026-12-23 16:11   ``signoff/phenakite.toml``,         PASS, 29 of 30 over all modules, 19 of
+                             mutants                             20 in control logic, 261 s
+c133      2026-12-23 16:16   ``signoff/phenakite.toml``,         PASS, lines 99.23% (898 of 905),
+                             coverage                            branches 98.98% (387 of 391)
+========  =================  ==================================  ========================================
+
+The workload counts 33,120 line bits in and 33,120 out over 5,520 cycles
+(output frames 24 to 33) at both periods. At 6.666 ns that is 900.09 Mb/s,
+which the integer quotient prints as 900, and at 7.5 ns exactly 800. The
+figure of the faster grade is therefore above 900 and not rounded up to it,
+since 6.666 ns is slightly shorter than a 150 MHz period. The bench fails a
+figure below 800, the goal of Specification Section 13, and the limits of
+the 150 MHz grade hold the figures to 900.
+
+9.2 Fixed cycle counts
+----------------------
+
+Every cycle count that the bench or the model uses is listed below. A count
+taken from the interface specification is checked exactly. A bench
+allowance is a window that the bench leaves open where it cannot tell the
+cycle.
+
+==========================  ============================================  ========================
+Item                        Value in the bench                            Source
+==========================  ============================================  ========================
+Frame length                552 cycles (``FRAME_CYCLES``), 548 to 556     I3.1, I13
+                            with 1 to 3 idle bits
+Output bits                 One every 4 cycles, lane *j* (*j* mod 4)      I3.3
+                            cycles after lane 4 (*j* div 4)
+Reset window                Outputs 0 from the fourth edge after          I11
+                            ``rst_n`` falls to the third after it rises
+First header                Eleventh edge after ``rst_n`` is first        I11
+                            sampled high (``FIRST_HEADER_EDGE``)
+Self-test result            3,850th edge after the reset ends             I10
+                            (``BIST_DONE_EDGE``)
+Self-test bounds            2,560 to 20,000 cycles, checked before the    Bench allowance
+                            exact edge
+Bit taken, alignment lost   Cycle *W* + 3 (``TAKE_CYCLES``), loss in *W*  I4.2, I13.5
+                            + 4 (``LOSS_CYCLES``)
+Counter and flag clear      From cycle *E* + 5 (``CLEAR_CYCLES``)         I8, I13.3, I13.5
+Status page                 Taken in the start cycle *S* of its output    I13.3, I13.5
+                            frame, so a loss in *S* is shown and one in
+                            *S* + 1 is not
+Status frame                In the output frame where the packet's frame  I9, I4.3, the three
+                            would appear, the first one within three      frames a bench allowance
+                            frames
+Flag clear window           20 cycles after slot 127 ends at the pin      Bench allowance
+                            (``CLEAR_LAG_CYCLES``), where *E* + 5 falls
+                            within 8
+Loss window                 24 cycles after the third bad sequence bit    Bench allowance
+                            ends (``LOSS_LAG_CYCLES``), where *W* + 4
+                            falls within 4
+Reset of the flags          5 cycles after ``rst_n`` falls, where the     Bench allowance
+                            reset acts within 4
+Silent lane                 Alignment lost within four frames of its      Bench allowance
+                            last frame
+Lock                        Not aligned within 14.5 frames of the lane's  Bench allowance (I4.2)
+                            first frame, aligned by 19.5
+Hand-off margin             40 cycles from the frame leaving the lane to  I4.3
+                            the output frame start (``MARGIN``), used
+                            only through the two rows below
+Earliest first frame        33 cycles after slot 127 ends at the pin      Bench allowance
+                            (``MARGIN`` - ``READ_CYCLES``), where the
+                            margin gives at least 42
+Latest first frame          776 cycles (``MARGIN`` + ``FRAME_CYCLES`` +   Bench allowance
+                            184)
+Hand-off boundary           Lanes 3 cycles or more past the boundary of   Bench allowance
+                            the first placement keep their side
+                            (``TURN_CYCLES``)
+Learned frame               Ended at least 30 cycles before the output    Bench allowance
+                            frame
+Frame begun (drop rule)     4.25 cycles after slot 31 ends at the pin     Bench allowance (I4.2,
+                            (``BEGIN_CYCLES``), where *W* + 3 falls       I4.3)
+                            within 3
+Output timer                6 cycles from the distance of the third       Bench allowance (I6)
+                            steady frame, plus twice the jitter, plus 4
+                            or 16 in runs that move the reference
+Idle bits, no lane aligned  2                                             I6
+Swap                        New map from the first output frame that      Bench allowance (I13.1)
+                            starts after slot 127 of the ``SWAP`` ends
+                            at the pin, at the latest three frames after
+                            it or after the swap before it, where I13.1
+                            gives the first start at or after *E* + 4
+Map copy and writes         Outcome only: entries not written keep their  I13.1, no cycle checked
+                            value and a write right after a swap is
+                            never lost
+Connection memory reads     ``A_REN`` high exactly in cycle 27 + 4 *s*    I13.1
+                            (``make check-read-enable``)
+Reference model             40-cycle margin, 552-cycle frames, 1 to 3     I4.3, I3.1, I6
+                            idle bits
+Stimulus placements         Drops 5.3 cycles ahead of the output frame    Stimulus, no check
+                            (``DROP_LEAD_TENTHS``), returning reference
+                            65 cycles ahead (``REFERENCE_SLACK``)
+==========================  ============================================  ========================
+
+Each allowance but the two below is wider than the interface
+specification requires. These two rest on more than it gives.
+
+* The output timer is held to 6 cycles from the distance seen at the third
+  steady frame, because the bench cannot see the offset that the timer
+  holds. I6 lets the distance move one bit either side of that offset, so a
+  timer that used the whole of I6's band could fail this check. The present
+  timer holds half a bit (S3.2).
+* The boundary of the hand-off is found at the pins in the first placement
+  of ``test=skew`` and used again in the other two. I13.2 lets a word wait
+  up to 24 cycles for the write arbiter, so the check relies on each lane
+  waiting about as long in every placement.
+
+9.3 Register stages
+-------------------
+
+The 150 MHz grade may add register stages to the read and write paths: (a)
+a capture register at the connection memory output, (b) a registered copy
+of the source-lane select of ``show`` and ``read_bank`` at the slot readers,
+(c) one more register on the frame-store write bus, and (d) one more output
+register at the pads. Changed copies of the RTL, built outside the
+repository, were run through the bench at 6.666 ns, and ``make
+check-read-enable`` was run on those that passed. The results are listed
+below.
+
+===========  ========================================  ====================  ==================
+Stage        Change in the copy                        Bench at 6.666 ns     Read enable check
+===========  ========================================  ====================  ==================
+(a)          Capture register between the connection   Fail, 11 of 12 runs   Not run
+             memory and the index register, index
+             load one cycle later
+(a) moved    As (a), with the slot reads one cycle     Pass, 12 of 12 runs   Fail
+             earlier (26 + 4 *s*) and shadow writes
+             kept out of that cycle
+(b), (c)     Registered copy of ``read_bank`` and      Pass, 12 of 12 runs   Pass
+             ``show`` at each slot reader, one more
+             register on each column of the
+             frame-store write bus
+(d)          One more output register, reset with the  Fail, 12 of 12 runs   Not run
+             chip
+===========  ========================================  ====================  ==================
+
+The failing lines are given below, from ``test=workload`` and, for (d), also
+from ``test=bist`` and ``test=status``.
+
+::
+
+  (a)        ERROR workload t=88431 ns: output frame 23 has 1536 ones in slots that must send 0
+  (a) moved  FAIL read_enable: connection memory A_REN off its read cycles: group 0 high in
+             201095 cycles outside its reads and low in 201094 of its reads, first in cycle 50
+             of test=workload (and the same in groups 1 to 5)
+  (d)        ERROR workload t=166 ns: header bit 7 of the first output frame reaches tx_data[0]
+             at edge 12 after rst_n is first sampled high, expected at edge 11
+  (d)        ERROR bist t=137379 ns: after short resets: memory self-test done at edge 3851
+             after the reset ended, expected at edge 3850
+  (d)        ERROR status t=548445 ns: status frame starting in cycle S = 81729: input lane 10
+             left the aligned state in cycle S + 0, so aligned 0 and lost 1 are expected,
+             seen 1 and 0
+
+No stage was rejected by a bench allowance, so none was widened. Each
+rejection comes from a count that the interface specification fixes, and
+the checks stay as they are.
+
+* (a) I13.1 reads the connection memory in cycle 27 + 4 *s*, and I3.1 and
+  I3.3 put slot *s* of output lane 4 *g* + *k* on its pin from cycle
+  32 + 4 *s* + *k*. From the read to the output register of lane 3 that is
+  7 edges, the whole read path of S6.1. A capture register makes the path
+  8 edges, so the chip
+  either sends each slot bit a cycle late, which every run sees, or reads
+  one cycle earlier than I13.1 allows, which the read enable check sees. A
+  further capture register at port B of the frame stores, whose data
+  register already sits at the port, would move the reads to cycle
+  25 + 4 *s*, the cycle of the copy writes, so the copy would move as well.
+  Stage (a) therefore needs a longer read path in S6.1 and new cycles in
+  I13.1 (slot read, copy write and the cycle kept free of shadow writes).
+* (b) and (c) change no cycle at the ports. ``read_bank`` and ``show``
+  change only after an output frame start and are first used by a port B
+  read in cycle 29. With (c) port A writes a word four cycles after it
+  leaves the lane, where I4.3 and I13.2 say three, and the first word after
+  a bank release reaches port A in cycle 546, not 545. The hand-off margin
+  counts from the word leaving the lane, so no port shows the difference.
+* (d) I11 fixes the first header at the eleventh edge, I10 the self-test
+  result at the 3,850th edge and I13.3 the status page at the start cycle
+  *S* seen at the pin. An output register adds an edge to each, so a design
+  with (d) must start its output frames, end its self-test and take its
+  status page one cycle earlier inside the chip.

@@ -49,8 +49,8 @@ CLEAR_FLAGS = 0x4
 ALIGNED_SLOT = 0
 LOST_SLOT = 56
 REVISION_SLOT = 80
-BASE_REVISION = 0x20
-METAL_REVISION = 0x01
+BASE_REVISION = 0x30
+METAL_REVISION = 0x00
 
 CRC_POLY = 0x1021
 CRC_INIT = 0xFFFF
@@ -763,13 +763,13 @@ def test_status_pages():
     expect(get_field(page, 26, 5) == 7 and get_field(page, 31, 1) == 1, "reference lane")
     expect(get_field(page, 32, 8) == 5 and get_field(page, 40, 8) == 1, "packet counters")
     expect(get_field(page, 56, 24) == 0, "lost flags without a loss")
-    expect(get_field(page, 80, 8) == 0x20 and get_field(page, 88, 8) == 0x01, "revision ID")
+    expect(get_field(page, 80, 8) == 0x30 and get_field(page, 88, 8) == 0x00, "revision ID")
     lost = [0] * LANES
     lost[0] = 1
     lost[23] = 1
     page = status_page_zero([0] * LANES, False, 0, 0, False, 0, 0, 0, lost)
     expect(get_field(page, 56, 24) == 0x800001, "lost flags of lanes 0 and 23")
-    expect(get_field(page, 80, 16) == 0x2001, "revision ID beside lost flags")
+    expect(get_field(page, 80, 16) == 0x3000, "revision ID beside lost flags")
     expect(get_field(page, 96, 32) == 0, "slots above the revision ID")
     expect(lane_flag_mask(LOST_SLOT, [1]) == 1 << (SLOTS - 1 - 57), "flag mask of lane 1")
     slips = [0] * LANES

@@ -17,6 +17,7 @@ package phenakite_tb_pkg;
   localparam bit [4:0] SYNC    = 5'b10111;
   localparam longint TEST_PERIOD_PS = 20000;
   localparam int BIST_DONE_EDGE = 3850;
+  localparam int FIRST_HEADER_EDGE = 11;
 
   // Frame types
   localparam bit [1:0] TYPE_DATA     = 2'b00;
@@ -92,8 +93,8 @@ package phenakite_tb_pkg;
 
   // Revision ID on status page 0
   localparam int REVISION_SLOT       = 80;
-  localparam bit [7:0] BASE_REVISION  = 8'h20;
-  localparam bit [7:0] METAL_REVISION = 8'h01;
+  localparam bit [7:0] BASE_REVISION  = 8'h30;
+  localparam bit [7:0] METAL_REVISION = 8'h00;
 
   // Sender slot patterns
   localparam int PATTERN_RANDOM    = 0;

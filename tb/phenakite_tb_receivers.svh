@@ -53,6 +53,11 @@
       end
       rx_phase_known = 1'b1;
       rx_phase_cycle = cycle;
+
+      // Edge 1 is the first that samples rst_n high
+      if (cycle - reset_rise_cycle != FIRST_HEADER_EDGE)
+        fail($sformatf("header bit 7 of the first output frame reaches tx_data[0] at edge %0d after rst_n is first sampled high, expected at edge %0d",
+                       cycle - reset_rise_cycle, FIRST_HEADER_EDGE));
     end
 
     for (int lane = 0; lane < LANES; lane++) begin
