@@ -166,12 +166,56 @@ No write-bus path and no phase-picker path comes within 0.3 ns, so the
 write bus pipeline and the picker restructuring are not needed at
 placement.
 
-5 Not checked
+5 Classes at global route
+=========================
+
+The placement above has ideal clocks, so the classes were read again on
+the global-route database of cts-30, which is the unchanged flow's clock
+tree and trial-route repair on this placement (runs/cts-30.rst), with
+propagated clocks and global-route parasitics:
+
+.. code-block:: text
+
+   make path-classes PATH_CLASS_STAGE=5_1_grt SPEED_GRADE=150 FLOW_VARIANT=g150 \
+     FLOW_BUILD=build/pc30
+   path_classes: func 483 endpoints under 0.300 ns, 11 failing, WNS -0.519 ns, TNS -1.475 ns, 10 classes
+   path_classes: func hold at fast 10 failing endpoints, worst -0.126 ns, TNS -0.505 ns
+
+Bist gave the same classes as func. They are listed below with the fix
+that reaches each.
+
+=======================  =================  =====  =======  ========  ========  ==============================================
+Start unit               End unit           Count  Failing  WNS (ns)  TNS (ns)  Fix
+=======================  =================  =====  =======  ========  ========  ==============================================
+memory BIST agent        memory BIST agent  3      2        -0.519    -0.608    RTL: compare registered ahead of ``fail``
+frame store macro        memory BIST agent  132    2        -0.287    -0.450    Capture register beside the macro, macro clock
+slot reader              slot reader        4      3        -0.117    -0.184    Select copy of ``show`` at the column
+configuration            configuration      15     2        -0.074    -0.122    RTL: CRC zero compare registered
+frame store macro        slot reader        128    2        -0.071    -0.110    Macro clock arrival (tree)
+connection memory macro  slot reader        190    0        +0.047    0         Index register without its load mux
+slot reader              frame store macro  2      0        +0.088    0         Select copy of ``read_bank`` at the column
+lane hand-off            write collector    6      0        +0.221    0         None planned
+frame aligner            frame aligner      2      0        +0.240    0         None planned
+lane hand-off            lane hand-off      1      0        +0.292    0         None planned
+=======================  =================  =====  =======  ========  ========  ==============================================
+
+Every macro output class now shows the macros' clock arriving 0.49 to
+0.56 ns after the capturing register's, because the tree's macro balance
+puts the macro pins just before the registers' mean rather than before
+the nearest registers. The macro's clock-to-output at slow is 5.57 to
+5.82 ns on these paths, so with the 0.225 ns uncertainty a capture
+register has about 0.4 ns for wire, setup and late macro clock together.
+The memory BIST agent's capture registers of the frame store's port A
+stand 449 um from the macro and also need placing beside it. The BIST
+agent's own class is a compare of 18 cells, 11 of them buffers over
+2.1 mm, into the ``fail`` flag, and its launching register is clocked 0.85 ns
+after the flag.
+
+6 Not checked
 =============
 
-The clocks are ideal, so every skew above is zero by construction and the
-tree's insertion and balance are not judged. The 133 MHz grade was not
-compared, since no base placement of this RTL exists in the development
+In Sections 2 to 4 the clocks are ideal, so every skew there is zero by
+construction. The 133 MHz grade was not compared, since no base placement of this RTL exists in the development
 build. The classifier's TNS is summed from the path report's four-digit
 slacks and can differ from the timer's in the last digit. The layout was
 not routed.
