@@ -192,8 +192,12 @@ comparison table is ``runs/metal-masks.rst``). Metal5 and Via4 lose 18 and
 on Metal5 and are routed again whole below it. A stage that cut only the
 stubs of such nets would keep those two masks. It was not written.
 
-The picture below draws the changed shapes on the die, from the release
-run's GDS files (``make metal-picture``).
+The picture below draws the changed shapes on the die (``make
+metal-picture``). It was drawn again on 2026-12-23, with the GDS files named
+relative to the checkout, from the release run's GDS of the change and
+from release 2.0 rebuilt by ``make base NUM_CORES=8`` at commit 06a2a78,
+whose databases matched route-19's checksums (acbc6c08 after fill,
+27a15dce final). Its counts equal those of the mask comparison.
 
 .. image:: ../runs/phenakite_metal_change.png
    :alt: Shapes changed by release 2.1
