@@ -600,14 +600,17 @@ figures of release 1.1 are in its power record.
 
 Setup is met at the slow corner (1.08 V, 125 C) and hold at the slow and fast
 corners, with extracted parasitics and 5% on-chip variation. The clocks are
-listed below. Their SDC names are their port names.
+listed below, with the core clock of each speed grade (Section 18). Their SDC
+names are their port names.
 
-============  ======  =================  ================  ==================
-Clock         Period  Setup uncertainty  Hold uncertainty  Source
-============  ======  =================  ================  ==================
-``core_clk``  7.5 ns  225 ps             50 ps             Pad, west edge
-``test_clk``  20 ns   400 ps             50 ps             Pad, west edge
-============  ======  =================  ================  ==================
+=====================================  ========  =================  ================  ==================
+Clock                                  Period    Setup uncertainty  Hold uncertainty  Source
+=====================================  ========  =================  ================  ==================
+``core_clk``                           7.5 ns    225 ps             50 ps             Pad, west edge
+``core_clk``, 150 MHz grade (release   6.666 ns  225 ps             50 ps             Pad, west edge
+3.0), ``func`` and ``bist``
+``test_clk``                           20 ns     400 ps             50 ps             Pad, west edge
+=====================================  ========  =================  ================  ==================
 
 No path is timed between the two clocks. Clock insertion is at most 3.5 ns
 from the pad and skew at most 0.6 ns within each clock and between the three
@@ -632,6 +635,8 @@ Ports                     Modes                   Budget
 ``rst_n``                 all                     Input delay 3.5 ns on the mode's register clock
 ``tx_data``               ``func``, ``bist``      Clock pad to data pad within 12 ns into 10 pF
                                                   (output delay -4.5 ns)
+``tx_data``, 150 MHz      ``func``, ``bist``      Clock pad to data pad within 12 ns into 10 pF
+grade                                             (output delay -5.334 ns)
 ``tx_data``               ``capture``, ``shift``  Output delay 8 ns on ``test_clk``, 10 pF
 ========================  ======================  ====================================================
 
@@ -672,13 +677,22 @@ Total               under 8%      55,200
 13 Throughput
 =============
 
-Every lane takes and sends one bit per four core cycles, 33.33 Mb/s, so the
-24 lanes carry 800 Mb/s each way. These are line bits, headers and idle bits
-included. The workload run prints them as ``FIGURE rx_mbps`` and
-``FIGURE tx_mbps``, the line bits of all 24 lanes per microsecond over whole
-output frames, and sign-off requires each to reach 800. In that run the
+Every lane takes and sends one bit per four core cycles, so the throughput
+follows from the core clock of the speed grade, as listed below. These are
+line bits, headers and idle bits included.
+
+=============  ==========  ===========  ==================  ================
+Grade          Core clock  Lane (Mb/s)  24 lanes, each way  Sign-off minimum
+=============  ==========  ===========  ==================  ================
+133.33 MHz     7.5 ns      33.33        800 Mb/s            800 Mb/s
+150 MHz        6.666 ns    37.5         900 Mb/s            900 Mb/s
+=============  ==========  ===========  ==================  ================
+
+The workload run prints them as ``FIGURE rx_mbps`` and ``FIGURE tx_mbps``,
+the line bits of all 24 lanes per microsecond over whole output frames, and
+sign-off requires each to reach the minimum of its grade. In that run the
 senders keep the nominal rate and the figures come from integer bit and cycle
-counts, because the figure is exactly 800 and a float quotient or a slow
+counts, because the figure equals the minimum and a float quotient or a slow
 sender would read just below it. Rate offsets are tested in other runs.
 
 14 Sizing and verification
@@ -995,6 +1009,8 @@ sharing, and after global placement each ``u_high`` is placed beside its
 ``u_low`` and joining it to ``u_high``, in the metal and via layers alone. The
 base part is a constant of the RTL and changes only with new base layers.
 The spare map lists the 16 revision ties with their places and nets.
+Release 3.0 is a new set of base layers and reads 0x30 base and 0x00 metal,
+with every ``value`` net on its ``u_low`` (Section 18.7).
 
 16.6 Protection
 ---------------
@@ -1407,3 +1423,516 @@ latest, at 3.375 ns, which sets the chip's insertion. On the trial route the
 south tap was no longer late. The next base should split the south tap in
 two, balance the taps on the trial route only, cap the balance below the
 insertion target, and allow at most three balance buffers above a pin.
+
+18 150 MHz speed grade
+======================
+
+18.1 Grade
+----------
+
+Release 3.0 is a new base layout, signed off at two speed grades. The
+133.33 MHz grade is the one that Sections 1 to 17 describe. The 150 MHz
+grade runs the core clock at 6.666 ns in ``func`` and ``bist``, so that
+every lane takes and sends one bit per four cycles at 37.5 Mb/s. Its limits
+differ from the specification's only in the items below.
+
+============================  ==================  ==================
+Item                          133.33 MHz grade    150 MHz grade
+============================  ==================  ==================
+``core_clk`` in ``func`` and  7.5 ns              6.666 ns
+``bist``
+``tx_data`` output delay      -4.5 ns             -5.334 ns
+Throughput, each way          800 Mb/s            900 Mb/s
+============================  ==================  ==================
+
+The ``tx_data`` budget stays clock pad to data pad within 12 ns into 10 pF,
+one period plus 5.334 ns. The test clock, the uncertainties, the derates, the
+other port budgets, the outline of 4,025.28 x 1,810.62 um, the pads and
+pinout, the 12 macros, the six chains in three groups, the spares and every
+other target keep their values.
+
+One layout is judged at both grades. ``signoff/phenakite.toml`` judges it at
+7.5 ns with ``design.json``, and ``signoff/phenakite_150.toml`` at 6.666 ns
+with ``design_150.json``, which differs only in the clock period, so that the
+testbench and the workload run at 6.666 ns. Each grade's core clock and
+``tx_data`` budget stand in a file of their own,
+``constraints/core_clk_133.sdc`` and ``constraints/core_clk_150.sdc``, which
+``func`` and ``bist`` read ahead of ``core_clk.sdc``. The flow takes the file
+named by ``SPEED_GRADE`` (133 by default, or 150) and sign-off the one named
+by the configuration's ``grade``. The release layout is built with
+``SPEED_GRADE=150``, so that synthesis, placement, the tree and every repair
+work against the faster clock. Every setup check on ``core_clk`` then has
+0.834 ns more slack at 133.33 MHz, the ``tx_data`` budget is 12 ns at both
+grades, and hold and the test clock modes do not depend on the grade.
+
+Today's RTL (release 2.1's function, base revision 0x30) was placed at
+6.666 ns in trial place-10 and timed again on the global route of the
+unchanged clock tree in cts-30 (run record trial-150). The classes within
+0.3 ns of failing at global route are listed below with the part of this
+section that removes each.
+
+=======================  =================  =====  =======  ========  =====================================
+Start                    End                Count  Failing  WNS (ns)  Fix
+=======================  =================  =====  =======  ========  =====================================
+Memory BIST agent        Memory BIST agent  3      2        -0.519    Reductions registered, Section 18.3
+Frame store macro        Memory BIST agent  132    2        -0.287    Capture beside the macro, macro
+                                                                      clock, Sections 18.2 and 18.8
+Slot reader              Slot reader        4      3        -0.117    Column copy of ``show``, 18.4
+Configuration            Configuration      15     2        -0.074    CRC check registered, 18.3
+Frame store macro        Slot reader        128    2        -0.071    Macro clock, 18.2 and 18.8
+Connection memory macro  Slot reader        190    0        +0.047    Capture register, 18.2
+Slot reader              Frame store macro  2      0        +0.088    Column copy of ``read_bank``, 18.4
+Lane hand-off            Write collector    6      0        +0.221    None, left to repair
+Frame aligner            Frame aligner      2      0        +0.240    None, left to repair
+Lane hand-off            Lane hand-off      1      0        +0.292    None, left to repair
+=======================  =================  =====  =======  ========  =====================================
+
+The last three classes are logic within a lane or between a lane and its
+collector, made of small gates that the repair can size. Should a hand-off
+class fail after routing, the lane's word valid is computed a cycle ahead
+into a register of its own, which changes no cycle count.
+
+18.2 Memories
+-------------
+
+The macros' clock-to-output arcs at the slow corner (1.08 V, 125 C) are
+listed below, interpolated at the clock slew and output load. They are the
+``cell_rise`` and ``cell_fall`` tables of the arc ``B_CLK`` to ``B_DOUT``
+(and ``A_CLK`` to ``A_DOUT``) in
+``RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib``, and of ``A_CLK`` to
+``A_DOUT`` in ``RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib``. The
+fast libraries give 1.91 to 2.03 ns at the same points.
+
+================  ==========  ====================  ====================
+Clock slew at     Load        Frame store, rise /   Connection memory,
+the macro                     fall (ns)             rise / fall (ns)
+================  ==========  ====================  ====================
+0.15 ns           10 fF       5.333 / 5.218         5.337 / 5.221
+0.25 ns           10 fF       5.361 / 5.246         5.365 / 5.249
+0.25 ns           40 fF       5.425 / 5.298         5.428 / 5.301
+0.25 ns           64 fF       5.472 / 5.333         5.472 / 5.336
+================  ==========  ====================  ====================
+
+The outputs' ``max_capacitance`` is 64 fF. A register beside its macro
+loads the output with its D pin (2.6 fF) and at most 40 um of wire, about
+10 fF at slow, and the tree brings the macro clock pin at most 0.25 ns of
+slew. The late derate of 5% then makes 5.633 ns of the connection memory's
+5.365 ns. The slack of that capture is derived below, with the register's
+setup from ``sg13g2_stdcell_slow_1p08V_125C.lib`` (``sg13g2_sdfrbpq_1``, arc
+``setup_rising`` of D, at 0.08 ns data slew and 0.09 ns clock slew).
+
+=====================================================  ==========  ==========
+Term                                                   6.666 ns    7.5 ns
+=====================================================  ==========  ==========
+Period                                                 6.666       7.500
+Setup uncertainty                                      -0.225      -0.225
+Clock-to-output, 1.05 x 5.365 ns (rising data)         -5.633      -5.633
+Wire, pin to register, at most 40 um                   -0.010      -0.010
+Register setup, rising D                               -0.325      -0.325
+Macro clock late against the register, allowance       -0.100      -0.100
+Slack                                                  +0.373      +1.207
+=====================================================  ==========  ==========
+
+Falling data gives +0.481 ns (1.05 x 5.249 ns and a setup of 0.339 ns), and
+the frame store's outputs +0.376 and +0.484 ns. At 6.666 ns every macro
+output is therefore captured by a plain register within 40 um of its pins,
+with no gate in front of it, on the same shift group's tree as its macro.
+Two gates of about 0.13 ns each would take most of the margin, and so would
+a register on the far side of a macro. The allowance of 0.10 ns binds the tree
+as well. In cts-30 the macros' clock pins arrived 0.49 to 0.56 ns after their
+capture registers', because the macro balance aims at the mean of all
+registers (Section 18.8), and the trial's clock-to-output of 5.57 to 5.82 ns
+on those paths includes the load of registers up to 449 um away.
+
+The first register of each macro output in today's RTL is listed below with
+the register of release 3.0.
+
+====================  ====================================  ============================  ==========================================
+Macro output          First register today                  In front of it                Release 3.0
+====================  ====================================  ============================  ==========================================
+Connection memory     ``u_slot_reader.index[47:0]``         Its load enable, a nand2 and  ``u_conn_memory.read_data_q[47:0]``, a
+``A_DOUT[47:0]``                                            an o21ai (0.259 ns in         plain register in the wrapper. The index
+                                                            place-10)                     register loads from it one edge later
+Connection memory     ``u_mbist_agent.map_q[47:0]``         Nothing                       Removed. The agent reads ``read_data_q``,
+``A_DOUT[47:0]``                                                                          which loads at the same edge
+Frame store           ``u_slot_reader.store_data[31:0]``    Nothing. Synthesis merges     Kept, within 40 um of the pins
+``B_DOUT[31:0]``                                            the agent's ``store_b_q``
+                                                            into it
+Frame store           ``u_mbist_agent.store_a_q[31:0]``     Nothing, but 449 um from the  Kept, moved within 40 um of the pins
+``A_DOUT[31:0]``                                            pins in cts-30
+====================  ====================================  ============================  ==========================================
+
+The connection memory's output is the only one with logic in front of its
+first register. The kit has no enable flop, so the index register's enable
+is a multiplexer ahead of D. In place-10 that path had +0.261 ns with ideal
+clocks. The macro clock's slew adds 0.085 ns and the allowance 0.100 ns,
+which leaves about +0.08 ns, and cts-30 measured +0.047 ns. Routing moves
+setup by more than that between the rounds of the routed repair (0.1 to
+0.2 ns in route-16).
+
+The macros' inputs are met with margin. The slacks below are taken at
+6.666 ns with the macro setup at 0.25 ns clock slew and 0.15 ns data slew
+(the larger of the rise and fall constraints of the Liberty files above), a
+flop clock-to-output of 0.44 ns (``sg13g2_sdfrbpq_1``, 25 fF), the wire at
+0.73 ns/mm (Section 18.4), one hold delay cell of 0.76 ns at slow
+(``sg13g2_dlygate4sd3_1`` on the worst ``func`` path of signoff-25) where hold
+repair puts one, the 5% derate and the same 0.10 ns allowance.
+
+=========================  ===================================  ======  =======  ======  =====  =====  ======
+Input                      Driven by                            Q       Wire     Logic   Hold   Setup  Slack
+=========================  ===================================  ======  =======  ======  =====  =====  ======
+Connection memory          ``u_map_port.memory_address``        0.44    0.02     --      0.76   -0.68  +5.74
+``A_ADDR``
+Connection memory          ``u_map_port.memory_enable``, scan   0.44    0.02     0.10    0.76   0.35   +4.60
+``A_MEN``                  gate
+Connection memory          ``read_data_q`` through the copy     0.44    0.02     0.20    0.76   -0.85  +5.70
+``A_DIN``                  multiplexer
+Frame store ``A_DIN``      Column register ``data_q``           0.44    0.29     --      0.76   -0.80  +5.58
+Frame store ``A_MEN``,     Column register ``valid_q``, scan    0.44    0.29     0.10    0.76   0.35   +4.32
+``A_WEN``                  gate
+Frame store ``B_ADDR``     ``read_data_q`` or ``index``, field  0.44    0.29     1.25    0.76   -0.68  +4.15
+                           and read-bank select
+Frame store ``B_MEN``,     ``lane_select``, scan gate           0.44    0.05     0.25    0.76   0.35   +4.41
+``B_REN``
+BIST pattern nets          ``u_mbist_sequencer``, 2.3 mm        0.44    1.68     0.10    --     0.35   +3.66
+=========================  ===================================  ======  =======  ======  =====  =====  ======
+
+Input setup therefore needs no register. The inputs' hold (Section 12.3)
+does not depend on the grade.
+
+18.3 Cycle bounds
+-----------------
+
+The slot read path, from the connection memory to the output pad, takes at
+most 7 cycles. Today's path (Section 6.1) is listed below with edges counted
+from the connection-memory read, which is the edge at the end of cycle
+27 + 4 *s* of the output frame for slot *s*, and with *k* the lane of the
+group (0 to 3).
+
+=====  =======================================================  ==============================
+Edge   Stage                                                    Register
+=====  =======================================================  ==============================
+0      Connection memory reads the active bank                  Macro
+1      Index register, through its load enable from ``A_DOUT``  ``u_slot_reader.index``
+2+k    Frame store port B reads lane *k* from field *k*         Macro
+3+k    Frame-store data register                                ``u_slot_reader.store_data``
+4+k    Bit select, header and idle insertion, output register   ``tx_bit``
+=====  =======================================================  ==============================
+
+The planned path is listed below. The capture register takes the place of
+the index register at edge 1. Lane 0 forms its frame store address from
+field 0 of the capture register in the cycle in which it took it from the
+index register, and the index register, now fields 1 to 3, loads from the
+capture register at edge 2, while lane 0 reads.
+
+=====  =======================================================  ==============================
+Edge   Stage                                                    Register
+=====  =======================================================  ==============================
+0      Connection memory reads the active bank                  Macro
+1      Capture register, every cycle, no logic                  ``u_conn_memory.read_data_q``
+2      Frame store port B reads lane 0 from field 0 of the      Macro, and
+       capture register. Index register loads fields 1 to 3,    ``u_slot_reader.index``
+       enabled by ``lane_select[0]``
+2+k    Frame store port B reads lane *k* (1 to 3) from field    Macro
+       *k* of the index register
+3+k    Frame-store data register                                ``u_slot_reader.store_data``
+4+k    Bit select, header and idle insertion, output register   ``tx_bit``
+=====  =======================================================  ==============================
+
+Lane 3 still reaches its output register at edge 7, so the path keeps its 7
+cycles and every output keeps its bit timing. The index register is needed
+from edge 2 to edge 5, and the next slot's read loads the capture register
+at edge 5 and the index register at edge 6. The capture register is read
+only between edges 1 and 2, so a shadow write in a free cycle may change
+``A_DOUT`` and the register from edge 2 on. The copy after a swap writes the
+capture register's word in cycle 29 + 4 *s*, as it wrote the index
+register's, so it stays two cycles after its read.
+
+Each phase picker's decision and phase update close in one cycle. The picker
+holds a window of four samples, a 3-bit count to the next decision and the
+decided bit, all within one lane's cell area. Its worst paths in place-10,
+timed again with placement parasitics and ideal clocks, are listed below.
+
+====================================  =======  ======================  ==========
+Path                                  Cells    Arrival and setup (ns)  Slack (ns)
+====================================  =======  ======================  ==========
+Window to count (edge detection,      4 gates  2.003 + 0.390           +4.048
+reload choice, next count)
+Count to count (decision, reload or   4 gates  1.691 + 0.376           +4.374
+decrement)
+Count to decision flag                2 gates  1.408 + 0.515           +4.518
+Window to decided bit (majority)      2 gates  1.567 + 0.367           +4.507
+====================================  =======  ======================  ==========
+
+At 6.666 ns the budget is 6.441 ns after uncertainty. The picker's registers
+hang on one or two leaves, so their skew is a few tens of picoseconds, and a
+decision and phase update need at most 2.4 ns with setup, well within the
+cycle. The worst of them starts at a window register that drives 0.13 pF,
+which takes 0.86 ns of its 2.0 ns and which the repair can size. The picker
+therefore keeps its one-cycle loop and needs no change.
+
+Each input frame leaves whole in the next output frame. The hand-off margin
+of Section 4 is counted in cycles, and one idle bit is four cycles at either
+grade, so its terms (write path 5, one arbiter round 24, wander 8, in all 37,
+rounded up to 40) stay as they are. Release 3.0 adds no register to the write
+path and no cycle to the read path. The one cycle it does add lies between a
+lane's ``read_bank`` and ``show`` registers and the slot readers (Section
+18.4). The lane's registers change at the end of cycle 0 of an output frame
+and the column copies at the end of cycle 1, while the first port B read is
+in cycle 29 and the last in cycle 540. The next frame starts in cycle 548 at
+the earliest, so the copies change at the end of cycle 549 at the earliest,
+after the last read. The bank release, which the lane judges from its own registers and
+``reads_done`` (cycle 541), does not change. The margin of 40 cycles
+therefore holds, which is 267 ns at 150 MHz against 300 ns at 133.33 MHz.
+
+The BIST agent's compare misses by 0.519 ns in cts-30, through 18 cells over
+2.1 mm from the macro output registers into ``fail``. Release 3.0 registers,
+beside each macro's capture register, the two reductions of its word (all bits
+1, any bit 1), six registers a group, and ``fail`` takes them one cycle later.
+The sequencer gives ``compare_a``, ``compare_b`` and ``expected`` a third
+stage to match. Counting from the edge *T* at which the sequencer leaves the
+march, the last read's result reaches ``fail`` at *T* + 4, one edge later than
+today, and the sequencer loads ``done`` and its ``fail`` at *T* + 6 after its
+five drain cycles. The drain absorbs the added stage, so the result still
+appears at the 3,850th edge.
+
+The configuration unit accepts a packet at cycle *E* + 2 through a path from
+the CRC register, its zero compare and the acceptance into the load enables of
+the 104-bit packet registers, which misses by 0.074 ns in cts-30. The design
+keeps the cycle and moves the compare ahead of a register. The new register
+``crc_zero`` loads the zero check of the next CRC value whenever the CRC
+loads, so it equals the compare of the stored CRC in every cycle, and the
+acceptance starts from it. That takes the nor4 and nand4 of the compare (1.53
+ns in place-10) out of the path.
+
+The cycle counts that the interface specification fixes are listed below.
+Every one holds at 150 MHz with the registers of this section. No count
+needs to change, because every added register either replaces one at the
+same edge or lies on a path with slack to spare in cycles.
+
+==========  ==============================================================  ==============================
+Interface   Count                                                           At 150 MHz
+section
+==========  ==============================================================  ==============================
+3.1         One bit per four cycles, and frames of 548, 552 or 556 cycles   Kept
+3.3         Output lane *j* changes its bit (*j* mod 4) cycles after the    Kept, the read path keeps its
+            first lane of its group                                         lane stagger
+4.1         Decisions 4 cycles apart, 5 after an early and 3 after a late   Kept, one-cycle picker loop
+            window
+4.2         A lane takes a bit in cycle *W* + 3 and leaves the aligned      Kept, receive path unchanged
+            state in the cycle after it takes the third bad sequence bit
+4.3         Hand-off margin of 40 cycles. A data frame is written 3 cycles  Kept, write path unchanged
+            after its last word leaves, with up to 24 cycles less margin
+            after a configuration frame
+7.2         Acceptance at *E* + 2. Busy for 1 cycle (``REG_WRITE``,         Kept, CRC check registered
+            ``STATUS``), 1 + up to 6 (``MAP_ENTRY``), about 171             ahead
+            (``MAP_FILL``), and to the copy's end in cycle 541 (``SWAP``)
+10          ``tx_data[0]`` rises at the 3,850th edge after the reset ends   Kept, the drain absorbs the
+                                                                            compare stage
+11          In reset from the third edge after ``rst_n`` is sampled low to  Kept
+            the third after it is sampled high. First output frame at the
+            eighth edge, header bit 7 on ``tx_data[0]`` at the eleventh,
+            clearing in about 342 cycles
+13          A packet counted and executing from *E* + 3                     Kept
+13.1        Slot read in cycle 27 + 4 *s*, copy write in 29 + 4 *s* and     Kept, the copy reads the
+            the last in 537, shadow writes outside 4 *m* + 3, writes at     capture register in the same
+            the memory within 3 cycles, a ``SWAP`` that starts in *X*       cycle
+            acting at the first frame start from *X* + 1 (*E* + 4), first
+            read of a new bank in cycle 27
+13.2        A FIFO word waits at most 24 cycles and is written 3 cycles     Kept
+            after it leaves. Last port B read in cycle 540, and a waiting
+            word at port A in cycle 545 at the earliest
+13.3        ``REG_WRITE`` acts in *E* + 4. A status frame that starts at    Kept
+            *L* - 2 or earlier is sent whole, and from *L* - 1 on it is
+            discarded
+13.5        Loss in *E* + *n* + 1, a clear acting from *E* + 5, and a loss  Kept
+            from *E* + 4 on surviving the clear
+13.7        ``BIST_EN`` rises at the first edge after the reset ends, and   Kept, sequencer pattern
+            the first test access comes five edges later                    registers unchanged
+==========  ==============================================================  ==============================
+
+18.4 Long paths
+---------------
+
+Wire delay is estimated from the flow's wire RC (2.07 ohm/um and 0.173 fF/um,
+scaled by 1.12 at slow, ``flow/parasitics.tcl``) and the slow Liberty's
+buffers. An ``sg13g2_buf_4`` every 500 um gives 0.69 ns/mm, an
+``sg13g2_buf_8`` every 500 um 0.52 ns/mm. The estimate below takes the buffer
+that the repair mostly uses, 0.73 ns/mm with the 5% derate.
+
+The 32-bit write bus, with its 8-bit address and valid, runs from the three
+collectors through the merge register and one register per column to port A
+of the six frame stores. Its hops are listed below, first as the floorplan of
+Section 10 spaces the units (core from x = 351 to 3,674 um, macro columns
+from x = 881, 1,661 and 2,441 um, central channel from y = 951 to 1,052 um)
+and then as place-10 placed them. The estimate adds the flop's 0.44 ns, the
+select logic, the register setup or macro setup, the hold delay cell at
+port A and the derate. It takes 0.6 ns of skew between groups, and 0.10 ns
+at port A, whose column register shares its macros' group.
+
+=========================  ==================  ============  =========  ==========  ==============
+Hop                        Placed at (um)      Length        Wire (ns)  Estimated   place-10 slack
+                                                                        slack (ns)  (ns)
+=========================  ==================  ============  =========  ==========  ==============
+FIFO head to collector     (716, 892),         Up to 1.1 mm  0.80       Logic       +0.427, and
+                           (2,173, 469),                                bound       +0.221 in
+                           (3,431, 847)                                             cts-30
+Collector to merge         (2,412, 903), the   0.7 to        1.24       +3.4        +2.34
+                           mouth of column     1.7 mm
+                           channel 1
+Merge to column register   (939, 1,005),       0.2 to        1.17       +3.8        +3.79
+                           (1,762, 1,005),     1.6 mm
+                           (2,542, 998)
+Column register to port A  Both frame stores   Up to 0.4 mm  0.29       +5.6        +6.25
+                           of the column
+=========================  ==================  ============  =========  ==========  ==============
+
+The place-10 slacks are taken with ideal clocks. The floorplan's spacing gives
+lengths of the same order, at most about 1.5 mm from an outer collector
+through a column channel to the middle of the central channel, against the 1
+mm that Section 10.3 expected. The first hop is bound by the collector's grant
+and the lane's bank check, weak gates over 1.1 mm, and not by its wire
+(Section 18.1). The merge input's worst path starts at the collectors' turn
+register, whose select fans out to 123 bits. The write bus keeps its three
+registers where the placement puts them, and release 3.0 adds none. A fourth
+stage would change the interface's three cycles from the FIFO to port A and
+the five cycles of the hand-off margin, and nothing needs it.
+
+The select of ``show`` and ``read_bank`` by source lane is the worst path of
+release 2.0 (Section 17.10) and, in cts-30, misses by 0.117 ns into
+``bit_valid_read`` and has +0.088 ns into ``B_ADDR[7]``. In place-10 the port
+B address ran from group 4's index register at x = 3,055 um to the select
+among the lane registers at x = 1,702 um and back to the macro at x = 2,766
+um, 2.9 mm of wire. Release 3.0 registers a copy of the 24 ``show`` and 24
+``read_bank`` bits of the lanes in the central channel of each column, beside
+the two slot readers that it serves, at about x = 950, 1,770 and 2,550 um.
+That is 48 registers a column, 144 in all, named ``column[c].show_copy[23:0]``
+and ``column[c].read_bank_copy[23:0]``. The copies take no reset, since they
+load the lanes' reset values while a reset lasts. The longest hop into them,
+from lane 23 to column 0, is about 3.2 mm, 2.3 ns of wire and about 3.2 ns of
+path with setup, which leaves +2.6 ns after 0.6 ns of skew. The select then
+stays within the slot reader, about 1.3 ns of logic from the capture or index
+register to ``B_ADDR`` and ``bit_valid_read``. The copy adds one cycle between
+a lane's registers and its readers, which Section 18.3 shows harmless.
+
+18.5 Registers and area
+-----------------------
+
+The registers that release 3.0 adds and removes are listed below by unit. The
+flow maps every register to ``sg13g2_sdfrbpq_1``, 63.504 um2 in
+``sg13g2_stdcell_slow_1p08V_125C.lib``.
+
+============================  ====================================  ========  ======  =====
+Unit                          Register                              Per unit  Units   Flops
+============================  ====================================  ========  ======  =====
+Connection memory wrapper     ``read_data_q[47:0]``, capture        48        6       +288
+Memory BIST agent             ``map_q[47:0]``, removed              48        6       -288
+Slot reader                   ``index[11:0]``, field 0, removed     12        6       -72
+Column copy of the lane       ``show_copy[23:0]``,                  48        3       +144
+state                         ``read_bank_copy[23:0]``
+Memory BIST agent and         Word reductions (all ones, any one)   6         6       +36
+connection memory wrapper     of port A, port B and the
+                              connection memory
+Memory BIST sequencer         Third stage of ``compare_a``,         3         1       +3
+                              ``compare_b``, ``expected``
+Configuration unit            ``crc_zero``                          1         1       +1
+Added                                                                                 472
+Removed                                                                               360
+Net                                                                                   +112
+============================  ====================================  ========  ======  =====
+
+The 472 added flops take 29,974 um2 and the 360 removed ones 22,861 um2, a
+net 7,112 um2. The index register's 12 fewer enables save a nand2 and an
+o21ai each, 1,176 um2, and the other changes move logic without adding any.
+The net change of about 5,940 um2 is 0.16 points of the core's
+3,679,868 um2.
+
+The starting utilization is counted at global placement after the tie sharing,
+with the spares and without the repair buffers (Section 16.7). For today's RTL
+the floorplan count in place-10's floorplan log is 52.25%, against 52.15% for
+release 2.0, whose count at global placement was 51.68%. Today's RTL is
+therefore at about 51.78%, and release 3.0 brings it to about 51.94%, within
+the 52.5% that the same outline allows. The 52.83% that place-10 reports at
+global placement counts the placement buffers, as the 52.71% of release 2.0
+did.
+
+18.6 Power and IR drop
+----------------------
+
+Power at the workload scales with the clock, because the workload keeps one
+bit per four cycles on every lane and so the same activity per cycle. The pads
+switch with the output bits, which come 1.125 times as often too, and the
+leakage of 0.02 mW is left unscaled. Release 2.1's measured power (power-07,
+typical corner, at 133.33 MHz) scaled by 7.5/6.666 = 1.125 is listed below.
+The added flops count at 5.47 uW each (power-07's mean for
+``sg13g2_sdfrbpq_1``) and 3.6 uW each for their share of the clock network,
+10.2 uW at 150 MHz.
+
+========================  ================  ==============
+Group                     133.33 MHz (mW)   150 MHz (mW)
+========================  ================  ==============
+Clock network             33.82             38.05
+Sequential                51.63             58.09
+Combinational             3.89              4.38
+Macros                    20.36             22.91
+Net 112 added flops       --                1.14
+Core                      109.71            124.57
+Pads                      16.41             18.46
+Total                     126.13            143.03
+========================  ================  ==============
+
+The aim of at most 87 mW on the core stays open, and at 150 MHz it is
+missed by 37.6 mW.
+
+Static drop is linear in current, so the functional drops of release 2.1
+(ir-func, signoff-25) scale by 124.57 / 109.71 = 1.136. They are listed below
+against the limit of 2% at 1.25 times the workload's power, which is 1.6% at
+the workload's power as the locked limits state.
+
+====  ============  ============  ==============  ========  ====
+Rail  Workload,     Workload,     x1.25,          Limit     Fits
+      133.33 MHz    150 MHz       150 MHz
+====  ============  ============  ==============  ========  ====
+VDD   5.11 mV       5.80 mV       7.25 mV         24 mV     yes
+      (0.426%)      (0.484%)      (0.604%)        (2%)
+VSS   6.09 mV       6.91 mV       8.64 mV         24 mV     yes
+      (0.508%)      (0.576%)      (0.720%)        (2%)
+====  ============  ============  ==============  ========  ====
+
+The shift case runs on the unchanged test clock, and the 112 flops add 1.2%
+to its toggling, so its 0.18% per rail (ir-shift) becomes about 2.20 mV
+(0.18%) against 2%.
+
+18.7 Revision
+-------------
+
+Release 3.0 reads 0x30 base and 0x00 metal in status page 0. The base part is
+the RTL's constant and the metal part comes from the eight revision ties,
+each ``value`` on its ``u_low`` (Section 16.5). A metal-only change of
+release 3.0 steps the metal part from 0x00 at both grades.
+
+18.8 Flow
+---------
+
+The flow changes that Section 17.10 asks for, and the two that this section
+adds, are listed below with their intent and targets.
+
+=================================  =================================================================
+Change                             Intent and target
+=================================  =================================================================
+Hold repair off setup-critical     Hold is repaired with a setup margin, so that a delay cell never
+stems                              goes on a net shared with a setup-critical endpoint, as the
+                                   1.40 ns on ``lane_select[2]`` of release 2.0 did
+Delay cell removal                 The routed repair ends with a pass that removes every delay cell
+                                   whose endpoints keep their hold margin without it
+Group 1's south tap                Split in two, so that no tap holds 62% of a group's registers
+Tap balance                        On the trial route only, capped below the insertion target
+Balance buffers                    At most three above any clock pin
+Tree targets                       Insertion at most 3.5 ns and skew at most 0.6 ns at global
+                                   route, without the routed repair's insertion trim
+Macro capture placement            Every capture register of Section 18.2, and the reduction
+                                   registers of its word, within 40 um of its macro's pins
+Macro clock balance                Each macro clock pin no more than 0.10 ns after its capture
+                                   registers' clock pins at slow, rather than balanced to the mean
+                                   of all registers
+=================================  =================================================================
