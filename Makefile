@@ -89,15 +89,18 @@ signoff:
 test: ci
 
 # The function checks and the flow run side by side: mutants and coverage
-# on 6 cores, the flow on NUM_CORES (8 in CI).
+# on 6 cores, the flow on NUM_CORES (8 in CI)
 CI_FUNCTION := model-test bench mutants coverage check-read-enable check-fault-read-enable
-CI_FLOW     := place early check-floorplan check-floorplan-fault
+CI_FLOW     := place early check-floorplan check-floorplan-fault path-classes path-classes-fault
 
 ci-function:
 	$(MAKE) -j1 $(CI_FUNCTION) JOBS=6
 
+# The flow places at the 150 MHz grade's constraints, as release 3.0 does.
+# The path classes take every endpoint within 1 ns, so that the failure
+# demonstration always has one to damage.
 ci-flow:
-	$(MAKE) -j1 $(CI_FLOW)
+	$(MAKE) -j1 $(CI_FLOW) SPEED_GRADE=150 PATH_CLASS_MARGIN=1.0
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow
