@@ -31,7 +31,9 @@ Section 17), by a reader who got only the requirements and the plan with
 its draft scripts, before the change's first trial was signed off. Every
 other fix is now part of the
 Phenakite-CDR specification and, where it is seen at the ports, of the
-Phenakite-CDR interface specification.
+Phenakite-CDR interface specification. Rows X1 to X5 come from a seventh
+reading, of the 150 MHz speed grade's plan (Phenakite-CDR specification,
+Section 18), by a reader who got only the requirements and the plan.
 
 The table gives each finding with the run that covers it. A name such as
 ``test=skew`` is a run of the top-level testbench, and ``make model`` runs the
@@ -379,6 +381,62 @@ W13  note      The reason of the common ``[[inserted]]``     Both now speak of u
 W14  note      Metal4 and Via3 change only because the two   Not done, since the router routes a net       The mask comparison
                data bits are routed again whole. Keeping     whole. Section 17.6 says so.
                their held parts would hold two more masks.
+
+X1   serious   Section 8 puts every flop in the shift group  The scan grouping puts every capture and      Floorplan and scan check in
+               whose region holds its place, and the         reduction register of Section 18.2 in its     CI, seen failing once on a
+               boundary of groups 0 and 1 lay at x =         macro's group, on that group's tree and       register moved across a
+               1,552.68 um in release 1.1 (Section 15.2),    chain, whatever its place, and counts it      boundary. Sign-off of the 150
+               inside column 0 (x = 881 to 1,584 um). The    there when the boundaries are set. The        MHz configuration on the first
+               pins ``B_DOUT[30]`` and ``B_DOUT[31]`` of     floorplan and scan check fails when such a    release 3.0 layout, setup
+               both column-0 frame stores stand at x =       register is clocked or chained by another     slack of every macro capture
+               1,564 and 1,582 um and ``A_DOUT[31]`` at      group than its macro.                         path
+               1,565 um, so their capture registers within
+               40 um fall in group 1 while the macro takes
+               group 0's gate. The common clock path then
+               ends at or before the group gates, and the
+               derates on the two branches below it, 2 to 3
+               ns each, take 0.20 to 0.30 ns. The capture
+               keeps 0.18 to 0.28 ns less the arrival
+               difference d at 6.666 ns, where 0.6 ns is
+               allowed between groups.
+
+X2   minor     The slack of +0.373 ns in Section 18.2 takes  Section 18.8 states the 0.10 ns target on     Path classes at global route
+               the macro clock 0.10 ns late, but no derate   the derated arrivals that the setup check     (``PATH_CLASS_STAGE=5_1_grt``)
+               on the two clock branches below their common  uses, after common path removal, and adds     on the first release 3.0
+               point. Where the macro pin and its capture    0.25 ns of clock slew at the macro pins to    layout, and sign-off setup of
+               registers part at a tap, with branches of     the tree targets. The macro clock pin hangs   the 150 MHz configuration
+               about 1.2 ns as in Section 17.10, the 5%      on a buffer that also drives leaves of its
+               derates take another 0.09 to 0.12 ns. A       capture registers.
+               macro clock slew of 0.35 ns instead of 0.25
+               ns adds 0.03 ns, and the capture keeps about
+               +0.22 ns.
+
+X3   minor     Two wire estimates of Sections 18.2 and 18.4  The tables take the lengths from the pin      Path classes at global route
+               take 0.4 mm. The capture register of field 0  places in the macros' LEF and from the        on the first release 3.0
+               stands at the connection memory's pins, on    placed registers. No design change is         layout
+               the far side of both macros from ``B_ADDR``,  needed.
+               about 0.8 mm of route around them (0.6 ns
+               rather than 0.29 ns). Column register 0,
+               placed at x = 939 um, is 0.68 mm from the
+               ``A_DIN`` pins at x = 1,572 um (0.50 ns).
+               The paths still keep about +3.8 and +5.4 ns.
+
+X4   minor     Three classes of Section 18.1 stand at        Section 18.1 names the register for each of   Path classes at global route
+               +0.221 to +0.292 ns at global route and are   the three classes, as it does for the         (``PATH_CLASS_STAGE=5_1_grt``)
+               left to repair, while Section 18.2 gives 0.1  hand-off, and any class still under +0.25 ns  on the first release 3.0
+               to 0.2 ns of setup movement in routing. The   at the global route of the first release 3.0  layout, then routed sign-off
+               fallback for the lane hand-off, a word valid  layout gets it in the RTL before that layout  setup of the 150 MHz
+               computed a cycle ahead, is a change of the    is routed.                                    configuration
+               RTL, so a miss after routing needs a new
+               synthesis and layout.
+
+X5   minor     Section 2 gives the phase picker an 8-sample  Section 2's row names the 4-sample window     ``test=ppm`` at 6.666 ns for
+               history and a phase index 0 to 3, while       and the count to the next decision.           the one-cycle loop
+               Section 18.3 times a 4-sample window, a
+               3-bit count and the decided bit, as the RTL
+               holds them. A reader who times the picker
+               from Section 2 looks for registers that do
+               not exist.
 ===  ========  ============================================  ============================================  ==============================
 
 2 Checked and found sound
