@@ -35,8 +35,8 @@ Unit                   Count   Function
 =====================  ======  ==================================================
 Input synchronizer     24      Two flip-flops behind the synchronizer wrapper,
                                placed at the input pad
-Phase picker           24      8-sample history, phase index 0 to 3, majority
-                               decision over a 4-sample window, early and late
+Phase picker           24      4-sample window and a 3-bit count to the next
+                               decision, majority decision over the window, early and late
                                from the window halves, dead band. Decisions are
                                3, 4 or 5 cycles apart, so a phase wrap neither
                                drops nor repeats a bit. Decision and phase
@@ -1533,10 +1533,23 @@ Macro clock late against the register, allowance       -0.100      -0.100
 Slack                                                  +0.373      +1.207
 =====================================================  ==========  ==========
 
+The table leaves out the 5% derate on the two clock branches below their
+common point. With branches of about 1.2 ns, as in Section 17.10, it costs
+0.09 to 0.12 ns, and a clock slew of 0.35 ns at the macro in place of
+0.25 ns costs 0.03 ns more, which leaves about +0.22 ns (design review X2).
+The tree therefore keeps the macros' clock slew at 0.25 ns at slow.
+
 Falling data gives +0.481 ns (1.05 x 5.249 ns and a setup of 0.339 ns), and
 the frame store's outputs +0.376 and +0.484 ns. At 6.666 ns every macro
 output is therefore captured by a plain register within 40 um of its pins,
 with no gate in front of it, on the same shift group's tree as its macro.
+A capture or reduction register belongs to its macro's shift group, for
+its clock and for its chain, wherever the group boundary of Section 8
+falls, because a boundary inside column 0 would otherwise put the capture
+registers of the pins at its east end on another group's tree, whose
+unshared branches cost 0.20 to 0.30 ns of derate. The floorplan and scan
+check of release 3.0 must fail a capture register outside its macro's group
+(design review X1).
 Two gates of about 0.13 ns each would take most of the margin, and so would
 a register on the far side of a macro. The allowance of 0.10 ns binds the tree
 as well. In cts-30 the macros' clock pins arrived 0.49 to 0.56 ns after their
