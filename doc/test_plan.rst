@@ -853,3 +853,57 @@ the checks stay as they are.
   *S* seen at the pin. An output register adds an edge to each, so a design
   with (d) must start its output frames, end its self-test and take its
   status page one cycle earlier inside the chip.
+
+9.4 Registers of the 150 MHz plan
+---------------------------------
+
+The registers that Specification Section 18 plans for release 3.0 were
+tried on a copy of the RTL built outside the repository, with this
+testbench unchanged. In the copy each connection memory wrapper has the
+capture register ``read_data_q``, loaded every cycle. Lane 0 takes field 0
+from it, the index register of the slot reader holds fields 1 to 3 and
+loads at edge 2, and the copy after a swap writes the capture register's
+word. The BIST agent's ``map_q`` is removed, the all-ones and any-one
+reductions of each word are registered beside its capture register, and
+the sequencer's compare has a third stage within its five drain cycles.
+Each column registers ``show_copy`` and ``read_bank_copy`` for its two slot
+readers, and the configuration unit has ``crc_zero``. Counted after
+elaboration in Yosys, the copy has 6,175 flops against 6,063, 112 more, as
+S18.5 lists. Unlike stage (a) of Section 9.3, the slot read path keeps its 7
+edges, so no count of the interface specification moves. The runs on the
+copy are listed below. The lock item reads N/A there, since the copy has no
+lock to compare with.
+
+===============  ===================================  =============================================
+Run              Check                                Result
+===============  ===================================  =============================================
+b150             ``signoff/phenakite_150.toml``,      PASS, 12 of 12 runs, ``bench_rx_mbps`` 900,
+                 lock, design and bench               ``bench_tx_mbps`` 900, ``bench_cycles`` 18,795
+b133             ``signoff/phenakite.toml``, lock,    PASS, 12 of 12 runs, ``bench_rx_mbps`` 800,
+                 design and bench                     ``bench_tx_mbps`` 800, ``bench_cycles`` 18,795
+m133             ``signoff/phenakite.toml``,          PASS, 29 of 30 over all modules, 19 of 20 in
+                 mutants                              control logic, 267 s
+Read enable      ``make check-read-enable``           PASS, 201,094 reads a memory over 870,931
+                                                      cycles of 12 runs, at 7.5 ns and at 6.666 ns
+Read enable      ``make check-fault-read-enable``     Fails as expected, group 3 alone
+fault
+Four-state       ``make check-four-state``            PASS, ``func`` known for 14,000 cycles,
+                                                      ``bist`` for 22,000
+===============  ===================================  =============================================
+
+Two copies with one of these registers wrongly timed were run through the
+bench at 7.5 ns, and each failed. The first writes the copy from the index
+register, the second leaves the compare at two stages.
+
+::
+
+  copy from index  ERROR update t=136755 ns: output frame 32 has 639 ones in slots that must send 0
+  two stages       ERROR bist t=154560 ns: memory self-test reports a fault at cycle 20608
+
+The changed RTL draws other mutants, and mutant 4 of its draw survived. It
+sets bit 0 of the sequencer's ``compare_a_q`` in reset, which makes one
+port A compare two cycles after a reset ends, against the words that the
+macros read last before it. In ``test=bist`` those words held nothing that
+the compare flags, so the bench did not see it. The same spurious compare
+after reset arises with two stages, so the weakness does not come from the
+added stage. Survivor 95 is the equivalent mutant of Section 7.2.
