@@ -859,7 +859,9 @@ the checks stay as they are.
 
 The registers that Specification Section 18 plans for release 3.0 were
 tried on a copy of the RTL built outside the repository, with this
-testbench unchanged. In the copy each connection memory wrapper has the
+testbench unchanged. The copy's difference from the RTL of commit
+dc78ac2 is kept as ``runs/plan-rtl-150.patch``, as a record of the trial;
+it is not applied. In the copy each connection memory wrapper has the
 capture register ``read_data_q``, loaded every cycle. Lane 0 takes field 0
 from it, the index register of the slot reader holds fields 1 to 3 and
 loads at edge 2, and the copy after a swap writes the capture register's
