@@ -294,6 +294,35 @@ foreach gate $gates gate_x $gate_xs {
     dict unset areas other
   }
 
+  # Large taps in parts
+  # A tap with more sinks than CLOCK_TAP_SINKS is split along its longer
+  # side into parts of equal count, each with a feed and tree of its own.
+  # Release 2.0's group 1 south tap held 62% of the group's registers,
+  # and its deeper and wider tree came out up to 0.76 ns after the
+  # group's other taps on the placement estimate.
+  foreach area [dict keys $areas] {
+    set sinks [dict get $areas $area]
+    set parts [expr {int(ceil(double([llength $sinks]) / $::env(CLOCK_TAP_SINKS)))}]
+    if {$parts < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+    set size [expr {int(ceil(double([llength $sinks]) / $parts))}]
+    dict unset areas $area
+    dict unset centers $area
+    for {set k 0} {$k < $parts} {incr k} {
+      set part [lrange $sinks [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+      dict set areas ${area}_$k $part
+      dict set centers ${area}_$k [list \
+        [expr {int([::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part])}] \
+        [expr {int([::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part])}]]
+    }
+  }
+
   # Root buffer beside the gate
   set root [new_buffer "clock_root_$group" sg13g2_buf_16 [gate_net $gate] \
     [expr {$gate_x + [dbu 10.0]}] $channel_y]
@@ -306,7 +335,7 @@ foreach gate $gates gate_x $gate_xs {
 
     # Path from the gate along the central channel, then through the
     # nearest corridor for the bands above and below the macros
-    if {$area eq "south" || $area eq "north"} {
+    if {[regexp {^(south|north)} $area]} {
       set middle [expr {($gate_x + $tx) / 2}]
       set corridor [lindex [lsort -integer -command [list apply {{m a b} {
         expr {abs($a - $m) - abs($b - $m)}}} $middle] $corridors] 0]

@@ -51,7 +51,8 @@ proc leaf_arrivals {net} {
   return [list $flops $macros]
 }
 
-# Latest arrival at every register and macro clock pin
+# Latest arrival at every register and macro clock pin, and at the clock
+# pad's input, from which the insertion counts
 proc update_arrivals {} {
   set ::clock_arrivals [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -61,18 +62,157 @@ proc update_arrivals {} {
         [get_property $pin arrival_max_rise]
     }
   }
+  set ::pad_arrival [get_property [get_pins u_pad_core_clk/pad] arrival_max_rise]
 }
 
 proc mean {values} {
   return [expr {[tcl::mathfunc::double [::tcl::mathop::+ 0 {*}$values]] / max(1, [llength $values])}]
 }
 
-# One delay cell between a clock pin and its net, sized to the gap, or
-# the cell named
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# ------------------------------------------------------------------
+# Balance cells on a clock path
+# ------------------------------------------------------------------
+
+# Every cell that a balance step adds is named after ::delay_prefix,
+# which starts with clock_delay
+proc balance_cell {inst} {
+  return [string match clock_delay* [$inst getName]]
+}
+
+# Clock input of a cell of the clock network, or NULL where the walk
+# towards the pad ends (the clock mux, a pad)
+proc clock_input {inst} {
+  if {[tree_cell $inst]} {
+    return [$inst findITerm A]
+  }
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    return [$inst findITerm CLK]
+  }
+  return "NULL"
+}
+
+proc balance_cells_above {iterm} {
+  set count 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[balance_cell $driver]} {
+      incr count
+    }
+    set input [clock_input $driver]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $count
+}
+
+# Most balance cells on a path from a net down to a clock pin
+proc balance_cells_below {net} {
+  set most 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [clock_input $inst] eq "NULL" || [output_net $inst] eq "NULL"} {
+      continue
+    }
+    set count [expr {[balance_cells_below [output_net $inst]] + [balance_cell $inst]}]
+    set most [expr {max($most, $count)}]
+  }
+  return $most
+}
+
+# Clock pins below a pin where a balance cell would go, and the balance
+# cells that the most loaded path through it already has
+proc pins_below {iterm} {
+  set inst [$iterm getInst]
+  if {[clock_input $inst] ne "NULL" && [output_net $inst] ne "NULL"} {
+    return [concat {*}[leaf_arrivals [output_net $inst]]]
+  }
+  set key "[$inst getName]/[[$iterm getMTerm] getName]"
+  return [expr {[dict exists $::clock_arrivals $key] ? [dict get $::clock_arrivals $key] : {}}]
+}
+
+proc balance_cells_through {iterm} {
+  set inst [$iterm getInst]
+  set count [balance_cells_above $iterm]
+  if {[clock_input $inst] ne "NULL" && [output_net $inst] ne "NULL"} {
+    incr count [expr {[balance_cell $inst] + [balance_cells_below [output_net $inst]]}]
+  }
+  return $count
+}
+
+# ------------------------------------------------------------------
+# Adding and removing balance cells
+# ------------------------------------------------------------------
+
+# Delay of each balance cell at slow, driving one clock input, first
+# from the Liberty tables and then the largest seen in this session
+set ::balance_delays [dict create \
+  sg13g2_buf_2         0.13 \
+  sg13g2_dlygate4sd1_1 0.30 \
+  sg13g2_dlygate4sd2_1 0.40 \
+  sg13g2_dlygate4sd3_1 0.70]
+
+proc learn_delays {} {
+  foreach inst [[flow_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![balance_cell $inst] || ![dict exists $::balance_delays $master]} {
+      continue
+    }
+    set delay [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise]
+                     - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+    if {$delay > [dict get $::balance_delays $master]} {
+      dict set ::balance_delays $master $delay
+    }
+  }
+}
+
+# Largest balance cell that does not overshoot the gap
+proc balance_master {gap} {
+  set best sg13g2_buf_2
+  dict for {master delay} $::balance_delays {
+    if {$delay <= $gap && $delay > [dict get $::balance_delays $best]} {
+      set best $master
+    }
+  }
+  return $best
+}
+
+# One balance cell between a clock pin and its net, sized to the gap, or
+# the cell named. It is refused, and 0 returned, where a clock pin below
+# would then have more than CLOCK_BALANCE_CELLS balance cells above it,
+# or an insertion over CLOCK_INSERTION_CAP from the clock pad.
 set ::delay_count 0
+set ::balance_refused [dict create count 0 cap 0]
 proc delay_ahead {iterm gap {name ""} {refresh 1}} {
+  if {[balance_cells_through $iterm] >= $::env(CLOCK_BALANCE_CELLS)} {
+    dict incr ::balance_refused count
+    return 0
+  }
+  set below [pins_below $iterm]
+  set room $gap
+  if {[llength $below] > 0} {
+    set room [expr {$::pad_arrival + $::env(CLOCK_INSERTION_CAP) - [tcl::mathfunc::max {*}$below]}]
+  }
   if {$name eq ""} {
-    set name [expr {$gap >= 0.75 ? "sg13g2_dlygate4sd3_1" : ($gap >= 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+    set name [balance_master [expr {min($gap, $room)}]]
+  }
+  if {[dict get $::balance_delays $name] > $room} {
+    dict incr ::balance_refused cap
+    return 0
   }
   set block [flow_block]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $name] "${::delay_prefix}_$::delay_count"]
@@ -85,21 +225,57 @@ proc delay_ahead {iterm gap {name ""} {refresh 1}} {
   [$cell findITerm X] connect $net
   $cell setLocation {*}[[$iterm getInst] getOrigin]
   $cell setPlacementStatus PLACED
+  lappend ::balance_added $cell
   incr ::delay_count
   if {$refresh} {
+    refresh_arrivals
+  }
+  return 1
+}
+
+# A balance cell is taken out again, its loads joined to its input net
+proc remove_balance {cell} {
+  set net [output_net $cell]
+  set input [[$cell findITerm A] getNet]
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal]} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+}
+
+# Arrivals after a change. A cell whose registers or macros the new
+# timing puts over the insertion cap comes out again, since the table's
+# delay can fall short of the cell's own.
+set ::balance_added {}
+proc refresh_arrivals {} {
+  estimate_parasitics -$::clock_parasitics
+  update_arrivals
+  learn_delays
+  set over {}
+  foreach cell $::balance_added {
+    set below [concat {*}[leaf_arrivals [output_net $cell]]]
+    if {[llength $below] > 0 && [tcl::mathfunc::max {*}$below] - $::pad_arrival > $::env(CLOCK_INSERTION_CAP)} {
+      lappend over $cell
+    }
+  }
+  set ::balance_added {}
+  if {[llength $over] > 0} {
+    foreach cell $over {
+      remove_balance $cell
+    }
+    dict incr ::balance_refused cap [llength $over]
     estimate_parasitics -$::clock_parasitics
     update_arrivals
   }
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
+# ------------------------------------------------------------------
+# Balance of taps and groups
+# ------------------------------------------------------------------
 
 # The tree builder names its own nets after the tap, so a tap net is
 # told by its driver, the last feed buffer
@@ -114,67 +290,24 @@ proc tap_nets {group} {
   return $nets
 }
 
-# A balance buffer ahead of a pin is taken out again, its loads joined
-# to its input net. Only the plain buffers of the tap and group balance
-# qualify.
-proc remove_ahead {iterm} {
-  set net [$iterm getNet]
-  set driver [net_driver $net]
-  if {$driver eq "NULL" || ![string match clock_delay* [$driver getName]]
-      || [[$driver getMaster] getName] ne "sg13g2_buf_2"} {
-    return 0
-  }
-  set input [[$driver findITerm A] getNet]
-  foreach load [$net getITerms] {
-    if {![$load isOutputSignal]} {
-      $load disconnect
-      $load connect $input
-    }
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  return 1
-}
-
 # Points of one level of the tree, each {name pin net}: the pin where
-# balance cells go and the net whose registers it clocks. Buffers come
-# out ahead of every point later than the earliest by the window or
-# more, and where none can, go in ahead of the points earlier than the
-# latest. A point is never moved back the way it came, which would
-# swing it around the window for good.
-proc balance_points {label points window} {
-  set removed {}
-  set added {}
-  for {set round 0} {$round < 12} {incr round} {
+# balance cells go and the net whose registers it clocks. A cell sized to
+# the gap goes in ahead of every point earlier than the latest by the
+# window and 0.05 ns or more, until none is or none can take one.
+proc balance_points {label points window {master ""}} {
+  for {set round 0} {$round < 6} {incr round} {
     set means [lmap point $points {mean [lindex [leaf_arrivals [lindex $point 2]] 0]}]
     set latest [tcl::mathfunc::max {*}$means]
-    set earliest [tcl::mathfunc::min {*}$means]
     utl::info FLW 995 "$label: [lmap point $points m $means {format {%s %.3f} [lindex $point 0] $m}]."
-    if {$latest - $earliest < $window} {
-      return
-    }
-    set acted 0
+    set added 0
     foreach point $points m $means {
-      set name [lindex $point 0]
-      if {$m - $earliest >= $window && $name ni $added && [remove_ahead [lindex $point 1]]} {
-        lappend removed $name
-        set acted 1
+      if {$latest - $m >= $window + 0.05} {
+        incr added [delay_ahead [lindex $point 1] [expr {$latest - $m}] $master 0]
       }
     }
-    if {!$acted} {
-      foreach point $points m $means {
-        set name [lindex $point 0]
-        if {$latest - $m >= $window + 0.05 && $name ni $removed} {
-          delay_ahead [lindex $point 1] [expr {$latest - $m}] sg13g2_buf_2 0
-          lappend added $name
-          set acted 1
-        }
-      }
-    }
-    if {!$acted} {
+    if {$added == 0} {
       return
     }
-    estimate_parasitics -$::clock_parasitics
-    update_arrivals
+    refresh_arrivals
   }
 }

@@ -322,113 +322,208 @@ foreach inst [$block getInsts] {
   incr relocated
 }
 utl::info FLW 1140 "$relocated clock buffers moved to the centre of their registers, more than $::env(CLOCK_BUFFER_REACH) um away."
-detailed_placement
-estimate_parasitics -placement
 
-report_worst_slack -max
-update_arrivals
-
-# Tap balance
-# Each group's taps sit behind feeds of different length and trees of
-# different depth. Buffers go ahead of the earlier taps until each
-# tap's registers arrive with the group's latest tap.
-set gates [group_gates]
-foreach gate $gates {
-  set group [name_index [$gate getName] group_gate]
-  for {set round 0} {$round < 12} {incr round} {
-    set taps {}
-    set means {}
-    foreach net [tap_nets $group] {
-      set flops [lindex [leaf_arrivals $net] 0]
-      if {[llength $flops] > 0} {
-        lappend taps $net
-        lappend means [mean $flops]
-      }
-    }
-    set latest [tcl::mathfunc::max {*}$means]
-    utl::info FLW 994 "Group $group tap means: [lmap net $taps m $means {format {%s %.3f} [$net getName] $m}]."
-    set moved 0
-    foreach net $taps m $means {
-      if {$latest - $m >= 0.08} {
-        delay_ahead [[net_driver $net] findITerm A] [expr {$latest - $m}] sg13g2_buf_2 0
-        set moved 1
-      }
-    }
-    if {!$moved} {
-      break
-    }
-    estimate_parasitics -placement
-    update_arrivals
-  }
-}
-
-# Group balance
-# The spine reaches the west group's gate before the east group's.
-# Buffers go ahead of the earlier gates until every group's registers
-# arrive with the latest group's mean. Delay cells lose more of their
-# delay at the fast corner than the east spine's buffers and wire, so
-# they are not used here.
-for {set round 0} {$round < 12} {incr round} {
-  set means [lmap gate $gates {mean [lindex [leaf_arrivals [gate_net $gate]] 0]}]
-  set latest [tcl::mathfunc::max {*}$means]
-  utl::info FLW 992 "Register mean arrival per group: [lmap m $means {format %.3f $m}] ns."
+# Upper buffers
+# The same holds a level up: group 1's channel tap had its first three
+# levels south of the lower macros, 330 to 400 um from the channel that
+# holds all its registers, and every net between those levels and the
+# leaves crossed the macro stack. Routed round it, they took 1,100 to
+# 1,300 um of wire each, and the tap came out 0.25 ns later on the
+# flow's global route than on the trial route of the balance (cts-30).
+# A buffer of the tree that drives tree buffers only goes to their
+# centre by the same rule, level by level from the leaves, unless that
+# centre falls on a macro.
+set blocked [lmap macro [concat [frame_stores] [conn_memories]] {
+  set box [$macro getBBox]
+  set margin [dbu $::env(MACRO_KEEPOUT)]
+  list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}]
+set raised 0
+for {set round 0} {$round < 8} {incr round} {
   set moved 0
-  foreach gate $gates m $means {
-    if {$latest - $m >= 0.08} {
-      delay_ahead [$gate findITerm CLK] [expr {$latest - $m}] sg13g2_buf_2
-      set moved 1
+  foreach inst [$block getInsts] {
+    set net [expr {[built_buffer $inst] ? [output_net $inst] : "NULL"}]
+    if {$net eq "NULL"} {
+      continue
     }
+    set points {}
+    set dummies {}
+    set buffers_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[tree_cell $load] && [output_net $load] eq "NULL"} {
+        lappend dummies $load
+      } elseif {[built_buffer $load]} {
+        lappend points [inst_center $load]
+      } else {
+        set buffers_only 0
+      }
+    }
+    if {!$buffers_only || [llength $points] == 0} {
+      continue
+    }
+    set cx [expr {int([mean [lmap point $points {lindex $point 0}]])}]
+    set cy [expr {int([mean [lmap point $points {lindex $point 1}]])}]
+    lassign [inst_center $inst] x y
+    if {abs($x - $cx) + abs($y - $cy) <= $reach} {
+      continue
+    }
+    set inside 0
+    foreach box $blocked {
+      lassign $box x0 y0 x1 y1
+      if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    foreach cell [list $inst {*}$dummies] {
+      set box [$cell getBBox]
+      $cell setLocation [expr {$cx - ([$box xMax] - [$box xMin]) / 2}] [expr {$cy - ([$box yMax] - [$box yMin]) / 2}]
+      $cell setPlacementStatus PLACED
+    }
+    incr moved
   }
-  if {!$moved} {
+  incr raised $moved
+  if {$moved == 0} {
     break
   }
 }
+utl::info FLW 1143 "$raised upper clock buffers moved to the centre of their buffers."
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Setup only, on the placement estimate. Hold is first repaired on the
+# trial route below, after the last change to the tree and on the wire
+# model that balanced it, and last on the extracted routed layout. The
+# group gates moved to the central channel after placement repair,
+# which left their test-enable net 2 mm long on one small inverter.
+# Design rules are repaired again, at the placement's 1.2 ns slew bound.
+set_max_transition 1.2 [current_design]
+repair_design -slew_margin 20 -cap_margin 40 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ------------------------------------------------------------------
+# Balance on a trial global route
+# ------------------------------------------------------------------
+
+# Every balance is made on the parasitics of a trial route. In release
+# 2.0 the placement's wire model put group 1's south tap 0.27 ns after
+# its north tap and 0.76 ns after its column taps, where the trial route
+# put it on time, and the buffers that the taps and leaves had been
+# given on the placement estimate then set the chip's insertion. The
+# balance follows the placement repair, whose buffers crowd the central
+# channel and the column channels: balanced ahead of it (cts-31), group
+# 1's column taps came out up to 0.3 ns later on the repair's trial
+# route than on the balance's. The route itself is not kept: the next
+# stage routes the database afresh.
+# No balance cell may take a clock pin past CLOCK_INSERTION_CAP from the
+# clock pad, or give it more than CLOCK_BALANCE_CELLS balance cells
+# above it (clock_balance.tcl).
+set ::clock_parasitics global_routing
+set ::delay_prefix clock_delay
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+update_arrivals
+clock_report $::env(REPORTS_DIR)/4_cts_clock_unbalanced.rpt
+set gates [group_gates]
+set balance_counts {}
+
+# Tap balance
+# Each group's taps sit behind feeds of different length and trees of
+# different depth. Cells go ahead of the earlier taps until each tap's
+# registers arrive with the group's latest tap.
+set first $::delay_count
+foreach gate $gates {
+  set group [name_index [$gate getName] group_gate]
+  set points {}
+  foreach net [tap_nets $group] {
+    if {[llength [lindex [leaf_arrivals $net] 0]] > 0} {
+      lappend points [list [$net getName] [[net_driver $net] findITerm A] $net]
+    }
+  }
+  balance_points "Group $group taps" $points 0.1
+}
+lappend balance_counts taps [expr {$::delay_count - $first}]
+
+# Group balance
+# The spine reaches the west group's gate before the east group's.
+# Buffers only, since delay cells lose more of their delay at the fast
+# corner than the east spine's buffers and wire.
+set first $::delay_count
+balance_points "Groups" [lmap gate $gates {list [plain_name [$gate getName]] [$gate findITerm CLK] [gate_net $gate]}] \
+  0.1 sg13g2_buf_2
+lappend balance_counts groups [expr {$::delay_count - $first}]
 
 # Macro balance
 # The tree builder gives each tap with macros a macro tree beside its
 # register tree, and leaves the macros about 0.8 ns early. Delay cells
 # go ahead of each macro tree until its pins arrive just before the
-# registers' mean. A dlygate4sd3 adds about 0.72 ns and a dlygate4sd1
-# about 0.32 ns here, so neither is used where it would overshoot: a
-# late macro clock raises the insertion and delays the read paths.
+# registers' mean. None is used where it would overshoot: a late macro
+# clock raises the insertion and delays the read paths.
+set first $::delay_count
+set macro_roots {}
 foreach gate $gates {
-  set group [name_index [$gate getName] group_gate]
-  foreach tap_net [tap_nets $group] {
-    set macro_root ""
+  foreach tap_net [tap_nets [name_index [$gate getName] group_gate]] {
     foreach iterm [$tap_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
       set inst [$iterm getInst]
-      if {[tree_cell $inst] && [output_net $inst] ne "NULL"} {
+      if {![$iterm isOutputSignal] && [tree_cell $inst] && [output_net $inst] ne "NULL"} {
         lassign [leaf_arrivals [output_net $inst]] flops macros
         if {[llength $macros] > 0 && [llength $flops] == 0} {
-          set macro_root $iterm
+          lappend macro_roots $tap_net $iterm
         }
       }
     }
-    if {$macro_root eq ""} {
-      continue
-    }
-    for {set added 0} {$added < 8} {incr added} {
-      set flops [lindex [leaf_arrivals $tap_net] 0]
-      set macros [lindex [leaf_arrivals $tap_net] 1]
-      set gap [expr {[mean $flops] - [mean $macros]}]
-      utl::info FLW 991 [format "%s: registers %.3f ns, macros %.3f ns, %d delay cells." \
-        [$tap_net getName] [mean $flops] [mean $macros] $added]
-      if {$gap < 0.12} {
-        break
-      }
-      delay_ahead $macro_root $gap
-    }
   }
 }
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  foreach {tap_net macro_root} $macro_roots {
+    lassign [leaf_arrivals $tap_net] flops macros
+    set gap [expr {[mean $flops] - [mean $macros]}]
+    utl::info FLW 991 [format "%s: registers %.3f ns, macros %.3f ns." [$tap_net getName] [mean $flops] [mean $macros]]
+    if {$gap >= 0.12} {
+      incr added [delay_ahead $macro_root $gap "" 0]
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  refresh_arrivals
+}
+lappend balance_counts macros [expr {$::delay_count - $first}]
+
 # Leaf balance
 # Registers near a group gate arrive earlier than those at the far ends
-# of the bands. Each round puts a buffer ahead of every leaf buffer or
+# of the bands. Each round puts a cell ahead of every leaf buffer or
 # register clock gate whose registers arrive more than
-# LEAF_BALANCE_WINDOW before the group's latest leaf, which narrows the
-# spread without raising the insertion.
+# LEAF_BALANCE_WINDOW before the group's latest leaf.
 proc leaf_buffers {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -474,6 +569,7 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
+set first $::delay_count
 set window $::env(LEAF_BALANCE_WINDOW)
 for {set round 0} {$round < 4} {incr round} {
   set added 0
@@ -483,87 +579,29 @@ for {set round 0} {$round < 4} {incr round} {
     foreach leaf $leaves {
       lassign $leaf iterm arrival
       if {$latest - $arrival > $window} {
-        delay_ahead $iterm [expr {$latest - $arrival}] sg13g2_buf_2 0
-        incr added
+        incr added [delay_ahead $iterm [expr {$latest - $arrival}] "" 0]
       }
     }
   }
-  estimate_parasitics -placement
-  update_arrivals
-  utl::info FLW 993 "Leaf balance round $round: $added buffers."
+  if {$added > 0} {
+    refresh_arrivals
+  }
+  utl::info FLW 993 "Leaf balance round $round: $added cells."
   if {$added == 0} {
     break
   }
 }
+lappend balance_counts leaves [expr {$::delay_count - $first}]
 
-detailed_placement
-global_connect
-estimate_parasitics -placement
-
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# ------------------------------------------------------------------
-# Balance on global-route parasitics
-# ------------------------------------------------------------------
-
-# The tree was balanced with the placement's wire model, under which the
-# spine's long wires to the east group look slower than once the router
-# has put them on their layers, so route-03 left the west group 0.45 ns
-# late at global routing. A trial route gives each wire its layer. The
-# balance buffers ahead of the later taps and gates are then taken out,
-# or added ahead of the earlier ones. The route itself is not kept: the
-# next stage routes the database afresh.
-set ::clock_parasitics global_routing
-set ::delay_prefix clock_delay_grt
-set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 30
-estimate_parasitics -global_routing
-update_arrivals
-
-foreach gate $gates {
-  set group [name_index [$gate getName] group_gate]
-  set points {}
-  foreach net [tap_nets $group] {
-    if {[llength [lindex [leaf_arrivals $net] 0]] > 0} {
-      lappend points [list [$net getName] [[net_driver $net] findITerm A] $net]
-    }
-  }
-  balance_points "Group $group taps" $points 0.1
-}
-balance_points "Groups" [lmap gate $gates {list [plain_name [$gate getName]] [$gate findITerm CLK] [gate_net $gate]}] 0.1
+utl::info FLW 1142 [format "Balance cells: %s; refused %d at %d cells above a pin, %d at the %.2f ns cap." \
+  [join [lmap {level count} $balance_counts {format "%d at %s" $count $level}] ", "] \
+  [dict get $::balance_refused count] $::env(CLOCK_BALANCE_CELLS) [dict get $::balance_refused cap] \
+  $::env(CLOCK_INSERTION_CAP)]
 clock_report $::env(REPORTS_DIR)/4_cts_clock_grt.rpt
 
 detailed_placement
 global_connect
 estimate_parasitics -placement
-
-# ------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------
-
-# Setup only, on the placement estimate. Hold is first repaired on the
-# trial route below, after the last change to the tree and on the wire
-# model that balanced it, and last on the extracted routed layout. The
-# group gates moved to the central channel after placement repair,
-# which left their test-enable net 2 mm long on one small inverter.
-# Design rules are repaired again, at the placement's 1.2 ns slew bound.
-set_max_transition 1.2 [current_design]
-repair_design -slew_margin 20 -cap_margin 40 -match_cell_footprint -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
-detailed_placement
-global_connect
-estimate_parasitics -placement
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
 # ------------------------------------------------------------------
 # Repair on a trial global route

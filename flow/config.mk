@@ -175,12 +175,27 @@ export CTS_LEAF_BUFFER = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS          = 1
 
+# A tap with more sinks than this is split into parts of equal count.
+# Group 1's south tap has 1,953 of its group's 3,146 sinks, and the
+# largest tap of the other groups 1,453.
+export CLOCK_TAP_SINKS = 1500
+
 # A tree buffer that clocks registers only, and stands further than this
 # from their centre, goes to it, in um (Clock tree, clock_repair.tcl)
 export CLOCK_BUFFER_REACH = 60
 
+# No balance cell may put more than CLOCK_BALANCE_CELLS balance cells
+# above a clock pin, or take its insertion from the clock pad past
+# CLOCK_INSERTION_CAP, in ns at slow on the tree stage's trial route.
+# The extracted insertion came out 0.05 ns below the trial route's in
+# release 1.0 and 0.06 ns above it in release 2.0 (cts-15 and route-06,
+# cts-27 and route-17), and the test clock's pad adds 0.05 ns, so the
+# cap leaves 0.2 ns of the 3.5 ns limit for both.
+export CLOCK_BALANCE_CELLS = 3
+export CLOCK_INSERTION_CAP = 3.30
+
 # Leaf buffers earlier than their group's latest by more than this get
-# a buffer ahead, in ns. 0.1 added 490 buffers to the tree of release 1.1
+# a balance cell ahead, in ns. 0.1 added 490 buffers to the tree of release 1.1
 # and left its skew at 0.54 ns, as 0.2 did: the earliest register hung on
 # a buffer beside leaf buffers, where the balance did not see it.
 export LEAF_BALANCE_WINDOW = 0.2

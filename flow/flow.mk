@@ -270,3 +270,32 @@ path-classes: $(FLOW_RESULTS)/$(PATH_CLASS_STAGE).odb
 	done
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/path_classes.py --reports $(FLOW_REPORTS) --stage $(PATH_CLASS_STAGE) \
 	  --modes $(PATH_CLASS_MODES) --out $(FLOW_REPORTS)/$(PATH_CLASS_STAGE)_path_classes.rpt
+
+# ------------------------------------------------------------------
+# Clock insertion and skew on a global route
+# ------------------------------------------------------------------
+
+# One session a clock and corner, with the mode constraints of sign-off.
+# A line starts PASS or FAIL against 3.5 ns insertion and 0.6 ns skew.
+CLOCK_STAGE ?= 5_1_grt
+clock_insertion_run = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/clock_insertion.tcl \
+  RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock_$(1)_$(3) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_NAME=$(1) \
+  CLOCK_CORNER=$(3) CLOCK_SDC="$(call mode_sdc,$(2))" > /dev/null 2>&1
+
+.PHONY: clock-insertion clock-insertion-fault
+
+clock-insertion: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb
+	rm -f $(FLOW_REPORTS)/$(CLOCK_STAGE)_clock_*_*.rpt
+	status=0; \
+	$(foreach entry,core_clk:func test_clk:shift,$(foreach corner,slow fast,\
+	  $(call clock_insertion_run,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(corner)) || status=1; \
+	  cat $(FLOW_REPORTS)/$(CLOCK_STAGE)_clock_$(word 1,$(subst :, ,$(entry)))_$(corner).rpt 2>/dev/null || \
+	    { echo "FAIL clock insertion of $(entry) at $(corner): no report, see $(FLOW_LOGS)"; status=1; };)) \
+	exit $$status
+
+# A placed database holds no global route, so the measurement must stop
+clock-insertion-fault: $(FLOW_RESULTS)/3_place.odb
+	@if $(MAKE) --no-print-directory clock-insertion CLOCK_STAGE=3_place > /dev/null 2>&1; then \
+	  echo "clock_insertion: passed a database without a global route"; exit 1; fi
+	@grep -h "FLW-1150" $(FLOW_LOGS)/3_place_clock_*_slow.log
+	@echo "clock_insertion: failed as expected"

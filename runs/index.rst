@@ -122,6 +122,9 @@ signoff-24  Whole sign-off      +0.21     0.00      +0.04      --        0      
 metal-09    Metal change        +0.21     0.00      +0.04      --        0      1,038,122   release-2.1.rst
 signoff-25  Whole sign-off      +0.21     0.00      +0.04      --        0      1,038,122   release-2.1.rst
 place-10    Placement repair    +0.24     0.00      -0.23      --        --     948,430     trial-150.rst
+cts-30      Global route        -0.52     -1.48     -0.13      0         --     --          cts-30.rst
+cts-31      Global route        -1.35     -14.22    -0.07      0         --     --          cts-30.rst
+cts-32      Global route        -0.40     -1.61     -0.03      0         --     --          cts-30.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -215,3 +218,8 @@ signoff-24 its sign-off there (SIGNOFF OPEN, only the tool row open, the
 lock not applicable in the archive). metal-09 is the change on route-21's
 final database, and signoff-25 its sign-off (SIGNOFF OPEN, only the tool
 row open).
+
+cts-30 to cts-32 are trials of the clock tree of the next base at the
+150 MHz grade (``runs/cts-30.rst``), from the same placement of the
+current RTL, stopped after global routing. Their slacks are the flow's
+reports of the global-route database on its own route, hold at fast.
