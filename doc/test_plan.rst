@@ -125,8 +125,9 @@ Run                  Drives                                           Checks    
 ``test=update``      Partial maps, successive swaps, writes right     Entries not written keep their value after each  I5.1, I7.2, R5
                      after a swap                                     swap, and a write after a swap is never lost
 ``test=bist``        Traffic and a map, a reset with a packet in      See Section 4                                    I10, I11, S7.4,
-                     flight, the self-test with short resets, a                                                        R6, S4
-                     return to functional mode
+                     flight, the self-test with short resets and                                                       R6, S4
+                     resets while it reads all-1 words, a return to
+                     functional mode
 ``test=lookalike``   Header look-alikes of eight kinds ahead of each  Lock at the 16th real header on 23 lanes, a      I4.2, R7, S1, S5
                      lane's first real header, phase steps while      configuration frame with a bad CRC discarded
                      candidates are followed
@@ -301,7 +302,7 @@ checks the first page 0 after each one on its own: slots 80 to 87 must read
 it has read that page after three resets: the power-on reset, the reset of
 steps 2 and 3 and the reset of step 6. No status frame comes between the
 resets of steps 5 and 6. ``test=bist`` fails unless it has read the page
-after its return from ``bist`` to ``func`` mode in step 4. Every other page
+after its return from ``bist`` to ``func`` mode in step 5. Every other page
 0 of every run is checked for the same slots by the rule of Section 2.
 
 After every reset in ``func`` or ``capture`` mode, header bit 7 of the first
@@ -329,9 +330,12 @@ Step  Stimulus                                                          Expected
 2     ``bist`` mode under reset, the test starting in the first cycle   The test restarts after each reset and
       after it ends, then resets of 1, 2 and 3 cycles, each 2, 700      passes at its exact edge
       and 2,001 cycles after the one before ends
-3     A reset after done, then a one-cycle reset in the test's last     done falls with the reset and the next
+3     A reset after done, then resets of 4 and 8 cycles 1,540 and       The test restarts after each reset and
+      3,080 edges after the one before ends, where March C- reads       passes at its exact edge, so no word read
+      all-1 words                                                       before a reset is compared after it
+4     A reset after done, then a one-cycle reset in the test's last     done falls with the reset and the next
       cycles, then a whole test from a long reset                       test passes at its exact edge
-4     ``func`` mode under reset, lane 0's idle bit in the first cycle   Every lane aligns afresh. The memories
+5     ``func`` mode under reset, lane 0's idle bit in the first cycle   Every lane aligns afresh. The memories
       after it ends, then a fill of lanes 16 to 19, four entries,       hold the test's last pattern (source index
       ``SWAP`` and ``STATUS``                                           0), so only the clearing after reset keeps
                                                                         the other entries at "send 0". Page 0
@@ -666,15 +670,15 @@ are listed below by their output folders.
 ========  =================  ==================================  ========================================
 Run       Started (UTC)      Check                               Result
 ========  =================  ==================================  ========================================
-b150      2026-12-23 16:09   ``signoff/phenakite_150.toml``,     PASS, 12 of 12 runs, ``bench_rx_mbps``
+b150      2026-12-23 19:10   ``signoff/phenakite_150.toml``,     PASS, 12 of 12 runs, ``bench_rx_mbps``
                              lock, design and bench              900, ``bench_tx_mbps`` 900,
                                                                  ``bench_cycles`` 18,795
-b133      2026-12-23 16:10   ``signoff/phenakite.toml``, lock,   PASS, 12 of 12 runs, ``bench_rx_mbps``
+b133      2026-12-23 19:09   ``signoff/phenakite.toml``, lock,   PASS, 12 of 12 runs, ``bench_rx_mbps``
                              design and bench                    800, ``bench_tx_mbps`` 800,
                                                                  ``bench_cycles`` 18,795
-m133      2026-12-23 16:11   ``signoff/phenakite.toml``,         PASS, 29 of 30 over all modules, 19 of
-                             mutants                             20 in control logic, 261 s
-c133      2026-12-23 16:16   ``signoff/phenakite.toml``,         PASS, lines 99.23% (898 of 905),
+m133      2026-12-23 18:47   ``signoff/phenakite.toml``,         PASS, 29 of 30 over all modules, 19 of
+                             mutants                             20 in control logic, 268 s
+c133      2026-12-23 18:52   ``signoff/phenakite.toml``,         PASS, lines 99.23% (898 of 905),
                              coverage                            branches 98.98% (387 of 391)
 ========  =================  ==================================  ========================================
 
@@ -858,9 +862,9 @@ the checks stay as they are.
 ---------------------------------
 
 The registers that Specification Section 18 plans for release 3.0 were
-tried on a copy of the RTL built outside the repository, with this
-testbench unchanged. The copy's difference from the RTL of commit
-dc78ac2 is kept as ``runs/plan-rtl-150.patch``, as a record of the trial;
+tried on a copy of the RTL built outside the repository, with the
+testbench of commit dc78ac2 unchanged. The copy's difference from the RTL
+of that commit is kept as ``runs/plan-rtl-150.patch``, as a record of the trial;
 it is not applied. In the copy each connection memory wrapper has the
 capture register ``read_data_q``, loaded every cycle. Lane 0 takes field 0
 from it, the index register of the slot reader holds fields 1 to 3 and
@@ -902,10 +906,47 @@ register, the second leaves the compare at two stages.
   copy from index  ERROR update t=136755 ns: output frame 32 has 639 ones in slots that must send 0
   two stages       ERROR bist t=154560 ns: memory self-test reports a fault at cycle 20608
 
-The changed RTL draws other mutants, and mutant 4 of its draw survived. It
-sets bit 0 of the sequencer's ``compare_a_q`` in reset, which makes one
-port A compare two cycles after a reset ends, against the words that the
-macros read last before it. In ``test=bist`` those words held nothing that
-the compare flags, so the bench did not see it. The same spurious compare
-after reset arises with two stages, so the weakness does not come from the
-added stage. Survivor 95 is the equivalent mutant of Section 7.2.
+The changed RTL draws other mutants, and mutant 4 of its draw survived the
+testbench of commit dc78ac2. It sets bit 0 of the sequencer's
+``compare_a_q`` in reset, which makes one port A compare two cycles after a
+reset ends, against the words that the macros read last before it. Every
+reset of that ``test=bist`` fell where the self-test had last read all-0
+words, which the compare after a reset takes as a pass. The same spurious
+compare arises with two stages, so the weakness does not come from the added
+stage. Survivor 95 is the equivalent mutant of Section 7.2.
+
+Step 3 of ``test=bist`` (Section 4) was added for this mutant. March C- reads
+all-1 words in its third and fifth elements, which hold about 30 to 50% and
+70 to 90% of its accesses, so the step resets the self-test at 40% and 80%
+of its 3,850 edges. The macros then hold all-1 words through the reset, and
+the restarted test must still report a pass at its exact edge (I10, I11).
+The mutation was applied by hand to a copy of the present RTL and to a copy
+of the planned RTL. The runs are listed below, each with ``--only
+design,bench`` or ``--only lock,design,bench``. The lock item reads N/A in
+the copies.
+
+====================  ===================================  ================================================
+Tree                  Check                                Result
+====================  ===================================  ================================================
+Present RTL           ``signoff/phenakite.toml``           PASS, 12 of 12 runs, ``bench_rx_mbps`` 800
+Present RTL           ``signoff/phenakite_150.toml``       PASS, 12 of 12 runs, ``bench_rx_mbps`` 900
+Planned RTL           ``signoff/phenakite.toml``           PASS, 12 of 12 runs, ``bench_rx_mbps`` 800
+Planned RTL           ``signoff/phenakite_150.toml``       PASS, 12 of 12 runs, ``bench_rx_mbps`` 900
+Present, mutated      ``signoff/phenakite.toml``, without  PASS, 12 of 12 runs (mutant survives)
+                      step 3
+Planned, mutated      ``signoff/phenakite.toml``, without  PASS, 12 of 12 runs (mutant survives)
+                      step 3
+Present, mutated      ``signoff/phenakite.toml``           FAIL, ``test=bist``, 11 of 12 runs pass
+Planned, mutated      ``signoff/phenakite.toml``           FAIL, ``test=bist``, 11 of 12 runs pass
+====================  ===================================  ================================================
+
+Both mutated copies fail at the end of the test that follows the two
+resets, with the line below. The mutant check at 7.5 ns on the planned copy
+with step 3 catches 30 of 30 over all modules, mutant 4 included, and 19
+of 20 in control logic (survivor 95), in 247 s. ``test=bist`` now takes
+59,100 cycles at 7.5 ns, against 50,268 before, which adds about 0.2 s of
+Verilator time.
+
+::
+
+  ERROR bist t=219795 ns: memory self-test reports a fault at cycle 29306

@@ -749,6 +749,8 @@
     longint done_after;
     int     starts [3] = '{2, 700, 2001};
     int     widths [3] = '{1, 2, 3};
+    int     ones_starts [2] = '{BIST_DONE_EDGE * 2 / 5, BIST_DONE_EDGE * 4 / 5};
+    int     ones_widths [2] = '{4, 8};
 
     watchdog_cycles = 150000;
 
@@ -777,6 +779,18 @@
       pulse_reset(widths[i]);
     end
     wait_bist_done("after short resets");
+
+    // Resets while all-1 words are read
+    // March C- reads ones in its third and fifth elements, about 30 to 50%
+    // and 70 to 90% of its accesses. The read ports then hold all-1 words
+    // through the reset, which no compare of the restarted test may see.
+    repeat (200) @(chip_fall);
+    pulse_reset(4);
+    for (int i = 0; i < 2; i++) begin
+      while (cycle < reset_rise_cycle + 3 + ones_starts[i]) @(chip_fall);
+      pulse_reset(ones_widths[i]);
+    end
+    wait_bist_done("after resets while ones are read");
 
     // A reset in the drain cycles of the next test
     done_after = bist_done_cycle - (reset_rise_cycle + 3);
