@@ -634,7 +634,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -m
 detailed_placement
 trial_route
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+source $::env(FLOW_DIR)/hold_repair.tcl
 utl::info FLW 1141 [format "Trial route after repair: setup %.3f ns, hold %.3f ns, tns %.2f ns." \
   [worst_slack -max] [worst_slack -min] [total_negative_slack -max]]
 clock_report $::env(REPORTS_DIR)/4_cts_clock_trial.rpt

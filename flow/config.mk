@@ -205,6 +205,9 @@ export LEAF_BALANCE_WINDOW = 0.2
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN  = 0.15
 
+# Setup slack in ns that hold repair leaves on a path it delays, the 0.1 ns above and 0.2 ns of route-16's drift
+export HOLD_SETUP_MARGIN  = 0.3
+
 # The routed repair puts a buffer beside every macro input whose slew
 # passes this, in ns, at 84% of the macros' limit of 0.595 ns at slow:
 # routing again took one from under it to 0.631 ns (route-09)

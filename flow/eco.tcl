@@ -329,7 +329,15 @@ set added [local_buffers]
 utl::info FLW 1058 "$added local buffers at macro pins and wide drivers."
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+
+# Hold repair, then delay cells out again
+# The tree stage's hold repair at this stage's margin. Its last step
+# takes out every delay cell whose endpoints keep the margin without it,
+# the tree stage's cells included: release 2.0 kept 1.40 ns of them on
+# the stem of its worst setup path, whose hold-critical branch had
+# cells of its own.
+set ::hold_margin $::env(ECO_HOLD_MARGIN)
+source $::env(FLOW_DIR)/hold_repair.tcl
 summary "After repair, before routing"
 
 # Only new and resized cells move in legalization, then every signal
@@ -435,7 +443,7 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   utl::info FLW 1050 "Round $round: $added local buffers."
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
   repair_timing -setup -setup_margin $::env(ECO_ROUND_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+  source $::env(FLOW_DIR)/hold_repair.tcl
   summary "Round $round, before routing"
   route_again $masters_before $pins_before
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

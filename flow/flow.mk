@@ -152,7 +152,7 @@ endef
 cts: place
 	$(call flow_stage,cts,Design|Clock tree,\
 	  $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) \
-	  $(addprefix $(FLOW_DIR)/,setup.tcl clock.tcl clock_balance.tcl clock_repair.tcl clock_report.tcl connect.tcl parasitics.tcl),\
+	  $(addprefix $(FLOW_DIR)/,setup.tcl clock.tcl clock_balance.tcl clock_repair.tcl clock_report.tcl hold_repair.tcl connect.tcl parasitics.tcl),\
 	  do-4_1_cts do-4_cts,$(FLOW_RESULTS)/4_cts.odb)
 	$(call flow_timing,4_cts,placement,1)
 
@@ -174,7 +174,7 @@ route: grt
 	  $(ORFS) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_detail.odb,\
 	  $(FLOW_RESULTS)/5_2_detail.odb)
 	$(call flow_command,eco,Design|Routed repair,\
-	  $(FLOW_RESULTS)/5_2_detail.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl eco.tcl),\
+	  $(FLOW_RESULTS)/5_2_detail.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,setup.tcl eco.tcl hold_repair.tcl),\
 	  $(if $(filter 1,$(ROUTED_REPAIR)),\
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco,\
 	    cp $(FLOW_RESULTS)/5_2_detail.odb $(FLOW_RESULTS)/5_2_route.odb),\

@@ -125,6 +125,9 @@ place-10    Placement repair    +0.24     0.00      -0.23      --        --     
 cts-30      Global route        -0.52     -1.48     -0.13      0         --     --          cts-30.rst
 cts-31      Global route        -1.35     -14.22    -0.07      0         --     --          cts-30.rst
 cts-32      Global route        -0.40     -1.61     -0.03      0         --     --          cts-30.rst
+cts-40      Global route        -0.52     -1.48     -0.13      0         --     1,037,973   cts-40.rst
+cts-41      Global route        -0.19     -1.80     -0.04      0         --     1,038,109   cts-40.rst
+cts-42      Global route        -0.36     -2.39     -0.13      0         --     1,033,985   cts-40.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -223,3 +226,9 @@ cts-30 to cts-32 are trials of the clock tree of the next base at the
 150 MHz grade (``runs/cts-30.rst``), from the same placement of the
 current RTL, stopped after global routing. Their slacks are the flow's
 reports of the global-route database on its own route, hold at fast.
+
+cts-40 to cts-42 are trials of the hold repair of the next base at the
+150 MHz grade (``runs/cts-40.rst``), from the same placement, stopped
+after global routing. Their slacks are taken as for cts-30, and
+their area is the cell area of the global-route database that the
+hold-buffer check reads, spares included.
