@@ -128,6 +128,7 @@ cts-32      Global route        -0.40     -1.61     -0.03      0         --     
 cts-40      Global route        -0.52     -1.48     -0.13      0         --     1,037,973   cts-40.rst
 cts-41      Global route        -0.19     -1.80     -0.04      0         --     1,038,109   cts-40.rst
 cts-42      Global route        -0.36     -2.39     -0.13      0         --     1,033,985   cts-40.rst
+cts-50      Global route        -0.41     -0.97     +0.00      0         --     991,894     cts-50.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -232,3 +233,7 @@ cts-40 to cts-42 are trials of the hold repair of the next base at the
 after global routing. Their slacks are taken as for cts-30, and
 their area is the cell area of the global-route database that the
 hold-buffer check reads, spares included.
+
+cts-50 takes the clock tree of cts-32 and the hold repair of cts-42
+together through global routing (``runs/cts-50.rst``), from the same
+placement. Its slacks are taken as for cts-30, and its area as for cts-40.

@@ -102,11 +102,23 @@ only the lock item, because the lock holds a file
 
 ## Release 3.0 in progress
 
-Release 3.0 adds a 150 MHz speed grade (6.666 ns core clock) beside the
-133.33 MHz grade. Each grade has its own sign-off configuration,
-`signoff/phenakite.toml` and `signoff/phenakite_150.toml`, and both judge the
-same layout. The plan is Section 18 of the specification, and the trial
-records are in `runs/`, starting with `runs/trial-150.rst`.
+Release 3.0 is to be a new base layout signed off at two speed grades: the
+specification's 133.33 MHz (`signoff/phenakite.toml`) and 150 MHz
+(`signoff/phenakite_150.toml`, 6.666 ns core clock, 900 Mb/s each way),
+both judging the same layout. Its plan is Section 18 of the specification,
+reviewed in the design review's rows X1 to X5. This work is done so far:
+
+| Item | Result | Record |
+|---|---|---|
+| Testbench | passes at 7.5 ns (800 Mb/s) and 6.666 ns (900 Mb/s), revision 0x30/0x00; mutants 29 of 30 and 19 of 20, coverage 99.23% and 98.98% at 7.5 ns | test plan, Section 9 |
+| Plan's registers on a scratch copy of the RTL | bench passes unchanged at both periods, mutants 30 of 30 | test plan, Section 9.4 |
+| Placement trial of today's RTL at 150 MHz | setup +0.244 ns with ideal clocks, 53.02% utilization; at global route (cts-30) -0.519 ns in five failing classes | [place-10](runs/trial-150.rst) |
+| Clock tree fixes | insertion 3.381 ns, register skew 0.486 ns at slow (from 3.777 and 0.768 ns) | [cts-32](runs/cts-30.rst) |
+| Hold repair fixes | 1,379 delay cells, 2.27% (from 1,631, 2.68%) | [cts-42](runs/cts-40.rst) |
+| Both fixes together, global route | insertion 3.352 / 1.615 ns and register skew 0.434 / 0.364 ns at slow / fast, hold +0.003 ns, 2.35% hold buffers; setup -0.414 ns in three classes that the plan's RTL removes; one delay cell still on the worst path's stem | [cts-50](runs/cts-50.rst) |
+
+The layout of release 3.0 waits for the grade's RTL, so nothing of it is
+routed or signed off yet.
 
 ## Status
 
