@@ -67,11 +67,13 @@ Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and for
 the Murphi models Debian's `rumur`. Results go to `build/`, which may be a link.
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the
-model's self-test, the command's lock, design, bench, mutant and coverage
-checks and the read enable check on 6 cores, and beside them the flow through
-placement, the early checks and the floorplan and scan check on 8 cores, each
-project check with its failure demonstration. On a clean checkout of commit
-bd8b05a with an empty HOME it ended `ci: 10 passed, 0 failed` in 557 s.
+model's self-test, the command's lock, design and bench checks at both speed
+grades (7.5 ns and 6.666 ns), its mutant and coverage checks and the read
+enable check on 6 cores, and beside them the flow through placement at the
+150 MHz grade's constraints, the early checks, the floorplan and scan check
+and the path classes on 8 cores, each project check with its failure
+demonstration. On a clean checkout of commit 3cd3b71 with an empty HOME it
+ended `ci: 12 passed, 0 failed` in 744 s.
 
 The main targets are listed below.
 
@@ -117,8 +119,17 @@ reviewed in the design review's rows X1 to X5. This work is done so far:
 | Hold repair fixes | 1,379 delay cells, 2.27% (from 1,631, 2.68%) | [cts-42](runs/cts-40.rst) |
 | Both fixes together, global route | insertion 3.352 / 1.615 ns and register skew 0.434 / 0.364 ns at slow / fast, hold +0.003 ns, 2.35% hold buffers; setup -0.414 ns in three classes that the plan's RTL removes; one delay cell still on the worst path's stem | [cts-50](runs/cts-50.rst) |
 
-The layout of release 3.0 waits for the grade's RTL, so nothing of it is
-routed or signed off yet.
+The trials ran on the RTL of commit 9d45c47, which this checkout still
+holds, with the flow files of the commits that their records name (cts-50:
+1af38e7). The layout of release 3.0 waits for the grade's RTL, so nothing
+of it is routed or signed off yet. Open in this work:
+
+- Setup at global route misses by 0.414 ns (cts-50) in three classes that
+  the plan's RTL removes.
+- The hold repair still leaves one delay cell (0.826 ns) on the stem of the
+  worst setup path, where its macro-address branch needs it (cts-50).
+- The check that puts each capture register in its macro's shift group
+  (design review X1) is not yet written.
 
 ## Status
 
