@@ -73,15 +73,20 @@ module config_unit (
   logic [15:0]           crc;
   logic [15:0]           crc_seed;
   logic [15:0]           crc_next;
+  logic                  crc_zero;
   logic                  frame_is_config;
   logic                  packet_ready;
 
   assign crc_seed = (slot_index == 7'd0) ? 16'hFFFF : crc;
   assign crc_next = {crc_seed[14:0], 1'b0} ^ ((crc_seed[15] ^ slot_bit) ? 16'h1021 : 16'h0000);
 
+  // crc_zero holds the zero check of crc from the same load, which takes
+  // the 16-bit compare out of the acceptance path into the packet registers.
   always_ff @(posedge clk) begin
-    if (slot_bit_valid && config_frame)
-      crc <= crc_next;
+    if (slot_bit_valid && config_frame) begin
+      crc      <= crc_next;
+      crc_zero <= crc_next == 16'h0000;
+    end
     if (slot_bit_valid && config_frame && slot_index < 7'(PacketBits))
       receive_packet <= {receive_packet[PacketBits-2:0], slot_bit};
   end
@@ -118,7 +123,7 @@ module config_unit (
   logic                  packet_done;
 
   assign receive_command = receive_packet[PacketBits-1 -: 4];
-  assign crc_good        = crc == 16'h0000;
+  assign crc_good        = crc_zero;
   assign command_known   = receive_command >= CommandEntry && receive_command <= CommandStatus;
   assign queue_full      = current_valid && queued_valid;
   assign crc_failed      = packet_ready && !crc_good;

@@ -13,6 +13,8 @@ module conn_memory (
   input  logic [47:0] write_data,
   input  logic [47:0] write_mask,
   output logic [47:0] read_data,
+  output logic        read_all_ones,
+  output logic        read_any_one,
 
   // Self-test
   input  logic        bist_enable,
@@ -23,7 +25,9 @@ module conn_memory (
   input  logic        bist_data
 );
 
-  logic memory_access;
+  logic        memory_access;
+  logic [47:0] memory_read_data;
+  logic [47:0] read_data_q;
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_sram (
     .A_CLK       (clk),
@@ -33,7 +37,7 @@ module conn_memory (
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
-    .A_DOUT      (read_data),
+    .A_DOUT      (memory_read_data),
     .A_BM        (write_mask),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_enable),
@@ -44,6 +48,22 @@ module conn_memory (
     .A_BIST_DIN  ({48{bist_data}}),
     .A_BIST_BM   ({48{1'b1}})
   );
+
+  // Capture register
+  // A_DOUT settles about 5.6 ns after the clock at the slow corner, so it
+  // goes into a plain register beside the pins every cycle, with no enable
+  // or other gate ahead of D.
+  always_ff @(posedge clk) begin
+    read_data_q <= memory_read_data;
+  end
+
+  assign read_data = read_data_q;
+
+  // Self-test reductions of the captured word
+  always_ff @(posedge clk) begin
+    read_all_ones <= &read_data_q;
+    read_any_one  <= |read_data_q;
+  end
 
   // BIST_EN rule
   // The macro allows no access in the cycle before and the cycle after a

@@ -24,8 +24,8 @@ module map_port #(
   input  logic [11:0] map_index,
   input  logic        map_zero,
 
-  // Active word held by the slot reader, for the copy
-  input  logic [47:0] index,
+  // Active word in the capture register, for the copy
+  input  logic [47:0] read_data,
 
   // Connection memory
   output logic        memory_enable,
@@ -85,7 +85,7 @@ module map_port #(
   // Schedule
   // ------------------------------------------------------------------
 
-  // The active word of a slot sits in the index register from two cycles
+  // The active word of a slot sits in the capture register two cycles
   // after its read, and the copy writes it to the shadow bank then.
   logic       read_issued;
   logic [6:0] read_slot;
@@ -197,7 +197,7 @@ module map_port #(
   // Each mask bit and the shared slot bits fan out from one register
   for (genvar k = 0; k < 4; k++) begin : pins
     assign memory_write_mask[12*k +: 12] = {12{write_fields[k]}};
-    assign memory_write_data[12*k +: 12] = copy_write ? index[12*k +: 12] : {write_lane[k], write_slot};
+    assign memory_write_data[12*k +: 12] = copy_write ? read_data[12*k +: 12] : {write_lane[k], write_slot};
   end
 
 endmodule

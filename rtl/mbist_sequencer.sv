@@ -36,6 +36,8 @@ module mbist_sequencer (
   localparam logic [1:0] STEP_WRITE  = 2'd2;
 
   // Quiet cycles around BIST_EN edges and the compare pipeline
+  // The drain outlasts the three compare stages by one cycle, so the last
+  // read's result reaches the agents' fail before done loads.
   localparam logic [2:0] ENTER_CYCLES = 3'd3;
   localparam logic [2:0] DRAIN_CYCLES = 3'd5;
 
@@ -62,9 +64,9 @@ module mbist_sequencer (
   logic       write_value;
 
   logic       read_value_q;
-  logic       compare_a_q;
-  logic       compare_b_q;
-  logic       expected_q;
+  logic [1:0] compare_a_q;
+  logic [1:0] compare_b_q;
+  logic [1:0] expected_q;
 
   // Element decode
   // 0: up w0, 1: up r0 w1, 2: up r1 w0, 3: down r0 w1, 4: down r1 w0, 5: down r0.
@@ -178,24 +180,25 @@ module mbist_sequencer (
   end
 
   // Compare pipeline
-  // Two stages match the macro access and the agents' output registers.
+  // Three stages match the macro access, the agents' capture registers
+  // and their word reductions.
   always_ff @(posedge clk) begin
     if (reset) begin
-      compare_a_q <= 1'b0;
-      compare_b_q <= 1'b0;
+      compare_a_q <= '0;
+      compare_b_q <= '0;
       compare_a   <= 1'b0;
       compare_b   <= 1'b0;
     end else begin
-      compare_a_q <= a_read;
-      compare_b_q <= b_read;
-      compare_a   <= compare_a_q;
-      compare_b   <= compare_b_q;
+      compare_a_q <= {compare_a_q[0], a_read};
+      compare_b_q <= {compare_b_q[0], b_read};
+      compare_a   <= compare_a_q[1];
+      compare_b   <= compare_b_q[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    expected_q <= read_value_q;
-    expected   <= expected_q;
+    expected_q <= {expected_q[0], read_value_q};
+    expected   <= expected_q[1];
   end
 
   // Result

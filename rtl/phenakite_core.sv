@@ -338,9 +338,30 @@ module phenakite_core #(
 
   logic [23:0] tx_functional;
 
+  // Column copies of the lane state
+  // Each column registers its own copy of show and read_bank beside its
+  // two slot readers, so the select by source lane stays within the
+  // reader. The copies lag the lanes by one cycle, which lands long before
+  // the first port B read of an output frame. They take no reset, since
+  // they load the lanes' reset values while a reset lasts.
+  logic [2:0][23:0] column_show;
+  logic [2:0][23:0] column_read_bank;
+
+  for (genvar c = 0; c < 3; c++) begin : column
+    logic [23:0] show_copy;
+    logic [23:0] read_bank_copy;
+
+    always_ff @(posedge clk) begin
+      show_copy      <= show;
+      read_bank_copy <= read_bank;
+    end
+
+    assign column_show[c]      = show_copy;
+    assign column_read_bank[c] = read_bank_copy;
+  end
+
   for (genvar g = 0; g < 6; g++) begin : group
     logic        index_load;
-    logic [47:0] index;
     logic        map_enable;
     logic        map_memory_write;
     logic        map_memory_read;
@@ -348,6 +369,8 @@ module phenakite_core #(
     logic [47:0] map_write_data;
     logic [47:0] map_write_mask;
     logic [47:0] map_read_data;
+    logic        map_all_ones;
+    logic        map_any_one;
     logic        store_read_enable;
     logic [7:0]  store_read_address;
     logic [31:0] store_read_data;
@@ -375,7 +398,7 @@ module phenakite_core #(
       .map_last          (map_last),
       .map_index         (map_index),
       .map_zero          (map_zero),
-      .index             (index),
+      .read_data         (map_read_data),
       .memory_enable     (map_enable),
       .memory_write      (map_memory_write),
       .memory_read       (map_memory_read),
@@ -395,6 +418,8 @@ module phenakite_core #(
       .write_data         (map_write_data),
       .write_mask         (map_write_mask),
       .read_data          (map_read_data),
+      .read_all_ones      (map_all_ones),
+      .read_any_one       (map_any_one),
       .bist_enable        (bist_enable_gated),
       .bist_memory_enable (bist_a_enable_gated),
       .bist_write         (bist_a_write),
@@ -408,9 +433,8 @@ module phenakite_core #(
       .reset              (group_reset[g]),
       .index_load         (index_load),
       .memory_read_data   (map_read_data),
-      .index              (index),
-      .read_bank          (read_bank),
-      .show               (show),
+      .read_bank          (column_read_bank[g/2]),
+      .show               (column_show[g/2]),
       .map_valid          (map_valid),
       .store_read_enable  (store_read_enable),
       .store_read_address (store_read_address),
@@ -443,7 +467,8 @@ module phenakite_core #(
       .reset        (bist_reset),
       .store_a_data (store_a_data),
       .store_b_data (store_read_data),
-      .map_data     (map_read_data),
+      .map_all_ones (map_all_ones),
+      .map_any_one  (map_any_one),
       .compare_a    (bist_compare_a),
       .compare_b    (bist_compare_b),
       .expected     (bist_expected),

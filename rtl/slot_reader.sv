@@ -6,12 +6,11 @@ module slot_reader (
   input  logic        clk,
   input  logic        reset,
 
-  // Connection memory side
+  // Connection memory side, from its capture register
   input  logic        index_load,
   input  logic [47:0] memory_read_data,
-  output logic [47:0] index,
 
-  // Lane hand-off state and map state
+  // Column copies of the lane hand-off state, and map state
   input  logic [23:0] read_bank,
   input  logic [23:0] show,
   input  logic        map_valid,
@@ -29,14 +28,17 @@ module slot_reader (
   // Index register
   // ------------------------------------------------------------------
 
-  // Lane k's field is read k cycles after the load. The index register
-  // reloads before lanes 2 and 3 select their bits, so every read carries
-  // its own bit number and valid flag down the pipeline.
-  logic [3:0] lane_select;
+  // The capture register reloads every cycle, so lane 0 takes field 0
+  // from it directly and fields 1 to 3 move into the index register at
+  // the edge of lane 0's read. The index register reloads before lanes 2
+  // and 3 select their bits, so every read carries its own bit number and
+  // valid flag down the pipeline.
+  logic [3:0]   lane_select;
+  logic [47:12] index;
 
   always_ff @(posedge clk) begin
-    if (index_load)
-      index <= memory_read_data;
+    if (lane_select[0])
+      index <= memory_read_data[47:12];
   end
 
   always_ff @(posedge clk) begin
@@ -57,8 +59,8 @@ module slot_reader (
   logic [31:0] show_wide;
 
   always_comb begin
-    field = '0;
-    for (int k = 0; k < 4; k++) begin
+    field = lane_select[0] ? memory_read_data[11:0] : 12'b0;
+    for (int k = 1; k < 4; k++) begin
       if (lane_select[k])
         field = field | index[12*k +: 12];
     end
