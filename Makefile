@@ -50,7 +50,6 @@ model:
 
 -include flow/flow.mk
 include flow/eco.mk
-include flow/metal.mk
 include mk/checks.mk
 include mk/views.mk
 include mk/power.mk

@@ -181,12 +181,16 @@ module config_unit (
 
   // One bit per configuration frame received, good or bad, in arrival
   // order. Each config_shown takes the oldest, which decides whether the
-  // output frame now starting carries a status frame.
+  // output frame now starting carries a status frame. A frame shown in the
+  // output frame that starts one cycle after its last slot is shown in the
+  // cycle in which its own bit arrives, so an empty queue passes that bit
+  // straight through.
   logic [2:0] status_queue;
   logic [2:0] status_shifted;
   logic [1:0] status_count;
   logic [1:0] status_remaining;
   logic       status_pop;
+  logic       status_bypass;
   logic       status_push_bit;
 
   // A frame that lane 0 drops at its first word never reaches an output
@@ -196,7 +200,8 @@ module config_unit (
   logic       status_push;
 
   assign status_pop       = config_shown && status_count != 2'd0;
-  assign status_push      = packet_ready && !status_skip && status_remaining != 2'd3;
+  assign status_bypass    = config_shown && status_count == 2'd0 && packet_ready && !status_skip;
+  assign status_push      = packet_ready && !status_skip && !status_bypass && status_remaining != 2'd3;
   assign status_push_bit  = accept && receive_command == CommandStatus;
   assign status_remaining = status_count - {1'b0, status_pop};
 
@@ -238,7 +243,7 @@ module config_unit (
         status_count <= status_remaining;
 
       if (config_shown)
-        status_send <= status_pop && status_queue[0];
+        status_send <= (status_pop && status_queue[0]) || (status_bypass && status_push_bit);
       else if (frame_start)
         status_send <= 1'b0;
     end

@@ -145,6 +145,147 @@ module output_timer (
   assign reference_present = any_aligned;
 
   // ------------------------------------------------------------------
+  // Lane distances
+  // ------------------------------------------------------------------
+
+  // Every aligned lane keeps its distance to the output frames, modulo 24
+  // cycles, from its first header after it aligns. One averager then
+  // replaces each lane's value, a lane at a time, by its mean over 64 of
+  // its frames, which cancels the wander of its idle pattern. A new
+  // reference's offset is its kept distance, taken within 12 cycles of the
+  // distance it shows now, so a change of reference returns the output
+  // frames to the phase the lanes were measured against instead of adding
+  // the new lane's wander to it. A lane with no kept distance is taken at
+  // its present distance. 552 is a multiple of 24, so the residues hold
+  // across the frame wrap.
+  localparam int MeanFrames = 64;
+
+  logic             capture_pending;
+  logic [9:0]       count_next;
+  logic [4:0]       residue_next;
+  logic [23:0]      kept_valid;
+  logic [23:0]      kept_refined;
+  logic [23:0][4:0] kept_residue;
+  logic [9:0]       capture_distance;
+  logic signed [10:0] capture_step;
+  logic signed [10:0] capture_wide;
+  logic [4:0]       capture_residue;
+  logic [4:0]       capture_gap;
+
+  function automatic logic [4:0] residue_24(input logic [9:0] value);
+    logic [6:0] eights;
+    logic [1:0] thirds;
+    eights = value[9:3];
+    thirds = 2'(eights % 7'd3);
+    residue_24 = {thirds, value[2:0]};
+  endfunction
+
+  assign residue_next = residue_24(count_next);
+
+  // Kept distance of the lane now followed, within 12 cycles of the
+  // distance it shows
+  assign capture_residue = residue_24(cycles_to_start);
+  assign capture_gap     = (capture_residue >= kept_residue[tracked_lane]) ?
+                           capture_residue - kept_residue[tracked_lane] :
+                           capture_residue + 5'd24 - kept_residue[tracked_lane];
+
+  always_comb begin
+    capture_step = (capture_gap >= 5'd12) ? 11'(capture_gap) - 11'sd24 : 11'(capture_gap);
+    capture_wide = signed'({1'b0, cycles_to_start}) - capture_step;
+    if (capture_wide < 11'sd0)
+      capture_wide = capture_wide + NominalFrame;
+    else if (capture_wide >= NominalFrame)
+      capture_wide = capture_wide - NominalFrame;
+
+    if (tracked_lane < 5'd24 && kept_valid[tracked_lane])
+      capture_distance = 10'(capture_wide);
+    else
+      capture_distance = cycles_to_start;
+  end
+
+  // Averager, one lane at a time
+  logic [4:0]         average_lane;
+  logic               average_busy;
+  logic [5:0]         average_count;
+  logic [9:0]         average_first;
+  logic signed [15:0] average_sum;
+  logic signed [10:0] average_step;
+  logic signed [15:0] average_total;
+  logic signed [10:0] average_mean;
+  logic               average_pulse;
+  logic               average_done;
+
+  // A reference taken at its present distance can move the output frames,
+  // so the lane being averaged starts again.
+  logic fresh_capture;
+
+  assign fresh_capture = reference_pulse && capture_pending && !kept_valid[tracked_lane];
+  assign average_pulse = average_busy && lane_header_start[average_lane];
+  assign average_done  = average_pulse && average_count == 6'(MeanFrames - 1);
+
+  always_comb begin
+    average_step = signed'({1'b0, count_next}) - signed'({1'b0, average_first});
+    if (average_step > HalfFrame)
+      average_step = average_step - NominalFrame;
+    else if (average_step < -HalfFrame)
+      average_step = average_step + NominalFrame;
+
+    average_total = average_sum + 16'(average_step);
+    average_mean  = signed'({1'b0, average_first}) + 11'((average_total + 16'sd32) >>> 6);
+    if (average_mean < 11'sd0)
+      average_mean = average_mean + NominalFrame;
+    else if (average_mean >= NominalFrame)
+      average_mean = average_mean - NominalFrame;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !any_aligned) begin
+      average_lane  <= '0;
+      average_busy  <= 1'b0;
+      average_count <= '0;
+    end
+    else if (!average_busy) begin
+      average_busy  <= kept_valid[average_lane] && !kept_refined[average_lane];
+      average_count <= '0;
+      if (!(kept_valid[average_lane] && !kept_refined[average_lane]))
+        average_lane <= (average_lane == 5'd23) ? 5'd0 : average_lane + 5'd1;
+    end
+    else if (!lane_aligned[average_lane] || fresh_capture || average_done) begin
+      average_busy <= 1'b0;
+    end
+    else if (average_pulse) begin
+      average_count <= average_count + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (average_pulse && average_count == 6'd0) begin
+      average_first <= count_next;
+      average_sum   <= '0;
+    end
+    else if (average_pulse) begin
+      average_sum <= average_total;
+    end
+  end
+
+  for (genvar c = 0; c < 24; c++) begin : kept
+    always_ff @(posedge clk) begin
+      if (reset || !lane_aligned[c]) begin
+        kept_valid[c]   <= 1'b0;
+        kept_refined[c] <= 1'b0;
+      end
+      else if (!kept_valid[c] && lane_header_start[c]) begin
+        kept_valid[c]   <= 1'b1;
+        kept_residue[c] <= residue_next;
+      end
+      else if (average_done && average_lane == 5'(c) && !fresh_capture) begin
+        kept_refined[c] <= 1'b1;
+        kept_residue[c] <= residue_24(10'(average_mean));
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Offset capture and measurement
   // ------------------------------------------------------------------
 
@@ -153,7 +294,6 @@ module output_timer (
   // nominal frame either side. It predicts the lateness of that frame start
   // under the frame length counted at the time, and of every later one
   // while the nominal length is kept.
-  logic                capture_pending;
   logic                tracking;
   logic [9:0]          offset;
   logic                measure_first;
@@ -182,7 +322,7 @@ module output_timer (
 
   always_ff @(posedge clk) begin
     if (reference_pulse && capture_pending)
-      offset <= cycles_to_start;
+      offset <= capture_distance;
   end
 
   always_ff @(posedge clk) begin
@@ -284,6 +424,17 @@ module output_timer (
   // Frame counters
   // ------------------------------------------------------------------
 
+  always_comb begin
+    if (cycles_to_start == 10'd0)
+      count_next = NominalCount;
+    else if (position == DecisionPosition && shorten)
+      count_next = cycles_to_start - 10'd5;
+    else if (position == DecisionPosition && lengthen)
+      count_next = cycles_to_start + 10'd3;
+    else
+      count_next = cycles_to_start - 10'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cycles_to_start <= ResetCount;
@@ -291,14 +442,7 @@ module output_timer (
       reads_done      <= 1'b1;
     end
     else begin
-      if (cycles_to_start == 10'd0)
-        cycles_to_start <= NominalCount;
-      else if (position == DecisionPosition && shorten)
-        cycles_to_start <= cycles_to_start - 10'd5;
-      else if (position == DecisionPosition && lengthen)
-        cycles_to_start <= cycles_to_start + 10'd3;
-      else
-        cycles_to_start <= cycles_to_start - 10'd1;
+      cycles_to_start <= count_next;
 
       if (cycles_to_start == 10'd1)
         position <= '0;
