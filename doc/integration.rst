@@ -178,9 +178,10 @@ specification, Sections 3 and 4.
 
 ``rst_n`` is a synchronous, active-low reset. One register at its pad samples
 it on every rising edge of the clock that the mode selects, and two more
-register stages fan it out. The logic is in reset from the third edge after
-``rst_n`` is first sampled low until the third edge after it is first sampled
-high, so the clock must run while ``rst_n`` is low, and ``rst_n`` must be
+register stages fan it out. Edge *l* is the first edge that samples ``rst_n``
+low, and edge *h* the first after it that samples ``rst_n`` high. The logic
+is in reset at edges *l* + 3 to *h* + 2 and every output is 0 from edge
+*l* + 3, so the clock must run while ``rst_n`` is low, and ``rst_n`` must be
 sampled low at two edges at least, at power-up as well. Its budget is an
 input delay of 3.5 ns from the clock pad. An asynchronous ``rst_n`` is also
 taken safely, because its first two stages act as a synchronizer, but its
@@ -196,10 +197,10 @@ Domain and mode         Effect of the reset
                         output timer restart, the configuration queue and any executing
                         packet are discarded, the registers and counters take their reset
                         values and the map becomes invalid. Every output is at 0 during
-                        reset. The first output frame starts at the eighth edge after
-                        the reset ends, and both connection-memory banks are cleared in
-                        about the first 342 cycles. The self-test logic is held in reset
-                        with ``BIST_EN`` low.
+                        reset. Header bit 7 of the first output frame is on
+                        ``tx_data[0]`` from edge *h* + 10, and both connection-memory
+                        banks are cleared in about the first 342 cycles. The self-test
+                        logic is held in reset with ``BIST_EN`` low.
 ``core_clk``, ``bist``  The self-test restarts when the reset ends. The functional logic
                         is held in reset for as long as the mode lasts.
 ``test_clk``, capture   Every register runs on ``test_clk``, and ``rst_n`` acts as in
@@ -245,7 +246,8 @@ the cycle before or after a change of ``BIST_EN`` (Phenakite-CDR
 specification, Section 7.4). A tester therefore changes mode in four steps:
 
 1. Drive ``rst_n`` low and give at least five rising edges of the present
-   mode's clock. By the fifth, every macro enable and ``BIST_EN`` are low.
+   mode's clock, edges *l* to *l* + 4 (Section 3.2). From edge *l* + 4 every
+   macro enable and ``BIST_EN`` are low.
 2. Change ``test_mode``, and ``scan_en`` as the new mode needs.
 3. Give at least three rising edges of the new mode's clock with ``rst_n``
    still low, so that the reset tree samples the new mode and settles on the
@@ -343,13 +345,13 @@ stores are written on port A and read on both ports, and the connection
 memories on their one port. ``rx_data`` is ignored and every output other than
 ``tx_data[1:0]`` stays at 0.
 
-The result is read as follows. ``tx_data[0]`` (done) rises at the 3,850th edge
-after the reset ends (28.9 us), and ``tx_data[1]`` (fail) takes its value at
-the same edge: high if any read differed from the word written. Both hold
-until the next reset, so the tester strobes ``tx_data[1]`` at any time after
-``tx_data[0]`` is high. A reset during the test restarts it. The testbench
-measured the 3,850 cycles on the RTL and on both netlists of route-06
-(signoff-07).
+The result is read as follows. ``tx_data[0]`` (done) rises at edge
+*h* + 3,852 (28.9 us after edge *h*, Section 3.2), and ``tx_data[1]`` (fail)
+takes its value at the same edge: high if any read differed from the word
+written. Both hold until the next reset, so the tester strobes ``tx_data[1]``
+at any time after ``tx_data[0]`` is high. A reset during the test restarts
+it. The testbench measured this edge on the RTL and on both netlists of
+route-06 (signoff-07).
 
 7 Power and IR drop
 ===================

@@ -113,9 +113,11 @@ and neither do transitions at both ends of one window. A transition between
 the second and third samples alone moves the next decision 5 cycles later, and
 the 2-2 tie that it gives is decided by the third sample.
 
-With this rule the picker locks within two bits after any transition, tracks a
-sender that is up to several thousand ppm off the nominal rate, and neither
-drops nor repeats a bit when its phase wraps.
+With this rule the picker locks within two bits after any transition. For any
+data it tracks a sender that is up to 1,800 ppm off the nominal rate, and
+within that range it neither drops nor repeats a bit when its phase wraps. The
+bound is set by a fast sender, whose longest run of equal bits in a frame (134
+bits, or 536 samples) must drift by less than one sample.
 
 4.2 Frame lock
 --------------
@@ -136,8 +138,11 @@ candidates.
 
 An aligned lane checks every header. A header error is a wrong sync or type
 field, a sequence bit other than the predicted one, or an idle run of 0 or more
-than 3 bits. The lane keeps its frame timing across single errors and counts
-each one. A frame whose sync or type field is wrong is taken as a data frame.
+than 3 bits. An aligned lane predicts each sequence bit from its own predicted
+sequence, so one wrong sequence bit counts as one header error. The lane keeps
+its frame timing across single errors and counts each one. After four idle
+bits an aligned lane takes the next bit as header bit 7 and counts a header
+error. A frame whose sync or type field is wrong is taken as a data frame.
 On lane 0 a header with the right sync field and the configuration type makes
 a configuration frame even when its sequence bit or idle run is in error, and
 the packet's CRC then decides whether it acts. After 3 consecutive header
@@ -145,10 +150,11 @@ errors the lane is no longer aligned and searches again.
 
 A lane takes a bit in cycle *W* + 3, where edge *W* takes the fourth sample
 of the picker's window for that bit. While the picker's phase is steady, *W*
-is the last edge at which the pin still holds the bit. Every kind of header
-error is decided in the cycle in which the lane takes the header's sequence
-bit, although a wrong sync or type field is seen from header bit 1 on and a
-wrong idle run at header bit 7. The lane leaves the aligned state in the cycle
+is the last edge at which the pin still holds the bit. A lane is aligned from
+the cycle after it takes the sequence bit of its 16th header. Every kind of
+header error is decided in the cycle in which the lane takes the header's
+sequence bit, although a wrong sync or type field is seen from header bit 1
+on and a wrong idle run at header bit 7. The lane leaves the aligned state in the cycle
 after it takes the sequence bit of the third consecutive header in error, and
 its aligned flag reads 0 from that cycle.
 
@@ -158,6 +164,7 @@ its aligned flag reads 0 from that cycle.
 Every input frame of an aligned lane leaves whole in exactly one output frame.
 When a lane becomes aligned, its first complete frame goes into the first
 output frame that starts at least 40 cycles after the frame has left the lane.
+The frame whose header completes the 16 is the lane's first complete frame.
 A data frame has left when its last word leaves for the frame stores, which
 write it three cycles later. A configuration frame has left when its last slot
 has been received. Because the words of a data frame can wait up to one round
@@ -169,9 +176,9 @@ that carried the frame before it.
 A lane that runs off the system frame rate by more than that margin slips by
 whole frames, never by part of one, and counts each slip. When the frame due
 at an output frame start has not wholly left the lane, the lane's previous
-frame is shown again. When a frame begins while two earlier frames of the
-lane still wait to be shown, or when one of its words finds the lane's FIFO
-full, that frame is dropped.
+frame is shown again. When a lane takes slot 31 of a frame while two earlier
+frames of the lane still wait to be shown, or when one of its words finds the
+lane's FIFO full, that frame is dropped.
 
 When a lane loses alignment its waiting frames and words are discarded, its
 slots are sent as 0 from the next output frame on, and no slip is counted.
@@ -300,7 +307,8 @@ meets other requests, the outcome is given in Section 13.
 ===========
 
 The registers are written by ``REG_WRITE`` and reset as listed. A write to
-another address has no effect.
+another address has no effect. Data bits above a register's width are
+ignored.
 
 =======  ================  =====  =======  =================================================
 Address  Name              Bits   Reset    Function
@@ -381,8 +389,8 @@ Slots             Content
 In ``bist`` mode the chip tests all 12 memories through their test ports once
 the reset ends, with a March C- algorithm (writes and reads of all-0 and all-1
 words, up and down the address space). The frame stores are written on port A
-and read on port B and port A. ``tx_data[0]`` rises at the 3,850th edge after
-the reset ends, and at the same edge ``tx_data[1]`` goes high if any read
+and read on port B and port A. ``tx_data[0]`` rises at edge *h* + 3,852
+(Section 11), and at the same edge ``tx_data[1]`` goes high if any read
 differed. Both hold until the next reset, and a reset during the test restarts
 it. Every other output stays at 0, and ``rx_data`` is ignored.
 
@@ -391,33 +399,34 @@ it. Every other output stays at 0, and ``rx_data`` is ignored.
 
 ``rst_n`` is sampled on every rising edge of the registers' clock, which is
 ``core_clk`` in ``func`` and ``bist`` and ``test_clk`` in ``capture``, by one
-register at its pad, and passed through two further register stages. The
-logic is in reset from the third edge after ``rst_n`` is first sampled low
-until the third edge after it is first sampled high, so it stays in reset for
-as many edges as ``rst_n`` was sampled low. Every unit enters and leaves reset
-at the same edge. In ``shift`` the reset registers shift with their chains and
+register at its pad, and passed through two further register stages. Edge *l*
+is the first edge at which that register samples ``rst_n`` low, and edge *h*
+the first after it at which it samples ``rst_n`` high. The logic is in reset
+at edges *l* + 3 to *h* + 2, at which its registers take their reset values,
+so it stays in reset for as many edges as ``rst_n`` was sampled low. It runs
+normally from edge *h* + 3. Every unit enters and leaves reset at the same
+edge. In ``shift`` the reset registers shift with their chains and
 ``rst_n`` has no effect.
 
 While the logic is in reset no port accepts a transfer. No input bit is
 decided, so no frame and no configuration packet is received, and every output
-is at the idle level 0. Reset clears every lane's lock, FIFO, hand-off queue,
-counters and lost-alignment flag, discards the executing and the waiting configuration packet and
-any status frame not yet sent, sets the registers to their reset values, makes
-the map invalid and sets the active bank to 0. A macro access that was
-registered before the first edge of the reset completes at that edge, and
-none starts after it. The revision ID of status page 0 is held in no register,
-so no reset changes it.
+is at the idle level 0 from edge *l* + 3. Reset clears every lane's lock,
+FIFO, hand-off queue, counters and lost-alignment flag, discards the executing
+and the waiting configuration packet and any status frame not yet sent, sets
+the registers to their reset values, makes the map invalid and sets the active
+bank to 0. A macro access registered at edge *l* + 2 still completes at edge
+*l* + 3, and no later one starts. The revision ID of status page 0 is held in
+no register, so no reset changes it.
 
-After a reset in ``func`` mode the following holds, counting edges from the
-one at which the reset ends:
+After a reset in ``func`` mode the following holds:
 
-* The clearing of both connection-memory banks starts at once and takes about
-  342 cycles (Section 5.2).
-* The first output frame starts at the eighth edge, with the free-running
-  timing, so header bit 7 reaches ``tx_data[0]`` at the eleventh edge after
-  ``rst_n`` is first sampled high.
-* Every lane searches for lock afresh, and an input bit that arrives in the
-  first cycle is received normally. Lane 0 needs 16 headers to align again, so
+* The clearing of both connection-memory banks starts at edge *h* + 3 and
+  takes about 342 cycles (Section 5.2).
+* The first output frame has the free-running timing. Its header bit 7 is on
+  ``tx_data[0]`` from edge *h* + 10, so cycle *h* + 10 is its cycle 0
+  (Section 13).
+* Every lane searches for lock afresh, and an input bit that arrives in cycle
+  *h* + 2 is received normally. Lane 0 needs 16 headers to align again, so
   no packet can act before the clearing has ended.
 
 In ``bist`` mode the functional logic stays in reset for as long as the mode
@@ -560,9 +569,12 @@ frame, the value of ``STATUS_PAGE`` included. The outcomes below follow.
 13.4 Counters
 -------------
 
-``COUNT_CLEAR`` and a counted event can fall in the same cycle. A packet
-counter then reads 1 afterwards, since the clear acts first. A lane's slip or
-header-error counter then reads 0, and the event is lost.
+A ``COUNT_CLEAR`` clears the lane counters in cycle *E* + 4 of its packet. A
+header error whose sequence bit is taken in that cycle, or a slip counted in
+it, is lost. A slip is counted in the start cycle of the output frame that
+shows a frame again, or in the cycle in which the lane takes slot 31 of a
+frame that it drops. The packet counters are cleared in the same cycle, and
+one that counts a packet in it reads 1 afterwards, since the clear acts first.
 
 13.5 Lost-alignment flags
 -------------------------
@@ -591,8 +603,8 @@ counters as they are. The outcomes below hold for either bit.
 * A lane that is still not aligned when the clear acts reads 0 until it
   aligns and is lost again.
 * A lane that is aligned when a reset starts sets no flag, and every flag
-  reads 0 from the first edge of the reset until the lane has aligned and
-  lost alignment after the reset ends. A ``STATUS`` in the first frame after
+  reads 0 from edge *l* + 3 (Section 11) until the lane has aligned and
+  lost alignment after the reset. A ``STATUS`` in the first frame after
   a reset therefore shows every flag at 0.
 
 13.6 Reset and traffic
@@ -613,11 +625,11 @@ the mode while it holds the logic in reset and releases only the side that
 the mode uses. In ``func`` the self-test logic stays in reset with
 ``BIST_EN`` low. In ``bist`` the functional logic stays in reset, so
 ``rx_data`` is ignored and no frame, packet or status frame is taken or sent.
-``BIST_EN`` rises at the first edge after the reset ends, and the macros see
-the first test access five edges later. At a reset every test enable falls at
-the first edge of the reset, and ``BIST_EN`` falls at the same edge if they
-were already low, or else at the next one. The macros therefore see no access
-in the cycle before or after a change of ``BIST_EN``.
+``BIST_EN`` rises at edge *h* + 3, and the macros see the first test access at
+edge *h* + 8 (Section 11). At a reset every test enable falls at edge *l* + 3,
+and ``BIST_EN`` falls at the same edge if they were already low, or else at
+edge *l* + 4. The macros therefore see no access in the cycle before or after
+a change of ``BIST_EN``.
 
 In ``capture`` and ``shift`` every macro enable and ``BIST_EN`` are held low.
 ``scan_en`` has no effect outside ``test_mode`` 10. A change of ``test_mode``

@@ -39,8 +39,10 @@ Phase picker           24      4-sample window and a 3-bit count to the next
                                decision, majority decision over the window, early and late
                                from the window halves, dead band. Decisions are
                                3, 4 or 5 cycles apart, so a phase wrap neither
-                               drops nor repeats a bit. Decision and phase
-                               update close in one cycle
+                               drops nor repeats a bit while the sender is
+                               within 1,800 ppm of the nominal rate, whatever
+                               the data. Decision and phase update close in one
+                               cycle
 Frame aligner          24      Header search, PRBS7 sequence check and frame
                                lock, slot counter, 32-bit deserializer, idle
                                bits, slip and header-error counters
@@ -312,11 +314,11 @@ given in the Phenakite-CDR integration notes, Section 4.2.
 ``rst_n`` is a synchronous, active-low reset. One register at its pad samples
 it on every edge of the registers' clock, and two further register stages fan
 it out as the reset tree, with one output register for each lane, each output
-group, the control units and the memory self-test. The logic is in reset from
-the third edge after ``rst_n`` is first sampled low until the third edge after
-it is first sampled high, and every unit enters and leaves reset at the same
-edge. The reset tree samples the mode only while it holds reset, and it
-releases only the side that the mode uses.
+group, the control units and the memory self-test. With edge *l* the first
+edge that samples ``rst_n`` low and edge *h* the first after it that samples
+``rst_n`` high, the logic is in reset at edges *l* + 3 to *h* + 2, and every
+unit enters and leaves reset at the same edge. The reset tree samples the mode
+only while it holds reset, and it releases only the side that the mode uses.
 
 A reset of each clock domain does what is listed below.
 
@@ -351,10 +353,10 @@ core logic is in reset no input bit is decided, so no frame and no
 configuration packet on lane 0 is received, no status frame is sent and every
 output is at the idle level 0. Lane 0 and the configuration unit leave reset
 at the same edge, and lane 0 then needs 16 headers to align, so the first
-packet after a reset always finds the clearing done. A macro access already
-registered at the first edge of the reset completes at that edge, and none
-starts after it. The cycle-level outcome is given in the Phenakite-CDR
-interface specification, Sections 11 and 13.
+packet after a reset always finds the clearing done. A macro access
+registered at edge *l* + 2 still completes at edge *l* + 3, and no later one
+starts. The cycle-level outcome is given in the Phenakite-CDR interface
+specification, Sections 11 and 13.
 
 7.4 Memory test enable
 ----------------------
@@ -1707,7 +1709,7 @@ stage to match. Counting from the edge *T* at which the sequencer leaves the
 march, the last read's result reaches ``fail`` at *T* + 4, one edge later than
 today, and the sequencer loads ``done`` and its ``fail`` at *T* + 6 after its
 five drain cycles. The drain absorbs the added stage, so the result still
-appears at the 3,850th edge.
+appears at edge *h* + 3,852 (Section 7.3).
 
 The configuration unit accepts a packet at cycle *E* + 2 through a path from
 the CRC register, its zero compare and the acceptance into the load enables of
@@ -1740,11 +1742,10 @@ section
 7.2         Acceptance at *E* + 2. Busy for 1 cycle (``REG_WRITE``,         Kept, CRC check registered
             ``STATUS``), 1 + up to 6 (``MAP_ENTRY``), about 171             ahead
             (``MAP_FILL``), and to the copy's end in cycle 541 (``SWAP``)
-10          ``tx_data[0]`` rises at the 3,850th edge after the reset ends   Kept, the drain absorbs the
+10          ``tx_data[0]`` rises at edge *h* + 3,852                        Kept, the drain absorbs the
                                                                             compare stage
-11          In reset from the third edge after ``rst_n`` is sampled low to  Kept
-            the third after it is sampled high. First output frame at the
-            eighth edge, header bit 7 on ``tx_data[0]`` at the eleventh,
+11          In reset at edges *l* + 3 to *h* + 2. Header bit 7 of the       Kept
+            first output frame on ``tx_data[0]`` from edge *h* + 10,
             clearing in about 342 cycles
 13          A packet counted and executing from *E* + 3                     Kept
 13.1        Slot read in cycle 27 + 4 *s*, copy write in 29 + 4 *s* and     Kept, the copy reads the
@@ -1760,8 +1761,8 @@ section
             discarded
 13.5        Loss in *E* + *n* + 1, a clear acting from *E* + 5, and a loss  Kept
             from *E* + 4 on surviving the clear
-13.7        ``BIST_EN`` rises at the first edge after the reset ends, and   Kept, sequencer pattern
-            the first test access comes five edges later                    registers unchanged
+13.7        ``BIST_EN`` rises at edge *h* + 3, and the first test access    Kept, sequencer pattern
+            comes at edge *h* + 8                                           registers unchanged
 ==========  ==============================================================  ==============================
 
 18.4 Long paths
