@@ -223,11 +223,26 @@ idle bits.
 
 The output frame timer follows a reference lane. The reference is the lane
 named by the ``REF_LANE`` register while that lane is aligned. Otherwise it is
-the lowest-numbered aligned lane. Whenever the reference changes, including
-the first time a lane aligns, the timer takes the present distance from the
-reference lane's frame start to its own as the offset to hold. It then picks 1,
-2 or 3 idle bits for each output frame so as to hold that offset within one
-bit. With no aligned lane it sends 2 idle bits.
+the lowest-numbered aligned lane. The timer holds an offset, the distance from
+each frame start of the reference to the next output frame start. It picks 1,
+2 or 3 idle bits for each output frame, 47 cycles before that frame starts, so
+that the distance stays within 2 cycles of the offset. When the reference's
+frame start moves by a bit after that decision, the output frame in progress
+cannot follow it, and its distance may be off by up to 6 cycles. The next
+output frame is back within 2 cycles. With no aligned lane the timer sends 2
+idle bits.
+
+Each aligned lane keeps its distance to the output frames, modulo 24 cycles,
+from its first frame start after it becomes aligned. The timer then replaces
+the kept distances, one lane at a time, by each lane's mean over 64 of its
+frames, which cancels the wander of its idle bits. Whenever the reference
+changes, the timer takes as its new offset the new reference's kept distance,
+at the value within 12 cycles of its present distance. A lane that has shown
+no frame start since it became aligned, as at the first alignment after reset,
+is taken at its present distance. The output frames therefore stay at the
+phase against which the lanes were measured, however often the reference
+changes, and move from it only by the reference's own wander and the 2 cycles
+above. A lane that loses alignment loses its kept distance.
 
 Because every lane's sender holds the system frame period, every input frame
 of every lane then leaves in the output frame chosen by the rule of Section

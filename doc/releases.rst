@@ -601,14 +601,9 @@ The weaknesses below are written down and not fixed in release 2.1.
 - The testbench places a loss of alignment at cycle E + 3 or E + 4 of a
   lane by its own reading of when a lane takes its sequence bit, which the
   interface specification leaves open (test plan, Section 8).
-- Reading the RTL for the interface specification raised two points that
-  no test settles. A counter clear in the same cycle as a counted event
-  keeps the event in the packet counters and loses it in the lane
-  counters, as the interface specification now states (Section 13.4). A
-  STATUS reply can go out one configuration frame late, or not at all, if
-  lane 0 drifts past its hand-off margin while another lane is the
-  reference, because the status queue is then popped before the push. The
-  specification assumes lane 0 within its margin.
+- A counter clear in the same cycle as a counted event keeps the event in
+  the packet counters and loses it in the lane counters, as the interface
+  specification states (Section 13.4). No test settles it.
 - The routed repair routes every signal net again in each round, because
   the router cannot read back its own pin-access jogs at the macro pins
   (DRT-1010). Two rounds took 41 minutes at eight cores in route-19.

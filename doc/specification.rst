@@ -112,12 +112,23 @@ output's average frame rate and differ from it only in phase, by any amount.
 
 The output frame timer follows a reference lane. The reference is the lane
 named by ``REF_LANE`` (0 after reset) while that lane is aligned, and
-otherwise the lowest-numbered aligned lane. Whenever the reference changes,
-including the first alignment after reset, the timer takes the present
-distance from the reference's frame start to its own as the offset to hold,
-so the output frames do not jump. It then picks the idle count of each output
-frame to hold that offset within half a bit. Only while no lane is aligned
-does it free-run with two idle bits.
+otherwise the lowest-numbered aligned lane. The timer picks the idle count of
+each output frame to hold the distance from the reference's frame start to the
+next output frame start within 2 cycles of an offset (interface
+specification, Section 6). Only while no lane is aligned does it free-run with
+two idle bits.
+
+A change of reference must not move the output frames. Every sender wanders by
+up to a bit around its mean phase as it inserts idle bits, so an offset taken
+from one frame start of the new reference would carry that wander, and a run
+of changes would add it up until healthy lanes slip. The output timer
+therefore keeps, for every aligned lane, its distance to the output frames
+modulo 24 cycles (552 is a multiple of 24). The distance is first taken at the
+lane's first frame start after it aligns, then replaced by the lane's mean over
+64 of its frames, by one averager that visits the lanes in turn. A new
+reference's offset is its kept distance, read as the value within 12 cycles of
+its present distance. This takes 24 registers of 7 bits and one averager of
+about 40 registers.
 
 The reference is not tied to one lane. With lane 0 lost, a timer free-running
 200 ppm away from the senders would make each healthy lane slip once per frame

@@ -46,8 +46,8 @@ below apply to every run, in every mode that the run uses.
 =====================================  ==============================================  ===========
 Check                                  Rule                                            Items
 =====================================  ==============================================  ===========
-Reset window                           Every output is 0 from the fourth edge after    I11, S7.3
-                                       ``rst_n`` falls to the third after it rises
+Reset window                           Every output is 0 from edge *l* + 3 to *h* + 2  I11, S7.3
+                                       (edges as interface Section 11 names them)
 Line format                            Sync field, type, PRBS7 sequence bit, 1 to 3    I3.1, I3.2
                                        idle bits, no change inside a bit
 Lane offset                            Output lane *j* starts each frame *j* mod 4     I3.3
@@ -67,8 +67,7 @@ Revision ID                            Slots 80 to 87 of page 0 at 0x30, 88 to 9
                                        0x00, 96 to 127 at 0, and the first page 0      I13.3
                                        after each reset checked on its own
 First header                           Header bit 7 of the first output frame after    I11
-                                       each reset on ``tx_data[0]`` at the eleventh
-                                       edge after ``rst_n`` is first sampled high
+                                       each reset on ``tx_data[0]`` at edge *h* + 10
 Output timer                           Output frames hold their distance to the        I6, S3.2
                                        reference lane within six cycles, and send 2
                                        idle bits while no lane can be aligned
@@ -258,7 +257,7 @@ Flags cleared one cycle late               ``test=status``: the loss in *E* + 4 
 =============
 
 The reset tests assert ``rst_n`` while frames and packets are in flight and
-start traffic in the first cycle after the reset ends, in ``func`` and in
+start traffic in cycle *h* + 2, in ``func`` and in
 ``bist`` mode. The expected outcome is taken from Sections 5.2, 7.2 and 11
 of the interface specification. The reference model resets its packet
 state at each reset, so counters, registers and both banks start again from
@@ -306,17 +305,14 @@ after its return from ``bist`` to ``func`` mode in step 5. Every other page
 0 of every run is checked for the same slots by the rule of Section 2.
 
 After every reset in ``func`` or ``capture`` mode, header bit 7 of the first
-output frame must reach ``tx_data[0]`` at the eleventh edge after ``rst_n``
-is first sampled high, counted with that edge as the first (I11). Every run
-checks it after each of its resets. A changed copy of the RTL with one more
-output register (Section 9.3) sends that bit at the twelfth edge and fails
-all twelve runs.
+output frame must reach ``tx_data[0]`` at edge *h* + 10, where edge *h* is
+the first to sample ``rst_n`` high (I11). Every run checks it after each of
+its resets. A changed copy of the RTL with one more output register (Section
+9.3) sends that bit at edge *h* + 11 and fails all twelve runs.
 
 ``test=bist`` moves from ``func`` to ``bist`` mode and back, always under
 reset. Its steps are listed below. After every reset ``tx_data[0]`` must
-rise exactly at the 3,850th edge after the reset ends (I10), where the reset
-ends at the third rising edge after the falling edge at which the bench
-raises ``rst_n``, as in the reset window of Section 2. ``tx_data[1]`` must be
+rise exactly at edge *h* + 3,852 (I10). ``tx_data[1]`` must be
 0 at that edge and after it, and every other output must stay at 0. The
 bounds of 2,560 cycles, since March C- makes ten accesses to every one of the
 256 words of a single-port connection memory, and 20,000 cycles are checked
@@ -624,17 +620,9 @@ No run fails on the present RTL, and the weaknesses below are known.
   with a spare tie beside it (I9).
 * No memory fault can be put in at the ports, so ``tx_data[1]`` is checked
   only at 0, and its rise at the edge of ``tx_data[0]`` is never seen.
-* Interface specification Section 11 counts the third and the eleventh
-  edge after ``rst_n`` is first sampled high with the sampling edge as the
-  first, which puts the first output header where the bench sees it.
-  Section 10 counts the 3,850th edge after the reset ends without the edge
-  at which it ends. The bench reads both in that way (Sections 2 and 4). A
-  design that counted the sampling edge out would end its self-test one
-  edge later and fail ``test=bist``, and would send its first header one
-  edge later and fail every run.
 * After a reset the map is invalid until the first swap, which needs lane 0
   aligned, so the first frame of a lane that aligns after a reset is never
-  seen at an output. The bit in the first cycle after the reset is therefore
+  seen at an output. The bit in cycle *h* + 2 is therefore
   checked only through the alignment window of about five frames, and a lost
   bit that delays lock by one frame would pass.
 * The interface specification does not say whether a frame "begins" at its
@@ -705,12 +693,10 @@ Frame length                552 cycles (``FRAME_CYCLES``), 548 to 556     I3.1, 
                             with 1 to 3 idle bits
 Output bits                 One every 4 cycles, lane *j* (*j* mod 4)      I3.3
                             cycles after lane 4 (*j* div 4)
-Reset window                Outputs 0 from the fourth edge after          I11
-                            ``rst_n`` falls to the third after it rises
-First header                Eleventh edge after ``rst_n`` is first        I11
-                            sampled high (``FIRST_HEADER_EDGE``)
-Self-test result            3,850th edge after the reset ends             I10
-                            (``BIST_DONE_EDGE``)
+Reset window                Outputs 0 from edge *l* + 3 to *h* + 2,       I11
+                            *l* the first edge to sample ``rst_n`` low
+First header                Edge *h* + 10 (``FIRST_HEADER_EDGE``)        I11
+Self-test result            Edge *h* + 3,852 (``BIST_DONE_EDGE``)        I10
 Self-test bounds            2,560 to 20,000 cycles, checked before the    Bench allowance
                             exact edge
 Bit taken, alignment lost   Cycle *W* + 3 (``TAKE_CYCLES``), loss in *W*  I4.2, I13.5
@@ -776,9 +762,10 @@ specification requires. These two rest on more than it gives.
 
 * The output timer is held to 6 cycles from the distance seen at the third
   steady frame, because the bench cannot see the offset that the timer
-  holds. I6 lets the distance move one bit either side of that offset, so a
-  timer that used the whole of I6's band could fail this check. The present
-  timer holds half a bit (S3.2).
+  holds. I6 keeps the distance within 2 cycles of that offset, and within
+  6 in an output frame after a reference step, so two distances can differ
+  by up to 8 cycles and a timer that used the whole of I6's band could
+  fail this check.
 * The boundary of the hand-off is found at the pins in the first placement
   of ``test=skew`` and used again in the other two. I13.2 lets a word wait
   up to 24 cycles for the write arbiter, so the check relies on each lane
@@ -852,8 +839,8 @@ the checks stay as they are.
   leaves the lane, where I4.3 and I13.2 say three, and the first word after
   a bank release reaches port A in cycle 546, not 545. The hand-off margin
   counts from the word leaving the lane, so no port shows the difference.
-* (d) I11 fixes the first header at the eleventh edge, I10 the self-test
-  result at the 3,850th edge and I13.3 the status page at the start cycle
+* (d) I11 fixes the first header at edge *h* + 10, I10 the self-test
+  result at edge *h* + 3,852 and I13.3 the status page at the start cycle
   *S* seen at the pin. An output register adds an edge to each, so a design
   with (d) must start its output frames, end its self-test and take its
   status page one cycle earlier inside the chip.
