@@ -695,8 +695,8 @@ Output bits                 One every 4 cycles, lane *j* (*j* mod 4)      I3.3
                             cycles after lane 4 (*j* div 4)
 Reset window                Outputs 0 from edge *l* + 3 to *h* + 2,       I11
                             *l* the first edge to sample ``rst_n`` low
-First header                Edge *h* + 10 (``FIRST_HEADER_EDGE``)        I11
-Self-test result            Edge *h* + 3,852 (``BIST_DONE_EDGE``)        I10
+First header                Edge *h* + 10 (``FIRST_HEADER_EDGE``)         I11
+Self-test result            Edge *h* + 3,852 (``BIST_DONE_EDGE``)         I10
 Self-test bounds            2,560 to 20,000 cycles, checked before the    Bench allowance
                             exact edge
 Bit taken, alignment lost   Cycle *W* + 3 (``TAKE_CYCLES``), loss in *W*  I4.2, I13.5
