@@ -153,118 +153,183 @@ module output_timer (
   // replaces each lane's value, a lane at a time, by its mean over 64 of
   // its frames, which cancels the wander of its idle pattern. A new
   // reference's offset is its kept distance, taken within 12 cycles of the
-  // distance it shows now, so a change of reference returns the output
-  // frames to the phase the lanes were measured against instead of adding
-  // the new lane's wander to it. A lane with no kept distance is taken at
-  // its present distance. 552 is a multiple of 24, so the residues hold
-  // across the frame wrap.
+  // distance it shows, so a change of reference returns the output frames
+  // to the phase the lanes were measured against instead of adding the new
+  // lane's wander to it. A lane with no kept distance is taken at its
+  // present distance. 552 is a multiple of 24, so the residues hold across
+  // the frame wrap. Each distance is read one cycle after the lane's header
+  // flag, as the reference's is, from a residue counter that runs beside
+  // cycles_to_start.
   localparam int MeanFrames = 64;
 
-  logic             capture_pending;
-  logic [9:0]       count_next;
-  logic [4:0]       residue_next;
-  logic [23:0]      kept_valid;
-  logic [23:0]      kept_refined;
-  logic [23:0][4:0] kept_residue;
-  logic [9:0]       capture_distance;
-  logic signed [10:0] capture_step;
-  logic signed [10:0] capture_wide;
-  logic [4:0]       capture_residue;
-  logic [4:0]       capture_gap;
+  logic               capture_pending;
+  logic [9:0]         offset;
+  logic               shorten;
+  logic               lengthen;
+  logic [4:0]         residue;
+  logic [23:0]        header_late;
+  logic [23:0]        kept_valid;
+  logic [23:0]        kept_refined;
+  logic [23:0][4:0]   kept_residue;
+  logic               adjust_pending;
+  logic [4:0]         capture_gap;
+  logic signed [10:0] adjusted;
 
   function automatic logic [4:0] residue_24(input logic [9:0] value);
-    logic [6:0] eights;
+    logic [2:0] even;
+    logic [2:0] odd;
     logic [1:0] thirds;
-    eights = value[9:3];
-    thirds = 2'(eights % 7'd3);
+    even = 3'(value[3]) + 3'(value[5]) + 3'(value[7]) + 3'(value[9]);
+    odd  = 3'(value[4]) + 3'(value[6]) + 3'(value[8]);
+    case (4'(even) - 4'(odd))
+      4'd0, 4'd3, 4'hd: thirds = 2'd0;
+      4'd1, 4'd4, 4'he: thirds = 2'd1;
+      default:          thirds = 2'd2;
+    endcase
     residue_24 = {thirds, value[2:0]};
   endfunction
 
-  assign residue_next = residue_24(count_next);
+  function automatic logic [4:0] residue_step(input logic [4:0] value, input logic signed [3:0] step);
+    logic signed [6:0] sum;
+    sum = signed'({2'b0, value}) + 7'(step);
+    if (sum < 7'sd0)
+      residue_step = 5'(sum + 7'sd24);
+    else if (sum >= 7'sd24)
+      residue_step = 5'(sum - 7'sd24);
+    else
+      residue_step = 5'(sum);
+  endfunction
 
-  // Kept distance of the lane now followed, within 12 cycles of the
-  // distance it shows
-  assign capture_residue = residue_24(cycles_to_start);
-  assign capture_gap     = (capture_residue >= kept_residue[tracked_lane]) ?
-                           capture_residue - kept_residue[tracked_lane] :
-                           capture_residue + 5'd24 - kept_residue[tracked_lane];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      residue     <= 5'(ResetCount);
+      header_late <= '0;
+    end
+    else begin
+      if (cycles_to_start == 10'd0)
+        residue <= residue_24(NominalCount);
+      else if (position == DecisionPosition && shorten)
+        residue <= residue_step(residue, -4'sd5);
+      else if (position == DecisionPosition && lengthen)
+        residue <= residue_step(residue, 4'sd3);
+      else
+        residue <= residue_step(residue, -4'sd1);
+      header_late <= lane_header_start;
+    end
+  end
+
+  // The present distance is captured first and moved to the kept one in
+  // the next cycle, before the reference's next header is measured.
+  always_ff @(posedge clk) begin
+    if (reset)
+      adjust_pending <= 1'b0;
+    else
+      adjust_pending <= reference_pulse && capture_pending && kept_valid[tracked_lane];
+    if (residue >= kept_residue[tracked_lane])
+      capture_gap <= residue - kept_residue[tracked_lane];
+    else
+      capture_gap <= residue + 5'd24 - kept_residue[tracked_lane];
+  end
 
   always_comb begin
-    capture_step = (capture_gap >= 5'd12) ? 11'(capture_gap) - 11'sd24 : 11'(capture_gap);
-    capture_wide = signed'({1'b0, cycles_to_start}) - capture_step;
-    if (capture_wide < 11'sd0)
-      capture_wide = capture_wide + NominalFrame;
-    else if (capture_wide >= NominalFrame)
-      capture_wide = capture_wide - NominalFrame;
-
-    if (tracked_lane < 5'd24 && kept_valid[tracked_lane])
-      capture_distance = 10'(capture_wide);
-    else
-      capture_distance = cycles_to_start;
+    adjusted = signed'({1'b0, offset}) - ((capture_gap >= 5'd12) ? 11'(capture_gap) - 11'sd24 : 11'(capture_gap));
+    if (adjusted < 11'sd0)
+      adjusted = adjusted + NominalFrame;
+    else if (adjusted >= NominalFrame)
+      adjusted = adjusted - NominalFrame;
   end
 
   // Averager, one lane at a time
   logic [4:0]         average_lane;
   logic               average_busy;
+  logic               average_pulse;
   logic [5:0]         average_count;
   logic [9:0]         average_first;
   logic signed [15:0] average_sum;
   logic signed [10:0] average_step;
-  logic signed [15:0] average_total;
-  logic signed [10:0] average_mean;
-  logic               average_pulse;
   logic               average_done;
+  logic               mean_ready;
+  logic signed [10:0] mean_wide;
+  logic [9:0]         mean_distance;
+  logic               refine_ready;
+  logic [4:0]         refine_lane;
+  logic [4:0]         mean_lane;
+  logic               fresh_capture;
 
   // A reference taken at its present distance can move the output frames,
   // so the lane being averaged starts again.
-  logic fresh_capture;
-
   assign fresh_capture = reference_pulse && capture_pending && !kept_valid[tracked_lane];
-  assign average_pulse = average_busy && lane_header_start[average_lane];
-  assign average_done  = average_pulse && average_count == 6'(MeanFrames - 1);
 
   always_comb begin
-    average_step = signed'({1'b0, count_next}) - signed'({1'b0, average_first});
+    average_step = signed'({1'b0, cycles_to_start}) - signed'({1'b0, average_first});
     if (average_step > HalfFrame)
       average_step = average_step - NominalFrame;
     else if (average_step < -HalfFrame)
       average_step = average_step + NominalFrame;
-
-    average_total = average_sum + 16'(average_step);
-    average_mean  = signed'({1'b0, average_first}) + 11'((average_total + 16'sd32) >>> 6);
-    if (average_mean < 11'sd0)
-      average_mean = average_mean + NominalFrame;
-    else if (average_mean >= NominalFrame)
-      average_mean = average_mean - NominalFrame;
   end
+
+  assign average_done = average_pulse && average_count == 6'(MeanFrames - 1);
 
   always_ff @(posedge clk) begin
     if (reset || !any_aligned) begin
       average_lane  <= '0;
       average_busy  <= 1'b0;
+      average_pulse <= 1'b0;
       average_count <= '0;
     end
     else if (!average_busy) begin
       average_busy  <= kept_valid[average_lane] && !kept_refined[average_lane];
+      average_pulse <= 1'b0;
       average_count <= '0;
       if (!(kept_valid[average_lane] && !kept_refined[average_lane]))
         average_lane <= (average_lane == 5'd23) ? 5'd0 : average_lane + 5'd1;
     end
     else if (!lane_aligned[average_lane] || fresh_capture || average_done) begin
-      average_busy <= 1'b0;
+      average_busy  <= 1'b0;
+      average_pulse <= 1'b0;
+      if (average_done)
+        average_lane <= (average_lane == 5'd23) ? 5'd0 : average_lane + 5'd1;
     end
-    else if (average_pulse) begin
-      average_count <= average_count + 6'd1;
+    else begin
+      average_pulse <= lane_header_start[average_lane];
+      if (average_pulse)
+        average_count <= average_count + 6'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (average_pulse && average_count == 6'd0) begin
-      average_first <= count_next;
+      average_first <= cycles_to_start;
       average_sum   <= '0;
     end
     else if (average_pulse) begin
-      average_sum <= average_total;
+      average_sum <= average_sum + 16'(average_step);
+    end
+  end
+
+  // Mean of the finished sum, then its residue
+  always_comb begin
+    mean_wide = signed'({1'b0, average_first}) + 11'((average_sum + 16'sd32) >>> 6);
+    if (mean_wide < 11'sd0)
+      mean_wide = mean_wide + NominalFrame;
+    else if (mean_wide >= NominalFrame)
+      mean_wide = mean_wide - NominalFrame;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !any_aligned) begin
+      mean_ready   <= 1'b0;
+      refine_ready <= 1'b0;
+    end
+    else begin
+      mean_ready   <= average_done && lane_aligned[average_lane] && !fresh_capture;
+      refine_ready <= mean_ready && !fresh_capture;
+    end
+    if (average_done)
+      mean_lane <= average_lane;
+    if (mean_ready) begin
+      mean_distance <= 10'(mean_wide);
+      refine_lane   <= mean_lane;
     end
   end
 
@@ -274,13 +339,13 @@ module output_timer (
         kept_valid[c]   <= 1'b0;
         kept_refined[c] <= 1'b0;
       end
-      else if (!kept_valid[c] && lane_header_start[c]) begin
+      else if (!kept_valid[c] && header_late[c]) begin
         kept_valid[c]   <= 1'b1;
-        kept_residue[c] <= residue_next;
+        kept_residue[c] <= residue;
       end
-      else if (average_done && average_lane == 5'(c) && !fresh_capture) begin
+      else if (refine_ready && refine_lane == 5'(c) && kept_valid[c]) begin
         kept_refined[c] <= 1'b1;
-        kept_residue[c] <= residue_24(10'(average_mean));
+        kept_residue[c] <= residue_24(mean_distance);
       end
     end
   end
@@ -295,7 +360,6 @@ module output_timer (
   // under the frame length counted at the time, and of every later one
   // while the nominal length is kept.
   logic                tracking;
-  logic [9:0]          offset;
   logic                measure_first;
   logic                measure_second;
   logic                near_first;
@@ -322,7 +386,9 @@ module output_timer (
 
   always_ff @(posedge clk) begin
     if (reference_pulse && capture_pending)
-      offset <= capture_distance;
+      offset <= cycles_to_start;
+    else if (adjust_pending)
+      offset <= 10'(adjusted);
   end
 
   always_ff @(posedge clk) begin
@@ -375,8 +441,6 @@ module output_timer (
   logic signed [10:0] adjust_made;
   logic               drift_late;
   logic               drift_known;
-  logic               shorten;
-  logic               lengthen;
 
   assign base     = measure_second ? measured : lateness;
   assign shorten  = tracking && (base > HalfBit || (base == HalfBit && (drift_late || !drift_known)));
@@ -424,17 +488,6 @@ module output_timer (
   // Frame counters
   // ------------------------------------------------------------------
 
-  always_comb begin
-    if (cycles_to_start == 10'd0)
-      count_next = NominalCount;
-    else if (position == DecisionPosition && shorten)
-      count_next = cycles_to_start - 10'd5;
-    else if (position == DecisionPosition && lengthen)
-      count_next = cycles_to_start + 10'd3;
-    else
-      count_next = cycles_to_start - 10'd1;
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       cycles_to_start <= ResetCount;
@@ -442,7 +495,14 @@ module output_timer (
       reads_done      <= 1'b1;
     end
     else begin
-      cycles_to_start <= count_next;
+      if (cycles_to_start == 10'd0)
+        cycles_to_start <= NominalCount;
+      else if (position == DecisionPosition && shorten)
+        cycles_to_start <= cycles_to_start - 10'd5;
+      else if (position == DecisionPosition && lengthen)
+        cycles_to_start <= cycles_to_start + 10'd3;
+      else
+        cycles_to_start <= cycles_to_start - 10'd1;
 
       if (cycles_to_start == 10'd1)
         position <= '0;
