@@ -90,16 +90,18 @@ test: ci
 # The function checks and the flow run side by side: mutants and coverage
 # on 6 cores, the flow on NUM_CORES (8 in CI)
 CI_FUNCTION := model-test bench mutants coverage check-read-enable check-fault-read-enable
-CI_FLOW     := place early check-floorplan check-floorplan-fault path-classes path-classes-fault
+CI_FLOW     := place early check-floorplan check-floorplan-fault path-classes path-classes-fault \
+               check-scan-enable check-fault-scan-enable
 
 ci-function:
 	$(MAKE) -j1 $(CI_FUNCTION) JOBS=6
 
 # The flow places at the 150 MHz grade's constraints, as release 3.0 does.
 # The path classes take every endpoint within 1 ns, so that the failure
-# demonstration always has one to damage.
+# demonstration always has one to damage. The scan enable check reads the
+# placed database.
 ci-flow:
-	$(MAKE) -j1 $(CI_FLOW) SPEED_GRADE=150 PATH_CLASS_MARGIN=1.0
+	$(MAKE) -j1 $(CI_FLOW) SPEED_GRADE=150 PATH_CLASS_MARGIN=1.0 CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow

@@ -22,8 +22,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan inputs
 # ------------------------------------------------------------------
 
-# The data pads carry the scan inputs. scan_en keeps its pad budget here,
-# although both scan modes hold it by case analysis.
+# The data pads carry the scan inputs. The budget of scan_en is timed in
+# capture, since shift holds it high by case analysis.
 set_input_delay 8.0 -clock test_clk [get_ports rx_data*]
 set_input_delay 8.0 -clock test_clk [get_ports scan_en]
 

@@ -10,16 +10,17 @@ CHECK_WORK     ?= build/checks
 CHECK_FAULTS   := $(CHECK_WORK)/faults
 CHECK_SCRIPTS  := scripts
 CHECK_RTL      ?= rtl
+CHECK_CONFIG   ?= signoff/phenakite$(if $(filter 150,$(SPEED_GRADE)),_150).toml
 
 .PHONY: checks check-scan-shift check-four-state check-hold-share check-chain-balance \
         check-clock-skew check-utilization check-ir-shift check-top-layer check-spares spare-map \
         check-faults check-fault-scan-shift check-fault-four-state check-fault-hold-share \
         check-fault-chain-balance check-fault-clock-skew check-fault-utilization check-fault-ir-shift \
         check-fault-top-layer check-fault-spares check-fault-spare-plan check-fault-missing \
-        check-read-enable check-fault-read-enable
+        check-read-enable check-fault-read-enable check-scan-enable check-fault-scan-enable
 
 checks: check-four-state check-utilization check-chain-balance check-scan-shift \
-        check-hold-share check-clock-skew check-ir-shift check-top-layer check-spares
+        check-hold-share check-clock-skew check-ir-shift check-top-layer check-spares check-scan-enable
 
 # ------------------------------------------------------------------
 # Checks
@@ -45,7 +46,13 @@ check-chain-balance:
 	  --work $(CHECK_WORK)/chain_balance
 
 check-clock-skew:
-	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_skew.py --database $(CHECK_DATABASE) --work $(CHECK_WORK)/clock_skew
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_skew.py --database $(CHECK_DATABASE) --config $(CHECK_CONFIG) \
+	  --work $(CHECK_WORK)/clock_skew
+
+# Capture times scan_en to every scan flop and group gate enable
+check-scan-enable:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_enable.py --database $(CHECK_DATABASE) --config $(CHECK_CONFIG) \
+	  --work $(CHECK_WORK)/scan_enable
 
 check-ir-shift:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_shift.py --database $(CHECK_DATABASE) --work $(CHECK_WORK)/ir_shift
@@ -93,7 +100,7 @@ check-utilization:
 check-faults: check-fault-missing check-fault-four-state check-fault-utilization \
               check-fault-chain-balance check-fault-hold-share check-fault-clock-skew \
               check-fault-scan-shift check-fault-ir-shift check-fault-top-layer check-fault-spares \
-              $(if $(CHECK_SPARE_PLAN),check-fault-spare-plan)
+              check-fault-scan-enable $(if $(CHECK_SPARE_PLAN),check-fault-spare-plan)
 	@echo "check-faults: every check failed on its damaged input"
 
 # $(1) name, $(2) expected FAIL line (extended regular expression), $(3) command
@@ -108,6 +115,9 @@ endef
 
 DAMAGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/damage_copy.py
 
+# The clock skew check resolves the constraints of every mode before it
+# opens the database, so with either configuration it must reach the
+# missing database.
 check-fault-missing:
 	$(call expect_failure,missing_scan_shift,^FAIL scan_shift_sim: cannot run: missing input,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_shift_sim.py --database $(CHECK_FAULTS)/absent.odb --work $(CHECK_FAULTS)/absent)
@@ -119,8 +129,14 @@ check-fault-missing:
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_share.py --database $(CHECK_FAULTS)/absent.odb --work $(CHECK_FAULTS)/absent)
 	$(call expect_failure,missing_chain_balance,^FAIL chain_balance: cannot run: missing input,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/chain_balance.py --chains $(CHECK_FAULTS)/absent.json --work $(CHECK_FAULTS)/absent)
-	$(call expect_failure,missing_clock_skew,^FAIL clock_skew: cannot run: missing input,\
-	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_skew.py --database $(CHECK_FAULTS)/absent.odb --work $(CHECK_FAULTS)/absent)
+	$(call expect_failure,missing_clock_skew,^FAIL clock_skew: cannot run: missing input \S*/absent\.odb$$,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_skew.py --database $(CHECK_FAULTS)/absent.odb \
+	    --config signoff/phenakite.toml --work $(CHECK_FAULTS)/absent)
+	$(call expect_failure,missing_clock_skew_150,^FAIL clock_skew: cannot run: missing input \S*/absent\.odb$$,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_skew.py --database $(CHECK_FAULTS)/absent.odb \
+	    --config signoff/phenakite_150.toml --work $(CHECK_FAULTS)/absent)
+	$(call expect_failure,missing_scan_enable,^FAIL scan_enable: cannot run: missing input,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_enable.py --database $(CHECK_FAULTS)/absent.odb --work $(CHECK_FAULTS)/absent)
 	$(call expect_failure,missing_ir_shift,^FAIL ir_shift: cannot run: missing input,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_shift.py --database $(CHECK_FAULTS)/absent.odb --work $(CHECK_FAULTS)/absent)
 	$(call expect_failure,missing_spare_check,^FAIL spare_check: cannot run: missing input,\
@@ -177,10 +193,29 @@ check-fault-clock-skew:
 	$(DAMAGE) late-clock --database $(CHECK_DATABASE) --out $(CHECK_FAULTS)/late_clock.odb
 	$(call expect_failure,clock_skew,^FAIL clock_skew: .*core_clk slow skew [1-9][.0-9]* ns over 0.6 ns,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_skew.py --database $(CHECK_FAULTS)/late_clock.odb \
-	    --work $(CHECK_FAULTS)/clock_skew)
+	    --config $(CHECK_CONFIG) --work $(CHECK_FAULTS)/clock_skew)
 	@grep -qF "to latest $$(sed -n 's/^DELAYED //p' $(CHECK_FAULTS)/late_clock.odb.damage.log | tr -d '\\')/CLK" \
 	  $(CHECK_FAULTS)/clock_skew.txt || { echo "clock_skew: the latest register is not the delayed one"; exit 1; }
 	@echo "clock_skew: the delayed register ends the skew"
+
+# The capture list with scan_en held low, in a copy of the configuration.
+# No scan enable may be timed then.
+SCAN_ENABLE_FAULT := $(CHECK_FAULTS)/scan_enable
+
+check-fault-scan-enable:
+	rm -rf $(SCAN_ENABLE_FAULT)
+	mkdir -p $(SCAN_ENABLE_FAULT)
+	{ cat constraints/capture.sdc; echo 'set_case_analysis 0 [get_ports scan_en]'; } > $(SCAN_ENABLE_FAULT)/capture.sdc
+	sed 's|"constraints/capture.sdc"|"$(SCAN_ENABLE_FAULT)/capture.sdc"|' signoff/phenakite.common.toml \
+	  > $(SCAN_ENABLE_FAULT)/phenakite.common.toml
+	sed 's|signoff/phenakite.common.toml|$(SCAN_ENABLE_FAULT)/phenakite.common.toml|' $(CHECK_CONFIG) \
+	  > $(SCAN_ENABLE_FAULT)/config.toml
+	@grep -q '"$(SCAN_ENABLE_FAULT)/capture.sdc"' $(SCAN_ENABLE_FAULT)/phenakite.common.toml && \
+	  grep -q '"$(SCAN_ENABLE_FAULT)/phenakite.common.toml"' $(SCAN_ENABLE_FAULT)/config.toml || \
+	  { echo "scan_enable: the capture list found nothing to change"; exit 1; }
+	$(call expect_failure,scan_enable,^FAIL scan_enable: slow setup rise reaches 0 of [0-9]+ enables,\
+	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_enable.py --database $(CHECK_DATABASE) \
+	    --config $(SCAN_ENABLE_FAULT)/config.toml --work $(SCAN_ENABLE_FAULT)/work)
 
 # Chain 2 loses its last flop
 check-fault-scan-shift:

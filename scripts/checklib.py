@@ -3,12 +3,15 @@
 # ------------------------------------------------------------------
 
 import os
+import re
 import subprocess
 import sys
+import tomllib
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/phenakite/base")
 FINAL_DATABASE = os.path.join(RESULTS, "6_final.odb")
+CONFIG = os.path.join(ROOT, "signoff/phenakite.toml")
 CHAIN_MAP = os.path.join(RESULTS, "scan_chains.json")
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
 FRAME_STORE = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -36,6 +39,52 @@ def liberty(corner):
     files += [f"{KIT}/sg13g2_sram/lib/{macro}_{macros}.lib" for macro in (FRAME_STORE, CONN_MEMORY)]
     require(*files)
     return files
+
+
+# Sign-off configuration
+VARIABLE = re.compile(r"\$\{(\w+)\}|\$(\w+)")
+
+
+def expand(text, variables, open_names=()):
+    # Both shell forms, as sign-off replaces them. Unknown names stay, so
+    # that the file they leave is reported missing.
+    def replace(match):
+        name = match[1] or match[2]
+        if name in open_names:
+            raise CheckError(f"vars.{name} refers to itself")
+        return expand(str(variables[name]), variables, (*open_names, name)) if name in variables else match[0]
+
+    return VARIABLE.sub(replace, text)
+
+
+def read_config(path, modes, variables):
+    require(path)
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    for name, value in config.get("vars", {}).items():
+        variables.setdefault(name, value)
+    for entry in config.get("mode", []):
+        modes.setdefault(entry["name"], entry["sdc"])
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        read_config(os.path.join(ROOT, expand(name, variables)), modes, variables)
+
+
+def config_modes(path=CONFIG):
+    """Constraint files of every mode of a configuration, as sign-off resolves them"""
+    modes, variables = {}, {}
+    read_config(path, modes, variables)
+    if not modes:
+        raise CheckError(f"no mode in {path}")
+    variables = {name: os.environ[name] for name in ("PDK_ROOT", "FLOW_HOME") if name in os.environ} | variables
+    resolved = {}
+    for mode, files in modes.items():
+        resolved[mode] = [os.path.join(ROOT, expand(file, variables)) for file in files]
+        try:
+            require(*resolved[mode])
+        except CheckError as error:
+            raise CheckError(f"mode {mode}: {error}")
+    return resolved
 
 
 def run(command, log, timeout, cwd=None):

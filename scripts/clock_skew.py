@@ -6,15 +6,13 @@
 import argparse
 import os
 import re
-import tomllib
 
-from checklib import FINAL_DATABASE, KIT, ROOT, CheckError, main, openroad, require, tcl_list
+from checklib import CONFIG, FINAL_DATABASE, KIT, ROOT, CheckError, config_modes, main, openroad, require, tcl_list
 
 INSERTION_NS = 3.5
 SKEW_NS = 0.6
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
 RULES = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules")
-CONFIG = os.path.join(ROOT, "signoff/phenakite.toml")
 
 # ------------------------------------------------------------------
 # Timing set-up of sign-off
@@ -41,27 +39,6 @@ def liberty(corner):
              f"{KIT}/sg13g2_io/lib/sg13g2_io_{views['pads']}.lib"]
     files += [f"{KIT}/sg13g2_sram/lib/{macro}_{views['macros']}.lib"
               for macro in ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist")]
-    require(*files)
-    return files
-
-
-def config_modes(path):
-    """Modes of a sign-off configuration and of the files that it includes"""
-    require(path)
-    with open(path, "rb") as handle:
-        config = tomllib.load(handle)
-    modes = {entry["name"]: entry["sdc"] for entry in config.get("mode", [])}
-    included = config.get("include", [])
-    for name in [included] if isinstance(included, str) else included:
-        modes.update(config_modes(os.path.join(ROOT, name)))
-    return modes
-
-
-def mode_constraints(mode):
-    modes = config_modes(CONFIG)
-    if mode not in modes:
-        raise CheckError(f"mode {mode} is not in {CONFIG}")
-    files = [os.path.join(ROOT, path) for path in modes[mode]]
     require(*files)
     return files
 
@@ -205,12 +182,12 @@ puts "SOURCE [get_property [get_pins u_pad_%(clock)s/pad] arrival_max_rise]"
 LINE = re.compile(r"ARRIVAL (\d|none) (flop|macro) ([-\d.eE+]+) ([-\d.eE+]+) (\S+)")
 
 
-def measure(args, clock, corner, spef):
+def measure(args, modes, clock, corner, spef):
     stem = f"clock_skew_{clock}_{corner}"
     text = openroad(SCRIPT % {"libs": tcl_list(liberty(corner)), "database": os.path.abspath(args.database),
                               "platform": PLATFORM, "root": ROOT, "mode": MODES[clock], "role": corner,
                               "corner": CORNERS[corner]["cells"],
-                              "clock": clock, "sdc": tcl_list(mode_constraints(MODES[clock])), "spef": spef},
+                              "clock": clock, "sdc": tcl_list(modes[MODES[clock]]), "spef": spef},
                     args.work, stem, args.timeout)
     arrivals = {}
     source = None
@@ -243,6 +220,7 @@ def span(registers):
 # ------------------------------------------------------------------
 
 def check(args):
+    modes = config_modes(args.config)
     require(args.database)
     os.makedirs(args.work, exist_ok=True)
     spefs = extract(args)
@@ -252,7 +230,7 @@ def check(args):
     figures = []
     for corner in CORNERS:
         for clock in MODES:
-            arrivals, source = measure(args, clock, corner, spefs.get(corner, ""))
+            arrivals, source = measure(args, modes, clock, corner, spefs.get(corner, ""))
             groups = [arrivals.get((str(g), "flop"), []) for g in range(3)]
             if not all(groups):
                 raise CheckError(f"a group has no {clock} register at the {corner} corner")
@@ -288,6 +266,7 @@ def check(args):
 if __name__ == "__main__":
     parser = argparse.ArgumentParser(description="Clock insertion and skew at the register clock pins, slow and fast.")
     parser.add_argument("--database", default=FINAL_DATABASE)
+    parser.add_argument("--config", default=CONFIG)
     parser.add_argument("--work", default="build/checks/clock_skew")
     parser.add_argument("--timeout", type=int, default=1800)
     main("clock_skew", lambda: check(parser.parse_args()))

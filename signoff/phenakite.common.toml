@@ -99,11 +99,6 @@ scheme = "static"
 from   = ["test_mode"]
 reason = "The mode select changes only while rst_n holds the chip in reset"
 
-[[crossing]]
-scheme = "static"
-from   = ["scan_en"]
-reason = "The scan enable is steady through each shift and each capture"
-
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------

@@ -70,10 +70,10 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the
 model's self-test, the command's lock, design and bench checks at both speed
 grades (7.5 ns and 6.666 ns), its mutant and coverage checks and the read
 enable check on 6 cores, and beside them the flow through placement at the
-150 MHz grade's constraints, the early checks, the floorplan and scan check
-and the path classes on 8 cores, each project check with its failure
-demonstration. On a clean checkout of commit 3cd3b71 with an empty HOME it
-ended `ci: 12 passed, 0 failed` in 744 s.
+150 MHz grade's constraints, the early checks, the floorplan and scan check,
+the path classes and the scan enable check on 8 cores, each project check
+with its failure demonstration. On a clean checkout of commit 3cd3b71 with
+an empty HOME it ended `ci: 12 passed, 0 failed` in 744 s.
 
 The main targets are listed below.
 
