@@ -260,6 +260,12 @@ export ECO_ROUND_SETUP_MARGIN = 0.2
 # clock's 0.05 ns of later pad and 0.05 ns for routing again (route-17)
 export ECO_INSERTION_TARGET = 3.40
 
+# Window of the leaf balance on the extracted layout, in ns at slow: a
+# leaf buffer whose registers arrive more than this before the latest
+# register gets a balance cell, which leaves room under the 0.6 ns skew
+# limit for routing again and the fast corner
+export ECO_LEAF_WINDOW = 0.45
+
 # ------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------

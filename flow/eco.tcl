@@ -325,6 +325,53 @@ proc local_buffers {} {
 # repair in every round and 1.0 to 1.25 ns against 0.595 ns once routed
 # again. Margins cover the change that routing every net again brings.
 global_route -start_incremental
+
+# Leaf balance on the extracted layout
+# The tree stage balances the leaves on a trial route. In route-22 one
+# of group 1's south taps came out 0.96 ns late on that route, so the
+# balance stopped at its insertion cap, and once the taps were on time
+# again the column taps' registers arrived up to 0.72 ns before the
+# latest at slow, against the specification's 0.6 ns of skew. Each leaf
+# buffer whose registers arrive more than ECO_LEAF_WINDOW before the
+# latest register gets one balance cell, within the tree stage's cap and
+# cell count. Its nets are routed with the repair's below.
+set ::clock_parasitics extracted
+set ::delay_prefix clock_delay_eco
+update_arrivals
+learn_delays
+set latest_register 0.0
+dict for {key arrival} $::clock_arrivals {
+  set inst [$block findInst [string range $key 0 [expr {[string last / $key] - 1}]]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+    set latest_register [expr {max($latest_register, $arrival)}]
+  }
+}
+set leaf_cells 0
+foreach inst [$block getInsts] {
+  if {![tree_cell $inst] || [output_net $inst] eq "NULL"} {
+    continue
+  }
+  set drives_tree 0
+  foreach iterm [[output_net $inst] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isOutputSignal] && [tree_cell $load] && [output_net $load] ne "NULL"} {
+      set drives_tree 1
+      break
+    }
+  }
+  lassign [leaf_arrivals [output_net $inst]] flops macros
+  if {$drives_tree || [llength $flops] == 0 || [llength $macros] > 0} {
+    continue
+  }
+  set gap [expr {$latest_register - [mean $flops]}]
+  if {$gap > $::env(ECO_LEAF_WINDOW)} {
+    incr leaf_cells [delay_ahead [$inst findITerm A] $gap "" 0]
+  }
+}
+utl::info FLW 1063 [format "Leaf balance: %d cells ahead of leaf buffers more than %.2f ns before the latest register at %.3f ns; refused %d at %d cells above a pin, %d at the %.2f ns cap." \
+  $leaf_cells $::env(ECO_LEAF_WINDOW) $latest_register [dict get $::balance_refused count] \
+  $::env(CLOCK_BALANCE_CELLS) [dict get $::balance_refused cap] $::env(CLOCK_INSERTION_CAP)]
+
 set added [local_buffers]
 utl::info FLW 1058 "$added local buffers at macro pins and wide drivers."
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
