@@ -23,15 +23,19 @@ Each run is selected by a plusarg and named after it, as the sign-off command
 names it (``test=workload``). The bench runs at both speed grades of release
 3.0, with a core clock of 7.5 ns (``signoff/phenakite.toml``) and of 6.666 ns
 (``signoff/phenakite_150.toml``), and ``make bench`` runs both (Section 9).
-At either period the twelve runs together take about 10 s of Verilator time,
-about 4 s of it in ``test=crossbar``.
+At either period the twelve runs take about 13 s of Verilator time one after
+another, about 4 s of it in ``test=crossbar`` and 4 s in ``test=lanes``.
 
 The testbench, model and cases in ``tb/``, ``model/`` and ``tests/cases/``
 hold release 1.2's changes, the release 2.0 checks of the revision ID
 (Section 4) and of losses counted to the cycle (Section 3.1), the release
 2.1 check of the flag clear, bit 2 of ``COUNT_CLEAR`` (Section 3.2), and
 release 3.0's base revision 0x30 and metal revision 0x00 with the check of
-the first output header after each reset (Section 4).
+the first output header after each reset (Section 4), and release 3.0's
+checks of reference changes (Section 3.3) and of status frames at lane 0's
+hand-off margin (Section 3.4). The model offers the ``REF_LANE`` writes of
+Section 3.3's timed changes as a set from which the bench picks one at a
+time, so it does not act on them itself.
 
 Section numbers below refer to the Phenakite-CDR interface specification (I)
 and the Phenakite-CDR specification (S). Rows of the Phenakite-CDR design
@@ -144,12 +148,16 @@ Run                  Drives                                           Checks    
 ``test=reset``       See Section 4                                    See Section 4                                    I7.2, I11, S5,
                                                                                                                        R5, S4
 ``test=lanes``       Frames without transitions, ``REF_LANE`` = 7     Reference choice, offset taken anew at each      I6, I4.3, S3,
-                     and its drift, loss of the reference and of      change, lost lanes sent as 0 from the next       I13.5
-                     another lane, noise on a dead input, revival     output frame, flags of lanes 5 and 7 set while
-                                                                      they are lost and after they align again
-``test=config``      Fills past lane 23, zero fills, entries for      Every field and ignore rule, rejected counts,    I7.1, I7.2, I8
-                     lanes 24 to 31, unknown codes and registers,     the queue dropping a ``SWAP`` when full
-                     back-to-back ``SWAP`` packets
+                     and its drift, loss of the reference and of      change, lost lanes sent as 0 from the next       I13.5, S4
+                     another lane, noise on a dead input, revival,    output frame, flags of lanes 5 and 7 set while
+                     then timed and random reference changes among    they are lost and after they align again, then
+                     lanes 100 ppm fast, with a loss of the           output frames within 8 cycles of their
+                     reference (Section 3.3)                          distance to lane 12 and no slip
+``test=config``      Fills past lane 23, zero fills, entries for      Every field and ignore rule, rejected counts,    I7.1, I7.2, I8,
+                     lanes 24 to 31, unknown codes and registers,     the queue dropping a ``SWAP`` when full, then    I9, I13.3
+                     back-to-back ``SWAP`` packets, then lane 0       each status frame where its packet's frame
+                     moved through its hand-off margin with           appears, before and after a configuration
+                     ``STATUS`` packets (Section 3.4)                 frame with *S* - *E* = 1
 ``test=capture``     Capture mode on ``test_clk``: a shift under      Lock and reference tracking on ``test_clk``,     I12, S7.1, S8
                      reset, lanes at a bit per four test-clock        every slot 0 while the map is invalid, then the
                      cycles, loss and revival of lane 0, then two     shift phases of Section 5
@@ -252,6 +260,145 @@ lane counters                              clear
 Flags cleared one cycle late               ``test=status``: the loss in *E* + 4 cleared, in
                                            all three clears
 =========================================  ====================================================
+
+3.3 Reference changes
+---------------------
+
+``test=lanes`` ends with changes of reference among lanes that all hold
+the system frame period (I6, S3.2). Lanes 1 to 23 stop for seven frames
+and return with the timing below, while lane 0, the lowest-numbered aligned
+lane, is the reference.
+
+=========  ===============================================  ===============================================
+Lanes      Sender                                           Placement
+=========  ===============================================  ===============================================
+0          Nominal rate, two idle bits                      Unchanged, carries the packets
+1 to 11    Bits 100 ppm short (``FAST_PPM``), idle runs     Lane *k* returns (24 - 4 *k*) / 11 cycles
+           that hold the system frame period, three bits    ahead of its frame grid, so the lanes send
+           about once in 72 frames                          their idle runs of three bits in turn, about
+                                                            6.6 frames apart
+12 to 23   Nominal rate, two idle bits                      Lane 12 + *i* takes slot 127 48 + 2 *i* cycles
+                                                            before an output frame start (``NEAR_SLACK``)
+=========  ===============================================  ===============================================
+
+The run then has two parts.
+
+* Timed changes. Each ``REF_LANE`` write goes in the lane 0 frame before the
+  present reference sends its next idle run of three bits, and names the
+  aligned lane of lanes 1 to 11 whose own next such run is furthest away.
+  Each reference is therefore held for about 66 frames, from the late end
+  of its wander to the early end. The bench finds these frames from the
+  sender's own idle rule. There are eight writes. Between the fourth and
+  the fifth, the reference stops sending after the frame before its idle
+  run of three bits, instead of being replaced, so that lane 0 takes over
+  when the reference loses alignment. The stopped lane returns 12 cycles
+  later (``RETURN_CYCLES``), half the 24-cycle range of a kept distance
+  (I6), and takes the reference back as soon as it aligns, since
+  ``REF_LANE`` still names it. A timer that kept the distance from before
+  the loss would move the output frames by 12 cycles there.
+* Random changes. The model draws 40 writes of lanes 1 to 11, never the same
+  lane twice in a row (``model/gen_cases.py``, seed 7), and the bench sends
+  them 2 to 5 lane 0 frames apart, as it draws from its own seed. Status
+  pages 0 to 3 follow.
+
+At the start of each part the bench measures the distance from a frame
+start of lane 12 to the next output frame start. In every later output frame
+whose reference the bench can tell, that distance must stay within 8 cycles
+(``WANDER_CYCLES``) of the first one. I6 keeps the output frames at the
+phase against which the lanes were measured, moved only by the reference's
+wander and 2 cycles. The bench's senders wander by at most half a bit, so
+the output frames stay within 4 cycles of that phase, and the first distance
+may itself lie 4 cycles from it. The 8 cycles are also the wander term of
+the hand-off margin (S4). The frames in which the bench cannot tell the
+reference, from a reference's last frame until it has surely lost alignment
+and while a named reference may be aligning again, are recorded but not
+judged. Every lane holds the frame period, so the scoreboard fails any slip,
+and the slip counters of pages 1 to 3 must read 0.
+
+The checks fail on the RTL of commit 71c9a3a, before the repair of the
+output timer, and pass on the RTL of the repair (commit 2197831) and on the
+present RTL (commit 73eec78), which registers the timer's new paths. The
+largest distances from the first one are listed below in cycles. They are
+the same at 7.5 ns and at 6.666 ns, where the timed changes of commit
+71c9a3a first fail in output frame 276.
+
+================  =======================  =====================  =====================
+Part              Commit 71c9a3a           Commit 2197831         Commit 73eec78
+================  =======================  =====================  =====================
+Timed changes     -24, beyond 8 from       4, and 8 in the ten    4, and 4 in the ten
+                  output frame 275, after  frames not judged      frames not judged
+                  the third write
+Random changes    20, beyond 8 from        8                      8
+                  output frame 750
+================  =======================  =====================  =====================
+
+The lines below are from 7.5 ns.
+
+::
+
+  ERROR lanes t=1142895 ns: timed REF_LANE writes: output frame 275 starts -12.00 cycles off its
+        distance to the frames of input lane 12, more than the 8 cycles of wander in the hand-off margin
+  ERROR lanes t=3109395 ns: random REF_LANE writes: output frame 750 starts 12.00 cycles off its
+        distance to the frames of input lane 12, more than the 8 cycles of wander in the hand-off margin
+
+The repaired RTL reaches the 8 cycles in the random changes. Output frame
+starts move against lane 12 in steps of 4 cycles, so the next step, 12
+cycles, fails. I6 bounds the move by the phase against which the lanes were
+measured, but a kept distance taken at a lane's first frame start, before
+its mean replaces it, also holds wherever the output frames stood at that
+moment, and I6 does not bound that part.
+
+3.4 Status frames at the hand-off margin
+----------------------------------------
+
+``test=config`` ends with lane 0 moving through its hand-off margin while it
+carries ``STATUS`` packets (I4.3, I9, I13.3). A ``REF_LANE`` write makes
+lane 1 the reference. Lane 0 stops for seven frames and returns with cycle
+*E* of its frames 77 cycles (``MARGIN_START``) ahead of the output frame
+starts *S*, where *E* is the cycle in which lane 0 takes slot 127 (I13). From
+the next frame on, lane 0 sends an idle run of three bits after each of 22
+frames, so that each frame comes 4 cycles later against the output frames.
+Its frames around the margin are listed below by the *S* - *E* of the output
+frame in which each is due.
+
+===============  ==========================  ===================================================
+*S* - *E*        Lane 0 frame                Expected outcome
+===============  ==========================  ===================================================
+45               ``STATUS``                  Status frame in the output frame that shows it
+41               Data                        Shown
+37 to 1          Ten ``STATUS_PAGE`` writes  Shown in turn, the last one cycle after its *E*
+-3               Data                        Not yet left at *S*, so the frame before is shown
+                                             again and lane 0 counts a slip
+545              ``STATUS_PAGE`` = 1         Shown
+541              ``STATUS``                  Status frame of page 1, with lane 0's slip
+541              Data, ``STATUS_PAGE`` = 0,  A status frame for each ``STATUS`` where its frame
+                 ``STATUS``, data,           appears, the last with no configuration frame
+                 ``STATUS``, data            after it
+===============  ==========================  ===================================================
+
+Every frame from *S* - *E* = 37 down to 1 is a configuration frame, because
+a data frame may wait 24 cycles for the write bus (I13.2) and could miss its
+output frame before the planned one. The bench fails the run unless the last
+``STATUS_PAGE`` write was shown with *S* - *E* = 1, with its slot 127
+ending clear of a clock edge, and lane 0 slipped exactly once.
+
+Where lane 0 sends random slots and its frames have been placed by the
+scoreboard, the bench expects each status frame in the output frame that
+shows lane 0's frame of the packet, slips included. Elsewhere it keeps the
+offset of the first status frame of the run, as before.
+
+The checks fail on the RTL of commit 71c9a3a, before the repair of the
+status queue, with the lines below (7.5 ns), and pass on the RTL of commits
+2197831 and 73eec78 at both periods.
+
+::
+
+  ERROR config t=480375 ns: output frame 115 carries data on lane 0 where the status frame for lane 0
+        frame 112 is due
+  ERROR config t=488655 ns: output lane 0 sends a status frame in output frame 117 with no STATUS
+        packet due
+  ERROR config t=492795 ns: output frame 118 carries data on lane 0 where the status frame for lane 0
+        frame 115 is due
 
 4 Reset tests
 =============
@@ -435,6 +582,28 @@ all modules, with mutants 14 and 27 proved equivalent, and 19 of 20 in
 control logic, with mutant 104 proved equivalent and mutant 94 set aside.
 The draw and the survivors (18 and 95) are those of release 2.1 (Section 9.1).
 
+On the present RTL (commit 73eec78), whose output timer keeps a distance
+for each lane, and with the checks of Sections 3.3 and 3.4, the check at
+7.5 ns caught 28 of 30 over all modules, with mutant 27 proved equivalent,
+and 17 of 20 in control logic, with mutant 106 proved equivalent and mutant
+96 set aside, in 445 s. The testbench without Sections 3.3 and 3.4 catches
+the same mutants of this draw. The draw holds new mutants of the timer, and
+four of the survivors are among them.
+
+* 4 and 28 (all modules) and 90 (control logic) change when a lane's mean
+  replaces its kept distance, or keep it from being stored. With the
+  bench's senders the mean differs from the first distance by at most 2
+  cycles (Section 8).
+* 95 (control logic) sets the valid flag of a kept distance while its lane
+  is not aligned, so no lane takes a distance at its first frame start. A
+  copy of the RTL with this change, run from registers at 0 as the bench
+  runs, fails ``test=lanes`` with a move of 12 cycles at output frame 317.
+  The check runs its netlist from registers at 1, and there the mutant
+  passed every run.
+
+Survivor 97 is the equivalent mutant of Section 7.2 (95 of the earlier
+draw).
+
 The survivors and proved equivalents of the draw are listed below, before
 and after the frame-drop test of Section 6. Mutant 23 (group 0 clock gate,
 ``GATE`` stuck at 0) survived before Sections 4 and 5 and is caught by
@@ -552,11 +721,11 @@ given below.
 ====================  ==========================================================
 Run                   Result
 ====================  ==========================================================
-RTL                   Pass: 201,094 reads in each memory over 870,931 ``func``
-                      cycles and 1,584 output frames, 70 s in Verilator
+RTL                   Pass: 309,384 reads in each memory over 1,338,004
+                      ``func`` cycles and 2,429 output frames, about 135 s
 Group 3's pin tied    Fail, as ``make check-fault-read-enable`` expects: group 3
-high (mutant 18)      high in 669,837 cycles outside its reads, first in cycle 4
-                      of ``test=workload``
+high (mutant 18)      high in 1,028,620 cycles outside its reads, first in cycle
+                      4 of ``test=workload``
 ====================  ==========================================================
 
 The sign-off command's mutant check does not run this check, so its bar
@@ -620,6 +789,40 @@ No run fails on the present RTL, and the weaknesses below are known.
   with a spare tie beside it (I9).
 * No memory fault can be put in at the ports, so ``tx_data[1]`` is checked
   only at 0, and its rise at the edge of ``tx_data[0]`` is never seen.
+* The reference changes of Section 3.3 are judged against lane 12 alone,
+  with senders that wander by half a bit. A sender that waits until it is
+  almost a bit early before its idle run of three bits wanders twice as far
+  and is not driven. The output frames may move 8 cycles from their first
+  distance in either direction, so a timer that moved up to two bits away
+  and back at every change would pass.
+* The frames between a reference's last frame and its loss of alignment,
+  and those in which a named reference aligns again, are not judged. On
+  the RTL of commit 2197831 the output frames move 8 cycles later in the
+  frames after the reference stops, while it still counts as aligned, and
+  come back once lane 0 takes over, and on the present RTL they move 4
+  cycles there. A timer that ran further there and returned would pass.
+* A timer that never replaced a kept distance by the lane's mean would pass,
+  because with senders that wander by half a bit the mean differs from the
+  first distance by at most 2 cycles.
+* I6 refines each lane's kept distance over 64 of its frames, one lane at a
+  time. The timed changes last about 530 frames, so some references are
+  taken before their mean is in place and some after, and no run separates
+  the two.
+* The random changes show a walk only as far as the draw takes them. On
+  the RTL of commit 71c9a3a, six of eight draws of 40 writes (seeds 1 to
+  8) moved the output frames more than 8 cycles, and the draw kept (seed
+  7) moved them 20 cycles. The timed changes fail that RTL on every run.
+* Lanes 12 to 23 sit 48 to 70 cycles from the output frames, and the
+  RTL of commit 71c9a3a walked about 20 cycles, so no lane slipped there.
+  The phase check stands in for those slips.
+* A configuration frame at the hand-off margin is placed only at *S* - *E*
+  = 1. At *S* - *E* = 0 I4.3 does not say whether the frame has left, and
+  *S* - *E* = 2 is not placed, so the order of the status queue is checked
+  only where its push and pop fall in one cycle at *S* - *E* = 1.
+* The bench sees a slip of lane 0 at a configuration frame only at lane 0's
+  next data frame, so its status frame rule holds only where every
+  configuration frame leaves before its output frame starts, as in the
+  stimulus of Section 3.4.
 * After a reset the map is invalid until the first swap, which needs lane 0
   aligned, so the first frame of a lane that aligns after a reset is never
   seen at an output. The bit in cycle *h* + 2 is therefore
@@ -705,9 +908,13 @@ Counter and flag clear      From cycle *E* + 5 (``CLEAR_CYCLES``)         I8, I1
 Status page                 Taken in the start cycle *S* of its output    I13.3, I13.5
                             frame, so a loss in *S* is shown and one in
                             *S* + 1 is not
-Status frame                In the output frame where the packet's frame  I9, I4.3, the three
-                            would appear, the first one within three      frames a bench allowance
-                            frames
+Status frame                In the output frame that shows lane 0's       I9, I4.3, the three
+                            frame of the packet, slips included, where    frames a bench allowance
+                            lane 0's random slots place its frames, and
+                            elsewhere the first one within three frames
+Status at the margin        Last ``STATUS_PAGE`` write before lane 0's    I13, stimulus check
+                            slip shown with *S* - *E* = 1
+                            (``MARGIN_START`` 77, Section 3.4)
 Flag clear window           20 cycles after slot 127 ends at the pin      Bench allowance
                             (``CLEAR_LAG_CYCLES``), where *E* + 5 falls
                             within 8
@@ -739,6 +946,10 @@ Frame begun (drop rule)     4.25 cycles after slot 31 ends at the pin     Bench 
 Output timer                6 cycles from the distance of the third       Bench allowance (I6)
                             steady frame, plus twice the jitter, plus 4
                             or 16 in runs that move the reference
+Output frame phase          8 cycles (``WANDER_CYCLES``) from the          I6, S4
+                            distance to a frame start of lane 12 at the
+                            start of each part of Section 3.3, in output
+                            frames whose reference the bench can tell
 Idle bits, no lane aligned  2                                             I6
 Swap                        New map from the first output frame that      Bench allowance (I13.1)
                             starts after slot 127 of the ``SWAP`` ends
@@ -754,7 +965,10 @@ Reference model             40-cycle margin, 552-cycle frames, 1 to 3     I4.3, 
                             idle bits
 Stimulus placements         Drops 5.3 cycles ahead of the output frame    Stimulus, no check
                             (``DROP_LEAD_TENTHS``), returning reference
-                            65 cycles ahead (``REFERENCE_SLACK``)
+                            65 cycles ahead (``REFERENCE_SLACK``), lanes
+                            12 to 23 taking slot 127 48 to 70 cycles
+                            ahead (``NEAR_SLACK``), senders 100 ppm fast
+                            (``FAST_PPM``)
 ==========================  ============================================  ========================
 
 Each allowance but the two below is wider than the interface
@@ -770,6 +984,11 @@ specification requires. These two rest on more than it gives.
   of ``test=skew`` and used again in the other two. I13.2 lets a word wait
   up to 24 cycles for the write arbiter, so the check relies on each lane
   waiting about as long in every placement.
+
+The output frame phase of Section 3.3 leaves no room beyond I6. A timer
+that used the whole of I6's band at the first measurement and at a later
+one, with a reference at the end of its wander each time, would reach the
+8 cycles exactly.
 
 9.3 Register stages
 -------------------

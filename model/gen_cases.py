@@ -2,6 +2,7 @@
 # gen_cases.py      Packet streams and expectations for the testbench
 # ------------------------------------------------------------------
 import os
+import random
 import sys
 
 from model import phenakite_model as m
@@ -56,6 +57,14 @@ class Stream:
 
     def discard(self, vector):
         self.add(vector, m.KIND_DISCARD, 0)
+
+    def offer(self, vector):
+        """A packet that the bench may pick by its class and value, in any
+        order or not at all, so the model does not act on it."""
+        kind, value = m.ConfigUnit().receive(vector)
+        if kind in (m.KIND_SWAP, m.KIND_STATUS, m.KIND_MAP):
+            raise ValueError("only register writes can be offered")
+        self.add(vector, kind, value)
 
     def phase(self):
         self.add(0, m.KIND_PHASE, 0)
@@ -176,6 +185,19 @@ STATUS_LOSSES = ((10, 0, LOSS_AT_STATUS), (11, 1, LOSS_AT_STATUS),
 # and lanes that count header errors before the flag clear
 FLAG_CLEAR_LANES = (14, 15, 16, 18, 19, 20, 21, 22)
 FLAG_ERROR_LANES = (1, 2, 3, 4, 5, 6, 7, 8)
+
+
+# Lanes whose senders run 100 ppm fast and hold the system frame period
+# with a long idle run now and then, the REF_LANE writes that name them at
+# random, and the seed of that draw
+FAST_LANES = tuple(range(1, 12))
+RANDOM_REFERENCES = 40
+REFERENCE_SEED = 7
+
+# Reference lane of the configuration run while lane 0 crosses its hand-off
+# margin, and the pages of the STATUS_PAGE writes that lead it there
+STATUS_REFERENCE = 1
+MARGIN_PAGES = (2, 0, 3, 0, 1, 0, 2, 0, 3, 0)
 
 
 # ------------------------------------------------------------------
@@ -404,6 +426,25 @@ def lanes():
     stream.send(m.status_packet())
     stream.send(m.reg_write_packet(m.REG_STATUS_PAGE, 1))
     stream.send(m.status_packet())
+
+    # Reference changes timed by the bench, which picks each lane's write
+    stream.phase()
+    for lane in FAST_LANES:
+        stream.offer(m.reg_write_packet(m.REG_REF_LANE, lane))
+
+    # Random reference changes, never twice the same lane in a row
+    stream.phase()
+    draw = random.Random(REFERENCE_SEED)
+    lane = None
+    for _ in range(RANDOM_REFERENCES):
+        lane = draw.choice([choice for choice in FAST_LANES if choice != lane])
+        stream.send(m.reg_write_packet(m.REG_REF_LANE, lane))
+
+    # Slip counters of every lane
+    stream.phase()
+    for page in (0, 1, 2, 3):
+        stream.send(m.reg_write_packet(m.REG_STATUS_PAGE, page))
+        stream.send(m.status_packet())
     return stream
 
 
@@ -432,6 +473,22 @@ def config():
     stream.phase()
     stream.send(m.swap_packet())
     stream.phase()
+    stream.send(m.status_packet())
+
+    # Lane 0 moves through its hand-off margin against a reference on
+    # lane 1. A STATUS comes ahead of the margin, ten STATUS_PAGE writes
+    # lead up to the frame shown one cycle after its last slot, and three
+    # STATUS packets follow the slip, the last with no packet after it.
+    stream.phase()
+    stream.send(m.reg_write_packet(m.REG_REF_LANE, STATUS_REFERENCE))
+    stream.phase()
+    stream.send(m.status_packet())
+    for page in MARGIN_PAGES:
+        stream.send(m.reg_write_packet(m.REG_STATUS_PAGE, page))
+    stream.phase()
+    for page in (1, 0):
+        stream.send(m.reg_write_packet(m.REG_STATUS_PAGE, page))
+        stream.send(m.status_packet())
     stream.send(m.status_packet())
     return stream
 

@@ -67,6 +67,10 @@ module phenakite_tb;
   int           s_pattern        [LANES];
   longint       s_bit_as         [LANES];
   longint       s_origin_as      [LANES];
+  longint       s_grid_as        [LANES];
+  bit           s_retime         [LANES];
+  longint       s_retime_bit_as  [LANES];
+  longint       s_retime_lead_as [LANES];
   longint       s_shift_as       [LANES];
   int           s_idle_mode      [LANES];
   int           s_jitter_ps      [LANES];
@@ -274,6 +278,17 @@ module phenakite_tb;
   bit           timer_known;
   longint       timer_offset_ps;
   longint       timer_extra_ps;
+
+  // Output frames against the frames of a lane at the nominal rate
+  int           walk_lane;
+  bit           walk_on;
+  bit           walk_known;
+  bit           walk_failed;
+  longint       walk_offset_ps;
+  longint       walk_worst_ps;
+  longint       walk_open_ps;
+  int           walk_open_frames;
+  string        walk_label;
 
   // Memory self-test
   bit           bist_watch;

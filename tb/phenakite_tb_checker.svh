@@ -622,6 +622,7 @@
     apply_outcome(frame, start_ps, chosen);
     if (chosen == 1) commit_swap(frame, start_ps, 1'b0);
     check_timer(frame, start_ps);
+    check_walk(frame, start_ps);
   endtask
 
   task automatic apply_outcome(int frame, longint start_ps, int chosen);
@@ -823,6 +824,11 @@
     bit due;
     due = 1'b0;
     if (stat_frame.size() > 0) begin
+      // Lane 0's frames tell where each packet's frame appears
+      if (l_state[0] == LANE_LOCKED && s_pattern[0] == PATTERN_RANDOM) begin
+        status_offset_known = 1'b1;
+        status_offset       = l_offset[0];
+      end
       if (status_offset_known) begin
         if (stat_frame[0] - status_offset < frame) begin
           fail($sformatf("no status frame for the STATUS packet in lane 0 frame %0d, due in output frame %0d",
@@ -848,9 +854,6 @@
         status_offset = stat_frame[0] - frame;
         inform($sformatf("status frame for lane 0 frame %0d in output frame %0d", stat_frame[0], frame));
       end
-      if (l_state[0] == LANE_LOCKED && s_pattern[0] == PATTERN_RANDOM && l_offset[0] != status_offset)
-        fail($sformatf("status frame in output frame %0d, but lane 0 frame %0d would have appeared in output frame %0d",
-                       frame, stat_frame[0], stat_frame[0] - l_offset[0]));
       compare_page(frame, start_ps, stat_model[0], o_slots[0]);
       drop_status();
     end else if (due) begin
@@ -1282,4 +1285,72 @@
     allowed = 6 * period_ps + 2 * s_jitter_ps[reference] + timer_extra_ps;
     if (delta > allowed || delta < -allowed)
       fail($sformatf("output frame %0d starts %0d ps off the distance it holds to reference lane %0d", frame, delta, reference));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Output frames against a lane at the nominal rate
+  // ------------------------------------------------------------------
+  // A lane that sends two idle bits a frame at the nominal rate keeps the
+  // system frame period exactly. However the reference changes, the output
+  // frames must stay where they were against its frames, within the
+  // wander of the hand-off margin (WANDER_CYCLES), or lanes placed near
+  // the margin slip in time. Frames in which the reference cannot be told,
+  // as while a lost reference still counts as aligned, are only recorded,
+  // and a lasting move shows in the frames after them.
+
+  function automatic longint latest_start_ps(int lane, longint at_ps);
+    int entry;
+    for (int number = s_frame[lane]; number >= 0 && number >= s_frame[lane] - 4; number--) begin
+      entry = number % HISTORY;
+      if (h_number[lane][entry] == number && h_start_ps[lane][entry] <= at_ps) return h_start_ps[lane][entry];
+    end
+    return -1;
+  endfunction
+
+  task automatic start_walk(int lane, string label);
+    walk_lane   = lane;
+    walk_label  = label;
+    walk_on     = 1'b1;
+    walk_known  = 1'b0;
+    walk_failed = 1'b0;
+    walk_open_ps     = 0;
+    walk_open_frames = 0;
+  endtask
+
+  task automatic end_walk();
+    if (!walk_on || !walk_known) fail($sformatf("%s: the output frames were never measured against input lane %0d", walk_label, walk_lane));
+    else inform($sformatf("%s: output frames moved by at most %0.2f cycles against input lane %0d, and by %0.2f in %0d frames whose reference could not be told",
+                          walk_label, real'(walk_worst_ps) / real'(period_ps), walk_lane,
+                          real'(walk_open_ps) / real'(period_ps), walk_open_frames));
+    walk_on = 1'b0;
+  endtask
+
+  task automatic check_walk(int frame, longint start_ps);
+    longint header_ps;
+    longint delta;
+    int     present;
+    if (!walk_on) return;
+    header_ps = latest_start_ps(walk_lane, start_ps);
+    if (header_ps < 0) return;
+    if (!walk_known) begin
+      walk_known     = 1'b1;
+      walk_offset_ps = start_ps - header_ps;
+      walk_worst_ps  = 0;
+      inform($sformatf("%s: output frame %0d starts %0d ps after a frame of input lane %0d", walk_label, frame, walk_offset_ps, walk_lane));
+      return;
+    end
+    delta = start_ps - header_ps - walk_offset_ps;
+    while (delta > frame_ps / 2) delta = delta - frame_ps;
+    while (delta < -frame_ps / 2) delta = delta + frame_ps;
+    if (expected_reference(start_ps, present) < 0) begin
+      if (absolute(delta) > absolute(walk_open_ps)) walk_open_ps = delta;
+      walk_open_frames = walk_open_frames + 1;
+      return;
+    end
+    if (absolute(delta) > absolute(walk_worst_ps)) walk_worst_ps = delta;
+    if (absolute(delta) > WANDER_CYCLES * period_ps && !walk_failed) begin
+      walk_failed = 1'b1;
+      fail($sformatf("%s: output frame %0d starts %0.2f cycles off its distance to the frames of input lane %0d, more than the %0d cycles of wander in the hand-off margin",
+                     walk_label, frame, real'(delta) / real'(period_ps), walk_lane, WANDER_CYCLES));
+    end
   endtask

@@ -12,6 +12,7 @@ package phenakite_tb_pkg;
   localparam int MARGIN        = 40;
   localparam int READ_CYCLES   = 7;
   localparam int BEGIN_CYCLES  = 4;
+  localparam int WANDER_CYCLES = 8;
   localparam int LONG_FRAMES   = 150;
   localparam int DROP_LEAD_TENTHS = 53;
   localparam bit [4:0] SYNC    = 5'b10111;

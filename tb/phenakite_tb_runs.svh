@@ -36,6 +36,7 @@
     bist_watch       = 1'b0;
     timer_ref        = -3;
     timer_extra_ps   = 0;
+    walk_on          = 1'b0;
     out_frames       = 0;
     lane0_busy       = 1'b0;
     lane0_gap        = 1'b0;
@@ -56,6 +57,7 @@
       s_dead[lane]           = 1'b0;
       s_kill[lane]           = 1'b0;
       s_revive[lane]         = 1'b0;
+      s_retime[lane]         = 1'b0;
       s_shift_as[lane]       = 0;
       s_sweep_frames[lane]   = 0;
       s_sweep_slot[lane]     = -1;
@@ -228,7 +230,7 @@
       l_learn_after_ps[lane] = reset_end_ps;
       if (!s_live[lane] || s_dead[lane]) continue;
       lg_pending_ps[lane] = reset_end_ps;
-      origin_ps = as_to_ps(s_origin_as[lane] + s_shift_as[lane]);
+      origin_ps = as_to_ps(s_grid_as[lane] + s_shift_as[lane]);
       a_sync_ps[lane] = origin_ps > reset_end_ps ? origin_ps : reset_end_ps;
     end
   endtask
@@ -308,6 +310,52 @@
     push_phase();
     while (lane0_queue.size() > 0 || lane0_busy) @(chip_fall);
     inform($sformatf("packets of phase %0d sent", phase_number - 1));
+  endtask
+
+  function automatic bit phase_marker(int packet);
+    int kind;
+    kind = int'(meta_mem[packet][15:12]);
+    return kind == KIND_PHASE || kind == KIND_RESET;
+  endfunction
+
+  // Next packet of the phase, or -1 at its end
+  function automatic int next_packet();
+    if (packet_next >= packet_count || phase_marker(packet_next)) return -1;
+    return packet_next;
+  endfunction
+
+  // Packet of the phase with a given class and value, which the model
+  // offers for the bench to pick
+  function automatic int offered_packet(int kind, int value);
+    for (int packet = packet_next; packet < packet_count && !phase_marker(packet); packet++)
+      if (int'(meta_mem[packet][15:12]) == kind && int'(meta_mem[packet][11:0]) == value) return packet;
+    return -1;
+  endfunction
+
+  task automatic end_phase();
+    while (packet_next < packet_count && !phase_marker(packet_next)) packet_next++;
+    packet_next++;
+    phase_number++;
+  endtask
+
+  // Lane 0 in the middle of the frame before a given one
+  task automatic wait_lane0_before(int number);
+    while (s_frame[0] < number - 1) @(chip_fall);
+    wait_lane0_mid_frame();
+    if (s_frame[0] != number - 1) fail($sformatf("lane 0 is past frame %0d, where a packet was to go", number));
+  endtask
+
+  // One packet in a given lane 0 frame, after wait_lane0_before
+  task automatic send_packet(int packet, int number);
+    if (packet < 0) begin
+      fail($sformatf("no packet to send in lane 0 frame %0d", number));
+      return;
+    end
+    lane0_queue.push_back(packet);
+    while (!lane0_busy) @(chip_fall);
+    if (lane0_packet_frame != number)
+      fail($sformatf("the packet meant for lane 0 frame %0d went out in frame %0d", number, lane0_packet_frame));
+    while (lane0_busy) @(chip_fall);
   endtask
 
   // Header errors come in pairs with a good header after each pair, so a
@@ -1284,6 +1332,7 @@
   localparam int REFERENCE_SLACK = 65;
 
   task automatic run_lanes();
+    watchdog_cycles = 600000;
     power_on(2'b00);
     release_reset();
     for (int lane = 0; lane < LANES; lane++)
@@ -1331,6 +1380,173 @@
     send_phase();
     wait_statuses(8);
     wait_frames(1);
+
+    // Changes of reference while every lane holds the frame period, then
+    // the slip counters of every lane
+    reference_lanes();
+    timed_references();
+    random_references();
+    send_phase();
+    wait_statuses(12);
+    end_walk();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reference changes among lanes that hold the frame period
+  // ------------------------------------------------------------------
+  // Lanes 1 to 11 send bits FAST_PPM short and hold the system frame period
+  // with an idle run of three bits about once in 72 frames, each at its
+  // own point of that cycle. Lanes 12 to 23 send at the nominal rate with
+  // two idle bits, and lane 12 + i takes its slot 127 48 + 2i cycles ahead
+  // of an output frame start. Lane 12's frames are the yardstick of the
+  // output frames.
+
+  localparam int FAST_PPM      = 100;
+  localparam int FAST_LAST     = 11;
+  localparam int NOMINAL_LANE  = 12;
+  localparam int NEAR_SLACK    = 51;
+  localparam int TIMED_CHANGES = 9;
+  localparam int LOSS_CHANGE   = 4;
+  localparam int RETURN_CYCLES = 12;
+
+  task automatic reference_lanes();
+    longint base_ps;
+    for (int lane = 1; lane < LANES; lane++) kill_lane(lane);
+    wait_frames(7);
+    base_ps = out_start_ps[(out_frames - 1) % OUT_HISTORY] + period_ps / 2;
+    for (int lane = 1; lane < LANES; lane++) begin
+      s_pattern[lane]   = PATTERN_RANDOM;
+      s_jitter_ps[lane] = 0;
+      if (lane <= FAST_LAST) begin
+        retime_lane(lane, FAST_PPM, period_as * (24 - 4 * lane) / 11);
+        revive_lane(lane, 0);
+      end else begin
+        revive_lane(lane, revive_shift_as(lane, base_ps, NEAR_SLACK + 2 * (lane - NOMINAL_LANE)));
+      end
+    end
+    wait_frames(2);
+    wait_aligned(24'hFFFFFE, 30);
+    wait_locked(24'hFFFFFF, 8);
+    for (int lane = NOMINAL_LANE; lane < LANES; lane++)
+      inform($sformatf("input lane %0d frames leave %0d cycles after their last bit", lane, lane_slack(lane)));
+  endtask
+
+  // Lane among the fast ones, other than the present reference, whose next
+  // long idle run is furthest away
+  function automatic int furthest_long_idle(int present);
+    int     best;
+    longint best_ps;
+    longint end_ps;
+    best    = -1;
+    best_ps = 0;
+    for (int lane = 1; lane <= FAST_LAST; lane++) begin
+      if (lane == present || expected_aligned(lane, now_ps()) != YES) continue;
+      if (next_long_idle(lane, end_ps) < 0) continue;
+      if (best < 0 || end_ps > best_ps) begin
+        best    = lane;
+        best_ps = end_ps;
+      end
+    end
+    return best;
+  endfunction
+
+  // End of slot 127 of a lane 0 frame, which keeps the nominal rate
+  function automatic longint lane0_end_ps(int number);
+    return as_to_ps(frame_target_as(0, number) + (HEADER_BITS + SLOTS) * s_bit_as[0]);
+  endfunction
+
+  // Last lane 0 frame whose packet acts before a given time
+  function automatic int lane0_frame_before(longint at_ps);
+    int number;
+    number = s_frame[0] + 1;
+    while (lane0_end_ps(number + 1) + 8 * period_ps < at_ps) number++;
+    return number;
+  endfunction
+
+  // Each REF_LANE write goes in the lane 0 frame before the present
+  // reference sends its long idle run, and names the lane whose own long
+  // idle run is furthest away. So every reference is held from the top of
+  // its wander to the bottom. After four writes the reference stops
+  // sending instead, just before its long idle run, and lane 0 takes over
+  // when it loses alignment. It returns RETURN_CYCLES later, half of the
+  // 24-cycle range of a kept distance, and takes the reference back when
+  // it aligns again, since REF_LANE still names it. Four more writes
+  // follow, eight in all.
+  task automatic timed_references();
+    int     present;
+    int     lane;
+    int     number;
+    int     long_frame;
+    longint long_ps;
+
+    present = register_ref_lane(now_ps());
+    if (present < LANES) fail($sformatf("REF_LANE names lane %0d before the reference changes", present));
+    present = 0;
+    start_walk(NOMINAL_LANE, "timed REF_LANE writes");
+    wait_frames(2);
+    for (int change = 0; change <= TIMED_CHANGES; change++) begin
+      number = s_frame[0] + 2;
+      if (present != 0) begin
+        long_frame = next_long_idle(present, long_ps);
+        if (long_frame < 0) begin
+          fail($sformatf("input lane %0d sends no long idle run in the next %0d frames", present, 4 * LONG_FRAMES));
+          break;
+        end
+        number = lane0_frame_before(long_ps);
+        inform($sformatf("reference lane %0d sends its long idle run after its frame %0d, lane 0 frame %0d ends ahead of it",
+                         present, long_frame, number));
+      end
+      if (change == TIMED_CHANGES) begin
+        while (s_frame[0] <= number) @(chip_fall);
+        break;
+      end
+
+      // Loss of the reference in place of a write, and its return
+      if (change == LOSS_CHANGE) begin
+        while (s_frame[present] < long_frame) @(chip_fall);
+        kill_lane(present);
+        inform($sformatf("reference lane %0d stops sending after its frame %0d", present, long_frame));
+        wait_frames(6);
+        revive_lane(present, longint'(RETURN_CYCLES) * period_as);
+        wait_frames(2);
+        wait_aligned(24'(1) << present, 30);
+        inform($sformatf("input lane %0d aligns again %0d cycles later and takes the reference back", present, RETURN_CYCLES));
+        continue;
+      end
+
+      wait_lane0_before(number);
+      lane = furthest_long_idle(present);
+      if (lane < 0) begin
+        fail("no fast lane is aligned to take the reference");
+        break;
+      end
+      inform($sformatf("REF_LANE = %0d in lane 0 frame %0d", lane, number));
+      send_packet(offered_packet(KIND_REF_LANE, lane), number);
+      present = lane;
+    end
+    end_phase();
+    end_walk();
+  endtask
+
+  // Writes of the lanes that the model draws, 2 to 5 lane 0 frames apart
+  task automatic random_references();
+    int number;
+    int packet;
+    int count;
+    start_walk(NOMINAL_LANE, "random REF_LANE writes");
+    wait_frames(2);
+    number = s_frame[0] + 2;
+    count  = 0;
+    for (packet = next_packet(); packet >= 0; packet = next_packet()) begin
+      packet_next++;
+      wait_lane0_before(number);
+      send_packet(packet, number);
+      number = number + 2 + int'(mix64(longint'(data_seed) * 1000 + count) % 4);
+      count++;
+    end
+    end_phase();
+    inform($sformatf("%0d REF_LANE writes at random", count));
+    wait_frames(5);
   endtask
 
   // ------------------------------------------------------------------
@@ -1461,4 +1677,88 @@
     send_phase();
     wait_statuses(4);
     wait_frames(1);
+
+    // Status frames while lane 0 moves through its hand-off margin
+    status_at_margin();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Status frames of a lane 0 that crosses its hand-off margin
+  // ------------------------------------------------------------------
+  // Lane 1 becomes the reference and lane 0 aligns again with cycle E of
+  // its frames MARGIN_START cycles ahead of the output frame starts S. It
+  // then sends an idle run of three bits after each frame, so each frame
+  // comes 4 cycles later against the output frames, until a configuration
+  // frame has S - E = 1 (interface Section 13) and the data frame after it
+  // misses its output frame and repeats the one before. Every frame from
+  // S - E = 37 down is a configuration frame, so that no data frame waits
+  // for the write bus this close to the start. STATUS packets ahead of the
+  // margin and after the slip must each have their status frame in the
+  // output frame where their own frame appears (Sections 4.3 and 9).
+
+  localparam int MARGIN_START  = 77;
+  localparam int MARGIN_FRAMES = 11;
+  localparam int MARGIN_AFTER  = 3;
+
+  // Cycles from E of a lane 0 frame to the start of the output frame that
+  // shows it, or NO_OFFSET where no output frame has
+  function automatic int lane0_margin(int number);
+    int frame;
+    frame = -1;
+    for (int back = 2; back < 40 && back < out_frames; back++)
+      if (l_shown[0][(out_frames - back) % OUT_HISTORY] == number) frame = out_frames - back;
+    if (frame < 0 || h_number[0][number % HISTORY] != number) return NO_OFFSET;
+    return int'(out_start_cycle[frame % OUT_HISTORY] - last_edge_before(h_end_ps[0][number % HISTORY]) - TAKE_CYCLES);
+  endfunction
+
+  task automatic status_at_margin();
+    int number;
+    int start;
+    int steps;
+    int crossing;
+    int margin;
+
+    send_phase();
+    wait_frames(3);
+    kill_lane(0);
+    wait_frames(7);
+    revive_lane(0, revive_shift_as(0, out_start_ps[(out_frames - 1) % OUT_HISTORY] + period_ps / 2, MARGIN_START + TAKE_CYCLES));
+    wait_frames(2);
+    wait_aligned(24'h000001, 30);
+    wait_locked(24'h000001, 8);
+    wait_frames(1);
+
+    // Lane 0's place against the output frames, from the last frame checked
+    number = l_shown[0][(out_frames - 2) % OUT_HISTORY];
+    margin = lane0_margin(number);
+    inform($sformatf("lane 0 frame %0d shown %0d cycles after its cycle E", number, margin));
+    if (margin != MARGIN_START) begin
+      fail($sformatf("lane 0 aligned again with S - E = %0d, placed at %0d", margin, MARGIN_START));
+      return;
+    end
+
+    // Lane 0 moves 4 cycles a frame from the frame after start
+    l_may_slip[0] = 1'b1;
+    start = s_frame[0] + 1;
+    steps = (MARGIN_START - 1) / 4;
+    crossing = start + steps;
+    while (s_frame[0] < start || h_number[0][start % HISTORY] != start) @(chip_fall);
+    fork
+      sweep_lane(0, 4, steps + MARGIN_AFTER);
+    join_none
+    send_phase_at_lane0_frame(crossing - MARGIN_FRAMES);
+    send_phase_at_lane0_frame(crossing + 2);
+    wait_statuses(8);
+    wait_frames(2);
+
+    // The stimulus must have met the margin as planned
+    margin = lane0_margin(crossing);
+    inform($sformatf("lane 0 frame %0d (STATUS_PAGE write) shown with S - E = %0d", crossing, margin));
+    if (margin != 1 || !clear_of_edges(h_end_ps[0][crossing % HISTORY]))
+      fail($sformatf("lane 0 frame %0d was to be shown one cycle after its cycle E, and was shown at S - E = %0d", crossing, margin));
+    if (frame_kind(0, crossing) != FRAME_CONFIG)
+      fail($sformatf("lane 0 frame %0d, shown one cycle after its cycle E, is not a configuration frame", crossing));
+    if (l_slips[0] != 1)
+      fail($sformatf("lane 0 slipped %0d times through its margin, where the data frame after frame %0d must repeat the frame before once",
+                     l_slips[0], crossing));
   endtask

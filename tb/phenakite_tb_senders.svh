@@ -23,7 +23,7 @@
   endfunction
 
   function automatic longint frame_target_as(int lane, int number);
-    return s_origin_as[lane] + longint'(number) * frame_as + s_shift_as[lane];
+    return s_grid_as[lane] + longint'(number) * frame_as + s_shift_as[lane];
   endfunction
 
   task automatic drive_bit(int lane, longint index, bit value);
@@ -296,6 +296,7 @@
         s_revive[lane]   = 1'b0;
         s_dead[lane]     = 1'b0;
         s_shift_as[lane] = s_shift_as[lane] + s_revive_as[lane];
+        if (s_retime[lane]) retime_bits(lane, index);
         lane_revived(lane);
         open_log(lane, index, 1'b0);
       end else if (!s_dead[lane] && s_kill[lane]) begin
@@ -341,6 +342,7 @@
     s_pattern[lane]   = pattern;
     s_bit_as[lane]    = bit_period_as(ppm);
     s_origin_as[lane] = origin_ps * 1_000_000;
+    s_grid_as[lane]   = s_origin_as[lane];
     s_shift_as[lane]  = 0;
     s_jitter_ps[lane] = jitter_ps;
     s_idle_mode[lane] = idle_mode;
@@ -399,6 +401,60 @@
     s_revive_as[lane] = shift_as;
     s_revive[lane]    = 1'b1;
   endtask
+
+  // New bit rate for a lane that revives, with its frame grid kept. The
+  // next header leads its place on the grid by the given time, which sets
+  // where the lane stands in the cycle of its long idle runs.
+  task automatic retime_lane(int lane, int ppm, longint lead_as);
+    s_retime_bit_as[lane]  = bit_period_as(ppm);
+    s_retime_lead_as[lane] = lead_as;
+    s_retime[lane]         = 1'b1;
+  endtask
+
+  // Called after the first idle bit, so one more idle bit comes before the
+  // header
+  task automatic retime_bits(int lane, longint index);
+    s_retime[lane]    = 1'b0;
+    s_bit_as[lane]    = s_retime_bit_as[lane];
+    s_origin_as[lane] = frame_target_as(lane, s_frame[lane]) - s_retime_lead_as[lane]
+                        - (index + 1) * s_bit_as[lane] - s_shift_as[lane];
+  endtask
+
+  // Frame after which a lane that holds the system frame period sends its
+  // next idle run of three bits, by the sender's own idle rule
+  function automatic int next_long_idle(int lane, output longint end_ps);
+    int     number;
+    int     entry;
+    int     run;
+    longint header;
+    longint best;
+    longint error;
+    end_ps = -1;
+    number = s_frame[lane];
+    if (h_number[lane][number % HISTORY] != number) number--;
+    entry = number % HISTORY;
+    if (number < 0 || h_number[lane][entry] != number) return -1;
+    header = h_index[lane][entry];
+    for (int frame = 0; frame < 4 * LONG_FRAMES; frame++) begin
+      best = -1;
+      run  = 2;
+      for (int candidate = 1; candidate <= 3; candidate++) begin
+        error = bit_time_as(lane, header + HEADER_BITS + SLOTS + candidate) - frame_target_as(lane, number + 1);
+        if (error < 0) error = -error;
+        if (best < 0 || error < best) begin
+          best = error;
+          run  = candidate;
+        end
+      end
+      if (run == 3) begin
+        end_ps = as_to_ps(bit_time_as(lane, header + HEADER_BITS + SLOTS));
+        return number;
+      end
+      header = header + HEADER_BITS + SLOTS + run;
+      number++;
+    end
+    return -1;
+  endfunction
 
   // A frame's phase moves in its idle run, or by one cycle within the slots
   // where the phase picker must step between two slot bits
