@@ -1068,10 +1068,8 @@ the checks stay as they are.
 ---------------------------------
 
 The registers that Specification Section 18 plans for release 3.0 were
-tried on a copy of the RTL built outside the repository, with the
-testbench of commit dc78ac2 unchanged. The copy's difference from the RTL
-of that commit is kept as ``runs/plan-rtl-150.patch``, as a record of the trial;
-it is not applied. In the copy each connection memory wrapper has the
+first tried on a copy of the RTL, with the testbench of commit dc78ac2
+unchanged, and are now in the RTL (commit 71c9a3a). In the copy each connection memory wrapper has the
 capture register ``read_data_q``, loaded every cycle. Lane 0 takes field 0
 from it, the index register of the slot reader holds fields 1 to 3 and
 loads at edge 2, and the copy after a swap writes the capture register's
