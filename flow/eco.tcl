@@ -377,13 +377,13 @@ utl::info FLW 1058 "$added local buffers at macro pins and wide drivers."
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -match_cell_footprint -verbose
 
-# Hold repair, then delay cells out again
-# The tree stage's hold repair at this stage's margin. Its last step
-# takes out every delay cell whose endpoints keep the margin without it,
-# the tree stage's cells included: release 2.0 kept 1.40 ns of them on
-# the stem of its worst setup path, whose hold-critical branch had
-# cells of its own.
+# Hold repair
+# The tree stage's hold repair at this stage's margin, without its pass
+# that takes delay cells out again: removing a cell under the incremental
+# global route stopped route-22's routed repair with GRT-0703 (no segment
+# of the routing reaches the pin), so the tree stage's pass is the last.
 set ::hold_margin $::env(ECO_HOLD_MARGIN)
+set ::hold_removal 0
 source $::env(FLOW_DIR)/hold_repair.tcl
 summary "After repair, before routing"
 

@@ -243,7 +243,10 @@ hold_summary "Before hold repair"
 repair_hold_steps $::hold_margin
 hold_summary "After hold repair"
 
-if {[remove_idle_hold_cells $::hold_margin] > 0 || [worst_slack -min] < $::hold_margin} {
-  repair_hold_steps $::hold_margin
+# A caller can keep its delay cells by setting ::hold_removal to 0
+if {![info exists ::hold_removal] || $::hold_removal} {
+  if {[remove_idle_hold_cells $::hold_margin] > 0 || [worst_slack -min] < $::hold_margin} {
+    repair_hold_steps $::hold_margin
+  }
+  hold_summary "After removal"
 }
-hold_summary "After removal"
