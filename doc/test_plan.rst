@@ -23,8 +23,9 @@ Each run is selected by a plusarg and named after it, as the sign-off command
 names it (``test=workload``). The bench runs at both speed grades of release
 3.0, with a core clock of 7.5 ns (``signoff/phenakite.toml``) and of 6.666 ns
 (``signoff/phenakite_150.toml``), and ``make bench`` runs both (Section 9).
-At either period the twelve runs take about 13 s of Verilator time one after
-another, about 4 s of it in ``test=crossbar`` and 4 s in ``test=lanes``.
+In the sign-off bench check, four at a time, the twelve runs took 24 to 28 s
+of Verilator time in all, about 4 s of it in ``test=crossbar`` and 9 to 13 s
+in ``test=lanes``, which runs 916,914 cycles.
 
 The testbench, model and cases in ``tb/``, ``model/`` and ``tests/cases/``
 hold release 1.2's changes, the release 2.0 checks of the revision ID
@@ -152,7 +153,10 @@ Run                  Drives                                           Checks    
                      another lane, noise on a dead input, revival,    output frame, flags of lanes 5 and 7 set while
                      then timed and random reference changes among    they are lost and after they align again, then
                      lanes 100 ppm fast, with a loss of the           output frames within 8 cycles of their
-                     reference (Section 3.3)                          distance to lane 12 and no slip
+                     reference (Section 3.3), then changes to lanes   distance to lane 12 and no slip, then within 4
+                     at spread phases, lanes that return at new       cycles of it where every reference was measured
+                     phases and a move of the output frames           against lane 0 alone (Section 3.5)
+                     (Section 3.5)
 ``test=config``      Fills past lane 23, zero fills, entries for      Every field and ignore rule, rejected counts,    I7.1, I7.2, I8,
                      lanes 24 to 31, unknown codes and registers,     the queue dropping a ``SWAP`` when full, then    I9, I13.3
                      back-to-back ``SWAP`` packets, then lane 0       each status frame where its packet's frame
@@ -400,6 +404,56 @@ status queue, with the lines below (7.5 ns), and pass on the RTL of commits
   ERROR config t=492795 ns: output frame 118 carries data on lane 0 where the status frame for lane 0
         frame 115 is due
 
+3.5 Kept distances
+------------------
+
+``test=lanes`` then checks the kept distances themselves (I6), with
+references whose distances the bench knows. Every lane in this part but
+lanes 1 to 11 sends at the nominal rate with two idle bits, so that its
+first distance and its mean are equal, and the output frame phase is
+judged against lane 12 as in Section 3.3. The steps are listed below.
+
+===========  ==================================================  ===============================================
+Step         Stimulus                                            Check
+===========  ==================================================  ===============================================
+Spread       ``REF_LANE`` = 0, then 13, 19, 15, 21, 17 and 23,   Output frames within 8 cycles of their phase
+             four lane 0 frames apart. The six lanes take slot   with lane 0 as the reference
+             127 4 cycles apart and cover 20 of the 24 cycles
+             of a kept distance
+Returns      Every lane but 0 and 12 stops. Lanes 9, 15 and 21   Output frames within 4 cycles of their phase
+             return 12 cycles later, and lanes 15 and 21 stop    with lane 0 as the reference, from the sixth
+             and return again 12 cycles earlier. Each takes the  output frame after each write
+             reference two lane 0 frames after it aligns.
+             Before the second return ``REF_LANE`` names lane
+             15, which takes the reference as it aligns
+Means        Lanes 0, 9, 12 and 15 alone for 264 frames, then    Output frames within 4 cycles of their phase
+             lane 0 moves 8 cycles later in two frames. Lane 21  before the move, from the sixth output frame
+             aligns twice, one cycle apart, with 136 frames      after each write
+             after each. Then ``REF_LANE`` = 15, then 9
+===========  ==================================================  ===============================================
+
+A timer that kept one distance for all lanes would have to move the output
+frames by at least 10 cycles at one of the six lanes of the first step, and
+by at least 8 in steps of one idle bit, which the allowance of 8 cycles
+does not fail in every case. The means of these lanes were taken while the
+references of Section 3.3 wandered, so the step keeps the allowance of
+Section 3.3. A timer that
+used a distance kept from before a loss moves them at one of the two
+returns at least, because the two moves differ by 12 cycles. After the move
+of lane 0, lanes 15 and 9 must bring the output frames back to the phase at
+which they were measured, so a timer that took either lane at its present
+distance, or measured its mean again after the move, stays 8 cycles away.
+
+The allowance of 4 cycles follows from I6 for a reference without wander,
+whose output frames stay within 2 cycles of the offset and move in steps of
+one idle bit. The 264 frames are four rounds of the averager over the four
+aligned lanes, 64 frames each, with 8 to spare, so that every mean is in
+place before lane 0 moves. I6 states no time for the means, and the bench
+takes them as done after one round per aligned lane. The frames between a
+write and the sixth output frame after it, in which the timer moves the
+output frames by one idle bit a frame, are recorded but not judged, and so
+are the frames after the move of lane 0.
+
 4 Reset tests
 =============
 
@@ -601,6 +655,41 @@ four of the survivors are among them.
   The check runs its netlist from registers at 1, and there the mutant
   passed every run.
 
+With the checks of Section 3.5 the check at 7.5 ns, on the same RTL and
+draw, caught 29 of 30 over all modules, with mutant 27 proved equivalent,
+and 19 of 20 in control logic, with mutant 106 proved equivalent and mutant
+96 set aside, in 429 s. Mutants 28, 90 and 95 fail ``test=lanes``. Each of
+them changes the kept distance of one lane, as its netlist shows.
+
+* 28 inverts the refined flag of lane 9 in every cycle after the lane's
+  first distance, so the averager measures lane 9 again whenever it reaches
+  the lane while the flag reads 0. A mean taken after the move of lane 0
+  holds the moved phase, and the output frames stay 8 cycles off when
+  lane 9 takes the reference.
+* 90 never loads the kept distance of lane 21, which keeps its value from
+  the start. The output frames move 8 cycles when lane 21 takes the
+  reference after its first return.
+* 95 inverts the valid flag of lane 15, which then reads 1 while the lane
+  is lost and changes in every cycle while it is aligned. The output frames
+  stay 8 cycles off when lane 15 takes the reference after the move of
+  lane 0.
+* 4 survives. It keeps a mean that is finished in the cycle before a new
+  reference is taken at its present distance, where the RTL discards it
+  and measures the lane again. I6 does not say which of the two a timer
+  does, and the averager's cycles are not seen at the ports, so no check
+  drawn from the interface specification can place a reference there.
+
+The first lines of the three failures are given below.
+
+::
+
+  28  ERROR lanes t=6806535 ns: means of input lanes 15 and 9: output frame 1643 starts 8.00 cycles
+      off its distance to the frames of input lane 12, more than the 4 cycles allowed
+  90  ERROR lanes t=3953955 ns: REF_LANE writes of lanes aligned again: output frame 954 starts
+      -8.00 cycles off its distance to the frames of input lane 12, more than the 4 cycles allowed
+  95  ERROR lanes t=6756885 ns: means of input lanes 15 and 9: output frame 1631 starts 8.00 cycles
+      off its distance to the frames of input lane 12, more than the 4 cycles allowed
+
 Survivor 97 is the equivalent mutant of Section 7.2 (95 of the earlier
 draw).
 
@@ -801,13 +890,23 @@ No run fails on the present RTL, and the weaknesses below are known.
   frames after the reference stops, while it still counts as aligned, and
   come back once lane 0 takes over, and on the present RTL they move 4
   cycles there. A timer that ran further there and returned would pass.
-* A timer that never replaced a kept distance by the lane's mean would pass,
-  because with senders that wander by half a bit the mean differs from the
-  first distance by at most 2 cycles.
+* A timer that never replaced a kept distance by the lane's mean would pass.
+  The lanes of Section 3.5 send at the nominal rate, so their mean equals
+  their first distance, and the senders of Section 3.3 wander by half a
+  bit, so the two differ by at most 2 cycles there. No sender wanders a
+  full bit either way, although the hand-off margin allows it (S4).
 * I6 refines each lane's kept distance over 64 of its frames, one lane at a
   time. The timed changes last about 530 frames, so some references are
   taken before their mean is in place and some after, and no run separates
-  the two.
+  the two. Section 3.5 takes the means as done after one round of 64
+  frames per aligned lane, which I6 does not state.
+* A timer that measured a mean again after the output frames moved is seen
+  only where the new mean is in place before the lane takes the reference.
+  Lane 21 aligns twice in Section 3.5 for that reason, and a timer whose
+  averager waited longer between rounds would pass.
+* A new mean that meets a reference taken at its present distance is not
+  placed. I6 does not say whether such a mean is kept, and the cycle in
+  which it is finished is not seen at the ports.
 * The random changes show a walk only as far as the draw takes them. On
   the RTL of commit 71c9a3a, six of eight draws of 40 writes (seeds 1 to
   8) moved the output frames more than 8 cycles, and the draw kept (seed
@@ -861,17 +960,21 @@ are listed below by their output folders.
 ========  =================  ==================================  ========================================
 Run       Started (UTC)      Check                               Result
 ========  =================  ==================================  ========================================
-b150      2026-12-23 19:10   ``signoff/phenakite_150.toml``,     PASS, 12 of 12 runs, ``bench_rx_mbps``
+b150      2026-12-24 05:14   ``signoff/phenakite_150.toml``,     PASS, 12 of 12 runs, ``bench_rx_mbps``
                              lock, design and bench              900, ``bench_tx_mbps`` 900,
                                                                  ``bench_cycles`` 18,795
-b133      2026-12-23 19:09   ``signoff/phenakite.toml``, lock,   PASS, 12 of 12 runs, ``bench_rx_mbps``
+b133      2026-12-24 05:12   ``signoff/phenakite.toml``, lock,   PASS, 12 of 12 runs, ``bench_rx_mbps``
                              design and bench                    800, ``bench_tx_mbps`` 800,
                                                                  ``bench_cycles`` 18,795
-m133      2026-12-23 18:47   ``signoff/phenakite.toml``,         PASS, 29 of 30 over all modules, 19 of
-                             mutants                             20 in control logic, 268 s
+m133      2026-12-24 05:18   ``signoff/phenakite.toml``,         PASS, 29 of 30 over all modules, 19 of
+                             mutants                             20 in control logic, 429 s
 c133      2026-12-23 18:52   ``signoff/phenakite.toml``,         PASS, lines 99.23% (898 of 905),
                              coverage                            branches 98.98% (387 of 391)
 ========  =================  ==================================  ========================================
+
+Coverage (c133) was run before the checks of Sections 3.3 to 3.5 and has not
+been run again since. The lock item of b133 and b150 read N/A, since those
+runs were made in a copy of the tree without the locked limits beside it.
 
 The workload counts 33,120 line bits in and 33,120 out over 5,520 cycles
 (output frames 24 to 33) at both periods. At 6.666 ns that is 900.09 Mb/s,
@@ -950,6 +1053,14 @@ Output frame phase          8 cycles (``WANDER_CYCLES``) from the          I6, S
                             distance to a frame start of lane 12 at the
                             start of each part of Section 3.3, in output
                             frames whose reference the bench can tell
+Kept distance phase         4 cycles (``SETTLE_CYCLES``) from the          I6
+                            distance to a frame start of lane 12 with
+                            lane 0 as the reference, from the sixth
+                            output frame after each ``REF_LANE`` write
+                            of Section 3.5 (``SETTLE_FRAMES``)
+Means in place              264 frames with four lanes aligned, one       Bench allowance (I6)
+                            round of 64 frames per lane and 8 to spare
+                            (``MEAN_LANES``, ``MEAN_FRAMES``)
 Idle bits, no lane aligned  2                                             I6
 Swap                        New map from the first output frame that      Bench allowance (I13.1)
                             starts after slot 127 of the ``SWAP`` ends
@@ -971,8 +1082,8 @@ Stimulus placements         Drops 5.3 cycles ahead of the output frame    Stimul
                             (``FAST_PPM``)
 ==========================  ============================================  ========================
 
-Each allowance but the two below is wider than the interface
-specification requires. These two rest on more than it gives.
+Each allowance but the three below is wider than the interface
+specification requires. These three rest on more than it gives.
 
 * The output timer is held to 6 cycles from the distance seen at the third
   steady frame, because the bench cannot see the offset that the timer
@@ -984,6 +1095,10 @@ specification requires. These two rest on more than it gives.
   of ``test=skew`` and used again in the other two. I13.2 lets a word wait
   up to 24 cycles for the write arbiter, so the check relies on each lane
   waiting about as long in every placement.
+* The means of Section 3.5 are taken as done 264 frames after the set of
+  aligned lanes last changed. I6 gives the averager no time, so a timer
+  whose averager took longer could fail the check after the move of
+  lane 0.
 
 The output frame phase of Section 3.3 leaves no room beyond I6. A timer
 that used the whole of I6's band at the first measurement and at a later

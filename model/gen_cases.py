@@ -440,6 +440,11 @@ def lanes():
         lane = draw.choice([choice for choice in FAST_LANES if choice != lane])
         stream.send(m.reg_write_packet(m.REG_REF_LANE, lane))
 
+    # Kept distances, with REF_LANE writes of any lane picked by the bench
+    stream.phase()
+    for lane in range(24):
+        stream.offer(m.reg_write_packet(m.REG_REF_LANE, lane))
+
     # Slip counters of every lane
     stream.phase()
     for page in (0, 1, 2, 3):

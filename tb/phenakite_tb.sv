@@ -288,6 +288,8 @@ module phenakite_tb;
   longint       walk_worst_ps;
   longint       walk_open_ps;
   int           walk_open_frames;
+  int           walk_limit_cycles;
+  bit           walk_hold;
   string        walk_label;
 
   // Memory self-test

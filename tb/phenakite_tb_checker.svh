@@ -1315,6 +1315,8 @@
     walk_failed = 1'b0;
     walk_open_ps     = 0;
     walk_open_frames = 0;
+    walk_limit_cycles = WANDER_CYCLES;
+    walk_hold        = 1'b0;
   endtask
 
   task automatic end_walk();
@@ -1342,15 +1344,15 @@
     delta = start_ps - header_ps - walk_offset_ps;
     while (delta > frame_ps / 2) delta = delta - frame_ps;
     while (delta < -frame_ps / 2) delta = delta + frame_ps;
-    if (expected_reference(start_ps, present) < 0) begin
+    if (walk_hold || expected_reference(start_ps, present) < 0) begin
       if (absolute(delta) > absolute(walk_open_ps)) walk_open_ps = delta;
       walk_open_frames = walk_open_frames + 1;
       return;
     end
     if (absolute(delta) > absolute(walk_worst_ps)) walk_worst_ps = delta;
-    if (absolute(delta) > WANDER_CYCLES * period_ps && !walk_failed) begin
+    if (absolute(delta) > walk_limit_cycles * period_ps && !walk_failed) begin
       walk_failed = 1'b1;
-      fail($sformatf("%s: output frame %0d starts %0.2f cycles off its distance to the frames of input lane %0d, more than the %0d cycles of wander in the hand-off margin",
-                     walk_label, frame, real'(delta) / real'(period_ps), walk_lane, WANDER_CYCLES));
+      fail($sformatf("%s: output frame %0d starts %0.2f cycles off its distance to the frames of input lane %0d, more than the %0d cycles allowed",
+                     walk_label, frame, real'(delta) / real'(period_ps), walk_lane, walk_limit_cycles));
     end
   endtask

@@ -1332,7 +1332,7 @@
   localparam int REFERENCE_SLACK = 65;
 
   task automatic run_lanes();
-    watchdog_cycles = 600000;
+    watchdog_cycles = 1300000;
     power_on(2'b00);
     release_reset();
     for (int lane = 0; lane < LANES; lane++)
@@ -1386,6 +1386,13 @@
     reference_lanes();
     timed_references();
     random_references();
+    end_walk();
+
+    // Kept distances of lanes at other phases, and a mean that must not
+    // follow the output frames, then the slip counters of every lane
+    spread_references();
+    returned_references();
+    kept_mean();
     send_phase();
     wait_statuses(12);
     end_walk();
@@ -1547,6 +1554,137 @@
     end_phase();
     inform($sformatf("%0d REF_LANE writes at random", count));
     wait_frames(5);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Kept distances
+  // ------------------------------------------------------------------
+  // Lanes 13 to 23 take their slot 127 2 cycles apart, so lanes 13, 15, 17,
+  // 19, 21 and 23 cover 20 of the 24 cycles of a kept distance. A timer that
+  // kept one distance for every lane moves the output frames by 8 cycles or
+  // more at one of them.
+
+  localparam int SPREAD_WRITES   = 6;
+  localparam int SPREAD_FRAMES   = 4;
+  localparam int MEAN_LANE       = 9;
+  localparam int MEAN_FRAMES     = 64;
+  localparam int MEAN_LANES      = 4;
+  localparam int MOVE_CYCLES     = 4;
+  localparam int MOVE_FRAMES     = 2;
+  localparam int SETTLE_FRAMES   = 6;
+  localparam int SETTLE_CYCLES   = 4;
+  localparam int RETURN_FIRST    = 15;
+  localparam int RETURN_SECOND   = 21;
+
+  task automatic write_ref_lane(int lane, int number);
+    wait_lane0_before(number);
+    inform($sformatf("REF_LANE = %0d in lane 0 frame %0d", lane, number));
+    send_packet(offered_packet(KIND_REF_LANE, lane), number);
+  endtask
+
+  // Lane 0 first, whose kept distance is the phase at which lanes 12 to 23
+  // were measured when they aligned
+  task automatic spread_references();
+    int lane;
+    write_ref_lane(0, s_frame[0] + 2);
+    wait_frames(SPREAD_FRAMES);
+    start_walk(NOMINAL_LANE, "REF_LANE writes of lanes 13 to 23");
+    wait_frames(2);
+    for (int change = 0; change < SPREAD_WRITES; change++) begin
+      lane = change % 2 ? 19 + change - 1 : 13 + change;
+      write_ref_lane(lane, s_frame[0] + 2);
+      wait_frames(SPREAD_FRAMES);
+    end
+    end_walk();
+  endtask
+
+  // Lanes 15 and 21 stop, return 12 cycles later, and stop and return
+  // again 12 cycles earlier. After each return each of them takes the
+  // reference soon after it aligns, and the output frames must stay at the
+  // phase of lane 0, against which both were measured again. A distance
+  // kept from before a loss moves them at one of the two returns at least,
+  // because the two moves differ by 12 cycles. Before the second return
+  // REF_LANE already names lane 15, so it takes the reference before it
+  // shows a frame start, at its present distance. Lane 9 returns 12 cycles
+  // later, at the nominal rate, for the means that follow.
+  task automatic returned_references();
+    int     returned [2];
+    longint shift_as;
+    returned = '{RETURN_FIRST, RETURN_SECOND};
+    write_ref_lane(0, s_frame[0] + 2);
+    wait_frames(SETTLE_FRAMES);
+    for (int lane = 1; lane < LANES; lane++)
+      if (lane != NOMINAL_LANE) kill_lane(lane);
+    start_walk(NOMINAL_LANE, "REF_LANE writes of lanes aligned again");
+    walk_limit_cycles = SETTLE_CYCLES;
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) foreach (returned[i]) kill_lane(returned[i]);
+      wait_frames(7);
+      if (round > 0) write_ref_lane(RETURN_FIRST, s_frame[0] + 2);
+      shift_as = round == 0 ? longint'(RETURN_CYCLES) * period_as : frame_as - longint'(RETURN_CYCLES) * period_as;
+      if (round == 0) begin
+        retime_lane(MEAN_LANE, 0, 0);
+        revive_lane(MEAN_LANE, shift_as);
+      end
+      foreach (returned[i]) revive_lane(returned[i], shift_as);
+      wait_frames(2);
+      wait_aligned((24'(1) << MEAN_LANE) | (24'(1) << RETURN_FIRST) | (24'(1) << RETURN_SECOND), 30);
+      wait_frames(1);
+      foreach (returned[i]) begin
+        walk_hold = 1'b1;
+        write_ref_lane(returned[i], s_frame[0] + 2);
+        wait_frames(SETTLE_FRAMES);
+        walk_hold = 1'b0;
+        wait_frames(SPREAD_FRAMES);
+      end
+      write_ref_lane(0, s_frame[0] + 2);
+      wait_frames(SETTLE_FRAMES);
+    end
+    end_walk();
+    kill_lane(RETURN_SECOND);
+    wait_frames(7);
+  endtask
+
+  // Lanes 0, 9, 12 and 15 stay, so every mean is in place within
+  // MEAN_LANES rounds of the averager. Lanes 9 and 15 send at the nominal
+  // rate, so each mean equals the lane's first distance. Reference lane 0
+  // then moves the output frames 8 cycles later. Lane 21 aligns and is
+  // averaged twice, one cycle apart, so that the averager's later rounds
+  // start at either cycle parity. When lane 15 and then lane 9 take the
+  // reference, their means must bring the output frames back to the phase
+  // at which they were measured.
+  task automatic kept_mean();
+    int kept [2];
+    kept = '{RETURN_FIRST, MEAN_LANE};
+    wait_frames(MEAN_LANES * MEAN_FRAMES + 8);
+    start_walk(NOMINAL_LANE, "means of input lanes 15 and 9");
+    wait_frames(2);
+    walk_hold = 1'b1;
+    timer_extra_ps = MOVE_CYCLES * period_ps;
+    sweep_lane(0, MOVE_CYCLES, MOVE_FRAMES);
+    wait_frames(3);
+    timer_extra_ps = 0;
+
+    for (int round = 0; round < 2; round++) begin
+      revive_lane(RETURN_SECOND, longint'(round) * period_as);
+      wait_frames(2);
+      wait_aligned(24'(1) << RETURN_SECOND, 30);
+      wait_frames(2 * MEAN_FRAMES + 8);
+      if (round == 0) begin
+        kill_lane(RETURN_SECOND);
+        wait_frames(7);
+      end
+    end
+
+    walk_limit_cycles = SETTLE_CYCLES;
+    foreach (kept[i]) begin
+      walk_hold = 1'b1;
+      write_ref_lane(kept[i], s_frame[0] + 2);
+      wait_frames(SETTLE_FRAMES);
+      walk_hold = 1'b0;
+      wait_frames(SPREAD_FRAMES);
+    end
+    end_phase();
   endtask
 
   // ------------------------------------------------------------------
