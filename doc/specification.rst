@@ -1876,10 +1876,16 @@ The starting utilization is counted at global placement after the tie sharing,
 with the spares and without the repair buffers (Section 16.7). For today's RTL
 the floorplan count in place-10's floorplan log is 52.25%, against 52.15% for
 release 2.0, whose count at global placement was 51.68%. Today's RTL is
-therefore at about 51.78%, and release 3.0 brings it to about 51.94%, within
-the 52.5% that the same outline allows. The 52.83% that place-10 reports at
-global placement counts the placement buffers, as the 52.71% of release 2.0
-did.
+therefore at about 51.78%, and these registers bring it to about 51.94%,
+within the 52.5% that the same outline allows. The 52.83% that place-10
+reports at global placement counts the placement buffers, as the 52.71% of
+release 2.0 did.
+
+The output timer's kept lane distances (Section 3.2) add 24 registers of 7
+bits, an averager of about 40 registers and their logic. With them the
+release 3.0 base (route-22) counts 52.96% in its floorplan log and 52.44% at
+global placement, within the same 52.5% but over the 52% at which the core
+was sized.
 
 18.6 Power and IR drop
 ----------------------
