@@ -117,6 +117,19 @@ proc flop_gate {flop} {
   return ""
 }
 
+# Group whose gate the RTL already clocks a flop from, or -1 for group
+# 0's gate, which every other register hangs on in the netlist
+proc rtl_group {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set gates [group_gates]
+  for {set g 1} {$g < [llength $gates]} {incr g} {
+    if {$net eq [gate_net [lindex $gates $g]]} {
+      return $g
+    }
+  }
+  return -1
+}
+
 proc mean_x {insts} {
   set sum 0
   foreach inst $insts {
@@ -173,13 +186,27 @@ proc scan_groups {flops} {
     lappend bounds [lindex $best 1]
   }
 
+  # A flop that the RTL clocks from group 1's or group 2's gate, such as a
+  # capture register beside its column's macros, shifts with that group
+  # wherever it stands. In route-22 four capture registers of column 2
+  # stood west of the group boundary and were stitched into group 1's
+  # chain while group 2's gate clocked them.
   set west_group {}
   set middle_group {}
   set east_group {}
+  set held 0
   foreach unit $units {
-    set name [lindex {west_group middle_group east_group} [group_of_x [lindex $unit 0] $bounds]]
-    lappend $name {*}[lrange $unit 1 end]
+    set g [group_of_x [lindex $unit 0] $bounds]
+    foreach flop [lrange $unit 1 end] {
+      set fixed [rtl_group $flop]
+      if {$fixed >= 0 && $fixed != $g} {
+        incr held
+      }
+      lappend [lindex {west_group middle_group east_group} [expr {$fixed >= 0 ? $fixed : $g}]] $flop
+    }
   }
+  utl::info FLW 918 "$held flops clocked by their RTL group's gate across a group boundary kept in that group."
+
   set gate_groups [dict map {gate x} $gate_xs {group_of_x $x $bounds}]
   utl::info FLW 917 "Scan flops per group: [llength $west_group] [llength $middle_group] [llength $east_group],\
     [dict size $members] register clock gates in front of [::tcl::mathop::+ 0 {*}[lmap gated [dict values $members] {llength $gated}]]."

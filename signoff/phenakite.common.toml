@@ -66,6 +66,14 @@ sdc  = ["constraints/common.sdc", "constraints/test_clk.sdc", "constraints/shift
 # Pads
 # ------------------------------------------------------------------
 
+# The shift sequencer's three registers set the group gates' enables, so
+# test_clk reaches them from the clock mux ahead of the gates, about 2.8 ns
+# before the mean of the registers at slow. In capture they take scan_en,
+# whose 8 ns budget is timed to them against that early clock.
+[[timing.offset]]
+name   = ["u_core.u_test_control.shift_phase_q*"]
+reason = "The shift sequencer clocks ahead of the group gates whose enables it sets, so it stands apart from the registers' mean; scan_en's budget to it is timed against its own clock"
+
 [[timing.macro_pin]]
 name   = ["tx_pads*.u_pad/pad"]
 reason = "The 10 pF board load is above the output pad's Liberty limit of 2.1 pF, and within its delay tables, which reach 15 pF"
