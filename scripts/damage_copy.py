@@ -109,7 +109,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   set block_cell [[$inst getMaster] isBlock]
   set flop [string match sg13g2_sdf* [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] || [[$iterm getNet] getSigType] ne "SIGNAL"
+        || [[$iterm getNet] isDoNotTouch]} {
       continue
     }
     set pin [[$iterm getMTerm] getName]
