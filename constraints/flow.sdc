@@ -60,10 +60,10 @@ set_disable_timing -from S -to X [get_cells -hierarchical *u_clock_mux.u_cell]
 
 set_input_delay 8.0 -clock test_clk [get_ports scan_en]
 
-# scan_en is a mode pin as well, held in every sign-off mode. Its pad-to-pad
-# path through the scan output muxes does not fit in one test_clk cycle
-# beside the 8 ns pad budgets, so tx_data is not strobed in the test_clk
-# cycle in which scan_en changes.
+# scan_en is timed in capture, as sign-off times it. Its pad-to-pad path
+# through the scan output muxes does not fit in one test_clk cycle beside
+# the 8 ns pad budgets, so tx_data is not strobed in the test_clk cycle in
+# which scan_en changes.
 set_false_path -from [get_ports scan_en] -to [get_ports tx_data*]
 
 # ------------------------------------------------------------------

@@ -129,6 +129,11 @@ cts-40      Global route        -0.52     -1.48     -0.13      0         --     
 cts-41      Global route        -0.19     -1.80     -0.04      0         --     1,038,109   cts-40.rst
 cts-42      Global route        -0.36     -2.39     -0.13      0         --     1,033,985   cts-40.rst
 cts-50      Global route        -0.41     -0.97     +0.00      0         --     991,894     cts-50.rst
+route-22    GDS                 +0.14     0.00      +0.05      0         0      1,072,769   route-22.rst
+signoff-26  Whole sign-off      +0.97     0.00      +0.05      --        0      1,072,769   route-22.rst
+signoff-27  Whole sign-off      +0.14     0.00      +0.05      --        0      1,072,769   route-22.rst
+signoff-28  Clocks              --        --        --         --        --     --          route-22.rst
+signoff-29  Clocks              --        --        --         --        --     --          route-22.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -237,3 +242,11 @@ hold-buffer check reads, spares included.
 cts-50 takes the clock tree of cts-32 and the hold repair of cts-42
 together through global routing (``runs/cts-50.rst``), from the same
 placement. Its slacks are taken as for cts-30, and its area as for cts-40.
+
+route-22 is the release 3.0 base, laid out once at the 150 MHz grade
+(``runs/route-22.rst``); its slacks are the routed repair's last figures
+on the extraction. signoff-26 judges it with the 133.33 MHz configuration
+and signoff-27 with the 150 MHz one; their slacks are the command's, at
+7.5 and 6.666 ns. Its area is the command's cell area. signoff-28 and
+signoff-29 run the clocks check alone on route-22 with the shift
+sequencer listed as a timing offset, at the two grades.

@@ -11,53 +11,51 @@ six frame stores, and a time-slot crossbar sends any stored bit in any slot of
 any of the 24 output lanes. The map is loaded in band by configuration packets
 on input lane 0, and status returns on output lane 0. The chip is flat, with a
 pad ring of 74 pads and 12 SRAM macros, and is taken to tapeout with
-staggered-shift scan in six chains. Release 2.1's final database (metal-09,
-signoff-25) holds 55,015 standard cells, counting buffers, clock-tree and hold
+staggered-shift scan in six chains. The release 3.0 base's final database
+(route-22) holds 56,455 standard cells, counting buffers, clock-tree and hold
 cells, ties, antenna diodes and spares, without fill, pads and macros (the kit
 has no tap cells).
 
 <img src="runs/phenakite_routed.png" width="640" alt="Routed layout">
 
-The picture is release 2.0's routed layout (route-19, final GDS with seal ring
-and fill), which release 2.1 changes only in metal. The receive band lies along
+The picture is the release 3.0 base's routed layout (route-22, final GDS with
+seal ring and fill). The receive band lies along
 the south pads, the transmit band along the north pads, and the twelve macros
 stand in three columns between them.
 
 ## Targets and results
 
-The released design is release 2.1. Its figures come from its release run,
-`make signoff` in a clean clone of commit 0ab2d89 ([record](runs/release-2.1.rst)),
-from its sign-off signoff-25 and from the project's checks on its database
-metal-09. The targets are the specification's.
+The release 3.0 base is route-22, the RTL of this checkout laid out once at
+the 150 MHz grade's constraints ([record](runs/route-22.rst)), and judged by
+both configurations: `signoff/phenakite.toml` (133.33 MHz, 7.5 ns) in
+signoff-26 and `signoff/phenakite_150.toml` (150 MHz, 6.666 ns) in
+signoff-27. Other figures come from the project's checks on route-22's
+final database. The targets are the specification's.
 
-| Target | Limit | Release 2.1 | Result | Run |
+| Target | Limit | 133.33 MHz (signoff-26) | 150 MHz (signoff-27) | Result |
 |---|---|---|---|---|
-| Throughput, each way | 800 Mb/s | 800 Mb/s in, 800 Mb/s out | pass | signoff-25 |
-| Core clock, func and bist | 7.5 ns | +0.209 ns setup at slow | pass | signoff-25 |
-| Test clock, capture and shift | 20 ns | +1.222 ns (capture), +2.008 ns (shift) at slow | pass | signoff-25 |
-| Hold, all modes and corners | 0 ns | +0.043 ns (fast); [func](runs/hold-func.rst), [shift](runs/hold-shift.rst) | pass | signoff-25 |
-| Setup / hold uncertainty | 225, 400 / 50 ps | in the constraints | pass | constraints |
-| Port budgets: data in, reset, data out, scan | 2.5, 3.5, 12 (10 pF), 8 ns | within the slacks above | pass | signoff-25 |
-| Clock port skew | 0.5 ns | 0.209 ns (clocks 20 of 20) | pass | signoff-25 |
-| Skew, in a domain and across groups | 0.6 ns | 0.44 ns slow, 0.23 ns fast | pass | metal-09 |
-| Clock insertion from pad | 3.5 ns | 3.37 ns (core), 3.42 ns (test) at slow | pass | metal-09 |
-| Hold buffers | under 8% of cell area | 2.65% (1,620 cells) | pass | metal-09 |
-| Starting utilization | 52% | 51.68% at global placement (floorplan count 52.15%) | pass | metal-09 |
-| Die area | at most 7,290,000 um2 | 7,288,252 um2 (4,025.28 x 1,810.62 um) | pass | signoff-25 |
-| Cells | 64,000 | 51,538 after synthesis, 55,015 placed | pass | signoff-25 |
-| Scan chains | 6, lengths within 5% | 6 x 1,563 flops (0.00%), shift simulation passes | pass | metal-09 |
-| Static IR drop, shift | 2% per rail | VDD 0.18%, VSS 0.18% ([report](runs/ir-shift.rst)) | pass | metal-09 |
-| Static IR drop, functional | 1.6% at the workload's power | VDD 0.532%, VSS 0.635% at 1.25 times it ([report](runs/ir-func.rst)) | pass | signoff-25 |
-| Testbench, mutants | 26 of 30, 14 of 20 | 16 bench items; 29 of 30, 19 of 20 | pass | signoff-25 |
-| Gate-level runs, BIST and chains | every run on both netlists | 24 of 24 | pass | signoff-25 |
-| Coverage, lines and branches | 90% | 99.23%, 98.98% | pass | signoff-25 |
-| DRC, LVS, density, antenna | no marker | none; LVS 25 of 25 | pass | signoff-25 |
-| Electrical | the kit's limits | none over (37 of 37) | pass | signoff-25 |
-| Signal routing layers | Metal5 at most | no core wire or via above Metal5 (53,561 nets) | open (tool) | metal-09 |
-| Power at the workload | core at most 87 mW (aim) | 126.13 mW, core 109.71 mW ([record](runs/power-07.rst)) | open | signoff-25 |
-
-Releases 2.0 and 1.2, spares and masks are compared in the
-[releases document](doc/releases.rst), Section 2.6.
+| Throughput, each way | 800 / 900 Mb/s | 800 in, 800 out | 900 in, 900 out | pass |
+| Core clock, func and bist | 7.5 / 6.666 ns | +0.972 ns setup at slow | +0.138 ns setup at slow | pass |
+| Test clock, capture and shift | 20 ns | +1.250 ns (capture), +2.182 ns (shift) at slow | the same | pass |
+| Hold, all modes and corners | 0 ns | +0.052 ns (fast) | +0.052 ns (fast) | pass |
+| Port budgets: data in, reset, data out, scan | 2.5, 3.5, 12 (10 pF), 8 ns | within the slacks above; `scan_en` timed in capture to all 9,659 scan flop enables and the 3 group gates | the same | pass |
+| Registers on port paths, skew to their mean | 0.5 ns (core), 0.6 ns (test) | func, bist and shift pass; capture failed at 2.789 ns on the shift sequencer's 3 registers, then passed 20 of 20 with them listed as offsets (signoff-28) | the same (signoff-29) | pass after the listing |
+| Skew, in a domain and across groups | 0.6 ns | 0.47 ns slow, 0.30 ns fast | the same layout | pass |
+| Clock insertion from pad | 3.5 ns | 3.29 ns (core), 3.34 ns (test) at slow | the same layout | pass |
+| Hold buffers | under 8% of cell area | 2.32% (1,483 cells) | the same layout | pass |
+| Starting utilization | 52% | 52.44% at global placement (floorplan count 52.96%) | the same layout | over (the check's band is 50 to 52.5%) |
+| Die area | at most 7,290,000 um2 | 7,288,252 um2 (4,025.28 x 1,810.62 um) | the same | pass |
+| Cells | 64,000 | 53,306 after synthesis, 56,455 in the final database | the same | pass |
+| Scan chains | 6, lengths within 5%, shift simulation | 6 x 1,609 to 1,610 flops (0.06%); the shift simulation fails chain 3 (1,608 of 1,610 measured) | the same layout | fail (see Status) |
+| Static IR drop, shift | 2% per rail | VDD 0.27%, VSS 0.16% | the same layout | pass |
+| Static IR drop, functional | 1.6% at the workload's power | VDD 0.450%, VSS 0.551% | VDD 0.506%, VSS 0.620% | pass |
+| Testbench, mutants | 85%, 70% | 16 bench items; 29 of 30, 19 of 20 | the same | pass |
+| Gate-level runs, BIST and chains | every run on both netlists | 24 of 24 | 24 of 24 | pass |
+| Coverage, lines and branches | 90% | 99.12%, 98.66% | the same | pass |
+| DRC, LVS, density, antenna | no marker | none; LVS 25 of 25 | the same | pass |
+| Electrical | the kit's limits | none over (37 of 37) | the same | pass |
+| Signal routing layers | Metal5 at most | no core wire or via above Metal5 (55,053 nets, `make check-top-layer`) | the same layout | open (tool) |
+| Power at the workload | core at most 87 mW (aim) | 127.7 mW | 143.7 mW | open |
 
 ## Building and testing
 
@@ -88,71 +86,59 @@ The main targets are listed below.
 | `make views`, `mode-reports` | Hand-off views, read back; hold, IR and path reports |
 | `make pinout`, `spare-map`, `power-record` | Generated documents and records |
 | `make extra-rules` | The kit's extra-rule decks alone, on one thread |
-| `make base`, `base-signoff` | Release 2.0 built and signed off from its commit |
 
-At this commit `make signoff` builds the release 3.0 work in progress. It lays
-out today's RTL (base revision 0x30, metal revision 0x00) at the 150 MHz
-grade's constraints (`SPEED_GRADE=150`), and judges that one layout with both
-configurations, `signoff/phenakite.toml` (133.33 MHz) and
-`signoff/phenakite_150.toml` (150 MHz), then runs the checks and hand-off.
-It has not been run at this commit, and its 150 MHz timing is not expected to
-pass before the grade's RTL changes land. Release 2.1 is built
-from its own commit (`git checkout 0ab2d89 && make signoff`), as the table of
-releases says. Rebuilding an earlier release from its own commit now fails
-only the lock item, because the lock holds a file
-(`phenakite_150.limits.toml`) that those commits do not have.
-
-## Release 3.0 in progress
-
-Release 3.0 is to be a new base layout signed off at two speed grades: the
-specification's 133.33 MHz (`signoff/phenakite.toml`) and 150 MHz
-(`signoff/phenakite_150.toml`, 6.666 ns core clock, 900 Mb/s each way),
-both judging the same layout. Its plan is Section 18 of the specification,
-reviewed in the design review's rows X1 to X5. This work is done so far:
-
-| Item | Result | Record |
-|---|---|---|
-| Testbench | passes at 7.5 ns (800 Mb/s) and 6.666 ns (900 Mb/s), revision 0x30/0x00; mutants 29 of 30 and 19 of 20, coverage 99.23% and 98.98% at 7.5 ns | test plan, Section 9 |
-| Plan's registers on a scratch copy of the RTL | bench passes unchanged at both periods, mutants 30 of 30 | test plan, Section 9.4 |
-| Placement trial of today's RTL at 150 MHz | setup +0.244 ns with ideal clocks, 53.02% utilization; at global route (cts-30) -0.519 ns in five failing classes | [place-10](runs/trial-150.rst) |
-| Clock tree fixes | insertion 3.381 ns, register skew 0.486 ns at slow (from 3.777 and 0.768 ns) | [cts-32](runs/cts-30.rst) |
-| Hold repair fixes | 1,379 delay cells, 2.27% (from 1,631, 2.68%) | [cts-42](runs/cts-40.rst) |
-| Both fixes together, global route | insertion 3.352 / 1.615 ns and register skew 0.434 / 0.364 ns at slow / fast, hold +0.003 ns, 2.35% hold buffers; setup -0.414 ns in three classes that the plan's RTL removes; one delay cell still on the worst path's stem | [cts-50](runs/cts-50.rst) |
-
-The trials ran on the RTL of commit 9d45c47, which this checkout still
-holds, with the flow files of the commits that their records name (cts-50:
-1af38e7). The layout of release 3.0 waits for the grade's RTL, so nothing
-of it is routed or signed off yet. Open in this work:
-
-- Setup at global route misses by 0.414 ns (cts-50) in three classes that
-  the plan's RTL removes.
-- The hold repair still leaves one delay cell (0.826 ns) on the stem of the
-  worst setup path, where its macro-address branch needs it (cts-50).
-- The check that puts each capture register in its macro's shift group
-  (design review X1) is not yet written.
+`make signoff` lays out the RTL (base revision 0x30, metal revision 0x00) at
+the 150 MHz grade's constraints (`SPEED_GRADE=150`), judges that one layout
+with both configurations, then runs the checks and the hand-off. Release 2.1
+is built from its own commit (`git checkout 0ab2d89 && make signoff`). Its
+metal-change stages and pin-move plan (`flow/metal.mk`, `flow/metal_eco_*`,
+`eco/release-2.1.csv`) stay in this tree outside the build and CI, and run at
+that commit. Rebuilding an earlier release from its own commit fails only
+the lock item, because the lock holds a file (`phenakite_150.limits.toml`)
+that those commits do not have.
 
 ## Status
 
-Release 2.1 is not signed off. signoff-25 ended `SIGNOFF OPEN phenakite_metal
-(not signed off): 29 passed; open: routing`, and the project's checks pass.
-The rest of the table is closed, as are the bit-2 clear and revision 0x01 on
-the final netlist, the spares, the masks and the extra-rule decks (releases
-document, Section 2.3).
+The release 3.0 base is not signed off. Both sign-offs ended `SIGNOFF FAIL
+... 27 passed; failed: clocks; open: routing`, and the project's shift
+simulation fails one chain. Everything else in the table above passes at
+both grades. route-22 was laid out with the RTL and flow of commit
+82c8043, and signoff-26, signoff-27 and the project's checks ran at commit
+ffdb4ab, whose sign-off configuration did not yet list the offset below.
 
 Open:
 
-- `routing:top_layer` (`signoff/pending`, rows `phenakite` and
-  `phenakite_metal`) stays open with a reason that starts with `tool:`. The
-  command counts the 54 signal ports on the bond pads' TopMetal2, which every
-  padded chip of this kit has, against the Metal5 bound (still in signoff-25).
-  `make check-top-layer` stands in. It found no wire or via above Metal5
-  outside the pad cells on metal-09, and fails on a damaged copy.
-- Power aim: the core takes 109.71 mW of 126.13 mW against an aim of 87 mW.
-  The register clock gates that a trial put at 70.20 mW missed the clock
-  limits in three layouts of release 1.1 (releases document, Section 5).
+- Scan chain 3 (design review X1). The scan grouping of route-22 put four
+  capture registers of column 2 (`group[4]` and `group[5]`
+  `u_conn_memory.read_data`), which stand west of the group boundary, in
+  group 1's chain while group 2's gate clocks them. The shift simulation
+  measures 1,608 of chain 3's 1,610 flops, and the floorplan and scan check
+  fails it. `flow/scan.tcl` now keeps every flop that the RTL clocks from a
+  group's gate in that group (commit 379aa5f). That fix passes CI's
+  placement, but it is not in route-22, which would have to be laid out
+  again.
+- Registers on port paths in capture. Once capture times `scan_en`, the
+  shift sequencer's three registers, which test_clk reaches ahead of the
+  group gates, are port registers 2.789 ns before the registers' mean at
+  slow. They are now listed under `[[timing.offset]]` with their reason.
+  The clocks check run alone with that listing passed 20 of 20 at both
+  grades (signoff-28 and signoff-29).
+- `routing:top_layer` (`signoff/pending`, rows `phenakite`,
+  `phenakite_150` and `phenakite_metal`) stays open with a reason that
+  starts with `tool:`. The command counts the 54 signal ports on the bond
+  pads' TopMetal2, which every padded chip of this kit has.
+  `make check-top-layer` stands in and passed on route-22.
+- Starting utilization is 52.44% against the 52% at which the core was
+  sized, within the floorplan check's band. The output timer's kept lane
+  distances added about 0.4 points (specification, Section 18.5).
+- Power aim: 127.7 mW at 133.33 MHz and 143.7 mW at 150 MHz against a core
+  aim of 87 mW (releases document, Section 5).
 
-Known weaknesses, among them surviving mutant 18, are listed in the releases
-document, Section 7.
+Release 2.1 stays the released design. Its sign-off signoff-25 ended
+`SIGNOFF OPEN phenakite_metal (not signed off): 29 passed; open: routing`
+([record](runs/release-2.1.rst)). Known weaknesses are listed in the
+releases document, Section 7, and the test plan, Section 8, among them
+surviving mutant 4 of the output timer's averager (test plan, Section 7.1).
 
 ## Releases
 
@@ -171,6 +157,6 @@ Each release is built by `make signoff` in a clean checkout of its commit
 ## Documents
 
 - [Specification](doc/specification.rst), [interface specification](doc/interface.rst), [integration notes](doc/integration.rst)
-- [Pinout and chain map](doc/pinout.rst) and release 2.1's [spare map](doc/spare_map.csv), both generated
+- [Pinout and chain map](doc/pinout.rst) and route-22's [spare map](doc/spare_map.csv), both generated
 - [Test plan](doc/test_plan.rst), [design review](doc/design_review.rst), [model checking](doc/model_checking.rst)
 - [Releases](doc/releases.rst), [flow runs](runs/index.rst) and their records
