@@ -25,9 +25,10 @@ stand in three columns between them.
 
 ## Targets and results
 
-The release 3.0 base is route-22, the RTL of this checkout laid out once at
-the 150 MHz grade's constraints ([record](runs/route-22.rst)), and judged by
-both configurations: `signoff/phenakite.toml` (133.33 MHz, 7.5 ns) in
+The release 3.0 base is route-22: the RTL of this checkout, unchanged since
+commit 73eec78, laid out once at the 150 MHz grade's constraints with the
+flow of commit 82c8043 ([record](runs/route-22.rst)), and judged by both
+configurations: `signoff/phenakite.toml` (133.33 MHz, 7.5 ns) in
 signoff-26 and `signoff/phenakite_150.toml` (150 MHz, 6.666 ns) in
 signoff-27. Other figures come from the project's checks on route-22's
 final database. The targets are the specification's.
@@ -89,8 +90,11 @@ The main targets are listed below.
 
 `make signoff` lays out the RTL (base revision 0x30, metal revision 0x00) at
 the 150 MHz grade's constraints (`SPEED_GRADE=150`), judges that one layout
-with both configurations, then runs the checks and the hand-off. Release 2.1
-is built from its own commit (`git checkout 0ab2d89 && make signoff`). Its
+with both configurations, then runs the checks and the hand-off. route-22 was
+built by those steps run one at a time (`make gds`, the two sign-offs,
+`make -k checks check-faults`, the views, pinout, spare map and mode reports);
+`make signoff` itself has not been run in one piece at any commit of release
+3.0. Release 2.1 is built from its own commit (`git checkout 0ab2d89 && make signoff`). Its
 metal-change stages and pin-move plan (`flow/metal.mk`, `flow/metal_eco_*`,
 `eco/release-2.1.csv`) stay in this tree outside the build and CI, and run at
 that commit. Rebuilding an earlier release from its own commit fails only
@@ -147,7 +151,7 @@ Each release is built by `make signoff` in a clean checkout of its commit
 
 | Release | Commit | Record |
 |---|---|---|
-| 3.0 (in progress) | this checkout | -- |
+| 3.0 base (not signed off) | this checkout; layout from 82c8043 | [route-22](runs/route-22.rst) |
 | 2.1 (released) | 0ab2d89 | [Release 2.1](runs/release-2.1.rst) |
 | 2.0 | ae115cb | [Release 2.0](runs/release-2.0.rst) |
 | 1.2 | aed3d03 | [Release 1.2](runs/release-1.2.rst) |
