@@ -117,17 +117,12 @@ proc flop_gate {flop} {
   return ""
 }
 
-# Group whose gate the RTL already clocks a flop from, or -1 for group
-# 0's gate, which every other register hangs on in the netlist
-proc rtl_group {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  set gates [group_gates]
-  for {set g 1} {$g < [llength $gates]} {incr g} {
-    if {$net eq [gate_net [lindex $gates $g]]} {
-      return $g
-    }
-  }
-  return -1
+# Group whose gate net, of the list given, the RTL already clocks a flop
+# from, or -1 for group 0's gate, which every other register hangs on in
+# the netlist
+proc rtl_group {flop gate_nets} {
+  set g [lsearch -exact [lrange $gate_nets 1 end] [[$flop findITerm CLK] getNet]]
+  return [expr {$g < 0 ? -1 : $g + 1}]
 }
 
 proc mean_x {insts} {
@@ -195,10 +190,11 @@ proc scan_groups {flops} {
   set middle_group {}
   set east_group {}
   set held 0
+  set gate_nets [lmap gate [group_gates] {gate_net $gate}]
   foreach unit $units {
     set g [group_of_x [lindex $unit 0] $bounds]
     foreach flop [lrange $unit 1 end] {
-      set fixed [rtl_group $flop]
+      set fixed [rtl_group $flop $gate_nets]
       if {$fixed >= 0 && $fixed != $g} {
         incr held
       }
