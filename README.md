@@ -105,8 +105,8 @@ that those commits do not have.
 
 The release 3.0 base is not signed off. Both sign-offs ended `SIGNOFF FAIL
 ... 27 passed; failed: clocks; open: routing`, and the project's shift
-simulation fails one chain. Everything else in the table above passes at
-both grades. route-22 was laid out with the RTL and flow of commit
+simulation fails one chain. The other rows of the table pass at both grades,
+except the starting utilization and the power aim. route-22 was laid out with the RTL and flow of commit
 82c8043, and signoff-26, signoff-27 and the project's checks ran at commit
 ffdb4ab, whose sign-off configuration did not yet list the offset below.
 
@@ -118,9 +118,9 @@ Open:
   group 1's chain while group 2's gate clocks them. The shift simulation
   measures 1,608 of chain 3's 1,610 flops, and the floorplan and scan check
   fails it. `flow/scan.tcl` now keeps every flop that the RTL clocks from a
-  group's gate in that group (commit 379aa5f). That fix passes CI's
-  placement, but it is not in route-22, which would have to be laid out
-  again.
+  group's gate in that group (commits 379aa5f and d6f0ebc). CI's placement
+  of that scan grouping passes the floorplan and scan check, but the fix is
+  not in route-22, which would have to be laid out again.
 - Registers on port paths in capture. Once capture times `scan_en`, the
   shift sequencer's three registers, which test_clk reaches ahead of the
   group gates, are port registers 2.789 ns before the registers' mean at
