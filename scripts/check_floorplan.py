@@ -27,6 +27,12 @@ SNAP_TOLERANCE_UM = 4.0
 BAND_RATIO = {"receive": 290.0, "central": 90.0, "transmit": 120.0}
 CHAIN_SPREAD = 0.05
 GROUP_SHARE_TOLERANCE = 0.01
+
+# A capture register that the RTL clocks from its macro's group gate stays
+# in that group's chain wherever it is placed (design review X1), so a
+# chain may reach past its group's boundary by up to a capture register's
+# distance from its macro's pins.
+CAPTURE_REACH_UM = 40.0
 FIRST_STAGES = ("*.u_sync.meta_q*", "*shift_phase_q*")
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TOP_SIGNAL_LAYER = "Metal5"
@@ -321,14 +327,18 @@ def check_chains(checker, settings, placed, chain_map):
                       f"{share} flops in groups 0 to 2")
     bounds = chain_map["group_bounds_um"]
     outside = []
+    reach = 0.0
     for c, db in traced.items():
         group = c // 2
         low = bounds[group - 1] if group > 0 else float("-inf")
         high = bounds[group] if group < 2 else float("inf")
-        if db["x_range"][0] < low or db["x_range"][1] > high:
+        past = max(low - db["x_range"][0], db["x_range"][1] - high, 0.0)
+        reach = max(reach, past)
+        if past > CAPTURE_REACH_UM:
             outside.append(c)
     checker.check("groups from the west", bounds == sorted(bounds) and not outside,
-                  f"boundaries at {bounds} um" if not outside else f"chains {outside} cross a boundary")
+                  f"boundaries at {bounds} um, chains at most {reach:.1f} um past them (limit {CAPTURE_REACH_UM:g})"
+                  if not outside else f"chains {outside} cross a boundary by more than {CAPTURE_REACH_UM:g} um")
     excluded = setting(settings, "SCAN_EXCLUDE").split()
     checker.check("scan exclusions", sorted(excluded) == sorted(FIRST_STAGES), f"SCAN_EXCLUDE = {excluded}")
 

@@ -73,6 +73,24 @@ def main():
     if code == 0 or not any("chain balance" in line for line in failed):
         problems.append("an unbalanced chain map passes")
 
+    # Placed facts with chain 0 reaching 100 um past its group's boundary
+    placed = os.path.join(args.work, "place.json")
+    with open(args.placed) as handle:
+        facts = json.load(handle)
+    with open(args.chains) as handle:
+        bound = json.load(handle)["group_bounds_um"][0]
+    for chain in facts["chains"]:
+        if chain["chain"] == 0:
+            chain["x_range"][1] = bound + 100.0
+    with open(placed, "w") as handle:
+        json.dump(facts, handle)
+    code, failed = run_check(args.config, args.floorplan, placed, args.chains)
+    print(f"chain past its boundary: exit {code}")
+    for line in failed:
+        print(f"  {line}")
+    if code == 0 or not any("groups from the west" in line for line in failed):
+        problems.append("a chain far past its group's boundary passes")
+
     for problem in problems:
         print(f"FAIL {problem}")
     print(f"floorplan_fault: {'FAIL' if problems else 'PASS'}")
