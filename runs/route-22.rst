@@ -221,9 +221,12 @@ while the RTL clocks them from group 2's gate, beside their macro. CI's
 floorplan and scan check found the same on a fresh placement of commit
 ffdb4ab (``FAIL chain 3 group: map group 1, clock gates {'1': 1606, '2': 4}``).
 This is the case of design review row X1, whose check had not been
-written. Commit 379aa5f keeps every flop that the RTL clocks from a
-group's gate in that group; CI's placement of that commit passes the
-check. route-22 was not laid out again with it.
+written. Commits 379aa5f and d6f0ebc keep every flop that the RTL clocks
+from a group's gate in that group, and commit c751709 lets the floorplan and
+scan check accept a chain up to 40 um past its group's boundary for such
+registers. CI's placement of d6f0ebc kept 4 such flops in group 2, reached
+21.1 um past the boundary and passed the check. route-22 was not laid out
+again with them.
 
 6 Not checked
 =============

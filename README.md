@@ -118,9 +118,11 @@ Open:
   group 1's chain while group 2's gate clocks them. The shift simulation
   measures 1,608 of chain 3's 1,610 flops, and the floorplan and scan check
   fails it. `flow/scan.tcl` now keeps every flop that the RTL clocks from a
-  group's gate in that group (commits 379aa5f and d6f0ebc). CI's placement
-  of that scan grouping passes the floorplan and scan check, but the fix is
-  not in route-22, which would have to be laid out again.
+  group's gate in that group (commits 379aa5f and d6f0ebc), and the
+  floorplan and scan check lets a chain reach up to 40 um past its group's
+  boundary for such registers (c751709). CI's placement with both passes
+  the check, but the fix is not in route-22, which would have to be laid out
+  again.
 - Registers on port paths in capture. Once capture times `scan_en`, the
   shift sequencer's three registers, which test_clk reaches ahead of the
   group gates, are port registers 2.789 ns before the registers' mean at
