@@ -134,6 +134,8 @@ signoff-26  Whole sign-off      +0.97     0.00      +0.05      --        0      
 signoff-27  Whole sign-off      +0.14     0.00      +0.05      --        0      1,072,769   route-22.rst
 signoff-28  Clocks              --        --        --         --        --     --          route-22.rst
 signoff-29  Clocks              --        --        --         --        --     --          route-22.rst
+signoff-30  Whole sign-off      +0.97     0.00      +0.05      --        0      1,072,769   route-22.rst
+signoff-31  Whole sign-off      +0.14     0.00      +0.05      --        0      1,072,769   route-22.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -249,4 +251,5 @@ on the extraction. signoff-26 judges it with the 133.33 MHz configuration
 and signoff-27 with the 150 MHz one; their slacks are the command's, at
 7.5 and 6.666 ns. Its area is the command's cell area. signoff-28 and
 signoff-29 run the clocks check alone on route-22 with the shift
-sequencer listed as a timing offset, at the two grades.
+sequencer listed as a timing offset, at the two grades, and signoff-30 and
+signoff-31 are whole sign-offs with that listing.

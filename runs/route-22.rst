@@ -193,6 +193,14 @@ the registers. They are listed under ``[[timing.offset]]`` in commit
    PASS  clocks       20 of 20 items passed, 258 s
    PASS  clocks       20 of 20 items passed, 266 s
 
+Whole sign-offs with the listing (signoff-30 and signoff-31, without
+``--record``, with the configuration of commit d6d1c58) then ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN phenakite (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN phenakite_150 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
 The project's checks on the final database:
 
 .. code-block:: text

@@ -29,8 +29,9 @@ The release 3.0 base is route-22: the RTL of this checkout, unchanged since
 commit 73eec78, laid out once at the 150 MHz grade's constraints with the
 flow of commit 82c8043 ([record](runs/route-22.rst)), and judged by both
 configurations: `signoff/phenakite.toml` (133.33 MHz, 7.5 ns) in
-signoff-26 and `signoff/phenakite_150.toml` (150 MHz, 6.666 ns) in
-signoff-27. Other figures come from the project's checks on route-22's
+signoff-26 and signoff-30 and `signoff/phenakite_150.toml` (150 MHz,
+6.666 ns) in signoff-27 and signoff-31. The figures of each pair are the
+same but for the clocks check. Other figures come from the project's checks on route-22's
 final database. The targets are the specification's.
 
 | Target | Limit | 133.33 MHz (signoff-26) | 150 MHz (signoff-27) | Result |
@@ -40,7 +41,7 @@ final database. The targets are the specification's.
 | Test clock, capture and shift | 20 ns | +1.250 ns (capture), +2.182 ns (shift) at slow | the same | pass |
 | Hold, all modes and corners | 0 ns | +0.052 ns (fast) | +0.052 ns (fast) | pass |
 | Port budgets: data in, reset, data out, scan | 2.5, 3.5, 12 (10 pF), 8 ns | within the slacks above; `scan_en` timed in capture to all 9,659 scan flop enables and the 3 group gates | the same | pass |
-| Registers on port paths, skew to their mean | 0.5 ns (core), 0.6 ns (test) | func, bist and shift pass; capture failed at 2.789 ns on the shift sequencer's 3 registers, then passed 20 of 20 with them listed as offsets (signoff-28) | the same (signoff-29) | pass after the listing |
+| Registers on port paths, skew to their mean | 0.5 ns (core), 0.6 ns (test) | capture failed at 2.789 ns on the shift sequencer's 3 registers in signoff-26; 20 of 20 with them listed as offsets (signoff-30) | the same (signoff-27, signoff-31) | pass |
 | Skew, in a domain and across groups | 0.6 ns | 0.47 ns slow, 0.30 ns fast | the same layout | pass |
 | Clock insertion from pad | 3.5 ns | 3.29 ns (core), 3.34 ns (test) at slow | the same layout | pass |
 | Hold buffers | under 8% of cell area | 2.32% (1,483 cells) | the same layout | pass |
@@ -103,12 +104,14 @@ that those commits do not have.
 
 ## Status
 
-The release 3.0 base is not signed off. Both sign-offs ended `SIGNOFF FAIL
-... 27 passed; failed: clocks; open: routing`, and the project's shift
-simulation fails one chain. The other rows of the table pass at both grades,
+The release 3.0 base is not signed off. Its last whole sign-offs, signoff-30
+and signoff-31, ended `SIGNOFF OPEN phenakite (not signed off): 29 passed;
+open: routing` and the same for `phenakite_150`, with only the tool row
+open. The project's shift simulation fails one chain. The other rows of the table pass at both grades,
 except the starting utilization and the power aim. route-22 was laid out with the RTL and flow of commit
-82c8043, and signoff-26, signoff-27 and the project's checks ran at commit
-ffdb4ab, whose sign-off configuration did not yet list the offset below.
+82c8043. signoff-26, signoff-27 and the project's checks ran at commit
+ffdb4ab, whose sign-off configuration did not yet list the offset below,
+and signoff-30 and signoff-31 with the configuration of commit d6d1c58.
 
 Open:
 
@@ -127,8 +130,8 @@ Open:
   shift sequencer's three registers, which test_clk reaches ahead of the
   group gates, are port registers 2.789 ns before the registers' mean at
   slow. They are now listed under `[[timing.offset]]` with their reason.
-  The clocks check run alone with that listing passed 20 of 20 at both
-  grades (signoff-28 and signoff-29).
+  The clocks check then passed 20 of 20 at both grades, alone
+  (signoff-28, signoff-29) and in the whole runs signoff-30 and signoff-31.
 - `routing:top_layer` (`signoff/pending`, rows `phenakite`,
   `phenakite_150` and `phenakite_metal`) stays open with a reason that
   starts with `tool:`. The command counts the 54 signal ports on the bond
