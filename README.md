@@ -72,8 +72,9 @@ grades (7.5 ns and 6.666 ns), its mutant and coverage checks and the read
 enable check on 6 cores, and beside them the flow through placement at the
 150 MHz grade's constraints, the early checks, the floorplan and scan check,
 the path classes and the scan enable check on 8 cores, each project check
-with its failure demonstration. On a clean checkout of commit 3cd3b71 with
-an empty HOME it ended `ci: 12 passed, 0 failed` in 744 s.
+with its failure demonstration. On a clean checkout of commit c751709 with
+an empty HOME it ended `ci: 14 passed, 0 failed` in 816 s; the commits after
+it change only documents and records.
 
 The main targets are listed below.
 
