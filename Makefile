@@ -65,16 +65,26 @@ pinout-only:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/placed.odb -j $(JOBS) --out build/signoff_early
 
-# Release 3.0 in progress: the current RTL laid out at the 150 MHz
-# grade's constraints, and that one layout judged at both grades, with
-# the project's checks and the hand-off. Release 2.1, the released
-# design, is built by make signoff in a checkout of its own commit.
+# Release 3.0: the current RTL laid out at the 150 MHz grade's
+# constraints, and that one layout judged at both grades, with the
+# project's checks and the hand-off. The two sign-offs and the checks run
+# side by side, each sign-off on SIGNOFF_JOBS threads; their logs are
+# printed when all three have ended. Release 2.1, the released design, is
+# built by make signoff in a checkout of its own commit.
+SIGNOFF_JOBS ?= 5
+
 signoff:
 	$(MAKE) --no-print-directory gds SPEED_GRADE=150
+	mkdir -p build/logs
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record --out build/signoff_full || status=1; \
-	$(SIGNOFF) run signoff/phenakite_150.toml -j $(JOBS) --record --out build/signoff_150 || status=1; \
-	$(MAKE) -k checks check-faults SPEED_GRADE=150 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff_full > build/logs/signoff_full.log 2>&1 & full=$$!; \
+	$(SIGNOFF) run signoff/phenakite_150.toml -j $(SIGNOFF_JOBS) --record --out build/signoff_150 > build/logs/signoff_150.log 2>&1 & grade=$$!; \
+	$(MAKE) -k checks check-faults SPEED_GRADE=150 > build/logs/checks.log 2>&1 & checks=$$!; \
+	wait $$full || status=1; \
+	wait $$grade || status=1; \
+	wait $$checks || status=1; \
+	cat build/logs/signoff_full.log build/logs/signoff_150.log; \
+	tail -n 60 build/logs/checks.log; \
 	$(MAKE) views-only SPEED_GRADE=150 VIEWS_SIGNOFF=build/signoff_150 || status=1; \
 	$(MAKE) pinout-only || status=1; \
 	$(MAKE) spare-map || status=1; \

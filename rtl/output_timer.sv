@@ -123,8 +123,67 @@ module output_timer (
     end
   end
 
-  assign reference_next    = aligned_wide[preferred_lane] ? preferred_lane : lowest_aligned;
-  assign reference_changed = any_aligned && (!tracked_present || reference_next != tracked_lane);
+  assign reference_next = aligned_wide[preferred_lane] ? preferred_lane : lowest_aligned;
+
+  // The status page takes the reference as the lanes show it now
+  assign reference_lane    = reference_next;
+  assign reference_present = any_aligned;
+
+  // ------------------------------------------------------------------
+  // Followed lane
+  // ------------------------------------------------------------------
+
+  // The timer follows the reference once that lane's kept distance was
+  // taken while a settled lane was followed. Otherwise it follows the
+  // lowest-numbered settled lane, so a lane that aligned again is never
+  // measured against output frames that carry another returning lane's
+  // drift. Before any aligned lane is settled it follows the reference.
+  logic [23:0] kept_valid;
+  logic [23:0] kept_sound;
+  logic [23:0] kept_young;
+  logic [23:0] kept_settled;
+  logic [23:0] settled_aligned;
+  logic [23:0] eligible;
+  logic [31:0] eligible_wide;
+  logic [31:0] settled_wide;
+  logic [4:0]  lowest_settled;
+  logic [4:0]  follow_lane;
+  logic        any_settled;
+  logic        reference_eligible;
+  logic        followed_settled;
+
+  assign settled_aligned = kept_settled & lane_aligned;
+  assign eligible        = lane_aligned & kept_valid & kept_sound;
+  assign any_settled     = |settled_aligned;
+  assign eligible_wide   = {8'b0, eligible};
+  assign settled_wide    = {8'b0, settled_aligned};
+
+  always_comb begin
+    lowest_settled = '0;
+    for (int lane = 23; lane >= 0; lane--) begin
+      if (settled_aligned[lane])
+        lowest_settled = 5'(lane);
+    end
+  end
+
+  always_comb begin
+    if (aligned_wide[preferred_lane])
+      reference_eligible = eligible_wide[preferred_lane];
+    else
+      reference_eligible = eligible_wide[lowest_aligned];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      follow_lane <= '0;
+    else if (!any_settled || reference_eligible)
+      follow_lane <= reference_next;
+    else
+      follow_lane <= lowest_settled;
+  end
+
+  assign reference_changed = any_aligned && (!tracked_present || follow_lane != tracked_lane);
+  assign followed_settled  = tracked_present && settled_wide[tracked_lane];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -133,16 +192,27 @@ module output_timer (
       reference_pulse <= 1'b0;
     end
     else begin
-      tracked_lane    <= reference_next;
+      tracked_lane    <= follow_lane;
       tracked_present <= any_aligned;
       reference_pulse <= tracked_present && header_start_wide[tracked_lane] && !reference_changed;
     end
   end
 
-  // The status page takes the reference as the lanes show it now, which is
-  // the value that the tracking registers take at the next edge.
-  assign reference_lane    = reference_next;
-  assign reference_present = any_aligned;
+  // Settling epochs of 32 output frames
+  logic [4:0] epoch_count;
+  logic       epoch_tick;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      epoch_count <= '0;
+      epoch_tick  <= 1'b0;
+    end
+    else begin
+      epoch_tick <= cycles_to_start == 10'd0 && epoch_count == 5'd31;
+      if (cycles_to_start == 10'd0)
+        epoch_count <= epoch_count + 5'd1;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Lane distances
@@ -168,7 +238,6 @@ module output_timer (
   logic               lengthen;
   logic [4:0]         residue;
   logic [23:0]        header_late;
-  logic [23:0]        kept_valid;
   logic [23:0]        kept_refined;
   logic [23:0][4:0]   kept_residue;
   logic               adjust_pending;
@@ -256,9 +325,9 @@ module output_timer (
   logic [4:0]         mean_lane;
   logic               fresh_capture;
 
-  // A reference taken at its present distance can move the output frames,
-  // so the lane being averaged starts again.
-  assign fresh_capture = reference_pulse && capture_pending && !kept_valid[tracked_lane];
+  // A change of the followed lane can move the output frames, so the lane
+  // being averaged starts again when the new lane is captured.
+  assign fresh_capture = reference_pulse && capture_pending;
 
   always_comb begin
     average_step = signed'({1'b0, cycles_to_start}) - signed'({1'b0, average_first});
@@ -333,19 +402,33 @@ module output_timer (
     end
   end
 
+  // A distance taken while an unsettled lane was followed is taken again
+  // at the lane's next header once a settled lane is followed.
   for (genvar c = 0; c < 24; c++) begin : kept
     always_ff @(posedge clk) begin
       if (reset || !lane_aligned[c]) begin
         kept_valid[c]   <= 1'b0;
         kept_refined[c] <= 1'b0;
+        kept_sound[c]   <= 1'b0;
+        kept_young[c]   <= 1'b0;
+        kept_settled[c] <= 1'b0;
       end
-      else if (!kept_valid[c] && header_late[c]) begin
-        kept_valid[c]   <= 1'b1;
-        kept_residue[c] <= residue;
-      end
-      else if (refine_ready && refine_lane == 5'(c) && kept_valid[c]) begin
-        kept_refined[c] <= 1'b1;
-        kept_residue[c] <= residue_24(mean_distance);
+      else begin
+        if (header_late[c] && (!kept_valid[c] || (!kept_sound[c] && followed_settled))) begin
+          kept_valid[c]   <= 1'b1;
+          kept_refined[c] <= 1'b0;
+          kept_sound[c]   <= followed_settled || !any_settled;
+          kept_residue[c] <= residue;
+        end
+        else if (refine_ready && refine_lane == 5'(c) && kept_valid[c]) begin
+          kept_refined[c] <= 1'b1;
+          kept_residue[c] <= residue_24(mean_distance);
+        end
+
+        if (epoch_tick) begin
+          kept_young[c]   <= kept_valid[c] && kept_sound[c];
+          kept_settled[c] <= kept_settled[c] || kept_young[c];
+        end
       end
     end
   end
