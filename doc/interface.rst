@@ -221,28 +221,46 @@ together. Each has the header of Section 3.1 with type data (status on lane 0
 where Section 9 says so), the chip's own sequence bit, 128 slots and 1 to 3
 idle bits.
 
-The output frame timer follows a reference lane. The reference is the lane
+The output frame timer follows an aligned lane. The reference is the lane
 named by the ``REF_LANE`` register while that lane is aligned. Otherwise it is
-the lowest-numbered aligned lane. The timer holds an offset, the distance from
-each frame start of the reference to the next output frame start. It picks 1,
-2 or 3 idle bits for each output frame, 47 cycles before that frame starts, so
-that the distance stays within 2 cycles of the offset. When the reference's
-frame start moves by a bit after that decision, the output frame in progress
-cannot follow it, and its distance may be off by up to 6 cycles. The next
-output frame is back within 2 cycles. With no aligned lane the timer sends 2
+the lowest-numbered aligned lane. The status page shows the reference. The
+timer holds an offset, the distance from each frame start of the lane it
+follows to the next output frame start. It picks 1, 2 or 3 idle bits for each
+output frame, 47 cycles before that frame starts, so that the distance stays
+within 3 cycles of the offset. In the output frame in which the followed
+lane's frame length changes by a bit, and in the one after it, the distance
+may be off by up to 8 cycles, because a frame start that moves after the
+decision is followed one frame late. With no aligned lane the timer sends 2
 idle bits.
 
 Each aligned lane keeps its distance to the output frames, modulo 24 cycles,
 from its first frame start after it becomes aligned. The timer then replaces
 the kept distances, one lane at a time, by each lane's mean over 64 of its
-frames, which cancels the wander of its idle bits. Whenever the reference
-changes, the timer takes as its new offset the new reference's kept distance,
-at the value within 12 cycles of its present distance. A lane that has shown
-no frame start since it became aligned, as at the first alignment after reset,
-is taken at its present distance. The output frames therefore stay at the
-phase against which the lanes were measured, however often the reference
-changes, and move from it only by the reference's own wander and the 2 cycles
-above. A lane that loses alignment loses its kept distance.
+frames, which cancels the wander of its idle bits. A mean starts again
+whenever the timer takes a new lane to follow.
+
+A kept distance is sound when it was taken while the timer followed a settled
+lane, or while no aligned lane was settled. A lane is settled once it has held
+a sound kept distance across two boundaries of the 32-frame epochs that the
+timer counts from reset, so 32 to 64 output frames after the distance was
+taken. A lane whose kept distance is not sound takes it again at its next
+frame start while the timer follows a settled lane.
+
+The timer follows the reference while the reference's kept distance is sound,
+and otherwise the lowest-numbered settled lane. While no aligned lane is
+settled, as after reset, it follows the reference, and a reference with no
+kept distance is taken at its present distance. When the followed lane
+changes, the timer takes as its new offset the new lane's kept distance, at
+the value within 12 cycles of its present distance. The distance then moves to
+the new offset by one bit per output frame, from the third output frame that
+starts after the new lane's first frame start at the latest.
+
+A lane that aligns again is therefore measured only against output frames
+that follow a settled lane. The output frames stay at the phase against which
+the settled lanes were measured, however often other lanes are lost and found
+or the reference changes, and move from it only by the wander of the followed
+lane and of the lane that it was measured against. A lane that loses
+alignment loses its kept distance and its settled state.
 
 Because every lane's sender holds the system frame period, every input frame
 of every lane then leaves in the output frame chosen by the rule of Section

@@ -113,9 +113,9 @@ output's average frame rate and differ from it only in phase, by any amount.
 The output frame timer follows a reference lane. The reference is the lane
 named by ``REF_LANE`` (0 after reset) while that lane is aligned, and
 otherwise the lowest-numbered aligned lane. The timer picks the idle count of
-each output frame to hold the distance from the reference's frame start to the
-next output frame start within 2 cycles of an offset (interface
-specification, Section 6). Only while no lane is aligned does it free-run with
+each output frame to hold the distance from the followed lane's frame start to
+the next output frame start near an offset, within the bounds of interface
+specification, Section 6. Only while no lane is aligned does it free-run with
 two idle bits.
 
 A change of reference must not move the output frames. Every sender wanders by
@@ -127,7 +127,17 @@ modulo 24 cycles (552 is a multiple of 24). The distance is first taken at the
 lane's first frame start after it aligns, then replaced by the lane's mean over
 64 of its frames, by one averager that visits the lanes in turn. A new
 reference's offset is its kept distance, read as the value within 12 cycles of
-its present distance. This takes 24 registers of 7 bits and one averager of
+its present distance.
+
+A lane that aligns again takes its kept distance against the output frames as
+they then stand. If those frames followed another lane that had itself just
+aligned again, the new distance would carry that lane's drift, and references
+that are lost and found in turn would walk the output frames by it each
+round. The timer therefore follows the reference only when the reference's
+kept distance was taken while a settled lane was followed, and otherwise the
+lowest-numbered settled lane (interface specification, Section 6). A lane is
+settled 32 to 64 output frames after such a distance is taken. The kept
+distances take 24 registers of 7 bits with three flags each, and the averager
 about 40 registers.
 
 The reference is not tied to one lane. With lane 0 lost, a timer free-running
