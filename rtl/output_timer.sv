@@ -133,13 +133,13 @@ module output_timer (
   // Followed lane
   // ------------------------------------------------------------------
 
-  // The timer follows the reference once that lane's kept distance was
-  // taken while a settled lane was followed. Otherwise it follows the
-  // lowest-numbered settled lane, so a lane that aligned again is never
-  // measured against output frames that carry another returning lane's
-  // drift. Before any aligned lane is settled it follows the reference.
+  // A lane takes its kept distance only while the timer follows a settled
+  // lane, so it is never measured against output frames that carry the
+  // drift of a lane that has just aligned again. The timer follows the
+  // reference once it has a kept distance, and the lowest-numbered settled
+  // lane until then. Before any aligned lane is settled every lane takes its
+  // distance at once and the timer follows the reference.
   logic [23:0] kept_valid;
-  logic [23:0] kept_sound;
   logic [23:0] kept_young;
   logic [23:0] kept_settled;
   logic [23:0] settled_aligned;
@@ -153,7 +153,7 @@ module output_timer (
   logic        followed_settled;
 
   assign settled_aligned = kept_settled & lane_aligned;
-  assign eligible        = lane_aligned & kept_valid & kept_sound;
+  assign eligible        = lane_aligned & kept_valid;
   assign any_settled     = |settled_aligned;
   assign eligible_wide   = {8'b0, eligible};
   assign settled_wide    = {8'b0, settled_aligned};
@@ -402,22 +402,17 @@ module output_timer (
     end
   end
 
-  // A distance taken while an unsettled lane was followed is taken again
-  // at the lane's next header once a settled lane is followed.
   for (genvar c = 0; c < 24; c++) begin : kept
     always_ff @(posedge clk) begin
       if (reset || !lane_aligned[c]) begin
         kept_valid[c]   <= 1'b0;
         kept_refined[c] <= 1'b0;
-        kept_sound[c]   <= 1'b0;
         kept_young[c]   <= 1'b0;
         kept_settled[c] <= 1'b0;
       end
       else begin
-        if (header_late[c] && (!kept_valid[c] || (!kept_sound[c] && followed_settled))) begin
+        if (header_late[c] && !kept_valid[c] && (followed_settled || !any_settled)) begin
           kept_valid[c]   <= 1'b1;
-          kept_refined[c] <= 1'b0;
-          kept_sound[c]   <= followed_settled || !any_settled;
           kept_residue[c] <= residue;
         end
         else if (refine_ready && refine_lane == 5'(c) && kept_valid[c]) begin
@@ -426,7 +421,7 @@ module output_timer (
         end
 
         if (epoch_tick) begin
-          kept_young[c]   <= kept_valid[c] && kept_sound[c];
+          kept_young[c]   <= kept_valid[c];
           kept_settled[c] <= kept_settled[c] || kept_young[c];
         end
       end
