@@ -234,29 +234,30 @@ decision is followed one frame late. With no aligned lane the timer sends 2
 idle bits.
 
 Each aligned lane keeps its distance to the output frames, modulo 24 cycles,
-from its first frame start after it becomes aligned. The timer then replaces
+taken at one of its frame starts as described below. The timer then replaces
 the kept distances, one lane at a time, by each lane's mean over 64 of its
 frames, which cancels the wander of its idle bits. A mean starts again
 whenever the timer takes a new lane to follow.
 
-A kept distance is sound when it was taken while the timer followed a settled
-lane, or while no aligned lane was settled. A lane is settled once it has held
-a sound kept distance across two boundaries of the 32-frame epochs that the
+A lane takes its kept distance at the first of its frame starts after it
+becomes aligned at which the timer follows a settled lane, or at its first
+frame start while no aligned lane is settled. A lane is settled once it has
+held its kept distance across two boundaries of the 32-frame epochs that the
 timer counts from reset, so 32 to 64 output frames after the distance was
-taken. A lane whose kept distance is not sound takes it again at its next
-frame start while the timer follows a settled lane.
+taken.
 
-The timer follows the reference while the reference's kept distance is sound,
-and otherwise the lowest-numbered settled lane. While no aligned lane is
-settled, as after reset, it follows the reference, and a reference with no
-kept distance is taken at its present distance. When the followed lane
-changes, the timer takes as its new offset the new lane's kept distance, at
-the value within 12 cycles of its present distance. The distance then moves to
-the new offset by one bit per output frame, from the third output frame that
-starts after the new lane's first frame start at the latest.
+The timer follows the reference once the reference has a kept distance, and
+until then the lowest-numbered settled lane. While no aligned lane is settled,
+as after reset, it follows the reference, and a reference with no kept
+distance is taken at its present distance. When the followed lane changes,
+the timer takes as its new offset the new lane's kept distance, at the value
+within 12 cycles of its present distance. The distance then moves to the new
+offset by one bit per output frame, from the third output frame that starts
+after the new lane's first frame start at the latest.
 
-A lane that aligns again is therefore measured only against output frames
-that follow a settled lane. The output frames stay at the phase against which
+While any aligned lane is settled, a lane that aligns again is therefore
+measured only against output frames that follow a settled lane. The output
+frames stay at the phase against which
 the settled lanes were measured, however often other lanes are lost and found
 or the reference changes, and move from it only by the wander of the followed
 lane and of the lane that it was measured against. A lane that loses

@@ -133,12 +133,12 @@ A lane that aligns again takes its kept distance against the output frames as
 they then stand. If those frames followed another lane that had itself just
 aligned again, the new distance would carry that lane's drift, and references
 that are lost and found in turn would walk the output frames by it each
-round. The timer therefore follows the reference only when the reference's
-kept distance was taken while a settled lane was followed, and otherwise the
-lowest-numbered settled lane (interface specification, Section 6). A lane is
-settled 32 to 64 output frames after such a distance is taken. The kept
-distances take 24 registers of 7 bits with three flags each, and the averager
-about 40 registers.
+round. A lane therefore takes its kept distance only while the timer follows
+a settled lane, one that has held its own distance for 32 to 64 output
+frames, and the timer follows the lowest-numbered settled lane until the
+reference has a kept distance (interface specification, Section 6). The kept
+distances take 24 registers of 7 bits with two settling flags each, and the
+averager about 40 registers.
 
 The reference is not tied to one lane. With lane 0 lost, a timer free-running
 200 ppm away from the senders would make each healthy lane slip once per frame
