@@ -126,10 +126,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # Loads share a tie cell after global placement while their bounding
-# box has a half-perimeter of at most this, in um. 50 um rather than 40
+# box has a half-perimeter of at most this, in um. 60 um rather than 40
 # keeps the starting utilization under 52.5% with the output timer's
 # settled lanes, which add about 0.18 points.
-export TIE_SHARE_SPAN = 50
+export TIE_SHARE_SPAN = 60
 
 # Spare cells go in after global placement, one cluster at each site.
 # Unit sites add a select and a reset gate for each of their extra flops
