@@ -183,7 +183,6 @@ module output_timer (
   end
 
   assign reference_changed = any_aligned && (!tracked_present || follow_lane != tracked_lane);
-  assign followed_settled  = tracked_present && settled_wide[tracked_lane];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -197,6 +196,21 @@ module output_timer (
       reference_pulse <= tracked_present && header_start_wide[tracked_lane] && !reference_changed;
     end
   end
+
+  // The output frames need up to six frames to reach a new offset, so a
+  // settled lane serves as the base of other lanes' distances from the
+  // seventh output frame after it was taken.
+  logic [2:0] follow_frames;
+  logic       capture_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset || reference_changed || capture_pending)
+      follow_frames <= '0;
+    else if (cycles_to_start == 10'd0 && follow_frames != 3'd7)
+      follow_frames <= follow_frames + 3'd1;
+  end
+
+  assign followed_settled = tracked_present && settled_wide[tracked_lane] && follow_frames == 3'd7;
 
   // Settling epochs of 32 output frames
   logic [4:0] epoch_count;
@@ -232,7 +246,6 @@ module output_timer (
   // cycles_to_start.
   localparam int MeanFrames = 64;
 
-  logic               capture_pending;
   logic [9:0]         offset;
   logic               shorten;
   logic               lengthen;
