@@ -240,8 +240,10 @@ frames, which cancels the wander of its idle bits. A mean starts again
 whenever the timer takes a new lane to follow.
 
 A lane takes its kept distance at the first of its frame starts after it
-becomes aligned at which the timer follows a settled lane, or at its first
-frame start while no aligned lane is settled. A lane is settled once it has
+becomes aligned at which the timer follows a settled lane and at least seven
+output frames have started since the timer took that lane, or at its first
+frame start while no aligned lane is settled. The seven frames let the output
+frames reach the settled lane's offset first. A lane is settled once it has
 held its kept distance across two boundaries of the 32-frame epochs that the
 timer counts from reset, so 32 to 64 output frames after the distance was
 taken.

@@ -135,8 +135,9 @@ aligned again, the new distance would carry that lane's drift, and references
 that are lost and found in turn would walk the output frames by it each
 round. A lane therefore takes its kept distance only while the timer follows
 a settled lane, one that has held its own distance for 32 to 64 output
-frames, and the timer follows the lowest-numbered settled lane until the
-reference has a kept distance (interface specification, Section 6). The kept
+frames, and only once the output frames have reached that lane's offset. The
+timer follows the lowest-numbered settled lane until the reference has a kept
+distance (interface specification, Section 6). The kept
 distances take 24 registers of 7 bits with two settling flags each, and the
 averager about 40 registers.
 
