@@ -454,6 +454,55 @@ write and the sixth output frame after it, in which the timer moves the
 output frames by one idle bit a frame, are recorded but not judged, and so
 are the frames after the move of lane 0.
 
+3.6 Lanes lost and found
+------------------------
+
+``test=lanes`` ends with two returning references (I6, S3.2). Every lane
+stops and the chip is reset, so ``REF_LANE`` holds its reset value 0. Lanes
+0 and 1 then send bits 100 ppm short (``FAST_PPM``) and hold the system frame
+period with an idle run of three bits about once in 72 frames. Lanes 2 to 23
+send at the nominal rate, and lane 12 + *i* takes slot 127 46 + 2 *i* cycles
+before an output frame start. Once every lane is aligned and the first map
+is swapped in, ten rounds follow.
+
+=====  ===================================================  ===============================================
+Step   Stimulus                                             Expected
+=====  ===================================================  ===============================================
+1      Lane 1 stops when lane 0's next idle run of three    Lane 1 aligns again while lane 0 is the
+       bits is 34 frames away, and sends again half a bit   reference
+       behind its frame grid once it has lost alignment
+2      Lane 0 stops when that run is 3 frames away, and     Lane 1 is the reference while lane 0 is not
+       returns in the same way                              aligned, and lane 0 is the reference again
+                                                            once it aligns
+=====  ===================================================  ===============================================
+
+No sender leaves the system frame period, so the scoreboard fails any slip.
+The output frames must stay within 8 cycles (``WANDER_CYCLES``) of their
+first distance to lane 12, as in Section 3.3, in every frame whose reference
+the bench can tell. The largest distances from the first one after each
+round are listed below in cycles, from both periods, which give the same
+figures.
+
+===========================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+RTL                          1     2     3     4     5     6     7     8     9     10
+===========================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+Commit 73eec78               -4    -8    -12   -16   -20   -24   -28   -32   -36   -44
+Commit 8ed96cc               -4    -4    -4    -4    -4    -4    -4    -4    -4    -4
+===========================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+On the RTL of commit 73eec78 the run fails in round 3 and lane 12 slips in
+round 8, followed by lanes 14 to 17 and 20 (7.5 ns):
+
+::
+
+  ERROR lanes t=7746367 ns: lanes 0 and 1 lost and found: output frame 1871 starts -12.00 cycles
+        off its distance to the frames of input lane 12, more than the 8 cycles allowed
+  ERROR lanes t=9302857 ns: input lane 12 repeats a frame in output frame 2247: a slip on a lane
+        that holds the system frame period
+
+The repaired RTL ends each round at 0 cycles from the first distance and
+reaches -4 within a round, while lane 1 is followed.
+
 4 Reset tests
 =============
 
@@ -914,6 +963,22 @@ No run fails on the present RTL, and the weaknesses below are known.
 * Lanes 12 to 23 sit 48 to 70 cycles from the output frames, and the
   RTL of commit 71c9a3a walked about 20 cycles, so no lane slipped there.
   The phase check stands in for those slips.
+* The lanes lost and found of Section 3.6 return within about 30 frames,
+  before the returning lane settles. A returning lane that stays 32 to 64
+  frames, long enough to settle, and is then the base of the other one's
+  kept distance carries its drift into that distance once, and a run of
+  such rounds could still walk the output frames. No run places it.
+* In the first 32 to 64 output frames after a reset no lane is settled, and
+  lanes lost and found then still take their distances from output frames
+  that follow a returning lane. No run places a loss there.
+* While a stopped reference still counts as aligned, the timer follows the
+  aligner's flywheel headers, and in Section 3.6 the output frames move
+  about 4 cycles a frame for three frames before the next followed lane's
+  kept distance brings them back. Those frames are recorded but not judged.
+* A kept distance is held modulo 24 cycles, so a move of 12 cycles or more
+  between the capture and the change of followed lane is taken the wrong
+  way. Section 3.6 met a 12-cycle gap once on the RTL of commit 73eec78. No
+  run on the repaired RTL comes near it.
 * A configuration frame at the hand-off margin is placed only at *S* - *E*
   = 1. At *S* - *E* = 0 I4.3 does not say whether the frame has left, and
   *S* - *E* = 2 is not placed, so the order of the status queue is checked

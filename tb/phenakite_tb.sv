@@ -286,6 +286,8 @@ module phenakite_tb;
   bit           walk_failed;
   longint       walk_offset_ps;
   longint       walk_worst_ps;
+  longint       walk_last_ps;
+  longint       walk_round_ps;
   longint       walk_open_ps;
   int           walk_open_frames;
   int           walk_limit_cycles;

@@ -1317,6 +1317,7 @@
     walk_open_frames = 0;
     walk_limit_cycles = WANDER_CYCLES;
     walk_hold        = 1'b0;
+    walk_round_ps    = 0;
   endtask
 
   task automatic end_walk();
@@ -1338,6 +1339,7 @@
       walk_known     = 1'b1;
       walk_offset_ps = start_ps - header_ps;
       walk_worst_ps  = 0;
+      walk_last_ps   = 0;
       inform($sformatf("%s: output frame %0d starts %0d ps after a frame of input lane %0d", walk_label, frame, walk_offset_ps, walk_lane));
       return;
     end
@@ -1350,6 +1352,8 @@
       return;
     end
     if (absolute(delta) > absolute(walk_worst_ps)) walk_worst_ps = delta;
+    if (absolute(delta) > absolute(walk_round_ps)) walk_round_ps = delta;
+    walk_last_ps = delta;
     if (absolute(delta) > walk_limit_cycles * period_ps && !walk_failed) begin
       walk_failed = 1'b1;
       fail($sformatf("%s: output frame %0d starts %0.2f cycles off its distance to the frames of input lane %0d, more than the %0d cycles allowed",

@@ -1332,7 +1332,7 @@
   localparam int REFERENCE_SLACK = 65;
 
   task automatic run_lanes();
-    watchdog_cycles = 1300000;
+    watchdog_cycles = 1600000;
     power_on(2'b00);
     release_reset();
     for (int lane = 0; lane < LANES; lane++)
@@ -1396,6 +1396,9 @@
     send_phase();
     wait_statuses(12);
     end_walk();
+
+    // Lanes 0 and 1 lost and found in turn, after a reset
+    lost_and_found();
   endtask
 
   // ------------------------------------------------------------------
@@ -1685,6 +1688,135 @@
       wait_frames(SPREAD_FRAMES);
     end
     end_phase();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Lanes 0 and 1 lost and found in turn
+  // ------------------------------------------------------------------
+  // A reset first, so that REF_LANE holds its reset value 0. Lanes 0 and 1
+  // then send bits FAST_PPM short and hold the system frame period with an
+  // idle run of three bits about once in 72 frames. Lanes 2 to 23 send at
+  // the nominal rate, and lane 12 + i takes slot 127 46 + 2i cycles before
+  // an output frame start. In each round lane 1 stops when lane 0's next
+  // idle run of three bits is 34 frames away, and aligns again while lane
+  // 0 is the reference. Lane 0 stops when that run is 3 frames away, so
+  // lane 1 is the reference until lane 0 aligns again. Each returns half a
+  // bit behind its frame grid, which puts its first idle run of three bits
+  // about 70 frames later. No sender leaves the system frame period, so no
+  // lane may slip.
+  //
+  // The output frames must stay within WANDER_CYCLES of their first
+  // distance to lane 12. Interface Section 6 keeps them within the
+  // reference's wander (half a bit either way) and 2 cycles of the phase
+  // at which the lanes were measured, and the first distance may lie as
+  // far from that phase. The 8 cycles are also the wander term of the
+  // 40-cycle hand-off margin of Section 4.3.
+
+  localparam int LOST_LANES    = 2;
+  localparam int LOST_ROUNDS   = 10;
+  localparam int SECOND_AHEAD  = 34;
+  localparam int FIRST_AHEAD   = 3;
+  localparam int LOST_TAKEN    = 46;
+  localparam int OTHER_SLACK   = 100;
+  localparam int OTHER_STEP    = 40;
+  localparam int LOST_TAIL     = 40;
+
+  // Wait until a stopped lane has surely left the aligned state
+  task automatic wait_lost(int lane);
+    while (!s_dead[lane] || expected_aligned(lane, now_ps()) != NO) @(chip_fall);
+  endtask
+
+  // A stopped lane sends again FAST_PPM short, half a bit behind its grid
+  task automatic return_late(int lane);
+    retime_lane(lane, FAST_PPM, -(bit_period_as(FAST_PPM) / 2));
+    revive_lane(lane, 0);
+  endtask
+
+  task automatic report_round(int round);
+    inform($sformatf("after %0d rounds: output frames %0.2f cycles off their distance to input lane %0d, %0.2f at most since the round before",
+                     round, real'(walk_last_ps) / real'(period_ps), walk_lane, real'(walk_round_ps) / real'(period_ps)));
+    walk_round_ps = 0;
+  endtask
+
+  task automatic lost_and_found();
+    longint base_ps;
+    longint long_ps;
+    int     long_frame;
+    int     slack;
+
+    // Every lane stops, then a reset
+    for (int lane = 0; lane < LANES; lane++)
+      if (s_live[lane] && !s_dead[lane]) kill_lane(lane);
+    wait_frames(7);
+    pulse_reset(4);
+    wait_frames(2);
+
+    // New rates and places
+    base_ps = out_start_ps[(out_frames - 1) % OUT_HISTORY] + period_ps / 2;
+    for (int lane = 0; lane < LANES; lane++) begin
+      s_pattern[lane]   = PATTERN_RANDOM;
+      s_jitter_ps[lane] = 0;
+      if (lane < LOST_LANES) begin
+        return_late(lane);
+      end else begin
+        if (lane < NOMINAL_LANE) slack = OTHER_SLACK + OTHER_STEP * (lane - LOST_LANES);
+        else slack = LOST_TAKEN + TAKE_CYCLES + 2 * (lane - NOMINAL_LANE);
+        retime_lane(lane, 0, 0);
+        revive_lane(lane, revive_shift_as(lane, base_ps, slack));
+      end
+    end
+    wait_frames(2);
+    wait_aligned(24'hFFFFFF, 30);
+
+    // The map of the run's first phase, which acts on the cleared banks
+    // as it did after the power-on reset
+    for (int packet = 0; packet < packet_count && !phase_marker(packet); packet++) lane0_queue.push_back(packet);
+    while (lane0_queue.size() > 0 || lane0_busy) @(chip_fall);
+    wait_swaps(6);
+    wait_locked(24'hFFFFFF, 8);
+    for (int lane = NOMINAL_LANE; lane < LANES; lane++)
+      inform($sformatf("input lane %0d frames leave %0d cycles after their last bit", lane, lane_slack(lane)));
+
+    start_walk(NOMINAL_LANE, "lanes 0 and 1 lost and found");
+    wait_frames(2);
+    for (int round = 1; round <= LOST_ROUNDS; round++) begin
+      long_frame = next_long_idle(0, long_ps);
+      while (long_frame >= 0 && s_frame[0] > long_frame - SECOND_AHEAD) begin
+        while (s_frame[0] <= long_frame) @(chip_fall);
+        long_frame = next_long_idle(0, long_ps);
+      end
+      if (long_frame < 0) begin
+        fail($sformatf("input lane 0 sends no long idle run in the next %0d frames", 4 * LONG_FRAMES));
+        break;
+      end
+
+      // Lane 1 out and back under reference lane 0
+      while (s_frame[0] <= long_frame - SECOND_AHEAD) @(chip_fall);
+      report_round(round - 1);
+      kill_lane(1);
+      inform($sformatf("round %0d: input lane 1 stops, lane 0 sends its long idle run after its frame %0d", round, long_frame));
+      wait_lost(1);
+      return_late(1);
+      wait_frames(2);
+      wait_aligned(24'h000002, 30);
+      if (s_frame[0] > long_frame - FIRST_AHEAD) begin
+        fail($sformatf("round %0d: input lane 1 aligned again only after lane 0 frame %0d", round, long_frame - FIRST_AHEAD));
+        break;
+      end
+
+      // Lane 0 out, lane 1 the reference, and lane 0 back
+      while (s_frame[0] <= long_frame - FIRST_AHEAD) @(chip_fall);
+      kill_lane(0);
+      inform($sformatf("round %0d: input lane 0 stops after its frame %0d", round, s_frame[0] - 1));
+      wait_lost(0);
+      return_late(0);
+      wait_frames(2);
+      wait_aligned(24'h000001, 30);
+      inform($sformatf("round %0d: input lane 0 aligned again and is the reference", round));
+    end
+    wait_frames(LOST_TAIL);
+    report_round(LOST_ROUNDS);
+    end_walk();
   endtask
 
   // ------------------------------------------------------------------
