@@ -977,7 +977,7 @@ No run fails on the present RTL, and the weaknesses below are known.
   kept distance brings them back. Those frames are recorded but not judged.
 * A kept distance is held modulo 24 cycles, so a move of 12 cycles or more
   between the capture and the change of followed lane is taken the wrong
-  way. Section 3.6 met a 12-cycle gap once on the RTL of commit 73eec78. No
+  way. Section 3.6 met a 12-cycle gap once on the RTL of commit 266db2c. No
   run on the repaired RTL comes near it.
 * A configuration frame at the hand-off margin is placed only at *S* - *E*
   = 1. At *S* - *E* = 0 I4.3 does not say whether the frame has left, and
