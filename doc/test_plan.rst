@@ -742,6 +742,14 @@ The first lines of the three failures are given below.
 Survivor 97 is the equivalent mutant of Section 7.2 (95 of the earlier
 draw).
 
+On the RTL of commit 8ed96cc, whose timer follows settled lanes, and with
+the checks of Section 3.6, the check at 7.5 ns (CI's run on a clean checkout
+of commit 9a8cd76, 368 s on six threads) caught 29 of 30 over all modules
+and 19 of 20 in control logic, with the same survivors, 4 and 97. The mean
+is now discarded at every capture of a followed lane, so survivor 4 keeps a
+mean finished in the cycle before the timer takes a new lane to follow. I6
+does not say whether such a mean is kept, and no port shows that cycle.
+
 The survivors and proved equivalents of the draw are listed below, before
 and after the frame-drop test of Section 6. Mutant 23 (group 0 clock gate,
 ``GATE`` stuck at 0) survived before Sections 4 and 5 and is caught by
