@@ -1892,11 +1892,13 @@ within the 52.5% that the same outline allows. The 52.83% that place-10
 reports at global placement counts the placement buffers, as the 52.71% of
 release 2.0 did.
 
-The output timer's kept lane distances (Section 3.2) add 24 registers of 7
-bits, an averager of about 40 registers and their logic. With them the
-release 3.0 base (route-22) counts 52.96% in its floorplan log and 52.44% at
-global placement, within the same 52.5% but over the 52% at which the core
-was sized.
+The output timer's kept lane distances (Section 3.2) add 24 registers of 9
+bits (a 5-bit residue and four flags), the followed lane's number and frame
+count, a 32-frame epoch counter, an averager of about 40 registers and
+their logic. With them, and with ties shared within 60 um, the release 3.0
+base (route-23) counts 53.15% in its floorplan log and 52.47% at global
+placement, within the same 52.5% but over the 52% at which the core was
+sized.
 
 18.6 Power and IR drop
 ----------------------
