@@ -136,6 +136,9 @@ signoff-28  Clocks              --        --        --         --        --     
 signoff-29  Clocks              --        --        --         --        --     --          route-22.rst
 signoff-30  Whole sign-off      +0.97     0.00      +0.05      --        0      1,072,769   route-22.rst
 signoff-31  Whole sign-off      +0.14     0.00      +0.05      --        0      1,072,769   route-22.rst
+route-23    GDS                 +0.07     0.00      +0.05      0         0      1,072,762   route-23.rst
+signoff-32  Whole sign-off      +0.91     0.00      +0.05      --        0      1,072,762   route-23.rst
+signoff-33  Whole sign-off      +0.07     0.00      +0.05      --        0      1,072,762   route-23.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -253,3 +256,10 @@ and signoff-27 with the 150 MHz one; their slacks are the command's, at
 signoff-29 run the clocks check alone on route-22 with the shift
 sequencer listed as a timing offset, at the two grades, and signoff-30 and
 signoff-31 are whole sign-offs with that listing.
+
+route-23 is the release 3.0 base laid out again with the output timer
+that follows settled lanes and the scan grouping that keeps a gate's flops
+in its group (``runs/route-23.rst``), by ``make signoff`` in one piece;
+its slacks are the routed repair's last figures on the extraction.
+signoff-32 and signoff-33 are the same command's sign-offs of it at
+7.5 and 6.666 ns, and its area is the command's cell area.

@@ -13,17 +13,24 @@ route-23 is the release 3.0 base laid out once more, with the output
 timer that follows settled lanes (commit 8ed96cc) and the flow as it
 stands, which keeps every flop that a group's gate clocks in that group's
 chain (commits 379aa5f and d6f0ebc). It was built and judged by one
-command, started at commit 8ed96cc, on eight threads for the flow and five
-for each sign-off. The sign-offs and checks, which start once the GDS is
-written, read the checkout of commit dc4b58c, whose later commits change
-only the bench and the documents:
+command, on eight threads for the flow and five for each sign-off:
 
 .. code-block:: text
 
    make signoff NUM_CORES=8 SIGNOFF_JOBS=5
 
-``make signoff`` now runs the two sign-offs and the project's checks side
-by side once the GDS is written.
+``make signoff`` runs the two sign-offs and the project's checks side by
+side once the GDS is written, and then the hand-off.
+
+A first run of the command, started at commit 8ed96cc, wrote the GDS and
+had printed most sign-off checks when its machine was shut down, before
+the verdicts, the mutants and the hand-off; its build folder was lost. The
+command was run again, whole, from an empty build folder at commit
+60eba83, whose RTL and flow equal 8ed96cc's (the commits between change
+the bench and the documents). Its placement, tree and routed-repair
+figures equal the first run's, and so does the final database's SHA-1.
+All figures below are the second run's. Its sign-offs and checks read
+the checkout of commit 1a8cfff.
 
 2 Output timer
 ==============
@@ -101,14 +108,105 @@ averager (``average_first[1]`` to ``average_sum``), as on route-22.
 ==================================  =======
 Stage                               Seconds
 ==================================  =======
-Synthesis                           59
-Floorplan and its checks            41
-Placement                           420
-Placement checks                    156
-Placement repair                    110
-Clock tree and trial-route repair   1,426
-Global route                        338
-Detailed route and antenna repair   1,313
-Routed repair, three rounds         4,653
-Fill, final database, reports       105
+Synthesis                           45
+Floorplan and its checks            40
+Placement                           372
+Placement checks                    121
+Placement repair and timing         80
+Clock tree and trial-route repair   1,039
+Global route                        297
+Detailed route and antenna repair   1,111
+Routed repair, three rounds         4,212
+Fill, final database, reports       52
+GDS with seal ring and fill         704
 ==================================  =======
+
+The stage times are the flow's ``stage_times.txt``. The project's CI ran
+on the same machine during the routed repair.
+
+The final database and GDS have the SHA-1 sums
+``ac33be21f2e85545013e888a7d7a855d27e589f6`` (``6_final.odb``), equal to
+the first run's, and ``b792f121b139766737b61656f49f2a88ee87f5a7``
+(``6_final.gds``), whose bytes also hold the time of writing. The final
+database holds 56,395 standard cells (``scripts/cell_classes.py``): 9,721
+scan flops, 27 plain flops, 3 clock gates, 2,155 clock-tree cells, 6,915
+buffers, 5,909 inverters, 1,519 delay cells, 2,251 ties, 225 antenna
+diodes and 27,670 logic gates.
+
+5 Result
+========
+
+``make signoff`` judged route-23 with both sign-off configurations, side
+by side at five threads each, at commit 1a8cfff, and ran the project's
+checks beside them (``make -k checks check-faults SPEED_GRADE=150``):
+
+.. code-block:: text
+
+   signoff run signoff/phenakite.toml -j 5 --record --out build/signoff_full       (signoff-32)
+   signoff run signoff/phenakite_150.toml -j 5 --record --out build/signoff_150    (signoff-33)
+
+   SIGNOFF OPEN phenakite (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN phenakite_150 (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+The open item is the tool row ``routing:top_layer`` (54 signal ports on
+the bond pads' TopMetal2), which ``make check-top-layer`` stands in for.
+
+==========================================  ======================  ======================
+Figure                                      signoff-32              signoff-33
+==========================================  ======================  ======================
+Core clock period (ns)                      7.5                     6.666
+Setup, func and bist, slow (ns)             +0.906                  +0.072
+Setup, capture / shift, slow (ns)           +2.136 / +2.136         +2.136 / +2.136
+Hold, every mode, fast (ns)                 +0.052                  +0.052
+Throughput in / out (Mb/s)                  800 / 800               900 / 900
+Power at the workload (mW)                  127.9                   143.9
+Functional IR drop, VDD / VSS               0.455% / 0.496%         0.512% / 0.558%
+Mutants, all / control                      29 of 30, 19 of 20      29 of 30, 19 of 20
+Coverage, lines / branches                  99.15% / 98.70%         99.15% / 98.70%
+Electrical, corners, slack                  37, 18, 60 of each      the same
+DRC, LVS, gate-level runs                   3, 25, 24 of each       the same
+Clocks, constraints, SDC, exceptions        20, 33, 43, 3 of each   the same
+==========================================  ======================  ======================
+
+The surviving mutants are 4 (``!fresh_capture`` stuck at 1 in the output
+timer's averager) and 97 (``issue_cycle`` stuck at 1 in the
+configuration unit), as in the test plan, Section 7.1.
+
+The project's checks on the final database:
+
+.. code-block:: text
+
+   PASS four_state_sim: func known for 14000 cycles, bist known for 22000 cycles
+   PASS utilization: 52.47% of the core at global placement, limit 50 to 52.5% (floorplan count 53.15%, ...)
+   PASS chain_balance: lengths 1620, 1620, 1616, 1616, 1624, 1625, longest 0.56% over the shortest (limit 5%)
+   PASS scan_shift_sim: lengths 1620, 1620, 1616, 1616, 1624, 1625 in group pulses, 1721 pulses of random data per chain
+   PASS hold_share: 2.48% of 1030381 um2 cell area in 1583 hold buffers (25527 um2), limit under 8%
+   PASS clock_skew: core_clk slow insertion 3.26 skew 0.43; test_clk slow insertion 3.30 skew 0.43; core_clk fast insertion 1.41 skew 0.22; test_clk fast insertion 1.43 skew 0.22 (...)
+   PASS ir_shift: VDD 2.17 mV (0.18%), VSS 2.65 mV (0.22%), limit 2% per rail
+   PASS top_layer: 0 wire segments and 0 vias above Metal5 (...) on 0 of 54976 signal and clock nets, 54914 routed; 54 ports and 0 pad joins in top metal not judged
+   FAIL spare_check: 1 finding: spare_aligner_18_a_nor2_1_0 stands 66.9 um from site aligner_18_a, over 60 um
+   PASS scan_enable: scan_en has setup and hold paths, rise and fall, at slow and fast, to 9721 scan flop and 3 group gate enables in capture
+
+Every failure demonstration failed on its damaged input. The hand-off
+that follows read back 14 of 14 views and wrote the pinout, the mode
+reports and the spare map. The spare map is the spare check's output,
+written before its finding; ``make spare-map`` stops at the finding, so
+the map was copied from ``build/checks/spare_map.csv``. The command
+exited with an error, from the spare check alone.
+
+The spare check's miss is a fault of the layout. The gate stood 23.0 um
+from its site after placement (``3_place.odb``) and in the tree
+stage's first database (``4_1_pre_repair_hold_setup.odb``), and 66.9 um
+from it, 25 um east and 19 um south, in ``4_1_cts.odb``: the tree's
+legalization moved it. Spare cells are placed, not fixed, so legalization
+may move them. The flow was left as it stands, and the miss stands in
+``signoff/pending`` under the project's own key ``checks:spares``.
+
+6 Not checked
+=============
+
+- The kit's extra-rule decks and the stricter antenna deck were not run
+  on route-23's GDS.
+- The power record and power breakdown were not written for route-23.
+- The first run's sign-offs were cut off and their verdicts lost; only
+  the second run's are recorded.

@@ -12,52 +12,54 @@ any of the 24 output lanes. The map is loaded in band by configuration packets
 on input lane 0, and status returns on output lane 0. The chip is flat, with a
 pad ring of 74 pads and 12 SRAM macros, and is taken to tapeout with
 staggered-shift scan in six chains. The release 3.0 base's final database
-(route-22) holds 56,455 standard cells, counting buffers, clock-tree and hold
+(route-23) holds 56,395 standard cells, counting buffers, clock-tree and hold
 cells, ties, antenna diodes and spares, without fill, pads and macros (the kit
 has no tap cells).
 
 <img src="runs/phenakite_routed.png" width="640" alt="Routed layout">
 
-The picture is the release 3.0 base's routed layout (route-22, final GDS with
+The picture is the release 3.0 base's routed layout (route-23, final GDS with
 seal ring and fill). The receive band lies along
 the south pads, the transmit band along the north pads, and the twelve macros
 stand in three columns between them.
 
 ## Targets and results
 
-The release 3.0 base is route-22: the RTL of this checkout, unchanged since
-commit 73eec78, laid out once at the 150 MHz grade's constraints with the
-flow of commit 82c8043 ([record](runs/route-22.rst)), and judged by both
-configurations: `signoff/phenakite.toml` (133.33 MHz, 7.5 ns) in
-signoff-26 and signoff-30 and `signoff/phenakite_150.toml` (150 MHz,
-6.666 ns) in signoff-27 and signoff-31. The figures of each pair are the
-same but for the clocks check. Other figures come from the project's checks on route-22's
-final database. The targets are the specification's.
+The release 3.0 base is route-23: the RTL of this checkout, unchanged since
+commit 8ed96cc, laid out at the 150 MHz grade's constraints by
+`make signoff` run in one piece from an empty build folder at commit 60eba83,
+whose flow and RTL equal 8ed96cc's ([record](runs/route-23.rst)). The same
+command judged it with both configurations: `signoff/phenakite.toml`
+(133.33 MHz, 7.5 ns) in signoff-32 and `signoff/phenakite_150.toml`
+(150 MHz, 6.666 ns) in signoff-33, at commit 1a8cfff. The other figures
+come from the project's checks in the same command, on route-23's final
+database. The targets are the specification's.
 
-| Target | Limit | 133.33 MHz (signoff-26) | 150 MHz (signoff-27) | Result |
+| Target | Limit | 133.33 MHz (signoff-32) | 150 MHz (signoff-33) | Result |
 |---|---|---|---|---|
 | Throughput, each way | 800 / 900 Mb/s | 800 in, 800 out | 900 in, 900 out | pass |
-| Core clock, func and bist | 7.5 / 6.666 ns | +0.972 ns setup at slow | +0.138 ns setup at slow | pass |
-| Test clock, capture and shift | 20 ns | +1.250 ns (capture), +2.182 ns (shift) at slow | the same | pass |
+| Core clock, func and bist | 7.5 / 6.666 ns | +0.906 ns setup at slow | +0.072 ns setup at slow | pass |
+| Test clock, capture and shift | 20 ns | +2.136 ns (capture), +2.136 ns (shift) at slow | the same | pass |
 | Hold, all modes and corners | 0 ns | +0.052 ns (fast) | +0.052 ns (fast) | pass |
-| Port budgets: data in, reset, data out, scan | 2.5, 3.5, 12 (10 pF), 8 ns | within the slacks above; `scan_en` timed in capture to all 9,659 scan flop enables and the 3 group gates | the same | pass |
-| Registers on port paths, skew to their mean | 0.5 ns (core), 0.6 ns (test) | capture failed at 2.789 ns on the shift sequencer's 3 registers in signoff-26; 20 of 20 with them listed as offsets (signoff-30) | the same (signoff-27, signoff-31) | pass |
-| Skew, in a domain and across groups | 0.6 ns | 0.47 ns slow, 0.30 ns fast | the same layout | pass |
-| Clock insertion from pad | 3.5 ns | 3.29 ns (core), 3.34 ns (test) at slow | the same layout | pass |
-| Hold buffers | under 8% of cell area | 2.32% (1,483 cells) | the same layout | pass |
-| Starting utilization | 52% | 52.44% at global placement (floorplan count 52.96%) | the same layout | over (the check's band is 50 to 52.5%) |
+| Port budgets: data in, reset, data out, scan | 2.5, 3.5, 12 (10 pF), 8 ns | within the slacks above; `scan_en` timed in capture to all 9,721 scan flop enables and the 3 group gates | the same | pass |
+| Registers on port paths, skew to their mean | 0.5 ns (core), 0.6 ns (test) | 20 of 20, with the shift sequencer's 3 registers listed as offsets | the same | pass |
+| Skew, in a domain and across groups | 0.6 ns | 0.43 ns slow, 0.22 ns fast | the same layout | pass |
+| Clock insertion from pad | 3.5 ns | 3.26 ns (core), 3.30 ns (test) at slow | the same layout | pass |
+| Hold buffers | under 8% of cell area | 2.48% (1,583 cells) | the same layout | pass |
+| Starting utilization | 52% | 52.47% at global placement (floorplan count 53.15%) | the same layout | over (the check's band is 50 to 52.5%) |
 | Die area | at most 7,290,000 um2 | 7,288,252 um2 (4,025.28 x 1,810.62 um) | the same | pass |
-| Cells | 64,000 | 53,306 after synthesis, 56,455 in the final database | the same | pass |
-| Scan chains | 6, lengths within 5%, shift simulation | 6 x 1,609 to 1,610 flops (0.06%); the shift simulation fails chain 3 (1,608 of 1,610 measured) | the same layout | fail (see Status) |
-| Static IR drop, shift | 2% per rail | VDD 0.27%, VSS 0.16% | the same layout | pass |
-| Static IR drop, functional | 1.6% at the workload's power | VDD 0.450%, VSS 0.551% | VDD 0.506%, VSS 0.620% | pass |
+| Cells | 64,000 | 54,146 after synthesis, 56,395 in the final database | the same | pass |
+| Scan chains | 6, lengths within 5%, shift simulation | 6 x 1,616 to 1,625 flops (0.56%); the shift simulation passes all six | the same layout | pass |
+| Static IR drop, shift | 2% per rail | VDD 0.18%, VSS 0.22% | the same layout | pass |
+| Static IR drop, functional | 1.6% at the workload's power | VDD 0.455%, VSS 0.496% | VDD 0.512%, VSS 0.558% | pass |
 | Testbench, mutants | 85%, 70% | 16 bench items; 29 of 30, 19 of 20 | the same | pass |
 | Gate-level runs, BIST and chains | every run on both netlists | 24 of 24 | 24 of 24 | pass |
-| Coverage, lines and branches | 90% | 99.12%, 98.66% | the same | pass |
+| Coverage, lines and branches | 90% | 99.15%, 98.70% | the same | pass |
 | DRC, LVS, density, antenna | no marker | none; LVS 25 of 25 | the same | pass |
 | Electrical | the kit's limits | none over (37 of 37) | the same | pass |
-| Signal routing layers | Metal5 at most | no core wire or via above Metal5 (55,053 nets, `make check-top-layer`) | the same layout | open (tool) |
-| Power at the workload | core at most 87 mW (aim) | 127.7 mW | 143.7 mW | open |
+| Signal routing layers | Metal5 at most | no core wire or via above Metal5 (54,976 nets, `make check-top-layer`) | the same layout | open (tool) |
+| Spare cells at their sites | 60 um (project's spare check) | 1,790 gates, 298 flops and 634 ties at 112 sites; one gate 66.9 um from its site | the same layout | fail (see Status) |
+| Power at the workload | core at most 87 mW (aim) | 127.9 mW | 143.9 mW | open |
 
 ## Building and testing
 
@@ -72,9 +74,8 @@ grades (7.5 ns and 6.666 ns), its mutant and coverage checks and the read
 enable check on 6 cores, and beside them the flow through placement at the
 150 MHz grade's constraints, the early checks, the floorplan and scan check,
 the path classes and the scan enable check on 8 cores, each project check
-with its failure demonstration. On a clean checkout of commit c751709 with
-an empty HOME it ended `ci: 14 passed, 0 failed` in 816 s; the commits after
-it change only documents and records.
+with its failure demonstration. On a clean checkout of commit 1a8cfff with
+an empty HOME it ended `ci: 14 passed, 0 failed` in 909 s, beside the layout of route-23 on the same machine; the commits after it change only documents and records.
 
 The main targets are listed below.
 
@@ -91,64 +92,58 @@ The main targets are listed below.
 | `make extra-rules` | The kit's extra-rule decks alone, on one thread |
 
 `make signoff` lays out the RTL (base revision 0x30, metal revision 0x00) at
-the 150 MHz grade's constraints (`SPEED_GRADE=150`), judges that one layout
-with both configurations, then runs the checks and the hand-off. route-22 was
-built by those steps run one at a time (`make gds`, the two sign-offs,
-`make -k checks check-faults`, the views, pinout, spare map and mode reports);
-`make signoff` itself has not been run in one piece at any commit of release
-3.0. Release 2.1 is built from its own commit (`git checkout 0ab2d89 && make signoff`). Its
+the 150 MHz grade's constraints (`SPEED_GRADE=150`), then runs the two
+sign-offs and the project's checks side by side, and then the hand-off
+(views, pinout, spare map and mode reports). route-23 was built and judged
+by that one command (`make signoff NUM_CORES=8 SIGNOFF_JOBS=5`), which
+exits with an error while a project check fails. Release 2.1 is built
+from its own commit (`git checkout 0ab2d89 && make signoff`). Its
 metal-change stages and pin-move plan (`flow/metal.mk`, `flow/metal_eco_*`,
-`eco/release-2.1.csv`) stay in this tree outside the build and CI, and run at
-that commit. Rebuilding an earlier release from its own commit fails only
-the lock item, because the lock holds a file (`phenakite_150.limits.toml`)
-that those commits do not have.
+`eco/release-2.1.csv`) stay in this tree outside the build and CI, and run
+at that commit. Rebuilding an earlier release from its own commit fails
+only the lock item, because the lock holds a file
+(`phenakite_150.limits.toml`) that those commits do not have.
 
 ## Status
 
-The release 3.0 base is not signed off. Its last whole sign-offs, signoff-30
-and signoff-31, ended `SIGNOFF OPEN phenakite (not signed off): 29 passed;
-open: routing` and the same for `phenakite_150`, with only the tool row
-open. The project's shift simulation fails one chain. The other rows of the table pass at both grades,
-except the starting utilization and the power aim. route-22 was laid out with the RTL and flow of commit
-82c8043. signoff-26, signoff-27 and the project's checks ran at commit
-ffdb4ab, whose sign-off configuration did not yet list the offset below,
-and signoff-30 and signoff-31 with the configuration of commit d6d1c58.
+The release 3.0 base is not signed off. `make signoff` ended
+`SIGNOFF OPEN phenakite (not signed off): 28 passed; open: routing; not
+applicable: frozen, rebuilt, levels, faults, record` and the same for
+`phenakite_150`, with only the tool row open, and exited with an error
+because the project's spare check fails on one spare gate. Every other
+project check passed, among them the shift simulation of all six chains on
+the final netlist (1,721 pulses of random data per chain), and every
+failure demonstration failed as expected. BIST and the chains' gate-level
+runs passed in both sign-offs (24 of 24). The starting utilization and the
+power aim stay over their targets. The figures come from route-23 alone,
+built at commit 60eba83 and judged at commit 1a8cfff.
 
 Open:
 
-- Scan chain 3 (design review X1). The scan grouping of route-22 put four
-  capture registers of column 2 (`group[4]` and `group[5]`
-  `u_conn_memory.read_data`), which stand west of the group boundary, in
-  group 1's chain while group 2's gate clocks them. The shift simulation
-  measures 1,608 of chain 3's 1,610 flops, and the floorplan and scan check
-  fails it. `flow/scan.tcl` now keeps every flop that the RTL clocks from a
-  group's gate in that group (commits 379aa5f and d6f0ebc), and the
-  floorplan and scan check lets a chain reach up to 40 um past its group's
-  boundary for such registers (c751709). CI's placement with both passes
-  the check, but the fix is not in route-22, which would have to be laid out
-  again.
-- Registers on port paths in capture. Once capture times `scan_en`, the
-  shift sequencer's three registers, which test_clk reaches ahead of the
-  group gates, are port registers 2.789 ns before the registers' mean at
-  slow. They are now listed under `[[timing.offset]]` with their reason.
-  The clocks check then passed 20 of 20 at both grades, alone
-  (signoff-28, signoff-29) and in the whole runs signoff-30 and signoff-31.
 - `routing:top_layer` (`signoff/pending`, rows `phenakite`,
   `phenakite_150` and `phenakite_metal`) stays open with a reason that
   starts with `tool:`. The command counts the 54 signal ports on the bond
   pads' TopMetal2, which every padded chip of this kit has.
-  `make check-top-layer` stands in and passed on route-22.
-- Starting utilization is 52.44% against the 52% at which the core was
+  `make check-top-layer` stands in and passed on route-23.
+- The project's spare check fails on route-23 (row `checks:spares` in
+  `signoff/pending`): `spare_aligner_18_a_nor2_1_0` stands 66.9 um from
+  its site, over the check's 60 um. It stood 23.0 um from the site after
+  placement; the clock tree stage's legalization moved it, since spare
+  cells are placed but not fixed. The flow was left as it stands.
+- Starting utilization is 52.47% against the 52% at which the core was
   sized, within the floorplan check's band. The output timer's kept lane
-  distances added about 0.4 points (specification, Section 18.5).
-- Power aim: 127.7 mW at 133.33 MHz and 143.7 mW at 150 MHz against a core
-  aim of 87 mW (releases document, Section 5).
+  distances and their flags take the floorplan count from 52.06%, in a
+  placement trial without them (commit 71c9a3a, route-22's record), to
+  53.15% (specification, Section 18.5).
+- Power aim: 127.9 mW at 133.33 MHz and 143.9 mW at 150 MHz against a
+  core aim of 87 mW (releases document, Section 5).
 
 Release 2.1 stays the released design. Its sign-off signoff-25 ended
 `SIGNOFF OPEN phenakite_metal (not signed off): 29 passed; open: routing`
 ([record](runs/release-2.1.rst)). Known weaknesses are listed in the
 releases document, Section 7, and the test plan, Section 8, among them
-surviving mutant 4 of the output timer's averager (test plan, Section 7.1).
+surviving mutant 4 of the output timer's averager (test plan, Section 7.1)
+and the settling cases of the output timer that the bench does not place.
 
 ## Releases
 
@@ -157,7 +152,7 @@ Each release is built by `make signoff` in a clean checkout of its commit
 
 | Release | Commit | Record |
 |---|---|---|
-| 3.0 base (not signed off) | this checkout; layout from 82c8043 | [route-22](runs/route-22.rst) |
+| 3.0 base (not signed off) | this checkout; layout from 60eba83 (RTL and flow of 8ed96cc) | [route-23](runs/route-23.rst) |
 | 2.1 (released) | 0ab2d89 | [Release 2.1](runs/release-2.1.rst) |
 | 2.0 | ae115cb | [Release 2.0](runs/release-2.0.rst) |
 | 1.2 | aed3d03 | [Release 1.2](runs/release-1.2.rst) |
@@ -167,6 +162,6 @@ Each release is built by `make signoff` in a clean checkout of its commit
 ## Documents
 
 - [Specification](doc/specification.rst), [interface specification](doc/interface.rst), [integration notes](doc/integration.rst)
-- [Pinout and chain map](doc/pinout.rst) and route-22's [spare map](doc/spare_map.csv), both generated
+- [Pinout and chain map](doc/pinout.rst) and route-23's [spare map](doc/spare_map.csv), both generated (the spare check writes the map; it fails on one spare gate, see Status)
 - [Test plan](doc/test_plan.rst), [design review](doc/design_review.rst), [model checking](doc/model_checking.rst)
 - [Releases](doc/releases.rst), [flow runs](runs/index.rst) and their records
