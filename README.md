@@ -131,10 +131,9 @@ Open:
   placement; the clock tree stage's legalization moved it, since spare
   cells are placed but not fixed. The flow was left as it stands.
 - Starting utilization is 52.47% against the 52% at which the core was
-  sized, within the floorplan check's band. The output timer's kept lane
-  distances and their flags take the floorplan count from 52.06%, in a
-  placement trial without them (commit 71c9a3a, route-22's record), to
-  53.15% (specification, Section 18.5).
+  sized, within the floorplan check's band; the floorplan count is
+  53.15%. The output timer's kept lane distances and their flags are part
+  of that count (specification, Section 18.5).
 - Power aim: 127.9 mW at 133.33 MHz and 143.9 mW at 150 MHz against a
   core aim of 87 mW (releases document, Section 5).
 
