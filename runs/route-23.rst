@@ -202,11 +202,19 @@ legalization moved it. Spare cells are placed, not fixed, so legalization
 may move them. The flow was left as it stands, and the miss stands in
 ``signoff/pending`` under the project's own key ``checks:spares``.
 
+The kit's antenna deck, made stricter so that it counts no driver that
+only a higher metal joins (the sign-off command's closing notes give the
+edit), ran on the final GDS in 1,596 s on one thread. It found one net
+over the ratio of 200: four gate polygons inside group 4's frame-store
+SRAM, at x = 2,806 to 2,808 um and y = 934 to 937 um, under the macro's
+clock and memory-enable pins, at a cumulative ratio of 203.3 from Metal4
+up. The same notes let a ratio of up to 220 stand, and the sign-off's
+antenna check passed. The deck is not part of the build.
+
 6 Not checked
 =============
 
-- The kit's extra-rule decks and the stricter antenna deck were not run
-  on route-23's GDS.
+- The kit's extra-rule decks were not run on route-23's GDS.
 - The power record and power breakdown were not written for route-23.
 - The first run's sign-offs were cut off and their verdicts lost; only
   the second run's are recorded.

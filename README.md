@@ -74,8 +74,10 @@ grades (7.5 ns and 6.666 ns), its mutant and coverage checks and the read
 enable check on 6 cores, and beside them the flow through placement at the
 150 MHz grade's constraints, the early checks, the floorplan and scan check,
 the path classes and the scan enable check on 8 cores, each project check
-with its failure demonstration. On a clean checkout of commit 1a8cfff with
-an empty HOME it ended `ci: 14 passed, 0 failed` in 909 s, beside the layout of route-23 on the same machine; the commits after it change only documents and records.
+with its failure demonstration. On a clean checkout of commit 934475c with
+an empty HOME it ended `ci: 14 passed, 0 failed` in 1,026 s, beside the
+kit's extra-rule decks on the same machine; the commits after it change
+only documents and records.
 
 The main targets are listed below.
 
