@@ -214,7 +214,9 @@ antenna check passed. The deck is not part of the build.
 6 Not checked
 =============
 
-- The kit's extra-rule decks were not run on route-23's GDS.
+- The kit's extra-rule decks (``make extra-rules``) were started on
+  route-23's GDS and stopped unfinished after 2 h 39 min on one thread,
+  so that the stop could land; their maximum rule set had not ended.
 - The power record and power breakdown were not written for route-23.
 - The first run's sign-offs were cut off and their verdicts lost; only
   the second run's are recorded.
