@@ -146,6 +146,7 @@ export SPARE_ROW_LENGTH = 30
 # ------------------------------------------------------------------
 
 export POST_RESIZE_TCL     = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_done.tcl
 export SKIP_REPORT_METRICS = 1
 
 export PLACE_SETUP_MARGIN = 0.05

@@ -97,7 +97,7 @@ place: floorplan
 	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_BUILD)/placed.odb
 	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_BUILD)/scan_chains.json
 	$(call flow_stage,place-repair,Design|Placement|Placement repair,\
-	  $(FLOW_RESULTS)/3_3_place_gp.odb $(addprefix $(FLOW_DIR)/,setup.tcl place_repair.tcl macro_nets.tcl parasitics.tcl),\
+	  $(FLOW_RESULTS)/3_3_place_gp.odb $(addprefix $(FLOW_DIR)/,setup.tcl place_repair.tcl place_done.tcl macro_nets.tcl parasitics.tcl),\
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_RESULTS)/3_place.odb)
 	$(call flow_timing,3_place,placement,0)
 

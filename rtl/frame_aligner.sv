@@ -181,12 +181,17 @@ module frame_aligner #(
 
         default: begin
           // A run of four zeros is an error, and an aligned lane then takes
-          // the fifth bit as the header start to keep its frame timing.
+          // the fifth bit as the header start to keep its frame timing. The
+          // output timer is given only a header start that its sender timed:
+          // one after one to three idle bits, on a lane whose last header
+          // passed its checks. A header taken after four zeros or with no
+          // idle bit is the lane's own guess, and a lane whose last header
+          // failed may have lost its sender's frame.
           if (bit_value || (count_q == 7'd4)) begin
             state_d      = HEADER;
             count_d      = 7'd1;
             fault_d      = (count_q == 7'd0) || (count_q == 7'd4);
-            header_begin = aligned_q;
+            header_begin = aligned_q && !fault_d && (error_run_q == 2'd0);
             if (!aligned_q && (count_q == 7'd0)) begin
               state_d = SEARCH;
             end

@@ -138,7 +138,13 @@ module output_timer (
   // drift of a lane that has just aligned again. The timer follows the
   // reference once it has a kept distance, and the lowest-numbered settled
   // lane until then. Before any aligned lane is settled every lane takes its
-  // distance at once and the timer follows the reference.
+  // distance at once and the timer follows the reference. The lanes flag
+  // only header starts that their senders timed (frame aligner), so a
+  // followed lane whose sender stops gives no header until it leaves the
+  // aligned state, and one whose header fails gives none until a header
+  // passes again. The output frames then keep their length, and move at
+  // most by the one failed header that was measured before its error
+  // showed.
   logic [23:0] kept_valid;
   logic [23:0] kept_young;
   logic [23:0] kept_settled;
@@ -232,17 +238,19 @@ module output_timer (
   // Lane distances
   // ------------------------------------------------------------------
 
-  // Every aligned lane keeps its distance to the output frames, modulo 24
-  // cycles, from its first header after it aligns. One averager then
-  // replaces each lane's value, a lane at a time, by its mean over 64 of
-  // its frames, which cancels the wander of its idle pattern. A new
-  // reference's offset is its kept distance, taken within 12 cycles of the
-  // distance it shows, so a change of reference returns the output frames
-  // to the phase the lanes were measured against instead of adding the new
-  // lane's wander to it. A lane with no kept distance is taken at its
+  // An aligned lane keeps its distance to the output frames, modulo 24
+  // cycles, from its first flagged header while the timer follows a
+  // settled lane that it has followed for seven output frames, or while no
+  // aligned lane is settled (see Followed lane). One averager then replaces
+  // each lane's value, a lane at a time, by its mean over 64 of its frames,
+  // which cancels the wander of its idle pattern. A newly followed lane's
+  // offset is its kept distance, taken within 12 cycles of the distance it
+  // shows, so a change of followed lane returns the output frames to the
+  // phase the lanes were measured against instead of adding the new lane's
+  // wander to it. A followed lane with no kept distance is taken at its
   // present distance. 552 is a multiple of 24, so the residues hold across
   // the frame wrap. Each distance is read one cycle after the lane's header
-  // flag, as the reference's is, from a residue counter that runs beside
+  // flag, as the followed lane's is, from a residue counter that runs beside
   // cycles_to_start.
   localparam int MeanFrames = 64;
 
