@@ -233,6 +233,17 @@ may be off by up to 8 cycles, because a frame start that moves after the
 decision is followed one frame late. With no aligned lane the timer sends 2
 idle bits.
 
+The timer measures only the frame starts that the followed lane's sender
+timed: a header that begins after 1 to 3 idle bits while the lane's last
+header passed its checks. A header that the lane takes after four idle bits
+(Section 4.2) or with no idle bit is not measured, and neither is any header
+after a header error until one passes again. Without a measurement the timer
+completes the correction for the last measured frame start and then sends 2
+idle bits. A followed lane whose sender stops therefore leaves the output
+frames at their phase until it leaves the aligned state, and a header that
+begins in time but fails its checks moves them by at most one bit. Kept
+distances and their means below are taken at measured frame starts only.
+
 Each aligned lane keeps its distance to the output frames, modulo 24 cycles,
 taken at one of its frame starts as described below. The timer then replaces
 the kept distances, one lane at a time, by each lane's mean over 64 of its
@@ -259,10 +270,11 @@ after the new lane's first frame start at the latest.
 
 While any aligned lane is settled, a lane that aligns again is therefore
 measured only against output frames that follow a settled lane. The output
-frames stay at the phase against which
-the settled lanes were measured, however often other lanes are lost and found
-or the reference changes, and move from it only by the wander of the followed
-lane and of the lane that it was measured against. A lane that loses
+frames stay at the phase against which the settled lanes were measured,
+however often other lanes are lost and found, the reference changes or the
+followed lane's sender stops, and move from it only by the wander of the
+followed lane and of the lane that it was measured against, and by the one
+bit of a failed header above. A lane that loses
 alignment loses its kept distance and its settled state.
 
 Because every lane's sender holds the system frame period, every input frame

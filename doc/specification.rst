@@ -141,6 +141,16 @@ distance (interface specification, Section 6). The kept
 distances take 24 registers of 7 bits with two settling flags each, and the
 averager about 40 registers.
 
+A sender that stops leaves its lane aligned for three more frames, in
+which the lane takes a header after each run of four idle zeros to keep its
+frame timing. Those headers are 8 cycles later each frame, and a timer that
+followed them would move the output frames by up to 12 cycles, half the
+modulo-24 range, before the next lane's kept distance is read. The timer
+therefore measures only frame starts that the sender timed, headers after 1
+to 3 idle bits on a lane whose last header passed its checks, so a stopped
+sender moves the output frames not at all and a failing one by at most one
+bit (interface specification, Section 6).
+
 The reference is not tied to one lane. With lane 0 lost, a timer free-running
 200 ppm away from the senders would make each healthy lane slip once per frame
 period divided by 200 ppm, about every 21 ms (design review, row S3).
