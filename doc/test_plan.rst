@@ -23,9 +23,12 @@ Each run is selected by a plusarg and named after it, as the sign-off command
 names it (``test=workload``). The bench runs at both speed grades of release
 3.0, with a core clock of 7.5 ns (``signoff/phenakite.toml``) and of 6.666 ns
 (``signoff/phenakite_150.toml``), and ``make bench`` runs both (Section 9).
-In the sign-off bench check, four at a time, the twelve runs took 24 to 28 s
-of Verilator time in all, about 4 s of it in ``test=crossbar`` and 9 to 13 s
-in ``test=lanes``, which runs 916,914 cycles.
+In the sign-off bench check at 7.5 ns (``make bench-133``, four runs at a
+time) on the RTL of commit dcb0bd1, the twelve runs took 36.3 s of
+simulation in all, against the sign-off command's 40 s. Built directly with
+Verilator on the same RTL, ``test=crossbar`` takes about 5 s and
+``test=lanes`` about 29 s, for 2,491,817 cycles, of which the stopped
+reference of Section 3.7 takes about 14 s and 1,124,435 cycles.
 
 The testbench, model and cases in ``tb/``, ``model/`` and ``tests/cases/``
 hold release 1.2's changes, the release 2.0 checks of the revision ID
@@ -155,8 +158,10 @@ Run                  Drives                                           Checks    
                      lanes 100 ppm fast, with a loss of the           output frames within 8 cycles of their
                      reference (Section 3.3), then changes to lanes   distance to lane 12 and no slip, then within 4
                      at spread phases, lanes that return at new       cycles of it where every reference was measured
-                     phases and a move of the output frames           against lane 0 alone (Section 3.5)
-                     (Section 3.5)
+                     phases and a move of the output frames           against lane 0 alone (Section 3.5), then every
+                     (Section 3.5), then lanes 0 and 1 lost and       output frame at its first distance to lane 12
+                     found (Section 3.6) and reference lane 0         around 60 stops of the reference (Section 3.7)
+                     stopped in mid-frame 60 times (Section 3.7)
 ``test=config``      Fills past lane 23, zero fills, entries for      Every field and ignore rule, rejected counts,    I7.1, I7.2, I8,
                      lanes 24 to 31, unknown codes and registers,     the queue dropping a ``SWAP`` when full, then    I9, I13.3
                      back-to-back ``SWAP`` packets, then lane 0       each status frame where its packet's frame
@@ -502,6 +507,99 @@ round 8, followed by lanes 14 to 17 and 20 (7.5 ns):
 
 The repaired RTL ends each round at 0 cycles from the first distance and
 reaches -4 within a round, while lane 1 is followed.
+
+3.7 Stopped reference
+---------------------
+
+``test=lanes`` ends with a reference whose sender stops in mid-frame (I4.2,
+I6). Every lane stops and the chip is reset, so ``REF_LANE`` holds its reset
+value 0. Every sender then keeps the nominal rate with two idle bits, and the
+lanes are placed as below by the end of their slot 127 at the pin.
+
+=========  ===============================================================
+Lanes      Placement
+=========  ===============================================================
+0          200 cycles before an output frame start, and at a new phase in
+           each round
+1          100 cycles before an output frame start, the lane followed
+           while lane 0 is not aligned
+2 to 11    Lane *k* 28 + *k* cycles before an output frame start, inside
+           the hand-off margin, so each frame waits 581 to 590 cycles for
+           the output frame after that one
+12 to 23   Lane 12 + *i* 46 + 2 *i* cycles before an output frame start.
+           The last words of lanes 12, 13 and 17 wait for the write
+           arbiter, so their frames wait 597 to 607 cycles for the output
+           frame after that one
+=========  ===============================================================
+
+Once every lane is aligned and the first map is swapped in, 70 output
+frames pass, so that lane 1 is settled, and 60 rounds follow. The draws come
+from the bench's seed.
+
+=====  ===================================================  ===============================================
+Step   Stimulus                                             Expected
+=====  ===================================================  ===============================================
+1      Lane 0's sender stops at the end of a bit, at a      Lane 0 leaves the aligned state after its
+       random cycle of its frame, and its line stays at 0   third header error and lane 1 is followed, with
+                                                            the output frames at their phase
+2      Lane 0 sends again at a random phase, 8 to 12        Lane 0 aligns again and takes its kept distance
+       output frames after the stop                         at that phase
+3      The next round starts three output frames after      --
+       lane 0 is surely aligned
+=====  ===================================================  ===============================================
+
+Every output frame is judged against lane 12, including those in which the
+bench cannot tell the reference. Output frames start on whole output bits
+and lane 12 keeps its own bit grid, so the distance between them moves in
+steps of 4 cycles. I6 keeps the output frames at their phase while the
+followed lane's sender is stopped and whichever lane is followed, within 3
+cycles of the offset, so every output frame must show its first distance to
+lane 12. A stop after header bit 7 and within the header leaves a header
+that begins in time and fails, which I6 lets move the output frames by one
+bit, so 4 cycles are allowed in the 11 output frames after such a stop. Lane
+0 leaves the aligned state about two frames after that header, and lane 1
+must bring the output frames back from the third output frame after its
+next frame start. The bench fails the first output frame beyond its
+allowance, each round that ends at a new distance more than 3 cycles from
+the first, and the run when any round had an output frame beyond its
+allowance. Every sender holds the system frame period, so the scoreboard
+fails any slip or lost frame.
+
+The results are listed below, at both periods. The draws put 2 of the 60
+stops between header bit 7 and the end of the header, 57 in the slots and
+one in the idle bits.
+
+================  =============================================  =============================================
+RTL               7.5 ns                                         6.666 ns
+================  =============================================  =============================================
+Commit c657b94    Fails. Output frames beyond their allowance    Fails. Output frames beyond their allowance
+                  in 60 rounds, first 4 cycles late in output    in 59 rounds, first 4 cycles late in output
+                  frame 2585, in round 1. They end a round 24    frame 2585, in round 1. They end a round 24
+                  cycles late in round 7, then 48, 72 and 96 in  cycles late in round 22, then 48, 72 and 96
+                  rounds 22, 28 and 32                           in rounds 50, 51 and 55
+Commit dcb0bd1    Passes, every output frame at its first        Passes, every output frame at its first
+                  distance                                       distance
+================  =============================================  =============================================
+
+On the RTL of commit c657b94 the timer followed the aligner's headers after
+each run of four zeros, 560 cycles apart, and moved the output frames up to
+12 cycles later before lane 0 left the aligned state. Where the gap reached
+12 cycles, the change to lane 1 read its kept distance the wrong way and the
+output frames moved 24 cycles later for good. No lane slipped there, as
+Section 8 explains. The lines below are from 7.5 ns.
+
+::
+
+  ERROR lanes t=10698510 ns: reference lane 0 stopped in mid-frame: output frame 2585 starts 4.00 cycles
+        off its distance to the frames of input lane 12, more than the 3 cycles allowed
+  ERROR lanes t=11621947 ns: round 7 of the stopped reference: output frames end the round 24.00 cycles
+        off their distance to the frames of input lane 12, more than the 3 cycles allowed
+  ERROR lanes t=18693607 ns: in 60 of 60 rounds of the stopped reference, output frames moved beyond
+        their allowance against input lane 12
+
+The RTL of commit dcb0bd1 measures only the frame starts that the sender
+timed (I6), and no output frame of the 60 rounds moved from its first
+distance, the two stops in the header included.
 
 4 Reset tests
 =============
@@ -979,14 +1077,26 @@ No run fails on the present RTL, and the weaknesses below are known.
 * In the first 32 to 64 output frames after a reset no lane is settled, and
   lanes lost and found then still take their distances from output frames
   that follow a returning lane. No run places a loss there.
-* While a stopped reference still counts as aligned, the timer follows the
-  aligner's flywheel headers, and in Section 3.6 the output frames move
-  about 4 cycles a frame for three frames before the next followed lane's
-  kept distance brings them back. Those frames are recorded but not judged.
+* While a stopped reference still counts as aligned, Section 3.6 records
+  the output frames but does not judge them. A stopped reference is placed
+  by Section 3.7, which judges every output frame around 60 stops of
+  reference lane 0 at random points of its frame. Only 2 of those stops
+  fall within the header after bit 7, where I6 lets a failed header move
+  the output frames by one bit.
 * A kept distance is held modulo 24 cycles, so a move of 12 cycles or more
   between the capture and the change of followed lane is taken the wrong
-  way. Section 3.6 met a 12-cycle gap once on the RTL of commit 266db2c. No
-  run on the repaired RTL comes near it.
+  way. Section 3.6 met a 12-cycle gap once on the RTL of commit 266db2c,
+  and Section 3.7 meets it from the aligner's headers after runs of four
+  zeros on the RTL of commit c657b94. The RTL of commit dcb0bd1 does not
+  measure those headers (I6), and no stop of Section 3.7 moves its output
+  frames.
+* Lanes 2 to 11 of Section 3.7 wait 581 to 590 cycles for their output
+  frame, and lanes 12, 13 and 17 597 to 607. A frame is dropped when the
+  lane takes slot 31 of the frame two later while it still waits, about
+  720 cycles after its end, so only a move of about 120 cycles makes one
+  of these lanes slip. On the RTL of commit c657b94 the output frames
+  moved 96 cycles in 60 rounds and no lane slipped. The phase check stands
+  in for those slips.
 * A configuration frame at the hand-off margin is placed only at *S* - *E*
   = 1. At *S* - *E* = 0 I4.3 does not say whether the frame has left, and
   *S* - *E* = 2 is not placed, so the order of the status queue is checked

@@ -62,6 +62,8 @@ module phenakite_tb;
   bit           s_live           [LANES];
   bit           s_dead           [LANES];
   bit           s_kill           [LANES];
+  bit           s_halt           [LANES];
+  int           s_halt_bit       [LANES];
   bit           s_revive         [LANES];
   longint       s_revive_as      [LANES];
   int           s_pattern        [LANES];
@@ -292,6 +294,8 @@ module phenakite_tb;
   int           walk_open_frames;
   int           walk_limit_cycles;
   bit           walk_hold;
+  bit           walk_all;
+  int           walk_over;
   string        walk_label;
 
   // Memory self-test

@@ -1296,7 +1296,9 @@
   // wander of the hand-off margin (WANDER_CYCLES), or lanes placed near
   // the margin slip in time. Frames in which the reference cannot be told,
   // as while a lost reference still counts as aligned, are only recorded,
-  // and a lasting move shows in the frames after them.
+  // and a lasting move shows in the frames after them. A run that sets
+  // walk_all judges them too, where the output frames must keep their
+  // phase whichever lane is followed.
 
   function automatic longint latest_start_ps(int lane, longint at_ps);
     int entry;
@@ -1317,6 +1319,8 @@
     walk_open_frames = 0;
     walk_limit_cycles = WANDER_CYCLES;
     walk_hold        = 1'b0;
+    walk_all         = 1'b0;
+    walk_over        = 0;
     walk_round_ps    = 0;
   endtask
 
@@ -1346,7 +1350,7 @@
     delta = start_ps - header_ps - walk_offset_ps;
     while (delta > frame_ps / 2) delta = delta - frame_ps;
     while (delta < -frame_ps / 2) delta = delta + frame_ps;
-    if (walk_hold || expected_reference(start_ps, present) < 0) begin
+    if (walk_hold || (!walk_all && expected_reference(start_ps, present) < 0)) begin
       if (absolute(delta) > absolute(walk_open_ps)) walk_open_ps = delta;
       walk_open_frames = walk_open_frames + 1;
       return;
@@ -1354,6 +1358,7 @@
     if (absolute(delta) > absolute(walk_worst_ps)) walk_worst_ps = delta;
     if (absolute(delta) > absolute(walk_round_ps)) walk_round_ps = delta;
     walk_last_ps = delta;
+    if (absolute(delta) > walk_limit_cycles * period_ps) walk_over = walk_over + 1;
     if (absolute(delta) > walk_limit_cycles * period_ps && !walk_failed) begin
       walk_failed = 1'b1;
       fail($sformatf("%s: output frame %0d starts %0.2f cycles off its distance to the frames of input lane %0d, more than the %0d cycles allowed",

@@ -80,7 +80,7 @@ package phenakite_tb_pkg;
   localparam int LOSS_AT_STATUS_TYPE = 14;
   localparam int SWEEP_BIAS          = 16;
   localparam int DROPOUT_FRAMES      = 3;
-  localparam int LOSS_RECORDS        = 16;
+  localparam int LOSS_RECORDS        = 128;
   localparam int LOST_SLOT           = 56;
   localparam int CLEAR_LAG_CYCLES    = 20;
   localparam int LOSS_LAG_CYCLES     = 24;

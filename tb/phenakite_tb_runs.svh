@@ -56,6 +56,8 @@
       s_live[lane]           = 1'b0;
       s_dead[lane]           = 1'b0;
       s_kill[lane]           = 1'b0;
+      s_halt[lane]           = 1'b0;
+      s_halt_bit[lane]       = -1;
       s_revive[lane]         = 1'b0;
       s_retime[lane]         = 1'b0;
       s_shift_as[lane]       = 0;
@@ -1332,7 +1334,7 @@
   localparam int REFERENCE_SLACK = 65;
 
   task automatic run_lanes();
-    watchdog_cycles = 1600000;
+    watchdog_cycles = 3000000;
     power_on(2'b00);
     release_reset();
     for (int lane = 0; lane < LANES; lane++)
@@ -1399,6 +1401,9 @@
 
     // Lanes 0 and 1 lost and found in turn, after a reset
     lost_and_found();
+
+    // Reference lane 0 stopped in mid-frame, after a reset
+    stopped_reference();
   endtask
 
   // ------------------------------------------------------------------
@@ -1816,6 +1821,150 @@
     end
     wait_frames(LOST_TAIL);
     report_round(LOST_ROUNDS);
+    end_walk();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reference lane stopped in mid-frame
+  // ------------------------------------------------------------------
+  // A reset first, so that REF_LANE holds its reset value 0. Every sender
+  // keeps the nominal rate with two idle bits. Lanes 2 to 11 end their
+  // frames 30 to 39 cycles before an output frame start, inside the
+  // hand-off margin, so each frame waits about 585 cycles for the output
+  // frame after that one. Lanes 12 to 23 end theirs 46 to 68 cycles before
+  // one. Once lane 1 is settled, each round stops lane 0's sender at the
+  // end of a bit, at a random cycle, with the line held at 0. Lane 0 then
+  // counts three header errors at the aligner's own header timing before
+  // it leaves the aligned state and lane 1 is followed. It sends again at
+  // a random phase 8 to 12 output frames after the stop, and the next
+  // round starts STOP_AFTER frames after it has surely aligned. The draws
+  // come from the run's seed.
+  //
+  // No sender leaves the system frame period, so the scoreboard fails any
+  // slip or lost frame. The output frames start on whole output bits and
+  // lane 12 keeps its own bit grid, so their distance to lane 12 moves in
+  // steps of 4 cycles. Interface Section 6 keeps the output frames at
+  // their phase while the followed lane's sender is stopped, whichever
+  // lane is followed, and every kept distance is taken against them there.
+  // Within its 3 cycles around the offset, every output frame must
+  // therefore show the first distance, and every frame is judged. A stop
+  // after header bit 7 and before the end of the header leaves a header
+  // that began in time and fails, which may move the output frames by one
+  // bit. Lane 0 leaves the aligned state about two frames later, and lane
+  // 1 must bring the frames back by the third output frame after its next
+  // frame start, so that bit is allowed for STOP_BIT_FRAMES after the
+  // stop.
+
+  localparam int STOP_ROUNDS     = 60;
+  localparam int STOP_SETTLE     = 70;
+  localparam int STOP_BIT_FRAMES = 11;
+  localparam int STOP_BIT_CYCLES = 4;
+  localparam int STOP_OFF        = 8;
+  localparam int STOP_SPREAD     = 5;
+  localparam int STOP_AFTER      = 3;
+  localparam int STOP_LIMIT      = 3;
+  localparam int INSIDE_SLACK    = 30;
+  localparam int OUTSIDE_SLACK   = 46;
+
+  task automatic stopped_reference();
+    longint unsigned draw;
+    longint base_ps;
+    longint shift_as;
+    longint reported_ps;
+    int     slack;
+    int     delay;
+    int     off;
+    int     stopped;
+    int     lowest;
+    int     highest;
+    int     over;
+    int     moved;
+
+    // Every lane stops, then a reset
+    for (int lane = 0; lane < LANES; lane++)
+      if (s_live[lane] && !s_dead[lane]) kill_lane(lane);
+    wait_frames(7);
+    pulse_reset(4);
+    wait_frames(2);
+
+    // Nominal rate and new places
+    base_ps = out_start_ps[(out_frames - 1) % OUT_HISTORY] + period_ps / 2;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == 0) slack = 200;
+      else if (lane == 1) slack = 100;
+      else if (lane < NOMINAL_LANE) slack = INSIDE_SLACK + lane - 2;
+      else slack = OUTSIDE_SLACK + 2 * (lane - NOMINAL_LANE);
+      s_pattern[lane]   = PATTERN_RANDOM;
+      s_jitter_ps[lane] = 0;
+      retime_lane(lane, 0, 0);
+      revive_lane(lane, revive_shift_as(lane, base_ps, slack));
+    end
+    wait_frames(2);
+    wait_aligned(24'hFFFFFF, 30);
+
+    // The map of the run's first phase
+    for (int packet = 0; packet < packet_count && !phase_marker(packet); packet++) lane0_queue.push_back(packet);
+    while (lane0_queue.size() > 0 || lane0_busy) @(chip_fall);
+    wait_swaps(6);
+    wait_locked(24'hFFFFFF, 8);
+    lowest  = 2 * FRAME_CYCLES;
+    highest = 0;
+    for (int lane = 2; lane < NOMINAL_LANE; lane++) begin
+      slack = lane_slack(lane);
+      if (slack < lowest) lowest = slack;
+      if (slack > highest) highest = slack;
+    end
+    inform($sformatf("input lanes 2 to 11 wait %0d to %0d cycles from their last bit to the output frame", lowest, highest));
+
+    wait_frames(STOP_SETTLE);
+    start_walk(NOMINAL_LANE, "reference lane 0 stopped in mid-frame");
+    walk_limit_cycles = STOP_LIMIT;
+    walk_all          = 1'b1;
+    wait_frames(2);
+    reported_ps = 0;
+    moved       = 0;
+    for (int round = 1; round <= STOP_ROUNDS; round++) begin
+      draw     = mix64((longint'(data_seed) << 32) ^ longint'(round) ^ 64'h5709);
+      delay    = int'(draw % FRAME_CYCLES);
+      off      = STOP_OFF + int'((draw >> 16) % STOP_SPREAD);
+      shift_as = longint'((draw >> 24) % longint'(frame_ps)) * 1_000_000;
+      over     = walk_over;
+
+      // Stop at a random cycle, with no packet on lane 0
+      repeat (delay) @(chip_fall);
+      if (lane0_busy || lane0_queue.size() > 0) fail($sformatf("round %0d: lane 0 stops with a packet in flight", round));
+      halt_lane(0);
+      while (s_halt[0]) @(chip_fall);
+      stopped = s_halt_bit[0];
+      if (stopped >= 1 && stopped < HEADER_BITS) walk_limit_cycles = STOP_BIT_CYCLES;
+
+      // Lane 0 back at a new phase
+      for (int frames = 1; frames <= (off > STOP_BIT_FRAMES ? off : STOP_BIT_FRAMES); frames++) begin
+        wait_frames(1);
+        if (frames == off) begin
+          wait_lost(0);
+          revive_lane(0, shift_as);
+        end
+        if (frames == STOP_BIT_FRAMES) walk_limit_cycles = STOP_LIMIT;
+      end
+      wait_frames(2);
+      wait_aligned(24'h000001, 30);
+      wait_frames(STOP_AFTER);
+
+      // A lasting move, and a move within the round
+      if (absolute(walk_last_ps) > STOP_LIMIT * period_ps && walk_last_ps != reported_ps) begin
+        reported_ps = walk_last_ps;
+        fail($sformatf("round %0d of the stopped reference: output frames end the round %0.2f cycles off their distance to the frames of input lane %0d, more than the %0d cycles allowed",
+                       round, real'(walk_last_ps) / real'(period_ps), walk_lane, STOP_LIMIT));
+      end
+      if (walk_over > over) moved++;
+      inform($sformatf("round %0d: lane 0 stopped after %0d bits of its frame and sent again %0d frames later, output frames at most %0.2f cycles off their distance to input lane %0d, %0.2f at the end",
+                       round, stopped, off, real'(walk_round_ps) / real'(period_ps), walk_lane, real'(walk_last_ps) / real'(period_ps)));
+      walk_round_ps = 0;
+    end
+    if (moved > 0)
+      fail($sformatf("in %0d of %0d rounds of the stopped reference, output frames moved beyond their allowance against input lane %0d",
+                     moved, STOP_ROUNDS, walk_lane));
     end_walk();
   endtask
 

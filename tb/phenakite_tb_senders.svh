@@ -40,6 +40,8 @@
       log_bit(lane, index - 1, s_last_bit[lane]);
     end
     if (due > now_ps()) #(due - now_ps());
+    if (s_halt[lane]) halt_now(lane, index);
+    if (s_dead[lane]) value = 1'b0;
     if (!(scan_in_driven && lane % 4 == 0)) rx_data[lane] = value;
     s_last_bit[lane] = value;
     s_bits_sent[lane] = s_bits_sent[lane] + 1;
@@ -389,6 +391,37 @@
 
   task automatic kill_lane(int lane);
     s_kill[lane] = 1'b1;
+  endtask
+
+  // The sender stops at the end of the bit on the line, anywhere in its
+  // frame, and holds the line at the idle level
+  task automatic halt_lane(int lane);
+    s_halt[lane] = 1'b1;
+  endtask
+
+  // Called at the first bit held at 0. The frame in progress is stored
+  // with its slots at 0 from that bit on, all of them when the header
+  // breaks off.
+  task automatic halt_now(int lane, longint index);
+    int     number;
+    int     entry;
+    longint position;
+    s_halt[lane] = 1'b0;
+    if (s_dead[lane]) return;
+    number = s_frame[lane];
+    if (h_number[lane][number % HISTORY] != number) number--;
+    entry    = number < 0 ? 0 : number % HISTORY;
+    position = number < 0 ? HEADER_BITS + SLOTS : index - h_index[lane][entry];
+    s_halt_bit[lane] = int'(position);
+    if (position < HEADER_BITS) begin
+      h_slots[lane][entry] = '0;
+      h_kind[lane][entry]  = FRAME_ERROR;
+    end else begin
+      for (longint slot = position - HEADER_BITS; slot < SLOTS; slot++) h_slots[lane][entry][127 - slot] = 1'b0;
+    end
+    s_dead[lane] = 1'b1;
+    lane_killed(lane);
+    close_log(lane);
   endtask
 
   // Three frames without a header, then the lane sends again at its phase
