@@ -106,3 +106,32 @@ foreach box $boxes next [lrange $boxes 1 end] {
   incr mouths
 }
 utl::info FLW 1013 "$mouths channel mouths held at $::env(CHANNEL_MOUTH_DENSITY)% density."
+
+# Column channels
+# Along each tier of macros the column channels between the frame stores
+# are the upright routes that cross no macro, beside Metal4 between the
+# frame stores' own Metal4 shapes. Global placement filled them with
+# output-timer registers, buffers and hold cells, and global routing then
+# took 155 nets around them at over three times their length (up to
+# 5.5 mm for a net spanning 1.5 mm), the worst setup path -3.9 ns. A soft
+# blockage keeps global placement out of each channel over the height of
+# its tier; legalization may still put tree and repair cells there.
+set lower_bottom [tcl::mathfunc::min {*}[lmap inst $conn_memories {[$inst getBBox] yMin}]]
+set upper_top [tcl::mathfunc::max {*}[lmap inst $conn_memories {[$inst getBBox] yMax}]]
+set channels 0
+foreach box $boxes next [lrange $boxes 1 end] {
+  if {$next eq "" || [lindex $next 0] <= [lindex $box 2]} {
+    continue
+  }
+  foreach {bottom top} [list [expr {$lower_bottom - $keepout}] [expr {$lower_top + $keepout}] \
+                             [expr {$upper_bottom - $keepout}] [expr {$upper_top + $keepout}]] {
+    set blockage [odb::dbBlockage_create $block [expr {[lindex $box 2] + $keepout}] $bottom \
+      [expr {[lindex $next 0] - $keepout}] $top]
+    $blockage setSoft
+    incr channels
+  }
+}
+if {$channels != 4} {
+  utl::error FLW 1014 "$channels column channel blockages, not 4."
+}
+utl::info FLW 1015 "$channels column channel stretches kept from global placement."
