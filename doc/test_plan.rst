@@ -28,7 +28,12 @@ time) on the RTL of commit dcb0bd1, the twelve runs took 36.3 s of
 simulation in all, against the sign-off command's 40 s. Built directly with
 Verilator on the same RTL, ``test=crossbar`` takes about 5 s and
 ``test=lanes`` about 29 s, for 2,491,817 cycles, of which the stopped
-reference of Section 3.7 takes about 14 s and 1,124,435 cycles.
+reference of Section 3.7 takes about 14 s and 1,124,435 cycles. The lone
+reference of Section 3.8 lengthens ``test=ppm`` from 49,698 to 117,066
+cycles. In the same check on the RTL of commit f56c203, on a machine shared
+with a layout run, it took ``test=ppm`` from 0.8 s to 1.9 s, and the twelve
+runs took 41.6 s in all against 42.0 s before it, because the load of the
+machine varied by more than the test adds.
 
 The testbench, model and cases in ``tb/``, ``model/`` and ``tests/cases/``
 hold release 1.2's changes, the release 2.0 checks of the revision ID
@@ -139,9 +144,10 @@ Run                  Drives                                           Checks    
                      lane's first real header, phase steps while      configuration frame with a bad CRC discarded
                      candidates are followed
 ``test=ppm``         Senders at -200 to +2000 ppm with jitter, and    Bits neither dropped nor repeated, whole-frame   I4.1, I4.3, R8,
-                     five lanes 4 or 5 cycles a frame off the         slips only on the off-rate lanes, slip counters  I8
-                     system frame period, a flag clear before the     on status page 3, kept by the flag clear
-                     ``STATUS`` of page 3
+                     five lanes 4 or 5 cycles a frame off the         slips only on the off-rate lanes, slip counters  I8, I6
+                     system frame period, a flag clear before the     on status page 3, kept by the flag clear, then
+                     ``STATUS`` of page 3, then lane 23 alone after   output frames within 4 cycles of their distance
+                     a reset, 100 ppm fast (Section 3.8)              to lane 23 (Section 3.8)
 ``test=status``      Header errors of every kind on every lane, CRC   All four status pages and the counters, with     I4.2, I7.1, I8,
                      errors, unknown commands and addresses, lanes    all three ``COUNT_CLEAR`` bits, flags that stay  I9, R3, I13.3,
                      0, 9, 17 and 23 silent for three frames,         set after the lanes align again, lane counts     I13.5
@@ -450,7 +456,7 @@ which they were measured, so a timer that took either lane at its present
 distance, or measured its mean again after the move, stays 8 cycles away.
 
 The allowance of 4 cycles follows from I6 for a reference without wander,
-whose output frames stay within 2 cycles of the offset and move in steps of
+whose output frames stay within 3 cycles of the offset and move in steps of
 one idle bit. The 264 frames are four rounds of the averager over the four
 aligned lanes, 64 frames each, with 8 to spare, so that every mean is in
 place before lane 0 moves. I6 states no time for the means, and the bench
@@ -600,6 +606,51 @@ Section 8 explains. The lines below are from 7.5 ns.
 The RTL of commit dcb0bd1 measures only the frame starts that the sender
 timed (I6), and no output frame of the 60 rounds moved from its first
 distance, the two stops in the header included.
+
+3.8 Lone reference off the nominal rate
+---------------------------------------
+
+``test=ppm`` ends with a reference that has no settled lane to fall back on
+(I6). Every lane stops and the chip is reset, so no lane is settled and
+``REF_LANE`` holds its reset value 0. Lane 23 alone then sends again, 100 ppm
+fast (``LONE_PPM``) with two idle bits, so its frames are 0.055 cycles
+shorter than the system frame period. It is the lowest-numbered aligned lane
+and therefore the reference, and the output frames can follow it only
+through the frame starts that it flags to the timer. Its headers begin about
+half a frame before an output frame start (``LONE_LEAD``), clear of the idle
+decision 47 cycles before each start.
+
+The output frames are judged against lane 23 in every output frame from the
+first cycle in which the lane may be aligned, for 100 output frames
+(``LONE_FRAMES``). I6 keeps them within 3 cycles of the offset that the
+timer takes at the lane's first frame start after it aligns. The chip takes
+that frame start and every later one in a whole cycle, which the bench sees
+only at the pin, so the bench allows 4 cycles (``LONE_LIMIT``) from its
+first distance. That distance is taken at most 6 lane frames, or 0.35 cycles
+of drift, before the timer takes its offset (Section 9.2). Output frames
+that kept 2 idle bits would leave the 4 cycles 73 output frames after the
+first distance. A timer that follows the lane corrects the distance by one
+bit about every 72 frames, so the 100 frames hold one or two corrections.
+
+The results are listed below, at both periods. The copy of the RTL is
+described in Section 7.1.
+
+=====================  =========================================  =========================================
+RTL                    7.5 ns                                     6.666 ns
+=====================  =========================================  =========================================
+Commit f56c203         Passes, output frames at most 2.18 cycles  Passes, output frames at most 2.18 cycles
+                       from their first distance                  from their first distance
+Copy with lane 23's    Fails. Output frame 186 starts 4.03        Fails. Output frame 186 starts 4.03
+frame starts flagged   cycles off, 73 frames after the first      cycles off, 73 frames after the first
+only after an error    distance                                   distance
+=====================  =========================================  =========================================
+
+The line below is from 7.5 ns.
+
+::
+
+  ERROR ppm t=770317 ns: input lane 23 alone, 100 ppm fast: output frame 186 starts 4.03 cycles
+        off its distance to the frames of input lane 23, more than the 4 cycles allowed
 
 4 Reset tests
 =============
@@ -847,6 +898,21 @@ and 19 of 20 in control logic, with the same survivors, 4 and 97. The mean
 is now discarded at every capture of a followed lane, so survivor 4 keeps a
 mean finished in the cycle before the timer takes a new lane to follow. I6
 does not say whether such a mean is kept, and no port shows that cycle.
+
+On the RTL of commit f56c203, whose frame aligners flag to the timer only
+the frame starts that the sender timed (I6), the check at 7.5 ns left
+mutant 26 of the draw over all modules as a survivor. It inverts the term
+``error_run_q == 2'd0`` of ``header_begin`` in lane 23's frame aligner, so
+that lane 23 flags a frame start only after a header error and none while it
+is clean. The output frames then keep 2 idle bits while lane 23 is followed.
+Lane 23 was never followed without a settled lane to fall back on, so no run
+saw it. The lone reference of Section 3.8 was added for this mutant. The
+change was applied by hand to a copy of that RTL, for lane 23 alone, and
+``test=ppm`` fails on the copy at 7.5 ns and at 6.666 ns, in output frame
+186 with the line of Section 3.8. On the unmodified RTL it passes at both
+periods, and so do the sign-off bench checks of both configurations, 12 of
+12 runs each. The sign-off mutant check has not been run again with this
+testbench.
 
 The survivors and proved equivalents of the draw are listed below, before
 and after the frame-drop test of Section 6. Mutant 23 (group 0 clock gate,
@@ -1241,6 +1307,11 @@ Kept distance phase         4 cycles (``SETTLE_CYCLES``) from the          I6
                             lane 0 as the reference, from the sixth
                             output frame after each ``REF_LANE`` write
                             of Section 3.5 (``SETTLE_FRAMES``)
+Lone reference phase        4 cycles (``LONE_LIMIT``) from the first      I6, bench allowance
+                            distance to a frame start of lane 23 alone
+                            in Section 3.8, the 3 cycles of I6 and one
+                            for the whole cycle in which the chip takes
+                            each frame start
 Means in place              264 frames with four lanes aligned, one       Bench allowance (I6)
                             round of 64 frames per lane and 8 to spare
                             (``MEAN_LANES``, ``MEAN_FRAMES``)
@@ -1265,15 +1336,16 @@ Stimulus placements         Drops 5.3 cycles ahead of the output frame    Stimul
                             (``FAST_PPM``)
 ==========================  ============================================  ========================
 
-Each allowance but the three below is wider than the interface
-specification requires. These three rest on more than it gives.
+Each allowance but the four below is wider than the interface
+specification requires. These four rest on more than it gives.
 
 * The output timer is held to 6 cycles from the distance seen at the third
   steady frame, because the bench cannot see the offset that the timer
-  holds. I6 keeps the distance within 2 cycles of that offset, and within
-  6 in an output frame after a reference step, so two distances can differ
-  by up to 8 cycles and a timer that used the whole of I6's band could
-  fail this check.
+  holds. I6 keeps the distance within 3 cycles of that offset, and within
+  8 in the output frame in which the followed lane's frame length changes
+  by a bit and the one after, so two distances can differ by up to 11
+  cycles and a timer that used the whole of I6's band could fail this
+  check.
 * The boundary of the hand-off is found at the pins in the first placement
   of ``test=skew`` and used again in the other two. I13.2 lets a word wait
   up to 24 cycles for the write arbiter, so the check relies on each lane
@@ -1282,6 +1354,12 @@ specification requires. These three rest on more than it gives.
   aligned lanes last changed. I6 gives the averager no time, so a timer
   whose averager took longer could fail the check after the move of
   lane 0.
+* The lone reference of Section 3.8 takes its first distance up to 6 lane
+  frames before the timer takes its offset, and lane 23 drifts 0.055 cycles
+  a frame in that time. A timer that let the distance reach the full 3
+  cycles of I6 on the side toward which the lane drifts could exceed the 4
+  cycles by up to 0.35 cycles. The RTL keeps the distance within 2 cycles
+  of its offset.
 
 The output frame phase of Section 3.3 leaves no room beyond I6. A timer
 that used the whole of I6's band at the first measurement and at a later

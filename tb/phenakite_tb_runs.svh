@@ -984,6 +984,7 @@
   task automatic run_ppm();
     int ppm;
 
+    watchdog_cycles = 200000;
     power_on(2'b00);
     release_reset();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1019,6 +1020,64 @@
     wait_statuses(6);
     for (int lane = 0; lane < LANES; lane++)
       inform($sformatf("input lane %0d sent %0d bits", lane, s_bits_sent[lane]));
+
+    // Lane 23 alone after a reset
+    lone_reference();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Highest lane as the only reference, off the nominal rate
+  // ------------------------------------------------------------------
+  // Every lane stops and the chip is reset, so no lane is settled and
+  // REF_LANE holds 0. Lane 23 alone sends again, LONE_PPM fast with two
+  // idle bits, so its frames are 0.055 cycles shorter than the system
+  // frame period. It becomes the lowest-numbered aligned lane and the
+  // reference, and the timer must follow it with no settled lane to fall
+  // back on. Its headers begin half a frame ahead of the output frame
+  // starts, clear of the idle decision 47 cycles before each start.
+  //
+  // Interface Section 6 keeps the output frames within 3 cycles of the
+  // offset taken at the lane's first frame start after it aligns. The
+  // chip takes each frame start in a whole cycle that the bench sees only
+  // at the pin, so one more cycle is allowed. The walk starts at the
+  // earliest cycle in which the lane may be aligned, so its first
+  // distance comes at most 6 lane frames, or 0.35 cycles of drift, before
+  // the offset is taken. Output frames that kept 2 idle bits would leave
+  // the allowance about 73 frames after the walk starts.
+
+  localparam int LONE_LANE   = 23;
+  localparam int LONE_PPM    = 100;
+  localparam int LONE_LEAD   = FRAME_CYCLES / 2;
+  localparam int LONE_LIMIT  = 4;
+  localparam int LONE_FRAMES = 100;
+
+  task automatic lone_reference();
+    longint wanted_as;
+    longint shift_as;
+
+    // Every lane stops, then a reset
+    for (int lane = 0; lane < LANES; lane++)
+      if (s_live[lane] && !s_dead[lane]) kill_lane(lane);
+    wait_frames(7);
+    pulse_reset(4);
+    wait_frames(2);
+
+    // New rate, and headers about LONE_LEAD cycles before an output frame
+    // start, with their edges half a cycle from the clock edges
+    wanted_as = (out_start_ps[(out_frames - 1) % OUT_HISTORY] + period_ps / 2 - longint'(LONE_LEAD) * period_ps) * 1_000_000;
+    shift_as  = (wanted_as - frame_target_as(LONE_LANE, 0)) % frame_as;
+    if (shift_as < 0) shift_as = shift_as + frame_as;
+    s_jitter_ps[LONE_LANE] = 0;
+    s_idle_mode[LONE_LANE] = 2;
+    retime_lane(LONE_LANE, LONE_PPM, 0);
+    revive_lane(LONE_LANE, shift_as);
+    while (s_dead[LONE_LANE] || expected_aligned(LONE_LANE, now_ps()) == NO) @(chip_fall);
+
+    start_walk(LONE_LANE, $sformatf("input lane %0d alone, %0d ppm fast", LONE_LANE, LONE_PPM));
+    walk_limit_cycles = LONE_LIMIT;
+    walk_all          = 1'b1;
+    wait_frames(LONE_FRAMES);
+    end_walk();
   endtask
 
   // ------------------------------------------------------------------
