@@ -385,6 +385,83 @@ repair_timing -setup -setup_margin 0.03 -repair_tns 100 -match_cell_footprint -v
 set ::hold_margin $::env(ECO_HOLD_MARGIN)
 set ::hold_removal 0
 source $::env(FLOW_DIR)/hold_repair.tcl
+# Revision tie pairs
+# A metal change flips a revision bit by moving its load from the low tie
+# to the high tie beside it. The high tie has no net, so legalization may
+# leave it anywhere: route-24's placement left two high ties 31.1 and
+# 30.5 um from their low ties, over the 25 um that the spare check
+# allows. Each high tie goes to the free site nearest its low tie, and
+# both are fixed, ahead of the routed repair's legalization and routing.
+proc pair_revision_ties {} {
+  set block [flow_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set reach [dbu 30]
+  set paired 0
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set path "u_core.u_status_unit.metal_bit\\\[$bit\\\].u_revision_bit"
+    set low [$block findInst "$path.u_low"]
+    set high [$block findInst "$path.u_high"]
+    if {$low eq "NULL" || $high eq "NULL"} {
+      utl::error FLW 1073 "Revision ties of metal bit $bit are missing."
+    }
+    lassign [$low getLocation] lx ly
+    set width [[$high getMaster] getWidth]
+    set height [[$high getMaster] getHeight]
+    set taken {}
+    foreach inst [$block getInsts] {
+      if {$inst eq $high} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMax] > $lx - $reach && [$box xMin] < $lx + $reach && [$box yMax] > $ly - $reach && [$box yMin] < $ly + $reach} {
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+        set box [$blockage getBBox]
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set best ""
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      if {abs([$rbox yMin] - $ly) > $reach} {
+        continue
+      }
+      set y [$rbox yMin]
+      set x0 [expr {[$rbox xMin] + (max($lx - $reach, [$rbox xMin]) - [$rbox xMin]) / $site_width * $site_width}]
+      for {set x $x0} {$x + $width <= min($lx + $reach, [$rbox xMax])} {incr x $site_width} {
+        set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$best ne "" && $distance >= [lindex $best 0]} {
+          continue
+        }
+        set free 1
+        foreach box $taken {
+          if {$x < [lindex $box 2] && $x + $width > [lindex $box 0] && $y < [lindex $box 3] && $y + $height > [lindex $box 1]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best [list $distance $x $y [$row getOrient]]
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 1074 "No free site within 30 um of [$low getName]."
+    }
+    lassign $best distance x y orient
+    $high setOrient $orient
+    $high setLocation $x $y
+    $high setPlacementStatus FIRM
+    $low setPlacementStatus FIRM
+    incr paired
+    utl::info FLW 1075 [format "Revision bit %d: high tie %.2f um from its low tie." $bit [expr {$distance / 1000.0}]]
+  }
+  return $paired
+}
+utl::info FLW 1076 "[pair_revision_ties] revision tie pairs joined and fixed."
 summary "After repair, before routing"
 
 # Only new and resized cells move in legalization, then every signal
