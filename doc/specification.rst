@@ -539,7 +539,13 @@ there along the receive band and, through the west end, along the transmit
 band. From release 2.0 the placer holds the channel mouths, the central
 channel within 100 um of each column channel, at half its density, since
 global routing of release 2.0's netlist overflowed there on Metal3 and
-Metal5 where the column channels' buses turn into the central channel. The clock runs from the mux along a spine in the central channel, so
+Metal5 where the column channels' buses turn into the central channel.
+From release 3.0 global placement also keeps out of the column channels
+themselves over the height of each tier of macros (soft blockages), since
+they are the only upright routes there apart from the frame stores' free
+Metal4: filled with logic, they made global routing take 155 nets around
+them at over three times their length (runs, route-24). Legalization may
+still put tree and repair cells there. The clock runs from the mux along a spine in the central channel, so
 that the farthest register, about 3.1 mm away, stays within the insertion
 budget.
 
@@ -1906,7 +1912,7 @@ The output timer's kept lane distances (Section 3.2) add 24 registers of 9
 bits (a 5-bit residue and four flags), the followed lane's number and frame
 count, a 32-frame epoch counter, an averager of about 40 registers and
 their logic. With them, and with ties shared within 60 um, the release 3.0
-base (route-23) counts 53.15% in its floorplan log and 52.47% at global
+base (route-24) counts 53.18% in its floorplan log and 52.49% at global
 placement, within the same 52.5% but over the 52% at which the core was
 sized.
 
