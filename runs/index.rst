@@ -139,6 +139,9 @@ signoff-31  Whole sign-off      +0.14     0.00      +0.05      --        0      
 route-23    GDS                 +0.07     0.00      +0.05      0         0      1,072,762   route-23.rst
 signoff-32  Whole sign-off      +0.91     0.00      +0.05      --        0      1,072,762   route-23.rst
 signoff-33  Whole sign-off      +0.07     0.00      +0.05      --        0      1,072,762   route-23.rst
+route-24    GDS                 +0.10     0.00      +0.05      0         0      1,069,180   route-24.rst
+signoff-34  Whole sign-off      +0.93     0.00      +0.05      --        0      1,069,180   route-24.rst
+signoff-35  Whole sign-off      +0.10     0.00      +0.05      --        0      1,069,180   route-24.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -263,3 +266,11 @@ in its group (``runs/route-23.rst``), by ``make signoff`` in one piece;
 its slacks are the routed repair's last figures on the extraction.
 signoff-32 and signoff-33 are the same command's sign-offs of it at
 7.5 and 6.666 ns, and its area is the command's cell area.
+
+route-24 is the release 3.0 base laid out with the aligner that flags
+only the header starts that the sender timed, spare cells fixed after
+placement, soft blockages over the column channels and the revision tie
+pairs joined in the routed repair (``runs/route-24.rst``); its slacks are
+the routed repair's last figures on the extraction. signoff-34 and
+signoff-35 are its sign-offs at 7.5 and 6.666 ns, and its area is the
+command's cell area.
