@@ -101,8 +101,12 @@ export CHANNEL_MOUTH_DENSITY = 30
 export PDN_TCL      = $(FLOW_DIR)/power.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_pads.tcl
 
-export CORE_RING_WIDTH   = 10
-export CORE_RING_SPACING = 2
+# The ring's lines are wider than 5 um and run the core's length, so the
+# kit's rule TM2.bR asks 5 um between them. The margin of the floorplan
+# (two offsets, two widths and the spacing, 31 um) stays as it was, so
+# the core's outline does not change.
+export CORE_RING_WIDTH   = 8.5
+export CORE_RING_SPACING = 5
 export CORE_RING_OFFSET  = 4.5
 
 export TOP_SUPPLY_LAYER = TopMetal2
