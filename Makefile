@@ -101,7 +101,7 @@ test: ci
 # on 6 cores, the flow on NUM_CORES (8 in CI)
 CI_FUNCTION := model-test bench mutants coverage check-read-enable check-fault-read-enable
 CI_FLOW     := place early check-floorplan check-floorplan-fault path-classes path-classes-fault \
-               check-scan-enable check-fault-scan-enable
+               check-scan-enable check-fault-scan-enable check-fault-wide-space
 
 ci-function:
 	$(MAKE) -j1 $(CI_FUNCTION) JOBS=6

@@ -17,10 +17,12 @@ CHECK_CONFIG   ?= signoff/phenakite$(if $(filter 150,$(SPEED_GRADE)),_150).toml
         check-faults check-fault-scan-shift check-fault-four-state check-fault-hold-share \
         check-fault-chain-balance check-fault-clock-skew check-fault-utilization check-fault-ir-shift \
         check-fault-top-layer check-fault-spares check-fault-spare-plan check-fault-missing \
-        check-read-enable check-fault-read-enable check-scan-enable check-fault-scan-enable
+        check-read-enable check-fault-read-enable check-scan-enable check-fault-scan-enable \
+        check-wide-space check-fault-wide-space
 
 checks: check-four-state check-utilization check-chain-balance check-scan-shift \
-        check-hold-share check-clock-skew check-ir-shift check-top-layer check-spares check-scan-enable
+        check-hold-share check-clock-skew check-ir-shift check-top-layer check-spares check-scan-enable \
+        check-wide-space
 
 # ------------------------------------------------------------------
 # Checks
@@ -61,6 +63,14 @@ check-ir-shift:
 # the bond pads' TopMetal2
 check-top-layer:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_top_layer.py --database $(CHECK_DATABASE) --work $(CHECK_WORK)/top_layer
+
+# The kit's rule TM2.bR on the final GDS with shielding off; the kit's
+# deck, which sign-off runs, shields and passes lines 2 um apart
+CHECK_GDS         ?= $(CHECK_RESULTS)/6_final.gds
+CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+check-wide-space:
+	$(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/wide_space.py --gds $(CHECK_GDS) --work $(CHECK_WORK)/wide_space
 
 # Pin moves of a metal-only change, checked in place of the base
 # connections of the cells they name
@@ -241,6 +251,18 @@ check-fault-top-layer:
 	$(call expect_failure,unreadable_top_layer,^FAIL top_layer: cannot run: openroad ended,\
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_top_layer.py --database $(CHECK_FAULTS)/unreadable.odb \
 	    --work $(CHECK_FAULTS)/unreadable_top_layer)
+
+# The core ring's earlier draw, two 10 um TopMetal2 lines 2 um apart
+# along the core, and a GDS that is absent. Needs no layout.
+check-fault-wide-space:
+	@mkdir -p $(CHECK_FAULTS)
+	$(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/wide_space.py --bad-example $(CHECK_FAULTS)/wide_space.gds
+	$(call expect_failure,wide_space,^FAIL wide_space: 1 place under 5 um beside TopMetal2,\
+	  $(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/wide_space.py --gds $(CHECK_FAULTS)/wide_space.gds \
+	    --work $(CHECK_FAULTS)/wide_space)
+	$(call expect_failure,missing_wide_space,^FAIL wide_space: cannot run: missing input,\
+	  $(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/wide_space.py --gds $(CHECK_FAULTS)/absent.gds \
+	    --work $(CHECK_FAULTS)/absent)
 
 # One spare gate removed, one spare input opened and one spare output
 # loaded. The check must name all three.
