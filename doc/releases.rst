@@ -584,6 +584,16 @@ The weaknesses below are written down and not fixed in release 2.1.
   plan, Section 7.3).
 - Mutant 95 is argued equivalent in the test plan, but the sign-off
   command's proof of it timed out.
+- Release 2.1's core ring has 10 um lines 2 um apart on TopMetal1 and
+  TopMetal2, which breaks the kit's rule TM2.bR (5 um beside a TopMetal2
+  line wider than 5 um over a parallel run of more than 50 um) along both
+  long edges: ``phenakite_metal:drc:rule/TM2.bR``, 2 places, at
+  (2012.64, 336.04) and (2012.64, 1474.58) um. The places are those found
+  by a run outside this project on the 3.0 base's route-24, whose ring was
+  drawn by the same settings on the same outline; release 2.1's own GDS was
+  not rebuilt or checked here. The kit's deck that sign-off runs gives no
+  marker for it (specification, Section 11.1). The 3.0 base's ring has
+  8.5 um lines 5 um apart.
 - Release 2.1 changes nine masks where seven could do. The change's route
   stage routes every changed net whole, so two nets that lose flag gates
   leave their Metal5 runs and Via4 cuts. A stage that cut only their stubs

@@ -560,6 +560,18 @@ and Metal5 straps across each macro's Metal4 supply pins. Signals route on
 Metal1 to Metal5. A core ring on the top metals joins the six VDD and six VSS
 pads, which are the only sources in the IR analysis.
 
+The ring has one VDD and one VSS line on each side, 8.5 um wide and 5 um
+apart, on TopMetal1 along the short edges and TopMetal2 along the long
+ones, 4.5 um from the core and from the pads. The kit's rule TM2.bR asks
+5 um of space beside a TopMetal2 line wider than 5 um over a parallel run
+of more than 50 um, which the ring's long lines are. The two offsets, two
+widths and the spacing make up the 31 um of the margin that Section 10.1
+counts for the ring, so the core's outline does not depend on the split.
+The kit's KLayout deck, which sign-off runs, codes TM2.bR as a separation
+check that KLayout shields by default, and it gives no marker for two
+such lines 2 um apart. The project's wide-space check (``make
+check-wide-space``) runs the rule on the final GDS with shielding off.
+
 The static IR drop limit is 2% per rail (24 mV), in two cases. In the
 functional case every lane carries alternating bits with every slot routed,
 and the drop is judged at 1.25 times that workload's power. Static drop is

@@ -102,9 +102,8 @@ export PDN_TCL      = $(FLOW_DIR)/power.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_pads.tcl
 
 # The ring's lines are wider than 5 um and run the core's length, so the
-# kit's rule TM2.bR asks 5 um between them. The margin of the floorplan
-# (two offsets, two widths and the spacing, 31 um) stays as it was, so
-# the core's outline does not change.
+# kit's rule TM2.bR asks 5 um between them. Two offsets, two widths and
+# the spacing make up the 31 um of the floorplan's margin for the ring.
 export CORE_RING_WIDTH   = 8.5
 export CORE_RING_SPACING = 5
 export CORE_RING_OFFSET  = 4.5

@@ -252,8 +252,8 @@ check-fault-top-layer:
 	  $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_top_layer.py --database $(CHECK_FAULTS)/unreadable.odb \
 	    --work $(CHECK_FAULTS)/unreadable_top_layer)
 
-# The core ring's earlier draw, two 10 um TopMetal2 lines 2 um apart
-# along the core, and a GDS that is absent. Needs no layout.
+# Release 2.1's core ring, two 10 um TopMetal2 lines 2 um apart along
+# the core, and a GDS that is absent. Needs no layout.
 check-fault-wide-space:
 	@mkdir -p $(CHECK_FAULTS)
 	$(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/wide_space.py --bad-example $(CHECK_FAULTS)/wide_space.gds

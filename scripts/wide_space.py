@@ -13,7 +13,8 @@
 # runs the same separation with shielding off.
 #
 # Usage: wide_space.py --gds GDS [--top CELL] [--work DIR]
-#        wide_space.py --bad-example GDS   writes two 10 um lines 2 um apart
+#        wide_space.py --bad-example GDS   writes two 10 um lines 2 um apart,
+#                                          as release 2.1's core ring has them
 
 import argparse
 import json
@@ -65,7 +66,7 @@ def rule_values():
 
 
 def bad_example(path):
-    # The core ring's old draw: 10 um lines 2 um apart along the core
+    # Release 2.1's core ring: 10 um lines 2 um apart along the core
     layout = kdb.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("phenakite")
