@@ -142,6 +142,9 @@ signoff-33  Whole sign-off      +0.07     0.00      +0.05      --        0      
 route-24    GDS                 +0.10     0.00      +0.05      0         0      1,069,180   route-24.rst
 signoff-34  Whole sign-off      +0.93     0.00      +0.05      --        0      1,069,180   route-24.rst
 signoff-35  Whole sign-off      +0.10     0.00      +0.05      --        0      1,069,180   route-24.rst
+route-25    GDS                 +0.01     0.00      +0.05      0         0      1,068,800   route-25.rst
+signoff-36  Whole sign-off      +0.85     0.00      +0.05      --        0      1,068,800   route-25.rst
+signoff-37  Whole sign-off      +0.01     0.00      +0.05      --        0      1,068,800   route-25.rst
 ==========  ==================  ========  ========  =========  ========  =====  ==========  ===========================
 
 The slacks of place-01 were not kept. Its overflow comes from a trial
@@ -274,3 +277,9 @@ pairs joined in the routed repair (``runs/route-24.rst``); its slacks are
 the routed repair's last figures on the extraction. signoff-34 and
 signoff-35 are its sign-offs at 7.5 and 6.666 ns, and its area is the
 command's cell area.
+
+route-25 is route-24's layout flow run again with a core ring of 8.5 um
+lines 5 um apart, which the kit's rule TM2.bR asks (``runs/route-25.rst``);
+its slacks are the routed repair's last figures on the extraction.
+signoff-36 and signoff-37 are its sign-offs at 7.5 and 6.666 ns, and its
+area is the command's cell area.

@@ -215,3 +215,6 @@ mode reports.
   sign-offs, checks and hand-off were run again by their own commands
   (Section 1).
 - The power record and power breakdown were not written for route-24.
+- route-24's core ring (10 um lines 2 um apart) breaks the kit's rule
+  TM2.bR at two places, which the command's deck does not show
+  (route-25, Section 2). route-25 draws the ring 5 um apart.

@@ -4,37 +4,37 @@ phenakite,bench_rx_mbps,800
 phenakite,bench_tx_mbps,800
 phenakite,bench_window_end_ns,140936
 phenakite,bench_window_start_ns,99536
-phenakite,cell_area_um2,1.06918e+06
+phenakite,cell_area_um2,1.0688e+06
 phenakite,core_area_um2,3.67987e+06
 phenakite,die_area_um2,7.28825e+06
 phenakite,excepted_endpoints,102
 phenakite,exceptions,16
-phenakite,hold_slack_ns,0.05312
+phenakite,hold_slack_ns,0.053034
 phenakite,max_delays_ns,2.5
 phenakite,period_ns,7.5
-phenakite,power_mw,124.963
-phenakite,setup_slack_ns,0.934879
+phenakite,power_mw,124.902
+phenakite,setup_slack_ns,0.847068
 phenakite,synth_cells,54060
 phenakite,timed_endpoints,89722
-phenakite,wire_length_um,3.69459e+06
+phenakite,wire_length_um,3.69619e+06
 phenakite_150,bench_cycles,18795
 phenakite_150,bench_rx_mbps,900
 phenakite_150,bench_tx_mbps,900
 phenakite_150,bench_window_end_ns,125264
 phenakite_150,bench_window_start_ns,88467
-phenakite_150,cell_area_um2,1.06918e+06
+phenakite_150,cell_area_um2,1.0688e+06
 phenakite_150,core_area_um2,3.67987e+06
 phenakite_150,die_area_um2,7.28825e+06
 phenakite_150,excepted_endpoints,102
 phenakite_150,exceptions,16
-phenakite_150,hold_slack_ns,0.05312
+phenakite_150,hold_slack_ns,0.053034
 phenakite_150,max_delays_ns,2.5
 phenakite_150,period_ns,6.666
-phenakite_150,power_mw,140.595
-phenakite_150,setup_slack_ns,0.100878
+phenakite_150,power_mw,140.526
+phenakite_150,setup_slack_ns,0.013068
 phenakite_150,synth_cells,54060
 phenakite_150,timed_endpoints,89722
-phenakite_150,wire_length_um,3.69459e+06
+phenakite_150,wire_length_um,3.69619e+06
 phenakite_eco,bench_cycles,18795
 phenakite_eco,bench_rx_mbps,800
 phenakite_eco,bench_tx_mbps,800
