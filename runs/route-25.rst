@@ -28,7 +28,8 @@ The command was started at commit e15ac72 and ran to its end without a
 stop. The project's wide-space check (``scripts/wide_space.py``, commit
 64a3e8c) was committed while placement ran and so ran with the
 command's checks. Commit 686c53e reworded the comment above the ring's
-settings in ``flow/config.mk`` while the tree stage ran. The comment is
+settings in ``flow/config.mk`` while detailed routing ran, before the
+sign-offs and checks started. The comment is
 the only change, so that commit rebuilds the same layout, but the
 floorplan stage's key hashes the comment, and ``make signoff`` in this
 build folder would lay out again from the floorplan.
@@ -106,7 +107,7 @@ delay cells, 2,222 ties, 217 antenna diodes and 27,700 logic gates.
 ========
 
 The sign-offs ran side by side at five threads each, within the command,
-at commit 64a3e8c:
+at commit 686c53e:
 
 .. code-block:: text
 

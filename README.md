@@ -29,7 +29,7 @@ The release 3.0 base is route-25: the RTL of this checkout, unchanged since
 commit dcb0bd1, laid out at the 150 MHz grade's constraints by
 `make signoff NUM_CORES=8 SIGNOFF_JOBS=5`, run in one piece from an empty
 build folder at commit e15ac72 ([record](runs/route-25.rst)). Within that
-command both configurations judged it at commit 64a3e8c:
+command both configurations judged it at commit 686c53e:
 `signoff/phenakite.toml` (133.33 MHz, 7.5 ns) in signoff-36 and
 `signoff/phenakite_150.toml` (150 MHz, 6.666 ns) in signoff-37. The other
 figures come from the project's checks on route-25's final database and
@@ -121,7 +121,7 @@ the final netlist (1,721 pulses of random data per chain), and every
 failure demonstration failed as expected. BIST and the chains' gate-level
 runs passed in both sign-offs (24 of 24). The starting utilization and the
 power aim stay over their targets. The figures come from route-25 alone,
-built from commit e15ac72 and judged at commit 64a3e8c.
+built from commit e15ac72 and judged at commit 686c53e.
 
 The core ring's lines are 5 um apart, as the kit's rule TM2.bR asks
 beside TopMetal2 lines wider than 5 um over long runs (specification,
