@@ -78,10 +78,9 @@ enable check on 6 cores, and beside them the flow through placement at the
 the path classes and the scan enable check on 8 cores, each project check
 with its failure demonstration, and the wide-space check's failure
 demonstration, which needs no layout. On a clean checkout of commit
-64a3e8c with an empty HOME it ended `ci: 15 passed, 0 failed` in 1,523 s,
-beside route-25's placement and tree stage on the same machine; the
-commits after it change only comments, documents, records and
-`signoff/pending`.
+328977a with an empty HOME, on an otherwise idle machine, it ended
+`ci: 15 passed, 0 failed` in 1,587 s; the commits after it change only
+the README.
 
 The main targets are listed below.
 
